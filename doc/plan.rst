@@ -1,0 +1,616 @@
+Albany-MTI cluster specification
+================================
+
+The Albany-MTI cluster is one tile of a wafer-scale training processor.
+Fabric words enter on the west edge, are steered by a 5-bit tag to one of
+eight compute cores or passed straight through, and results leave on the east
+edge together with the through traffic.
+Each core runs up to eight tensor operations out of 16 KB of its own SRAM
+banks with ``LANES`` BF16 multiply-add lanes (4 in this implementation).
+The kit is ASAP7 and the core clock is 937.5 MHz (1.0667 ns), signed off at
+SS, 0.63 V, 100 C.
+
+Ports and registers are tabulated in the interface description
+(*Albany-MTI interface*), which also gives the outcome wherever two requests
+meet on one resource.
+This document gives the behaviour, the pipelines, the arithmetic, the
+floorplan and the clocking.
+
+Levels and partitions
+---------------------
+
+We build two levels.
+
+=========  ==================  ====================================  ==============
+level      top module          content                               cells (plan)
+=========  ==================  ====================================  ==============
+core       ``mti_core``        8 x ``fakeram_256x64``, picker, lanes  about 26,000
+cluster    ``mti_cluster``     ``mti_spine``, 8 core instances, tree  about 15,000 own
+=========  ==================  ====================================  ==============
+
+The core is hardened once and placed eight times.
+Cores 0 to 3 form the north row and cores 4 to 7 the south row, each row
+numbered from west to east.
+Column ``c`` holds cores ``c`` and ``c + 4``.
+
+Clocks, resets and modes
+------------------------
+
+==========  =========  ==================  ========  ==============================
+clock       port       func                shift     domain
+==========  =========  ==================  ========  ==============================
+``clk``     ``clk``    1.0667 ns           10 ns     cores and spine datapath
+``pclk``    ``pclk``   10 ns, asynchronous 10 ns     APB slave only
+==========  =========  ==================  ========  ==============================
+
+In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 100 MHz from
+their own ports.
+There is no clock mux and no divided clock.
+
+Every flop is a scan flop, and ASAP7 has no scan flop with an asynchronous
+reset, so every reset inside the design is synchronous.
+``rst_n`` (``clk``) and ``presetn`` (``pclk``) are asynchronous at the pins.
+Each passes a two-flop synchronizer in the spine (``spine_reset``) and is then
+distributed as a registered synchronous reset.
+The core receives ``rst_n`` from a register in the spine, one cycle after the
+spine's own logic, and registers it once more at its input.
+Every clock gate is enabled while its domain's reset is asserted, so that gated
+flops see clock edges during reset.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` alone
+  clears every ``clk`` flop that holds state: ingress buffers, admission
+  counters, route tables (all entries become *drop*), cascade exit registers,
+  assembly registers, busy masks, merge FIFOs, outbound credit counters,
+  error flags and counters, and every core's slots, queues, accumulators and
+  pipelines.
+  SRAM contents are kept but are no longer meaningful to any operation.
+  The counter ``RESET_DROPS`` is not cleared by ``rst_n``.
+  An APB transfer that is waiting for the ``clk`` side when ``rst_n`` is asserted
+  stays waiting (``apb_ready`` low) and completes after ``clk`` logic leaves
+  reset, on the freshly reset registers.
+  While ``clk`` logic is in reset no fabric word is accepted: a word that
+  arrives is dropped and counted in ``RESET_DROPS``, and ``fin*_credit`` stays
+  low.
+
+``presetn`` alone
+  clears the APB slave and the ``pclk`` half of the request and acknowledge
+  handshake, and clears ``RESET_DROPS`` (through a synchronizer into ``clk``).
+  Route tables, status and every ``clk`` register keep their values, and fabric
+  traffic is not disturbed.
+  A write that is in flight when ``presetn`` is asserted takes effect if its
+  request had already been seen by the ``clk`` side, and is dropped otherwise.
+  A read has no side effect, so an interrupted read changes nothing.
+  After ``presetn`` ends the slave starts a new handshake only once the
+  acknowledge of the last one has fallen.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` must be held low for at least 16 ``clk`` cycles, and ``presetn``
+for at least 8 ``pclk`` cycles.
+The first covers the two synchronizer stages, the spine and core reset
+registers (3 stages) and the core's credit grant sequence, with margin.
+The second covers the two synchronizer stages on the ``pclk`` side and the
+fall of the ``clk`` side's acknowledge (two ``pclk`` cycles at most).
+Either reset may be asserted at any time, in any cycle of a transfer, and
+may overlap the other.
+
+Cluster data flow
+-----------------
+
+Each inbound fabric channel carries one 32-bit word and a 5-bit tag per cycle.
+The spine looks the tag up in that channel's route table:
+
+===========  =======================================================
+kind         action
+===========  =======================================================
+drop (0)     the word is discarded and counted in ``DROPS``
+queue (1)    written to fabric queue ``queue`` of core ``core``
+control (2)  appended to core ``core``'s descriptor assembly register
+pass (3)     sent to outbound channel ``out`` with its tag unchanged
+===========  =======================================================
+
+Pipeline
+~~~~~~~~
+
+Cycle 0 is the cycle in which a word is valid on the west port.
+
+=====  ==========================================================  ============================
+cycle  queue or control word                                       pass-through word
+=====  ==========================================================  ============================
+1      input register at the west edge                             input register
+2      lookup register (admitted, route decoded)                   lookup register
+3      station register in the target column                       mid-spine register
+4      word in the core's queue (visible to the picker)            merge register
+5                                                                  east output register (valid)
+=====  ==========================================================  ============================
+
+The latencies are therefore 4 cycles to any core's queue and 5 cycles port to
+port, with credits available and no competing traffic for the same resource.
+A word whose admission waits adds exactly the cycles it waits.
+A control word reaches the assembly register in cycle 3, and a complete
+descriptor is launched to the core at the earliest in cycle 4 and loaded in
+cycle 5.
+
+Admission
+~~~~~~~~~
+
+Admission is decided at the west end, in the cycle after the input register.
+Both channels share one credit counter per destination: the 32 core queues
+(depth 8 each), the 8 descriptor assembly registers (4 words each) and the
+2 pass-through FIFOs in the merge (depth 8 each).
+Each counter resets to 0 and is granted its depth by the receiver after reset
+(see *Credits*).
+The head word of a channel is the oldest word in its 8-entry ingress buffer,
+or the word in the input register when the buffer is empty (bypass).
+The head word is admitted when its destination's counter is above zero; a
+*drop* word is always admitted.
+Channel 0 is served first, so when both heads need the last credit of one
+destination, channel 0 takes it and channel 1 waits.
+A word that is not admitted holds its channel, and the words behind it wait
+in the ingress buffer (head-of-line blocking).
+The route is read in the cycle of admission, so a route entry written while a
+word waits in the ingress buffer may apply to that word.
+
+An assembly register is owned by one channel at a time.
+When a channel admits the first word of a descriptor, the register is locked
+to that channel until its fourth word is admitted, and control words for that
+core on the other channel wait.
+Descriptors from the two channels are therefore never interleaved, and when
+both start one in the same cycle, channel 0's goes first.
+
+Each admitted word frees one ingress buffer entry, and each freed entry
+returns one credit pulse on ``fin*_credit``.
+
+Stations
+~~~~~~~~
+
+Station ``c`` serves cores ``c`` and ``c + 4``.
+It writes queue words through the core's two queue write ports (``qin0_``
+for channel 0, ``qin1_`` for channel 1).
+It collects four control words into a 128-bit descriptor, word 0 in bits
+31:0.
+A complete descriptor whose operand A or B names the cascade queue is refused
+by the station when it is for core 0 or 4, whose cascade inputs are tied off:
+the station sets ``ERROR.cascade`` and returns the four assembly credits.
+Otherwise the station launches the descriptor to the lowest slot that its own
+busy mask shows free, sets that slot's bit, and returns the four credits.
+If no slot is free the descriptor waits in the assembly register.
+The bit is cleared by the core's ``desc_done`` pulse for that slot.
+Commands written to ``CMD`` (slot abort, queue flush) are launched on the same
+port with priority over a waiting descriptor, and use no slot.
+
+Merge
+~~~~~
+
+Each outbound channel has one pass-through FIFO (depth 8).
+Results come from ten sources: the eight cores (one 4-entry FIFO each) and
+the two cascade exits of cores 3 and 7 (one 4-entry FIFO each).
+A core result carries its own tag and channel; a cascade word takes the tag
+and channel of its row's ``CASCADE_EXIT`` register.
+At each outbound channel the pass-through FIFO and the result sources are
+served in turn: when both are waiting they alternate, and among the result
+sources a round-robin pointer starts after the last source served.
+A word is sent only when the outbound credit counter of its channel is above
+zero.
+With full-rate pass-through on one channel and one result stream on the same
+channel, each gets at least one word in every two cycles.
+
+Credits
+~~~~~~~
+
+Every link uses credits owned by the receiver.
+A sender's counter resets to 0, sends only while it is above zero, and counts
+one up for each credit pulse.
+The receiver grants its buffer depth once its own reset has ended, and then one
+credit for each entry it frees.
+
+==============================  ===========  ======  ==================================
+link                            receiver     depth   first grant after reset
+==============================  ===========  ======  ==================================
+fabric in (``fin*``)            cluster      8       64 cycles after reset ends
+fabric out (``fout*``)          east cluster 8       east cluster's own rule
+spine to core queue             core         8       cycle 1 of the core (2 a cycle)
+spine to assembly register      station      4       cycle 8 of the spine
+merge pass-through FIFO         merge        8       cycle 8 of the spine
+core result port (``res_``)     merge        4       cycle 8 of the spine
+cascade into core k+1           core k+1     8       cycle 1 of the core
+cascade of core 3 and 7         merge        4       cycle 8 of the spine
+==============================  ===========  ======  ==================================
+
+The first grant on the fabric link waits 64 cycles so that a sender released
+from reset up to 48 cycles later still counts every grant.
+The integration notes give that 48-cycle limit on the release stagger between
+abutting clusters; the whole row shares one fabric reset.
+The spine's internal receivers wait 8 cycles, because the cores leave reset
+two cycles after the spine.
+Grants are one pulse a cycle on a 1-bit credit, and up to two a cycle on the
+2-bit queue credits.
+
+Core
+----
+
+Operations
+~~~~~~~~~~
+
+A descriptor describes one operation.
+An operation streams vectors of ``LANES`` BF16 elements.
+Step ``i`` takes vector ``a[i]`` from operand A and ``b[i]`` from operand B.
+Result ``r`` (``r`` from 0 to ``COUNT - 1``) is, in each lane ``l``,
+
+``y[r][l] = round_bf16( acc( a[r*LEN+s][l] * b[r*LEN+s][l], s = 0 .. LEN-1 ) )``
+
+with the accumulation of *Arithmetic* below, in order of ``s``.
+``LEN = len_m1 + 1`` (1 to 256) and ``COUNT = count_m1 + 1`` (1 to 65536).
+So ``LEN = 1`` gives an element-wise product, and a long ``LEN`` gives
+``LANES`` dot products in parallel.
+
+Operand sources:
+
+=====  ============  ==============================================================
+code   source        vector ``i``
+=====  ============  ==============================================================
+0      bank          word ``addr + i * stride`` (mod 256) of bank ``bank``
+1      fabric queue  the next words of queue ``queue``
+2      cascade       the next words of the cascade queue
+3      one           every element is BF16 1.0 (``0x3F80``)
+=====  ============  ==============================================================
+
+Result destinations:
+
+=====  ============  ==============================================================
+code   destination   result ``r``
+=====  ============  ==============================================================
+0      bank          word ``d_addr + r * d_stride`` (mod 256) of bank ``d_bank``
+1      fabric        words to the result port with the descriptor's tag and channel
+2      cascade       words to the cascade output (core ``k + 1``, or the merge)
+3      invalid       the descriptor is refused
+=====  ============  ==============================================================
+
+Vector packing:
+at 4 lanes a vector is 64 bits, lane 0 in bits 15:0.
+It is one bank word, or two 32-bit fabric or cascade words, low half first.
+At 3 lanes a vector is padded to 64 bits with zeros in bits 63:48.
+At 2 lanes a vector is 32 bits and one fabric or cascade word.
+Because the SRAM has no write mask, at 2 lanes two consecutive results share
+one bank write (result ``2j`` in bits 31:0 and ``2j+1`` in bits 63:32, at word
+``d_addr + j * d_stride``); an odd last result is written with zeros in bits
+63:32.
+A bank operand at 2 lanes takes vector ``i`` from bits ``32*(i mod 2)`` of word
+``addr + (i div 2) * stride``.
+
+Descriptor format
+~~~~~~~~~~~~~~~~~
+
+===========  =============  ==================================================
+bits         field          meaning
+===========  =============  ==================================================
+1:0          ``op``         0 operation, 1 abort slot, 2 flush queue, 3 refused
+3:2          ``a_src``      operand A source code
+6:4          ``a_bank``     operand A bank
+8:7          ``a_queue``    operand A fabric queue
+10:9         ``b_src``      operand B source code
+13:11        ``b_bank``     operand B bank
+15:14        ``b_queue``    operand B fabric queue
+17:16        ``dst``        destination code
+20:18        ``d_bank``     destination bank
+25:21        ``tag``        tag of fabric results
+26           ``chan``       outbound channel of fabric results
+31:27        reserved       ignored
+39:32        ``a_addr``     operand A first word
+47:40        ``b_addr``     operand B first word
+55:48        ``d_addr``     destination first word
+63:56        reserved       ignored
+71:64        ``len_m1``     steps per result, minus one
+79:72        reserved       ignored
+95:80        ``count_m1``   results, minus one
+103:96       ``a_stride``   operand A word stride
+111:104      ``b_stride``   operand B word stride
+119:112      ``d_stride``   destination word stride
+127:120      reserved       ignored
+===========  =============  ==================================================
+
+For ``op`` 1 (abort) the slot is ``desc_slot``.
+For ``op`` 2 (flush) bits 3:2 give the queue (0 to 3) and bit 4 set selects the
+cascade queue instead.
+Commands are only generated by the spine from ``CMD``, but a control word
+sequence that forms one is executed the same way.
+
+Load checks
+~~~~~~~~~~~
+
+A descriptor with ``op`` 0 is loaded into its slot when the slot is free and
+the checks below pass.
+Otherwise it is refused, and the core raises ``stat_err`` for one cycle with
+the reason.
+
+* Refused as *busy*: the slot is already active.
+  The slot keeps its operation and no ``desc_done`` pulse is given.
+* Refused as *bad*: ``dst`` is 3; both operands name one bank; both name one
+  fabric queue; both name the cascade queue; an operand names a fabric queue
+  or the cascade queue that an active slot uses as an operand; ``dst`` is
+  cascade while an active slot's ``dst`` is cascade.
+  The slot stays free, and ``desc_done`` pulses for that slot two cycles after
+  the descriptor was on the port, so that the station's busy mask clears.
+
+A destination bank equal to a source bank is legal.
+Each write to that bank then costs one cycle in which the slot cannot issue
+(see *Bank reservations*), so such an operation with ``LEN = 1`` issues at
+most 7 steps in 8 cycles.
+
+Pipeline
+~~~~~~~~
+
+======  =======================================================================
+stage   work
+======  =======================================================================
+P0      pick: ready vector, lowest ready slot, reservation update, queue claims,
+        per-slot state update, all registered
+P1      bank addresses from registers to the eight SRAMs; claimed queue words
+        read out
+P2      SRAM read, read crossbar into the operand registers
+P3      multiply, first half (partial products, exponent sum, special cases)
+P4      multiply, second half; exponent of the sum; accumulator of the slot
+        into the working register
+P5      accumulate (align and add)
+P6      normalize
+P7      round and pack
+P8      write register: bank write, or entry into the outbound FIFO
+======  =======================================================================
+
+A step issued in cycle ``t`` uses the SRAM read port in cycle ``t + 1`` and, if
+it ends a result that goes to a bank, the SRAM write port in cycle ``t + D``
+with ``D = 8``.
+A result that goes to the fabric or the cascade enters its outbound FIFO at
+the end of cycle ``t + 8``.
+``desc_done`` for a slot pulses in cycle ``t + 9`` after its last step (issued
+in ``t``), and the slot is free for the core from that cycle.
+
+The picker issues at most one step per cycle, and a slot may issue on
+consecutive cycles: its accumulator is forwarded from P5 (and its exponent
+from P4) when the step behind it belongs to the same slot.
+
+Ready rules
+~~~~~~~~~~~
+
+A slot is ready in cycle ``t`` when it is active, has steps left, is not being
+aborted, and
+
+* each bank operand's bank is not reserved for a write in cycle ``t + 1``;
+* each queue or cascade operand has at least ``W`` unclaimed words (``W`` = 2 at
+  3 or 4 lanes, 1 at 2 lanes);
+* a step that ends a result going to the fabric or the cascade finds ``W``
+  unreserved places in that outbound FIFO (8 entries each).
+
+The lowest ready slot issues.
+Its queue claims lower the unclaimed counts in the same cycle, and a result's
+outbound places are reserved in the same cycle, so that a step issued in the
+next cycle sees them gone.
+
+Bank reservations
+~~~~~~~~~~~~~~~~~
+
+A table records the bank written in each of the next ``D`` cycles.
+A step that ends a result going to a bank reserves its bank for cycle
+``t + D``.
+Since at most one step issues per cycle, two writes never meet in one cycle.
+The reads of one cycle and the write of that cycle therefore use three
+distinct banks.
+
+Queues
+~~~~~~
+
+Each core has four fabric queues of 8 words with two write ports and one
+8-word cascade queue.
+When both write ports write one queue in the same cycle, the channel 0 word is
+placed first.
+Each queue keeps a count of words not yet claimed.
+A word written at the end of cycle ``t`` counts from cycle ``t + 1``.
+A step claims its words in P0 and the words leave the queue in P1, freeing
+their entries, and the credits are on ``qcredit`` one cycle later (up to two
+a queue each cycle).
+A flush removes every unclaimed word of its queue and returns their credits,
+two a cycle.
+The sender must not flush a queue that an active slot uses.
+
+Results and done
+~~~~~~~~~~~~~~~~
+
+A fabric result of ``LANES`` = 3 or 4 is two words, low half first; at 2 lanes
+one word.
+The outbound FIFO toward the spine sends one word a cycle while it holds
+``res_credit``; the first word of a result that found the FIFO empty is on the
+port in cycle ``t + 9``.
+It then reaches the east port of the cluster in cycle ``t + 12`` when nothing
+competes (station register, merge register, output register).
+The cascade FIFO sends on ``cout_`` in the same way against ``cout_credit``.
+
+Abort
+~~~~~
+
+An abort stops the slot from issuing.
+Steps already issued complete.
+``desc_done`` for the slot pulses ``D + 1`` cycles after the abort was loaded,
+and queue words it had not claimed stay in the queue.
+An abort of a free slot does nothing and gives no pulse.
+
+Arithmetic
+~~~~~~~~~~
+
+The arithmetic is exact as stated here, and the reference model follows it.
+
+BF16 input
+  ``x = (s, e, f)`` with 8 exponent and 7 fraction bits.
+  ``e = 0`` is zero (subnormals are flushed, sign ignored).
+  ``e = 255, f = 0`` is infinity, ``e = 255, f != 0`` is NaN.
+
+Product
+  For finite nonzero inputs the significand is ``P = (128 + fa) * (128 + fb)``
+  (16 bits, ``2^14 <= P < 2^16``) and the product exponent is
+  ``ep = ea + eb`` (2 to 508).
+  Its value is ``P * 2^(ep - 268)``.
+  If either input is zero the product is zero and is not added.
+  NaN times anything, and infinity times zero, is NaN; infinity times a finite
+  nonzero value is infinity with the XOR of the signs.
+
+Internal sum
+  Each lane keeps, for each slot, a sum of FP32 range and precision:
+  a flag (empty, finite, +inf, -inf, NaN), an exponent ``E`` (9 bits) and a
+  34-bit two's complement significand ``S``, with value ``S * 2^(E - 276)``.
+  A sum starts empty.
+  Adding a finite product ``(sign, P, ep)``:
+
+  * to an empty sum: ``E = ep`` and ``S = +-(P * 2^8)``;
+  * otherwise ``E' = max(E, ep)``,
+    ``S' = floor(S / 2^(E'-E)) +- floor(P * 2^8 / 2^(E'-ep))``, the product's
+    magnitude is shifted before its sign is applied, and a shift of 34 or more
+    gives 0 (magnitude) or ``floor`` of ``S`` (the sum).
+
+  The largest term of the sum thus always has 24 significant bits, as in
+  FP32, and with 256 terms at most ``S`` cannot overflow.
+  Zero products change nothing.
+  Special values: NaN plus anything is NaN; +inf and -inf together are NaN;
+  infinity plus a finite value is that infinity.
+
+Rounding to BF16
+  An empty sum, or one with ``S = 0``, gives ``0x0000``.
+  A NaN gives ``0x7FC0``, an infinity ``0x7F80`` or ``0xFF80``.
+  Otherwise let ``M = |S|`` with its top set bit at position ``k``.
+  The biased exponent is ``e = k + E - 149``.
+  The 8-bit significand is ``M`` bits ``k`` to ``k - 7``; it is rounded to
+  nearest, ties to even, on bit ``k - 8`` and the OR of the bits below.
+  A carry out of rounding increments ``e``.
+  ``e >= 255`` gives the signed infinity, and ``e <= 0`` gives ``0x0000``.
+
+The reference model (``model/mti_model.py``) implements exactly this, and the
+testbench compares every result with it.
+
+Sender rules
+------------
+
+The cluster does not reorder or drop a word whose destination has credit, but
+a word without credit blocks its channel.
+A sender keeps to these rules:
+
+#. The words of one operation's queue operands are sent interleaved step by
+   step, so that no queue must fill before another one can drain.
+#. A descriptor is sent only to a core with a free slot, as counted by the
+   sender from the ``desc_done`` results it has seen or from ``BUSY``.
+#. A word may be sent when its queue has no free entry only if every word
+   needed to drain that queue was sent before it.
+   This includes words for the operation that feeds it through the cascade:
+   with core 0 feeding core 1 by cascade, core 0's operand words come first.
+#. A tensor is read by an operation only after the operation that writes it
+   has given its ``desc_done``, which follows its last bank write.
+#. A fabric queue, the cascade input or the cascade output is used by one
+   active operation at a time; a second one is refused at load.
+#. A queue is flushed only when no active slot uses it.
+
+A stall shows in ``BLOCKED``.
+Recovery is to abort the slot (``CMD``), flush its queues and resend.
+
+APB
+---
+
+The APB slave runs on ``pclk`` and passes each transfer to the ``clk`` side by
+a four-phase request and acknowledge handshake through two-flop
+synchronizers.
+The address, data and direction are held stable while the request is up, so
+the ``clk`` side samples them only after its synchronized request.
+``apb_ready`` is low in every access cycle until the acknowledge is back,
+which takes 3 to 6 ``pclk`` cycles.
+A read returns the register value in the ``clk`` cycle of the access.
+An unmapped address, or a write to a read-only register, completes with
+``apb_slverr`` set, and a read of it returns 0.
+While either domain is in reset, ``apb_ready`` stays low.
+
+Scan
+----
+
+Every flop is a mux-D scan flop with an inverting output.
+Chains stay inside one clock domain and are stitched by location after
+placement.
+
+======================  =======  ============================================
+chains                  count    path
+======================  =======  ============================================
+core ``k``, chain ``j``   16     ``scan_in[2k+j]`` to ``scan_out[2k+j]``
+spine ``clk``             2      ``scan_in[16]`` and ``[17]``
+spine ``pclk``            1      ``scan_in[18]``
+======================  =======  ============================================
+
+No chain is longer than about 2,500 flops and none ends on a synchronizer's
+first stage.
+Clock gates have their test enable tied to ``scan_en``.
+
+Floorplan
+---------
+
+Core
+~~~~
+
+First estimate: 26,000 cells at about 0.146 um2 give 3,800 um2, and eight
+SRAMs of 16.72 x 42 um give 5,618 um2.
+Clock tree, taps, repair and hold buffers add about 12%.
+At the required 54% utilization (cells, taps and SRAMs over the core area,
+counted on the final placed design) the core is about 18,500 um2, so we start
+at about 190 x 97 um.
+The SRAMs form one row along the edge away from the spine, in four facing
+pairs (MY and R0), so that each pair's 278 signal pins on one 42 um edge
+face a shared channel of at least 12 um kept free of logic by soft
+blockages.
+The logic sits in the band between the SRAM row and the spine-facing edge:
+queues and results at that edge, descriptor table and picker in the middle,
+lanes under the SRAM row, cascade registers at the west and east edges.
+The core routes on M1 to M5 and its grid ends on M5.
+
+Cluster
+~~~~~~~
+
+Two rows of four cores: the north row R0 with its south edge facing the spine,
+the south row MX so that its pins also face the spine and its cascade pins
+stay on the west and east edges.
+Channels between neighbouring cores are at most 10 um (6 um planned).
+The spine strip between the rows is sized by the spine's logic and global
+routing (24 um planned).
+Fabric in, clock, reset, APB and scan in enter on the west edge near the
+spine's centre line; fabric out and scan out leave on the east edge.
+The cluster routes signals on M1 to M7; M8 and M9 carry power only.
+
+Clock
+-----
+
+``clk`` enters at the west edge and runs on M6 along the spine centre line to
+the root buffer at the cluster's centre.
+The H-tree branches on M6 to the two half-row points, again on M6 to the four
+column points, and on M7 north and south to the clock pin of each core at the
+middle of its spine-facing edge.
+These eight pins are the taps.
+The spine's own flops hang off the four column points and are balanced to the
+cores' internal latency.
+
+===================  ================================================
+budget at SS         plan
+===================  ================================================
+port to root         about 150 ps
+root to taps         about 145 ps, taps within 20 ps of each other
+core internal        about 210 ps
+insertion delay      at most 595 ps
+skew, cluster        at most 100 ps
+===================  ================================================
+
+Clock buffers at both levels are LVT or SLVT, and clock gates are ``ICGx2``
+or larger.
+
+Power
+-----
+
+The core's grid uses M1 and M2 follow-pin rails and M5 straps over the SRAMs'
+M4 supply stripes; its supply pins are its M5 straps.
+The cluster's grid is an M8 and M9 mesh fed from bump sites on M9, joined to
+the cores' straps through M6 and M7.
+Static IR drop is limited to 2.5% per rail: 0.7% inside the core and 1.8% at
+the cluster, with each SRAM counted at 3.5 mW.

@@ -1,0 +1,16 @@
+// Sizes shared by the core and the spine.
+package mti_pkg;
+
+  localparam int LANES = 4;                            // BF16 lanes per core (2 to 4)
+  localparam int VEC_BITS = 16 * LANES;                // one operand vector
+  localparam int WORDS_PER_STEP = (LANES == 2) ? 1 : 2;  // fabric words per vector
+  localparam int WRITE_DEPTH = 8;                      // issue to bank write (D)
+  localparam int QUEUE_DEPTH = 8;
+  localparam int SLOTS = 8;
+  localparam int BANKS = 8;
+  localparam int CORES = 8;
+  localparam int SCAN_CHAINS = 19;
+  localparam int FABRIC_GRANT_DELAY = 64;              // first fin credit after reset
+  localparam int SPINE_GRANT_DELAY = 8;                // spine receivers toward the cores
+
+endpackage
