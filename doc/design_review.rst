@@ -1,0 +1,206 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it and worked concrete cases through it.
+A second set of cases was found later by reading the plan against the
+requirements, and a third set came up while the specification was written.
+Every row below gives the failing case, its severity, the fix now in the
+specification (or the reason for none) and the testbench run or flow run that
+covers it.
+Testbench runs are named by their plusargs (``+test=NAME``).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A full core queue: words bypass the empty ingress buffer, a credit goes
+       west at once, and later words reach the station with nowhere to go.
+       Both channels can take the last credit of one queue in one cycle.
+     - high
+     - Admission at the west end with one credit counter per destination,
+       shared by both channels, channel 0 winning the last credit; a word
+       leaves the ingress buffer and returns a credit west only when admitted.
+     - COVER_R1
+   * - R2
+     - Full-rate pass-through on one channel, with pass-through first at the
+       merge, starves core 5's fabric results and its operation never ends.
+     - high
+     - Pass-through and results alternate at each outbound channel; results
+       rotate among their ten sources.
+     - COVER_R2
+   * - R3
+     - The cascade output of cores 3 and 7 carries no tag or channel, so the
+       merge cannot route the row's result.
+     - medium
+     - ``CASCADE_EXIT0`` and ``CASCADE_EXIT1`` registers give tag and channel.
+     - COVER_R3
+   * - R4
+     - Occupancy falls only at the operand read, so steps issued on
+       consecutive cycles claim the same queue words.
+     - medium
+     - An unclaimed-word count per queue, lowered by the issuing step in P0.
+     - COVER_R4
+   * - R5
+     - ``fakeram_256x64`` has no write mask, so a 32-bit result at 2 lanes
+       destroys the other half of the word.
+     - medium
+     - Vectors occupy whole words; at 2 lanes two results share one write,
+       at 3 lanes a vector is padded.
+     - COVER_R5
+   * - R6
+     - With sender counters reset to 8, a cluster leaving reset sends into a
+       full neighbour, and a neighbour not reset keeps credits for cleared
+       entries.
+     - high
+     - Receiver-granted credits; words arriving in reset dropped and counted;
+       row-wide fabric reset in the integration notes.
+     - COVER_R6
+   * - R7
+     - A busy slot's gated state sees no clock edge during the synchronous
+       reset and issues with stale addresses afterwards.
+     - high
+     - Every clock gate is enabled while its domain's reset is asserted.
+     - COVER_R7
+   * - R8
+     - Operand A words fill a queue while operand B words wait behind them on
+       the same channel; the channel and the row behind it stop.
+     - high
+     - Sender rules in the specification; ``BLOCKED`` shows the destination;
+       ``CMD`` aborts the slot and flushes the queue.
+     - COVER_R8
+   * - R9
+     - Two descriptors for one core launched on consecutive cycles both pick
+       slot 0 from the core's lagging busy output.
+     - high
+     - The station owns a busy mask per core, set at launch and cleared by
+       ``desc_done``; the core refuses a descriptor for a busy slot.
+     - COVER_R9
+   * - R10
+     - Both operands in one bank: the single port serves one address and the
+       result is silently wrong.
+     - medium
+     - Refused at load, slot left free; destination equal to a source bank is
+       legal at a stated lower rate.
+     - COVER_R10
+   * - R11
+     - 278 SRAM pins per facing pair into an 8 um channel need about 150% of
+       the usable M3 and M5 tracks.
+     - high
+     - Channels of at least 12 um under soft blockages; core about 190 um wide.
+     - core global route, overflow in the run record
+   * - R12
+     - 180 x 97 um reaches 54% from synthesized cells alone and 56 to 57%
+       after taps, tree, repair and hold buffers.
+     - medium
+     - Utilization counted on the final placed design; core about 18,500 um2.
+     - floorplan check on the final placement
+   * - R13
+     - RVT clock buffers and ``ICGx1`` give about 670 ps of insertion delay
+       against 595 ps.
+     - medium
+     - LVT or SLVT clock buffers, ``ICGx2`` gates, a 150/145/210 ps budget.
+     - H-tree report on the placed abstract, then after routing
+   * - R14
+     - An 8:1 accumulator select, alignment and add in P5 is about 27 gate
+       levels, against 18 at RVT.
+     - medium
+     - The slot's sum is loaded in P4 and the P5 sum forwarded for
+       consecutive steps of one slot, leaving a 2:1 select in the loop.
+     - placed timing of the accumulate path; COVER_R14
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The east cluster leaves reset and grants its eight credits while the
+       west cluster is still in reset; the grants are lost and the link is
+       dead until the next reset.
+     - high
+     - The fabric receiver's first grant waits 64 cycles after its reset ends;
+       the release stagger between abutting clusters is limited to 48 cycles
+       in the integration notes; both release orders tested.
+     - COVER_S1
+   * - S2
+     - Two active operations share a fabric queue, the cascade input or the
+       cascade output and take each other's words; a reader of a tensor runs
+       before its writer is done and reads old words.
+     - high
+     - A descriptor whose queue, cascade input or cascade output an active
+       slot holds is refused at load; the sender rules order a tensor's reader
+       after its writer's ``desc_done``.
+     - COVER_S2
+   * - S3
+     - A descriptor refused by the core's load checks never runs, so no
+       ``desc_done`` clears the station's busy bit; eight of them fill the
+       mask and block the channel.
+     - high
+     - The core pulses ``desc_done`` for a descriptor refused as bad (not for
+       one refused as busy).
+     - COVER_S3
+   * - S4
+     - Core 0 feeds core 1 by cascade; the sender sends core 1's queue words
+       before core 0's, the ninth has no credit, and neither operation moves
+       again.
+     - high
+     - The sender rules require that a word sent without a free queue entry
+       follows every word needed to drain that queue, including the words of
+       the operation feeding it by cascade.
+     - COVER_S4
+
+Specification review
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Two channels start a descriptor for one core in the same cycle; a
+       single assembly register interleaves their words into two corrupt
+       descriptors.
+     - high
+     - The assembly register is locked to the channel that admitted the first
+       word until the fourth is admitted.
+     - COVER_W1
+   * - W2
+     - An accumulate loop that normalizes and rounds to FP32 after every step
+       cannot close in one cycle, and pipelining it breaks back-to-back steps
+       of one slot.
+     - medium
+     - The internal sum keeps FP32 range and a 24-bit window on its largest
+       term, with ten guard bits of headroom, and is normalized and rounded
+       once per result. This is not an IEEE binary32 sum after every step; the
+       specification states the exact rule and the model follows it.
+     - ``+test=arith`` against the reference model's vectors
+   * - W3
+     - The queue latency is defined at a point inside the core that the
+       testbench may not observe.
+     - low
+     - Measured from the ports: the word completes a waiting operation, which
+       issues in the cycle the word becomes visible, and the specification
+       gives the fixed 12 cycles from issue to the east port.
+     - ``+test=workload``
