@@ -108,7 +108,8 @@ address    name                access  reset     content
                                                  bit 6 (22) head has waited 64 cycles or more,
                                                  5:0 (21:16) its destination code
 0x034      ``ERROR``           RW1C    0         7:0 descriptor refused by core k,
-                                                 8 cascade source refused (core 0 or 4),
+                                                 8 descriptor refused by the station
+                                                 (cascade source on core 0 or 4, or op not 0),
                                                  9 word dropped by its route,
                                                  10 word arrived during reset
 0x038      ``BUSY_LO``         RO      0         busy masks of cores 0 to 3, 8 bits each
