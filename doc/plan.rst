@@ -366,8 +366,8 @@ P3      multiply, first half (partial products, exponent sum, special cases)
 P4      multiply, second half; exponent of the sum; accumulator of the slot
         into the working register
 P5      accumulate (align and add)
-P6      normalize
-P7      round and pack
+P6      magnitude and leading-zero count of the sum
+P7      normalizing shift, round and pack
 P8      write register: bank write, or entry into the outbound FIFO
 ======  =======================================================================
 
