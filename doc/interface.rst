@@ -106,12 +106,14 @@ address    name                access  reset     content
 0x024      ``CASCADE_EXIT1``   RW      0         south row (core 7): 8 channel, 4:0 tag
 0x030      ``BLOCKED``         RO      0         channel 0 in 6:0, channel 1 in 22:16;
                                                  bit 6 (22) head has waited 64 cycles or more,
-                                                 5:0 (21:16) its destination code
+                                                 5:0 (21:16) the destination code of a head
+                                                 that waits now (0 when none waits)
 0x034      ``ERROR``           RW1C    0         7:0 descriptor refused by core k,
                                                  8 descriptor refused by the station
                                                  (cascade source on core 0 or 4, or op not 0),
                                                  9 word dropped by its route,
-                                                 10 word arrived during reset
+                                                 10 word arrived during reset (set in the
+                                                 first cycle after reset)
 0x038      ``BUSY_LO``         RO      0         busy masks of cores 0 to 3, 8 bits each
 0x03C      ``BUSY_HI``         RO      0         busy masks of cores 4 to 7
 0x040      ``DROPS``           RO      0         words dropped by route (16 bits, saturating)

@@ -198,6 +198,10 @@ have words of other sources between them on the channel.
 At each outbound channel the pass-through FIFO and the result sources are
 served in turn: when both are waiting they alternate, and among the result
 sources a round-robin pointer starts after the last source served.
+After reset the pass-through goes first and the pointer starts at core 0.
+A cascade word on ``cout_`` of core 3 or 7 in cycle ``u`` reaches the east
+port in cycle ``u + 2`` when nothing competes, and a core's result word on
+``res_`` in cycle ``u`` in cycle ``u + 3``.
 A word is sent only when the outbound credit counter of its channel is above
 zero.
 With full-rate pass-through on one channel and one result stream on the same
@@ -233,6 +237,8 @@ The spine's internal receivers wait 8 cycles, because the cores leave reset
 two cycles after the spine.
 Grants are one pulse a cycle on a 1-bit credit, and up to two a cycle on the
 2-bit queue credits.
+The four credits of an assembly register return together, when its descriptor
+is launched or refused.
 
 Core
 ----
