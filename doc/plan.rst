@@ -335,6 +335,8 @@ way as a cascade source on cores 0 and 4.
 Load checks
 ~~~~~~~~~~~
 
+The descriptor port is registered at the core's edge, and a descriptor is
+checked and loaded in the next cycle; its slot can issue from the cycle after.
 A descriptor with ``op`` 0 is loaded into its slot when the slot is free and
 the checks below pass.
 Otherwise it is refused, and the core raises ``stat_err`` for one cycle with
@@ -353,9 +355,10 @@ the reason.
   the descriptor was on the port, so that the station's busy mask clears.
 
 A destination bank equal to a source bank is legal.
-Each write to that bank then costs one cycle in which the slot cannot issue
-(see *Bank reservations*), so such an operation with ``LEN = 1`` issues at
-most 7 steps in 8 cycles.
+Each result written to that bank then blocks the read of one later step (see
+*Bank reservations*), so such an operation issues at most ``LEN`` steps in
+``LEN + 1`` cycles: half rate at ``LEN = 1``, where seven steps issue and the
+next seven wait.
 
 Pipeline
 ~~~~~~~~
