@@ -204,3 +204,11 @@ Specification review
        issues in the cycle the word becomes visible, and the specification
        gives the fixed 12 cycles from issue to the east port.
      - ``+test=workload``
+   * - W4
+     - The plan's two chains per core and two ``clk`` chains in the spine hold
+       about 2,950 flops each once the RTL is written (5,913 flops in the
+       core, about 5,700 in the spine), over the limit of about 2,500.
+     - medium
+     - Three chains per core and three ``clk`` chains in the spine, 28 in all;
+       ``scan_in`` and ``scan_out`` widen accordingly.
+     - chain report of each level's stitching; scan shift simulation

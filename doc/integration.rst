@@ -54,9 +54,9 @@ flush through ``CMD``.
 Scan
 ----
 
-Nineteen chains run from ``scan_in`` on the west edge to ``scan_out`` on the
-east edge: two per core (``2k`` and ``2k + 1`` for core ``k``), two for the
-spine's ``clk`` flops (16 and 17) and one for its ``pclk`` flops (18).
+Twenty-eight chains run from ``scan_in`` on the west edge to ``scan_out`` on
+the east edge: three per core (``3k`` to ``3k + 2`` for core ``k``), three for
+the spine's ``clk`` flops (24 to 26) and one for its ``pclk`` flops (27).
 Each chain stays in one clock domain and holds at most about 2,500 flops.
 
 Power

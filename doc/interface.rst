@@ -30,12 +30,12 @@ west   ``apb_rdata``        out    32     read data
 west   ``apb_ready``        out    1      transfer complete
 west   ``apb_slverr``       out    1      transfer refused
 west   ``scan_en``          in     1      scan shift enable
-west   ``scan_in``          in     19     chain inputs
+west   ``scan_in``          in     28     chain inputs
 east   ``foutC_data``       out    32     outbound word, channel C
 east   ``foutC_tag``        out    5      its tag
 east   ``foutC_valid``      out    1      word valid
 east   ``foutC_credit``     in     1      one credit granted by the east receiver
-east   ``scan_out``         out    19     chain outputs
+east   ``scan_out``         out    28     chain outputs
 =====  ===================  =====  =====  ==========================================
 
 A word is transferred in each cycle with ``finC_valid`` (or ``foutC_valid``)
@@ -57,8 +57,8 @@ edge     port                   dir    width  meaning
 south    ``clk``                in     1      clock (tap of the H-tree)
 south    ``rst_n``              in     1      synchronous reset, low active
 south    ``scan_en``            in     1      scan shift enable
-south    ``scan_in``            in     2      chain inputs
-south    ``scan_out``           out    2      chain outputs
+south    ``scan_in``            in     3      chain inputs
+south    ``scan_out``           out    3      chain outputs
 south    ``qinC_valid``         in     1      queue write from channel C (0, 1)
 south    ``qinC_queue``         in     2      fabric queue
 south    ``qinC_data``          in     32     word

@@ -561,16 +561,19 @@ Every flop is a mux-D scan flop with an inverting output.
 Chains stay inside one clock domain and are stitched by location after
 placement.
 
-======================  =======  ============================================
-chains                  count    path
-======================  =======  ============================================
-core ``k``, chain ``j``   16     ``scan_in[2k+j]`` to ``scan_out[2k+j]``
-spine ``clk``             2      ``scan_in[16]`` and ``[17]``
-spine ``pclk``            1      ``scan_in[18]``
-======================  =======  ============================================
+========================  =======  ============================================
+chains                    count    path
+========================  =======  ============================================
+core ``k``, chain ``j``     24     ``scan_in[3k+j]`` to ``scan_out[3k+j]``
+spine ``clk``               3      ``scan_in[24]`` to ``[26]``
+spine ``pclk``              1      ``scan_in[27]``
+========================  =======  ============================================
 
 No chain is longer than about 2,500 flops and none ends on a synchronizer's
 first stage.
+The core holds about 5,900 flops and the spine about 5,700, so the core has
+three chains (about 2,000 flops each) and the spine three on ``clk``; two
+would hold about 2,950 each.
 Clock gates have their test enable tied to ``scan_en``.
 
 Floorplan

@@ -69,11 +69,11 @@ module mti_cluster
 
   // Spine chains are stitched after placement, so their outputs are open here.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [2:0]         spine_scan_in;
+  logic [SPINE_SCAN_CHAINS-1:0] spine_scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign spine_scan_in = scan_in[18:16];
-  assign scan_out[18:16] = 3'b000;
+  assign spine_scan_in = scan_in[SCAN_CHAINS-1:CORES*CORE_SCAN_CHAINS];
+  assign scan_out[SCAN_CHAINS-1:CORES*CORE_SCAN_CHAINS] = '0;
 
   // SPINE
   mti_spine u_spine (
@@ -134,8 +134,8 @@ module mti_cluster
     .clk           (clk),
     .rst_n         (core_rst_n[0]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[1:0]),
-    .scan_out      (scan_out[1:0]),
+    .scan_in       (scan_in[2:0]),
+    .scan_out      (scan_out[2:0]),
     .qin0_valid    (qin0_valid[0]),
     .qin0_queue    (qin0_queue[0]),
     .qin0_data     (qin0_data[0]),
@@ -168,8 +168,8 @@ module mti_cluster
     .clk           (clk),
     .rst_n         (core_rst_n[1]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[3:2]),
-    .scan_out      (scan_out[3:2]),
+    .scan_in       (scan_in[5:3]),
+    .scan_out      (scan_out[5:3]),
     .qin0_valid    (qin0_valid[1]),
     .qin0_queue    (qin0_queue[1]),
     .qin0_data     (qin0_data[1]),
@@ -202,8 +202,8 @@ module mti_cluster
     .clk           (clk),
     .rst_n         (core_rst_n[2]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[5:4]),
-    .scan_out      (scan_out[5:4]),
+    .scan_in       (scan_in[8:6]),
+    .scan_out      (scan_out[8:6]),
     .qin0_valid    (qin0_valid[2]),
     .qin0_queue    (qin0_queue[2]),
     .qin0_data     (qin0_data[2]),
@@ -236,8 +236,8 @@ module mti_cluster
     .clk           (clk),
     .rst_n         (core_rst_n[3]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[7:6]),
-    .scan_out      (scan_out[7:6]),
+    .scan_in       (scan_in[11:9]),
+    .scan_out      (scan_out[11:9]),
     .qin0_valid    (qin0_valid[3]),
     .qin0_queue    (qin0_queue[3]),
     .qin0_data     (qin0_data[3]),
@@ -272,8 +272,8 @@ module mti_cluster
     .clk           (clk),
     .rst_n         (core_rst_n[4]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[9:8]),
-    .scan_out      (scan_out[9:8]),
+    .scan_in       (scan_in[14:12]),
+    .scan_out      (scan_out[14:12]),
     .qin0_valid    (qin0_valid[4]),
     .qin0_queue    (qin0_queue[4]),
     .qin0_data     (qin0_data[4]),
@@ -306,8 +306,8 @@ module mti_cluster
     .clk           (clk),
     .rst_n         (core_rst_n[5]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[11:10]),
-    .scan_out      (scan_out[11:10]),
+    .scan_in       (scan_in[17:15]),
+    .scan_out      (scan_out[17:15]),
     .qin0_valid    (qin0_valid[5]),
     .qin0_queue    (qin0_queue[5]),
     .qin0_data     (qin0_data[5]),
@@ -340,8 +340,8 @@ module mti_cluster
     .clk           (clk),
     .rst_n         (core_rst_n[6]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[13:12]),
-    .scan_out      (scan_out[13:12]),
+    .scan_in       (scan_in[20:18]),
+    .scan_out      (scan_out[20:18]),
     .qin0_valid    (qin0_valid[6]),
     .qin0_queue    (qin0_queue[6]),
     .qin0_data     (qin0_data[6]),
@@ -374,8 +374,8 @@ module mti_cluster
     .clk           (clk),
     .rst_n         (core_rst_n[7]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[15:14]),
-    .scan_out      (scan_out[15:14]),
+    .scan_in       (scan_in[23:21]),
+    .scan_out      (scan_out[23:21]),
     .qin0_valid    (qin0_valid[7]),
     .qin0_queue    (qin0_queue[7]),
     .qin0_data     (qin0_data[7]),

@@ -9,7 +9,9 @@ package mti_pkg;
   localparam int SLOTS = 8;
   localparam int BANKS = 8;
   localparam int CORES = 8;
-  localparam int SCAN_CHAINS = 19;
+  localparam int CORE_SCAN_CHAINS = 3;                // about 2,000 flops each
+  localparam int SPINE_SCAN_CHAINS = 4;               // three on clk, one on pclk
+  localparam int SCAN_CHAINS = CORES * CORE_SCAN_CHAINS + SPINE_SCAN_CHAINS;
   localparam int FABRIC_GRANT_DELAY = 64;              // first fin credit after reset
   localparam int SPINE_GRANT_DELAY = 8;                // spine receivers toward the cores
 

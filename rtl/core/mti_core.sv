@@ -5,8 +5,8 @@ module mti_core
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [1:0]   scan_in,
-  output logic [1:0]   scan_out,
+  input  logic [CORE_SCAN_CHAINS-1:0] scan_in,
+  output logic [CORE_SCAN_CHAINS-1:0] scan_out,
 
   // QUEUE WRITES
   input  logic         qin0_valid,
@@ -60,7 +60,7 @@ module mti_core
   logic unused_scan_in;
 
   assign unused_scan_in = ^scan_in;
-  assign scan_out = 2'b00;
+  assign scan_out = '0;
 
   // SLOTS
   logic [SLOTS-1:0]       grant;

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module mti_xcheck_tb;
 
-  localparam int CHAINS = 19;
+  localparam int CHAINS = mti_pkg::SCAN_CHAINS;
   localparam int RESET_CYCLES = 16;
   localparam int CHECK_CYCLES = 400;
 
