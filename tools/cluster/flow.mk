@@ -1,0 +1,10 @@
+# SYNTHESIS
+# The cluster's netlist, with the hardened core as a cell of its slow view.
+CLUSTER_SYNTH_INPUTS := tools/cluster/synth.tcl $(sort $(wildcard rtl/common/*.sv rtl/cluster/*.sv)) \
+  rtl/core/mti_core.sv constraints/cluster_func.sdc
+
+define run_cluster_synthesis
+	mkdir -p $(1)
+	gatesyn tools/cluster/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
+	grep -h "FLOW-040\|FLOW-046\|PROOF-001" $(1)/synth.log || true
+endef
