@@ -3,7 +3,6 @@
 module mti_xcheck_tb;
 
   localparam int CHAINS = mti_pkg::SCAN_CHAINS;
-  localparam int RESET_CYCLES = 16;
   localparam int CHECK_CYCLES = 400;
 
   logic clk = 1'b0;
@@ -53,29 +52,35 @@ module mti_xcheck_tb;
   endfunction
 
   int errors = 0;
+  bit checking = 1'b0;
+
+  // Both resets are held together for 8 pclk cycles (75 clk cycles, more than
+  // the 16 that rst_n needs); the check starts once both synchronizers and the
+  // reset tree have acted, still inside reset, and runs on after release.
+  always @(negedge clk) begin
+    if (checking && unknown_control()) begin
+      errors++;
+      if (errors <= 5) begin
+        $display("XCHECK unknown control output at %0t (rst_n %b presetn %b): credit %b%b valid %b%b ready %b slverr %b",
+                 $time, rst_n, presetn, fin1_credit, fin0_credit, fout1_valid, fout0_valid, apb_ready, apb_slverr);
+      end
+    end
+  end
 
   initial begin
-    repeat (RESET_CYCLES) @(posedge clk);
-    @(posedge pclk);
-    repeat (8) @(posedge pclk);
+    repeat (5) @(posedge pclk);
+    checking = 1'b1;
+    repeat (3) @(posedge pclk);
     @(negedge clk);
     rst_n = 1'b1;
     @(negedge pclk);
     presetn = 1'b1;
-    repeat (CHECK_CYCLES) begin
-      @(negedge clk);
-      if (unknown_control()) begin
-        errors++;
-        if (errors <= 5) begin
-          $display("XCHECK unknown control output at %0t: credit %b%b valid %b%b ready %b slverr %b",
-                   $time, fin1_credit, fin0_credit, fout1_valid, fout0_valid, apb_ready, apb_slverr);
-        end
-      end
-    end
+    repeat (CHECK_CYCLES) @(negedge clk);
+    checking = 1'b0;
     if (errors != 0) begin
       $error("XCHECK FAIL: %0d cycles with an unknown control output", errors);
     end else begin
-      $display("XCHECK PASS: %0d cycles after reset, every control output known", CHECK_CYCLES);
+      $display("XCHECK PASS: from the sixth pclk cycle of reset to %0d cycles after it, every control output known", CHECK_CYCLES);
     end
     $finish;
   end

@@ -1,0 +1,78 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+
+THREADS ?= 8
+SIGNOFF := signoff run -j $(THREADS)
+
+.PHONY: all check ci lint model cases bench mutants coverage \
+  core core-place cluster cluster-place htree views early floorplan-check \
+  signoff signoff-core signoff-cluster clean
+
+all: core cluster views
+
+# RTL AND MODEL
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("designs/cluster.json"))["files"]))') \
+	  tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv --top-module mti_cluster
+
+model:
+	python3 model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
+	git diff --exit-code tests/cases
+
+# SIMULATION
+bench:
+	$(SIGNOFF) signoff/core.toml --only lock,design,bench --out build/signoff/core.bench
+	$(SIGNOFF) signoff/cluster.toml --only lock,design,bench --out build/signoff/cluster.bench
+
+mutants:
+	$(SIGNOFF) signoff/core.toml --only mutants --out build/signoff/core.mutants
+	$(SIGNOFF) signoff/cluster.toml --only mutants --out build/signoff/cluster.mutants
+
+coverage:
+	$(SIGNOFF) signoff/cluster.toml --only coverage --out build/signoff/cluster.coverage
+
+# LAYOUT
+core:
+	$(MAKE) -f flow/core/Makefile final abstract
+
+core-place:
+	$(MAKE) -f flow/core/Makefile place
+
+cluster: core
+	$(MAKE) -f flow/cluster/Makefile final
+
+cluster-place: core
+	$(MAKE) -f flow/cluster/Makefile place
+
+htree: core
+	$(MAKE) -f flow/cluster/Makefile htree
+
+views: core cluster
+	scripts/collect_views.sh build/views
+
+early: def-core-place
+	$(SIGNOFF) signoff/core.toml --early build/core/results/asap7/core/base/3_place.def
+	$(SIGNOFF) signoff/cluster.toml --early build/cluster/synth/mti_cluster.v
+
+floorplan-check:
+	python3 scripts/check_floorplan.py core build/core/results/asap7/core/base/3_place.def \
+	  flow/core/config.mk build/core/reports/asap7/core/base/scan_chains.txt
+
+clean:
+	rm -rf build/core build/cluster build/signoff build/views build/xcheck
+
+include tools/checks.mk
+
+# CONTINUOUS INTEGRATION
+ci: lint model cases bench mutants xcheck core-place eqcheck-core early floorplan-check
+
+check: ci
+
+# SIGN-OFF
+signoff: all
+	$(SIGNOFF) signoff/core.toml
+	$(SIGNOFF) signoff/cluster.toml

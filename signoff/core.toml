@@ -1,0 +1,48 @@
+include = "signoff/core.limits.toml"
+design = "designs/core.json"
+
+[files]
+synth = "build/core/synth/mti_core.v"
+def = "build/core/results/asap7/core/base/6_final.def"
+gds = "build/core/results/asap7/core/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/core_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# PORT BUDGETS
+# Derived in the specification (Core port budgets) from the spine and
+# cascade paths; every port is registered at the core's edge.
+[[timing.port]]
+name = "*"
+input_ns = [-0.02, 0.53]
+output_ns = [0.0, 0.53]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [-0.02, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]", "desc_data[72]", "desc_data[73]", "desc_data[74]", "desc_data[75]", "desc_data[76]", "desc_data[77]", "desc_data[78]", "desc_data[79]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"]
+reason = "reserved descriptor bits, ignored by the specification's descriptor format"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
