@@ -635,6 +635,45 @@ skew, cluster        at most 100 ps
 Clock buffers at both levels are LVT or SLVT, and clock gates are ``ICGx2``
 or larger.
 
+Core port budgets
+-----------------
+
+Every ``clk`` port of the core is registered right at its edge, so we give
+all of them one inside share: 504.7 ps of the 1034.7 ps that remain of the
+1066.7 ps period after the 32 ps setup uncertainty.
+The other 530 ps are the port's input or output delay, counted from the
+mean clock arrival at the core's registers.
+On a cascade link both ends are cores, and their mean arrivals differ by at
+most the 20 ps that the taps are allowed, so 504.7 ps in the sending core,
+20 ps of tap spread, about 5 ps of wire across the 6 um channel and 504.7 ps
+in the receiving core fit in one cycle.
+On a spine link the spine's flops can sit anywhere inside the cluster's
+100 ps skew, so the spine keeps 430 ps for its station register, its wires
+across the strip and its setup.
+For hold, a sender's output does not change before its own mean arrival
+(output delay 0 at the minimum), and a receiver takes data up to 20 ps ahead
+of its own mean arrival (input delay -20 ps), which covers the tap spread.
+Any further offset between the spine's flops and a core's taps is the
+spine's to pad, because its own tree decides that offset.
+In the shift mode the scan ports take 40% of the 10 ns shift period on each
+side, and all other ports keep their functional budgets.
+
+==================  =========================================  ======  =========  ==========  ===========
+link                core ports                                 side    delay max  delay min   outside share
+==================  =========================================  ======  =========  ==========  ===========
+spine to core       ``rst_n``, ``qin*``, ``desc_valid``,       input   530 ps     -20 ps      100 ps skew, 430 ps spine
+                    ``desc_slot``, ``desc_data``,
+                    ``res_credit``
+core to spine       ``qcredit``, ``desc_done``, ``res_*``      output  530 ps     0 ps        100 ps skew, 430 ps spine
+                    (but ``res_credit``), ``stat_*``
+cascade in          ``cin_valid``, ``cin_data``,               input   530 ps     -20 ps      504.7 ps core, 20 ps taps, 5 ps wire
+                    ``cout_credit``
+cascade out         ``cout_valid``, ``cout_data``,             output  530 ps     0 ps        504.7 ps core, 20 ps taps, 5 ps wire
+                    ``cin_credit``
+scan, functional    ``scan_in``, ``scan_out``                  both    530 ps     -20 ps, 0   as the spine links
+scan, shift         ``scan_in``, ``scan_out``                  both    4000 ps    -20 ps, 0   tester, 40% of 10 ns
+==================  =========================================  ======  =========  ==========  ===========
+
 Power
 -----
 
