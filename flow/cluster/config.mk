@@ -1,0 +1,65 @@
+CLUSTER_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(CLUSTER_DIR)/../..)
+export CLUSTER_BUILD ?= $(PROJECT_DIR)/build/cluster
+
+# DESIGN
+export DESIGN_NAME = mti_cluster
+export DESIGN_NICKNAME = cluster
+export PLATFORM = asap7
+export WORK_HOME ?= $(CLUSTER_BUILD)
+
+# CORE ABSTRACT
+CORE_VIEWS ?= $(CLUSTER_BUILD)/core_views
+export CORE_LEF ?= $(CORE_VIEWS)/mti_core.lef
+export CORE_LIB_SLOW ?= $(CORE_VIEWS)/mti_core_slow.lib
+export CORE_LIB_FAST ?= $(CORE_VIEWS)/mti_core_fast.lib
+export ADDITIONAL_LEFS = $(CORE_LEF)
+export ADDITIONAL_LIBS = $(CORE_LIB_SLOW)
+
+# CORNERS
+# Flops and clock buffers take the first threshold voltage named.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CORE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CORE_LIB_FAST)
+
+# CONSTRAINTS
+export SDC_FILE = $(PROJECT_DIR)/constraints/cluster_func.sdc
+export CLUSTER_SDC = $(SDC_FILE)
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES ?= $(CLUSTER_BUILD)/synth/mti_cluster.v
+
+# FLOORPLAN
+FLOORPLAN_DIR = $(CLUSTER_BUILD)/floorplan
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/footprint.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(CLUSTER_DIR)/pdn.tcl
+export POST_PDN_TCL = $(CLUSTER_DIR)/bumps.tcl
+export FASTROUTE_TCL = $(CLUSTER_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POST_FLOORPLAN_TCL = $(CLUSTER_DIR)/post_floorplan.tcl
+
+# PLACEMENT
+# The spine rows are less than a quarter full, so the density is set about
+# twice that, to keep each unit's cells together.
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/post_global_place.tcl
+
+# CLOCK TREE
+# The H-tree replaces the flow's tree step: make place, then make htree, and
+# the later stages start from the database it writes.
+export HOLD_SLACK_MARGIN = 10
+
+.PHONY: htree
+htree:
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(OPENROAD_CMD) -no_splash $(CLUSTER_DIR)/htree.tcl > $(LOG_DIR)/4_1_htree.log 2>&1 \
+	  || (tail -40 $(LOG_DIR)/4_1_htree.log; exit 1)
+	cat $(REPORTS_DIR)/4_htree.rpt

@@ -1,0 +1,4 @@
+source $::env(PROJECT_DIR)/flow/cluster/scan_stitch.tcl
+
+source $::env(PROJECT_DIR)/flow/common/sdc_check.tcl
+check_constrained $::env(REPORTS_DIR)/3_constraints.rpt
