@@ -513,6 +513,35 @@ Rounding to BF16
 The reference model (``model/mti_model.py``) implements exactly this, and the
 testbench compares every result with it.
 
+Measured figures
+----------------
+
+The testbench measures three figures and prints each as a ``FIGURE`` line.
+
+``mac_rate_permille``
+  Lane multiply-adds per lane per cycle, in thousandths, over the steady
+  window of the sustained workload, in which all eight cores run bank-fed
+  operations back to back.
+  The window is bounded by two ``PERF_CTRL`` snapshots, so
+  ``1000 * (steps at the second - steps at the first) / (8 * cycles between
+  them)``.
+  The target is 1000: one multiply-add per lane per cycle in every core.
+
+``pass_latency_cycles``
+  The worst over the run of the cycle in which a pass-through word is first
+  valid on the east port minus the cycle in which it was valid on the west
+  port, with credits available and no competing traffic. The target is 5.
+
+``queue_latency_cycles``
+  The worst over the run of the cycle in which a word is first visible in a
+  core's queue minus the cycle in which it was valid on the west port.
+  A word is visible when the picker can issue a step with it.
+  The testbench cannot look inside the core, so it sends the word that
+  completes the operands of a waiting operation with ``LEN = 1`` and a fabric
+  result; that step issues in the cycle the word becomes visible, and its
+  first result word reaches the east port 12 cycles later when nothing
+  competes (see *Results and done*). The target is 4.
+
 Sender rules
 ------------
 

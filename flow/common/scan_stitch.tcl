@@ -25,19 +25,38 @@ set size [expr {([llength $flops] + $chains - 1) / $chains}]
 # The tie cell that holds a scan output low in the RTL gives way to the
 # chain: its load pin, on the port or on the port's buffer, takes the last
 # flop's output, and the tie cell goes.
+# A port reached straight from the chain gets a buffer of its own, since
+# every switching port needs one.
+proc connect_port_buffered {name net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  lassign $::env(MIN_BUF_CELL_AND_PORTS) cell_name in_pin out_pin
+  set index [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell_name] "${index}_buffer"]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block "${index}_port"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm $in_pin] connect $net
+  [$buffer findITerm $out_pin] connect $port_net
+}
+
 proc drive_scan_out {name net} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $name] getNet]
   set driver [$port_net getFirstOutput]
   if {$driver eq "NULL"} {
-    [$block findBTerm $name] disconnect
-    [$block findBTerm $name] connect $net
+    connect_port_buffered $name $net
+    if {[llength [$port_net getITerms]] == 0} {
+      odb::dbNet_destroy $port_net
+    }
     return
   }
   set cell [$driver getInst]
   if {[string match TIE* [[$cell getMaster] getName]]} {
-    [$block findBTerm $name] disconnect
-    [$block findBTerm $name] connect $net
+    connect_port_buffered $name $net
   } else {
     foreach iterm [$cell getITerms] {
       if {[$iterm isInputSignal]} { set input $iterm }

@@ -1,0 +1,58 @@
+include = ["signoff/cluster.limits.toml", "signoff/cluster_bumps.toml"]
+design = "designs/cluster.json"
+patience = 3
+
+[files]
+synth = "build/cluster/synth/mti_cluster.v"
+def = "build/cluster/results/asap7/cluster/base/6_final.def"
+gds = "build/cluster/results/asap7/cluster/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cluster_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "mti_core"
+lef = "build/cluster/core_views/mti_core.lef"
+gds = "build/cluster/core_views/mti_core.gds"
+lib = { slow = "build/cluster/core_views/mti_core_slow.lib", typical = "build/cluster/core_views/mti_core_typical.lib", fast = "build/cluster/core_views/mti_core_fast.lib" }
+report = "build/signoff/core/report.json"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the spine's scan flops are swapped in after the floorplan and its chains stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous at the pin; two-flop synchronizer in spine_reset, then a registered reset tree"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "asynchronous at the pin; synchronized into pclk and, for RESET_DROPS, into clk"
+
+# ALLOWED
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "byte offset inside a 32-bit register; the interface ignores address bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "no register of the interface has a writable bit above bit 10"
