@@ -6,6 +6,7 @@ SIGNOFF := signoff run -j $(THREADS)
 
 .PHONY: all check ci lint model cases bench mutants coverage \
   core core-place cluster cluster-place htree views early floorplan-check \
+  floorplan-check-final floorplan-faults scan-shift scan-faults \
   signoff signoff-core signoff-cluster clean
 
 all: core cluster views
@@ -58,9 +59,23 @@ early: def-core-place
 	$(SIGNOFF) signoff/core.toml --early build/core/results/asap7/core/base/3_place.def
 	$(SIGNOFF) signoff/cluster.toml --early build/cluster/synth/mti_cluster.v
 
-floorplan-check:
-	python3 scripts/check_floorplan.py core build/core/results/asap7/core/base/3_place.def \
-	  flow/core/config.mk build/core/reports/asap7/core/base/scan_chains.txt
+CORE_RESULTS := build/core/results/asap7/core/base
+CORE_CHAINS := build/core/reports/asap7/core/base/scan_chains.txt
+
+floorplan-check: def-core-place
+	python3 scripts/check_floorplan.py core $(CORE_RESULTS)/3_place.def flow/core/config.mk $(CORE_CHAINS)
+
+floorplan-check-final: core
+	python3 scripts/check_floorplan.py core $(CORE_RESULTS)/6_final.def flow/core/config.mk $(CORE_CHAINS)
+
+floorplan-faults: core
+	python3 tests/floorplan_faults.py
+
+scan-shift: core
+	python3 scripts/scan_shift.py $(CORE_RESULTS)/6_final.v $(CORE_CHAINS) build/checks/scan --threads 4
+
+scan-faults: core
+	python3 tests/scan/scan_faults.py
 
 clean:
 	rm -rf build/core build/cluster build/signoff build/views build/xcheck
