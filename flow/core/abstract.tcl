@@ -15,11 +15,11 @@ read_sdc $::env(ABSTRACT_SDC)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model $::env(RESULTS_DIR)/mti_core_$corner.lib
+write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
 # LEF, NETLIST, SPEF
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/mti_core.lef
-  write_verilog $::env(RESULTS_DIR)/mti_core.v
-  file copy -force $::env(RESULTS_DIR)/6_final.spef $::env(RESULTS_DIR)/mti_core.spef
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_verilog $::env(RESULTS_DIR)/$::env(DESIGN_NAME).v
+  file copy -force $::env(RESULTS_DIR)/6_final.spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
 }

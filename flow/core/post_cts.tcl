@@ -2,7 +2,8 @@
 # Each SRAM gets a buffer of its own, driven from the input of the leaf
 # buffer of the main register tree nearest its clock pin, so that it sits at
 # the depth of the flops without loading their leaf net. Leaves behind a clock
-# gate are left out: their clock stops with the gate.
+# gate are left out: their clock stops with the gate. The buffer's size is
+# chosen below, with the rest of the tree.
 set block [ord::get_db_block]
 
 proc tree_root {net} {
@@ -60,14 +61,102 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 utl::info FLW 172 "$count SRAM clock pins on buffers of their own beside the register tree's leaves"
+detailed_placement
 
-# TIMING WITH THE TREE
-# The SDC is read again so that the port budgets count from the registers'
-# mean clock arrival, then setup and hold are repaired and the new cells
-# legalized.
+# LATENCY MATCHING
+# The tree builder balances the gated branches against the free ones only
+# coarsely, and the SRAM buffers load the nets they hang on. Going down the
+# tree from the root, each buffer and clock gate takes the size that brings
+# the mean late arrival at the registers and SRAMs below it nearest the mean
+# over all of them. A size is taken only while the edges at its own loads
+# stay within 45 ps at the slow corner, and clock gates stay ICGx2 or larger.
 set ::clock_tree_built 1
 read_sdc $::env(CORE_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+proc clock_cone {net level} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output Y
+    } elseif {[string match ICG* $master]} {
+      set output GCLK
+    } else {
+      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      continue
+    }
+    set output_net [[$inst findITerm $output] getNet]
+    set loads [lmap load [$output_net getITerms] {
+      if {![$load isInputSignal]} continue
+      get_pins [[$load getInst] getName]/[[$load getMTerm] getName]
+    }]
+    set below [clock_cone $output_net [expr {$level + 1}]]
+    lappend ::tree_nodes [list $level $inst $loads $below]
+    lappend sinks {*}$below
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+proc worst_slew {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]
+}
+
+set ::tree_nodes {}
+set clock_sinks [clock_cone [[$block findBTerm clk] getNet] 0]
+set target [mean_arrival $clock_sinks]
+set buffer_sizes [lmap size {2 3 4 5 6f 8 10 12 12f 16f} { string cat BUFx $size _ASAP7_75t_SL }]
+set gate_sizes [lmap size {2 3 4 5} { string cat ICGx $size _ASAP7_75t_R }]
+set resized 0
+foreach pass {1 2} {
+  foreach node [lsort -integer -index 0 $::tree_nodes] {
+    lassign $node level inst loads pins
+    if {$level == 0} continue
+    set start [[$inst getMaster] getName]
+    set best $start
+    set best_miss [expr {abs([mean_arrival $pins] - $target)}]
+    if {$best_miss < 2.0} continue
+    set slew_limit [expr {max(45.0, [worst_slew $loads])}]
+    set sizes [expr {[string match ICG* $start] ? $gate_sizes : $buffer_sizes}]
+    foreach size $sizes {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      if {[worst_slew $loads] > $slew_limit} continue
+      set miss [expr {abs([mean_arrival $pins] - $target)}]
+      if {$miss < $best_miss} {
+        set best $size
+        set best_miss $miss
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $start} {
+      incr resized
+    }
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+read_sdc $::env(CORE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals [lmap pin $clock_sinks { get_property $pin arrival_max_rise }]
+utl::info FLW 173 [format "%d clock cells resized: late arrivals %.1f to %.1f ps about a mean of %.1f" \
+  $resized [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+
+# TIMING WITH THE TREE
+# The SDC was read again above, once the tree was final, so that the port
+# budgets count from the registers' mean clock arrival. Setup and hold are
+# repaired now and the new cells legalized.
 repair_timing_helper
 detailed_placement
 check_placement -verbose

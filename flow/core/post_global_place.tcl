@@ -1,3 +1,8 @@
+# The stitcher buffers scan outputs with the platform's smallest buffer,
+# which the placement step takes out of the environment.
+if {![info exists ::env(MIN_BUF_CELL_AND_PORTS)]} {
+  set ::env(MIN_BUF_CELL_AND_PORTS) $::env(SCAN_PORT_BUFFER)
+}
 source $::env(CORE_ROOT)/flow/common/scan_stitch.tcl
 
 source $::env(CORE_ROOT)/flow/common/sdc_check.tcl
