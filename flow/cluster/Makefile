@@ -18,25 +18,36 @@ CORE_VIEWS ?= $(BUILD)/core_views
 CORE_LEF ?= $(CORE_VIEWS)/mti_core.lef
 CORE_LIB_SLOW ?= $(CORE_VIEWS)/mti_core_slow.lib
 CORE_LIB_FAST ?= $(CORE_VIEWS)/mti_core_fast.lib
+CORE_LIB_TYPICAL ?= $(CORE_VIEWS)/mti_core_typical.lib
+CORE_GDS ?= $(CORE_VIEWS)/mti_core.gds
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/cluster/config.mk) WORK_HOME=$(abspath $(BUILD)) \
-  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=4 \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=8 \
   CORE_LEF=$(abspath $(CORE_LEF)) CORE_LIB_SLOW=$(abspath $(CORE_LIB_SLOW)) \
-  CORE_LIB_FAST=$(abspath $(CORE_LIB_FAST)) \
+  CORE_LIB_FAST=$(abspath $(CORE_LIB_FAST)) CORE_LIB_TYPICAL=$(abspath $(CORE_LIB_TYPICAL)) \
+  CORE_GDS=$(abspath $(CORE_GDS)) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
   $(ORFS_TOOL_VARS)
 
-.PHONY: views synth floorplan place htree grt clean
+.PHONY: views synth floorplan place htree grt route final abstract clean
+views: $(CORE_LEF) $(CORE_LIB_SLOW) $(CORE_LIB_TYPICAL) $(CORE_LIB_FAST) $(CORE_GDS)
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 htree: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb abstract
+abstract: $(RESULTS)/mti_cluster.lef
 
-views:
+$(CORE_VIEWS)/mti_core.gds: $(CORE_RESULTS)/6_final.gds
 	mkdir -p $(CORE_VIEWS)
-	cp $(CORE_RESULTS)/mti_core.lef $(CORE_RESULTS)/mti_core_slow.lib $(CORE_RESULTS)/mti_core_fast.lib $(CORE_VIEWS)/
+	cp $< $@
+
+$(CORE_VIEWS)/%: $(CORE_RESULTS)/%
+	mkdir -p $(CORE_VIEWS)
+	cp $< $@
 
 # SYNTHESIS
 $(NETLIST): $(CLUSTER_SYNTH_INPUTS) $(CORE_LIB_SLOW)
@@ -61,12 +72,33 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/cluster/post_global_plac
 	$(ORFS) do-place
 
 # CLOCK TREE
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cluster/htree.tcl constraints/cluster_func.sdc
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cluster/htree.tcl flow/cluster/clock_report.tcl \
+    flow/cluster/fastroute.tcl constraints/cluster_func.sdc
 	$(ORFS) htree do-4_cts
 
 # GLOBAL ROUTE
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/cluster/fastroute.tcl
 	$(ORFS) do-5_1_grt
+
+# DETAILED ROUTE AND FILL
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# REPORTS AND GDS
+# The eight cores are merged from the core's own GDS.
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(CORE_GDS) flow/cluster/pre_final_report.tcl \
+    flow/cluster/post_final_report.tcl flow/cluster/clock_report.tcl
+	$(ORFS) do-finish do-gds
+
+# HAND-OFF VIEWS
+# The core's script writes them, each corner's Liberty in a session of its
+# own and from the SDC without its driving cells.
+$(RESULTS)/mti_cluster.lef: $(RESULTS)/6_final.odb flow/core/abstract.tcl constraints/cluster_func.sdc
+	grep -v set_driving_cell constraints/cluster_func.sdc > $(BUILD)/abstract_func.sdc
+	for corner in slow typical fast; do \
+	  $(ORFS) ABSTRACT_CORNER=$$corner ABSTRACT_SDC=$(abspath $(BUILD)/abstract_func.sdc) \
+	    CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/core/abstract.tcl) || exit 1; \
+	done
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(SYNTH_DIR) $(FLOORPLAN_DIR)

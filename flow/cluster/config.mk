@@ -15,6 +15,8 @@ export CORE_LIB_SLOW ?= $(CORE_VIEWS)/mti_core_slow.lib
 export CORE_LIB_FAST ?= $(CORE_VIEWS)/mti_core_fast.lib
 export ADDITIONAL_LEFS = $(CORE_LEF)
 export ADDITIONAL_LIBS = $(CORE_LIB_SLOW)
+export CORE_GDS ?= $(CORE_VIEWS)/mti_core.gds
+export ADDITIONAL_GDS = $(CORE_GDS)
 
 # CORNERS
 # Flops and clock buffers take the first threshold voltage named.
@@ -23,6 +25,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CORE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CORE_LIB_FAST)
+# Typical only for the abstract's third view.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(CORE_LIB_TYPICAL)
 
 # CONSTRAINTS
 export SDC_FILE = $(PROJECT_DIR)/constraints/cluster_func.sdc
@@ -56,6 +60,12 @@ export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/post_global_place.tcl
 # The H-tree replaces the flow's tree step: make place, then make htree, and
 # the later stages start from the database it writes.
 export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis. The routed tree is reported from the extracted wires.
+export PRE_FINAL_REPORT_TCL = $(CLUSTER_DIR)/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(CLUSTER_DIR)/post_final_report.tcl
 
 .PHONY: htree
 htree:

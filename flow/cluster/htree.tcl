@@ -7,6 +7,7 @@ set_wire_rc -clock -layer M6
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source $::env(PROJECT_DIR)/flow/cluster/clock_report.tcl
 
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -25,14 +26,6 @@ proc tree_buffer {name master x y input} {
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
-}
-
-proc late_arrival {pin} {
-  get_property [get_pins $pin] arrival_max_rise
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
 # TREE POINTS
@@ -167,28 +160,6 @@ detailed_placement
 estimate_parasitics -placement
 
 # CORE LATENCY
-# The core's slow view gives the earliest and latest arrival at its
-# registers after its clock pin (min and max_clock_tree_path), as tables of
-# the pin's slew.
-proc clock_tree_path {kind slew} {
-  set file [open $::env(CORE_LIB_SLOW)]
-  set text [read $file]
-  close $file
-  set arc [string map [list KIND $kind] {timing_type\s*:\s*KIND_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)}]
-  if {![regexp $arc $text -> template values]} {
-    error "no ${kind}_clock_tree_path in $::env(CORE_LIB_SLOW)"
-  }
-  regexp [string map [list NAME $template] {lu_table_template\(NAME\)\s*\{[^\}]*index_1\("([^"]*)"\)}] $text -> index
-  set slews [split $index ,]
-  set delays [split $values ,]
-  for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
-  set x0 [lindex $slews [expr {$i - 1}]]
-  set x1 [lindex $slews $i]
-  set y0 [lindex $delays [expr {$i - 1}]]
-  set y1 [lindex $delays $i]
-  expr {$y0 + ($y1 - $y0) * (min($slew, $x1) - $x0) / ($x1 - $x0)}
-}
-
 set tap_slew [mean [lmap pin $tap_pins { get_property [get_pins $pin] slew_max_rise }]]
 set core_early [clock_tree_path min $tap_slew]
 set core_late [clock_tree_path max $tap_slew]
@@ -242,6 +213,7 @@ for {set column 0} {$column < 4} {incr column} {
   }
   lappend delay_stages $stages
 }
+puts "delay stages of the spine columns: $delay_stages"
 foreach inst [$block getInsts] {
   if {[string match clk_spine_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
@@ -250,6 +222,47 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# TAP BALANCE
+# The trunk's wires go round the spine's own wiring, which the placement
+# estimate does not see, so the taps are timed again on global routes. Each
+# half-row buffer, then each column buffer, takes the size that brings the
+# mean arrival at its taps nearest the mean over all eight, in two rounds,
+# since a column buffer's size also loads its half-row net.
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set target [mean [lmap pin $tap_pins { late_arrival $pin }]]
+set trunk_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+                 BUFx24_ASAP7_75t_L}
+set groups {}
+foreach half {0 1} {
+  set cores [list [expr {2 * $half}] [expr {2 * $half + 1}] [expr {2 * $half + 4}] [expr {2 * $half + 5}]]
+  lappend groups clk_half_$half $cores
+}
+for {set column 0} {$column < 4} {incr column} {
+  lappend groups clk_column_$column [list $column [expr {$column + 4}]]
+}
+foreach {name cores} [concat $groups $groups] {
+  set inst [$block findInst $name]
+  unset_dont_touch [get_cells $name]
+  set pins [lmap core $cores { string cat u_core $core /clk }]
+  set best [[$inst getMaster] getName]
+  set best_miss [expr {abs([mean [lmap pin $pins { late_arrival $pin }]] - $target)}]
+  foreach size $trunk_sizes {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    set miss [expr {abs([mean [lmap pin $pins { late_arrival $pin }]] - $target)}]
+    if {$miss < $best_miss} {
+      set best $size
+      set best_miss $miss
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  set_dont_touch [get_cells $name]
+  puts [format "%s: %s, taps %.1f ps from the mean" $name $best $best_miss]
+}
+set tap_arrivals [lmap pin $tap_pins { late_arrival $pin }]
+puts [format "taps on global routes: %.1f to %.1f ps" [tcl::mathfunc::min {*}$tap_arrivals] [tcl::mathfunc::max {*}$tap_arrivals]]
 
 # TIMING AFTER THE TREE
 # Port budgets follow the tree's mean arrival, so the constraints are read
@@ -263,35 +276,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # TREE REPORT
-set tap_arrivals [lmap pin $tap_pins { late_arrival $pin }]
-set root_arrival [late_arrival clk_root/Y]
-set late_arrivals [lmap arrival $tap_arrivals { expr {$arrival + $core_late} }]
-set early_arrivals [lmap arrival $tap_arrivals { expr {$arrival + $core_early} }]
-set report [list "Clock tree of clk: late arrivals at the slow corner, ps" ""]
-lappend report [format "%-28s %8.1f" "port to root" $root_arrival]
-foreach pin $tap_pins arrival $tap_arrivals {
-  lappend report [format "%-28s %8.1f" "tap $pin" $arrival]
-}
-lappend report [format "%-28s %8.1f" "root to taps (mean)" [expr {[mean $tap_arrivals] - $root_arrival}]]
-lappend report [format "%-28s %8.1f" "tap spread" [expr {[tcl::mathfunc::max {*}$tap_arrivals] - [tcl::mathfunc::min {*}$tap_arrivals]}]]
-lappend report [format "%-28s %8.1f %8.1f  (at a tap slew of %.1f)" "core latency min/max" $core_early $core_late $tap_slew]
-lappend report [format "%-28s %8.1f" "balance target" $target]
-for {set column 0} {$column < 4} {incr column} {
-  set registers [lindex $column_registers $column]
-  if {![llength $registers]} continue
-  set arrivals [lmap pin $registers { late_arrival $pin }]
-  set late_arrivals [concat $late_arrivals $arrivals]
-  set early_arrivals [concat $early_arrivals $arrivals]
-  lappend report [format "%-28s %8.1f %8.1f %8.1f  (%d registers, %d delay stages)" "spine column $column min/mean/max" \
-    [tcl::mathfunc::min {*}$arrivals] [mean $arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $registers] [lindex $delay_stages $column]]
-}
-lappend report [format "%-28s %8.1f" "insertion delay" [tcl::mathfunc::max {*}$late_arrivals]]
-lappend report [format "%-28s %8.1f  (of which %.1f inside each core)" "skew across the cluster" \
-  [expr {[tcl::mathfunc::max {*}$late_arrivals] - [tcl::mathfunc::min {*}$early_arrivals]}] [expr {$core_late - $core_early}]]
-set report_file [open $::env(REPORTS_DIR)/4_htree.rpt w]
-puts $report_file [join $report "\n"]
-close $report_file
-puts [join $report "\n"]
+clock_report $::env(REPORTS_DIR)/4_htree.rpt
 report_clock_skew
 
 # PLACED TIMING

@@ -1,0 +1,5 @@
+# M8 AND M9
+# Resistance per micron from the extraction rules, for the drop
+# analysis. No signal is routed there.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
