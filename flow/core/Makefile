@@ -111,7 +111,7 @@ $(RESULTS)/mti_core.lef: $(STAMPS)/abstract.sum
 	grep -v set_driving_cell constraints/core_common.tcl > $(BUILD)/abstract_common.tcl
 	sed 's|constraints/core_common.tcl|$(BUILD)/abstract_common.tcl|' constraints/core_func.sdc \
 	  > $(BUILD)/abstract_func.sdc
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(ORFS) ABSTRACT_CORNER=$$corner ABSTRACT_SDC=$(abspath $(BUILD)/abstract_func.sdc) \
 	    CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/core/abstract.tcl) || exit 1; \
 	done

@@ -19,6 +19,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Typical only for the abstract's third view, which sign-off's typical
+# corner reads at the cluster.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 # 3520 sites by 352 rows: 54% once taps, tree and repair are in.
@@ -26,7 +29,10 @@ export DIE_AREA = 0 0 190.08 95.04
 export CORE_AREA = 0 0 190.08 95.04
 export MACRO_PLACEMENT_TCL = $(CORE_ROOT)/flow/core/macros.tcl
 export MACRO_PLACE_HALO = 1 1
-export MACRO_ROWS_HALO_X = 1
+# Half a pin channel and a little more, so that the rows between the SRAMs
+# of a pair are cut away: soft blockages alone left 74 logic cells and up
+# to 88 buffers there.
+export MACRO_ROWS_HALO_X = 7.2
 export MACRO_ROWS_HALO_Y = 1
 export IO_CONSTRAINTS = $(CORE_ROOT)/flow/core/pins.tcl
 export PDN_TCL = $(CORE_ROOT)/flow/core/pdn.tcl
@@ -41,6 +47,7 @@ export MAX_ROUTING_LAYER = M5
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(CORE_ROOT)/flow/core/post_global_place.tcl
+export SCAN_PORT_BUFFER = $(MIN_BUF_CELL_AND_PORTS)
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE

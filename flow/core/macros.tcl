@@ -43,8 +43,9 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 }
 
 # CHANNEL BLOCKAGES
-# Soft, so that global placement keeps logic out and repair buffers may
-# still land there.
+# The channels lose their rows at the tap step (MACRO_ROWS_HALO_X), so no
+# cell can be placed there; the soft blockage keeps global placement from
+# crowding their mouths.
 foreach span $channels {
   lassign $span x0 x1
   set blockage [odb::dbBlockage_create $block \
