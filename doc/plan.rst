@@ -619,8 +619,10 @@ counted on the final placed design) the core is about 18,500 um2, so we start
 at about 190 x 97 um.
 The SRAMs form one row along the edge away from the spine, in four facing
 pairs (MY and R0), so that each pair's 278 signal pins on one 42 um edge
-face a shared channel of at least 12 um kept free of logic by soft
-blockages.
+face a shared channel of at least 12 um kept free of logic.
+The rows inside the channels are cut away, since soft blockages alone left
+logic and repair buffers there, and a soft blockage over each channel keeps
+global placement from crowding its mouth.
 The logic sits in the band between the SRAM row and the spine-facing edge:
 queues and results at that edge, descriptor table and picker in the middle,
 lanes under the SRAM row, cascade registers at the west and east edges.

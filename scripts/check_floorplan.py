@@ -16,6 +16,18 @@ CHAIN_LIMIT = 2500
 CLOCK_PIN_OFFSET_UM = 2.0
 EDGE_TOLERANCE_UM = 0.1
 MAX_LAYER = {"core": "M5", "cluster": "M7"}
+POWER_TOP = "M9"
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# Cluster
+CORE_MACRO = "mti_core"
+CORE_COLUMNS = 4
+CHANNEL_MAX_UM = 10.0
+CLOCK_LAYER = "M6"
+SCAN_PORTS = 28
+SPINE_CLK_CHAINS = [24, 25, 26]
+SPINE_PCLK_CHAIN = 27
+CASCADE_PIN = re.compile(r"^(cin|cout)_")
 
 # The repair and clock tree steps may drop these into a channel.
 REPAIR_MASTERS = re.compile(r"^(BUF|INV|CKINV|HB)")
@@ -29,6 +41,14 @@ CORE_PIN_SIDES = [
     (re.compile(r"^stat_"), "south"),
     (re.compile(r"^cin_"), "west"),
     (re.compile(r"^cout_"), "east"),
+]
+
+CLUSTER_PIN_SIDES = [
+    (re.compile(r"^(clk|pclk|rst_n|presetn|scan_en|scan_in)(\[|$)"), "west"),
+    (re.compile(r"^fin[01]_"), "west"),
+    (re.compile(r"^apb_"), "west"),
+    (re.compile(r"^fout[01]_"), "east"),
+    (re.compile(r"^scan_out(\[|$)"), "east"),
 ]
 
 ORIENT_POINT = {
@@ -135,10 +155,12 @@ def read_lefs(paths):
             elif key == "SIZE" and pin is None:
                 macro["size"] = (float(words[1]), float(words[3]))
             elif key == "PIN":
-                pin = {"name": words[1], "use": "SIGNAL", "rects": [], "layer": None}
+                pin = {"name": words[1], "use": "SIGNAL", "direction": None, "rects": [], "layer": None}
             elif pin is not None:
                 if key == "USE":
                     pin["use"] = words[1]
+                elif key == "DIRECTION":
+                    pin["direction"] = words[1]
                 elif key == "LAYER":
                     pin["layer"] = words[1]
                 elif key == "RECT":
@@ -180,7 +202,7 @@ def read_def(path):
         raise InputError(f"cannot read layout {path}: {error}")
     layout = {"units": None, "die": None, "rows": [], "components": {}, "pins": {},
               "blockages": [], "via_layers": {}, "wire_layers": set(), "routed": False,
-              "special_layers": set(), "sections": set()}
+              "special_layers": set(), "sections": set(), "connections": {}, "special_nets": {}}
     index = 0
     while index < len(lines):
         line = lines[index].strip()
@@ -274,6 +296,15 @@ def parse_section(layout, key, statements):
     elif key in ("NETS", "SPECIALNETS"):
         target = layout["wire_layers"] if key == "NETS" else layout["special_layers"]
         for text in statements:
+            match = re.match(r"-\s+(\S+)", text)
+            if not match:
+                raise InputError(f"unparsed net: {text[:120]}")
+            head = text.split(" + ", 1)[0]
+            if key == "NETS":
+                layout["connections"][match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+            else:
+                use = re.search(r"\+\s+USE\s+(\S+)", text)
+                layout["special_nets"][match.group(1)] = use.group(1) if use else None
             tokens = text.split()
             for index, token in enumerate(tokens[:-1]):
                 opens_wire = token in ("ROUTED", "FIXED", "COVER") and index > 0 and tokens[index - 1] == "+"
@@ -504,32 +535,38 @@ def pin_side(layout, box):
     return side if distance <= tolerance else None
 
 
-def check_pins(results, layout):
-    units = layout["units"]
+def check_pin_sides(results, layout, rules, limit):
+    """Each signal pin on the edge its rule names; returns the pins checked and their boxes."""
     misplaced = []
     unknown = []
-    checked = 0
+    boxes = {}
     for name, pin in sorted(layout["pins"].items()):
         if pin["use"] in ("POWER", "GROUND"):
             continue
-        wanted = next((side for pattern, side in CORE_PIN_SIDES if pattern.search(name)), None)
+        wanted = next((side for pattern, side in rules if pattern.search(name)), None)
         if wanted is None:
             unknown.append(name)
             continue
         if pin["place"] is None or pin["rect"] is None:
             misplaced.append(f"{name} unplaced")
             continue
-        side = pin_side(layout, pin_box(layout, pin))
-        checked += 1
+        boxes[name] = pin_box(layout, pin)
+        side = pin_side(layout, boxes[name])
         if side != wanted:
             misplaced.append(f"{name} on {side or 'no edge'}")
-    ok = not misplaced and not unknown and checked > 0
-    figure = f"{checked} signal pins"
+    ok = not misplaced and not unknown and boxes
+    figure = f"{len(boxes)} signal pins"
     if misplaced:
         figure += f", {len(misplaced)} off their edge: {', '.join(misplaced[:6])}" + (" ..." if len(misplaced) > 6 else "")
     if unknown:
         figure += f", {len(unknown)} without a rule: {', '.join(unknown[:6])}"
-    results.line(ok, "pin sides", figure, "spine ports south, cin_* west, cout_* east")
+    results.line(ok, "pin sides", figure, limit)
+    return boxes
+
+
+def check_pins(results, layout):
+    units = layout["units"]
+    check_pin_sides(results, layout, CORE_PIN_SIDES, "spine ports south, cin_* west, cout_* east")
 
     clock = layout["pins"].get("clk")
     if clock is None or clock["place"] is None:
@@ -554,13 +591,14 @@ def read_chains(path):
     for line in lines:
         if not line.strip() or re.match(r"^chain \d+ is over the limit of \d+ flops$", line):
             continue
-        header = re.match(r"^chain (\d+): (\d+) flops, (\S+) to (\S+)$", line)
+        header = re.match(r"^chain (\d+): (\d+) flops(?:, (\S+) to (\S+))?$", line)
         if header:
             current = int(header.group(1))
             if current in chains:
                 raise InputError(f"chain {current} is listed twice in {path}")
-            chains[current] = {"count": int(header.group(2)), "in": header.group(3),
-                               "out": header.group(4), "flops": []}
+            chains[current] = {"count": int(header.group(2)),
+                               "in": header.group(3) or f"scan_in[{current}]",
+                               "out": header.group(4) or f"scan_out[{current}]", "flops": []}
         elif line.startswith("  ") and current is not None and len(line.split()) == 1:
             chains[current]["flops"].append(line.strip())
         else:
@@ -587,36 +625,41 @@ def check_chains(results, layout, chains):
     results.line(max(lengths) <= CHAIN_LIMIT, "chain length",
                  f"{', '.join(str(length) for length in lengths)} flops", f"at most {CHAIN_LIMIT}")
 
+    check_chain_ends(results, "chain ends", chains)
+    check_membership(results, "chain membership", layout, chains, "scan flops in the layout")
+
+
+def check_chain_ends(results, name, chains):
     first_stage = re.compile(r"(^|\.)stage1(\$|\\|$)")
     bad_ends = [f"chain {n} ends on {chains[n]['flops'][-1]}" for n in sorted(chains)
-                if first_stage.search(chains[n]["flops"][-1])]
-    results.line(not bad_ends, "chain ends",
+                if chains[n]["flops"] and first_stage.search(chains[n]["flops"][-1])]
+    results.line(not bad_ends, name,
                  "; ".join(bad_ends) if bad_ends else "no chain ends on a synchronizer stage1",
                  "never on a synchronizer's first stage")
 
-    scan_flops = {name for name, entry in layout["components"].items() if entry[0].startswith("SDFH")}
+
+def check_membership(results, name, layout, chains, kind):
+    scan_flops = {flop for flop, entry in layout["components"].items() if entry[0].startswith("SDFH")}
     listed = [flop for n in sorted(chains) for flop in chains[n]["flops"]]
     missing = scan_flops - set(listed)
     foreign = set(listed) - scan_flops
     doubled = len(listed) - len(set(listed))
     ok = not missing and not foreign and not doubled and scan_flops
-    figure = f"{len(listed)} of {len(scan_flops)} scan flops in the layout"
+    figure = f"{len(listed)} of {len(scan_flops)} {kind}"
     if missing:
         figure += f", {len(missing)} in no chain"
     if foreign:
         figure += f", {len(foreign)} listed but not scan flops of the layout"
     if doubled:
         figure += f", {doubled} listed twice"
-    results.line(ok, "chain membership", figure, "every scan flop in exactly one chain")
+    results.line(ok, name, figure, "every scan flop in exactly one chain")
+    return scan_flops
 
 
-def check_layers(results, level, settings, layout, lef_vias):
-    wanted = MAX_LAYER[level]
-    setting = settings.get("MAX_ROUTING_LAYER")
-    results.line(setting == wanted, "routing layer setting", f"MAX_ROUTING_LAYER = {setting}", wanted)
-
+def metal_numbers(layout, lef_vias, entries):
+    """Metal numbers of layers and of the layers of vias ("via:NAME"), sorted."""
     used = set()
-    for entry in layout["wire_layers"] | layout["special_layers"]:
+    for entry in entries:
         if entry.startswith("via:"):
             via = entry[4:]
             layers = layout["via_layers"].get(via) or lef_vias.get(via)
@@ -625,10 +668,16 @@ def check_layers(results, level, settings, layout, lef_vias):
             used.update(layers)
         else:
             used.add(entry)
-    for name, pin in layout["pins"].items():
-        if pin["layer"] and pin["use"] not in ("POWER", "GROUND"):
-            used.add(pin["layer"])
-    metals = sorted(number for number in (layer_number(name) for name in used) if number is not None)
+    return sorted(number for number in (layer_number(name) for name in used) if number is not None)
+
+
+def check_layers(results, level, settings, layout, lef_vias):
+    wanted = MAX_LAYER[level]
+    setting = settings.get("MAX_ROUTING_LAYER")
+    results.line(setting == wanted, "routing layer setting", f"MAX_ROUTING_LAYER = {setting}", wanted)
+
+    pins = (pin["layer"] for pin in layout["pins"].values() if pin["layer"] and pin["use"] not in ("POWER", "GROUND"))
+    metals = metal_numbers(layout, lef_vias, list(layout["wire_layers"] | layout["special_layers"]) + list(pins))
     top = metals[-1] if metals else None
     limit = layer_number(wanted)
     if layout["routed"]:
@@ -638,6 +687,406 @@ def check_layers(results, level, settings, layout, lef_vias):
         ok = top is None or top <= limit
         figure = f"no routing yet, pins up to M{top}" if top else "no routing and no pin layer yet"
     results.line(ok, "routing layers used", figure, f"up to {wanted}")
+
+
+# CLUSTER
+
+def core_names(layout, macros):
+    """Instances of the core macro; any other block is an error."""
+    names = []
+    for name, (master, status, x, y, orient) in layout["components"].items():
+        if master not in macros:
+            raise InputError(f"component {name} of master {master} is in no LEF")
+        if macros[master]["class"].startswith("BLOCK"):
+            if master != CORE_MACRO:
+                raise InputError(f"block {name} of master {master} is not a core")
+            names.append(name)
+    return names
+
+
+def oriented_rect(layout, macros, name, rect):
+    """A LEF rectangle of an instance's master in layout coordinates."""
+    master, status, x, y, orient = layout["components"][name]
+    width, height = macros[master]["size"]
+    units = layout["units"]
+    x0, y0, x1, y1 = (round(v * units) for v in rect)
+    width = round(width * units)
+    height = round(height * units)
+    if orient in ("FN", "S"):
+        x0, x1 = width - x1, width - x0
+    if orient in ("FS", "S"):
+        y0, y1 = height - y1, height - y0
+    if orient not in ("N", "FN", "FS", "S"):
+        raise InputError(f"{name} is turned to {orient}, which this check does not place pins for")
+    return (x + x0, y + y0, x + x1, y + y1)
+
+
+def instance_pin_box(layout, macros, name, pin):
+    master = layout["components"][name][0]
+    shapes = macros[master]["pins"].get(pin)
+    if not shapes or not shapes["rects"]:
+        raise InputError(f"{master} has no pin {pin}")
+    boxes = [oriented_rect(layout, macros, name, rect) for layer, rect in shapes["rects"]]
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def check_core_rows(results, layout, macros):
+    """Placement of the eight cores; returns the spine strip as (bottom, top) or None."""
+    units = layout["units"]
+    names = core_names(layout, macros)
+    north = [f"u_core{column}" for column in range(CORE_COLUMNS)]
+    south = [f"u_core{column + CORE_COLUMNS}" for column in range(CORE_COLUMNS)]
+    missing = [name for name in north + south if name not in names]
+    extra = sorted(set(names) - set(north + south))
+    unplaced = [name for name in names if layout["components"][name][1] not in ("FIXED", "PLACED", "COVER")]
+    if missing or extra or unplaced:
+        figure = f"{len(names)} cores"
+        for label, group in (("missing", missing), ("not in the plan", extra), ("unplaced", unplaced)):
+            if group:
+                figure += f", {label}: {', '.join(group)}"
+        results.line(False, "core orientation", figure, "u_core0 to u_core3 R0, u_core4 to u_core7 MX")
+        for check in ("core rows", "core channels", "spine strip", "spine-facing pins", "cascade pins"):
+            results.line(False, check, "cores missing or unplaced", "the cluster floorplan")
+        return None
+
+    # orientation
+    wrong = [f"{name} {DEF_ORIENT_NAME.get(layout['components'][name][4], layout['components'][name][4])}"
+             for row, wanted in ((north, "N"), (south, "FS")) for name in row
+             if layout["components"][name][4] != wanted]
+    results.line(not wrong, "core orientation",
+                 "8 cores, north row R0, south row MX" if not wrong else "wrong: " + ", ".join(wrong),
+                 "u_core0 to u_core3 R0, u_core4 to u_core7 MX")
+
+    # two rows of four, columns aligned
+    boxes = {name: component_box(layout, macros, name) for name in north + south}
+    north_bottoms = {boxes[name][1] for name in north}
+    south_tops = {boxes[name][3] for name in south}
+    faults = []
+    if len(north_bottoms) != 1:
+        faults.append("north row not level")
+    if len(south_tops) != 1:
+        faults.append("south row not level")
+    for column in range(CORE_COLUMNS):
+        if boxes[north[column]][0] != boxes[south[column]][0]:
+            faults.append(f"column {column} offset by {um(boxes[north[column]][0] - boxes[south[column]][0], units):.3f} um")
+        if column and boxes[north[column]][0] <= boxes[north[column - 1]][0]:
+            faults.append(f"{north[column]} not east of {north[column - 1]}")
+        if column and boxes[south[column]][0] <= boxes[south[column - 1]][0]:
+            faults.append(f"{south[column]} not east of {south[column - 1]}")
+    bottom = max(south_tops)
+    top = min(north_bottoms)
+    if top <= bottom:
+        faults.append("north row not above the south row")
+    results.line(not faults, "core rows",
+                 "; ".join(faults) if faults else
+                 f"north row at y {um(top, units):.3f} um, south row top at y {um(bottom, units):.3f} um, columns aligned",
+                 "two rows of four, numbered west to east, column c holding cores c and c + 4")
+
+    # channels
+    gaps = []
+    for row in (north, south):
+        for west, east in zip(row, row[1:]):
+            gaps.append((f"{west}/{east}", um(boxes[east][0] - boxes[west][2], units)))
+    bad = [f"{pair} {gap:.3f} um" for pair, gap in gaps if not 0 < gap <= CHANNEL_MAX_UM]
+    results.line(not bad, "core channels",
+                 f"{min(gap for _, gap in gaps):.3f} to {max(gap for _, gap in gaps):.3f} um"
+                 + (f"; out of range: {', '.join(bad)}" if bad else ""),
+                 f"above 0 and at most {CHANNEL_MAX_UM:.0f} um")
+
+    # spine strip holds the rows and every standard cell
+    outside = []
+    cells = 0
+    for name, (master, status, x, y, orient) in layout["components"].items():
+        if name in boxes or x is None:
+            continue
+        cells += 1
+        box = component_box(layout, macros, name)
+        if box[1] < bottom or box[3] > top:
+            outside.append(name)
+    rows_outside = 0
+    for site, x, y, orient, count_x, count_y, step_x, step_y in layout["rows"]:
+        if int(y) < bottom or int(y) + round(0.270 * units) * int(count_y) > top:
+            rows_outside += 1
+    ok = top > bottom and not outside and not rows_outside
+    figure = (f"y {um(bottom, units):.3f} to {um(top, units):.3f} um ({um(top - bottom, units):.3f} um), "
+              f"{cells - len(outside)} of {cells} cells and {len(layout['rows']) - rows_outside} of "
+              f"{len(layout['rows'])} rows inside")
+    if outside:
+        figure += f"; outside: {', '.join(outside[:4])}" + (" ..." if len(outside) > 4 else "")
+    results.line(ok, "spine strip", figure, "every standard cell and row between the two core rows")
+
+    # spine-facing pins of every core on the strip
+    off = []
+    checked = 0
+    for name in north + south:
+        master = layout["components"][name][0]
+        edge = top if name in north else bottom
+        for pin, shapes in macros[master]["pins"].items():
+            if shapes["use"] in ("POWER", "GROUND") or CASCADE_PIN.match(pin):
+                continue
+            box = instance_pin_box(layout, macros, name, pin)
+            checked += 1
+            if min(abs(box[1] - edge), abs(box[3] - edge)) > EDGE_TOLERANCE_UM * units:
+                off.append(f"{name}/{pin}")
+    results.line(checked > 0 and not off, "spine-facing pins",
+                 f"{checked - len(off)} of {checked} core pins on the strip"
+                 + (f"; off: {', '.join(off[:4])}" + (" ..." if len(off) > 4 else "") if off else ""),
+                 "every core's clock, fabric, descriptor, result and scan pins on the spine's edge")
+
+    # cascade pins face across each channel at equal heights
+    faults = []
+    pairs = 0
+    for row in (north, south):
+        for west, east in zip(row, row[1:]):
+            master = layout["components"][west][0]
+            for pin in sorted(macros[master]["pins"]):
+                match = re.match(r"^cout_(.*)$", pin)
+                if not match:
+                    continue
+                partner = "cin_" + match.group(1)
+                sending = instance_pin_box(layout, macros, west, pin)
+                receiving = instance_pin_box(layout, macros, east, partner)
+                pairs += 1
+                facing = (abs(sending[2] - boxes[west][2]) <= EDGE_TOLERANCE_UM * units
+                          and abs(receiving[0] - boxes[east][0]) <= EDGE_TOLERANCE_UM * units)
+                level = abs((sending[1] + sending[3]) - (receiving[1] + receiving[3])) <= 2
+                if not (facing and level):
+                    faults.append(f"{west}/{pin} and {east}/{partner}")
+    results.line(pairs > 0 and not faults, "cascade pins",
+                 f"{pairs - len(faults)} of {pairs} cout and cin pairs face each other"
+                 + (f"; apart: {', '.join(faults[:3])}" + (" ..." if len(faults) > 3 else "") if faults else ""),
+                 "each core's cout pin on its east edge, level with the east neighbour's cin pin")
+    return bottom, top
+
+
+def check_cluster_pins(results, layout, strip):
+    units = layout["units"]
+    boxes = check_pin_sides(results, layout, CLUSTER_PIN_SIDES,
+                            "fabric in, clocks, resets, APB and scan in west, fabric out and scan out east")
+    away = [name for name, box in boxes.items() if strip and (box[1] < strip[0] or box[3] > strip[1])]
+    results.line(strip is not None and boxes and not away, "pins beside the spine",
+                 f"{len(boxes) - len(away)} of {len(boxes)} pins level with the spine strip"
+                 + (f"; outside: {', '.join(away[:6])}" if away else ""),
+                 "every signal pin between the two core rows")
+
+    clock = layout["pins"].get("clk")
+    if clock is None or clock["place"] is None or strip is None:
+        results.line(False, "clock pin", "no placed clk pin or no spine strip", "on the spine's centre line")
+        return
+    box = pin_box(layout, clock)
+    offset = um((box[1] + box[3]) / 2 - (strip[0] + strip[1]) / 2, units)
+    ok = abs(offset) <= CLOCK_PIN_OFFSET_UM and pin_side(layout, box) == "west" and clock["layer"] == CLOCK_LAYER
+    results.line(ok, "clock pin", f"{clock['layer']}, {offset:+.3f} um from the spine's centre line",
+                 f"{CLOCK_LAYER} on the west edge, within {CLOCK_PIN_OFFSET_UM:.1f} um")
+
+
+class Netlist:
+    """Drivers and loads of the layout's nets, seen through buffers and inverters."""
+
+    def __init__(self, layout, macros):
+        self.layout = layout
+        self.macros = macros
+        self.net_of = {}
+        self.driver = {}
+        for net, terms in layout["connections"].items():
+            for instance, pin in terms:
+                self.net_of[(instance, pin)] = net
+                if instance != "PIN" and self.direction(instance, pin) == "OUTPUT":
+                    self.driver[net] = (instance, pin)
+                elif instance == "PIN" and layout["pins"].get(pin, {}).get("direction") == "INPUT":
+                    self.driver[net] = ("PIN", pin)
+
+    def master(self, instance):
+        entry = self.layout["components"].get(instance)
+        if entry is None:
+            raise InputError(f"net pin on {instance}, which is not a component")
+        return entry[0]
+
+    def direction(self, instance, pin):
+        shapes = self.macros[self.master(instance)]["pins"].get(pin)
+        if shapes is None:
+            raise InputError(f"{instance} ({self.master(instance)}) has no pin {pin}")
+        return shapes["direction"]
+
+    def repeater(self, instance):
+        master = self.master(instance)
+        pins = self.macros[master]["pins"]
+        return REPAIR_MASTERS.match(master) and "A" in pins and "Y" in pins
+
+    def loads(self, net):
+        """Pins reached from a net through buffers and inverters."""
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in self.layout["connections"].get(current, []):
+                if instance == "PIN":
+                    if self.driver.get(current) != ("PIN", pin):
+                        found.append(("PIN", pin))
+                elif self.direction(instance, pin) == "OUTPUT":
+                    continue
+                elif self.repeater(instance) and pin == "A":
+                    output = self.net_of.get((instance, "Y"))
+                    if output:
+                        pending.append(output)
+                else:
+                    found.append((instance, pin))
+        return found
+
+    def clock_source(self, instance, pin):
+        """The port that clocks a pin, through buffers, inverters and clock gates."""
+        net = self.net_of.get((instance, pin))
+        for _ in range(64):
+            if net is None:
+                return None
+            source = self.driver.get(net)
+            if source is None:
+                return None
+            cell, output = source
+            if cell == "PIN":
+                return output
+            if self.repeater(cell):
+                net = self.net_of.get((cell, "A"))
+            elif self.master(cell).startswith("ICG"):
+                net = self.net_of.get((cell, "CLK"))
+            else:
+                return None
+        return None
+
+
+def check_cluster_chains(results, layout, macros, chains):
+    netlist = Netlist(layout, macros)
+    cores = sorted(core_names(layout, macros), key=lambda name: int(re.sub(r"\D", "", name) or -1))
+    core_chains = len([pin for pin in macros[CORE_MACRO]["pins"] if pin.startswith("scan_in[")])
+    ports_in = [name for name in layout["pins"] if re.match(r"^scan_in\[\d+\]$", name)]
+    ports_out = [name for name in layout["pins"] if re.match(r"^scan_out\[\d+\]$", name)]
+    expected = len(cores) * core_chains + len(SPINE_CLK_CHAINS) + 1
+    ok = len(ports_in) == len(ports_out) == expected == SCAN_PORTS
+    results.line(ok, "scan ports",
+                 f"{len(ports_in)} scan_in and {len(ports_out)} scan_out ports, "
+                 f"{len(cores)} cores of {core_chains} chains",
+                 f"{SCAN_PORTS}: three a core, then the spine's")
+
+    # core chains from port to core and back
+    broken = []
+    for index, core in enumerate(f"u_core{k}" for k in range(CORE_COLUMNS * 2)):
+        for j in range(core_chains):
+            bit = core_chains * index + j
+            start = netlist.net_of.get(("PIN", f"scan_in[{bit}]"))
+            loads = netlist.loads(start) if start else []
+            if loads != [(core, f"scan_in[{j}]")]:
+                broken.append(f"scan_in[{bit}] reaches {', '.join(f'{i}/{p}' for i, p in loads) or 'nothing'}")
+            end = netlist.net_of.get((core, f"scan_out[{j}]"))
+            loads = netlist.loads(end) if end else []
+            if loads != [("PIN", f"scan_out[{bit}]")]:
+                broken.append(f"{core}/scan_out[{j}] reaches {', '.join(f'{i}/{p}' for i, p in loads) or 'nothing'}")
+    total = CORE_COLUMNS * 2 * core_chains
+    results.line(core_chains > 0 and not broken, "core chains",
+                 f"{total} core chains, {len(broken)} joints broken"
+                 + (f": {'; '.join(broken[:3])}" if broken else ""),
+                 "scan_in[3k+j] to core k's scan_in[j], its scan_out[j] to scan_out[3k+j]")
+
+    # spine chains from the report
+    spine = SPINE_CLK_CHAINS + [SPINE_PCLK_CHAIN]
+    numbers = sorted(chains)
+    results.line(numbers == spine, "spine chain count", f"chains {', '.join(str(n) for n in numbers)} in the report",
+                 f"{', '.join(str(n) for n in spine)}")
+    lengths = {n: len(chains[n]["flops"]) for n in numbers}
+    results.line(all(length <= CHAIN_LIMIT for length in lengths.values()), "spine chain length",
+                 f"{', '.join(str(lengths[n]) for n in numbers)} flops", f"at most {CHAIN_LIMIT}")
+
+    check_chain_ends(results, "spine chain ends", chains)
+    scan_flops = check_membership(results, "spine chain membership", layout, chains, "spine scan flops")
+
+    # clock of each spine chain
+    faults = []
+    for n in numbers:
+        wanted = "pclk" if n == SPINE_PCLK_CHAIN else "clk"
+        sources = {}
+        for flop in chains[n]["flops"]:
+            if flop in scan_flops:
+                source = netlist.clock_source(flop, "CLK")
+                sources[source] = sources.get(source, 0) + 1
+        if set(sources) != {wanted}:
+            faults.append(f"chain {n}: " + ", ".join(f"{count} on {source or 'no port'}"
+                                                     for source, count in sorted(sources.items(), key=str)))
+    results.line(not faults, "spine chain clocks",
+                 "; ".join(faults) if faults else
+                 f"chains {', '.join(str(n) for n in SPINE_CLK_CHAINS)} on clk, {SPINE_PCLK_CHAIN} on pclk",
+                 "three chains on clk and one on pclk, none mixed")
+
+    # order of each spine chain in the layout's nets
+    faults = []
+    for n in numbers:
+        flops = chains[n]["flops"]
+        start = netlist.net_of.get(("PIN", f"scan_in[{n}]"))
+        step = netlist.loads(start) if start else []
+        for index, flop in enumerate(flops + [None]):
+            wanted = [(flop, "SI")] if flop else [("PIN", f"scan_out[{n}]")]
+            reached = [term for term in step if term[1] == "SI" or (term[0] == "PIN" and term[1].startswith("scan_out"))]
+            if reached != wanted:
+                where = f"after {flops[index - 1]}" if index else f"from scan_in[{n}]"
+                faults.append(f"chain {n} {where}: {', '.join(f'{i}/{p}' for i, p in reached) or 'no scan input'}")
+                break
+            if flop:
+                output = netlist.net_of.get((flop, "QN"))
+                step = netlist.loads(output) if output else []
+    results.line(not faults, "spine chain order",
+                 "; ".join(faults[:2]) if faults else
+                 f"{len(numbers)} chains joined in report order from scan_in to scan_out",
+                 "each chain wired through its flops in the report's order")
+
+
+def check_cluster_layers(results, settings, layout, lef_vias):
+    wanted = MAX_LAYER["cluster"]
+    setting = settings.get("MAX_ROUTING_LAYER")
+    results.line(setting == wanted, "routing layer setting", f"MAX_ROUTING_LAYER = {setting}", wanted)
+
+    signal = metal_numbers(layout, lef_vias, layout["wire_layers"])
+    pins = metal_numbers(layout, lef_vias, [pin["layer"] for pin in layout["pins"].values()
+                                            if pin["layer"] and pin["use"] not in ("POWER", "GROUND")])
+    limit = layer_number(wanted)
+    top = max(signal + pins) if signal + pins else None
+    if layout["routed"]:
+        ok = top is not None and top <= limit
+        figure = f"signal wires up to M{max(signal)}, pins up to M{max(pins) if pins else None}"
+    else:
+        ok = top is None or top <= limit
+        figure = f"no signal routing yet, pins up to M{top}" if top else "no routing and no pin layer yet"
+    results.line(ok, "signal layers used", figure, f"up to {wanted}")
+
+    power = metal_numbers(layout, lef_vias, layout["special_layers"])
+    others = sorted(name for name, use in layout["special_nets"].items() if use not in ("POWER", "GROUND"))
+    high = [f"M{number}" for number in power if number > limit]
+    ok = not others and bool(power) and max(power) <= layer_number(POWER_TOP)
+    results.line(ok, "power layers used",
+                 f"grid up to M{max(power) if power else None}, {', '.join(high) or 'nothing'} above {wanted}, "
+                 f"special nets {', '.join(sorted(layout['special_nets']))}"
+                 + (f"; not power: {', '.join(others)}" if others else ""),
+                 f"{', '.join(f'M{n}' for n in range(limit + 1, layer_number(POWER_TOP) + 1))} for power nets only")
+
+
+def run_cluster(results, arguments, settings):
+    paths = lef_paths(settings, arguments.lef_dir) + [arguments.core_lef]
+    macros, lef_vias, sites = read_lefs(paths)
+    if CORE_MACRO not in macros:
+        raise InputError(f"{arguments.core_lef} has no MACRO {CORE_MACRO}")
+    layout = read_def(arguments.layout)
+    chains = read_chains(arguments.chains)
+    print(f"layout {arguments.layout}: {len(layout['components'])} components, "
+          f"{'routed' if layout['routed'] else 'placed, not routed'}")
+    unplaced = [name for name, entry in layout["components"].items() if entry[2] is None]
+    results.line(not unplaced, "placement status",
+                 f"{len(layout['components']) - len(unplaced)} of {len(layout['components'])} components placed"
+                 + (f", unplaced: {', '.join(unplaced[:5])}" if unplaced else ""), "every component placed")
+    strip = check_core_rows(results, layout, macros)
+    check_cluster_pins(results, layout, strip)
+    check_cluster_chains(results, layout, macros, chains)
+    check_cluster_layers(results, settings, layout, lef_vias)
 
 
 # MAIN
@@ -667,13 +1116,7 @@ def run(arguments):
         raise InputError(f"flow settings are for {design}, not the {level} ({wanted_design})")
 
     if level == "cluster":
-        # Only the layer setting is held here until the cluster has placed
-        # results to read, so the level can never pass.
-        setting = settings.get("MAX_ROUTING_LAYER")
-        results.line(setting == MAX_LAYER[level], "routing layer setting",
-                     f"MAX_ROUTING_LAYER = {setting}", MAX_LAYER[level])
-        results.line(False, "cluster floorplan", "no cluster rules in this script yet, layout not read",
-                     "core rows R0 and MX, channels at most 10 um, west and east pins")
+        run_cluster(results, arguments, settings)
         return results
 
     macros, lef_vias, sites = read_lefs(lef_paths(settings, arguments.lef_dir))
@@ -699,6 +1142,8 @@ def main():
     parser.add_argument("config", help="flow settings (config.mk) of the level")
     parser.add_argument("chains", help="scan chain report of the level")
     parser.add_argument("--lef-dir", help="LEF folder of the platform (default from FLOW_HOME)")
+    parser.add_argument("--core-lef", default=os.path.join(ROOT, "build", "cluster", "core_views", "mti_core.lef"),
+                        help="core abstract that the cluster placed")
     arguments = parser.parse_args()
     try:
         results = run(arguments)

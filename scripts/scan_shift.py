@@ -18,6 +18,9 @@ SRAM_MODEL = os.path.join(ROOT, "tb", "models", "fakeram_256x64.sv")
 VT_LIBRARY = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 EXTRA_BITS = 200
 TIME_LIMIT_S = 600
+CORE_TOP = "mti_core"
+CLUSTER_TOP = "mti_cluster"
+CLUSTER_CORES = 8
 
 
 # CELL MODELS FROM LIBERTY
@@ -177,7 +180,7 @@ def read_netlist(path):
 
 
 def check_scan_enable(instances, aliases):
-    """Every scan flop's SE and clock gate's SE must follow scan_en through buffers."""
+    """Every scan flop's SE, clock gate's SE and core's scan_en must follow scan_en through buffers."""
     drivers = {}
     for name, (master, pins) in instances.items():
         if re.match(r"(BUF|HB|INV|CKINV)", master):
@@ -198,15 +201,45 @@ def check_scan_enable(instances, aliases):
         return False
 
     wrong = []
-    counts = {"SDFH": 0, "ICG": 0}
+    counts = {"SDFH": 0, "ICG": 0, "core": 0}
     for name, (master, pins) in instances.items():
-        kind = "SDFH" if master.startswith("SDFH") else "ICG" if master.startswith("ICG") else None
-        if kind is None:
+        if master.startswith("SDFH"):
+            kind, pin = "SDFH", "SE"
+        elif master.startswith("ICG"):
+            kind, pin = "ICG", "SE"
+        elif master == CORE_TOP:
+            kind, pin = "core", "scan_en"
+        else:
             continue
         counts[kind] += 1
-        if not reaches_scan_enable(pins.get("SE")):
-            wrong.append(f"{name} ({master}) SE on {pins.get('SE')}")
+        if not reaches_scan_enable(pins.get(pin)):
+            wrong.append(f"{name} ({master}) {pin} on {pins.get(pin)}")
     return counts, wrong
+
+
+def separate_names(path, copy):
+    """A copy of the netlist whose instances no longer share a name with a net.
+
+    Verilog keeps nets and instances in one name space, and Verilator refuses
+    a clash, so the clashing instances are renamed. No chain flop is renamed.
+    """
+    with open(path) as handle:
+        text = handle.read()
+    wires = set(re.findall(r"^\s*wire\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", text, re.M))
+    clashes = set()
+
+    def rename(match):
+        if match.group(2) not in wires:
+            return match.group(0)
+        clashes.add(match.group(2))
+        return f"{match.group(1)}{match.group(2)}_cell{match.group(3)}"
+
+    text = re.sub(r"^(\s*\w+\s+)(\w+)(\s*\()", rename, text, flags=re.M)
+    if not clashes:
+        return path, []
+    with open(copy, "w") as handle:
+        handle.write(text)
+    return copy, sorted(clashes)
 
 
 # PATTERN
@@ -240,50 +273,106 @@ def compare(chain, length, sent, received):
 
 # MAIN
 
-def run(arguments):
-    start = time.time()
-    chains = read_chains(arguments.chains)
-    module, instances, aliases = read_netlist(arguments.netlist)
-    if module != "mti_core":
-        raise InputError(f"netlist top is {module}, the harness drives mti_core")
-    ports = sorted(n for n in chains)
-    if ports != list(range(len(ports))):
-        raise InputError("chains are not numbered from 0")
-    os.makedirs(arguments.build, exist_ok=True)
-
-    # structure
+def structure(label, instances, aliases, chains):
+    """Scan enable and chain report of one netlist; returns the misses."""
     failures = 0
     counts, wrong = check_scan_enable(instances, aliases)
     ok = not wrong and counts["SDFH"] > 0
     failures += not ok
-    print(f"{'PASS' if ok else 'FAIL'}  scan enable: {counts['SDFH']} scan flops and {counts['ICG']} clock gates"
-          + (f", {len(wrong)} not on scan_en: {'; '.join(wrong[:4])}" if wrong else " with SE on scan_en"))
+    cores = f" and {counts['core']} cores" if counts["core"] else ""
+    print(f"{'PASS' if ok else 'FAIL'}  {label}scan enable: {counts['SDFH']} scan flops, {counts['ICG']} clock gates{cores}"
+          + (f", {len(wrong)} not on scan_en: {'; '.join(wrong[:4])}" if wrong else " on scan_en"))
     listed = sum(len(chain["flops"]) for chain in chains.values())
     ok = listed == counts["SDFH"]
     failures += not ok
-    print(f"{'PASS' if ok else 'FAIL'}  chain report: {listed} flops in {len(chains)} chains, "
+    print(f"{'PASS' if ok else 'FAIL'}  {label}chain report: {listed} flops in {len(chains)} chains, "
           f"{counts['SDFH']} scan flops in the netlist")
+    return failures
+
+
+def chain_lengths(arguments, module, chains, core_chains):
+    """Flops between each scan_in bit and its scan_out bit."""
+    if module == CORE_TOP:
+        ports = sorted(chains)
+        if ports != list(range(len(ports))):
+            raise InputError("chains are not numbered from 0")
+        return [len(chains[n]["flops"]) for n in ports]
+    core_ports = sorted(core_chains)
+    if core_ports != list(range(len(core_ports))):
+        raise InputError("core chains are not numbered from 0")
+    lengths = [len(core_chains[n % len(core_ports)]["flops"]) for n in range(CLUSTER_CORES * len(core_ports))]
+    spine = sorted(chains)
+    if spine != list(range(len(lengths), len(lengths) + len(spine))):
+        raise InputError(f"spine chains {spine} do not follow the {len(lengths)} core chains")
+    return lengths + [len(chains[n]["flops"]) for n in spine]
+
+
+def run(arguments):
+    start = time.time()
+    chains = read_chains(arguments.chains)
+    module, instances, aliases = read_netlist(arguments.netlist)
+    if module not in (CORE_TOP, CLUSTER_TOP):
+        raise InputError(f"netlist top is {module}, the harness drives {CORE_TOP} or {CLUSTER_TOP}")
+    os.makedirs(arguments.build, exist_ok=True)
+
+    # structure
+    failures = 0
+    netlists = [arguments.netlist]
+    core_chains = None
+    masters = set()
+    if module == CLUSTER_TOP:
+        if not arguments.core_netlist or not arguments.core_chains:
+            raise InputError("the cluster needs --core-netlist and --core-chains")
+        core_chains = read_chains(arguments.core_chains)
+        core_module, core_instances, core_aliases = read_netlist(arguments.core_netlist)
+        if core_module != CORE_TOP:
+            raise InputError(f"core netlist top is {core_module}, not {CORE_TOP}")
+        cores = sorted(name for name, (master, pins) in instances.items() if master == CORE_TOP)
+        if len(cores) != CLUSTER_CORES:
+            raise InputError(f"the cluster netlist holds {len(cores)} cores, not {CLUSTER_CORES}")
+        failures += structure("core ", core_instances, core_aliases, core_chains)
+        failures += structure("cluster ", instances, aliases, chains)
+        netlists.append(arguments.core_netlist)
+        masters = {master for master, pins in core_instances.values()}
+    else:
+        failures += structure("", instances, aliases, chains)
+    lengths = chain_lengths(arguments, module, chains, core_chains)
 
     # models and build
-    masters = sorted({master for master, pins in instances.values()} - {"fakeram_256x64"})
+    masters |= {master for master, pins in instances.values()}
+    masters = sorted(masters - {"fakeram_256x64", CORE_TOP})
     models = os.path.join(arguments.build, "cells.v")
     write_cell_models(masters, arguments.lib_dir, models)
     objects = os.path.join(arguments.build, "obj")
     shutil.rmtree(objects, ignore_errors=True)
+    for index, path in enumerate(netlists):
+        copy = os.path.join(arguments.build, f"netlist_{index}.v")
+        netlists[index], clashes = separate_names(path, copy)
+        if clashes:
+            print(f"note  {len(clashes)} instances of {os.path.basename(path)} share a net's name and are renamed "
+                  f"for the simulator: {', '.join(clashes[:4])}" + (" ..." if len(clashes) > 4 else ""))
+    harness_flags = []
+    if module == CLUSTER_TOP:
+        # The core is verilated once as a block of its own and instanced
+        # eight times. Built flat, Verilator takes over three times as long.
+        settings = os.path.join(arguments.build, "cluster.vlt")
+        with open(settings, "w") as handle:
+            handle.write(f"`verilator_config\nhier_block -module \"{CORE_TOP}\"\n")
+        harness_flags = ["--hierarchical", "-CFLAGS", f"-DSHIFT_TOP=V{CLUSTER_TOP} -DSHIFT_PCLK", settings]
     command = ["verilator", "--cc", "--exe", "--build", "-j", str(arguments.threads),
-               "--top-module", "mti_core", "--Mdir", objects, "-o", "scan_shift_sim",
+               "--top-module", module, "--Mdir", objects, "-o", "scan_shift_sim",
                "--x-assign", "unique", "--x-initial", "unique",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
-               "-CFLAGS", "-O1", arguments.netlist, models, SRAM_MODEL, HARNESS]
+               "-CFLAGS", "-O1", *harness_flags, *netlists, models, SRAM_MODEL, HARNESS]
     with open(os.path.join(arguments.build, "verilator.log"), "w") as log:
         built = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
                                timeout=TIME_LIMIT_S, env=dict(os.environ, MAKEFLAGS=""))
     if built.returncode:
         raise InputError(f"Verilator build failed, see {arguments.build}/verilator.log")
-    print(f"built the netlist with {len(masters)} cell models in {time.time() - start:.0f} s")
+    print(f"built {module} with {len(masters)} cell models in {time.time() - start:.0f} s")
 
     # shift
-    lengths = [len(chains[n]["flops"]) for n in ports]
+    ports = range(len(lengths))
     patterns = [pattern_bits(n, lengths[n], arguments.seed) for n in ports]
     cycles = max(length + len(bits) for length, bits in zip(lengths, patterns))
     stimulus = os.path.join(arguments.build, "stimulus.txt")
@@ -309,12 +398,14 @@ def run(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="scan shift simulation of the core's netlist")
-    parser.add_argument("netlist", help="final netlist of the core")
+    parser = argparse.ArgumentParser(description="scan shift simulation of the core's or the cluster's netlist")
+    parser.add_argument("netlist", help="final netlist of the core or the cluster")
     parser.add_argument("chains", help="scan chain report of the same run")
     parser.add_argument("build", help="work folder")
     parser.add_argument("--lib-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lib", "NLDM"))
+    parser.add_argument("--core-netlist", help="final netlist of the core, for the cluster")
+    parser.add_argument("--core-chains", help="scan chain report of the core, for the cluster")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()

@@ -10,11 +10,13 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
 RESULTS = os.path.join(ROOT, "build", "core", "results", "asap7", "core", "base")
 REPORTS = os.path.join(ROOT, "build", "core", "reports", "asap7", "core", "base")
+CLUSTER_RESULTS = os.path.join(ROOT, "build", "cluster", "results", "asap7", "cluster", "base")
+CLUSTER_REPORTS = os.path.join(ROOT, "build", "cluster", "reports", "asap7", "cluster", "base")
 CHANNEL_MARGIN = 3000  # DEF units west of a channel that a cell may start at and still reach into it
 
 
-def run_check(layout, config, chains):
-    result = subprocess.run([sys.executable, CHECK, "core", layout, config, chains],
+def run_check(layout, config, chains, level="core", options=()):
+    result = subprocess.run([sys.executable, CHECK, level, layout, config, chains, *options],
                             capture_output=True, text=True, timeout=300)
     lines = {}
     for line in result.stdout.splitlines():
@@ -69,9 +71,9 @@ def move_pin(layout, name, x=None, y=None):
     return layout.replace(block, moved, 1)
 
 
-def pin_to_east(layout):
+def pin_to_east(layout, name="cin_valid"):
     die_x1 = int(re.search(r"DIEAREA \( \d+ \d+ \) \( (\d+) \d+ \)", layout).group(1))
-    return move_pin(layout, "cin_valid", x=die_x1)
+    return move_pin(layout, name, x=die_x1)
 
 
 def clock_off_middle(layout):
@@ -122,6 +124,64 @@ def truncate(layout):
     return layout[:layout.index("END COMPONENTS")]
 
 
+def move_component(layout, name, dx=0, orient=None):
+    line = re.search(r"^\s+- " + re.escape(name) + r" \S+ \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) \S+ ;$", layout, re.M).group(0)
+    place = re.search(r"\( (-?\d+) (-?\d+) \) (\S+) ;$", line)
+    moved = line[:place.start()] + f"( {int(place.group(1)) + dx} {place.group(2)} ) {orient or place.group(3)} ;"
+    return layout.replace(line, moved, 1)
+
+
+def widen_channel(layout):
+    """Column 1 moved 4.5 um west, which opens the channel to column 2 to 10.5 um."""
+    layout = move_component(layout, "u_core1", dx=-4500)
+    return move_component(layout, "u_core5", dx=-4500)
+
+
+def cell_into_core_row(layout):
+    line = re.search(r"^\s+- \S+ AO332x1_ASAP7_75t_\w+ \+ PLACED \( \d+ \d+ \) \S+ ;$", layout, re.M).group(0)
+    die_y1 = int(re.search(r"DIEAREA \( \d+ \d+ \) \( \d+ (\d+) \)", layout).group(1))
+    moved = re.sub(r"PLACED \( (\d+) \d+ \)", lambda m: f"PLACED ( {m.group(1)} {die_y1 - 20000} )", line)
+    return layout.replace(line, moved, 1)
+
+
+def raise_core(layout):
+    line = re.search(r"^\s+- u_core6 mti_core \+ FIXED \( \d+ \d+ \) \S+ ;$", layout, re.M).group(0)
+    moved = re.sub(r"\( (\d+) (\d+) \)", lambda m: f"( {m.group(1)} {int(m.group(2)) + 1000} )", line)
+    return layout.replace(line, moved, 1)
+
+
+def pin_offset(layout, name, dy):
+    block = re.search(r"^    - " + re.escape(name) + r" .*?;$", layout, re.M | re.S).group(0)
+    y = int(re.search(r"\+ (?:FIXED|PLACED) \( \d+ (\d+) \)", block).group(1))
+    return move_pin(layout, name, y=y + dy)
+
+
+def rename_scan_port(layout):
+    return layout.replace("- scan_in[27] + NET scan_in[27]", "- scan_in_27 + NET scan_in[27]", 1)
+
+
+def unplace_cell(layout):
+    line = re.search(r"^\s+- \S+ AO332x1_ASAP7_75t_\w+ \+ PLACED \( \d+ \d+ \) \S+ ;$", layout, re.M).group(0)
+    return layout.replace(line, re.sub(r"\+ PLACED .*;$", "+ UNPLACED ;", line), 1)
+
+
+def ground_as_signal(layout):
+    start = layout.index("\nSPECIALNETS ")
+    end = start + layout[start:].index("+ USE GROUND")
+    return layout[:end] + "+ USE SIGNAL" + layout[end + len("+ USE GROUND"):]
+
+
+def unhook_core_chain(layout):
+    return layout.replace(" ( u_core1 scan_in[2] )", "", 1)
+
+
+def signal_on_m8(layout):
+    if "+ ROUTED M2 " in layout:
+        return layout.replace("+ ROUTED M2 ", "+ ROUTED M8 ", 1)
+    line = re.search(r"^    - \S+ \( PIN \S+ \) .*\+ USE SIGNAL ;$", layout[layout.index("\nNETS "):], re.M).group(0)
+    return layout.replace(line, line[:-2] + " + ROUTED M8 ( 10000 110000 ) ( 20000 * ) ;", 1)
+
+
 # CHAIN REPORT EDITS
 
 def split_report(report):
@@ -164,33 +224,137 @@ def end_on_synchronizer(layout, report):
     return layout.replace(f"- {old} ", f"- {new} ", 1), join_report(chains)
 
 
+def move_flop(report, flop, chain_index, position=None):
+    """One flop taken out of its chain and put into another, last unless a position is given."""
+    chains = split_report(report)
+    for header, members in chains:
+        if "  " + flop in members:
+            members.remove("  " + flop)
+    members = chains[chain_index][1]
+    members.insert(len(members) if position is None else position, "  " + flop)
+    return join_report(chains)
+
+
+def swap_neighbours(report):
+    chains = split_report(report)
+    members = chains[0][1]
+    members[100], members[101] = members[101], members[100]
+    return join_report(chains)
+
+
+def drop_last_chain(report):
+    return join_report(split_report(report)[:-1])
+
+
+def synchronizer_last(report):
+    flop = next(line.strip() for line in report.splitlines() if re.search(r"\.stage1\$", line))
+    return move_flop(report, flop, 2)
+
+
+def pclk_flop_in_first_chain(report):
+    chains = split_report(report)
+    return move_flop(report, chains[-1][1][0].strip(), 0, position=0)
+
+
+# CASES
+
+def core_cases(layout, report, config):
+    """The reference is the layout without the cells in its channels, so that
+    every check passes on it and each fault below turns exactly one to FAIL."""
+    reference = clear_channels(layout)
+    cases = [
+        ("macro turned to MY", "macro orientation", turn_macro(reference), None, None),
+        ("cin_valid on the east edge", "pin sides", pin_to_east(reference), None, None),
+        ("clk 10 um off the middle", "clock pin", clock_off_middle(reference), None, None),
+        ("logic cell in a channel", "channel cells", cell_into_channel(reference), None, None),
+        ("channel blockage removed", "channel keep-out", drop_blockage(reference), None, None),
+        ("a quarter of the logic removed", "utilization", thin_out(reference), None, None),
+        ("placed layout over 54%", "utilization", placed_and_crowded(reference), None, None),
+        ("chain 0 over 2,500 flops", "chain length", reference, None, lengthen_chain(report)),
+        ("flop left out of chain 2", "chain membership", reference, None, drop_flop(report)),
+        ("MAX_ROUTING_LAYER = M6", "routing layer setting", reference,
+         re.sub(r"MAX_ROUTING_LAYER = M5", "MAX_ROUTING_LAYER = M6", config), None),
+        ("wire on M6", "routing layers used", wire_on_m6(reference), None, None),
+        ("truncated layout", "cannot check", truncate(reference), None, None),
+    ]
+    synchronizer_layout, synchronizer_report = end_on_synchronizer(reference, report)
+    cases.append(("chain 2 ends on a synchronizer's stage1", "chain ends",
+                  synchronizer_layout, None, synchronizer_report))
+    return reference, cases
+
+
+def cluster_cases(layout, report, config):
+    """The layout as built is the reference."""
+    cases = [
+        ("u_core5 turned to R0", "core orientation", move_component(layout, "u_core5", orient="N"), None, None),
+        ("channel 1 to 2 widened to 10.5 um", "core channels", widen_channel(layout), None, None),
+        ("fin0_valid on the east edge", "pin sides", pin_to_east(layout, "fin0_valid"), None, None),
+        ("spine chain 24 over 2,500 flops", "spine chain length", layout, None, lengthen_chain(report)),
+        ("spine chain 26 ends on a synchronizer's stage1", "spine chain ends", layout, None,
+         synchronizer_last(report)),
+        ("flop left out of spine chain 26", "spine chain membership", layout, None, drop_flop(report)),
+        ("pclk flop at the head of chain 24", "spine chain clocks", layout, None, pclk_flop_in_first_chain(report)),
+        ("core 1 chain 2 unhooked from scan_in[5]", "core chains", unhook_core_chain(layout), None, None),
+        ("spine cell in the north core row", "spine strip", cell_into_core_row(layout), None, None),
+        ("MAX_ROUTING_LAYER = M8", "routing layer setting", layout,
+         re.sub(r"MAX_ROUTING_LAYER = M7", "MAX_ROUTING_LAYER = M8", config), None),
+        ("signal wire on M8", "signal layers used", signal_on_m8(layout), None, None),
+        ("u_core6 raised 1 um", "core rows", raise_core(layout), None, None),
+        ("clk 5 um off the spine's centre line", "clock pin", pin_offset(layout, "clk", 5000), None, None),
+        ("fout0_valid 20 um north of the spine", "pins beside the spine", pin_offset(layout, "fout0_valid", 20000),
+         None, None),
+        ("scan_in[27] renamed", "scan ports", rename_scan_port(layout), None, None),
+        ("a cell unplaced", "placement status", unplace_cell(layout), None, None),
+        ("VSS grid marked as a signal", "power layers used", ground_as_signal(layout), None, None),
+        ("chain 27 missing from the report", "spine chain count", layout, None, drop_last_chain(report)),
+        ("two flops of chain 24 swapped in the report", "spine chain order", layout, None,
+         swap_neighbours(report)),
+        ("truncated layout", "cannot check", truncate(layout), None, None),
+    ]
+    return layout, cases
+
+
 # MAIN
 
 def main():
     parser = argparse.ArgumentParser(description="check_floorplan.py on layouts with one fault each")
-    parser.add_argument("--layout", default=os.path.join(RESULTS, "6_final.def"))
-    parser.add_argument("--config", default=os.path.join(ROOT, "flow", "core", "config.mk"))
-    parser.add_argument("--chains", default=os.path.join(REPORTS, "scan_chains.txt"))
+    parser.add_argument("--level", choices=["core", "cluster"], default="core")
+    parser.add_argument("--layout")
+    parser.add_argument("--config")
+    parser.add_argument("--chains")
+    parser.add_argument("--core-lef", help="core abstract that the cluster placed")
     arguments = parser.parse_args()
-    with open(arguments.layout) as handle:
+    if arguments.level == "core":
+        defaults = (os.path.join(RESULTS, "6_final.def"), os.path.join(ROOT, "flow", "core", "config.mk"),
+                    os.path.join(REPORTS, "scan_chains.txt"))
+    else:
+        defaults = (os.path.join(CLUSTER_RESULTS, "6_final.def"), os.path.join(ROOT, "flow", "cluster", "config.mk"),
+                    os.path.join(CLUSTER_REPORTS, "scan_chains.txt"))
+    layout_path = arguments.layout or defaults[0]
+    config_path = arguments.config or defaults[1]
+    chains_path = arguments.chains or defaults[2]
+    options = ["--core-lef", arguments.core_lef] if arguments.core_lef else []
+    with open(layout_path) as handle:
         layout = handle.read()
-    with open(arguments.chains) as handle:
+    with open(chains_path) as handle:
         report = handle.read()
-    with open(arguments.config) as handle:
+    with open(config_path) as handle:
         config = handle.read()
 
-    # The reference is the layout without the cells in its channels, so that
-    # every check passes on it and each fault below turns exactly one to FAIL.
+    def check(case_layout, case_config, case_chains):
+        return run_check(case_layout, case_config, case_chains, arguments.level, options)
+
     passed = 0
     failed = 0
     with tempfile.TemporaryDirectory() as folder:
-        code, statuses, output = run_check(arguments.layout, arguments.config, arguments.chains)
+        code, statuses, output = check(layout_path, config_path, chains_path)
         misses = [name for name, status in statuses.items() if status == "FAIL"]
         print(f"layout as built: exit {code}, misses: {', '.join(misses) or 'none'}")
 
-        reference = clear_channels(layout)
+        make_cases = core_cases if arguments.level == "core" else cluster_cases
+        reference, cases = make_cases(layout, report, config)
         good_layout = write(folder, "reference.def", reference)
-        code, statuses, output = run_check(good_layout, arguments.config, arguments.chains)
+        code, statuses, output = check(good_layout, config_path, chains_path)
         if code == 0 and statuses and all(status == "PASS" for status in statuses.values()):
             passed += 1
             print(f"PASS  reference passes all {len(statuses)} checks")
@@ -198,38 +362,19 @@ def main():
             failed += 1
             print(f"FAIL  reference: exit {code}\n{output}")
 
-        cases = [
-            ("macro turned to MY", "macro orientation", turn_macro(reference), None, None),
-            ("cin_valid on the east edge", "pin sides", pin_to_east(reference), None, None),
-            ("clk 10 um off the middle", "clock pin", clock_off_middle(reference), None, None),
-            ("logic cell in a channel", "channel cells", cell_into_channel(reference), None, None),
-            ("channel blockage removed", "channel keep-out", drop_blockage(reference), None, None),
-            ("a quarter of the logic removed", "utilization", thin_out(reference), None, None),
-            ("placed layout over 54%", "utilization", placed_and_crowded(reference), None, None),
-            ("chain 0 over 2,500 flops", "chain length", reference, None, lengthen_chain(report)),
-            ("flop left out of chain 2", "chain membership", reference, None, drop_flop(report)),
-            ("MAX_ROUTING_LAYER = M6", "routing layer setting", reference,
-             re.sub(r"MAX_ROUTING_LAYER = M5", "MAX_ROUTING_LAYER = M6", config), None),
-            ("wire on M6", "routing layers used", wire_on_m6(reference), None, None),
-            ("truncated layout", "cannot check", truncate(reference), None, None),
-        ]
-        synchronizer_layout, synchronizer_report = end_on_synchronizer(reference, report)
-        cases.append(("chain 2 ends on a synchronizer's stage1", "chain ends",
-                      synchronizer_layout, None, synchronizer_report))
-
-        for title, check, case_layout, case_config, case_report in cases:
-            layout_path = write(folder, "case.def", case_layout)
-            config_path = write(folder, "case.mk", case_config) if case_config else arguments.config
-            report_path = write(folder, "case_chains.txt", case_report) if case_report else arguments.chains
-            code, statuses, output = run_check(layout_path, config_path, report_path)
-            hit = statuses.get(check) == "FAIL" or (check == "cannot check" and "FAIL  cannot check" in output)
-            others = [name for name, status in statuses.items() if status == "FAIL" and name != check]
+        for title, name, case_layout, case_config, case_report in cases:
+            case_layout_path = write(folder, "case.def", case_layout)
+            case_config_path = write(folder, "case.mk", case_config) if case_config else config_path
+            case_report_path = write(folder, "case_chains.txt", case_report) if case_report else chains_path
+            code, statuses, output = check(case_layout_path, case_config_path, case_report_path)
+            hit = statuses.get(name) == "FAIL" or (name == "cannot check" and "FAIL  cannot check" in output)
+            others = [other for other, status in statuses.items() if status == "FAIL" and other != name]
             if code == 1 and hit:
                 passed += 1
-                print(f"PASS  {title}: {check} fails" + (f" (also {', '.join(others)})" if others else ""))
+                print(f"PASS  {title}: {name} fails" + (f" (also {', '.join(others)})" if others else ""))
             else:
                 failed += 1
-                print(f"FAIL  {title}: exit {code}, {check} not failed\n{output}")
+                print(f"FAIL  {title}: exit {code}, {name} not failed\n{output}")
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

@@ -9,6 +9,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 SHIFT = os.path.join(ROOT, "scripts", "scan_shift.py")
 RESULTS = os.path.join(ROOT, "build", "core", "results", "asap7", "core", "base")
 REPORTS = os.path.join(ROOT, "build", "core", "reports", "asap7", "core", "base")
+CLUSTER_RESULTS = os.path.join(ROOT, "build", "cluster", "results", "asap7", "cluster", "base")
+CLUSTER_REPORTS = os.path.join(ROOT, "build", "cluster", "reports", "asap7", "cluster", "base")
 
 
 def chain_members(report, chain):
@@ -51,12 +53,64 @@ def skip(netlist, report):
     return netlist[:start] + source + netlist[end:], f"{members[1001]} takes the scan input of {members[1000]}"
 
 
+def cut_cluster(netlist, report):
+    """Chain 25 tied to 0 in the middle of the spine, and core 1's third chain
+    (scan_in[5]) cut at the core's pin, in one netlist to build only once."""
+    flop = chain_members(report, 25)[994]
+    start, end = scan_input(netlist, flop)
+    netlist = netlist[:start] + "1'b0" + netlist[end:]
+    core = netlist.index(" u_core1 (")
+    match = re.compile(r"\.scan_in\(\{\s*([^,\s]+)").search(netlist, core)
+    netlist = netlist[:match.start(1)] + "1'b0" + netlist[match.end(1):]
+    return netlist, f"SI of {flop} and scan_in[2] of u_core1 tied to 0"
+
+
+def main_cluster(arguments):
+    netlist_path = arguments.netlist or os.path.join(CLUSTER_RESULTS, "6_final.v")
+    chains_path = arguments.chains or os.path.join(CLUSTER_REPORTS, "scan_chains.txt")
+    core_netlist = arguments.core_netlist or os.path.join(RESULTS, "6_final.v")
+    core_chains = arguments.core_chains or os.path.join(REPORTS, "scan_chains.txt")
+    with open(netlist_path) as handle:
+        netlist = handle.read()
+    with open(chains_path) as handle:
+        report = handle.read()
+    folder = os.path.join(arguments.build, "cut")
+    os.makedirs(folder, exist_ok=True)
+    changed, what = cut_cluster(netlist, report)
+    path = os.path.join(folder, "cluster.v")
+    with open(path, "w") as handle:
+        handle.write(changed)
+    result = subprocess.run([sys.executable, SHIFT, path, chains_path, folder, "--core-netlist", core_netlist,
+                             "--core-chains", core_chains, "--threads", str(arguments.threads)],
+                            capture_output=True, text=True, timeout=1800)
+    lines = result.stdout.splitlines()
+    failed = sorted(int(m.group(1)) for m in (re.match(r"^FAIL  chain (\d+):", line) for line in lines) if m)
+    others = [line for line in lines if line.startswith("FAIL") and not re.match(r"^FAIL  chain \d+:", line)]
+    ok = result.returncode == 1 and failed == [5, 25] and not others
+    print(f"{'PASS' if ok else 'FAIL'}  cut: {what}")
+    for line in lines:
+        if line.startswith(("FAIL", "SCAN")):
+            print(f"      {line}")
+    print(f"{int(ok)} passed, {int(not ok)} failed")
+    return 0 if ok else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description="scan_shift.py on netlists with a broken chain")
-    parser.add_argument("--netlist", default=os.path.join(RESULTS, "6_final.v"))
-    parser.add_argument("--chains", default=os.path.join(REPORTS, "scan_chains.txt"))
-    parser.add_argument("--build", default=os.path.join(ROOT, "build", "checks", "scan_faults"))
+    parser.add_argument("--level", choices=["core", "cluster"], default="core")
+    parser.add_argument("--netlist")
+    parser.add_argument("--chains")
+    parser.add_argument("--core-netlist", help="core netlist for the cluster")
+    parser.add_argument("--core-chains", help="core chain report for the cluster")
+    parser.add_argument("--build")
+    parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
+    if arguments.level == "cluster":
+        arguments.build = arguments.build or os.path.join(ROOT, "build", "checks_cluster", "scan_faults")
+        return main_cluster(arguments)
+    arguments.netlist = arguments.netlist or os.path.join(RESULTS, "6_final.v")
+    arguments.chains = arguments.chains or os.path.join(REPORTS, "scan_chains.txt")
+    arguments.build = arguments.build or os.path.join(ROOT, "build", "checks", "scan_faults")
     with open(arguments.netlist) as handle:
         netlist = handle.read()
     with open(arguments.chains) as handle:

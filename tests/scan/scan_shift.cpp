@@ -5,8 +5,24 @@
 #include <memory>
 #include <string>
 
-#include "Vmti_core.h"
 #include "verilated.h"
+
+// The top is the core unless the build names another (SHIFT_TOP, and
+// SHIFT_PCLK where the top has a second clock).
+#ifndef SHIFT_TOP
+#define SHIFT_TOP Vmti_core
+#endif
+#define SHIFT_QUOTE(name) #name
+#define SHIFT_HEADER(name) SHIFT_QUOTE(name.h)
+#include SHIFT_HEADER(SHIFT_TOP)
+
+template <typename Top>
+static void drive_clocks(Top& top, int level) {
+    top.clk = level;
+#ifdef SHIFT_PCLK
+    top.pclk = level;
+#endif
+}
 
 int main(int argc, char** argv) {
     auto context = std::make_unique<VerilatedContext>();
@@ -21,11 +37,11 @@ int main(int argc, char** argv) {
         std::cerr << "cannot open " << argv[1] << " or " << argv[2] << "\n";
         return 2;
     }
-    auto core = std::make_unique<Vmti_core>(context.get());
+    auto core = std::make_unique<SHIFT_TOP>(context.get());
 
     // Functional inputs keep their random start values, so the data path plays no part.
     core->scan_en = 1;
-    core->clk = 0;
+    drive_clocks(*core, 0);
     core->eval();
 
     // SHIFT
@@ -46,14 +62,14 @@ int main(int argc, char** argv) {
                 bits |= 1ul << i;
         }
         core->scan_in = bits;
-        core->clk = 0;
+        drive_clocks(*core, 0);
         core->eval();
         context->timeInc(5);
         unsigned long out = core->scan_out;
         for (size_t i = 0; i < line.size(); ++i)
             trace << ((out >> i) & 1 ? '1' : '0');
         trace << '\n';
-        core->clk = 1;
+        drive_clocks(*core, 1);
         core->eval();
         context->timeInc(5);
         ++cycles;
