@@ -29,10 +29,7 @@ export DIE_AREA = 0 0 190.08 95.04
 export CORE_AREA = 0 0 190.08 95.04
 export MACRO_PLACEMENT_TCL = $(CORE_ROOT)/flow/core/macros.tcl
 export MACRO_PLACE_HALO = 1 1
-# Half a pin channel and a little more, so that the rows between the SRAMs
-# of a pair are cut away: soft blockages alone left 74 logic cells and up
-# to 88 buffers there.
-export MACRO_ROWS_HALO_X = 7.2
+export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export IO_CONSTRAINTS = $(CORE_ROOT)/flow/core/pins.tcl
 export PDN_TCL = $(CORE_ROOT)/flow/core/pdn.tcl
@@ -49,6 +46,8 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(CORE_ROOT)/flow/core/post_global_place.tcl
 export SCAN_PORT_BUFFER = $(MIN_BUF_CELL_AND_PORTS)
 export TNS_END_PERCENT = 100
+# Repair must not take out the buffers that sit at every port.
+export SKIP_BUFFER_REMOVAL = 1
 
 # CLOCK TREE
 # Timing is repaired in the hook, after the SDC is read again with the tree

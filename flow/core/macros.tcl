@@ -43,9 +43,8 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 }
 
 # CHANNEL BLOCKAGES
-# The channels lose their rows at the tap step (MACRO_ROWS_HALO_X), so no
-# cell can be placed there; the soft blockage keeps global placement from
-# crowding their mouths.
+# Soft here; once the tap step has placed its end cells, the hook after the
+# grid makes each channel's interior hard.
 foreach span $channels {
   lassign $span x0 x1
   set blockage [odb::dbBlockage_create $block \
