@@ -113,6 +113,7 @@ module spine_station #(
     logic [2:0]        fill;
     logic [3:0]        word_clk;
     logic [3:0][31:0]  word;
+    logic [127:0]      word_bits;
     logic              complete;
     logic              operation;
     logic              cascade_source;
@@ -200,7 +201,11 @@ module spine_station #(
       end
     end
 
-    assign desc_data[r] = is_command ? {123'd0, command_word} : word;
+    // A command only defines bits 4:0, so the select reaches five bits and
+    // not the whole 128-bit bus; the core ignores the rest of a command.
+    assign word_bits = word;
+    assign desc_data[r][127:5] = word_bits[127:5];
+    assign desc_data[r][4:0] = is_command ? command_word : word_bits[4:0];
     assign row_refuse[r] = refuse;
   end
 
