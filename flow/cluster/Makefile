@@ -14,12 +14,16 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 # The core's flow rewrites its views, so the cluster works from copies that
 # make views takes.
 CORE_RESULTS ?= build/core/results/asap7/core/base
+CORE_REPORTS ?= build/core/reports/asap7/core/base
 CORE_VIEWS ?= $(BUILD)/core_views
 CORE_LEF ?= $(CORE_VIEWS)/mti_core.lef
 CORE_LIB_SLOW ?= $(CORE_VIEWS)/mti_core_slow.lib
 CORE_LIB_FAST ?= $(CORE_VIEWS)/mti_core_fast.lib
 CORE_LIB_TYPICAL ?= $(CORE_VIEWS)/mti_core_typical.lib
 CORE_GDS ?= $(CORE_VIEWS)/mti_core.gds
+CORE_NETLIST ?= $(CORE_VIEWS)/mti_core.v
+CORE_SPEF ?= $(CORE_VIEWS)/mti_core.spef
+CORE_CHAINS ?= $(CORE_VIEWS)/scan_chains.txt
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/cluster/config.mk) WORK_HOME=$(abspath $(BUILD)) \
@@ -31,7 +35,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(ORFS_TOOL_VARS)
 
 .PHONY: views synth floorplan place htree grt route final abstract clean
-views: $(CORE_LEF) $(CORE_LIB_SLOW) $(CORE_LIB_TYPICAL) $(CORE_LIB_FAST) $(CORE_GDS)
+views: $(CORE_LEF) $(CORE_LIB_SLOW) $(CORE_LIB_TYPICAL) $(CORE_LIB_FAST) $(CORE_GDS) \
+  $(CORE_NETLIST) $(CORE_SPEF) $(CORE_CHAINS)
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
@@ -42,6 +47,12 @@ final: $(RESULTS)/6_final.odb abstract
 abstract: $(RESULTS)/mti_cluster.lef
 
 $(CORE_VIEWS)/mti_core.gds: $(CORE_RESULTS)/6_final.gds
+	mkdir -p $(CORE_VIEWS)
+	cp $< $@
+
+# The netlist, parasitics and chains go with the abstract, so that flat
+# timing and the scan shift read the core that the cluster was built on.
+$(CORE_VIEWS)/scan_chains.txt: $(CORE_REPORTS)/scan_chains.txt
 	mkdir -p $(CORE_VIEWS)
 	cp $< $@
 

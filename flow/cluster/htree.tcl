@@ -14,7 +14,8 @@ proc centre {box} {
 }
 
 # One buffer of the tree at a point given in database units. Its output net
-# takes the buffer's name.
+# takes the buffer's name with _net, since Verilog keeps nets and instances
+# in one name space.
 proc tree_buffer {name master x y input} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $master]
@@ -22,7 +23,7 @@ proc tree_buffer {name master x y input} {
   $inst setLocation [expr {$x - [$cell getWidth] / 2}] [expr {$y - [$cell getHeight] / 2}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -115,7 +116,7 @@ create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
   set_dont_touch [get_nets [$net getName]]
-  set_dont_touch [get_cells [$net getName]]
+  set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
 }
 global_connect
 
