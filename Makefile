@@ -7,6 +7,7 @@ SIGNOFF := signoff run -j $(THREADS)
 .PHONY: all check ci lint model cases bench mutants coverage \
   core core-place cluster cluster-place htree views early floorplan-check \
   floorplan-check-final floorplan-faults scan-shift scan-faults \
+  floorplan-check-cluster floorplan-faults-cluster scan-shift-cluster scan-faults-cluster \
   signoff signoff-core signoff-cluster clean
 
 all: core cluster views
@@ -77,10 +78,28 @@ scan-shift: core
 scan-faults: core
 	python3 tests/scan/scan_faults.py
 
+CLUSTER_RESULTS := build/cluster/results/asap7/cluster/base
+CLUSTER_CHAINS := build/cluster/reports/asap7/cluster/base/scan_chains.txt
+CORE_VIEWS := build/cluster/core_views
+
+floorplan-check-cluster: cluster
+	python3 scripts/check_floorplan.py cluster $(CLUSTER_RESULTS)/6_final.def flow/cluster/config.mk $(CLUSTER_CHAINS)
+
+floorplan-faults-cluster: cluster
+	python3 tests/floorplan_faults.py --level cluster
+
+scan-shift-cluster: cluster
+	python3 scripts/scan_shift.py $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_CHAINS) build/checks_cluster/scan \
+	  --core-netlist $(CORE_VIEWS)/mti_core.v --core-chains $(CORE_VIEWS)/scan_chains.txt --threads 4
+
+scan-faults-cluster: cluster
+	python3 tests/scan/scan_faults.py --level cluster
+
 clean:
 	rm -rf build/core build/cluster build/signoff build/views build/xcheck
 
 include tools/checks.mk
+include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
 ci: lint model cases bench mutants xcheck core-place eqcheck-core early floorplan-check
@@ -88,6 +107,10 @@ ci: lint model cases bench mutants xcheck core-place eqcheck-core early floorpla
 check: ci
 
 # SIGN-OFF
+OWN_CHECKS := xcheck floorplan-check-final floorplan-check-cluster scan-shift scan-shift-cluster \
+  flat-timing targets
+
 signoff: all
 	$(SIGNOFF) signoff/core.toml
 	$(SIGNOFF) signoff/cluster.toml
+	$(MAKE) -k $(OWN_CHECKS)

@@ -1,0 +1,16 @@
+.PHONY: flat-timing targets
+
+# FLAT TIMING
+# Routed netlists and SPEF of both levels, the core's read once for each
+# copy; one session for each mode and corner, in the layout tool that
+# tools/flow.mk names.
+include tools/flow.mk
+FLAT_TIMER := $(LAYOUT_TOOL) -no_init -no_splash -threads 1 -exit
+
+flat-timing:
+	FLAT_TIMER="$(FLAT_TIMER)" scripts/flat_timing.sh build/flat
+
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+# The clock figures come from the flat run, so flat-timing runs first.
+targets:
+	python3 scripts/targets.py --flat build/flat/func_SS/figures.tsv --out build/targets/targets.txt

@@ -1,0 +1,455 @@
+# One session a mode and corner, started by scripts/flat_timing.sh from the
+# project root, with FLAT_MODE (func or shift), FLAT_CORNER (SS or FF),
+# FLAT_OUT and the four FLAT_CLUSTER_* and FLAT_CORE_* views in the
+# environment.
+
+proc fail {message} {
+  puts stderr "flat timing: $message"
+  exit 1
+}
+
+foreach name {FLAT_MODE FLAT_CORNER FLAT_OUT FLAT_CLUSTER_NETLIST FLAT_CLUSTER_SPEF
+              FLAT_CORE_NETLIST FLAT_CORE_SPEF} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+}
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+if {$mode ni {func shift}} { fail "no mode $mode" }
+if {$corner ni {SS FF}} { fail "no corner $corner" }
+foreach name {FLAT_CLUSTER_NETLIST FLAT_CLUSTER_SPEF FLAT_CORE_NETLIST FLAT_CORE_SPEF} {
+  if {![file readable $::env($name)]} { fail "$::env($name) ($name) is missing" }
+}
+file mkdir $::env(FLAT_OUT)
+
+# LIBRARIES
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                     OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
+                     SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
+    read_liberty $lib_dir/asap7sc7p5t_$file
+  }
+}
+# The SRAM has a typical view only.
+read_liberty $lib_dir/fakeram_256x64.lib
+
+# NETLISTS AND PARASITICS
+# One core netlist serves all eight copies, and its SPEF is read once for
+# each of them.
+read_verilog $::env(FLAT_CORE_NETLIST)
+read_verilog $::env(FLAT_CLUSTER_NETLIST)
+link_design mti_cluster
+set cores {}
+for {set k 0} {$k < 8} {incr k} {
+  if {[get_cells -quiet u_core$k] eq ""} { fail "no instance u_core$k in the cluster netlist" }
+  lappend cores u_core$k
+}
+read_spef $::env(FLAT_CLUSTER_SPEF)
+foreach core $cores {
+  read_spef -path $core $::env(FLAT_CORE_SPEF)
+}
+
+# CONSTRAINTS
+# The cluster's SDC of the mode, read as after the tree, so that its port
+# budgets count from the mean arrival of the flat design's registers.
+set ::clock_tree_built 1
+read_sdc constraints/cluster_$mode.sdc
+set_propagated_clock [all_clocks]
+# The core's own constraints give the SRAM's typical-only arcs 10%, which the
+# cluster's SDC does not see.
+set sram_cells [get_lib_cells -quiet */fakeram_256x64]
+if {![llength $sram_cells]} { fail "no Liberty cell fakeram_256x64" }
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+set out $::env(FLAT_OUT)
+set figures [open $out/figures.tsv w]
+proc figure {args} {
+  puts $::figures [join $args \t]
+}
+figure mode $mode
+figure corner $corner
+
+# ANNOTATION
+# Drivers without parasitics are allowed only where they load nothing or are
+# tie cells.
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+set stream [open $out/annotation.rpt]
+set annotation [split [read $stream] \n]
+close $stream
+if {![regexp {Found\s+(\d+)\s+unannotated} [lindex $annotation 0] -> unannotated]} {
+  fail "no count of unannotated drivers in $out/annotation.rpt"
+}
+set unloaded 0
+set ties 0
+set bare {}
+foreach line [lrange $annotation 1 end] {
+  set name [string trim $line]
+  if {$name eq ""} continue
+  if {[string match Found* $name]} break
+  if {[string first / $name] < 0} {
+    set driver [get_ports $name]
+  } else {
+    set driver [get_pins $name]
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      incr ties
+      continue
+    }
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+    incr unloaded
+    continue
+  }
+  lappend bare $name
+}
+figure unannotated_drivers $unannotated
+figure unannotated_unloaded $unloaded
+figure unannotated_ties $ties
+figure unannotated_loaded [llength $bare]
+if {[llength $bare]} {
+  fail "[llength $bare] drivers with loads have no parasitics: [lrange $bare 0 9]"
+}
+
+# SLACK
+set setup_wns [worst_slack -max]
+set hold_wns [worst_slack -min]
+figure setup_wns_ps [format %.1f $setup_wns]
+figure setup_tns_ps [format %.1f [total_negative_slack -max]]
+figure hold_wns_ps [format %.1f $hold_wns]
+figure hold_tns_ps [format %.1f [total_negative_slack -min]]
+figure setup_violations [sta::endpoint_violation_count max]
+figure hold_violations [sta::endpoint_violation_count min]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+  -fields {slew cap input_pins fanout} > $out/setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+  -fields {slew cap input_pins fanout} > $out/hold.rpt
+check_setup -verbose > $out/check_setup.rpt
+
+# REGISTER CLOCK ARRIVALS
+# Every edge-triggered register of clk at both levels, macros and clock gates
+# aside, with its early and late arrival of the rising edge.
+proc arrival {pin kind} {
+  set value [get_property $pin $kind]
+  if {$value eq "" || abs($value) > 1e6} { return "" }
+  return $value
+}
+
+# The port's own arrival is read at the loads of its net, so it holds the
+# driving cell that the SDC puts on it.
+set port_loads [get_pins -quiet -of_objects [get_nets clk]]
+set port_arrivals [lmap pin $port_loads { arrival $pin arrival_max_rise }]
+if {![llength $port_arrivals] || "" in $port_arrivals} { fail "no arrival at the loads of the clk port" }
+set port_arrival [tcl::mathfunc::max {*}$port_arrivals]
+set register_pins {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match fakeram* $master] || [string match ICG* $master]} continue
+  lappend register_pins $pin
+}
+set clock_table [open $out/clock_pins.tsv w]
+set late_all {}
+set mean_of [dict create]
+foreach pin $register_pins {
+  set late [arrival $pin arrival_max_rise]
+  set early [arrival $pin arrival_min_rise]
+  if {$late eq "" || $early eq ""} continue
+  set name [get_full_name $pin]
+  set level cluster
+  regexp {^(u_core[0-7])/} $name -> level
+  puts $clock_table [join [list $name $level [format %.2f $early] [format %.2f $late]] \t]
+  lappend late_all $late
+  dict lappend mean_of $level [expr {($early + $late) / 2.0}]
+}
+close $clock_table
+if {[llength $late_all] < [llength $register_pins]} {
+  fail "[expr {[llength $register_pins] - [llength $late_all]}] register clock pins have no clock arrival"
+}
+figure registers [llength $late_all]
+figure clock_port_ps [format %.1f $port_arrival]
+set insertion [tcl::mathfunc::max {*}$late_all]
+figure insertion_ps [format %.1f $insertion]
+figure skew_ps [format %.1f [expr {[tcl::mathfunc::max {*}$late_all] - [tcl::mathfunc::min {*}$late_all]}]]
+dict for {level values} $mean_of {
+  dict set mean_of $level [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  figure mean_arrival_ps $level [format %.1f [dict get $mean_of $level]]
+}
+
+# LEAF PINS OF A CORE PIN
+# The net inside a core is reached through the pin's terminal, because the
+# core's netlist joins some ports to their nets by assignment and the inner
+# net then has another name.
+proc leaf_pins {hier_pin} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $hier_pin]] {
+    if {[get_property $pin is_hierarchical]} {
+      set found [concat $found [get_pins -quiet -of_objects [[$pin term] net]]]
+    } else {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# TAPS
+# A tap's arrival is read at the loads of the clock net inside the core, the
+# leaf pins nearest to the core's clock pin.
+set taps {}
+foreach core $cores {
+  set inside {}
+  foreach pin [leaf_pins [get_pins $core/clk]] {
+    if {[string match $core/* [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
+      set value [arrival $pin arrival_max_rise]
+      if {$value ne ""} { lappend inside $value }
+    }
+  }
+  if {![llength $inside]} { fail "no clock arrival inside $core" }
+  set tap [tcl::mathfunc::max {*}$inside]
+  lappend taps $tap
+  figure tap_ps $core [format %.1f $tap]
+}
+figure tap_spread_ps [format %.1f [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]]
+
+# NEIGHBOUR PATHS
+# Worst setup and hold path through each group of a core's pins: the cascade
+# pins of each core that has an east neighbour, and the spine's pins of each
+# core, split by direction. Cores 3 and 7 send their cascade to the merge, so
+# those pins count as core to spine.
+proc worst_path {side pins} {
+  set best ""
+  foreach path_end [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path_end slack]
+    if {$best eq "" || $slack < [lindex $best 0]} {
+      set best [list $slack [get_full_name [get_property $path_end startpoint]] \
+                    [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+  return $best
+}
+
+proc pin_group {core direction} {
+  set found {}
+  foreach pin [get_pins $core/*] {
+    if {[get_property $pin direction] ne $direction} continue
+    set port [get_property $pin lib_pin_name]
+    if {$port in {clk scan_en} || [string match scan_* $port]} continue
+    lappend found $pin
+  }
+  return $found
+}
+
+set groups {}
+foreach core $cores {
+  set k [string index $core end]
+  set cascade_exit [expr {$k == 3 || $k == 7}]
+  set to_core {}
+  set from_core {}
+  foreach pin [pin_group $core input] {
+    set port [get_property $pin lib_pin_name]
+    if {[string match cin_* $port]} continue
+    if {$port eq "cout_credit" && !$cascade_exit} continue
+    lappend to_core $pin
+  }
+  foreach pin [pin_group $core output] {
+    set port [get_property $pin lib_pin_name]
+    if {$port eq "cin_credit"} continue
+    if {[string match cout_* $port] && !$cascade_exit} continue
+    lappend from_core $pin
+  }
+  if {!$cascade_exit} {
+    lappend groups cascade "$core to u_core[expr {$k + 1}]" [get_pins $core/cout_*]
+  }
+  lappend groups spine_to_core "spine to $core" $to_core
+  lappend groups core_to_spine "$core to spine" $from_core
+}
+
+set neighbour [open $out/neighbours.tsv w]
+foreach {class link pins} $groups {
+  foreach side {max min} {
+    set worst [worst_path $side $pins]
+    if {$worst eq ""} { fail "no $side path through the pins of '$link'" }
+    lassign $worst slack start end
+    puts $neighbour [join [list $class $link [dict get {max setup min hold} $side] [format %.1f $slack] $start $end] \t]
+  }
+}
+close $neighbour
+
+# CORE PORT BUDGETS
+# For every signal pin of every core, the share of the cycle that the
+# cluster takes outside the core, counted from the core's mean register
+# arrival as the core's SDC counts it, against that SDC's delays. The
+# figures lean to the safe side: an input's late arrival is read at its loads
+# inside the core and its early one at its driver outside; an output's
+# setup requirement is moved back across the whole net to its driver inside
+# the core, and its hold requirement is read at its loads outside.
+set period [get_property [get_clocks clk] period]
+
+# The core's delays as its own SDC of this mode sets them, read from its
+# set_input_delay and set_output_delay lines, the last match winning.
+proc read_core_sdc {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set lines {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*source\s+(\S+)} $line -> sourced]} {
+      set lines [concat $lines [read_core_sdc $sourced]]
+    } else {
+      lappend lines $line
+    }
+  }
+  return $lines
+}
+
+set core_sdc constraints/core_$mode.sdc
+set core_lines [read_core_sdc $core_sdc]
+set port_groups [dict create]
+set delay_rules {}
+foreach line $core_lines {
+  if {[regexp {^set\s+(\w+)\s+\[get_ports\s+\{?([^\]\}]*)\}?\]} $line -> name patterns]} {
+    dict set port_groups $name $patterns
+  }
+  if {[regexp {^set_clock_uncertainty\s+-(setup|hold)\s+([\d.]+)} $line -> side value]} {
+    set uncertainty($side) $value
+  }
+  if {[regexp {^set_(input|output)_delay\s+\{\*\}\$clk_outside\s+-(max|min)\s+(-?[\d.]+)\s+(.+)$} $line -> direction side value target]} {
+    set target [string trim $target]
+    if {[regexp {^\$(\w+)$} $target -> name] && [dict exists $port_groups $name]} {
+      set patterns [dict get $port_groups $name]
+    } elseif {![regexp {^\[get_ports\s+\{?([^\]\}]*)\}?\]$} $target -> patterns]} {
+      fail "$core_sdc: delay on '$target' not understood"
+    }
+    lappend delay_rules [list $direction $side $value $patterns]
+  }
+}
+if {![info exists uncertainty(setup)] || ![info exists uncertainty(hold)]} {
+  fail "$core_sdc: no setup and hold uncertainty"
+}
+
+proc budget_of {port direction} {
+  foreach side {max min} {
+    set found($side) ""
+    foreach rule $::delay_rules {
+      lassign $rule rule_direction rule_side value patterns
+      if {$rule_direction ne $direction || $rule_side ne $side} continue
+      foreach pattern $patterns {
+        if {[string match $pattern $port]} { set found($side) $value }
+      }
+    }
+    if {$found($side) eq ""} { fail "the core's SDC sets no $side $direction delay on $port" }
+  }
+  list $found(max) $found(min)
+}
+
+proc values {pins kind} {
+  set found {}
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      set value [arrival $pin ${kind}_$edge]
+      if {$value ne ""} { lappend found $value }
+    }
+  }
+  return $found
+}
+
+proc with_direction {pins direction} {
+  lmap pin $pins { expr {[get_property $pin direction] eq $direction ? $pin : [continue]} }
+}
+
+set budgets [open $out/budgets.tsv w]
+puts $budgets [join {pin direction outside_late_ps budget_late_ps outside_early_ps budget_early_ps setup_slack_ps hold_slack_ps verdict} \t]
+set counts [dict create ok 0 over 0 negative 0 unused 0 untimed 0]
+set untimed {}
+set over_pins {}
+foreach core $cores {
+  set mean [dict get $mean_of $core]
+  foreach pin [get_pins $core/*] {
+    set port [get_property $pin lib_pin_name]
+    if {$port in {clk scan_en}} continue
+    set direction [get_property $pin direction]
+    set name [get_full_name $pin]
+    set inside {}
+    set outside {}
+    foreach leaf [leaf_pins $pin] {
+      if {[string match $core/* [get_full_name $leaf]]} { lappend inside $leaf } else { lappend outside $leaf }
+    }
+    set top_ports [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]]
+    if {$direction eq "input"} {
+      set drivers [with_direction $outside output]
+      set loads [with_direction $inside input]
+      set tied [expr {[llength $loads] && [sta::pin_sim_logic_value [lindex $loads 0]] in {0 1}}]
+      set unused [expr {$tied || ![llength $loads] || (![llength $drivers] && ![llength $top_ports])}]
+    } else {
+      set drivers [with_direction $inside output]
+      set loads [with_direction $outside input]
+      set unused [expr {![llength $loads] && ![llength $top_ports]}]
+    }
+    # a signal that reaches no endpoint has no port path either
+    if {!$unused && ![llength [values $loads required_max]] && ![llength [values $loads required_min]]} {
+      set unused 1
+    }
+    if {$unused} {
+      dict incr counts unused
+      puts $budgets [join [list $name $direction - - - - - - unused] \t]
+      continue
+    }
+
+    set setup_slack [values $loads slack_max]
+    set hold_slack [values $loads slack_min]
+    if {$direction eq "input"} {
+      set late [lmap value [values $loads arrival_max] { expr {$value - $mean} }]
+      set early [lmap value [values $drivers arrival_min] { expr {$value - $mean} }]
+    } else {
+      set late {}
+      set early {}
+      foreach load $loads {
+        foreach edge {rise fall} {
+          set load_late [arrival $load arrival_max_$edge]
+          set required [arrival $load required_max_$edge]
+          foreach driver $drivers {
+            set driver_late [arrival $driver arrival_max_$edge]
+            if {$load_late ne "" && $driver_late ne "" && $required ne ""} {
+              set required_at_driver [expr {$required - ($load_late - $driver_late)}]
+              lappend late [expr {$period + $mean - $uncertainty(setup) - $required_at_driver}]
+            }
+          }
+          set required [arrival $load required_min_$edge]
+          if {$required ne ""} { lappend early [expr {$mean + $uncertainty(hold) - $required}] }
+        }
+      }
+    }
+    if {![llength $late] || ![llength $early] || ![llength $setup_slack] || ![llength $hold_slack]} {
+      dict incr counts untimed
+      lappend untimed $name
+      puts $budgets [join [list $name $direction - - - - - - untimed] \t]
+      continue
+    }
+
+    lassign [budget_of $port $direction] late_budget early_budget
+    set late [tcl::mathfunc::max {*}$late]
+    set early [tcl::mathfunc::min {*}$early]
+    set setup_slack [tcl::mathfunc::min {*}$setup_slack]
+    set hold_slack [tcl::mathfunc::min {*}$hold_slack]
+    set verdict ok
+    if {$setup_slack < 0 || $hold_slack < 0} {
+      set verdict negative
+    } elseif {$late > $late_budget || $early < $early_budget} {
+      set verdict over
+      lappend over_pins $name
+    }
+    dict incr counts $verdict
+    puts $budgets [join [list $name $direction [format %.1f $late] $late_budget [format %.1f $early] \
+      $early_budget [format %.1f $setup_slack] [format %.1f $hold_slack] $verdict] \t]
+  }
+}
+close $budgets
+dict for {verdict count} $counts {
+  figure port_pins_$verdict $count
+}
+close $figures
+
+set stream [open $out/untimed_ports.txt w]
+puts $stream [join $untimed \n]
+close $stream
+puts "flat timing $mode $corner: setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps,\
+  port pins [join [lmap {verdict count} $counts { list $verdict $count }] {, }]"
