@@ -63,9 +63,18 @@
     "data": [
       "tests/cases/arith_vectors.hex"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=routing",
+      "+test=credits",
+      "+test=descriptors",
+      "+test=cascade",
+      "+test=hol",
+      "+test=resets",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=apb",
+      "+test=arith"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,2277 @@
+`timescale 1ns / 1ps
+
+module mti_tb;
+
+  // Every call is inlined by Verilator, which made a C++ model too large to
+  // compile in reasonable time. Pure functions are therefore kept out of line
+  // (no_inline_task), and the APB master and the model each run in one process.
+
+  import mti_pkg::*;
+  import mti_tb_pkg::*;
+
+  // REGISTER MAP
+  localparam int A_ID = 'h000;
+  localparam int A_CMD = 'h010;
+  localparam int A_CASCADE_EXIT0 = 'h020;
+  localparam int A_CASCADE_EXIT1 = 'h024;
+  localparam int A_BLOCKED = 'h030;
+  localparam int A_ERROR = 'h034;
+  localparam int A_BUSY_LO = 'h038;
+  localparam int A_BUSY_HI = 'h03C;
+  localparam int A_DROPS = 'h040;
+  localparam int A_RESET_DROPS = 'h044;
+  localparam int A_PERF_CTRL = 'h050;
+  localparam int A_PERF_CYCLES = 'h054;
+  localparam int A_PERF_STEPS = 'h058;
+  localparam int A_ROUTE0 = 'h100;
+  localparam int A_ROUTE1 = 'h180;
+
+  localparam int KIND_DROP = 0;
+  localparam int KIND_QUEUE = 1;
+  localparam int KIND_CONTROL = 2;
+  localparam int KIND_PASS = 3;
+
+  // Tags of the standard route map; queues 0 and 1 arrive on channel 0, 2 and 3 on channel 1
+  localparam int TAG_PASS0 = 24;
+  localparam int TAG_PASS1 = 25;
+  localparam int TAG_DROP = 30;
+
+  localparam int STREAMS = 512;
+  localparam int RECEIVER_DEPTH = 8;
+  localparam int FABRIC_GRANT_WAIT = 64;
+
+  // CLOCKS
+  real period_ns = 1.0667;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // pclk runs at 10 ns with its edges offset from any clk edge at time 0
+  initial begin
+    #3.3;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // DEVICE UNDER TEST
+  logic                   rst_n = 1'b0;
+  logic                   presetn = 1'b0;
+  logic [31:0]            fin_data [2];
+  logic [4:0]             fin_tag [2];
+  logic [1:0]             fin_valid = '0;
+  logic [1:0]             fin_credit;
+  logic [11:0]            apb_addr = '0;
+  logic                   apb_sel = 1'b0;
+  logic                   apb_enable = 1'b0;
+  logic                   apb_write = 1'b0;
+  logic [31:0]            apb_wdata = '0;
+  logic [31:0]            apb_rdata;
+  logic                   apb_ready;
+  logic                   apb_slverr;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic [31:0]            fout_data [2];
+  logic [4:0]             fout_tag [2];
+  logic [1:0]             fout_valid;
+  logic [1:0]             fout_credit = '0;
+
+  initial begin
+    fin_data[0] = '0;
+    fin_data[1] = '0;
+    fin_tag[0] = '0;
+    fin_tag[1] = '0;
+  end
+
+  mti_cluster dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .fin0_data    (fin_data[0]),
+    .fin0_tag     (fin_tag[0]),
+    .fin0_valid   (fin_valid[0]),
+    .fin0_credit  (fin_credit[0]),
+    .fin1_data    (fin_data[1]),
+    .fin1_tag     (fin_tag[1]),
+    .fin1_valid   (fin_valid[1]),
+    .fin1_credit  (fin_credit[1]),
+    .apb_addr     (apb_addr),
+    .apb_sel      (apb_sel),
+    .apb_enable   (apb_enable),
+    .apb_write    (apb_write),
+    .apb_wdata    (apb_wdata),
+    .apb_rdata    (apb_rdata),
+    .apb_ready    (apb_ready),
+    .apb_slverr   (apb_slverr),
+    .scan_en      (1'b0),
+    .scan_in      ('0),
+    .scan_out     (scan_out),
+    .fout0_data   (fout_data[0]),
+    .fout0_tag    (fout_tag[0]),
+    .fout0_valid  (fout_valid[0]),
+    .fout0_credit (fout_credit[0]),
+    .fout1_data   (fout_data[1]),
+    .fout1_tag    (fout_tag[1]),
+    .fout1_valid  (fout_valid[1]),
+    .fout1_credit (fout_credit[1])
+  );
+
+  // ERRORS
+  int    errors = 0;
+  int    cyc = 0;
+  string test_name = "workload";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH ERROR %s cycle %0d: %s", test_name, cyc, message);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition)
+      fail(message);
+  endfunction
+
+  // RESET TRACKING
+  int rst_low = 0;         // clk edges with rst_n low, in a row
+  int rst_high = 0;
+  bit reset_seen = 1'b0;   // outputs are judged only after a reset has acted
+  bit link_manual = 1'b0;  // link ends follow the manual resets below, not rst_n
+  bit sender_reset_manual [2] = '{1'b0, 1'b0};
+  bit receiver_reset_manual [2] = '{1'b0, 1'b0};
+
+  // FABRIC SENDERS
+  typedef struct {
+    logic [31:0] data;
+    logic [4:0]  tag;
+    bit          probe;
+  } word_t;
+
+  word_t send_queue [2][$];
+  word_t force_queue [2][$];
+  int    sender_credit [2] = '{0, 0};
+  int    sender_pulses [2] = '{0, 0};
+  int    sender_sent [2] = '{0, 0};
+  bit    sender_pause [2] = '{1'b0, 1'b0};
+  int    probe_sent [logic [31:0]];
+
+  // FABRIC RECEIVERS
+  int receiver_open [2] = '{0, 0};      // credits held by the cluster
+  int receiver_owed [2] = '{0, 0};      // credits still to be granted
+  int receiver_wait [2] = '{0, 0};      // cycles to the first grant
+  int receiver_words [2] = '{0, 0};
+  bit receiver_hold [2] = '{1'b0, 1'b0};
+  bit receiver_in_reset [2] = '{1'b1, 1'b1};
+
+  // SCOREBOARD
+  typedef struct {
+    logic [31:0] data;
+    int          mark;  // 1 pass probe, 2 first word of a queue probe result
+  } expect_t;
+
+  expect_t expect_queue [STREAMS][$];
+  int      stream_key [STREAMS];
+  int      expected_total = 0;
+  int      received_total = 0;
+  int      expected_drops = 0;
+  int      pass_latency_worst = 0;
+  int      pass_latency_count = 0;
+  int      probe_east_cycle = -1;
+  bit      stream_watched [STREAMS];
+  int      stream_arrivals [STREAMS][$];
+
+  initial begin
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_key[s] = -1;
+      stream_watched[s] = 1'b0;
+    end
+  end
+
+  function automatic int stream_of_pass(int in_channel, int out_channel, int tag);
+    /*verilator no_inline_task*/
+    return in_channel * 64 + out_channel * 32 + tag;
+  endfunction
+
+  function automatic void expect_word(int stream, int out_channel, int tag, logic [31:0] data, int mark);
+    expect_t entry;
+    entry.data = data;
+    entry.mark = mark;
+    if (stream_key[stream] != out_channel * 32 + tag && expect_queue[stream].size() != 0)
+      fail($sformatf("bench: stream %0d reused while busy", stream));
+    stream_key[stream] = out_channel * 32 + tag;
+    expect_queue[stream].push_back(entry);
+    expected_total++;
+  endfunction
+
+  function automatic void flush_expectations();
+    for (int s = 0; s < STREAMS; s++)
+      expect_queue[s].delete();
+    expected_total = 0;
+    expected_drops = 0;
+    probe_sent.delete();
+  endfunction
+
+  function automatic void east_word(int channel, logic [4:0] tag, logic [31:0] data, int east_cycle);
+    int key;
+    bit found;
+    string heads;
+    key = channel * 32 + tag;
+    found = 1'b0;
+    for (int s = 0; s < STREAMS && !found; s++) begin
+      if (stream_key[s] == key && expect_queue[s].size() != 0 && expect_queue[s][0].data == data) begin
+        found = 1'b1;
+        if (expect_queue[s][0].mark == 1 && probe_sent.exists(data)) begin
+          if (east_cycle - probe_sent[data] > pass_latency_worst)
+            pass_latency_worst = east_cycle - probe_sent[data];
+          pass_latency_count++;
+        end
+        if (expect_queue[s][0].mark == 2)
+          probe_east_cycle = east_cycle;
+        if (stream_watched[s])
+          stream_arrivals[s].push_back(east_cycle);
+        void'(expect_queue[s].pop_front());
+        expected_total--;
+      end
+    end
+    received_total++;
+    if (!found) begin
+      heads = "";
+      for (int s = 0; s < STREAMS; s++)
+        if (stream_key[s] == key && expect_queue[s].size() != 0)
+          heads = {heads, $sformatf(" %08h", expect_queue[s][0].data)};
+      fail($sformatf("unexpected word %08h tag %0d on channel %0d (expected heads:%s)", data, tag, channel, heads));
+    end
+  endfunction
+
+  // PORT PROCESS
+  // Inputs are driven for the cycle that starts at this edge; outputs are
+  // sampled as they were in the cycle that ends here (cycle cyc - 1).
+  always @(posedge clk) begin
+    bit    sender_reset;
+    bit    receiver_reset;
+    word_t w;
+    bit    drive;
+    cyc++;
+
+    if (!rst_n) begin
+      rst_low++;
+      rst_high = 0;
+    end else begin
+      rst_high++;
+      rst_low = 0;
+    end
+    if (rst_low == 8)
+      reset_seen = 1'b1;
+    if (rst_low == 8 && !link_manual)
+      flush_expectations();
+
+    for (int c = 0; c < 2; c++) begin
+      // sender
+      sender_reset = link_manual ? sender_reset_manual[c] : !rst_n;
+      if (sender_reset) begin
+        if (sender_credit[c] != 0 || send_queue[c].size() != 0) begin
+          if (!link_manual && rst_low == 1)
+            send_queue[c].delete();
+        end
+        sender_credit[c] = 0;
+      end else if (reset_seen && fin_credit[c]) begin
+        sender_credit[c]++;
+        sender_pulses[c]++;
+        if (sender_credit[c] > RECEIVER_DEPTH)
+          fail($sformatf("fin%0d_credit granted more than %0d credits", c, RECEIVER_DEPTH));
+      end
+      if (reset_seen && rst_low >= 8 && fin_credit[c])
+        fail($sformatf("fin%0d_credit high during reset", c));
+
+      drive = 1'b0;
+      if (force_queue[c].size() != 0) begin
+        w = force_queue[c].pop_front();
+        drive = 1'b1;
+      end else if (!sender_reset && !sender_pause[c] && sender_credit[c] > 0 && send_queue[c].size() != 0) begin
+        w = send_queue[c].pop_front();
+        sender_credit[c]--;
+        drive = 1'b1;
+      end
+      if (drive) begin
+        sender_sent[c]++;
+        if (w.probe)
+          probe_sent[w.data] = cyc;
+        fin_data[c] <= w.data;
+        fin_tag[c] <= w.tag;
+      end
+      fin_valid[c] <= drive;
+
+      // receiver
+      receiver_reset = link_manual ? receiver_reset_manual[c] : (rst_low >= 8);
+      if (receiver_reset) begin
+        receiver_in_reset[c] = 1'b1;
+        receiver_open[c] = 0;
+        receiver_owed[c] = 0;
+        receiver_wait[c] = FABRIC_GRANT_WAIT;
+        if (reset_seen && fout_valid[c])
+          fail($sformatf("fout%0d_valid high while the link is in reset", c));
+      end else begin
+        if (receiver_in_reset[c] && receiver_wait[c] > 0) begin
+          receiver_wait[c]--;
+          if (receiver_wait[c] == 0) begin
+            receiver_owed[c] = RECEIVER_DEPTH;
+            receiver_in_reset[c] = 1'b0;
+          end
+        end
+        if (reset_seen && fout_valid[c]) begin
+          receiver_words[c]++;
+          if (receiver_open[c] == 0)
+            fail($sformatf("fout%0d word %08h sent without a credit (receiver overflow)", c, fout_data[c]));
+          else
+            receiver_open[c]--;
+          receiver_owed[c]++;
+          east_word(c, fout_tag[c], fout_data[c], cyc - 1);
+        end
+      end
+      if (!receiver_reset && !receiver_hold[c] && receiver_owed[c] > 0 && !receiver_in_reset[c]) begin
+        receiver_owed[c]--;
+        receiver_open[c]++;
+        fout_credit[c] <= 1'b1;
+      end else begin
+        fout_credit[c] <= 1'b0;
+      end
+    end
+  end
+
+  // WAITS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_drain(int limit, string what);
+    int waited;
+    waited = 0;
+    while (expected_total != 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (expected_total != 0) begin
+      fail($sformatf("%s: %0d expected words missing after %0d cycles", what, expected_total, limit));
+      for (int s = 0; s < STREAMS; s++)
+        if (expect_queue[s].size() != 0)
+          $display("  stream %0d channel %0d tag %0d: %0d words left, head %08h", s, stream_key[s] / 32,
+                   stream_key[s] % 32, expect_queue[s].size(), expect_queue[s][0].data);
+      flush_expectations();
+    end
+  endtask
+
+  task automatic wait_sent(int limit, string what);
+    int waited;
+    waited = 0;
+    while ((send_queue[0].size() != 0 || send_queue[1].size() != 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (send_queue[0].size() != 0 || send_queue[1].size() != 0) begin
+      fail($sformatf("%s: senders still hold %0d and %0d words after %0d cycles", what,
+                     send_queue[0].size(), send_queue[1].size(), limit));
+      send_queue[0].delete();
+      send_queue[1].delete();
+    end
+  endtask
+
+  task automatic send(int channel, int tag, logic [31:0] data, bit probe = 1'b0);
+    word_t w;
+    w.data = data;
+    w.tag = 5'(tag);
+    w.probe = probe;
+    send_queue[channel].push_back(w);
+  endtask
+
+  // APB MASTER
+  int  apb_access_worst = 0;
+  int  apb_access_count = 0;
+  real apb_last_end = 0.0;
+  bit  apb_resets_seen = 1'b0;  // a reset fell inside the current transfer
+
+  real reset_release_time = 0.0;
+
+  always @(negedge rst_n or negedge presetn)
+    apb_resets_seen = 1'b1;
+
+  // The access bound is not applied just after a reset, where the slave first
+  // waits for the old acknowledge to fall.
+  always @(posedge rst_n or posedge presetn)
+    reset_release_time = $realtime;
+
+  // One process runs every transfer, so that its timing code exists once.
+  bit          request_write;
+  int          request_address;
+  logic [31:0] request_wdata;
+  logic [31:0] reply_rdata;
+  bit          reply_slverr;
+  bit          reply_done;
+  int          requests_posted = 0;
+  int          requests_served = 0;
+
+  initial begin
+    int  access;
+    real start;
+    forever begin
+      wait (requests_posted != requests_served);
+      reply_done = 1'b0;
+      reply_slverr = 1'b0;
+      reply_rdata = '0;
+      // Drive 1 ns after the edge and sample at the falling edge, so that
+      // neither side races the rising edge.
+      @(posedge pclk);
+      #1.0;
+      start = $realtime;
+      apb_resets_seen = !presetn || !rst_n || $realtime - reset_release_time < 100.0;
+      apb_sel = 1'b1;
+      apb_enable = 1'b0;
+      apb_write = request_write;
+      apb_addr = 12'(request_address);
+      apb_wdata = request_wdata;
+      @(posedge pclk);
+      #1.0;
+      apb_enable = 1'b1;
+      access = 0;
+      forever begin
+        @(negedge pclk);
+        access++;
+        if (!presetn)
+          break;
+        if (apb_ready) begin
+          reply_done = 1'b1;
+          reply_rdata = apb_rdata;
+          reply_slverr = apb_slverr;
+          break;
+        end
+        if (access > 4000) begin
+          fail($sformatf("APB transfer to %03h never completed", request_address));
+          break;
+        end
+      end
+      @(posedge pclk);
+      #1.0;
+      apb_sel = 1'b0;
+      apb_enable = 1'b0;
+      if (reply_done && !apb_resets_seen && start - apb_last_end >= 40.0) begin
+        apb_access_count++;
+        if (access > apb_access_worst)
+          apb_access_worst = access;
+        if (access > 6)
+          fail($sformatf("APB transfer to %03h took %0d access cycles", request_address, access));
+      end
+      apb_last_end = $realtime;
+      requests_served++;
+    end
+  end
+
+  // Returns done = 0 when presetn aborted the transfer.
+  task automatic apb_transfer(input bit write, input int address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit slverr, output bit done);
+    wait (requests_posted == requests_served);
+    request_write = write;
+    request_address = address;
+    request_wdata = wdata;
+    requests_posted++;
+    wait (requests_posted == requests_served);
+    rdata = reply_rdata;
+    slverr = reply_slverr;
+    done = reply_done;
+  endtask
+
+  task automatic apb_write_reg(int address, logic [31:0] data, bit expect_error = 1'b0);
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          done;
+    apb_transfer(1'b1, address, data, rdata, slverr, done);
+    check(done, $sformatf("APB write to %03h aborted", address));
+    check(slverr == expect_error, $sformatf("APB write to %03h: slverr %0d, expected %0d", address, slverr, expect_error));
+  endtask
+
+  task automatic apb_read_reg(int address, output logic [31:0] data, input bit expect_error = 1'b0);
+    bit slverr;
+    bit done;
+    apb_transfer(1'b0, address, '0, data, slverr, done);
+    check(done, $sformatf("APB read of %03h aborted", address));
+    check(slverr == expect_error, $sformatf("APB read of %03h: slverr %0d, expected %0d", address, slverr, expect_error));
+  endtask
+
+  task automatic apb_expect(int address, logic [31:0] value, string what);
+    logic [31:0] data;
+    apb_read_reg(address, data);
+    check(data == value, $sformatf("%s: %03h reads %08h, expected %08h", what, address, data, value));
+  endtask
+
+  // ROUTES
+  logic [7:0] route_shadow [2][32];
+  logic [8:0] cascade_exit_shadow [2] = '{9'h0, 9'h0};
+
+  function automatic logic [7:0] route_entry(int kind, int core, int queue, int out_channel);
+    /*verilator no_inline_task*/
+    return 8'(kind | (core << 2) | (queue << 5) | (out_channel << 7));
+  endfunction
+
+  task automatic route_set(int channel, int tag, logic [7:0] entry);
+    apb_write_reg((channel ? A_ROUTE1 : A_ROUTE0) + 4 * tag, {24'h0, entry});
+    route_shadow[channel][tag] = entry;
+  endtask
+
+  function automatic int queue_channel(int queue);
+    /*verilator no_inline_task*/
+    return queue / 2;
+  endfunction
+
+  function automatic int queue_tag(int core, int queue);
+    /*verilator no_inline_task*/
+    return 8 + 2 * core + queue % 2;
+  endfunction
+
+  task automatic routes_for_core(int core);
+    for (int c = 0; c < 2; c++) begin
+      route_set(c, core, route_entry(KIND_CONTROL, core, 0, 0));
+      route_set(c, queue_tag(core, 2 * c), route_entry(KIND_QUEUE, core, 2 * c, 0));
+      route_set(c, queue_tag(core, 2 * c + 1), route_entry(KIND_QUEUE, core, 2 * c + 1, 0));
+    end
+  endtask
+
+  task automatic routes_pass();
+    for (int c = 0; c < 2; c++) begin
+      route_set(c, TAG_PASS0, route_entry(KIND_PASS, 0, 0, 0));
+      route_set(c, TAG_PASS1, route_entry(KIND_PASS, 0, 0, 1));
+    end
+  endtask
+
+  task automatic routes_standard();
+    for (int k = 0; k < CORES; k++)
+      routes_for_core(k);
+    routes_pass();
+  endtask
+
+  function automatic void routes_cleared();
+    for (int c = 0; c < 2; c++)
+      for (int t = 0; t < 32; t++)
+        route_shadow[c][t] = '0;
+    cascade_exit_shadow[0] = '0;
+    cascade_exit_shadow[1] = '0;
+  endfunction
+
+  task automatic cascade_exit_set(int row, int tag, int channel);
+    cascade_exit_shadow[row] = 9'((channel << 8) | tag);
+    apb_write_reg(row ? A_CASCADE_EXIT1 : A_CASCADE_EXIT0, {23'h0, cascade_exit_shadow[row]});
+  endtask
+
+  // PASS TRAFFIC
+  int pass_serial = 0;
+
+  function automatic logic [31:0] pass_data(int in_channel);
+    pass_serial++;
+    return {4'hA, 3'(in_channel), 1'b0, 24'(pass_serial)};
+  endfunction
+
+  // Pass words take the route in the shadow table of their channel.
+  task automatic send_pass(int in_channel, int tag, int mark = 0);
+    logic [31:0] data;
+    logic [7:0]  entry;
+    data = pass_data(in_channel);
+    entry = route_shadow[in_channel][tag];
+    if (entry[1:0] == KIND_PASS)
+      expect_word(stream_of_pass(in_channel, entry[7], tag), entry[7], tag, data, mark);
+    else if (entry[1:0] == KIND_DROP)
+      expected_drops++;
+    else
+      fail("bench: send_pass on a queue or control tag");
+    send(in_channel, tag, data, mark == 1);
+  endtask
+
+  // CORE MODEL
+  logic [63:0] bank_shadow [CORES][BANKS][256];
+  bit          bank_known [CORES][BANKS][256];
+  logic [63:0] cascade_vectors [CORES][$];
+  int          op_serial = 0;
+
+  initial begin
+    for (int k = 0; k < CORES; k++)
+      for (int b = 0; b < BANKS; b++)
+        for (int w = 0; w < 256; w++) begin
+          bank_shadow[k][b][w] = '0;
+          bank_known[k][b][w] = 1'b0;
+        end
+  end
+
+  function automatic void banks_forget(int core);
+    for (int b = 0; b < BANKS; b++)
+      for (int w = 0; w < 256; w++)
+        bank_known[core][b][w] = 1'b0;
+  endfunction
+
+  function automatic logic [15:0] random_value(int spread);
+    /*verilator no_inline_task*/
+    logic [15:0] value;
+    value[15] = 1'($urandom);
+    value[14:7] = 8'(127 - spread + int'($urandom % (2 * spread + 1)));
+    value[6:0] = 7'($urandom);
+    return value;
+  endfunction
+
+  function automatic logic [15:0] special_value();
+    /*verilator no_inline_task*/
+    logic [15:0] specials [16] = '{16'h0000, 16'h8000, 16'h0001, 16'h807F, 16'h0080, 16'h8080, 16'h3F80,
+                                   16'hBF80, 16'h3FFF, 16'hC0A5, 16'h7F7F, 16'hFF7F, 16'h7F80, 16'hFF80,
+                                   16'h7FC0, 16'hFF81};
+    case ($urandom % 4)
+      0: return specials[$urandom % 16];
+      1: return random_value(126);
+      default: return random_value(8);
+    endcase
+  endfunction
+
+  int value_mode = 0;  // 0 near one, 1 wide and special
+
+  function automatic logic [63:0] random_vector(int mode);
+    /*verilator no_inline_task*/
+    logic [63:0] vector;
+    vector = '0;
+    for (int l = 0; l < LANES; l++)
+      vector[16*l +: 16] = (mode == 0) ? random_value(3) : special_value();
+    return vector;
+  endfunction
+
+  logic [31:0] pred_a_words [$];
+  logic [31:0] pred_b_words [$];
+  logic [63:0] preset_a [$];   // queue operand vectors given by a test, used before random ones
+  logic [63:0] preset_b [$];
+
+  function automatic logic [63:0] operand_vector(op_t o, bit is_b, int step);
+    int          source;
+    int          bank;
+    int          address;
+    logic [63:0] vector;
+    source = is_b ? o.b_src : o.a_src;
+    bank = is_b ? o.b_bank : o.a_bank;
+    address = ((is_b ? o.b_addr : o.a_addr) + step * (is_b ? o.b_stride : o.a_stride)) % 256;
+    case (source)
+      SRC_BANK: begin
+        if (!bank_known[o.core][bank][address])
+          fail($sformatf("bench: core %0d bank %0d word %0d read before it was written", o.core, bank, address));
+        vector = bank_shadow[o.core][bank][address];
+      end
+      SRC_QUEUE: begin
+        if (!is_b && preset_a.size() != 0)
+          vector = preset_a.pop_front();
+        else if (is_b && preset_b.size() != 0)
+          vector = preset_b.pop_front();
+        else
+          vector = random_vector(value_mode);
+        for (int w = 0; w < WORDS_PER_STEP; w++)
+          if (is_b)
+            pred_b_words.push_back(vector[32*w +: 32]);
+          else
+            pred_a_words.push_back(vector[32*w +: 32]);
+      end
+      SRC_CASCADE: begin
+        if (cascade_vectors[o.core].size() == 0) begin
+          fail($sformatf("bench: core %0d cascade operand has no producer", o.core));
+          vector = '0;
+        end else begin
+          vector = cascade_vectors[o.core].pop_front();
+        end
+      end
+      default: vector = one_vector();
+    endcase
+    return vector;
+  endfunction
+
+  function automatic int op_stream(int serial);
+    /*verilator no_inline_task*/
+    return 128 + serial % (STREAMS - 128);
+  endfunction
+
+  // Predicts an operation: bank results update the shadow, fabric and cascade
+  // exit results become expected east words, other cascade results feed the
+  // next core. Queue operand words are left in pred_a_words and pred_b_words.
+  function automatic int op_model(op_t o, int first_mark);
+    sum_t        sums [4];
+    logic [63:0] a_vector;
+    logic [63:0] b_vector;
+    logic [63:0] result;
+    int          step;
+    int          address;
+    int          stream;
+    int          row;
+    int          out_channel;
+    int          out_tag;
+    op_serial++;
+    stream = op_stream(op_serial);
+    pred_a_words.delete();
+    pred_b_words.delete();
+    step = 0;
+    for (int r = 0; r < o.count; r++) begin
+      for (int l = 0; l < 4; l++)
+        sums[l] = sum_empty();
+      for (int s = 0; s < o.len; s++) begin
+        a_vector = operand_vector(o, 1'b0, step);
+        b_vector = operand_vector(o, 1'b1, step);
+        for (int l = 0; l < LANES; l++)
+          sums[l] = sum_add(sums[l], lane(a_vector, l), lane(b_vector, l));
+        step++;
+      end
+      result = '0;
+      for (int l = 0; l < LANES; l++)
+        result[16*l +: 16] = sum_round(sums[l]);
+      case (o.dst)
+        DST_BANK: begin
+          address = (o.d_addr + r * o.d_stride) % 256;
+          bank_shadow[o.core][o.d_bank][address] = result;
+          bank_known[o.core][o.d_bank][address] = 1'b1;
+        end
+        DST_FABRIC: begin
+          expect_word(stream, o.chan, o.tag, result[31:0], (r == 0) ? first_mark : 0);
+          if (WORDS_PER_STEP == 2)
+            expect_word(stream, o.chan, o.tag, result[63:32], 0);
+        end
+        DST_CASCADE: begin
+          if (o.core % 4 == 3) begin
+            row = o.core / 4;
+            out_channel = cascade_exit_shadow[row][8];
+            out_tag = cascade_exit_shadow[row][4:0];
+            expect_word(stream, out_channel, out_tag, result[31:0], 0);
+            if (WORDS_PER_STEP == 2)
+              expect_word(stream, out_channel, out_tag, result[63:32], 0);
+          end else begin
+            cascade_vectors[o.core + 1].push_back(result);
+          end
+        end
+        default: ;
+      endcase
+    end
+    return op_serial;
+  endfunction
+
+  // One process runs the model, so that its code exists once.
+  op_t predict_op;
+  int  predict_mark;
+  int  predict_serial;
+  int  predicts_posted = 0;
+  int  predicts_served = 0;
+
+  initial
+    forever begin
+      wait (predicts_posted != predicts_served);
+      predict_serial = op_model(predict_op, predict_mark);
+      predicts_served++;
+    end
+
+  task automatic op_predict(op_t o, int first_mark = 0);
+    predict_op = o;
+    predict_mark = first_mark;
+    predicts_posted++;
+    wait (predicts_posted == predicts_served);
+  endtask
+
+  task automatic send_descriptor(int channel, op_t o, int tag = -1);
+    logic [127:0] descriptor;
+    descriptor = desc_pack(o);
+    if (tag < 0)
+      tag = o.core;
+    for (int w = 0; w < 4; w++)
+      send(channel, tag, descriptor[32*w +: 32]);
+  endtask
+
+  // Operand words interleaved step by step, each on its queue's channel.
+  task automatic send_operands(op_t o, logic [31:0] a_words [$], logic [31:0] b_words [$]);
+    int steps;
+    steps = o.len * o.count;
+    for (int i = 0; i < steps; i++)
+      for (int w = 0; w < WORDS_PER_STEP; w++) begin
+        if (o.a_src == SRC_QUEUE)
+          send(queue_channel(o.a_queue), queue_tag(o.core, o.a_queue), a_words[i * WORDS_PER_STEP + w]);
+        if (o.b_src == SRC_QUEUE)
+          send(queue_channel(o.b_queue), queue_tag(o.core, o.b_queue), b_words[i * WORDS_PER_STEP + w]);
+      end
+  endtask
+
+  // Predict, send the descriptor (on channel core % 2 by default), then the operand words.
+  task automatic run_op(op_t o, int desc_channel = -1);
+    op_predict(o);
+    send_descriptor((desc_channel < 0) ? o.core % 2 : desc_channel, o);
+    send_operands(o, pred_a_words, pred_b_words);
+  endtask
+
+  function automatic op_t copy_op(int core, int queue, int bank, int address, int stride, int count);
+    /*verilator no_inline_task*/
+    op_t o;
+    o = op_default(core);
+    o.a_src = SRC_QUEUE;
+    o.a_queue = queue;
+    o.b_src = SRC_ONE;
+    o.dst = DST_BANK;
+    o.d_bank = bank;
+    o.d_addr = address;
+    o.d_stride = stride;
+    o.count = count;
+    return o;
+  endfunction
+
+  function automatic op_t read_op(int core, int bank, int address, int stride, int count, int tag, int channel);
+    /*verilator no_inline_task*/
+    op_t o;
+    o = op_default(core);
+    o.a_src = SRC_BANK;
+    o.a_bank = bank;
+    o.a_addr = address;
+    o.a_stride = stride;
+    o.b_src = SRC_ONE;
+    o.dst = DST_FABRIC;
+    o.tag = tag;
+    o.chan = channel;
+    o.count = count;
+    return o;
+  endfunction
+
+  function automatic op_t queue_op(int core, int queue, int len, int count, int tag, int channel);
+    /*verilator no_inline_task*/
+    op_t o;
+    o = op_default(core);
+    o.a_src = SRC_QUEUE;
+    o.a_queue = queue;
+    o.b_src = SRC_ONE;
+    o.dst = DST_FABRIC;
+    o.tag = tag;
+    o.chan = channel;
+    o.len = len;
+    o.count = count;
+    return o;
+  endfunction
+
+  function automatic op_t chain_op(int core, int a_src, int a_queue, int b_src, int b_queue, int len, int count);
+    /*verilator no_inline_task*/
+    op_t o;
+    o = op_default(core);
+    o.a_src = a_src;
+    o.a_queue = a_queue;
+    o.b_src = b_src;
+    o.b_queue = b_queue;
+    o.dst = DST_CASCADE;
+    o.len = len;
+    o.count = count;
+    return o;
+  endfunction
+
+  // STATUS
+  task automatic read_busy(output logic [63:0] busy);
+    logic [31:0] low;
+    logic [31:0] high;
+    apb_read_reg(A_BUSY_LO, low);
+    apb_read_reg(A_BUSY_HI, high);
+    busy = {high, low};
+  endtask
+
+  task automatic wait_idle(int limit_us, string what);
+    logic [63:0] busy;
+    real         start;
+    start = $realtime;
+    busy = '1;
+    while (busy != 0 && $realtime - start < limit_us * 1000.0)
+      read_busy(busy);
+    check(busy == 0, $sformatf("%s: cores still busy (%016h)", what, busy));
+  endtask
+
+  task automatic wait_core_mask(int core, logic [7:0] mask, int limit_us, string what);
+    logic [63:0] busy;
+    real         start;
+    start = $realtime;
+    read_busy(busy);
+    while (busy[8*core +: 8] != mask && $realtime - start < limit_us * 1000.0)
+      read_busy(busy);
+    check(busy[8*core +: 8] == mask, $sformatf("%s: core %0d busy mask %02h, expected %02h", what, core,
+                                             busy[8*core +: 8], mask));
+  endtask
+
+  task automatic command(int code, int core, int slot = 0, int queue = 0);
+    apb_write_reg(A_CMD, 32'((code << 8) | (queue << 6) | (slot << 3) | core));
+  endtask
+
+  task automatic expect_error_bits(logic [31:0] bits, string what);
+    logic [31:0] value;
+    apb_read_reg(A_ERROR, value);
+    check(value == bits, $sformatf("%s: ERROR reads %08h, expected %08h", what, value, bits));
+    if (value != 0)
+      apb_write_reg(A_ERROR, value);
+  endtask
+
+  task automatic check_drops(string what);
+    logic [31:0] value;
+    apb_read_reg(A_DROPS, value);
+    check(value == 32'(expected_drops), $sformatf("%s: DROPS reads %0d, expected %0d", what, value, expected_drops));
+  endtask
+
+  // Sender credits return to the full depth once every sent word was admitted.
+  task automatic check_credits_home(string what);
+    wait_cycles(40);
+    for (int c = 0; c < 2; c++)
+      check(sender_credit[c] == RECEIVER_DEPTH && receiver_open[c] + receiver_owed[c] == RECEIVER_DEPTH,
+            $sformatf("%s: channel %0d holds %0d fin credits and %0d+%0d fout credits", what, c,
+                      sender_credit[c], receiver_open[c], receiver_owed[c]));
+  endtask
+
+  // RESETS
+  task automatic clk_reset(int cycles);
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(period_ns * 0.61);
+    rst_n = 1'b1;
+    routes_cleared();
+  endtask
+
+  task automatic apb_reset(int cycles);
+    @(posedge pclk);
+    #2.9;
+    presetn = 1'b0;
+    repeat (cycles) @(posedge pclk);
+    #4.3;
+    presetn = 1'b1;
+  endtask
+
+  // The link ends come out of reset with rst_n, and fabric credits follow 64 cycles later.
+  task automatic wait_link_up();
+    int waited;
+    waited = 0;
+    while ((sender_credit[0] < RECEIVER_DEPTH || sender_credit[1] < RECEIVER_DEPTH) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(sender_credit[0] == RECEIVER_DEPTH && sender_credit[1] == RECEIVER_DEPTH,
+          $sformatf("fabric link: %0d and %0d fin credits %0d cycles after reset", sender_credit[0],
+                    sender_credit[1], waited));
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #120.0;
+    presetn = 1'b1;
+    #7.1;
+    rst_n = 1'b1;
+    wait_link_up();
+  endtask
+
+  // BATCHES
+  // Descriptors of a batch go first, then the operand words of all its
+  // operations interleaved step by step.
+  op_t         batch [$];
+  logic [31:0] batch_a [64][$];
+  logic [31:0] batch_b [64][$];
+
+  task automatic batch_add(op_t o, int first_mark = 0);
+    op_predict(o, first_mark);
+    batch_a[batch.size()] = pred_a_words;
+    batch_b[batch.size()] = pred_b_words;
+    batch.push_back(o);
+  endtask
+
+  task automatic batch_send();
+    int steps;
+    for (int j = 0; j < batch.size(); j++)
+      send_descriptor(batch[j].core % 2, batch[j]);
+    steps = 0;
+    for (int j = 0; j < batch.size(); j++)
+      if (batch[j].len * batch[j].count > steps)
+        steps = batch[j].len * batch[j].count;
+    for (int i = 0; i < steps; i++)
+      for (int j = 0; j < batch.size(); j++)
+        if (i < batch[j].len * batch[j].count)
+          for (int w = 0; w < WORDS_PER_STEP; w++) begin
+            if (batch[j].a_src == SRC_QUEUE)
+              send(queue_channel(batch[j].a_queue), queue_tag(batch[j].core, batch[j].a_queue),
+                   batch_a[j][i * WORDS_PER_STEP + w]);
+            if (batch[j].b_src == SRC_QUEUE)
+              send(queue_channel(batch[j].b_queue), queue_tag(batch[j].core, batch[j].b_queue),
+                   batch_b[j][i * WORDS_PER_STEP + w]);
+          end
+    batch.delete();
+  endtask
+
+  // WORKLOAD
+  int queue_latency_worst = 0;
+
+  task automatic probe_pass_latency();
+    for (int in_channel = 0; in_channel < 2; in_channel++)
+      for (int out_channel = 0; out_channel < 2; out_channel++) begin
+        send_pass(in_channel, out_channel ? TAG_PASS1 : TAG_PASS0, 1);
+        wait_drain(100, "pass probe");
+        wait_cycles(8);
+      end
+  endtask
+
+  // A LEN = 1 operation waits for its queue word; the picker issues in the
+  // cycle that the last operand word becomes visible, and the first result
+  // word reaches the east port 12 cycles after the issue when nothing
+  // competes. Queue latency is therefore east cycle - 12 - west cycle of
+  // that last word.
+  task automatic probe_queue_latency(int core, int queue);
+    op_t o;
+    int  latency;
+    o = queue_op(core, queue, 1, 1, 20, core % 2);
+    op_predict(o, 2);
+    send_descriptor(core % 2, o);
+    wait_sent(100, "queue probe descriptor");
+    wait_cycles(30);
+    for (int w = 0; w < WORDS_PER_STEP; w++)
+      send(queue_channel(queue), queue_tag(core, queue), pred_a_words[w], w == WORDS_PER_STEP - 1);
+    probe_east_cycle = -1;
+    wait_drain(200, "queue probe");
+    if (probe_east_cycle >= 0 && probe_sent.exists(pred_a_words[WORDS_PER_STEP - 1])) begin
+      latency = probe_east_cycle - 12 - probe_sent[pred_a_words[WORDS_PER_STEP - 1]];
+      if (latency > queue_latency_worst)
+        queue_latency_worst = latency;
+    end else begin
+      fail($sformatf("queue probe of core %0d measured nothing", core));
+    end
+    wait_cycles(10);
+  endtask
+
+  task automatic test_workload();
+    int          len;
+    int          count;
+    int          window;
+    int          rate;
+    logic [31:0] cycles [2];
+    logic [31:0] steps [2];
+    logic [63:0] busy;
+    op_t         o;
+    if (!$value$plusargs("len=%d", len))
+      len = 128;
+    if (!$value$plusargs("count=%d", count))
+      count = 4;
+    if (!$value$plusargs("window=%d", window))
+      window = 1200;
+    routes_standard();
+
+    // latency probes with nothing competing
+    probe_pass_latency();
+    for (int k = 0; k < CORES; k++)
+      probe_queue_latency(k, (k % 2) ? 2 : 0);
+    wait_idle(20, "after probes");
+
+    // load banks 0, 1, 3 and 4 of every core: 16 vectors each, stride 16
+    for (int k = 0; k < CORES; k++) begin
+      batch_add(copy_op(k, 0, 0, 0, 16, 16));
+      batch_add(copy_op(k, 1, 1, 0, 16, 16));
+      batch_add(copy_op(k, 2, 3, 0, 16, 16));
+      batch_add(copy_op(k, 3, 4, 0, 16, 16));
+    end
+    batch_send();
+    wait_sent(4000, "bank load");
+    wait_idle(40, "bank load");
+
+    // bank-fed operations, four slots a core, descriptors spread over the cores
+    for (int slot = 0; slot < 4; slot++)
+      for (int k = 0; k < CORES; k++) begin
+        o = op_default(k);
+        o.a_src = SRC_BANK;
+        o.b_src = SRC_BANK;
+        o.a_stride = 16;
+        o.b_stride = 16;
+        o.len = len;
+        o.count = count;
+        o.dst = DST_BANK;
+        case (slot)
+          0: begin o.a_bank = 0; o.b_bank = 1; o.d_bank = 2; end
+          1: begin o.a_bank = 3; o.b_bank = 4; o.d_bank = 5; end
+          2: begin o.a_bank = 0; o.b_bank = 4; o.d_bank = 6; end
+          default: begin
+            o.a_bank = 3;
+            o.b_bank = 1;
+            o.dst = DST_FABRIC;
+            o.tag = k;
+            o.chan = k % 2;
+          end
+        endcase
+        op_predict(o);
+        send_descriptor(k % 2, o);
+      end
+    wait_sent(1000, "compute descriptors");
+    wait_cycles(30);
+
+    // steady window between two counter snapshots
+    read_busy(busy);
+    for (int k = 0; k < CORES; k++)
+      check(busy[8*k +: 8] != 0, $sformatf("core %0d idle at the start of the window", k));
+    apb_write_reg(A_PERF_CTRL, 32'h1);
+    apb_read_reg(A_PERF_CYCLES, cycles[0]);
+    apb_read_reg(A_PERF_STEPS, steps[0]);
+    wait_cycles(window);
+    apb_write_reg(A_PERF_CTRL, 32'h1);
+    read_busy(busy);
+    for (int k = 0; k < CORES; k++)
+      check(busy[8*k +: 8] != 0, $sformatf("core %0d idle before the end of the window", k));
+    apb_read_reg(A_PERF_CYCLES, cycles[1]);
+    apb_read_reg(A_PERF_STEPS, steps[1]);
+    if (cycles[1] - cycles[0] == 0) begin
+      fail("PERF_CYCLES did not advance");
+      rate = 0;
+    end else begin
+      rate = int'(longint'(1000) * longint'(steps[1] - steps[0]) / (longint'(8) * longint'(cycles[1] - cycles[0])));
+    end
+    $display("window: %0d cycles, %0d steps", cycles[1] - cycles[0], steps[1] - steps[0]);
+    wait_idle(60, "compute");
+    wait_drain(2000, "compute results");
+
+    // read back the computed banks
+    for (int k = 0; k < CORES; k++) begin
+      batch_add(read_op(k, 2, 0, 1, count, 26, k % 2));
+      batch_add(read_op(k, 5, 0, 1, count, 27, 1 - k % 2));
+      batch_add(read_op(k, 6, 0, 1, count, 28, k % 2));
+    end
+    batch_send();
+    wait_drain(3000, "read back");
+    wait_idle(20, "read back");
+
+    // a second round of probes after the heavy traffic
+    probe_pass_latency();
+    check_credits_home("workload");
+
+    $display("FIGURE mac_rate_permille %0d", rate);
+    $display("FIGURE pass_latency_cycles %0d", pass_latency_worst);
+    $display("FIGURE queue_latency_cycles %0d", queue_latency_worst);
+    check(pass_latency_count > 0, "no pass latency measured");
+    check(pass_latency_worst <= 5, $sformatf("pass latency %0d cycles, limit 5", pass_latency_worst));
+    check(queue_latency_worst <= 4, $sformatf("queue latency %0d cycles, limit 4", queue_latency_worst));
+    check(rate >= 1000, $sformatf("multiply-add rate %0d per mille, one per lane per cycle required", rate));
+  endtask
+
+  // ROUTING
+  task automatic test_routing();
+    op_t         fill;
+    op_t         consumer;
+    logic [31:0] words [2][5];
+    logic [63:0] vector;
+    routes_pass();
+    routes_for_core(2);
+    routes_for_core(7);
+
+    // pass-through both ways
+    for (int i = 0; i < 40; i++) begin
+      send_pass(0, TAG_PASS0);
+      send_pass(1, TAG_PASS0);
+      send_pass(0, TAG_PASS1);
+      send_pass(1, TAG_PASS1);
+    end
+    wait_drain(1000, "pass both ways");
+
+    // drops
+    for (int i = 0; i < 6; i++) begin
+      send_pass(0, TAG_DROP);
+      send_pass(1, TAG_DROP);
+    end
+    wait_sent(200, "drops");
+    wait_cycles(20);
+    check_drops("drops");
+    expect_error_bits(32'h200, "drops");
+
+    // queue and control words from both channels
+    begin
+      op_t o;
+      o = op_default(7);
+      o.a_src = SRC_QUEUE;
+      o.a_queue = 1;
+      o.b_src = SRC_QUEUE;
+      o.b_queue = 2;
+      o.len = 3;
+      o.count = 4;
+      o.tag = 9;
+      o.chan = 1;
+      run_op(o);
+      o.a_queue = 3;
+      o.b_queue = 0;
+      o.chan = 0;
+      o.tag = 10;
+      run_op(o, 1);
+    end
+    wait_drain(1000, "queue words");
+    wait_idle(20, "queue words");
+
+    // route change between words
+    route_set(0, 29, route_entry(KIND_PASS, 0, 0, 1));
+    for (int i = 0; i < 3; i++)
+      send_pass(0, 29);
+    wait_drain(200, "route to pass");
+    route_set(0, 29, route_entry(KIND_DROP, 0, 0, 0));
+    for (int i = 0; i < 3; i++)
+      send_pass(0, 29);
+    wait_sent(200, "route to drop");
+    wait_cycles(20);
+    check_drops("route change");
+    expect_error_bits(32'h200, "route change");
+
+    // Full queue with both channels targeting it. A filler operation holds the
+    // result path while the east receiver withholds credits, so the consumer
+    // cannot issue and queue 0 of core 2 fills from both channels.
+    route_set(1, 31, route_entry(KIND_QUEUE, 2, 0, 0));
+    batch_add(copy_op(2, 1, 0, 0, 0, 1));
+    batch_send();
+    wait_idle(10, "filler load");
+    receiver_hold[0] = 1'b1;
+    fill = read_op(2, 0, 0, 0, 24, 3, 0);
+    run_op(fill);
+    wait_cycles(150);
+    consumer = queue_op(2, 0, 1, 5, 4, 0);
+    for (int i = 0; i < 5; i++) begin
+      vector = random_vector(value_mode);
+      words[0][i] = vector[31:0];
+      words[1][i] = vector[63:32];
+      preset_a.push_back(vector);
+    end
+    op_predict(consumer);
+    send_descriptor(0, consumer);
+    wait_sent(100, "consumer descriptor");
+    wait_cycles(30);
+    sender_pause[0] = 1'b1;
+    sender_pause[1] = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      send(0, queue_tag(2, 0), words[0][i]);
+      send(1, 31, words[1][i]);
+    end
+    @(negedge clk);
+    sender_pause[0] = 1'b0;
+    sender_pause[1] = 1'b0;
+    wait_cycles(80);
+    check(sender_credit[0] == RECEIVER_DEPTH - 1 && sender_credit[1] == RECEIVER_DEPTH - 1,
+          $sformatf("full queue: fin credits %0d and %0d, expected 7 and 7", sender_credit[0], sender_credit[1]));
+    receiver_hold[0] = 1'b0;
+    wait_drain(1000, "full queue");
+    wait_idle(20, "full queue");
+    check_credits_home("routing");
+    expect_error_bits(32'h0, "routing end");
+  endtask
+
+  // CREDITS
+  // Delays are counted from the release of rst_n; a negative delay releases
+  // the bench's end of the link first.
+  task automatic stagger_reset(int sender_delay, int receiver_delay);
+    link_manual = 1'b1;
+    sender_reset_manual = '{1'b1, 1'b1};
+    receiver_reset_manual = '{1'b1, 1'b1};
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    wait_cycles(8);
+    flush_expectations();
+    fork
+      begin
+        wait_cycles(48);
+        #(period_ns * 0.4);
+        rst_n = 1'b1;
+        routes_cleared();
+      end
+      begin
+        wait_cycles(48 + sender_delay);
+        sender_reset_manual = '{1'b0, 1'b0};
+      end
+      begin
+        wait_cycles(48 + receiver_delay);
+        receiver_reset_manual = '{1'b0, 1'b0};
+      end
+    join
+    wait_cycles(160);
+    link_manual = 1'b0;
+    for (int c = 0; c < 2; c++)
+      check(sender_credit[c] == RECEIVER_DEPTH,
+            $sformatf("stagger %0d/%0d: sender %0d counted %0d fin credits", sender_delay, receiver_delay, c,
+                      sender_credit[c]));
+
+    // The cluster must hold exactly the receiver's eight credits.
+    routes_pass();
+    receiver_hold = '{1'b1, 1'b1};
+    for (int i = 0; i < 10; i++) begin
+      send_pass(0, TAG_PASS0);
+      send_pass(1, TAG_PASS1);
+    end
+    wait_cycles(150);
+    for (int c = 0; c < 2; c++)
+      check(expected_total == 4 && receiver_open[c] == 0,
+            $sformatf("stagger %0d/%0d: %0d words left after the receivers' credits ran out, expected 4",
+                      sender_delay, receiver_delay, expected_total));
+    receiver_hold = '{1'b0, 1'b0};
+    wait_drain(300, "stagger");
+  endtask
+
+  task automatic test_credits();
+    int  pass_stream;
+    int  result_stream;
+    int  gap_worst [2];
+    int  serial;
+    int  overlap;
+    int  first;
+    int  last;
+    routes_pass();
+    routes_for_core(5);
+
+    // pass-through at full rate against a result stream on one channel
+    batch_add(copy_op(5, 0, 0, 0, 1, 64));
+    batch_send();
+    wait_idle(20, "result source load");
+    op_predict(read_op(5, 0, 0, 1, 64, 5, 0));
+    serial = predict_serial;
+    result_stream = op_stream(serial);
+    send_descriptor(1, read_op(5, 0, 0, 1, 64, 5, 0));
+    pass_stream = stream_of_pass(0, 0, TAG_PASS0);
+    stream_watched[pass_stream] = 1'b1;
+    stream_watched[result_stream] = 1'b1;
+    for (int i = 0; i < 200; i++)
+      send_pass(0, TAG_PASS0);
+    wait_drain(3000, "merge fairness");
+    stream_watched[pass_stream] = 1'b0;
+    stream_watched[result_stream] = 1'b0;
+
+    // Both streams wait at the merge between the first and the last arrival
+    // common to them; there each must get a word in every two cycles.
+    if (stream_arrivals[pass_stream].size() == 0 || stream_arrivals[result_stream].size() == 0) begin
+      fail("merge: a stream never arrived");
+      return;
+    end
+    first = (stream_arrivals[pass_stream][0] > stream_arrivals[result_stream][0]) ?
+            stream_arrivals[pass_stream][0] : stream_arrivals[result_stream][0];
+    last = (stream_arrivals[pass_stream][$] < stream_arrivals[result_stream][$]) ?
+           stream_arrivals[pass_stream][$] : stream_arrivals[result_stream][$];
+    gap_worst = '{0, 0};
+    for (int k = 0; k < 2; k++) begin
+      int stream;
+      stream = k ? result_stream : pass_stream;
+      for (int i = 1; i < stream_arrivals[stream].size(); i++)
+        if (stream_arrivals[stream][i - 1] >= first && stream_arrivals[stream][i] <= last &&
+            stream_arrivals[stream][i] - stream_arrivals[stream][i - 1] > gap_worst[k])
+          gap_worst[k] = stream_arrivals[stream][i] - stream_arrivals[stream][i - 1];
+      stream_arrivals[stream].delete();
+    end
+    overlap = last - first;
+    $display("merge: %0d cycles of overlap, longest gap %0d (pass) and %0d (results)", overlap, gap_worst[0],
+             gap_worst[1]);
+    check(overlap > 50, "merge: the two streams hardly overlapped");
+    check(gap_worst[0] <= 2 && gap_worst[1] <= 2,
+          $sformatf("merge: gaps of %0d and %0d cycles, at most 2 allowed", gap_worst[0], gap_worst[1]));
+    wait_idle(20, "merge fairness");
+
+    // east receiver withholds its credits
+    receiver_hold[0] = 1'b1;
+    for (int i = 0; i < 20; i++)
+      send_pass(1, TAG_PASS0);
+    wait_cycles(200);
+    check(expected_total == 12, $sformatf("withheld credits: %0d of 20 words left, expected 12", expected_total));
+    receiver_hold[0] = 1'b0;
+    wait_drain(300, "withheld credits");
+    check_credits_home("withheld credits");
+
+    // staggered release of the link ends in both orders
+    stagger_reset(48, -48);
+    stagger_reset(-48, 48);
+    stagger_reset(0, 0);
+    stagger_reset(24, 24);
+
+    // first fabric word right after the first credit pulse
+    clk_reset(16);
+    send(0, TAG_DROP, 32'hD00D_0001);
+    expected_drops = 1;
+    wait_link_up();
+    wait_cycles(20);
+    check_drops("first word after reset");
+    check_credits_home("credits");
+  endtask
+
+  // DESCRIPTORS
+  task automatic test_descriptors();
+    op_t         o;
+    op_t         second;
+    logic [31:0] blocked;
+    routes_pass();
+    for (int k = 1; k <= 6; k++)
+      routes_for_core(k);
+
+    // one slot issuing on consecutive cycles, against the model
+    batch_add(copy_op(1, 0, 0, 0, 1, 32));
+    batch_add(copy_op(1, 2, 1, 0, 1, 32));
+    batch_send();
+    wait_idle(20, "core 1 load");
+    o = op_default(1);
+    o.a_src = SRC_BANK;
+    o.a_bank = 0;
+    o.b_src = SRC_BANK;
+    o.b_bank = 1;
+    o.len = 16;
+    o.count = 2;
+    o.tag = 6;
+    run_op(o);
+    o.len = 3;
+    o.count = 10;
+    o.b_addr = 2;
+    run_op(o);
+    o = op_default(1);
+    o.a_src = SRC_QUEUE;
+    o.a_queue = 1;
+    o.b_src = SRC_QUEUE;
+    o.b_queue = 3;
+    o.len = 8;
+    o.count = 3;
+    o.tag = 7;
+    o.chan = 1;
+    run_op(o);
+    wait_drain(1000, "consecutive issue");
+    wait_idle(20, "consecutive issue");
+
+    // both operands in one bank are refused, and the slot stays usable
+    o = op_default(1);
+    o.a_src = SRC_BANK;
+    o.b_src = SRC_BANK;
+    send_descriptor(1, o);
+    wait_sent(100, "one-bank descriptor");
+    wait_cycles(30);
+    expect_error_bits(32'h002, "both operands in one bank");
+    wait_core_mask(1, 8'h00, 5, "one-bank descriptor");
+    o.b_bank = 1;
+    o.len = 2;
+    o.count = 4;
+    o.tag = 8;
+    run_op(o);
+    wait_drain(300, "after refused descriptor");
+
+    // destination bank equal to a source bank
+    o = op_default(1);
+    o.a_src = SRC_BANK;
+    o.a_bank = 0;
+    o.b_src = SRC_ONE;
+    o.dst = DST_BANK;
+    o.d_bank = 0;
+    o.d_addr = 128;
+    o.count = 32;
+    run_op(o);
+    o.b_src = SRC_BANK;
+    o.b_bank = 1;
+    o.len = 3;
+    o.count = 8;
+    o.d_bank = 1;
+    o.d_addr = 160;
+    run_op(o);
+    wait_idle(20, "destination in a source bank");
+    run_op(read_op(1, 0, 128, 1, 32, 11, 0));
+    run_op(read_op(1, 1, 160, 1, 8, 12, 1));
+    wait_drain(500, "destination in a source bank");
+
+    // addresses that wrap past word 255, forwards and backwards
+    batch_add(copy_op(1, 1, 2, 240, 7, 20));
+    batch_add(copy_op(1, 3, 3, 250, 1, 20));
+    batch_send();
+    wait_idle(20, "wrapping writes");
+    run_op(read_op(1, 2, 240, 7, 20, 13, 0));
+    o = read_op(1, 2, (240 + 19 * 7) % 256, 256 - 7, 20, 14, 1);
+    o.b_src = SRC_BANK;
+    o.b_bank = 3;
+    o.b_addr = 250;
+    o.b_stride = 1;
+    o.len = 2;
+    o.count = 10;
+    run_op(o);
+    wait_drain(500, "wrapping addresses");
+    wait_idle(10, "wrapping addresses");
+
+    // a queue holding exactly two steps, with back-to-back issue
+    o = queue_op(2, 0, 2, 1, 13, 0);
+    op_predict(o);
+    send_operands(o, pred_a_words, pred_b_words);
+    wait_sent(100, "two steps");
+    wait_cycles(20);
+    send_descriptor(0, o);
+    wait_drain(200, "two steps");
+    o = op_default(2);
+    o.a_src = SRC_QUEUE;
+    o.a_queue = 1;
+    o.b_src = SRC_QUEUE;
+    o.b_queue = 2;
+    o.count = 2;
+    o.tag = 14;
+    op_predict(o);
+    send_operands(o, pred_a_words, pred_b_words);
+    wait_sent(100, "two steps, two queues");
+    wait_cycles(20);
+    send_descriptor(0, o);
+    wait_drain(200, "two steps, two queues");
+    wait_idle(10, "two steps");
+
+    // two slots on one queue: the second is refused
+    o = queue_op(2, 0, 1, 4, 15, 1);
+    op_predict(o);
+    send_descriptor(0, o);
+    second = queue_op(2, 0, 2, 1, 16, 1);
+    second.b_src = SRC_BANK;
+    send_descriptor(0, second);
+    wait_sent(100, "shared queue");
+    wait_cycles(30);
+    expect_error_bits(32'h004, "shared queue");
+    wait_core_mask(2, 8'h01, 5, "shared queue");
+    send_operands(o, pred_a_words, pred_b_words);
+    wait_drain(300, "shared queue");
+    wait_idle(10, "shared queue");
+
+    // two slots on the cascade input, then on the cascade output
+    o = op_default(2);
+    o.a_src = SRC_CASCADE;
+    second = op_default(2);
+    second.a_src = SRC_QUEUE;
+    second.b_src = SRC_CASCADE;
+    send_descriptor(0, o);
+    send_descriptor(0, second);
+    wait_sent(100, "shared cascade input");
+    wait_cycles(30);
+    expect_error_bits(32'h004, "shared cascade input");
+    wait_core_mask(2, 8'h01, 5, "shared cascade input");
+    command(1, 2, 0);
+    wait_core_mask(2, 8'h00, 5, "cascade input abort");
+    o = queue_op(2, 1, 1, 1, 0, 0);
+    o.dst = DST_CASCADE;
+    second = queue_op(2, 3, 1, 1, 0, 0);
+    second.dst = DST_CASCADE;
+    send_descriptor(0, o);
+    send_descriptor(0, second);
+    wait_sent(100, "shared cascade output");
+    wait_cycles(30);
+    expect_error_bits(32'h004, "shared cascade output");
+    wait_core_mask(2, 8'h01, 5, "shared cascade output");
+    command(1, 2, 0);
+    wait_core_mask(2, 8'h00, 5, "cascade output abort");
+
+    // more than eight refused descriptors, then a valid one
+    for (int i = 0; i < 10; i++) begin
+      o = op_default(3);
+      o.dst = DST_INVALID;
+      o.a_src = SRC_QUEUE;
+      o.a_queue = i % 4;
+      send_descriptor(1, o);
+    end
+    wait_sent(300, "refused descriptors");
+    wait_cycles(30);
+    expect_error_bits(32'h008, "refused descriptors");
+    wait_core_mask(3, 8'h00, 5, "refused descriptors");
+    run_op(queue_op(3, 2, 2, 3, 17, 1));
+    wait_drain(300, "valid after refused");
+
+    // both channels start a descriptor for core 6 in the same cycle
+    begin
+      op_t first_op;
+      op_t second_op;
+      logic [31:0] first_words [$];
+      logic [31:0] second_words [$];
+      first_op = queue_op(6, 0, 2, 3, 18, 0);
+      second_op = queue_op(6, 2, 2, 3, 19, 1);
+      op_predict(first_op);
+      first_words = pred_a_words;
+      op_predict(second_op);
+      second_words = pred_a_words;
+      sender_pause = '{1'b1, 1'b1};
+      send_descriptor(0, first_op);
+      send_descriptor(1, second_op);
+      send_operands(first_op, first_words, pred_b_words);
+      send_operands(second_op, second_words, pred_b_words);
+      @(negedge clk);
+      sender_pause = '{1'b0, 1'b0};
+      wait_drain(500, "two channels into one core");
+      wait_idle(10, "two channels into one core");
+    end
+
+    // nine descriptors with eight slots busy
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      o = op_default(5);
+      o.a_src = SRC_BANK;
+      o.a_bank = slot;
+      o.dst = DST_BANK;
+      o.d_bank = (slot + 1) % BANKS;
+      o.count = (slot == 0) ? 65536 : 100;
+      send_descriptor(1, o);
+    end
+    wait_sent(200, "eight slots");
+    wait_cycles(30);
+    wait_core_mask(5, 8'hFF, 5, "eight slots");
+    o = queue_op(5, 0, 1, 2, 20, 0);
+    op_predict(o);
+    send_descriptor(1, o);
+    send_operands(o, pred_a_words, pred_b_words);
+    o = queue_op(5, 1, 1, 2, 21, 0);
+    op_predict(o);
+    send_descriptor(1, o);
+    send_operands(o, pred_a_words, pred_b_words);
+    wait_cycles(200);
+    apb_read_reg(A_BLOCKED, blocked);
+    check(blocked[22:16] == 7'(64 + 32 + 5) && !blocked[6],
+          $sformatf("nine descriptors: BLOCKED reads %08h, expected channel 1 on core 5's assembly register", blocked));
+    check(expected_total == 8, $sformatf("nine descriptors: %0d words arrived early", 8 - expected_total));
+    // The lowest slot issues on every cycle and starves the others until it is aborted.
+    command(1, 5, 0);
+    wait_drain(500, "ninth and tenth descriptors");
+    wait_idle(10, "eight slots");
+    banks_forget(5);
+    apb_read_reg(A_BLOCKED, blocked);
+    check(!blocked[6] && !blocked[22], $sformatf("BLOCKED reads %08h after the slots freed", blocked));
+
+    // abort of a free slot does nothing
+    command(1, 4, 3);
+    wait_cycles(40);
+    wait_core_mask(4, 8'h00, 5, "abort of a free slot");
+    expect_error_bits(32'h0, "descriptors end");
+    check_credits_home("descriptors");
+  endtask
+
+  // CASCADE
+  task automatic test_cascade();
+    op_t o;
+    int  count;
+    routes_standard();
+    cascade_exit_set(0, 19, 1);
+    cascade_exit_set(1, 22, 0);
+    count = 12;
+
+    // four-core chains in both rows
+    batch_add(chain_op(0, SRC_QUEUE, 0, SRC_ONE, 0, 1, count));
+    batch_add(chain_op(1, SRC_CASCADE, 0, SRC_QUEUE, 2, 1, count));
+    batch_add(chain_op(2, SRC_CASCADE, 0, SRC_ONE, 0, 1, count));
+    batch_add(chain_op(3, SRC_CASCADE, 0, SRC_QUEUE, 0, 1, count));
+    batch_add(chain_op(4, SRC_QUEUE, 1, SRC_QUEUE, 3, 1, count));
+    batch_add(chain_op(5, SRC_CASCADE, 0, SRC_ONE, 0, 1, count));
+    batch_add(chain_op(6, SRC_CASCADE, 0, SRC_QUEUE, 2, 1, count));
+    batch_add(chain_op(7, SRC_ONE, 0, SRC_CASCADE, 0, 2, count / 2));
+    batch_send();
+    wait_drain(2000, "four-core cascades");
+    wait_idle(20, "four-core cascades");
+
+    // The consumer's queue words come late, so the cascade queue of core 2
+    // and the cascade output of core 1 fill and hold the producer.
+    begin
+      op_t         consumer;
+      logic [31:0] late_words [$];
+      op_predict(chain_op(1, SRC_QUEUE, 0, SRC_ONE, 0, 1, 12));
+      send_descriptor(1, chain_op(1, SRC_QUEUE, 0, SRC_ONE, 0, 1, 12));
+      send_operands(chain_op(1, SRC_QUEUE, 0, SRC_ONE, 0, 1, 12), pred_a_words, pred_b_words);
+      consumer = chain_op(2, SRC_CASCADE, 0, SRC_QUEUE, 2, 1, 12);
+      consumer.dst = DST_FABRIC;
+      consumer.tag = 24;
+      consumer.chan = 1;
+      op_predict(consumer);
+      late_words = pred_b_words;
+      send_descriptor(0, consumer);
+      wait_cycles(300);
+      check(expected_total == 24, "cascade back-pressure: results before the consumer's words");
+      send_operands(consumer, pred_a_words, late_words);
+      wait_drain(500, "cascade back-pressure");
+      wait_idle(10, "cascade back-pressure");
+    end
+
+    // cascade source on core 0 or 4 is refused by the station
+    o = op_default(0);
+    o.a_src = SRC_CASCADE;
+    send_descriptor(0, o);
+    o = op_default(4);
+    o.b_src = SRC_CASCADE;
+    send_descriptor(0, o);
+    wait_sent(100, "cascade into core 0 and 4");
+    wait_cycles(30);
+    expect_error_bits(32'h100, "cascade into core 0 and 4");
+    wait_idle(5, "cascade into core 0 and 4");
+
+    // a linked pair whose queues must refill many times, sent in the allowed order
+    o = op_default(1);
+    o.a_src = SRC_QUEUE;
+    o.a_queue = 0;
+    o.b_src = SRC_QUEUE;
+    o.b_queue = 1;
+    o.dst = DST_CASCADE;
+    o.count = 24;
+    batch_add(o);
+    o = op_default(2);
+    o.a_src = SRC_CASCADE;
+    o.b_src = SRC_QUEUE;
+    o.b_queue = 0;
+    o.dst = DST_FABRIC;
+    o.tag = 23;
+    o.chan = 1;
+    o.count = 24;
+    batch_add(o);
+    batch_send();
+    wait_drain(2000, "linked pair");
+    wait_idle(20, "linked pair");
+    expect_error_bits(32'h0, "cascade end");
+    check_credits_home("cascade");
+  endtask
+
+  // HEAD-OF-LINE BLOCKING
+  task automatic test_hol();
+    op_t         o;
+    logic [31:0] blocked;
+    int          rounds;
+    routes_pass();
+    routes_for_core(3);
+
+    // operand A sent whole ahead of operand B on one channel
+    o = op_default(3);
+    o.a_src = SRC_QUEUE;
+    o.a_queue = 0;
+    o.b_src = SRC_QUEUE;
+    o.b_queue = 1;
+    o.count = 5;
+    o.tag = 2;
+    send_descriptor(0, o);
+    for (int i = 0; i < 5 * WORDS_PER_STEP; i++)
+      send(0, queue_tag(3, 0), 32'h3F80_3F80);
+    for (int i = 0; i < 5 * WORDS_PER_STEP; i++)
+      send(0, queue_tag(3, 1), 32'h3F80_3F80);
+    send_pass(0, TAG_PASS0);
+    send_pass(1, TAG_PASS1);
+    wait_cycles(200);
+    apb_read_reg(A_BLOCKED, blocked);
+    check(blocked[6:0] == 7'(64 + 4 * 3 + 0) && !blocked[22],
+          $sformatf("stalled channel: BLOCKED reads %08h, expected channel 0 on queue 0 of core 3", blocked));
+    check(expected_total == 1, "stalled channel: the pass word behind the stall arrived");
+
+    // recovery: abort the slot, then flush its queues until the channel drains
+    command(1, 3, 0);
+    wait_core_mask(3, 8'h00, 5, "abort of the stalled slot");
+    rounds = 0;
+    while (rounds < 12 && (send_queue[0].size() != 0 || sender_credit[0] != RECEIVER_DEPTH)) begin
+      command(2, 3, 0, 0);
+      command(2, 3, 0, 1);
+      wait_cycles(30);
+      rounds++;
+    end
+    // Words admitted just before the last flush may still be on their way to the queues.
+    wait_cycles(20);
+    command(2, 3, 0, 0);
+    command(2, 3, 0, 1);
+    wait_drain(300, "recovered channel");
+    apb_read_reg(A_BLOCKED, blocked);
+    check(!blocked[6] && !blocked[22], $sformatf("BLOCKED reads %08h after recovery", blocked));
+
+    // the flushed queues start empty
+    o.tag = 3;
+    run_op(o);
+    wait_drain(500, "after flush");
+    o.len = 4;
+    o.count = 2;
+    run_op(o);
+    wait_drain(500, "after flush");
+    wait_idle(10, "after flush");
+    expect_error_bits(32'h0, "hol end");
+    check_credits_home("hol");
+  endtask
+
+  // RESETS
+  real rst_fall_time = 0.0;
+
+  always @(negedge rst_n)
+    rst_fall_time = $realtime;
+
+  int presetn_low = 0;
+
+  // apb_ready must be low once the reset has passed its synchronizer, reset register and the ready flop
+  always @(posedge pclk) begin
+    presetn_low = presetn ? 0 : presetn_low + 1;
+    if (reset_seen && apb_ready && (presetn_low >= 5 || (!rst_n && $realtime - rst_fall_time > 50.0)))
+      fail($sformatf("apb_ready high during reset (presetn low for %0d pclk cycles, rst_n %0d)", presetn_low, rst_n));
+  end
+
+  task automatic traffic_burst(int words);
+    for (int i = 0; i < words; i++) begin
+      send_pass(0, TAG_PASS0);
+      send_pass(1, TAG_PASS1);
+    end
+  endtask
+
+  task automatic fresh_operations(string what);
+    for (int q = 0; q < 4; q++)
+      run_op(queue_op(1, q, 2, 2, 12 + q, q % 2));
+    traffic_burst(10);
+    wait_drain(1000, what);
+    wait_idle(10, what);
+  endtask
+
+  task automatic test_resets();
+    op_t         o;
+    logic [63:0] busy;
+    logic [31:0] value;
+    routes_pass();
+    routes_for_core(1);
+
+    // rst_n with the outbound buffers full and the inbound buffers part full
+    receiver_hold = '{1'b1, 1'b1};
+    traffic_burst(40);
+    wait_cycles(120);
+    check(sender_credit[0] < RECEIVER_DEPTH && send_queue[0].size() != 0, "inbound buffers did not fill");
+    clk_reset(16);
+    receiver_hold = '{1'b0, 1'b0};
+    wait_link_up();
+    apb_read_reg(A_RESET_DROPS, value);
+    check(value <= 2, $sformatf("RESET_DROPS reads %0d after a reset with the senders quiet", value));
+    routes_pass();
+    routes_for_core(1);
+    fresh_operations("after rst_n in mid-traffic");
+    check_credits_home("after rst_n in mid-traffic");
+
+    // every slot busy and the queues and result buffers part full at rst_n
+    batch_add(copy_op(1, 0, 0, 0, 1, 4));
+    batch_send();
+    wait_idle(10, "slot fill load");
+    receiver_hold[1] = 1'b1;
+    for (int q = 0; q < 4; q++) begin
+      o = queue_op(1, q, 1, 4, 20, 1);
+      send_descriptor(1, o);
+      send(queue_channel(q), queue_tag(1, q), 32'h3F80_4000);
+    end
+    for (int slot = 4; slot < SLOTS; slot++)
+      run_op(read_op(1, 0, 0, 0, 200, 21, 1));
+    for (int i = 0; i < 12; i++)
+      send_pass(0, TAG_PASS1);
+    wait_cycles(150);
+    read_busy(busy);
+    check(busy[15:8] == 8'hFF, $sformatf("core 1 busy mask %02h before reset, expected ff", busy[15:8]));
+    clk_reset(16);
+    receiver_hold = '{1'b0, 1'b0};
+    read_busy(busy);
+    check(busy == 0, $sformatf("busy masks %016h right after reset", busy));
+    wait_link_up();
+    routes_pass();
+    routes_for_core(1);
+    fresh_operations("after reset with every slot busy");
+    check_credits_home("after reset with every slot busy");
+
+    // presetn alone in mid-traffic leaves the fabric alone
+    traffic_burst(40);
+    run_op(queue_op(1, 0, 4, 6, 12, 0));
+    wait_cycles(20);
+    apb_reset(8);
+    apb_expect(A_ROUTE0 + 4 * TAG_PASS0, {24'h0, route_shadow[0][TAG_PASS0]}, "first access after presetn");
+    wait_drain(1000, "traffic across presetn");
+    wait_idle(10, "traffic across presetn");
+
+    // words that arrive during rst_n are counted until presetn
+    fork
+      clk_reset(40);
+      begin
+        wait_cycles(16);
+        for (int i = 0; i < 5; i++)
+          force_queue[0].push_back('{data: 32'hBAD0_0000 + i, tag: 5'(TAG_PASS0), probe: 1'b0});
+        for (int i = 0; i < 3; i++)
+          force_queue[1].push_back('{data: 32'hBAD1_0000 + i, tag: 5'(TAG_PASS1), probe: 1'b0});
+      end
+    join
+    wait_link_up();
+    apb_expect(A_RESET_DROPS, 32'd8, "words during rst_n");
+    apb_reset(8);
+    apb_expect(A_RESET_DROPS, 32'd0, "RESET_DROPS after presetn");
+
+    // both resets together in mid-traffic
+    routes_pass();
+    traffic_burst(30);
+    run_op(queue_op(1, 2, 3, 5, 12, 1));
+    wait_cycles(25);
+    fork
+      clk_reset(16);
+      apb_reset(8);
+    join
+    apb_expect(A_ROUTE0 + 4 * TAG_PASS0, 32'h0, "route after both resets");
+    wait_link_up();
+    routes_pass();
+    routes_for_core(1);
+    fresh_operations("after both resets");
+
+    // an APB write while rst_n is asserted waits and lands on the fresh registers
+    fork
+      begin
+        @(posedge clk);
+        rst_n = 1'b0;
+        wait_cycles(60);
+        #(period_ns * 0.3);
+        rst_n = 1'b1;
+        routes_cleared();
+      end
+      begin
+        wait_cycles(4);
+        apb_write_reg(A_CASCADE_EXIT0, 32'h105);
+        check(rst_n, "APB write completed while rst_n was asserted");
+      end
+    join
+    apb_expect(A_CASCADE_EXIT0, 32'h105, "write during rst_n");
+
+    // access in the first cycle after rst_n ends
+    fork
+      clk_reset(16);
+      begin
+        @(posedge rst_n);
+        apb_expect(A_ID, 32'h4D544901, "first access after rst_n");
+      end
+    join
+    wait_link_up();
+    expect_error_bits(32'h0, "resets end");
+    routes_pass();
+    traffic_burst(8);
+    wait_drain(300, "resets end");
+    check_credits_home("resets");
+  endtask
+
+  // RESET SWEEPS
+  task automatic write_under_reset(int address, logic [31:0] data, bit use_presetn, bit use_rst_n, int delay,
+                                   bit delay_in_clk, output bit done);
+    logic [31:0] rdata;
+    bit          slverr;
+    done = 1'b0;
+    fork
+      begin
+        apb_transfer(1'b1, address, data, rdata, slverr, done);
+        check(!slverr, $sformatf("write to %03h under reset: slverr", address));
+      end
+      begin
+        @(posedge pclk);
+        if (delay_in_clk)
+          repeat (delay) @(posedge clk);
+        else
+          repeat (delay) @(posedge pclk);
+        #1.7;
+        fork
+          if (use_presetn) begin
+            presetn = 1'b0;
+            repeat (8) @(posedge pclk);
+            #4.3;
+            presetn = 1'b1;
+          end
+          if (use_rst_n) begin
+            rst_n = 1'b0;
+            repeat (16) @(posedge clk);
+            #(period_ns * 0.55);
+            rst_n = 1'b1;
+          end
+        join
+      end
+    join
+    if (use_rst_n)
+      routes_cleared();
+  endtask
+
+  task automatic test_reset_sweep();
+    logic [31:0] value;
+    logic [31:0] wanted;
+    bit          done;
+    real         start;
+    int          transfer_cycles;
+
+    // length of one write in clk cycles
+    start = $realtime;
+    apb_write_reg(A_CASCADE_EXIT1, 32'h10B);
+    transfer_cycles = int'(($realtime - start) / period_ns) + 4;
+
+    // presetn over each pclk cycle of a write
+    for (int k = 0; k < 9; k++) begin
+      apb_write_reg(A_CASCADE_EXIT0, 32'h00A);
+      wanted = 32'h100 | k;
+      write_under_reset(A_CASCADE_EXIT0, wanted, 1'b1, 1'b0, k, 1'b0, done);
+      apb_read_reg(A_CASCADE_EXIT0, value);
+      check(value == wanted || (!done && value == 32'h00A),
+            $sformatf("presetn in cycle %0d of a write: CASCADE_EXIT0 reads %03h (write %s)", k, value,
+                      done ? "completed" : "aborted"));
+      apb_expect(A_CASCADE_EXIT1, 32'h10B, $sformatf("presetn in cycle %0d: other register", k));
+    end
+
+    // rst_n over each clk cycle of a write
+    for (int j = 0; j < transfer_cycles; j++) begin
+      wanted = 32'h100 | (j % 32);
+      write_under_reset(A_CASCADE_EXIT0, wanted, 1'b0, 1'b1, j, 1'b1, done);
+      check(done, $sformatf("rst_n in cycle %0d of a write: transfer aborted", j));
+      apb_read_reg(A_CASCADE_EXIT0, value);
+      check(value == wanted || value == 0,
+            $sformatf("rst_n in cycle %0d of a write: CASCADE_EXIT0 reads %03h", j, value));
+    end
+
+    // both resets together over each pclk cycle of a write
+    for (int k = 0; k < 9; k++) begin
+      wanted = 32'h11F ^ k;
+      write_under_reset(A_CASCADE_EXIT1, wanted, 1'b1, 1'b1, k, 1'b0, done);
+      apb_read_reg(A_CASCADE_EXIT1, value);
+      check(value == wanted || value == 0,
+            $sformatf("both resets in cycle %0d of a write: CASCADE_EXIT1 reads %03h", k, value));
+      apb_write_reg(A_CASCADE_EXIT1, 32'h003);
+      apb_expect(A_CASCADE_EXIT1, 32'h003, $sformatf("both resets in cycle %0d: next write", k));
+    end
+
+    // the fabric works after the sweep
+    wait_link_up();
+    routes_pass();
+    routes_for_core(4);
+    traffic_burst(20);
+    run_op(queue_op(4, 1, 3, 3, 7, 1));
+    wait_drain(500, "after the sweeps");
+    wait_idle(10, "after the sweeps");
+    check_credits_home("reset sweep");
+  endtask
+
+  // APB
+  task automatic test_apb();
+    logic [31:0] value;
+    logic [31:0] cycles [2];
+    logic [31:0] steps [2];
+    int          bench_cycles;
+    int          unmapped [14] = '{'h004, 'h008, 'h00C, 'h014, 'h01C, 'h028, 'h02C, 'h048, 'h04C, 'h05C,
+                                   'h060, 'h0FC, 'h200, 'hFFC};
+    int          read_only [8] = '{A_ID, A_BLOCKED, A_BUSY_LO, A_BUSY_HI, A_DROPS, A_RESET_DROPS,
+                                   A_PERF_CYCLES, A_PERF_STEPS};
+    logic [31:0] read_only_reset [8] = '{32'h4D544901, 0, 0, 0, 0, 0, 0, 0};
+    op_t         o;
+
+    // reset values
+    for (int i = 0; i < 8; i++)
+      apb_expect(read_only[i], read_only_reset[i], "reset value");
+    apb_expect(A_CASCADE_EXIT0, 0, "reset value");
+    apb_expect(A_CASCADE_EXIT1, 0, "reset value");
+    apb_expect(A_ERROR, 0, "reset value");
+    for (int t = 0; t < 32; t++) begin
+      apb_expect(A_ROUTE0 + 4 * t, 0, "reset value");
+      apb_expect(A_ROUTE1 + 4 * t, 0, "reset value");
+    end
+
+    // read-write registers and their bits
+    apb_write_reg(A_CASCADE_EXIT0, 32'hFFFF_FFFF);
+    apb_expect(A_CASCADE_EXIT0, 32'h11F, "CASCADE_EXIT0 bits");
+    apb_write_reg(A_CASCADE_EXIT1, 32'h5555_5555);
+    apb_expect(A_CASCADE_EXIT1, 32'h115, "CASCADE_EXIT1 bits");
+    apb_write_reg(A_CASCADE_EXIT1, 32'hAAAA_AAAA);
+    apb_expect(A_CASCADE_EXIT1, 32'h00A, "CASCADE_EXIT1 bits");
+    apb_expect(A_CASCADE_EXIT0, 32'h11F, "CASCADE_EXIT0 kept");
+    for (int t = 0; t < 32; t++) begin
+      apb_write_reg(A_ROUTE0 + 4 * t, 32'hFFFF_FF00 | ((t * 37) & 'hFF));
+      apb_write_reg(A_ROUTE1 + 4 * t, 32'h5A5A_5A00 | ((t * 53 + 11) & 'hFF));
+    end
+    for (int t = 0; t < 32; t++) begin
+      apb_expect(A_ROUTE0 + 4 * t, (t * 37) & 'hFF, "route entry bits");
+      apb_expect(A_ROUTE1 + 4 * t, (t * 53 + 11) & 'hFF, "route entry bits");
+    end
+    for (int t = 0; t < 32; t++) begin
+      apb_write_reg(A_ROUTE0 + 4 * t, 0);
+      apb_write_reg(A_ROUTE1 + 4 * t, 0);
+    end
+
+    // read-only registers refuse writes and keep their values
+    for (int i = 0; i < 8; i++)
+      apb_write_reg(read_only[i], 32'hFFFF_FFFF, 1'b1);
+    apb_expect(A_ID, 32'h4D544901, "ID after a write");
+    apb_expect(A_DROPS, 0, "DROPS after a write");
+    apb_expect(A_BUSY_LO, 0, "BUSY_LO after a write");
+
+    // write-only registers take writes
+    apb_write_reg(A_CMD, 32'h0);
+    apb_write_reg(A_PERF_CTRL, 32'h1);
+
+    // unmapped addresses
+    for (int i = 0; i < 14; i++) begin
+      apb_read_reg(unmapped[i], value, 1'b1);
+      check(value == 0, $sformatf("unmapped %03h reads %08h", unmapped[i], value));
+      apb_write_reg(unmapped[i], 32'hFFFF_FFFF, 1'b1);
+    end
+
+    // address bits 1:0 are ignored
+    apb_expect('h003, 32'h4D544901, "ID at 003");
+    apb_write_reg(A_CASCADE_EXIT0 + 2, 32'h3);
+    apb_expect(A_CASCADE_EXIT0, 32'h3, "CASCADE_EXIT0 written at 022");
+
+    // performance counters around an operation of known length
+    routes_for_core(2);
+    routes_for_core(0);
+    routes_for_core(4);
+    apb_write_reg(A_PERF_CTRL, 32'h1);
+    bench_cycles = cyc;
+    apb_read_reg(A_PERF_CYCLES, cycles[0]);
+    apb_read_reg(A_PERF_STEPS, steps[0]);
+    check(steps[0] == 0, $sformatf("PERF_STEPS reads %0d with no operation run", steps[0]));
+    check(cycles[0] > 100, $sformatf("PERF_CYCLES reads %0d well after reset", cycles[0]));
+    run_op(queue_op(2, 0, 4, 3, 9, 1));
+    wait_drain(300, "counted operation");
+    wait_idle(10, "counted operation");
+    apb_write_reg(A_PERF_CTRL, 32'h1);
+    bench_cycles = cyc - bench_cycles;
+    apb_read_reg(A_PERF_CYCLES, cycles[1]);
+    apb_read_reg(A_PERF_STEPS, steps[1]);
+    check(steps[1] - steps[0] == 12, $sformatf("PERF_STEPS advanced by %0d, expected 12", steps[1] - steps[0]));
+    check(cycles[1] - cycles[0] > bench_cycles - 80 && cycles[1] - cycles[0] < bench_cycles + 80,
+          $sformatf("PERF_CYCLES advanced by %0d over about %0d cycles", cycles[1] - cycles[0], bench_cycles));
+
+    // ERROR is write-one-to-clear
+    send_pass(0, TAG_DROP);
+    o = op_default(2);
+    o.dst = DST_INVALID;
+    send_descriptor(0, o);
+    o = op_default(0);
+    o.a_src = SRC_CASCADE;
+    send_descriptor(0, o);
+    wait_sent(100, "error sources");
+    wait_cycles(30);
+    apb_expect(A_ERROR, 32'h304, "ERROR sources");
+    apb_write_reg(A_ERROR, 32'h200);
+    apb_expect(A_ERROR, 32'h104, "ERROR after clearing bit 9");
+    apb_write_reg(A_ERROR, 32'h0);
+    apb_expect(A_ERROR, 32'h104, "ERROR after writing 0");
+    apb_write_reg(A_ERROR, 32'hFFFF_FFFF);
+    apb_expect(A_ERROR, 32'h0, "ERROR after clearing all");
+    check_drops("error sources");
+    wait_idle(10, "apb end");
+    check_credits_home("apb");
+  endtask
+
+  // ARITHMETIC
+  localparam int VECTOR_WORDS = 1 << 20;
+  logic [15:0] vector_memory [VECTOR_WORDS];
+
+  task automatic test_arith();
+    string       path;
+    int          position;
+    int          cases;
+    int          misses;
+    int          length;
+    int          dut_cases;
+    int          group [4];
+    int          group_size;
+    int          longest;
+    sum_t        sum;
+    logic [15:0] result;
+    logic [63:0] a_vector;
+    logic [63:0] b_vector;
+    op_t         o;
+    path = "tests/cases/arith_vectors.hex";
+    if (!$value$plusargs("arith_dut_cases=%d", dut_cases))
+      dut_cases = 400;
+    for (int i = 0; i < VECTOR_WORDS; i++)
+      vector_memory[i] = 16'hFFFF;
+    // A missing file leaves the fill value, which the checks below reject.
+    $readmemh(path, vector_memory);
+
+    // the bench's arithmetic against the reference vectors
+    position = 0;
+    cases = 0;
+    misses = 0;
+    while (position < VECTOR_WORDS && vector_memory[position] != 0 && vector_memory[position] <= 256) begin
+      length = vector_memory[position];
+      sum = sum_empty();
+      for (int s = 0; s < length; s++)
+        sum = sum_add(sum, vector_memory[position + 1 + 2 * s], vector_memory[position + 2 + 2 * s]);
+      result = sum_round(sum);
+      if (result != vector_memory[position + 1 + 2 * length]) begin
+        misses++;
+        if (misses <= 10)
+          fail($sformatf("vector case %0d (LEN %0d): bench gives %04h, reference %04h", cases, length, result,
+                         vector_memory[position + 1 + 2 * length]));
+      end
+      position = position + 2 * length + 2;
+      cases++;
+    end
+    check(position < VECTOR_WORDS && vector_memory[position] == 0,
+          $sformatf("vector file does not end in LEN 0000 (word %0d)", position));
+    check(cases > 0, "vector file holds no cases");
+    $display("arith: %0d reference cases, %0d mismatches", cases, misses);
+
+    // reference cases through the lanes, four cases to an operation, short
+    // cases padded with zero products
+    routes_for_core(6);
+    position = 0;
+    group_size = 0;
+    for (int c = 0; c < cases && c < dut_cases; c++) begin
+      group[group_size] = position;
+      group_size++;
+      position = position + 2 * vector_memory[position] + 2;
+      if (group_size == LANES || c == cases - 1 || c == dut_cases - 1) begin
+        longest = 0;
+        for (int l = 0; l < group_size; l++)
+          if (vector_memory[group[l]] > longest)
+            longest = vector_memory[group[l]];
+        for (int s = 0; s < longest; s++) begin
+          a_vector = '0;
+          b_vector = '0;
+          for (int l = 0; l < group_size; l++)
+            if (s < vector_memory[group[l]]) begin
+              a_vector[16*l +: 16] = vector_memory[group[l] + 1 + 2 * s];
+              b_vector[16*l +: 16] = vector_memory[group[l] + 2 + 2 * s];
+            end
+          preset_a.push_back(a_vector);
+          preset_b.push_back(b_vector);
+        end
+        o = op_default(6);
+        o.a_src = SRC_QUEUE;
+        o.a_queue = 0;
+        o.b_src = SRC_QUEUE;
+        o.b_queue = 2;
+        o.len = longest;
+        o.tag = 5;
+        o.chan = c % 2;
+        run_op(o);
+        group_size = 0;
+        wait_drain(2000, "reference cases");
+      end
+    end
+    wait_drain(2000, "reference cases");
+    wait_idle(10, "reference cases");
+
+    // random special values through every source and length
+    value_mode = 1;
+    for (int i = 0; i < 12; i++) begin
+      o = queue_op(6, i % 4, (i < 6) ? i + 1 : 17 * i, 2, 6, i % 2);
+      o.b_src = SRC_QUEUE;
+      o.b_queue = (i + 1) % 4;
+      run_op(o);
+      wait_drain(3000, "special values");
+    end
+    value_mode = 0;
+    wait_idle(10, "special values");
+    check_credits_home("arith");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    int limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us))
+      limit_us = 400;
+    #(limit_us * 1000.0);
+    $display("BENCH ERROR %s: watchdog expired after %0d us at cycle %0d", test_name, limit_us, cyc);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    void'($value$plusargs("test=%s", test_name));
+    for (int c = 0; c < 2; c++)
+      for (int t = 0; t < 32; t++)
+        route_shadow[c][t] = '0;
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "routing": test_routing();
+      "credits": test_credits();
+      "descriptors": test_descriptors();
+      "cascade": test_cascade();
+      "hol": test_hol();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      "apb": test_apb();
+      "arith": test_arith();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    check(expected_total == 0, $sformatf("%0d expected words never arrived", expected_total));
+    if (apb_access_count != 0)
+      $display("apb access cycles worst %0d over %0d transfers", apb_access_worst, apb_access_count);
+    $display("%s: %0d cycles, %0d words in, %0d words out, %0d errors", test_name, cyc,
+             sender_sent[0] + sender_sent[1], received_total, errors);
+    if (errors != 0)
+      $display("BENCH FAIL");
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
