@@ -17,18 +17,21 @@ set_load 2 [all_outputs]
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 
-# spine side: queue writes, descriptors, result credit, reset
-set spine_in [get_ports {rst_n qin*_valid qin*_queue* qin*_data* desc_valid desc_slot* desc_data* res_credit}]
-set spine_out [get_ports {qcredit* desc_done* res_valid res_data* res_tag* res_chan stat_*}]
-set_input_delay {*}$clk_outside -max 530 $spine_in
-set_input_delay {*}$clk_outside -min -20 $spine_in
-set_output_delay {*}$clk_outside -max 530 $spine_out
-set_output_delay {*}$clk_outside -min 0 $spine_out
+# data inputs: queue writes, descriptors, cascade words, reset
+# These feed logic ahead of their first register, so they keep 504 ps inside.
+set data_in [get_ports {rst_n qin*_valid qin*_queue* qin*_data* desc_valid desc_slot* desc_data* cin_valid cin_data*}]
+set_input_delay {*}$clk_outside -max 530 $data_in
+set_input_delay {*}$clk_outside -min -20 $data_in
 
-# cascade from the west neighbour and to the east one
-set cascade_in [get_ports {cin_valid cin_data* cout_credit}]
-set cascade_out [get_ports {cout_valid cout_data* cin_credit}]
-set_input_delay {*}$clk_outside -max 530 $cascade_in
-set_input_delay {*}$clk_outside -min -20 $cascade_in
-set_output_delay {*}$clk_outside -max 530 $cascade_out
-set_output_delay {*}$clk_outside -min 0 $cascade_out
+# credit inputs
+# A credit pulse goes straight into its counter, so the spine may take
+# longer to bring it, as the merge's credits to the far cores need.
+set credit_in [get_ports {res_credit cout_credit}]
+set_input_delay {*}$clk_outside -max 650 $credit_in
+set_input_delay {*}$clk_outside -min -20 $credit_in
+
+# outputs
+# Every output leaves a register at the edge and needs about 150 ps inside.
+set data_out [get_ports {qcredit* desc_done* res_valid res_data* res_tag* res_chan stat_* cout_valid cout_data* cin_credit}]
+set_output_delay {*}$clk_outside -max 650 $data_out
+set_output_delay {*}$clk_outside -min 0 $data_out

@@ -11,9 +11,10 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/core_common.tcl
 
 # SCAN PORTS
-# The chains still toggle in this mode, so their ports take the budget of
-# the functional ports beside them.
-set_input_delay {*}$clk_outside -max 530 [get_ports scan_in*]
+# The chains are still timed in this mode. Their ports run to the cluster's
+# west and east edges, up to 700 um away, and leave a register or reach
+# one through a buffer, so the outside takes 700 ps.
+set_input_delay {*}$clk_outside -max 700 [get_ports scan_in*]
 set_input_delay {*}$clk_outside -min -20 [get_ports scan_in*]
-set_output_delay {*}$clk_outside -max 530 [get_ports scan_out*]
+set_output_delay {*}$clk_outside -max 700 [get_ports scan_out*]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]

@@ -14,8 +14,9 @@ set_case_analysis 1 [get_ports scan_en]
 source constraints/core_common.tcl
 
 # SCAN PORTS
-# The tester's budget is 40% of the shift period on each side.
-set_input_delay {*}$clk_outside -max 4000 [get_ports scan_in*]
+# The tester takes 40% of the shift period on each side at the cluster's
+# edges, and the cluster's wires to a core up to 1 ns more.
+set_input_delay {*}$clk_outside -max 5000 [get_ports scan_in*]
 set_input_delay {*}$clk_outside -min -20 [get_ports scan_in*]
-set_output_delay {*}$clk_outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$clk_outside -max 5000 [get_ports scan_out*]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]

@@ -23,15 +23,35 @@ name = "fakeram_256x64"
 [[timing.port]]
 name = "*"
 input_ns = [-0.02, 0.53]
-output_ns = [0.0, 0.53]
+output_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "res_credit"
+input_ns = [-0.02, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "cout_credit"
+input_ns = [-0.02, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [-0.02, 0.7]
+output_ns = [0.0, 0.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [-0.02, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [-0.02, 5.0]
+output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
 

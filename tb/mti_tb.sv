@@ -190,7 +190,6 @@ module mti_tb;
   end
 
   function automatic int stream_of_pass(int in_channel, int out_channel, int tag);
-    /*verilator no_inline_task*/
     return in_channel * 64 + out_channel * 32 + tag;
   endfunction
 
@@ -508,7 +507,6 @@ module mti_tb;
   logic [8:0] cascade_exit_shadow [2] = '{9'h0, 9'h0};
 
   function automatic logic [7:0] route_entry(int kind, int core, int queue, int out_channel);
-    /*verilator no_inline_task*/
     return 8'(kind | (core << 2) | (queue << 5) | (out_channel << 7));
   endfunction
 
@@ -518,12 +516,10 @@ module mti_tb;
   endtask
 
   function automatic int queue_channel(int queue);
-    /*verilator no_inline_task*/
     return queue / 2;
   endfunction
 
   function automatic int queue_tag(int core, int queue);
-    /*verilator no_inline_task*/
     return 8 + 2 * core + queue % 2;
   endfunction
 
@@ -606,7 +602,6 @@ module mti_tb;
   endfunction
 
   function automatic logic [15:0] random_value(int spread);
-    /*verilator no_inline_task*/
     logic [15:0] value;
     value[15] = 1'($urandom);
     value[14:7] = 8'(127 - spread + int'($urandom % (2 * spread + 1)));
@@ -615,7 +610,6 @@ module mti_tb;
   endfunction
 
   function automatic logic [15:0] special_value();
-    /*verilator no_inline_task*/
     logic [15:0] specials [16] = '{16'h0000, 16'h8000, 16'h0001, 16'h807F, 16'h0080, 16'h8080, 16'h3F80,
                                    16'hBF80, 16'h3FFF, 16'hC0A5, 16'h7F7F, 16'hFF7F, 16'h7F80, 16'hFF80,
                                    16'h7FC0, 16'hFF81};
@@ -629,7 +623,6 @@ module mti_tb;
   int value_mode = 0;  // 0 near one, 1 wide and special
 
   function automatic logic [63:0] random_vector(int mode);
-    /*verilator no_inline_task*/
     logic [63:0] vector;
     vector = '0;
     for (int l = 0; l < LANES; l++)
@@ -683,7 +676,6 @@ module mti_tb;
   endfunction
 
   function automatic int op_stream(int serial);
-    /*verilator no_inline_task*/
     return 128 + serial % (STREAMS - 128);
   endfunction
 
@@ -799,7 +791,6 @@ module mti_tb;
   endtask
 
   function automatic op_t copy_op(int core, int queue, int bank, int address, int stride, int count);
-    /*verilator no_inline_task*/
     op_t o;
     o = op_default(core);
     o.a_src = SRC_QUEUE;
@@ -814,7 +805,6 @@ module mti_tb;
   endfunction
 
   function automatic op_t read_op(int core, int bank, int address, int stride, int count, int tag, int channel);
-    /*verilator no_inline_task*/
     op_t o;
     o = op_default(core);
     o.a_src = SRC_BANK;
@@ -830,7 +820,6 @@ module mti_tb;
   endfunction
 
   function automatic op_t queue_op(int core, int queue, int len, int count, int tag, int channel);
-    /*verilator no_inline_task*/
     op_t o;
     o = op_default(core);
     o.a_src = SRC_QUEUE;
@@ -845,7 +834,6 @@ module mti_tb;
   endfunction
 
   function automatic op_t chain_op(int core, int a_src, int a_queue, int b_src, int b_queue, int len, int count);
-    /*verilator no_inline_task*/
     op_t o;
     o = op_default(core);
     o.a_src = a_src;
