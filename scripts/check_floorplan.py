@@ -337,23 +337,19 @@ def contains(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
 
 
-def core_area(layout, sites):
-    xs0, ys0, xs1, ys1 = [], [], [], []
-    units = layout["units"]
-    for site, x, y, orient, count_x, count_y, step_x, step_y in layout["rows"]:
-        if site not in sites:
-            raise InputError(f"row site {site} is in no LEF")
-        width = round(sites[site][0] * units)
-        height = round(sites[site][1] * units)
-        count_x, count_y = int(count_x), int(count_y)
-        step_x = int(step_x or 0)
-        step_y = int(step_y or 0)
-        x, y = int(x), int(y)
-        xs0.append(x)
-        ys0.append(y)
-        xs1.append(x + (count_x - 1) * step_x + width)
-        ys1.append(y + (count_y - 1) * step_y + height)
-    return (min(xs0), min(ys0), max(xs1), max(ys1))
+def core_area(layout, settings):
+    """CORE_AREA of the flow settings in layout units. The rows need not
+    reach the SRAM row, so they cannot give it."""
+    try:
+        values = [float(value) for value in settings.get("CORE_AREA", "").split()]
+    except ValueError:
+        values = []
+    if len(values) != 4:
+        raise InputError(f"flow settings give no CORE_AREA of four numbers: {settings.get('CORE_AREA')}")
+    box = tuple(round(value * layout["units"]) for value in values)
+    if not contains(layout["die"], box):
+        raise InputError(f"CORE_AREA {settings['CORE_AREA']} is not inside the layout's DIEAREA")
+    return box
 
 
 def macro_pin_side(macro):
@@ -730,7 +726,7 @@ def instance_pin_box(layout, macros, name, pin):
     return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
 
 
-def check_core_rows(results, layout, macros):
+def check_core_rows(results, layout, macros, sites):
     """Placement of the eight cores; returns the spine strip as (bottom, top) or None."""
     units = layout["units"]
     names = core_names(layout, macros)
@@ -757,7 +753,7 @@ def check_core_rows(results, layout, macros):
                  "8 cores, north row R0, south row MX" if not wrong else "wrong: " + ", ".join(wrong),
                  "u_core0 to u_core3 R0, u_core4 to u_core7 MX")
 
-    # two rows of four, columns aligned
+    # rows and columns
     boxes = {name: component_box(layout, macros, name) for name in north + south}
     north_bottoms = {boxes[name][1] for name in north}
     south_tops = {boxes[name][3] for name in south}
@@ -793,7 +789,7 @@ def check_core_rows(results, layout, macros):
                  + (f"; out of range: {', '.join(bad)}" if bad else ""),
                  f"above 0 and at most {CHANNEL_MAX_UM:.0f} um")
 
-    # spine strip holds the rows and every standard cell
+    # spine strip
     outside = []
     cells = 0
     for name, (master, status, x, y, orient) in layout["components"].items():
@@ -805,7 +801,9 @@ def check_core_rows(results, layout, macros):
             outside.append(name)
     rows_outside = 0
     for site, x, y, orient, count_x, count_y, step_x, step_y in layout["rows"]:
-        if int(y) < bottom or int(y) + round(0.270 * units) * int(count_y) > top:
+        if site not in sites:
+            raise InputError(f"row site {site} is in no LEF")
+        if int(y) < bottom or int(y) + round(sites[site][1] * units) * int(count_y) > top:
             rows_outside += 1
     ok = top > bottom and not outside and not rows_outside
     figure = (f"y {um(bottom, units):.3f} to {um(top, units):.3f} um ({um(top - bottom, units):.3f} um), "
@@ -815,7 +813,7 @@ def check_core_rows(results, layout, macros):
         figure += f"; outside: {', '.join(outside[:4])}" + (" ..." if len(outside) > 4 else "")
     results.line(ok, "spine strip", figure, "every standard cell and row between the two core rows")
 
-    # spine-facing pins of every core on the strip
+    # spine-facing core pins
     off = []
     checked = 0
     for name in north + south:
@@ -833,7 +831,7 @@ def check_core_rows(results, layout, macros):
                  + (f"; off: {', '.join(off[:4])}" + (" ..." if len(off) > 4 else "") if off else ""),
                  "every core's clock, fabric, descriptor, result and scan pins on the spine's edge")
 
-    # cascade pins face across each channel at equal heights
+    # cascade pins
     faults = []
     pairs = 0
     for row in (north, south):
@@ -971,7 +969,7 @@ def check_cluster_chains(results, layout, macros, chains):
                  f"{len(cores)} cores of {core_chains} chains",
                  f"{SCAN_PORTS}: three a core, then the spine's")
 
-    # core chains from port to core and back
+    # core chains
     broken = []
     for index, core in enumerate(f"u_core{k}" for k in range(CORE_COLUMNS * 2)):
         for j in range(core_chains):
@@ -990,7 +988,7 @@ def check_cluster_chains(results, layout, macros, chains):
                  + (f": {'; '.join(broken[:3])}" if broken else ""),
                  "scan_in[3k+j] to core k's scan_in[j], its scan_out[j] to scan_out[3k+j]")
 
-    # spine chains from the report
+    # spine chains
     spine = SPINE_CLK_CHAINS + [SPINE_PCLK_CHAIN]
     numbers = sorted(chains)
     results.line(numbers == spine, "spine chain count", f"chains {', '.join(str(n) for n in numbers)} in the report",
@@ -1002,7 +1000,7 @@ def check_cluster_chains(results, layout, macros, chains):
     check_chain_ends(results, "spine chain ends", chains)
     scan_flops = check_membership(results, "spine chain membership", layout, chains, "spine scan flops")
 
-    # clock of each spine chain
+    # spine chain clocks
     faults = []
     for n in numbers:
         wanted = "pclk" if n == SPINE_PCLK_CHAIN else "clk"
@@ -1019,7 +1017,7 @@ def check_cluster_chains(results, layout, macros, chains):
                  f"chains {', '.join(str(n) for n in SPINE_CLK_CHAINS)} on clk, {SPINE_PCLK_CHAIN} on pclk",
                  "three chains on clk and one on pclk, none mixed")
 
-    # order of each spine chain in the layout's nets
+    # spine chain order
     faults = []
     for n in numbers:
         flops = chains[n]["flops"]
@@ -1083,7 +1081,7 @@ def run_cluster(results, arguments, settings):
     results.line(not unplaced, "placement status",
                  f"{len(layout['components']) - len(unplaced)} of {len(layout['components'])} components placed"
                  + (f", unplaced: {', '.join(unplaced[:5])}" if unplaced else ""), "every component placed")
-    strip = check_core_rows(results, layout, macros)
+    strip = check_core_rows(results, layout, macros, sites)
     check_cluster_pins(results, layout, strip)
     check_cluster_chains(results, layout, macros, chains)
     check_cluster_layers(results, settings, layout, lef_vias)
@@ -1119,10 +1117,10 @@ def run(arguments):
         run_cluster(results, arguments, settings)
         return results
 
-    macros, lef_vias, sites = read_lefs(lef_paths(settings, arguments.lef_dir))
+    macros, lef_vias, _ = read_lefs(lef_paths(settings, arguments.lef_dir))
     layout = read_def(arguments.layout)
     chains = read_chains(arguments.chains)
-    core = core_area(layout, sites)
+    core = core_area(layout, settings)
 
     print(f"layout {arguments.layout}: {len(layout['components'])} components, "
           f"{'routed' if layout['routed'] else 'placed, not routed'}")

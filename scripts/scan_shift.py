@@ -218,11 +218,8 @@ def check_scan_enable(instances, aliases):
 
 
 def separate_names(path, copy):
-    """A copy of the netlist whose instances no longer share a name with a net.
-
-    Verilog keeps nets and instances in one name space, and Verilator refuses
-    a clash, so the clashing instances are renamed. No chain flop is renamed.
-    """
+    """A copy of the netlist in which no instance is named like a net, which
+    Verilog forbids and Verilator refuses."""
     with open(path) as handle:
         text = handle.read()
     wires = set(re.findall(r"^\s*wire\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", text, re.M))
@@ -290,7 +287,7 @@ def structure(label, instances, aliases, chains):
     return failures
 
 
-def chain_lengths(arguments, module, chains, core_chains):
+def chain_lengths(module, chains, core_chains):
     """Flops between each scan_in bit and its scan_out bit."""
     if module == CORE_TOP:
         ports = sorted(chains)
@@ -336,7 +333,7 @@ def run(arguments):
         masters = {master for master, pins in core_instances.values()}
     else:
         failures += structure("", instances, aliases, chains)
-    lengths = chain_lengths(arguments, module, chains, core_chains)
+    lengths = chain_lengths(module, chains, core_chains)
 
     # models and build
     masters |= {master for master, pins in instances.values()}

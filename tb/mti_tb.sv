@@ -1,10 +1,10 @@
 `timescale 1ns / 1ps
 
+// Self-checking testbench of the cluster, driven from its ports only.
 module mti_tb;
 
-  // Every call is inlined by Verilator, which made a C++ model too large to
-  // compile in reasonable time. Pure functions are therefore kept out of line
-  // (no_inline_task), and the APB master and the model each run in one process.
+  // The APB master and the model each run in one process, which keeps the
+  // C++ model of the bench small enough to build quickly.
 
   import mti_pkg::*;
   import mti_tb_pkg::*;

@@ -276,6 +276,8 @@ def core_cases(layout, report, config):
          re.sub(r"MAX_ROUTING_LAYER = M5", "MAX_ROUTING_LAYER = M6", config), None),
         ("wire on M6", "routing layers used", wire_on_m6(reference), None, None),
         ("truncated layout", "cannot check", truncate(reference), None, None),
+        ("CORE_AREA left out of the settings", "cannot check", reference,
+         re.sub(r"(?m)^export CORE_AREA .*$", "", config), None),
     ]
     synchronizer_layout, synchronizer_report = end_on_synchronizer(reference, report)
     cases.append(("chain 2 ends on a synchronizer's stage1", "chain ends",
