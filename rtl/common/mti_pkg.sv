@@ -1,7 +1,12 @@
 // Sizes shared by the core and the spine.
+`ifndef MTI_LANES
+`define MTI_LANES 4
+`endif
+
 package mti_pkg;
 
-  localparam int LANES = 4;                            // BF16 lanes per core (2 to 4)
+  // The lane count is 4; the 2- and 3-lane runs of the core set MTI_LANES.
+  localparam int LANES = `MTI_LANES;                   // BF16 lanes per core (2 to 4)
   localparam int VEC_BITS = 16 * LANES;                // one operand vector
   localparam int WORDS_PER_STEP = (LANES == 2) ? 1 : 2;  // fabric words per vector
   localparam int WRITE_DEPTH = 8;                      // issue to bank write (D)
