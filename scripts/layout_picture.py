@@ -22,6 +22,8 @@ def main():
     parser.add_argument("picture", help="PNG to write")
     parser.add_argument("--width", type=int, default=1600, help="pixels")
     parser.add_argument("--layers", default=PLATFORM_LAYERS, help="KLayout layer properties")
+    parser.add_argument("--metals", default="M1,M2,M3,M4,M5,M6,M7,M8,M9",
+                        help="metal layers to draw, for example M6,M7 for the clock trunk")
     args = parser.parse_args()
     if not os.path.isfile(args.layout):
         sys.exit(f"layout_picture: no layout {args.layout}")
@@ -34,6 +36,7 @@ def main():
     if os.path.isfile(args.layers):
         view.load_layer_props(args.layers)
     view.max_hier()
+    shown = {(int(name[1:]) * 10 if name != "M1" else 19, 0) for name in args.metals.split(",")}
     view.zoom_fit()
 
     # metal only, drawn solid, so that straps, cells and the tree read at a
@@ -41,7 +44,8 @@ def main():
     layers = view.begin_layers()
     while not layers.at_end():
         properties = layers.current().dup()
-        colour = METAL_COLOURS.get((properties.source_layer, properties.source_datatype))
+        key = (properties.source_layer, properties.source_datatype)
+        colour = METAL_COLOURS.get(key) if key in shown else None
         properties.visible = colour is not None
         if colour is not None:
             properties.fill_color = colour

@@ -67,7 +67,7 @@ $(NETLIST): $(CLUSTER_SYNTH_INPUTS) $(CORE_LIB_SLOW)
 $(RESULTS)/1_synth.odb: $(NETLIST) flow/cluster/config.mk
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/cluster_func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp constraints/cluster_flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 # FLOORPLAN
@@ -84,7 +84,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/cluster/post_global_plac
 
 # CLOCK TREE
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cluster/htree.tcl flow/cluster/clock_report.tcl \
-    flow/cluster/fastroute.tcl constraints/cluster_func.sdc
+    flow/cluster/fastroute.tcl constraints/cluster_func.sdc constraints/cluster_flow.sdc
 	$(ORFS) htree do-4_cts
 
 # GLOBAL ROUTE

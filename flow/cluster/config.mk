@@ -29,7 +29,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CORE_LIB_FAST)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(CORE_LIB_TYPICAL)
 
 # CONSTRAINTS
-export SDC_FILE = $(PROJECT_DIR)/constraints/cluster_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/cluster_flow.sdc
 export CLUSTER_SDC = $(SDC_FILE)
 
 # SYNTHESIS

@@ -49,13 +49,13 @@ $(STAMPS)/synth_odb.sum: $(NETLIST) FORCE
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth_odb.sum
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/core_func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp constraints/core_flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 # FLOORPLAN
 FLOORPLAN_INPUTS := $(RESULTS)/1_synth.odb $(COMMON_INPUTS) flow/core/macros.tcl \
   flow/core/pins.tcl flow/core/pdn.tcl flow/core/post_floorplan.tcl flow/core/post_pdn.tcl \
-  flow/common/scan_swap.tcl flow/common/sdc_check.tcl constraints/core_func.sdc \
+  flow/common/scan_swap.tcl flow/common/sdc_check.tcl constraints/core_func.sdc constraints/core_flow.sdc \
   constraints/core_common.tcl
 
 $(STAMPS)/floorplan.sum: $(RESULTS)/1_synth.odb FORCE
@@ -75,7 +75,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 # CLOCK TREE
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$@,$(RESULTS)/3_place.odb $(COMMON_INPUTS) flow/core/pre_cts.tcl \
-	  flow/core/post_cts.tcl constraints/core_func.sdc constraints/core_common.tcl)
+	  flow/core/post_cts.tcl constraints/core_func.sdc constraints/core_flow.sdc constraints/core_common.tcl)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-cts

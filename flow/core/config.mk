@@ -6,7 +6,7 @@ export DESIGN_NAME = mti_core
 export DESIGN_NICKNAME = core
 export PLATFORM = asap7
 export VERILOG_FILES = $(CORE_ROOT)/rtl/core/mti_core.sv
-export SDC_FILE = $(CORE_ROOT)/constraints/core_func.sdc
+export SDC_FILE = $(CORE_ROOT)/constraints/core_flow.sdc
 export CORE_SDC = $(SDC_FILE)
 
 # LIBRARIES
