@@ -100,9 +100,10 @@ clean:
 
 include tools/checks.mk
 include scripts/checks.mk
+include scripts/lanes.mk
 
 # CONTINUOUS INTEGRATION
-ci: lint model cases bench mutants xcheck core-place eqcheck-core early floorplan-check
+ci: lint model cases lanes bench mutants xcheck core-place eqcheck-core early floorplan-check
 
 check: ci
 
