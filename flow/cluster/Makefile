@@ -64,7 +64,7 @@ $(CORE_VIEWS)/%: $(CORE_RESULTS)/%
 $(NETLIST): $(CLUSTER_SYNTH_INPUTS) $(CORE_LIB_SLOW)
 	$(call run_cluster_synthesis,$(SYNTH_DIR),$(CORE_LIB_SLOW))
 
-$(RESULTS)/1_synth.odb: $(NETLIST) flow/cluster/config.mk
+$(RESULTS)/1_synth.odb: $(NETLIST) flow/cluster/config.mk constraints/cluster_flow.sdc constraints/cluster_func.sdc
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/cluster_flow.sdc $(RESULTS)/1_2_yosys.sdc
