@@ -5,7 +5,7 @@ THREADS ?= 8
 SIGNOFF := signoff run -j $(THREADS)
 
 .PHONY: all check ci lint model cases bench mutants coverage \
-  core core-place cluster cluster-place htree views early floorplan-check \
+  core core-place cluster cluster-place cluster-synth htree views early floorplan-check \
   floorplan-check-final floorplan-faults scan-shift scan-faults \
   floorplan-check-cluster floorplan-faults-cluster scan-shift-cluster scan-faults-cluster \
   signoff signoff-core signoff-cluster clean
@@ -53,10 +53,13 @@ cluster-place: core
 htree: core
 	$(MAKE) -f flow/cluster/Makefile htree
 
+cluster-synth: core
+	$(MAKE) -f flow/cluster/Makefile views synth
+
 views: core cluster
 	scripts/collect_views.sh build/views
 
-early: def-core-place
+early: def-core-place cluster-synth
 	$(SIGNOFF) signoff/core.toml --early build/core/results/asap7/core/base/3_place.def
 	$(SIGNOFF) signoff/cluster.toml --early build/cluster/synth/mti_cluster.v
 

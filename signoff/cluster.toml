@@ -56,3 +56,25 @@ reason = "byte offset inside a 32-bit register; the interface ignores address bi
 what = "unread_input"
 names = ["apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
 reason = "no register of the interface has a writable bit above bit 10"
+
+# APB HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_apb.acknowledge", "u_spine.u_apb.request"]
+reason = "four-phase request and acknowledge between pclk and clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_apb.addr_q", "u_spine.u_apb.wdata_q", "u_spine.u_apb.write_q"]
+reason = "address, data and direction are held from before the request rises until the acknowledge has fallen, so clk samples them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_apb.hold_rdata", "u_spine.u_apb.hold_slverr"]
+to = ["u_spine.u_apb.apb_rdata", "u_spine.u_apb.apb_slverr"]
+reason = "read data and error are held in clk from before the acknowledge rises, and pclk takes them only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_spine.u_reset.root_rst_n"]
+reason = "the clk domain's reset state reaches pclk only through a two-flop synchronizer, which holds apb_ready low while clk is in reset"
