@@ -669,41 +669,51 @@ or larger.
 Core port budgets
 -----------------
 
-Every ``clk`` port of the core is registered right at its edge, so we give
-all of them one inside share: 504.7 ps of the 1034.7 ps that remain of the
-1066.7 ps period after the 32 ps setup uncertainty.
-The other 530 ps are the port's input or output delay, counted from the
-mean clock arrival at the core's registers.
-On a cascade link both ends are cores, and their mean arrivals differ by at
-most the 20 ps that the taps are allowed, so 504.7 ps in the sending core,
-20 ps of tap spread, about 5 ps of wire across the 6 um channel and 504.7 ps
-in the receiving core fit in one cycle.
-On a spine link the spine's flops can sit anywhere inside the cluster's
-100 ps skew, so the spine keeps 430 ps for its station register, its wires
-across the strip and its setup.
-For hold, a sender's output does not change before its own mean arrival
-(output delay 0 at the minimum), and a receiver takes data up to 20 ps ahead
-of its own mean arrival (input delay -20 ps), which covers the tap spread.
-Any further offset between the spine's flops and a core's taps is the
-spine's to pad, because its own tree decides that offset.
-In the shift mode the scan ports take 40% of the 10 ns shift period on each
-side, and all other ports keep their functional budgets.
+One set of budgets serves all eight placements.
+Each budget is the port's input or output delay, counted from the mean clock
+arrival at the core's registers, and the core keeps the rest of the 1034.7 ps
+that remain of the 1066.7 ps period after the 32 ps setup uncertainty.
 
-==================  =========================================  ======  =========  ==========  ===========
-link                core ports                                 side    delay max  delay min   outside share
-==================  =========================================  ======  =========  ==========  ===========
-spine to core       ``rst_n``, ``qin*``, ``desc_valid``,       input   530 ps     -20 ps      100 ps skew, 430 ps spine
-                    ``desc_slot``, ``desc_data``,
-                    ``res_credit``
-core to spine       ``qcredit``, ``desc_done``, ``res_*``      output  530 ps     0 ps        100 ps skew, 430 ps spine
-                    (but ``res_credit``), ``stat_*``
-cascade in          ``cin_valid``, ``cin_data``,               input   530 ps     -20 ps      504.7 ps core, 20 ps taps, 5 ps wire
-                    ``cout_credit``
-cascade out         ``cout_valid``, ``cout_data``,             output  530 ps     0 ps        504.7 ps core, 20 ps taps, 5 ps wire
-                    ``cin_credit``
-scan, functional    ``scan_in``, ``scan_out``                  both    530 ps     -20 ps, 0   as the spine links
-scan, shift         ``scan_in``, ``scan_out``                  both    4000 ps    -20 ps, 0   tester, 40% of 10 ns
-==================  =========================================  ======  =========  ==========  ===========
+* Data inputs (queue writes, descriptors, cascade words, reset) feed logic
+  ahead of their first register, so they keep 504.7 ps inside and give the
+  outside 530 ps.
+* Credit inputs (``res_credit``, ``cout_credit``) go straight into a counter,
+  and every output leaves a register at the edge, so these need about 150 ps
+  inside and give the outside 650 ps.
+  The merge's credits to the far cores and the far cores' outputs to the
+  merge need it: flat timing measured up to 637 ps outside.
+* A cascade link is a core output (384.7 ps inside the sender), 20 ps of tap
+  spread, about 5 ps of wire across the 6 um channel and a data input
+  (504.7 ps inside the receiver): 914 ps, which fits the 1034.7 ps.
+* On a spine link the spine's flops can sit anywhere inside the cluster's
+  100 ps skew, which leaves the spine 430 ps (data) or 550 ps (credits and
+  outputs) for its register, its wires across the strip and its setup.
+* For hold, a sender's output does not change before its own mean arrival
+  (output delay 0 at the minimum), and a receiver takes data up to 20 ps
+  ahead of its own mean arrival (input delay -20 ps), which covers the tap
+  spread. Any further offset between the spine's flops and a core's taps is
+  the spine's to pad, because its own tree decides that offset.
+* The scan ports run to the cluster's west and east edges, up to 700 um
+  away. They take 700 ps outside in the functional mode, and in the shift
+  mode the tester's 40% of the 10 ns period plus 1 ns of the cluster's
+  wiring.
+
+==================  =========================================  ======  =========  ==========
+link                core ports                                 side    delay max  delay min
+==================  =========================================  ======  =========  ==========
+spine to core       ``rst_n``, ``qin*``, ``desc_valid``,       input   530 ps     -20 ps
+                    ``desc_slot``, ``desc_data``
+credits             ``res_credit``, ``cout_credit``            input   650 ps     -20 ps
+cascade in          ``cin_valid``, ``cin_data``                input   530 ps     -20 ps
+outputs             ``qcredit``, ``desc_done``, ``res_*``,     output  650 ps     0 ps
+                    ``stat_*``, ``cout_*``, ``cin_credit``
+scan, functional    ``scan_in``, ``scan_out``                  both    700 ps     -20 ps, 0
+scan, shift         ``scan_in``, ``scan_out``                  both    5000 ps    -20 ps, 0
+==================  =========================================  ======  =========  ==========
+
+Flat timing across both levels with extracted parasitics checks every port
+path of every placement against these budgets (see the timing summary of
+the neighbour paths in the run records).
 
 Power
 -----

@@ -15,6 +15,55 @@ sdc = ["constraints/cluster_func.sdc"]
 name = "shift"
 sdc = ["constraints/cluster_shift.sdc"]
 
+# PORT BUDGETS
+# The specification's fabric and APB budgets hold in shift too; scan ports
+# take the tester's 40% of the shift period there, and nothing in the
+# functional mode, where scan_en is held at 0.
+[[timing.port]]
+name = "fin*"
+modes = ["shift"]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.43]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "fout*"
+modes = ["shift"]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.43]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
