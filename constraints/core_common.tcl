@@ -27,11 +27,11 @@ set_input_delay {*}$clk_outside -min -20 $data_in
 # A credit pulse goes straight into its counter, so the spine may take
 # longer to bring it, as the merge's credits to the far cores need.
 set credit_in [get_ports {res_credit cout_credit}]
-set_input_delay {*}$clk_outside -max 650 $credit_in
+set_input_delay {*}$clk_outside -max 700 $credit_in
 set_input_delay {*}$clk_outside -min -20 $credit_in
 
 # outputs
 # Every output leaves a register at the edge and needs about 150 ps inside.
 set data_out [get_ports {qcredit* desc_done* res_valid res_data* res_tag* res_chan stat_* cout_valid cout_data* cin_credit}]
-set_output_delay {*}$clk_outside -max 650 $data_out
+set_output_delay {*}$clk_outside -max 700 $data_out
 set_output_delay {*}$clk_outside -min 0 $data_out

@@ -679,14 +679,14 @@ that remain of the 1066.7 ps period after the 32 ps setup uncertainty.
   outside 530 ps.
 * Credit inputs (``res_credit``, ``cout_credit``) go straight into a counter,
   and every output leaves a register at the edge, so these need about 150 ps
-  inside and give the outside 650 ps.
-  The merge's credits to the far cores and the far cores' outputs to the
-  merge need it: flat timing measured up to 637 ps outside.
-* A cascade link is a core output (384.7 ps inside the sender), 20 ps of tap
+  inside and give the outside 700 ps.
+  The merge's credits to the far cores and the far cores' queue credits to
+  their stations need it: flat timing measured up to 679 ps outside.
+* A cascade link is a core output (334.7 ps inside the sender), 20 ps of tap
   spread, about 5 ps of wire across the 6 um channel and a data input
-  (504.7 ps inside the receiver): 914 ps, which fits the 1034.7 ps.
+  (504.7 ps inside the receiver): 864 ps, which fits the 1034.7 ps.
 * On a spine link the spine's flops can sit anywhere inside the cluster's
-  100 ps skew, which leaves the spine 430 ps (data) or 550 ps (credits and
+  100 ps skew, which leaves the spine 430 ps (data) or 600 ps (credits and
   outputs) for its register, its wires across the strip and its setup.
 * For hold, a sender's output does not change before its own mean arrival
   (output delay 0 at the minimum), and a receiver takes data up to 20 ps
@@ -703,9 +703,9 @@ link                core ports                                 side    delay max
 ==================  =========================================  ======  =========  ==========
 spine to core       ``rst_n``, ``qin*``, ``desc_valid``,       input   530 ps     -20 ps
                     ``desc_slot``, ``desc_data``
-credits             ``res_credit``, ``cout_credit``            input   650 ps     -20 ps
+credits             ``res_credit``, ``cout_credit``            input   700 ps     -20 ps
 cascade in          ``cin_valid``, ``cin_data``                input   530 ps     -20 ps
-outputs             ``qcredit``, ``desc_done``, ``res_*``,     output  650 ps     0 ps
+outputs             ``qcredit``, ``desc_done``, ``res_*``,     output  700 ps     0 ps
                     ``stat_*``, ``cout_*``, ``cin_credit``
 scan, functional    ``scan_in``, ``scan_out``                  both    700 ps     -20 ps, 0
 scan, shift         ``scan_in``, ``scan_out``                  both    5000 ps    -20 ps, 0

@@ -23,19 +23,19 @@ name = "fakeram_256x64"
 [[timing.port]]
 name = "*"
 input_ns = [-0.02, 0.53]
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
 
 [[timing.port]]
 name = "res_credit"
-input_ns = [-0.02, 0.65]
+input_ns = [-0.02, 0.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
 
 [[timing.port]]
 name = "cout_credit"
-input_ns = [-0.02, 0.65]
+input_ns = [-0.02, 0.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
 
