@@ -30,33 +30,33 @@ Plan review
      - Admission at the west end with one credit counter per destination,
        shared by both channels, channel 0 winning the last credit; a word
        leaves the ingress buffer and returns a credit west only when admitted.
-     - COVER_R1
+     - ``+test=routing``: a full queue fed from both channels, no loss, credits counted on ``fin*_credit``
    * - R2
      - Full-rate pass-through on one channel, with pass-through first at the
        merge, starves core 5's fabric results and its operation never ends.
      - high
      - Pass-through and results alternate at each outbound channel; results
        rotate among their ten sources.
-     - COVER_R2
+     - ``+test=credits``: full-rate pass-through and a result stream on one channel, each within two cycles of its last word
    * - R3
      - The cascade output of cores 3 and 7 carries no tag or channel, so the
        merge cannot route the row's result.
      - medium
      - ``CASCADE_EXIT0`` and ``CASCADE_EXIT1`` registers give tag and channel.
-     - COVER_R3
+     - ``+test=cascade``: four-core cascades in both rows leaving with the programmed tag and channel
    * - R4
      - Occupancy falls only at the operand read, so steps issued on
        consecutive cycles claim the same queue words.
      - medium
      - An unclaimed-word count per queue, lowered by the issuing step in P0.
-     - COVER_R4
+     - ``+test=descriptors``: a queue holding exactly two steps issued on consecutive cycles; a second slot on one queue refused
    * - R5
      - ``fakeram_256x64`` has no write mask, so a 32-bit result at 2 lanes
        destroys the other half of the word.
      - medium
      - Vectors occupy whole words; at 2 lanes two results share one write,
        at 3 lanes a vector is padded.
-     - COVER_R5
+     - the core bench at two and three lanes against the model (``make lanes``)
    * - R6
      - With sender counters reset to 8, a cluster leaving reset sends into a
        full neighbour, and a neighbour not reset keeps credits for cleared
@@ -64,34 +64,34 @@ Plan review
      - high
      - Receiver-granted credits; words arriving in reset dropped and counted;
        row-wide fabric reset in the integration notes.
-     - COVER_R6
+     - ``+test=resets``: ``rst_n`` in mid-traffic with the outbound buffer full; ``+test=credits``: link ends released apart
    * - R7
      - A busy slot's gated state sees no clock edge during the synchronous
        reset and issues with stale addresses afterwards.
      - high
      - Every clock gate is enabled while its domain's reset is asserted.
-     - COVER_R7
+     - ``+test=resets``: all slots busy and FIFOs part full at reset, then every mask idle and fresh operations correct. The scan shift simulation is not followed by a reset (open)
    * - R8
      - Operand A words fill a queue while operand B words wait behind them on
        the same channel; the channel and the row behind it stop.
      - high
      - Sender rules in the specification; ``BLOCKED`` shows the destination;
        ``CMD`` aborts the slot and flushes the queue.
-     - COVER_R8
+     - ``+test=hol``: the stall seen in ``BLOCKED``, recovered by abort and flush
    * - R9
      - Two descriptors for one core launched on consecutive cycles both pick
        slot 0 from the core's lagging busy output.
      - high
      - The station owns a busy mask per core, set at launch and cleared by
        ``desc_done``; the core refuses a descriptor for a busy slot.
-     - COVER_R9
+     - ``+test=descriptors``: two channels loading core 6 in one cycle; nine descriptors with eight slots busy
    * - R10
      - Both operands in one bank: the single port serves one address and the
        result is silently wrong.
      - medium
      - Refused at load, slot left free; destination equal to a source bank is
        legal at a stated lower rate.
-     - COVER_R10
+     - ``+test=descriptors``: the refused descriptor and a destination equal to a source bank, against the model
    * - R11
      - 278 SRAM pins per facing pair into an 8 um channel need about 150% of
        the usable M3 and M5 tracks.
@@ -116,7 +116,7 @@ Plan review
      - medium
      - The slot's sum is loaded in P4 and the P5 sum forwarded for
        consecutive steps of one slot, leaving a 2:1 select in the loop.
-     - placed timing of the accumulate path; COVER_R14
+     - placed timing of the accumulate path (run record 001); ``+test=descriptors``: one slot issuing on consecutive cycles, against the model
 
 Second review
 -------------
@@ -138,7 +138,7 @@ Second review
      - The fabric receiver's first grant waits 64 cycles after its reset ends;
        the release stagger between abutting clusters is limited to 48 cycles
        in the integration notes; both release orders tested.
-     - COVER_S1
+     - ``+test=credits``: releases 48 cycles apart in both orders, on both links
    * - S2
      - Two active operations share a fabric queue, the cascade input or the
        cascade output and take each other's words; a reader of a tensor runs
@@ -147,7 +147,7 @@ Second review
      - A descriptor whose queue, cascade input or cascade output an active
        slot holds is refused at load; the sender rules order a tensor's reader
        after its writer's ``desc_done``.
-     - COVER_S2
+     - ``+test=descriptors``: a second operation on a queue, the cascade input or the cascade output refused
    * - S3
      - A descriptor refused by the core's load checks never runs, so no
        ``desc_done`` clears the station's busy bit; eight of them fill the
@@ -155,7 +155,7 @@ Second review
      - high
      - The core pulses ``desc_done`` for a descriptor refused as bad (not for
        one refused as busy).
-     - COVER_S3
+     - ``+test=descriptors``: ten descriptors refused as bad, then a valid one
    * - S4
      - Core 0 feeds core 1 by cascade; the sender sends core 1's queue words
        before core 0's, the ninth has no credit, and neither operation moves
@@ -164,7 +164,7 @@ Second review
      - The sender rules require that a word sent without a free queue entry
        follows every word needed to drain that queue, including the words of
        the operation feeding it by cascade.
-     - COVER_S4
+     - ``+test=cascade``: a cascade-linked pair sent in the order the rules allow, no deadlock
 
 Specification review
 --------------------
@@ -185,7 +185,7 @@ Specification review
      - high
      - The assembly register is locked to the channel that admitted the first
        word until the fourth is admitted.
-     - COVER_W1
+     - ``+test=descriptors``: both channels start a descriptor for core 6 in the same cycle
    * - W2
      - An accumulate loop that normalizes and rounds to FP32 after every step
        cannot close in one cycle, and pipelining it breaks back-to-back steps

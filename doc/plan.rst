@@ -21,12 +21,12 @@ Levels and partitions
 
 We build two levels.
 
-=========  ==================  ====================================  ==============
-level      top module          content                               cells (plan)
-=========  ==================  ====================================  ==============
-core       ``mti_core``        8 x ``fakeram_256x64``, picker, lanes  about 26,000
-cluster    ``mti_cluster``     ``mti_spine``, 8 core instances, tree  about 15,000 own
-=========  ==================  ====================================  ==============
+=========  ==================  =======================================  ================
+level      top module          content                                  cells (plan)
+=========  ==================  =======================================  ================
+core       ``mti_core``        8 x ``fakeram_256x64``, picker, lanes    about 26,000
+cluster    ``mti_cluster``     ``mti_spine``, 8 core instances, tree    about 15,000 own
+=========  ==================  =======================================  ================
 
 The core is hardened once and placed eight times.
 Cores 0 to 3 form the north row and cores 4 to 7 the south row, each row
@@ -36,12 +36,12 @@ Column ``c`` holds cores ``c`` and ``c + 4``.
 Clocks, resets and modes
 ------------------------
 
-==========  =========  ==================  ========  ==============================
-clock       port       func                shift     domain
-==========  =========  ==================  ========  ==============================
-``clk``     ``clk``    1.0667 ns           10 ns     cores and spine datapath
-``pclk``    ``pclk``   10 ns, asynchronous 10 ns     APB slave only
-==========  =========  ==================  ========  ==============================
+==========  =========  ======================  ========  ==============================
+clock       port       func                    shift     domain
+==========  =========  ======================  ========  ==============================
+``clk``     ``clk``    1.0667 ns               10 ns     cores and spine datapath
+``pclk``    ``pclk``   10 ns, asynchronous     10 ns     APB slave only
+==========  =========  ======================  ========  ==============================
 
 In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 100 MHz from
 their own ports.
@@ -216,18 +216,18 @@ one up for each credit pulse.
 The receiver grants its buffer depth once its own reset has ended, and then one
 credit for each entry it frees.
 
-==============================  ===========  ======  ==================================
-link                            receiver     depth   first grant after reset
-==============================  ===========  ======  ==================================
-fabric in (``fin*``)            cluster      8       64 cycles after reset ends
-fabric out (``fout*``)          east cluster 8       east cluster's own rule
-spine to core queue             core         8       cycle 1 of the core (2 a cycle)
-spine to assembly register      station      4       cycle 8 of the spine
-merge pass-through FIFO         merge        8       cycle 8 of the spine
-core result port (``res_``)     merge        4       cycle 8 of the spine
-cascade into core k+1           core k+1     8       cycle 1 of the core
-cascade of core 3 and 7         merge        4       cycle 8 of the spine
-==============================  ===========  ======  ==================================
+==============================  =============  ======  ==================================
+link                            receiver       depth   first grant after reset
+==============================  =============  ======  ==================================
+fabric in (``fin*``)            cluster        8       64 cycles after reset ends
+fabric out (``fout*``)          east cluster   8       east cluster's own rule
+spine to core queue             core           8       cycle 1 of the core (2 a cycle)
+spine to assembly register      station        4       cycle 8 of the spine
+merge pass-through FIFO         merge          8       cycle 8 of the spine
+core result port (``res_``)     merge          4       cycle 8 of the spine
+cascade into core k+1           core k+1       8       cycle 1 of the core
+cascade of core 3 and 7         merge          4       cycle 8 of the spine
+==============================  =============  ======  ==================================
 
 The first grant on the fabric link waits 64 cycles so that a sender released
 from reset up to 48 cycles later still counts every grant.
