@@ -40,8 +40,9 @@ set_output_delay {*}$pclk_outside -max 5000 $apb_out
 set_output_delay {*}$pclk_outside -min 0 $apb_out
 
 # scan ports
-# The chains still toggle in this mode, so their ports are held to one cycle
-# of their clock with no outside budget. The last chain runs on pclk.
+# The chains are still timed in this mode, though scan_en holds them idle,
+# so their ports get a small outside budget of 100 ps and the rest of one
+# cycle of their clock. The last chain runs on pclk.
 set pclk_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set scan_clk_in {}
 set scan_clk_out {}
@@ -51,10 +52,14 @@ for {set chain 0} {$chain < $pclk_chain} {incr chain} {
 }
 set scan_pclk_in [get_ports "scan_in\[$pclk_chain\]"]
 set scan_pclk_out [get_ports "scan_out\[$pclk_chain\]"]
-set_input_delay {*}$clk_outside 0 $scan_clk_in
-set_output_delay {*}$clk_outside 0 $scan_clk_out
-set_input_delay {*}$pclk_outside 0 $scan_pclk_in
-set_output_delay {*}$pclk_outside 0 $scan_pclk_out
+set_input_delay {*}$clk_outside -max 100 $scan_clk_in
+set_input_delay {*}$clk_outside -min 0 $scan_clk_in
+set_output_delay {*}$clk_outside -max 100 $scan_clk_out
+set_output_delay {*}$clk_outside -min 0 $scan_clk_out
+set_input_delay {*}$pclk_outside -max 100 $scan_pclk_in
+set_input_delay {*}$pclk_outside -min 0 $scan_pclk_in
+set_output_delay {*}$pclk_outside -max 100 $scan_pclk_out
+set_output_delay {*}$pclk_outside -min 0 $scan_pclk_out
 
 # RESETS
 # rst_n and presetn are asynchronous at the pins and enter two-flop

@@ -17,8 +17,8 @@ sdc = ["constraints/cluster_shift.sdc"]
 
 # PORT BUDGETS
 # The specification's fabric and APB budgets hold in shift too; scan ports
-# take the tester's 40% of the shift period there, and nothing in the
-# functional mode, where scan_en is held at 0.
+# take the tester's 40% of the shift period there, and 100 ps in the
+# functional mode, where scan_en holds the chains idle.
 [[timing.port]]
 name = "fin*"
 modes = ["shift"]
@@ -54,8 +54,8 @@ load_ff = 2.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
 
