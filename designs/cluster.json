@@ -74,7 +74,8 @@
       "+test=resets",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5",
       "+test=apb",
-      "+test=arith"
+      "+test=arith",
+      "+test=slots"
     ]
   },
   "spec": "doc/plan.rst",

@@ -62,7 +62,8 @@
       "+test=resets",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5",
       "+test=apb",
-      "+test=arith"
+      "+test=arith",
+      "+test=slots"
     ],
     "instance": "dut.u_core0"
   },

@@ -164,6 +164,7 @@ module mti_tb;
   int receiver_words [2] = '{0, 0};
   bit receiver_hold [2] = '{1'b0, 1'b0};
   bit receiver_in_reset [2] = '{1'b1, 1'b1};
+  int receiver_trickle = 0;             // when set, credits go out only in every so many cycles
 
   // SCOREBOARD
   typedef struct {
@@ -329,7 +330,8 @@ module mti_tb;
           east_word(c, fout_tag[c], fout_data[c], cyc - 1);
         end
       end
-      if (!receiver_reset && !receiver_hold[c] && receiver_owed[c] > 0 && !receiver_in_reset[c]) begin
+      if (!receiver_reset && !receiver_hold[c] && receiver_owed[c] > 0 && !receiver_in_reset[c] &&
+          (receiver_trickle == 0 || cyc % receiver_trickle == 0)) begin
         receiver_owed[c]--;
         receiver_open[c]++;
         fout_credit[c] <= 1'b1;
@@ -515,8 +517,12 @@ module mti_tb;
     route_shadow[channel][tag] = entry;
   endtask
 
-  function automatic int queue_channel(int queue);
-    return queue / 2;
+  // A core with its queue routes swapped takes queues 0 and 1 from channel 1
+  // and queues 2 and 3 from channel 0.
+  bit queue_swap [CORES] = '{default: 1'b0};
+
+  function automatic int queue_channel(int core, int queue);
+    return (queue / 2) ^ int'(queue_swap[core]);
   endfunction
 
   function automatic int queue_tag(int core, int queue);
@@ -524,10 +530,12 @@ module mti_tb;
   endfunction
 
   task automatic routes_for_core(int core);
+    int first;
     for (int c = 0; c < 2; c++) begin
+      first = 2 * (c ^ int'(queue_swap[core]));
       route_set(c, core, route_entry(KIND_CONTROL, core, 0, 0));
-      route_set(c, queue_tag(core, 2 * c), route_entry(KIND_QUEUE, core, 2 * c, 0));
-      route_set(c, queue_tag(core, 2 * c + 1), route_entry(KIND_QUEUE, core, 2 * c + 1, 0));
+      route_set(c, queue_tag(core, first), route_entry(KIND_QUEUE, core, first, 0));
+      route_set(c, queue_tag(core, first + 1), route_entry(KIND_QUEUE, core, first + 1, 0));
     end
   endtask
 
@@ -777,9 +785,9 @@ module mti_tb;
     for (int i = 0; i < steps; i++)
       for (int w = 0; w < WORDS_PER_STEP; w++) begin
         if (o.a_src == SRC_QUEUE)
-          send(queue_channel(o.a_queue), queue_tag(o.core, o.a_queue), a_words[i * WORDS_PER_STEP + w]);
+          send(queue_channel(o.core, o.a_queue), queue_tag(o.core, o.a_queue), a_words[i * WORDS_PER_STEP + w]);
         if (o.b_src == SRC_QUEUE)
-          send(queue_channel(o.b_queue), queue_tag(o.core, o.b_queue), b_words[i * WORDS_PER_STEP + w]);
+          send(queue_channel(o.core, o.b_queue), queue_tag(o.core, o.b_queue), b_words[i * WORDS_PER_STEP + w]);
       end
   endtask
 
@@ -973,10 +981,10 @@ module mti_tb;
         if (i < batch[j].len * batch[j].count)
           for (int w = 0; w < WORDS_PER_STEP; w++) begin
             if (batch[j].a_src == SRC_QUEUE)
-              send(queue_channel(batch[j].a_queue), queue_tag(batch[j].core, batch[j].a_queue),
+              send(queue_channel(batch[j].core, batch[j].a_queue), queue_tag(batch[j].core, batch[j].a_queue),
                    batch_a[j][i * WORDS_PER_STEP + w]);
             if (batch[j].b_src == SRC_QUEUE)
-              send(queue_channel(batch[j].b_queue), queue_tag(batch[j].core, batch[j].b_queue),
+              send(queue_channel(batch[j].core, batch[j].b_queue), queue_tag(batch[j].core, batch[j].b_queue),
                    batch_b[j][i * WORDS_PER_STEP + w]);
           end
     batch.delete();
@@ -1008,7 +1016,7 @@ module mti_tb;
     wait_sent(100, "queue probe descriptor");
     wait_cycles(30);
     for (int w = 0; w < WORDS_PER_STEP; w++)
-      send(queue_channel(queue), queue_tag(core, queue), pred_a_words[w], w == WORDS_PER_STEP - 1);
+      send(queue_channel(core, queue), queue_tag(core, queue), pred_a_words[w], w == WORDS_PER_STEP - 1);
     probe_east_cycle = -1;
     wait_drain(200, "queue probe");
     if (probe_east_cycle >= 0 && probe_sent.exists(pred_a_words[WORDS_PER_STEP - 1])) begin
@@ -1810,7 +1818,7 @@ module mti_tb;
     for (int q = 0; q < 4; q++) begin
       o = queue_op(1, q, 1, 4, 20, 1);
       send_descriptor(1, o);
-      send(queue_channel(q), queue_tag(1, q), 32'h3F80_4000);
+      send(queue_channel(1, q), queue_tag(1, q), 32'h3F80_4000);
     end
     for (int slot = 4; slot < SLOTS; slot++)
       run_op(read_op(1, 0, 0, 0, 200, 21, 1));
@@ -2214,6 +2222,247 @@ module mti_tb;
     check_credits_home("arith");
   endtask
 
+  // SLOTS, BANKS AND LANES OF EVERY CORE
+  localparam logic [7:0] LOAD_STRIDE [BANKS] = '{8'h0B, 8'h19, 8'h2D, 8'h47, 8'h5B, 8'h8F, 8'hC9, 8'hFD};
+  localparam logic [63:0] BIG_EVEN = 64'h3FA0_3FF0_BFC0_3FFF;
+  localparam logic [63:0] BIG_ODD = 64'h3FFF_3FFF_3FC0_BFFF;
+
+  function automatic int load_addr(int bank);
+    return 17 * bank + 5;
+  endfunction
+
+  // Sixteen words in every bank at odd strides. The first word of each bank
+  // holds a vector with large significands for the long sums below.
+  task automatic slots_load(int core);
+    for (int half = 0; half < 2; half++) begin
+      queue_swap[core] = half == 1;
+      routes_for_core(core);
+      for (int q = 0; q < 4; q++) begin
+        preset_a.push_back(((4 * half + q) % 2 == 0) ? BIG_EVEN : BIG_ODD);
+        batch_add(copy_op(core, q, 4 * half + q, load_addr(4 * half + q), LOAD_STRIDE[4 * half + q], 16));
+      end
+      batch_send();
+      wait_sent(1000, "slot test bank load");
+      wait_idle(20, "slot test bank load");
+    end
+  endtask
+
+  // Both operands from loaded banks, along their load strides or repeating the first word.
+  function automatic op_t bank_pair_op(int core, int a_bank, int b_bank, bit strided);
+    op_t o;
+    o = op_default(core);
+    o.a_src = SRC_BANK;
+    o.a_bank = a_bank;
+    o.a_addr = load_addr(a_bank);
+    o.a_stride = strided ? LOAD_STRIDE[a_bank] : 0;
+    o.b_src = SRC_BANK;
+    o.b_bank = b_bank;
+    o.b_addr = load_addr(b_bank);
+    o.b_stride = strided ? LOAD_STRIDE[b_bank] : 0;
+    return o;
+  endfunction
+
+  function automatic op_t sweep_op(int core, int slot);
+    op_t o;
+    int  a_bank;
+    int  b_bank;
+    a_bank = (slot + core) % BANKS;
+    b_bank = (slot + core + 3) % BANKS;
+    o = bank_pair_op(core, a_bank, b_bank, 1'b1);
+    o.tag = slot;
+    o.chan = slot % 2;
+    o.len = 2;
+    o.count = 8;
+    // an operand that is not a bank, with its bank field equal to the other one's
+    if (slot == 1) begin
+      o.a_src = SRC_ONE;
+      o.a_bank = b_bank;
+    end
+    if (slot == 4) begin
+      o.b_src = SRC_ONE;
+      o.b_bank = a_bank;
+    end
+    if (slot == 5) begin
+      o.dst = DST_CASCADE;
+      o.len = 1;
+      o.count = 16;
+    end
+    if (slot == 7) begin
+      o.len = (core % 2 == 0) ? 1 : 3;
+      o.count = (core % 2 == 0) ? 16 : 5;
+    end
+    return o;
+  endfunction
+
+  // The east receivers withhold their credits while a refused descriptor and
+  // an operation go to each slot in turn, so the operations stall on their
+  // outbound places with partial sums in every slot. Slot 0 holds a long
+  // operation that uses up the credits already granted, so that no slot
+  // frees early. A ninth operation waits for a free slot. Credits then
+  // return slowly, which keeps the result FIFO busy.
+  task automatic slots_sweep(int core);
+    op_t o;
+    receiver_hold = '{1'b1, 1'b1};
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      o = op_default(core);
+      o.dst = DST_INVALID;
+      send_descriptor(core % 2, o);
+      wait_sent(100, "refused descriptor");
+      wait_cycles(12);
+      if (slot == 0) begin
+        o = bank_pair_op(core, core % BANKS, (core + 7) % BANKS, 1'b0);
+        o.len = 2;
+        o.count = 40;
+        o.tag = 10;
+      end else begin
+        o = sweep_op(core, slot);
+      end
+      op_predict(o);
+      send_descriptor(core % 2, o);
+      wait_sent(100, "sweep descriptor");
+      if (slot == 0)
+        wait_cycles(60);
+    end
+    o = op_default(core);
+    o.len = 2;
+    o.count = 2;
+    o.tag = 8;
+    op_predict(o);
+    send_descriptor(core % 2, o);
+    if (core % 4 != 3) begin
+      o = op_default(core + 1);
+      o.a_src = SRC_CASCADE;
+      o.count = 16;
+      o.tag = 9;
+      o.chan = 1;
+      op_predict(o);
+      send_descriptor((core + 1) % 2, o);
+    end
+    wait_sent(100, "sweep descriptors");
+    wait_cycles(60);
+    check(expected_total != 0, $sformatf("core %0d sweep: results arrived without credits", core));
+    receiver_trickle = 3;
+    receiver_hold = '{1'b0, 1'b0};
+    wait_cycles(250);
+    receiver_trickle = 0;
+    wait_drain(3000, $sformatf("core %0d slot sweep", core));
+    wait_idle(20, "slot sweep");
+    expect_error_bits(32'(1) << core, "slot sweep");
+  endtask
+
+  // Sums of 256 equal products, whose magnitudes reach bits 30 and 31.
+  task automatic slots_long_sums(int core);
+    op_t o;
+    int  even;
+    even = 2 * (core % 4);
+    o = bank_pair_op(core, even, even + 1, 1'b0);
+    o.len = 256;
+    o.tag = 12;
+    run_op(o);
+    o.a_bank = even + 1;
+    o.a_addr = load_addr(even + 1);
+    o.b_src = SRC_ONE;
+    o.b_bank = 0;
+    o.len = 255;
+    o.count = 2;
+    o.tag = 13;
+    o.chan = 1;
+    run_op(o);
+    wait_drain(1500, "long sums");
+    wait_idle(10, "long sums");
+  endtask
+
+  // Operations waiting for queue words hold the slots below the one under
+  // test. A bank-fed operation there is ready in every cycle, so the
+  // operation in the next slot must not issue before its last step.
+  task automatic slots_priority(int core, int slot);
+    op_t         waiting [4];
+    logic [31:0] words [4][$];
+    op_t         o;
+    logic [127:0] descriptor;
+    int          sent;
+    int          waited;
+    for (int j = 0; j < slot; j++) begin
+      waiting[j] = queue_op(core, j, 1, 1, 14, j % 2);
+      op_predict(waiting[j]);
+      words[j] = pred_a_words;
+      send_descriptor(core % 2, waiting[j]);
+    end
+    o = bank_pair_op(core, (core + 1) % BANKS, (core + 3) % BANKS, 1'b0);
+    o.dst = DST_BANK;
+    o.d_bank = (core + 4) % BANKS;
+    o.d_addr = 'h90;
+    o.d_stride = 'h0B;
+    o.count = 48;
+    op_predict(o);
+    descriptor = desc_pack(o);
+    for (int w = 0; w < 4; w++)
+      send(core % 2, core, descriptor[32*w +: 32], w == 3);
+    o = op_default(core);
+    o.tag = 15;
+    op_predict(o, 2);
+    send_descriptor(core % 2, o);
+    probe_east_cycle = -1;
+    waited = 0;
+    while (probe_east_cycle < 0 && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    sent = probe_sent.exists(descriptor[127:96]) ? probe_sent[descriptor[127:96]] : 0;
+    check(probe_east_cycle - sent >= 48,
+          $sformatf("core %0d slot %0d: the next slot's result came %0d cycles after a 48-step operation was sent",
+                    core, slot, probe_east_cycle - sent));
+    for (int j = 0; j < slot; j++)
+      for (int w = 0; w < WORDS_PER_STEP; w++)
+        send(queue_channel(core, j), queue_tag(core, j), words[j][w]);
+    wait_drain(300, "priority");
+    wait_idle(10, "priority");
+  endtask
+
+  // Every slot holds a long operation with steps left when it is aborted.
+  task automatic slots_abort_all(int core);
+    op_t o;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      o = op_default(core);
+      o.dst = DST_BANK;
+      o.d_bank = slot;
+      o.count = 65536;
+      send_descriptor(core % 2, o);
+    end
+    wait_sent(100, "long operations");
+    wait_cycles(20);
+    wait_core_mask(core, 8'hFF, 5, "long operations");
+    for (int slot = SLOTS - 1; slot >= 0; slot--)
+      command(1, core, slot);
+    wait_core_mask(core, 8'h00, 5, "every slot aborted");
+    banks_forget(core);
+  endtask
+
+  task automatic test_slots();
+    int first;
+    int last;
+    if (!$value$plusargs("first=%d", first))
+      first = 0;
+    if (!$value$plusargs("last=%d", last))
+      last = CORES - 1;
+    routes_standard();
+    cascade_exit_set(0, 27, 1);
+    cascade_exit_set(1, 28, 0);
+    for (int k = first; k <= last; k++) begin
+      slots_load(k);
+      slots_sweep(k);
+      slots_long_sums(k);
+      if (k == 0)
+        for (int slot = 0; slot < 4; slot++)
+          slots_priority(k, slot);
+      else
+        slots_priority(k, k % 4);
+      slots_abort_all(k);
+      expect_error_bits(32'h0, $sformatf("core %0d end", k));
+    end
+    check_credits_home("slots");
+  endtask
+
   // WATCHDOG
   initial begin
     int limit_us;
@@ -2247,6 +2496,7 @@ module mti_tb;
       "reset_sweep": test_reset_sweep();
       "apb": test_apb();
       "arith": test_arith();
+      "slots": test_slots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
