@@ -127,3 +127,10 @@ reason = "read data and error are held in clk from before the acknowledge rises,
 scheme = "reset"
 from = ["u_spine.u_reset.root_rst_n"]
 reason = "the clk domain's reset state reaches pclk only through a two-flop synchronizer, which holds apb_ready low while clk is in reset"
+
+# OWN CHECKS SEEN TO FAIL
+[[fault]]
+patch = "tests/faults/merge_valid_reset.patch"
+command = "make xcheck"
+says = "xcheck failed"
+

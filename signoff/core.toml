@@ -66,3 +66,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# OWN CHECKS SEEN TO FAIL
+[[fault]]
+patch = "tests/faults/picker_reservation.patch"
+command = "make eqcheck-core"
+says = "NOT-EQUIVALENT"
