@@ -70,7 +70,7 @@ Plan review
        reset and issues with stale addresses afterwards.
      - high
      - Every clock gate is enabled while its domain's reset is asserted.
-     - ``+test=resets``: all slots busy and FIFOs part full at reset, then every mask idle and fresh operations correct. The scan shift simulation is not followed by a reset (open)
+     - ``+test=resets``: all slots busy and FIFOs part full at reset, then every mask idle and fresh operations correct; ``+test=reset_sweep`` from a random start and sign-off's gate-level runs from three random starts and from all ones stand for any state a scan load leaves. The scan shift simulation itself is not followed by a reset
    * - R8
      - Operand A words fill a queue while operand B words wait behind them on
        the same channel; the channel and the row behind it stop.

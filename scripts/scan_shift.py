@@ -175,6 +175,9 @@ def read_netlist(path):
         if not match:
             raise InputError(f"unparsed netlist statement: {statement[:120]}")
         connections = dict(re.findall(r"\.(\w+)\s*\(\s*([^(){},\s]+)\s*\)", match.group(3)))
+        # Fill, decap and tap cells have no signal pin and nothing to simulate.
+        if not connections and not match.group(3).strip():
+            continue
         instances[match.group(2)] = (match.group(1), connections)
     return module.group(1), instances, aliases
 
@@ -219,7 +222,7 @@ def check_scan_enable(instances, aliases):
 
 def separate_names(path, copy):
     """A copy of the netlist in which no instance is named like a net, which
-    Verilog forbids and Verilator refuses."""
+    Verilog forbids and Verilator refuses, and without physical-only cells."""
     with open(path) as handle:
         text = handle.read()
     wires = set(re.findall(r"^\s*wire\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", text, re.M))
@@ -232,7 +235,9 @@ def separate_names(path, copy):
         return f"{match.group(1)}{match.group(2)}_cell{match.group(3)}"
 
     text = re.sub(r"^(\s*\w+\s+)(\w+)(\s*\()", rename, text, flags=re.M)
-    if not clashes:
+    # Fill, decap and tap cells have no pins and no model, so they go too.
+    text, physical = re.subn(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;\n", "", text, flags=re.M)
+    if not clashes and not physical:
         return path, []
     with open(copy, "w") as handle:
         handle.write(text)

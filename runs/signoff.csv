@@ -1,0 +1,16 @@
+name,figure,value
+core,bench_mac_rate_permille,1000
+core,bench_pass_latency_cycles,5
+core,bench_queue_latency_cycles,4
+core,cell_area_um2,4109.5
+core,core_area_um2,18065.2
+core,die_area_um2,18065.2
+core,excepted_endpoints,0
+core,exceptions,2
+core,hold_slack_ns,0.010046
+core,period_ns,1.0667
+core,power_mw,53.9536
+core,setup_slack_ns,0.040141
+core,synth_cells,19396
+core,timed_endpoints,25252
+core,wire_length_um,204421
