@@ -1,10 +1,10 @@
 # BUMP SITES
 # Each rail has a bump every 30 um along each of its M9 straps, VSS half a
-# pitch from VDD. A bump pad is 16 um long, so each site is written as five
-# feed points on the strap under it, for the static drop analysis.
+# pitch from VDD, counted from the strap's own end so that every feed point
+# lies on it. A bump pad is 16 um long, so each site is written as five feed
+# points on the strap under it, for the static drop analysis.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set die [$block getDieArea]
 set bump_pitch 30.0
 set pad_length 16.0
 set sites {}
@@ -14,8 +14,8 @@ foreach {net_name first} {VDD 15.0 VSS 0.0} {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      for {set y [expr {[$die yMin] / $dbu + $first + $pad_length / 2}]} \
-          {$y + $pad_length / 2 <= [$die yMax] / $dbu} {set y [expr {$y + $bump_pitch}]} {
+      for {set y [expr {[$box yMin] / $dbu + $first + $pad_length / 2}]} \
+          {$y + $pad_length / 2 <= [$box yMax] / $dbu} {set y [expr {$y + $bump_pitch}]} {
         for {set step -2} {$step <= 2} {incr step} {
           lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step * $pad_length / 4}]]
         }
