@@ -628,6 +628,22 @@ queues and results at that edge, descriptor table and picker in the middle,
 lanes under the SRAM row, cascade registers at the west and east edges.
 The core routes on M1 to M5 and its grid ends on M5.
 
+Frozen outlines
+~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit e117d61, and the outlines with it:
+
+=========  ===============  ================  ============
+level      width            height            area
+=========  ===============  ================  ============
+core       190.08 um        95.04 um          18,065 um2
+cluster    784.998 um       221.4 um          173,799 um2
+=========  ===============  ================  ============
+
+The core is 3,520 sites by 352 rows, with its core area equal to its die.
+The cluster's cores sit 3.24 um inside its die, 6.048 um apart, with a
+24.3 um spine strip between the rows.
+
 Cluster
 ~~~~~~~
 
