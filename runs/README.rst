@@ -19,6 +19,10 @@ run    commit   level     stage reached       WNS      TNS   hold    overflow  D
 7      faa7b1e  cluster   GDS, flat timing    -85.7    -2464 +5.4    n/r       0    n/r       005
 8      17e3f2c  cluster   GDS, flat timing    +19.8    0     +8.1    n/r       0    n/r       005
 9      e10dfa8  both      GDS, flat timing    +33.3    0     +10.2   n/r       0    4,088     004
+10     83cd631  core      sign-off, PASS      +40.1    0     +10.0   n/r       0    4,110     --
+11     83cd631  cluster   sign-off, FAIL      +34.3    0     +5.5    n/r       0    4,560     006
+12     f695a81  cluster   drop trials         n/r      n/r   n/r     n/r       0    n/r       006
+13     f38acf3  both      GDS, flat timing    +16.8    0     +9.3    n/r       0    4,560     007
 =====  =======  ========  ==================  =======  ====  ======  ========  ===  ========  ======
 
 "n/r" is a figure the run did not report; "--" does not apply. Run 2 is the

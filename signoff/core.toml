@@ -72,3 +72,4 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 patch = "tests/faults/picker_reservation.patch"
 command = "make eqcheck-core"
 says = "NOT-EQUIVALENT"
+needs = ["build/core/results/asap7/core/base/3_place.odb", "build/core/synth/stages"]
