@@ -7,23 +7,24 @@ tracks over capacity; DRC is router violations; area is standard-cell area
 without fill. A record (``NNN_*.rst``) gives the paths, the diagnosis and the
 fix.
 
-=====  =======  ========  ==================  =======  ====  ======  ========  ===  ========  ======
-run    commit   level     stage reached       WNS      TNS   hold    overflow  DRC  area um2  record
-=====  =======  ========  ==================  =======  ====  ======  ========  ===  ========  ======
-1      7335f25  core      GDS, views          +29.4    0     +6.7    26        0    3,142     001
-2      7335f25  core      sign-off, layout    +25.5    0     +6.8    n/r       0    4,040     002
-3      17393dc  cluster   global route        +54.3    0     +10.0   101       --   n/r       003
-4      527d24b  cluster   GDS, views          +67.7    0     +7.4    n/r       0    n/r       003
-5      527d24b  both      flat timing         +51.5    0     +10.0   --        --   --        004
-6      8412318  core      sign-off, all       +22.6    0     +10.7   90        0    4,098     005
-7      faa7b1e  cluster   GDS, flat timing    -85.7    -2464 +5.4    n/r       0    n/r       005
-8      17e3f2c  cluster   GDS, flat timing    +19.8    0     +8.1    n/r       0    n/r       005
-9      e10dfa8  both      GDS, flat timing    +33.3    0     +10.2   n/r       0    4,088     004
-10     83cd631  core      sign-off, PASS      +40.1    0     +10.0   n/r       0    4,110     --
-11     83cd631  cluster   sign-off, FAIL      +34.3    0     +5.5    n/r       0    4,560     006
-12     f695a81  cluster   drop trials         n/r      n/r   n/r     n/r       0    n/r       006
-13     f38acf3  both      GDS, flat timing    +16.8    0     +9.3    n/r       0    4,560     007
-=====  =======  ========  ==================  =======  ====  ======  ========  ===  ========  ======
+===  =======  =======  ================  =====  =====  =====  ========  ===  ========  ======
+run  commit   level    stage reached     WNS    TNS    hold   overflow  DRC  area um2  record
+===  =======  =======  ================  =====  =====  =====  ========  ===  ========  ======
+1    7335f25  core     GDS, views        +29.4  0      +6.7   26        0    3,142     001
+2    7335f25  core     sign-off, layout  +25.5  0      +6.8   n/r       0    4,040     002
+3    17393dc  cluster  global route      +54.3  0      +10.0  101       --   n/r       003
+4    527d24b  cluster  GDS, views        +67.7  0      +7.4   n/r       0    n/r       003
+5    527d24b  both     flat timing       +51.5  0      +10.0  --        --   --        004
+6    8412318  core     sign-off, all     +22.6  0      +10.7  90        0    4,098     005
+7    faa7b1e  cluster  GDS, flat timing  -85.7  -2464  +5.4   n/r       0    n/r       005
+8    17e3f2c  cluster  GDS, flat timing  +19.8  0      +8.1   n/r       0    n/r       005
+9    e10dfa8  both     GDS, flat timing  +33.3  0      +10.2  n/r       0    4,088     004
+10   83cd631  core     sign-off, PASS    +40.1  0      +10.0  n/r       0    4,110     --
+11   83cd631  cluster  sign-off, FAIL    +34.3  0      +5.5   n/r       0    4,560     006
+12   f695a81  cluster  drop trials       n/r    n/r    n/r    n/r       0    n/r       006
+13   f38acf3  both     GDS, flat timing  +16.8  0      +9.3   n/r       0    4,586     007
+14   d288f3a  both     sign-off          +20.3  0      +4.6   n/r       0    4,586     007
+===  =======  =======  ================  =====  =====  =====  ========  ===  ========  ======
 
 "n/r" is a figure the run did not report; "--" does not apply. Run 2 is the
 core's first sign-off run, with SS setup and FF hold from its report; run 5

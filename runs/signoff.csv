@@ -1,4 +1,19 @@
 name,figure,value
+cluster,bench_mac_rate_permille,1000
+cluster,bench_pass_latency_cycles,5
+cluster,bench_queue_latency_cycles,4
+cluster,cell_area_um2,4585.91
+cluster,core_area_um2,18918
+cluster,die_area_um2,173799
+cluster,excepted_endpoints,2982
+cluster,exceptions,12
+cluster,hold_slack_ns,0.004554
+cluster,max_delays_ns,11.0667
+cluster,period_ns,1.0667
+cluster,setup_slack_ns,0.020253
+cluster,synth_cells,15454
+cluster,timed_endpoints,28010
+cluster,wire_length_um,409056
 core,bench_mac_rate_permille,1000
 core,bench_pass_latency_cycles,5
 core,bench_queue_latency_cycles,4
