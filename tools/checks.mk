@@ -1,4 +1,4 @@
-.PHONY: eqcheck-core def-core-place
+.PHONY: equivalence-core def-core-place
 
 CORE_RESULTS := build/core/results/asap7/core/base
 LAYPNR := laypnr -no_init -no_splash -threads 4 -exit
@@ -8,7 +8,7 @@ LAYPNR := laypnr -no_init -no_splash -threads 4 -exit
 # Tap cells have no function and no Liberty entry, so they are left out.
 EQCHECK_CORE := build/eqcheck/core
 
-eqcheck-core: $(CORE_RESULTS)/3_place.odb
+equivalence-core: $(CORE_RESULTS)/3_place.odb
 	mkdir -p $(EQCHECK_CORE)
 	$(LAYPNR) <(printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL*} %s\n' \
 	  $< $(EQCHECK_CORE)/place.v) > $(EQCHECK_CORE)/write_netlist.log
