@@ -106,7 +106,7 @@ include scripts/checks.mk
 include scripts/lanes.mk
 
 # CONTINUOUS INTEGRATION
-ci: lint model cases lanes bench mutants xcheck core-place eqcheck-core early floorplan-check
+ci: lint model cases lanes bench mutants xcheck core-place equivalence-core early floorplan-check
 
 check: ci
 

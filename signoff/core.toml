@@ -70,6 +70,6 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # OWN CHECKS SEEN TO FAIL
 [[fault]]
 patch = "tests/faults/picker_reservation.patch"
-command = "make eqcheck-core"
+command = "make equivalence-core"
 says = "NOT-EQUIVALENT"
 needs = ["build/core/results/asap7/core/base/3_place.odb", "build/core/synth/stages"]
