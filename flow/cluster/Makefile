@@ -24,19 +24,20 @@ CORE_GDS ?= $(CORE_VIEWS)/mti_core.gds
 CORE_NETLIST ?= $(CORE_VIEWS)/mti_core.v
 CORE_SPEF ?= $(CORE_VIEWS)/mti_core.spef
 CORE_CHAINS ?= $(CORE_VIEWS)/scan_chains.txt
+CORE_CLOCK ?= $(CORE_VIEWS)/mti_core_slow_clock.tsv
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/cluster/config.mk) WORK_HOME=$(abspath $(BUILD)) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=8 \
   CORE_LEF=$(abspath $(CORE_LEF)) CORE_LIB_SLOW=$(abspath $(CORE_LIB_SLOW)) \
   CORE_LIB_FAST=$(abspath $(CORE_LIB_FAST)) CORE_LIB_TYPICAL=$(abspath $(CORE_LIB_TYPICAL)) \
-  CORE_GDS=$(abspath $(CORE_GDS)) \
+  CORE_GDS=$(abspath $(CORE_GDS)) CORE_CLOCK=$(abspath $(CORE_CLOCK)) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
   $(ORFS_TOOL_VARS)
 
 .PHONY: views synth floorplan place htree grt route final abstract clean
 views: $(CORE_LEF) $(CORE_LIB_SLOW) $(CORE_LIB_TYPICAL) $(CORE_LIB_FAST) $(CORE_GDS) \
-  $(CORE_NETLIST) $(CORE_SPEF) $(CORE_CHAINS)
+  $(CORE_NETLIST) $(CORE_SPEF) $(CORE_CHAINS) $(CORE_CLOCK)
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
@@ -68,7 +69,7 @@ $(NETLIST): $(CLUSTER_SYNTH_INPUTS) $(CORE_LIB_SLOW)
 # them by name.
 $(RESULTS)/1_synth.odb: $(NETLIST) flow/cluster/config.mk constraints/cluster_flow.sdc constraints/cluster_func.sdc \
     $(CORE_LEF) $(CORE_LIB_SLOW) $(CORE_LIB_TYPICAL) $(CORE_LIB_FAST) $(CORE_GDS) $(CORE_NETLIST) $(CORE_SPEF) \
-    $(CORE_CHAINS)
+    $(CORE_CHAINS) $(CORE_CLOCK)
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/cluster_flow.sdc $(RESULTS)/1_2_yosys.sdc
@@ -95,12 +96,17 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cluster/htree.tcl flow/cluster
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/cluster/fastroute.tcl tools/cluster/trunk_routing.tcl
 	$(ORFS) do-5_1_grt
 
-# DETAILED ROUTE, FILL AND CLOCK BALANCE
+# DETAILED ROUTE, FILL, CLOCK BALANCE AND PORT BUDGET PADS
 # The tree is balanced again on the detailed routes, by a change of
-# threshold voltage that moves no wire.
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/cluster/clock_balance.tcl flow/cluster/clock_report.tcl
+# threshold voltage that moves no wire. Then the cores' outputs that the
+# spine's registers capture too late for the cores' hold budget get pads on
+# the spine's side, and only their nets are routed again.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/cluster/clock_balance.tcl flow/cluster/clock_report.tcl \
+    flow/cluster/port_pads.tcl flow/cluster/fastroute.tcl flow/cluster/config.mk $(CORE_CLOCK)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) RUN_LOG_NAME_STEM=5_4_clock_balance run RUN_SCRIPT=$(abspath flow/cluster/clock_balance.tcl)
+	$(ORFS) RUN_LOG_NAME_STEM=5_5_port_pads run RUN_SCRIPT=$(abspath flow/cluster/port_pads.tcl) \
+	  || { rm -f $@; exit 1; }
 
 # REPORTS AND GDS
 # The eight cores are merged from the core's own GDS.

@@ -21,6 +21,26 @@ proc clock_tree_path {kind slew} {
   expr {$y0 + ($y1 - $y0) * (min($slew, $x1) - $x0) / ($x1 - $x0)}
 }
 
+# The core's own late arrivals after its clock pin, at its registers and at
+# its SRAMs, as {min max} at the given slew, from the table that the core's
+# views come with.
+proc core_late_range {sinks slew} {
+  set stream [open $::env(CORE_CLOCK)]
+  gets $stream header
+  set rows {}
+  while {[gets $stream line] >= 0} {
+    lassign [split $line \t] row_slew row_sinks count early_mean late_mean late_min late_max
+    if {$row_sinks eq $sinks} { lappend rows [list $row_slew $late_min $late_max] }
+  }
+  close $stream
+  if {[llength $rows] < 2} { error "no $sinks rows in $::env(CORE_CLOCK)" }
+  for {set i 1} {$i < [llength $rows] - 1 && $slew > [lindex $rows $i 0]} {incr i} {}
+  lassign [lindex $rows [expr {$i - 1}]] x0 low0 high0
+  lassign [lindex $rows $i] x1 low1 high1
+  set t [expr {(min($slew, $x1) - $x0) / ($x1 - $x0)}]
+  list [expr {$low0 + ($low1 - $low0) * $t}] [expr {$high0 + ($high1 - $high0) * $t}]
+}
+
 proc late_arrival {pin} {
   get_property [get_pins $pin] arrival_max_rise
 }
@@ -58,16 +78,18 @@ proc clock_sinks {net} {
 
 # REPORT
 # Late arrivals of clk at the slow corner. A core's registers count as its
-# tap's arrival plus the core's own latency range, and the skew is the
-# spread of all late arrivals across the cluster.
+# tap's arrival plus the core's own range of late arrivals, and the skew is
+# the spread of the late arrivals at the registers of both levels, clock
+# gates and SRAMs left out, as the specification defines it. The SRAMs are
+# reported beside it.
 proc clock_report {file_name} {
   set block [ord::get_db_block]
   lassign [clock_sinks [[$block findBTerm clk] getNet]] tap_pins registers
   set tap_pins [lsort -dictionary $tap_pins]
   set tap_arrivals [lmap pin $tap_pins { late_arrival $pin }]
   set tap_slew [mean [lmap pin $tap_pins { get_property [get_pins $pin] slew_max_rise }]]
-  set core_early [clock_tree_path min $tap_slew]
-  set core_late [clock_tree_path max $tap_slew]
+  lassign [core_late_range registers $tap_slew] core_early core_late
+  lassign [core_late_range srams $tap_slew] sram_early sram_late
   set root_arrival [late_arrival clk_root/Y]
 
   set report [list "Clock tree of clk: late arrivals at the slow corner, ps" ""]
@@ -78,10 +100,12 @@ proc clock_report {file_name} {
   lappend report [format "%-28s %8.1f" "root to taps (mean)" [expr {[mean $tap_arrivals] - $root_arrival}]]
   lappend report [format "%-28s %8.1f" "tap spread" \
     [expr {[tcl::mathfunc::max {*}$tap_arrivals] - [tcl::mathfunc::min {*}$tap_arrivals]}]]
-  lappend report [format "%-28s %8.1f %8.1f  (at a tap slew of %.1f)" "core latency min/max" $core_early $core_late $tap_slew]
+  lappend report [format "%-28s %8.1f %8.1f  (late, at a tap slew of %.1f)" "core latency min/max" $core_early $core_late $tap_slew]
   set core_min [expr {[tcl::mathfunc::min {*}$tap_arrivals] + $core_early}]
   set core_max [expr {[tcl::mathfunc::max {*}$tap_arrivals] + $core_late}]
   lappend report [format "%-28s %8.1f %8.1f" "core registers min/max" $core_min $core_max]
+  set sram_min [expr {[tcl::mathfunc::min {*}$tap_arrivals] + $sram_early}]
+  set sram_max [expr {[tcl::mathfunc::max {*}$tap_arrivals] + $sram_late}]
 
   # spine registers by column, split midway between the columns' taps
   set column_x [lsort -real -unique [lmap pin $tap_pins {
@@ -113,6 +137,9 @@ proc clock_report {file_name} {
   lappend report [format "%-28s %8.1f" "insertion delay" $latest]
   lappend report [format "%-28s %8.1f  (of which %.1f inside each core)" "skew across the cluster" \
     [expr {$latest - $earliest}] [expr {$core_late - $core_early}]]
+  lappend report [format "%-28s %8.1f %8.1f" "SRAM clock pins min/max" $sram_min $sram_max]
+  lappend report [format "%-28s %8.1f" "spread with the SRAMs" \
+    [expr {max($latest, $sram_max) - min($earliest, $sram_min)}]]
 
   set stream [open $file_name w]
   puts $stream [join $report "\n"]

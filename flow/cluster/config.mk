@@ -61,6 +61,13 @@ export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/post_global_place.tcl
 # the later stages start from the database it writes.
 export HOLD_SLACK_MARGIN = 10
 
+# PORT BUDGET PADS
+# After routing, a core output whose outside share of hold lies under the
+# margin gets a pad.
+export CORE_CLOCK ?= $(CORE_VIEWS)/mti_core_slow_clock.tsv
+export PORT_PAD_MARGIN = 10
+export PORT_PAD_CELL = BUFx2_ASAP7_75t_R
+
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the final report's
 # drop analysis. The routed tree is reported from the extracted wires.

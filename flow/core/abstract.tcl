@@ -23,3 +23,33 @@ if {$corner eq "slow"} {
   write_verilog $::env(RESULTS_DIR)/$::env(DESIGN_NAME).v
   file copy -force $::env(RESULTS_DIR)/6_final.spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
 }
+
+# CLOCK ARRIVALS
+# Early and late arrival of the clock's rising edge after the clock pin, at
+# the registers and the SRAMs, for a range of slews at the pin. The cluster's
+# flow reads a core's mean register arrival and its spread from this table;
+# clock gates and hardened blocks are no sinks.
+set clock_table [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_${corner}_clock.tsv w]
+puts $clock_table [join {slew_ps sinks count early_mean_ps late_mean_ps late_min_ps late_max_ps} \t]
+set clock_pins [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins]
+foreach slew {5 10 20 40 80} {
+  set_input_transition $slew [get_ports clk]
+  foreach sinks {registers srams} {
+    set early {}
+    set late {}
+    foreach pin $clock_pins {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match ICG* $master] || $master eq "mti_core"} continue
+      if {[string match fakeram* $master] != ($sinks eq "srams")} continue
+      lappend early [get_property $pin arrival_min_rise]
+      lappend late [get_property $pin arrival_max_rise]
+    }
+    if {![llength $late]} continue
+    set count [llength $late]
+    puts $clock_table [join [list $slew $sinks $count \
+      [format %.2f [expr {[tcl::mathop::+ {*}$early] / $count}]] \
+      [format %.2f [expr {[tcl::mathop::+ {*}$late] / $count}]] \
+      [format %.2f [tcl::mathfunc::min {*}$late]] [format %.2f [tcl::mathfunc::max {*}$late]]] \t]
+  }
+}
+close $clock_table
