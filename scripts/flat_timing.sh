@@ -163,7 +163,9 @@ for session in $sessions; do
   for key in setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps registers insertion_ps skew_ps tap_spread_ps \
              stray_core_paths abutment_pairs fabric_input_late_ps fabric_input_early_ps \
              fabric_output_crpr_ps fabric_output_crpr_port \
-             port_pins_ok port_pins_over port_pins_negative port_pins_unused port_pins_untimed; do
+             port_pins_ok port_pins_over port_pins_negative port_pins_unused port_pins_untimed \
+             budget_margin_ps budget_margin_pin sram_clock_pins sram_late_min_ps sram_late_max_ps \
+             skew_with_srams_ps; do
     figure $session $key > /dev/null
   done
   for level in core cluster; do
@@ -206,7 +208,7 @@ for session in $sessions; do
       failures+=("$session: $key $(figure $session $key)")
     fi
   done
-  for key in port_pins_negative port_pins_untimed; do
+  for key in port_pins_over port_pins_negative port_pins_untimed; do
     if [[ $(figure $session $key) != 0 ]]; then
       failures+=("$session: $key $(figure $session $key) (see $out/$session/budgets.tsv)")
     fi
@@ -217,10 +219,12 @@ done
 # Buffers named hold<N> in the final netlist of each level, trusted only
 # while they are no more than the repair logs of that level report inserted.
 inserted() {
-  local logs=$1 count
+  local logs=$1 count pads
   compgen -G "$logs/*.log" > /dev/null || return 1
   count=$(grep -ho 'Inserted [0-9]* hold buffers' "$logs"/*.log | awk '{ sum += $2 } END { print sum + 0 }')
-  echo "$count"
+  # and the port budget pads of the cluster's last routing stage
+  pads=$(grep -hoP 'core outputs timed, \K[0-9]+(?= pads)' "$logs"/*.log | awk '{ sum += $1 } END { print sum + 0 }')
+  echo $(( count + pads ))
 }
 
 declare -A logged share
@@ -345,9 +349,16 @@ summary=$out/timing_summary.rst
   for session in $sessions; do
     over=$(( over + $(figure $session port_pins_over) + $(figure $session port_pins_negative) ))
   done
+  smallest=$(for session in $sessions; do
+    printf '%s\t%s\t%s\n' "$(figure $session budget_margin_ps)" "$session" "$(figure $session budget_margin_pin)"
+  done | sort -g | head -1)
   echo "Of the core port pins of all eight placements, $(figure func_SS port_pins_ok) are timed in every"
   echo "session and $(figure func_SS port_pins_unused) are unused (tied or unloaded); $over pin results lie outside"
   echo "their budget (*Core port budgets* in the specification) over the four sessions."
+  echo "The smallest margin to a budget is $(signed "$(cut -f1 <<< "$smallest")") ps, at \`\`$(cut -f3 <<< "$smallest")\`\` in the"
+  echo "$(cut -f2 <<< "$smallest" | sed 's/_/ mode at /') session."
+  echo "An output's hold share is read at the core's pin, where the timer carries"
+  echo "the requirement back from the loads outside."
   echo
   echo "Neighbour paths"
   echo "---------------"
@@ -404,10 +415,11 @@ summary=$out/timing_summary.rst
   echo "Hold buffers"
   echo "------------"
   echo
-  echo "The flow's repair names every buffer it inserts for hold hold<N>, so the"
-  echo "buffers are counted by that name in the final netlist of each level and"
-  echo "taken only while they are buffers and no more than the repair logs of that"
-  echo "level report inserted."
+  echo "The flow's repair names every buffer it inserts for hold hold<N>, and the"
+  echo "cluster's port budget stage names its pads budget_pad<N>, so the buffers"
+  echo "are counted by those names in the final netlist of each level and taken"
+  echo "only while they are buffers and no more than the logs of that level report"
+  echo "inserted."
   echo "Areas are Liberty cell areas of the standard cells, without fill, decap and"
   echo "tap cells and without the SRAM macros; the core is counted once."
   echo
@@ -436,9 +448,12 @@ summary=$out/timing_summary.rst
   done
   rule 6 9 6 10
   echo
-  echo "Insertion delay is the latest arrival at a register, skew the spread of the"
-  echo "late arrivals, and a tap's arrival is read at the first loads of the clock"
-  echo "net inside each core."
+  echo "Insertion delay is the latest arrival at a register, skew the cluster's skew"
+  echo "as the specification defines it (the spread of the late arrivals at the"
+  echo "registers of both levels, SRAMs and clock gates left out), and a tap's"
+  echo "arrival is read at the first loads of the clock net inside each core."
+  echo "The $(figure func_SS sram_clock_pins) SRAM clock pins of the same tree see late arrivals of"
+  echo "$(figure func_SS sram_late_min_ps) to $(figure func_SS sram_late_max_ps) ps at SS; with them the spread is $(figure func_SS skew_with_srams_ps) ps."
   echo "The specification's limits at SS are 595 ps, 100 ps and 20 ps."
   echo "Taps at SS:"
   for core in u_core0 u_core1 u_core2 u_core3 u_core4 u_core5 u_core6 u_core7; do
@@ -516,7 +531,8 @@ summary=$out/timing_summary.rst
     printf -- '* %s\n' "${failures[@]}"
   else
     echo "PASS: every session finished, no slack is negative, every core port pin is"
-    echo "timed, and the hold buffers stay under 8% at both levels."
+    echo "timed and within its budget, and the hold buffers stay under 8% at both"
+    echo "levels."
   fi
 } > "$summary"
 

@@ -142,9 +142,14 @@ set port_arrivals [lmap pin $port_loads { arrival $pin arrival_max_rise }]
 if {![llength $port_arrivals] || "" in $port_arrivals} { fail "no arrival at the loads of the clk port" }
 set port_arrival [tcl::mathfunc::max {*}$port_arrivals]
 set register_pins {}
+set sram_pins {}
 foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
   set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match fakeram* $master] || [string match ICG* $master]} continue
+  if {[string match fakeram* $master]} {
+    lappend sram_pins $pin
+    continue
+  }
+  if {[string match ICG* $master]} continue
   lappend register_pins $pin
 }
 set clock_table [open $out/clock_pins.tsv w]
@@ -170,6 +175,15 @@ figure clock_port_ps [format %.1f $port_arrival]
 set insertion [tcl::mathfunc::max {*}$late_all]
 figure insertion_ps [format %.1f $insertion]
 figure skew_ps [format %.1f [expr {[tcl::mathfunc::max {*}$late_all] - [tcl::mathfunc::min {*}$late_all]}]]
+
+# The SRAMs hang off the same tree but are not in the skew.
+set sram_late [lmap pin $sram_pins { arrival $pin arrival_max_rise }]
+if {[llength $sram_late] != 64 || "" in $sram_late} { fail "[llength $sram_late] SRAM clock pins with a clock arrival, not 64" }
+figure sram_clock_pins [llength $sram_late]
+figure sram_late_min_ps [format %.1f [tcl::mathfunc::min {*}$sram_late]]
+figure sram_late_max_ps [format %.1f [tcl::mathfunc::max {*}$sram_late]]
+figure skew_with_srams_ps [format %.1f [expr {max([tcl::mathfunc::max {*}$late_all], [tcl::mathfunc::max {*}$sram_late]) - \
+  min([tcl::mathfunc::min {*}$late_all], [tcl::mathfunc::min {*}$sram_late])}]]
 dict for {level values} $mean_of {
   dict set mean_of $level [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
   figure mean_arrival_ps $level [format %.1f [dict get $mean_of $level]]
@@ -421,7 +435,8 @@ foreach level {core cluster} {
     }
     set cell_area [dict get $area_of $master]
     set area [expr {$area + $cell_area}]
-    if {[regexp {^hold\d+$} [get_property $cell name]]} {
+    # the cluster's port budget pads delay data for hold as well
+    if {[regexp {^(hold|budget_pad)\d+$} [get_property $cell name]]} {
       if {![string match BUF* $master] && ![string match HB* $master]} {
         fail "[get_full_name $cell] is named as a hold buffer but is a $master"
       }
@@ -437,11 +452,14 @@ foreach level {core cluster} {
 # CORE PORT BUDGETS
 # For every signal pin of every core, the share of the cycle that the
 # cluster takes outside the core, counted from the core's mean register
-# arrival as the core's SDC counts it, against that SDC's delays. The
-# figures lean to the safe side: an input's late arrival is read at its loads
-# inside the core and its early one at its driver outside; an output's
-# setup requirement is moved back across the whole net to its driver inside
-# the core, and its hold requirement is read at its loads outside.
+# arrival as the core's SDC counts it, against that SDC's delays. An input's
+# late arrival is read at its loads inside the core and its early one at its
+# driver outside. An output's setup and hold requirements are read at the
+# core's pin, where the timer carries them back from the loads outside, so a
+# pad outside counts for the outside. The timer places a hierarchical pin at
+# its net's driver, so the wire inside the core is credited to the outside
+# too: the budgets table gives that wire's delay, and the hold share as it
+# would be at the loads.
 set period [get_property [get_clocks clk] period]
 
 # The core's delays as its own SDC of this mode sets them, read from its
@@ -461,7 +479,11 @@ proc read_core_sdc {file} {
   return $lines
 }
 
+# A fault case points FLAT_BUDGET_SDC_DIR at altered copies.
 set core_sdc constraints/core_$mode.sdc
+if {[info exists ::env(FLAT_BUDGET_SDC_DIR)] && $::env(FLAT_BUDGET_SDC_DIR) ne ""} {
+  set core_sdc $::env(FLAT_BUDGET_SDC_DIR)/core_$mode.sdc
+}
 set core_lines [read_core_sdc $core_sdc]
 set port_groups [dict create]
 set delay_rules {}
@@ -517,7 +539,9 @@ proc with_direction {pins direction} {
 }
 
 set budgets [open $out/budgets.tsv w]
-puts $budgets [join {pin direction outside_late_ps budget_late_ps outside_early_ps budget_early_ps setup_slack_ps hold_slack_ps verdict} \t]
+puts $budgets [join {pin direction outside_late_ps budget_late_ps outside_early_ps budget_early_ps
+  outside_early_at_loads_ps wire_to_loads_ps setup_slack_ps hold_slack_ps verdict} \t]
+set smallest_margin ""
 set counts [dict create ok 0 over 0 negative 0 unused 0 untimed 0]
 set untimed {}
 set over_pins {}
@@ -550,7 +574,7 @@ foreach core $cores {
     }
     if {$unused} {
       dict incr counts unused
-      puts $budgets [join [list $name $direction - - - - - - unused] \t]
+      puts $budgets [join [list $name $direction - - - - - - - - unused] \t]
       continue
     }
 
@@ -562,26 +586,28 @@ foreach core $cores {
     } else {
       set late {}
       set early {}
+      foreach edge {rise fall} {
+        set required [arrival $pin required_max_$edge]
+        if {$required ne ""} { lappend late [expr {$period + $mean - $uncertainty(setup) - $required}] }
+        set required [arrival $pin required_min_$edge]
+        if {$required ne ""} { lappend early [expr {$mean + $uncertainty(hold) - $required}] }
+      }
+      set at_loads {}
+      set wire {}
       foreach load $loads {
         foreach edge {rise fall} {
-          set load_late [arrival $load arrival_max_$edge]
-          set required [arrival $load required_max_$edge]
-          foreach driver $drivers {
-            set driver_late [arrival $driver arrival_max_$edge]
-            if {$load_late ne "" && $driver_late ne "" && $required ne ""} {
-              set required_at_driver [expr {$required - ($load_late - $driver_late)}]
-              lappend late [expr {$period + $mean - $uncertainty(setup) - $required_at_driver}]
-            }
-          }
           set required [arrival $load required_min_$edge]
-          if {$required ne ""} { lappend early [expr {$mean + $uncertainty(hold) - $required}] }
+          if {$required ne ""} { lappend at_loads [expr {$mean + $uncertainty(hold) - $required}] }
+          set load_early [arrival $load arrival_min_$edge]
+          set pin_early [arrival $pin arrival_min_$edge]
+          if {$load_early ne "" && $pin_early ne ""} { lappend wire [expr {$load_early - $pin_early}] }
         }
       }
     }
     if {![llength $late] || ![llength $early] || ![llength $setup_slack] || ![llength $hold_slack]} {
       dict incr counts untimed
       lappend untimed $name
-      puts $budgets [join [list $name $direction - - - - - - untimed] \t]
+      puts $budgets [join [list $name $direction - - - - - - - - untimed] \t]
       continue
     }
 
@@ -590,6 +616,22 @@ foreach core $cores {
     set early [tcl::mathfunc::min {*}$early]
     set setup_slack [tcl::mathfunc::min {*}$setup_slack]
     set hold_slack [tcl::mathfunc::min {*}$hold_slack]
+    set at_loads_text -
+    set wire_text -
+    if {$direction eq "output"} {
+      if {![llength $at_loads] || ![llength $wire]} {
+        dict incr counts untimed
+        lappend untimed $name
+        puts $budgets [join [list $name $direction - - - - - - - - untimed] \t]
+        continue
+      }
+      set at_loads_text [format %.1f [tcl::mathfunc::min {*}$at_loads]]
+      set wire_text [format %.1f [tcl::mathfunc::min {*}$wire]]
+    }
+    set margin [expr {min($late_budget - $late, $early - $early_budget)}]
+    if {$smallest_margin eq "" || $margin < [lindex $smallest_margin 0]} {
+      set smallest_margin [list $margin $name]
+    }
     set verdict ok
     if {$setup_slack < 0 || $hold_slack < 0} {
       set verdict negative
@@ -599,13 +641,16 @@ foreach core $cores {
     }
     dict incr counts $verdict
     puts $budgets [join [list $name $direction [format %.1f $late] $late_budget [format %.1f $early] \
-      $early_budget [format %.1f $setup_slack] [format %.1f $hold_slack] $verdict] \t]
+      $early_budget $at_loads_text $wire_text [format %.1f $setup_slack] [format %.1f $hold_slack] $verdict] \t]
   }
 }
 close $budgets
 dict for {verdict count} $counts {
   figure port_pins_$verdict $count
 }
+if {$smallest_margin eq ""} { fail "no core port pin was timed" }
+figure budget_margin_ps [format %.1f [lindex $smallest_margin 0]]
+figure budget_margin_pin [lindex $smallest_margin 1]
 close $figures
 
 set stream [open $out/untimed_ports.txt w]

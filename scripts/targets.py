@@ -22,6 +22,7 @@ PLATFORM_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/
 PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
 SLVT_SUFFIX = "_ASAP7_75t_SL"
 HOLD_NAME = re.compile(r"hold\d+$")
+PAD_NAME = re.compile(r"budget_pad\d+$")    # the cluster's port budget pads
 
 
 class Missing(Exception):
@@ -190,11 +191,17 @@ def main():
         if problem:
             unmeasured(f"{level} hold buffer area", f"< {HOLD_AREA_PCT:.1f} %", problem)
             continue
-        hold_area = sum(sizes[master] for _, master in hold)
+        # The port budget pads delay data for hold too, so they count here.
+        pads = [(instance, master) for instance, master in cells if PAD_NAME.match(instance)]
+        if any(not master.startswith("BUF") for _, master in pads):
+            unmeasured(f"{level} hold buffer area", f"< {HOLD_AREA_PCT:.1f} %", "a budget pad that is no buffer")
+            continue
+        hold_area = sum(sizes[master] for _, master in hold + pads)
         hold_share = 100.0 * hold_area / area
         result(f"{level} hold buffer area", f"{hold_share:.2f} %", f"< {HOLD_AREA_PCT:.1f} %",
                hold_share < HOLD_AREA_PCT,
-               f"{len(hold)} buffers of {logged} inserted, {hold_area:.1f} of {area:.1f} um2")
+               f"{len(hold)} buffers of {logged} inserted and {len(pads)} budget pads, "
+               f"{hold_area:.1f} of {area:.1f} um2")
 
     # CLOCK, FROM THE FLAT RUN
     try:
@@ -205,6 +212,9 @@ def main():
             raise Missing(f"{args.flat} is not the functional mode at SS")
         insertion = float(figures["insertion_ps"])
         skew = float(figures["skew_ps"])
+        sram_low = float(figures["sram_late_min_ps"])
+        sram_high = float(figures["sram_late_max_ps"])
+        sram_spread = float(figures["skew_with_srams_ps"])
         taps = {core: float(value) for core, value in figures["tap_ps"].items()}
         if len(taps) != 8:
             raise Missing(f"{args.flat} has {len(taps)} taps, not 8")
@@ -218,7 +228,8 @@ def main():
         result("clock insertion delay at SS", f"{insertion:.1f} ps", f"{INSERTION_PS:.0f} ps",
                insertion <= INSERTION_PS, f"latest of {registers} register clock pins")
         result("clock skew across the cluster", f"{skew:.1f} ps", f"{SKEW_PS:.0f} ps", skew <= SKEW_PS,
-               "late arrivals, registers of both levels")
+               f"late arrivals at the {registers} registers of both levels, SRAMs and clock gates left out; "
+               f"the SRAMs' clock pins {sram_low:.1f} to {sram_high:.1f} ps, {sram_spread:.1f} ps with them")
         spread = max(taps.values()) - min(taps.values())
         earliest = min(taps, key=taps.get)
         latest = max(taps, key=taps.get)

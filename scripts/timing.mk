@@ -15,3 +15,26 @@ TIMING_DOC ?= doc/timing_summary.rst
 timing-summary:
 	FLAT_TIMER="$(FLAT_TIMER)" scripts/flat_timing.sh --core $(TIMING_CORE) --cluster $(TIMING_CLUSTER) \
 	  --doc $(TIMING_DOC) $(TIMING_OUT)
+
+# BUDGET FAULT
+# The same layouts against core outputs whose minimum output delay is raised
+# from 0 to 15 ps, more than the smallest margin, so flat timing must fail on
+# pins outside their budget.
+FAULT_OUT ?= build/flat_fault
+.PHONY: flat-budget-fault
+flat-budget-fault:
+	rm -rf $(FAULT_OUT)
+	mkdir -p $(FAULT_OUT)/sdc
+	sed 's/-min 0 \$$data_out/-min 15 $$data_out/' constraints/core_common.tcl > $(FAULT_OUT)/sdc/core_common.tcl
+	! cmp -s constraints/core_common.tcl $(FAULT_OUT)/sdc/core_common.tcl
+	for mode in func shift; do \
+	  sed 's|constraints/core_common.tcl|$(FAULT_OUT)/sdc/core_common.tcl|' constraints/core_$$mode.sdc \
+	    > $(FAULT_OUT)/sdc/core_$$mode.sdc; \
+	done
+	if FLAT_BUDGET_SDC_DIR=$(FAULT_OUT)/sdc FLAT_TIMER="$(FLAT_TIMER)" scripts/flat_timing.sh \
+	    --core $(TIMING_CORE) --cluster $(TIMING_CLUSTER) $(FAULT_OUT)/flat > $(FAULT_OUT)/flat.log 2>&1; then \
+	  echo "flat-budget-fault: flat timing passed with the raised budget"; exit 1; \
+	fi
+	grep -q 'port_pins_over [1-9]' $(FAULT_OUT)/flat.log
+	grep 'port_pins_over' $(FAULT_OUT)/flat.log
+	@echo "flat-budget-fault: flat timing failed on pins outside the raised budget, as it must"
