@@ -1709,10 +1709,12 @@ module mti_tb;
     wait_cycles(40);
     wait_core_mask(4, 8'h00, 5, "abort of a free slot");
 
-    // aborts over the last steps of an operation in slots 0 to 4
+    // aborts over the last steps of an operation in every slot
     routes_for_core(0);
     for (int slot = 0; slot < 5; slot++)
-      abort_sweep(slot);
+      abort_sweep(0, slot, 1'b0);
+    for (int slot = 5; slot < SLOTS; slot++)
+      abort_sweep(3, slot, 1'b1);
     expect_error_bits(32'h0, "descriptors end");
     check_credits_home("descriptors");
   endtask
@@ -1724,6 +1726,7 @@ module mti_tb;
   localparam int ABORT_LOAD = 33;
   localparam int ABORT_FIRST = 3;
   localparam int ABORT_LAST = 21;
+  localparam int SWEEP_EXIT_TAG = 19;  // north cascade exit, channel 0
 
   // Restarts pclk 0.3 ns after a clk edge, so that every trial sees the same
   // phase, and returns the number of the cycle that edge starts.
@@ -1736,8 +1739,8 @@ module mti_tb;
     pclk_hold = 1'b0;
   endtask
 
-  // Sends a descriptor for core 0 on channel 0 so that its last word is on
-  // the west port in cycle last_cycle.
+  // Sends a descriptor on channel 0 so that its last word is on the west
+  // port in cycle last_cycle.
   task automatic send_descriptor_at(op_t o, int last_cycle);
     logic [127:0] descriptor;
     descriptor = desc_pack(o);
@@ -1746,24 +1749,36 @@ module mti_tb;
       #(period_ns * 0.3);
     end
     for (int w = 0; w < 4; w++)
-      send(0, 0, descriptor[32*w +: 32], w == 3);
+      send(0, o.core, descriptor[32*w +: 32], w == 3);
   endtask
 
   // Each trial aborts the slot while operation P (four single steps, one a
   // cycle from its load) comes to it one cycle closer to the abort than in
   // the trial before. Q loads nine cycles after P's last result is in P8, and
   // R, sent six cycles after Q, must then find a slot that the station and
-  // the core both see free. Lower slots hold operations that wait for their
-  // queue words until the sweep ends.
+  // the core both see free.
   //
   // With d the abort's load cycle minus the cycle of P's last west word, P
   // loads in d = 5 and issues in d = 6 to 9. An abort in d = 4 or earlier
   // finds the slot free, in d = 5 the command goes ahead of P, in d = 6 to 8
   // it leaves 1 to 3 results, from d = 9 to 16 it meets the steps in flight,
   // in d = 17 P's last result, and from d = 18 the slot free again.
-  task automatic abort_sweep(int slot);
-    op_t         holder [5];
-    logic [31:0] holder_words [5][$];
+  //
+  // The slots below the one under test must be busy and never ready, or the
+  // station would place P lower or a lower slot would delay its steps. With
+  // results_held clear, operations that wait for their queue words hold
+  // them, one queue each, which reaches slot 4 at most. With results_held
+  // set, the east credits of channel 1 are withheld and a long operation in
+  // slot 0 fills the core's result FIFO. Every other slot then holds an
+  // operation whose first step ends a fabric result and has no outbound
+  // places, and the one in the slot under test is aborted before it could
+  // issue. P, Q and R send their results to the cascade output instead,
+  // which core 3 hands to the merge on channel 0. R waits in the station
+  // until Q's done pulse, since no other slot is free.
+  task automatic abort_sweep(int core, int slot, bit results_held);
+    op_t         holder [SLOTS];
+    logic [31:0] holder_words [SLOTS][$];
+    logic [7:0]  holder_mask;
     op_t         p;
     op_t         q;
     op_t         r;
@@ -1782,31 +1797,67 @@ module mti_tb;
     int          d_high;
     int          wanted;
     int          waited;
+    string       where;
     logic [127:0] descriptor [3];
 
-    for (int j = 0; j < slot; j++) begin
-      holder[j] = queue_op(0, j, 1, 1, 20 + j, j % 2);
-      op_predict(holder[j]);
-      holder_words[j] = pred_a_words;
-      send_descriptor(0, holder[j]);
+    where = $sformatf("abort sweep, core %0d slot %0d", core, slot);
+    if (!results_held) begin
+      for (int j = 0; j < slot; j++) begin
+        holder[j] = queue_op(core, j, 1, 1, 20 + j, j % 2);
+        op_predict(holder[j]);
+        holder_words[j] = pred_a_words;
+        send_descriptor(0, holder[j]);
+      end
+      wait_sent(100, "abort sweep holders");
+      wait_cycles(20);
+      holder_mask = 8'((1 << slot) - 1);
+    end else begin
+      cascade_exit_set(core / 4, SWEEP_EXIT_TAG, 0);
+      receiver_hold[1] = 1'b1;
+      holder[0] = op_default(core);
+      holder[0].count = 16;
+      holder[0].tag = 20;
+      holder[0].chan = 1;
+      op_predict(holder[0]);
+      send_descriptor(0, holder[0]);
+      wait_sent(100, "abort sweep result stall");
+      wait_cycles(80);
+      for (int j = 1; j < SLOTS; j++) begin
+        holder[j] = op_default(core);
+        holder[j].tag = 20 + j;
+        holder[j].chan = 1;
+        if (j != slot)
+          op_predict(holder[j]);
+        send_descriptor(0, holder[j]);
+      end
+      wait_sent(100, "abort sweep holders");
+      wait_cycles(20);
+      command(1, core, slot);
+      holder_mask = ~(8'(1) << slot);
     end
-    wait_sent(100, "abort sweep holders");
-    wait_cycles(20);
+    wait_core_mask(core, holder_mask, 5, $sformatf("%s, holders", where));
     holders_pending = expected_total;
 
-    p = op_default(0);
+    p = op_default(core);
     p.count = 4;
     p.tag = 16;
     p.d_stride = 1;
-    q = op_default(0);
+    q = op_default(core);
     q.len = 2;
     q.count = 8;
     q.tag = 17;
     q.chan = 1;
     q.d_stride = 2;
-    r = op_default(0);
+    r = op_default(core);
     r.tag = 18;
     r.d_stride = 3;
+    if (results_held) begin
+      // one stream on the exit tag, told apart by value (1.0, 2.0, 3.0)
+      p.dst = DST_CASCADE;
+      q.dst = DST_CASCADE;
+      r.dst = DST_CASCADE;
+      r.len = 3;
+    end
     descriptor[0] = desc_pack(p);
     descriptor[1] = desc_pack(q);
     descriptor[2] = desc_pack(r);
@@ -1823,7 +1874,7 @@ module mti_tb;
       fork
         begin
           #5.0;
-          command(1, 0, slot);
+          command(1, core, slot);
         end
         begin
           send_descriptor_at(p, reference[trials] + ABORT_LOAD - k);
@@ -1838,7 +1889,7 @@ module mti_tb;
       end
       wait_cycles(20);
       check(expect_queue[q_stream].size() == 0 && expect_queue[r_stream].size() == 0,
-            $sformatf("abort sweep, slot %0d, trial %0d: %0d words of Q and %0d of R missing", slot, trials,
+            $sformatf("%s, trial %0d: %0d words of Q and %0d of R missing", where, trials,
                       expect_queue[q_stream].size(), expect_queue[r_stream].size()));
       results[trials] = 4 - expect_queue[p_stream].size() / WORDS_PER_STEP;
       for (int j = 0; j < 3; j++) begin
@@ -1846,6 +1897,9 @@ module mti_tb;
         expected_total -= expect_queue[stream].size();
         expect_queue[stream].delete();
       end
+      check(expected_total == holders_pending,
+            $sformatf("%s, trial %0d: %0d words of the holding operations arrived", where, trials,
+                      holders_pending - expected_total));
       for (int j = 0; j < 3; j++)
         check(probe_sent.exists(descriptor[j][127:96]), "bench: abort sweep descriptor not sent");
       p_last[trials] = probe_sent[descriptor[0][127:96]];
@@ -1868,11 +1922,11 @@ module mti_tb;
           land = p_last[i] + d - reference[i];
         else
           check(land == p_last[i] + d - reference[i],
-                $sformatf("abort sweep, slot %0d: trial %0d places the abort %0d cycles after its restart, others %0d",
-                          slot, i, p_last[i] + d - reference[i], land));
+                $sformatf("%s: trial %0d places the abort %0d cycles after its restart, others %0d",
+                          where, i, p_last[i] + d - reference[i], land));
       end
     if (land < 0) begin
-      fail($sformatf("abort sweep, slot %0d: no trial cut P short", slot));
+      fail($sformatf("%s: no trial cut P short", where));
     end else begin
       d_low = 1000;
       d_high = -1000;
@@ -1883,21 +1937,23 @@ module mti_tb;
         if (d > d_high)
           d_high = d;
         wanted = (d >= 6 && d <= 8) ? d - 5 : 4;
-        check(results[i] == wanted, $sformatf("abort sweep, slot %0d: abort %0d cycles after P gave %0d results, expected %0d",
-                                              slot, d, results[i], wanted));
+        check(results[i] == wanted, $sformatf("%s: abort %0d cycles after P gave %0d results, expected %0d",
+                                              where, d, results[i], wanted));
       end
-      $display("abort sweep, slot %0d: abort loaded %0d cycles after the pclk restart, %0d to %0d cycles after P",
-               slot, land, d_low, d_high);
+      $display("%s: abort loaded %0d cycles after the pclk restart, %0d to %0d cycles after P", where, land,
+               d_low, d_high);
       check(d_low <= 4 && d_high >= 18,
-            $sformatf("abort sweep, slot %0d: aborts cover %0d to %0d cycles after P, 4 to 18 needed", slot, d_low,
-                      d_high));
+            $sformatf("%s: aborts cover %0d to %0d cycles after P, 4 to 18 needed", where, d_low, d_high));
     end
 
-    for (int j = 0; j < slot; j++)
-      send_operands(holder[j], holder_words[j], holder_words[j]);
+    if (results_held)
+      receiver_hold[1] = 1'b0;
+    else
+      for (int j = 0; j < slot; j++)
+        send_operands(holder[j], holder_words[j], holder_words[j]);
     wait_drain(300, "abort sweep holders");
-    wait_core_mask(0, 8'h00, 5, "abort sweep");
-    expect_error_bits(32'h0, $sformatf("abort sweep, slot %0d", slot));
+    wait_core_mask(core, 8'h00, 5, where);
+    expect_error_bits(32'h0, where);
   endtask
 
   // CASCADE
