@@ -697,6 +697,16 @@ insertion delay      at most 595 ps
 skew, cluster        at most 100 ps
 ===================  ================================================
 
+The cluster's skew is the spread of the late arrivals of the rising edge of
+``clk`` at SS, over the clock pins of every register of both levels.
+Clock gates are not endpoints and are left out, and so are the SRAMs, whose
+clock pins are reported beside the skew because they hang off the same tree.
+The tree's report (``make htree`` and the final report of the cluster's
+flow) and flat timing compute it the same way: the tree's report adds each
+core's own range of late arrivals, from the table that the core's views
+carry, to its tap's arrival, while flat timing reads every register.
+Any other spread carries a name of its own.
+
 Clock buffers at both levels are LVT or SLVT, and clock gates are ``ICGx2``
 or larger.
 
@@ -747,7 +757,23 @@ scan, shift         ``scan_in``, ``scan_out``                  both    5000 ps  
 
 Flat timing across both levels with extracted parasitics checks every port
 path of every placement against these budgets (see the timing summary of
-the neighbour paths in the run records).
+the neighbour paths in the run records), and fails on any pin outside its
+budget.
+A pin's outside share is measured at the core's pin.
+For an output, the setup and hold requirements of its loads outside are
+carried back to the pin across the outside path, so a pad that the spine
+adds counts for the outside.
+The timer places a hierarchical pin at its net's driver, so the short wire
+inside the core is credited to the outside as well (0.2 to 0.3 ps on the
+result outputs); the timing summary gives the share at the loads beside it.
+
+The spine meets the hold budgets by pads, in the cluster's flow.
+After routing and the clock balance, every core output whose outside share
+of hold lies under 10 ps at SS gets a buffer before its loads in the spine,
+and only those nets are routed again.
+The result outputs of cores 1, 2, 5 and 6 need them, because spine columns 1
+and 2, which capture them, are clocked 9 to 16 ps after the balance target
+and cannot be brought forward by a change of threshold voltage.
 
 Power
 -----
