@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by
-reviewers who had no part in it and worked concrete cases through it.
-A second set of cases was found later by reading the plan against the
-requirements, and a third set came up while the specification was written.
+The plan was checked against the requirements before any design work, by
+working concrete cases through it. A second set of cases came from a later
+pass of the plan against the requirements, and a third set came up while the
+specification was written.
 Every row below gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the testbench run or flow run that
 covers it.

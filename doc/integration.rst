@@ -87,8 +87,9 @@ Abutment of the fabric ports
 The fabric links join the east ports of one cluster to the west ports of
 the next, channel for channel and bit for bit. Both edges count their pins
 from the same top place, so each east fabric pin lies at exactly the y of
-the west pin at the other end of its link, on M4 at the same pitch. We
-compared all 78 pairs in the DEF and the LEF.
+the west pin at the other end of its link, on M4 at the same pitch.
+``make views-check`` holds all 78 pairs to this in the LEF, whose pin
+rectangles it also compares with the DEF's.
 
 ==============================  =============================  ==========  ===================
 east port of cluster n          west port of cluster n + 1     direction   y (um), both ends
@@ -371,13 +372,26 @@ on the typical-only SRAM model.
 Hand-off views
 --------------
 
-``make views`` runs ``scripts/collect_views.sh``, which copies every view
-into ``build/views`` and writes ``build/views/manifest.tsv`` with the source,
-commit and checksum of each file. For these notes the script collected the
+``make views`` runs ``scripts/collect_views.sh``, which puts every view
+into ``build/views`` and lists the source, commit and checksum of each file
+in ``build/views/manifest.tsv``. For these notes the script collected the
 views from a copy of the layouts of commit 5d9612a, and its manifest names
 that commit. The flow's abstract step writes the LEF, the netlist and the
 SPEF, and one Liberty view a corner, each corner in a session of its own
-and from the SDC without its driving cells.
+and from the SDC without its driving cells. Two kinds of view differ from
+the flow's files:
+
+* GDS. ``scripts/view_gds.py`` copies each level's final GDS without the
+  layers that are not in the kit's layer table. On these layouts that
+  removed layer 31/0 (16 shapes) from the core and from the ``mti_core``
+  cell of the cluster, and nothing else.
+* Liberty. The abstract gives the area of the cells inside the level (core
+  9,613.272 um2, cluster 81,520.680 um2). The views give the area of the
+  outline instead, the LEF's SIZE, at all three corners: 18,065.203 um2 for
+  the core (190.08 x 95.04 um) and 173,798.557 um2 for the cluster
+  (784.998 x 221.4 um). This is the footprint that the chip's floorplan
+  must reserve for each level. The flow's own copies keep the abstract's
+  figure.
 
 .. list-table::
    :header-rows: 1
@@ -387,14 +401,16 @@ and from the SDC without its driving cells.
      - content
      - made by
    * - ``mti_cluster.gds``
-     - the tile, with the eight ``mti_core`` cells merged from the core's GDS
-     - final step, GDS merge
+     - the tile, with the eight ``mti_core`` cells merged from the core's GDS,
+       the kit's layers only
+     - final step, GDS merge; ``scripts/view_gds.py``
    * - ``mti_cluster.lef``
      - outline, pins, obstructions M1 to M9, M9 supply pins
      - abstract
    * - ``mti_cluster_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing model at SS, TT and FF (estimate: SRAM arcs)
-     - abstract, one corner a session
+     - timing model at SS, TT and FF (estimate: SRAM arcs), area of the
+       outline
+     - abstract, one corner a session; area from the LEF
    * - ``mti_cluster.v``
      - routed netlist with tap, fill and decap cells
      - abstract
@@ -408,14 +424,15 @@ and from the SDC without its driving cells.
      - each mode's constraints as committed
      - constraints
    * - ``mti_core.gds``
-     - the core
-     - final step, GDS
+     - the core, the kit's layers only
+     - final step, GDS; ``scripts/view_gds.py``
    * - ``mti_core.lef``
      - outline, pins, obstructions M1 to M5, M5 supply pins
      - abstract
    * - ``mti_core_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing model at SS, TT and FF (estimate: SRAM arcs)
-     - abstract, one corner a session
+     - timing model at SS, TT and FF (estimate: SRAM arcs), area of the
+       outline
+     - abstract, one corner a session; area from the LEF
    * - ``mti_core.v``
      - routed netlist with tap, fill and decap cells
      - abstract
@@ -449,51 +466,95 @@ Notes on the views:
   forms gave the same worst setup and hold slack in the functional mode at
   SS (core +34.50 and +25.89 ps, cluster +26.70 and +29.47 ps, slow
   libraries and the flow's SPEF only).
-* The ``fakeram_256x64`` cells are empty in both GDS files, and both carry the
-  DEF's placement blockages on layer 31/0, which no mask uses. In the core
-  they reach 1 um beyond the outline, so a tool that takes the core's outline
-  from its bounding box gets 192.08 x 97.04 um: take it from the die-area
-  layer 235/0 or the LEF instead.
+* The ``fakeram_256x64`` cells are empty in both GDS files.
+* The kit's layers of the core reach up to 0.023 um beyond its south and
+  north edges: the rails of the edge rows, their vias, the cells' own
+  layers and the ends of the M5 straps. The LEF's pins and obstructions
+  cover that reach (-0.023 to 95.063 um in y). Nothing of the cluster lies
+  beyond its outline. The outline itself is the LEF's SIZE and the die-area
+  layer 235/0 of the GDS.
 * The LEF files carry no antenna areas.
 * The netlists hold the physical cells, which have no Liberty view; a timer
   links them as black boxes.
+
+Layer 31/0 in the final GDS
+---------------------------
+
+The final GDS of each level, which sign-off reads, still carries layer
+31/0. The GDS merge reads the final DEF with the kit's LEF and DEF
+settings, which draw the DEF's placement blockages on a layer named
+``PLACEMENT_BLK``. The kit's layer map gives that name no number, so the
+reader assigns it the free number 31/0. No mask uses it, and the flow's DRC
+deck for the kit reads no layer 31.
+
+The core's DEF holds 16 placement blockages:
+
+* a soft blockage over each of the four SRAM pin channels, set by
+  ``flow/core/macros.tcl``;
+* a hard blockage over the interior of each channel, which
+  ``flow/core/post_pdn.tcl`` adds between the channel's end cells;
+* a hard blockage over each of the eight SRAMs with its 1 um halo
+  (``MACRO_PLACE_HALO``). The macro placement step adds the halos as soft
+  blockages. The same hook gives each a hard copy, because it takes every
+  soft blockage of the block, and only the hard copies are written to the
+  DEF.
+
+The SRAM row lies along the north edge and the halos are not clipped to the
+outline, so they reach 1 um beyond the north edge, and those of the two end
+SRAMs 1 um beyond the west and east edges. The core's final GDS therefore
+has a bounding box of -1 to 191.08 um in x and -0.023 to 96.04 um in y
+(192.08 x 96.063 um), where its outline is 190.08 x 95.04 um. The
+cluster's DEF has no blockages, and its 31/0 shapes are those of the eight
+merged cores, all inside the tile. The views are written without the layer,
+so only the sign-off files carry it.
 
 What was checked
 ----------------
 
 ``make views-check`` (``scripts/check_views.py``) reads the LEF and each
-Liberty view in OpenROAD, the GDS in KLayout, the netlist and the final DEF,
-and compares them. It fails on any difference and on any file that it cannot
-read; ``make views-check-fault`` shows it failing on a core LEF one row too
-tall with ``cout_valid`` turned into an input, and a slow Liberty view that
-lost ``stat_issue``. On the views of commit 5d9612a all 63 checks passed,
-and ``make views-check-fault`` failed on the damaged copies as it should:
+Liberty view in OpenROAD, the GDS in KLayout, the netlist, and the final DEF
+and final GDS of each level, and compares them. It fails on any difference
+and on any file that it cannot read. ``make views-check-fault`` shows it
+failing on damaged copies. The core's have a LEF one row too tall with
+``cout_valid`` turned into an input, a slow Liberty view that lost
+``stat_issue``, a typical one with the abstract's cell area, and a GDS with
+a shape on layer 31/0 and an M2 wire 0.5 um beyond the east edge. The
+cluster's have a LEF with ``fout0_data[3]`` one pitch below its west
+partner. On the views of commit 5d9612a all 74 checks passed, and each
+damaged set failed on every line that its fault list names:
 
 * outline: LEF SIZE, DEF die area and the GDS die-area layer are equal at
-  both levels, and every layer of the kit in the GDS lies within the LEF's
-  pins and obstructions, nothing above M5 in the core;
+  both levels;
+* layers: every layer of each GDS is in the kit's layer table (its layer
+  properties and its LEF and DEF layer map, which holds 235/0), with nothing
+  above M5 in the core; no shape or label lies beyond the outline except
+  inside a LEF pin or obstruction rectangle on its own layer, or on any LEF
+  rectangle for a layer that the LEF does not name;
+* sign-off layout: each GDS view equals the level's final GDS in every cell,
+  instance and shape, once the layers outside the kit are taken from the
+  final GDS;
 * pins: the same 346 core and 298 cluster signal pins, with the same
   directions, in the LEF, the DEF, the GDS labels, the netlist and the three
   Liberty views; every pin on an edge and on a permitted layer; every LEF
   pin rectangle equal to the DEF's and to a GDS pin shape under its label,
-  on every layer;
+  on every layer; at the cluster, each of the 78 east fabric pins on the
+  layer and at the y of its west partner;
 * supplies: VDD and VSS are power and ground pins with the same straps in
   LEF, DEF and GDS (36 and 36 M5 straps in the core, 51 and 52 M9 straps in
   the cluster), each labelled on its own strap;
-* Liberty: each view's nominal voltage and temperature match the kit's
+* Liberty: each view's written area equals the LEF's width times height
+  within 0.001 um2, and the timer reads the same figure to single
+  precision; each view's nominal voltage and temperature match the kit's
   corner (0.63 V and 100 C at SS, 0.7 V and 25 C at TT, 0.77 V and 0 C at
   FF), and ``clk`` (and ``pclk`` at the cluster) are clocks at every corner;
 * merge: the cluster's GDS holds eight ``mti_core`` cells at the DEF's
   locations and orientations, each equal in shapes and instances to the
-  core's own GDS.
-
-The pin positions of both cluster edges in the pin table were also read from
-the DEF and the LEF, and the 78 abutting fabric pairs compared there.
+  core's own GDS view.
 
 Not checked here: the timing arcs of the Liberty views against the layouts
 (flat timing stands in for them), the content of the SPEF files and
-netlists beyond their ports, DRC and LVS of two neighbouring clusters with a
-channel between them (no such layout was built), the timing of a fabric link
-across such a channel, and antenna rules at the tile's edge. DRC and LVS
-are sign-off's and run on each level's own GDS, of which the view is a byte
-copy.
+netlists beyond their ports, the pin table of these notes against the LEF,
+DRC and LVS of two neighbouring clusters with a channel between them (no
+such layout was built), the timing of a fabric link across such a channel,
+and antenna rules at the tile's edge. DRC and LVS are sign-off's and run on
+each level's final GDS, which the view equals on every layer of the kit.

@@ -16,15 +16,19 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM = os.path.join(FLOW_HOME, "platforms", "asap7")
 TECH_LEF = os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")
 LAYER_TABLE = os.path.join(PLATFORM, "KLayout", "asap7.lyp")
+STREAM_TECH = os.path.join(PLATFORM, "KLayout", "asap7.lyt")
 KIT_CORNER = {"slow": "SS", "typical": "TT", "fast": "FF"}
 DIE_AREA_LAYER = (235, 0)
 PIN_DATATYPE = 251
 LABEL_DATATYPE = 2
 
 # Cores route on M1 to M5, the cluster on M1 to M7 with M8 and M9 for power.
+# Abutting clusters join each east fabric pin to the west pin of the same
+# channel and bit: two channels of 32 data, 5 tag, valid and credit.
 LEVELS = {
-    "core": {"design": "mti_core", "signal_top": 5, "supply_layer": "M5", "blocks": []},
-    "cluster": {"design": "mti_cluster", "signal_top": 7, "supply_layer": "M9", "blocks": ["core"]},
+    "core": {"design": "mti_core", "signal_top": 5, "supply_layer": "M5", "blocks": [], "pairs": []},
+    "cluster": {"design": "mti_cluster", "signal_top": 7, "supply_layer": "M9", "blocks": ["core"],
+                "pairs": [("fout0_", "fin0_"), ("fout1_", "fin1_")], "pair_count": 78},
 }
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
@@ -133,8 +137,16 @@ def read_liberty(design, path):
             if row[3] == "1":
                 liberty["clocks"].add(row[1])
     with open(path) as handle:
-        head = handle.read(4000)
-    liberty["point"] = operating_point(head, path)
+        text = handle.read()
+    liberty["point"] = operating_point(text[:4000], path)
+
+    # The timer keeps areas in single precision, so the figure is also read
+    # from the file.
+    cell = re.search(r'^\s*cell\s*\(\s*"?' + re.escape(design) + r'"?\s*\)\s*\{(.*?)^\s*pin\s*\(', text, re.S | re.M)
+    areas = re.findall(r"^\s*area\s*:\s*([-\d.eE+]+)\s*;", cell.group(1), re.M) if cell else []
+    if len(areas) != 1:
+        raise ValueError(f"{path} gives {len(areas)} area figures for {design} ahead of its pins")
+    liberty["written_area"] = float(areas[0])
     return liberty
 
 
@@ -227,7 +239,7 @@ def read_def(path, masters):
 
 # GDS
 
-def read_layer_table():
+def kit_layers():
     table = {}
     for properties in ElementTree.parse(LAYER_TABLE).getroot().iter("properties"):
         source = properties.findtext("source") or ""
@@ -236,6 +248,16 @@ def read_layer_table():
         named = re.match(r"\d+\s*/\s*\d+\s+(\S+)", name)
         if match and named:
             table[(int(match.group(1)), int(match.group(2)))] = named.group(1)
+    if not table:
+        raise ValueError(f"no layers in {LAYER_TABLE}")
+
+    # The die area (235/0) is in the kit's LEF and DEF layer map only.
+    stream_map = ElementTree.parse(STREAM_TECH).getroot().findtext("reader-options/lefdef/layer-map") or ""
+    entries = re.findall(r"'([^':]+?)\s*:\s*(\d+)/(\d+)'", stream_map)
+    if not entries:
+        raise ValueError(f"no LEF and DEF layer map in {STREAM_TECH}")
+    for name, layer, datatype in entries:
+        table.setdefault((int(layer), int(datatype)), name)
     return table
 
 
@@ -293,40 +315,72 @@ def check_outline(report, level, lef, layout, gds):
                  f"GDS die area {box_text(gds['die']) if gds['die'] else 'missing'}, LEF SIZE {box_text(outline)}")
 
 
-def check_extents(report, level, settings, lef, gds, table):
-    width, height = lef["size"]
-    reach = {}
-    for pin in lef["pins"].values():
-        for layer, box in pin["shapes"]:
-            reach.setdefault(layer, []).append(box)
-    for layer, box in lef["obstructions"]:
-        reach.setdefault(layer, []).append(box)
-    overall = merge([box for boxes in reach.values() for box in boxes] + [(0, 0, width, height)])
+def check_layers(report, level, settings, gds, table):
+    layout = gds["layout"]
+    foreign, above = [], []
     supply_top = metal_index(settings["supply_layer"])
-    outside, above, foreign = [], [], []
-    for key, extent in sorted(gds["extents"].items()):
-        name = table.get(key)
-        if key == DIE_AREA_LAYER:
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        key = (info.layer, info.datatype)
+        count = sum(cell.shapes(index).size() for cell in layout.each_cell())
+        if not count:
             continue
-        if name is None:
-            foreign.append(f"{key[0]}/{key[1]} {box_text(extent)}")
+        if key not in table:
+            extent = gds["extents"].get(key)
+            foreign.append(f"{key[0]}/{key[1]} ({count} shapes{', ' + box_text(extent) if extent else ''})")
             continue
-        index = metal_index(name)
-        if index is not None and index > supply_top:
-            above.append(f"{name} {key[0]}/{key[1]}")
-            continue
-        allowed = merge(reach[name] + [(0, 0, width, height)]) if name in reach else overall
-        if not (extent[0] >= allowed[0] and extent[1] >= allowed[1] and extent[2] <= allowed[2] and extent[3] <= allowed[3]):
-            outside.append(f"{name} {key[0]}/{key[1]} {box_text(extent)}")
-    report.check(not outside, level, "GDS within LEF", "every layer of the kit within the LEF's pins and obstructions"
-                 if not outside else "beyond the LEF: " + "; ".join(outside[:4]))
+        index_above = metal_index(table[key])
+        if index_above is not None and index_above > supply_top:
+            above.append(f"{table[key]} {key[0]}/{key[1]}")
+    report.check(not foreign, level, "GDS layer table", "every layer is in the kit's layer table" if not foreign
+                 else "not in the kit's layer table: " + "; ".join(foreign))
     report.check(not above, level, "GDS layers", f"nothing above {settings['supply_layer']}" if not above
                  else f"shapes above {settings['supply_layer']}: " + ", ".join(above))
-    kit = [extent for key, extent in gds["extents"].items() if key in table]
-    drawn = [extent for key, extent in gds["extents"].items()]
-    report.note(level, f"GDS bounding box {box_text(merge(drawn))}, on the kit's layers {box_text(merge(kit))}")
-    for text in foreign:
-        report.note(level, f"layer {text} is not in the kit's layer table and is not judged")
+
+
+def check_outline_reach(report, level, lef, gds, table):
+    # A shape may cross the outline only inside a LEF pin or obstruction
+    # rectangle of its own layer. Layers that the LEF does not name (front
+    # end, cuts) may use any of its rectangles.
+    layout, top = gds["layout"], gds["top"]
+    scale = 1000 * layout.dbu
+    width, height = lef["size"]
+    outline = kdb.Box(0, 0, round(width / scale), round(height / scale))
+    rectangles = {}
+    for pin in lef["pins"].values():
+        for layer, box in pin["shapes"]:
+            rectangles.setdefault(layer, kdb.Region()).insert(kdb.Box(*(round(value / scale) for value in box)))
+    for layer, box in lef["obstructions"]:
+        rectangles.setdefault(layer, kdb.Region()).insert(kdb.Box(*(round(value / scale) for value in box)))
+    every = kdb.Region(outline)
+    for region in rectangles.values():
+        every += region
+
+    frame = kdb.Region(top.bbox().enlarged(1000, 1000) + outline.enlarged(1000, 1000)) - kdb.Region(outline)
+    beyond, crossing = [], 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        key = (info.layer, info.datatype)
+        name = table.get(key)
+        allowed = (rectangles[name] + kdb.Region(outline)) if name in rectangles else every
+        shapes = kdb.Region(kdb.RecursiveShapeIterator(layout, top, index, frame, True))
+        texts = kdb.Texts(kdb.RecursiveShapeIterator(layout, top, index, frame, True))
+        outside = shapes - allowed
+        stray = texts.not_interacting(allowed)
+        if not outside.is_empty() or not stray.is_empty():
+            extent = (outside.bbox() + stray.bbox()) if not stray.is_empty() else outside.bbox()
+            beyond.append(f"{name + ' ' if name else ''}{key[0]}/{key[1]} {outside.count() + stray.count()} shapes, "
+                          + box_text(tuple(round(value * scale) for value in
+                                           (extent.left, extent.bottom, extent.right, extent.top))))
+        crossed = (shapes - kdb.Region(outline)).bbox()
+        if not crossed.empty():
+            crossing = max(crossing, outline.left - crossed.left, crossed.right - outline.right,
+                           outline.bottom - crossed.bottom, crossed.top - outline.top)
+    report.check(not beyond, level, "GDS outline",
+                 f"no shape beyond the outline except inside the LEF's rectangles (at most {crossing * scale / 1000:.3f} um)"
+                 if not beyond else "beyond the outline: " + "; ".join(beyond[:4]))
+    drawn = list(gds["extents"].values())
+    report.note(level, f"GDS bounding box {box_text(merge(drawn))}")
 
 
 def signal_pins(lef):
@@ -433,12 +487,51 @@ def check_supplies(report, level, settings, lef, layout, gds):
                  if not differ else "; ".join(differ))
 
 
-def check_liberty(report, level, liberties):
+def check_pairs(report, level, settings, lef):
+    if not settings["pairs"]:
+        return
+    width = lef["size"][0]
+    pins = signal_pins(lef)
+    faults, count = [], 0
+    for east, west in settings["pairs"]:
+        senders = {name[len(east):]: pin for name, pin in pins.items() if name.startswith(east)}
+        receivers = {name[len(west):]: pin for name, pin in pins.items() if name.startswith(west)}
+        for bit in sorted(set(senders) | set(receivers)):
+            if bit not in senders or bit not in receivers:
+                faults.append(f"{east if bit in senders else west}{bit} has no partner")
+                continue
+            count += 1
+            if len(senders[bit]["shapes"]) != 1 or len(receivers[bit]["shapes"]) != 1:
+                faults.append(f"{east}{bit} or {west}{bit} has more than one shape")
+                continue
+            (east_layer, east_box), = senders[bit]["shapes"]
+            (west_layer, west_box), = receivers[bit]["shapes"]
+            if east_box[2] != width or west_box[0] != 0:
+                faults.append(f"{east}{bit} not on the east edge or {west}{bit} not on the west edge")
+            elif east_layer != west_layer or (east_box[1], east_box[3]) != (west_box[1], west_box[3]):
+                faults.append(f"{east}{bit} {east_layer} y {east_box[1] / 1000:.3f} to {east_box[3] / 1000:.3f}, "
+                              f"{west}{bit} {west_layer} y {west_box[1] / 1000:.3f} to {west_box[3] / 1000:.3f}")
+    report.check(not faults and count == settings["pair_count"], level, "fabric pairs",
+                 f"{count} pairs ({settings['pair_count']} expected), each east pin at the layer and y of its west "
+                 "partner" if not faults else f"{count} pairs; " + "; ".join(faults[:4]))
+
+
+def check_liberty(report, level, lef, liberties):
+    # The views give the outline's area, which a floorplan reserves. The
+    # written figure has three decimals.
+    width, height = lef["size"]
+    footprint = width * height / 1e6
+    for corner, liberty in sorted(liberties.items()):
+        area, read = liberty["written_area"], liberty["area"]
+        agree = read is not None and abs(read - area) <= 1e-6 * area
+        report.check(abs(area - footprint) <= 0.001 and agree, level, f"area Liberty {corner}",
+                     f"{area:.3f} um2 (timer {read if read is None else format(read, '.3f')}), "
+                     f"LEF SIZE {width / 1000:g} x {height / 1000:g} um = {footprint:.3f} um2")
     for corner, liberty in sorted(liberties.items()):
         expected = kit_point(corner)
         report.check(liberty["point"] == expected, level, f"Liberty {corner}",
                      f"{liberty['point'][0]} V, {liberty['point'][1]:g} C (kit {KIT_CORNER[corner]}: {expected[0]} V, "
-                     f"{expected[1]:g} C), area {liberty['area']:.1f} um2, clocks {', '.join(sorted(liberty['clocks'])) or 'none'}")
+                     f"{expected[1]:g} C), clocks {', '.join(sorted(liberty['clocks'])) or 'none'}")
     clocks = {frozenset(liberty["clocks"]) for liberty in liberties.values()}
     report.check(len(clocks) == 1 and "clk" in next(iter(clocks)), level, "Liberty clocks",
                  "the same clock pins at every corner, clk among them" if len(clocks) == 1
@@ -477,6 +570,24 @@ def check_blocks(report, level, layout, gds, block_views):
                           f"({sum(merged[0].values())} shapes against {sum(own[0].values())})")
 
 
+def check_signoff_gds(report, level, gds, path, table):
+    # The view must be the sign-off layout, less the layers outside the kit.
+    signoff = kdb.Layout()
+    signoff.read(path)
+    removed = []
+    for index in list(signoff.layer_indexes()):
+        info = signoff.get_info(index)
+        if (info.layer, info.datatype) not in table:
+            count = sum(cell.shapes(index).size() for cell in signoff.each_cell())
+            removed.append(f"{info.layer}/{info.datatype} ({count} shapes)")
+            signoff.delete_layer(index)
+    same = kdb.LayoutDiff().compare(gds["layout"], signoff, kdb.LayoutDiff.Silent)
+    left_out = "; without " + ", ".join(removed) if removed else ""
+    report.check(same, level, "GDS against sign-off",
+                 f"every cell, instance and shape equal to {path}{left_out}" if same
+                 else f"cells, instances or shapes differ from {path}{left_out}")
+
+
 def read_netlist(path, design):
     with open(path) as handle:
         text = handle.read()
@@ -495,13 +606,13 @@ def read_netlist(path, design):
     return ports
 
 
-def check_level(report, level, views, def_path, table, gds_cache):
+def check_level(report, level, views, def_path, signoff_gds, table, gds_cache):
     settings = LEVELS[level]
     design = settings["design"]
     files = {"lef": f"{design}.lef", "gds": f"{design}.gds", "netlist": f"{design}.v"}
     files.update({corner: f"{design}_{corner}.lib" for corner in KIT_CORNER})
     paths = {key: os.path.join(views, name) for key, name in files.items()}
-    missing = [path for path in list(paths.values()) + [def_path] if not os.path.isfile(path)]
+    missing = [path for path in list(paths.values()) + [def_path, signoff_gds] if not os.path.isfile(path)]
     if missing:
         report.check(False, level, "views present", "cannot read " + ", ".join(missing))
         return
@@ -518,13 +629,16 @@ def check_level(report, level, views, def_path, table, gds_cache):
     report.note(level, f"views {views}, layout {def_path}")
     try:
         check_outline(report, level, lef, layout, gds)
-        check_extents(report, level, settings, lef, gds, table)
+        check_layers(report, level, settings, gds, table)
+        check_outline_reach(report, level, lef, gds, table)
         check_names(report, level, lef, layout, gds, liberties, netlist)
         check_directions(report, level, lef, layout, liberties, netlist)
         check_geometry(report, level, settings, lef, layout, gds)
         check_supplies(report, level, settings, lef, layout, gds)
-        check_liberty(report, level, liberties)
-    except (ValueError, OSError, KeyError) as error:
+        check_liberty(report, level, lef, liberties)
+        check_pairs(report, level, settings, lef)
+        check_signoff_gds(report, level, gds, signoff_gds, table)
+    except (ValueError, OSError, KeyError, RuntimeError) as error:
         report.check(False, level, "checks finished", f"stopped: {error!r}")
         return
     blocks = {}
@@ -545,22 +659,25 @@ def main():
     parser.add_argument("views", help="folder that collect_views.sh wrote")
     parser.add_argument("--def", dest="defs", action="append", default=[], metavar="LEVEL=DEF",
                         help="the level's final DEF, for its die area and pins")
+    parser.add_argument("--gds", dest="signoff_gds", action="append", default=[], metavar="LEVEL=GDS",
+                        help="the level's sign-off GDS, which the view must equal on the kit's layers")
     parser.add_argument("--level", dest="levels", action="append", choices=sorted(LEVELS),
                         help="check this level only (default: every level)")
     arguments = parser.parse_args()
     defs = dict(entry.split("=", 1) for entry in arguments.defs)
+    signoff_gds = dict(entry.split("=", 1) for entry in arguments.signoff_gds)
     levels = arguments.levels or list(LEVELS)
     report = Report()
     try:
-        table = read_layer_table()
-    except (OSError, ElementTree.ParseError) as error:
+        table = kit_layers()
+    except (OSError, ValueError, ElementTree.ParseError) as error:
         sys.exit(f"check_views: cannot read the kit's layer table: {error}")
     gds_cache = {}
     for level in levels:
-        if level not in defs:
-            report.check(False, level, "layout", "no DEF given (--def LEVEL=PATH)")
+        if level not in defs or level not in signoff_gds:
+            report.check(False, level, "layout", "no DEF or sign-off GDS given (--def LEVEL=PATH, --gds LEVEL=PATH)")
             continue
-        check_level(report, level, arguments.views, defs[level], table, gds_cache)
+        check_level(report, level, arguments.views, defs[level], signoff_gds[level], table, gds_cache)
     print(f"views: {report.passed} passed, {report.failed} failed")
     sys.exit(1 if report.failed else 0)
 

@@ -10,6 +10,7 @@ cluster_results=${CLUSTER_RESULTS:-build/cluster/results/asap7/cluster/base}
 corners="slow typical fast"
 modes="func shift"
 jobs=${VIEWS_JOBS:-2}
+python=${PYTHON_EXE:-python3}
 
 commit=${VIEWS_COMMIT:-$(git rev-parse --short HEAD)}
 if [[ -z ${VIEWS_COMMIT:-} && -n $(git status --porcelain -- rtl constraints flow designs tools) ]]; then
@@ -70,15 +71,33 @@ for level in core cluster; do
   if [[ $level == cluster ]]; then
     gds_note="eight mti_core cells merged from the core's GDS; $gds_note"
   fi
-  cp "$results/6_final.gds" "$out/$design.gds"
-  add "$design.gds" "$level" GDS "final stage, GDS merge" "$results/6_final.gds" "$gds_note"
+  if ! "$python" scripts/view_gds.py "$results/6_final.gds" "$out/$design.gds" "$design" \
+      > "$out/logs/$design.gds.log" 2>&1; then
+    echo "collect_views: the GDS view of $level failed (see $out/logs/$design.gds.log)" >&2
+    exit 1
+  fi
+  add "$design.gds" "$level" GDS "final stage, GDS merge; layers outside the kit removed" "$results/6_final.gds" \
+    "$gds_note; $(grep '^removed [0-9]* shapes' "$out/logs/$design.gds.log")"
 
   cp "$results/$design.lef" "$out/"
   add "$design.lef" "$level" LEF abstract "$results/$design.lef"
 
+  # LIBERTY AREA
+  # The abstract gives the area of the cells inside. A floorplan reserves
+  # the outline, so the views give the LEF's SIZE instead.
+  area=$(awk '$1 == "SIZE" && $3 == "BY" { printf "%.3f", $2 * $4; found = 1; exit } END { exit !found }' \
+    "$out/$design.lef") || { echo "collect_views: no SIZE in $out/$design.lef" >&2; exit 1; }
   for corner in $corners; do
-    cp "$results/${design}_$corner.lib" "$out/"
-    add "${design}_$corner.lib" "$level" "Liberty $corner" abstract "$results/${design}_$corner.lib" "$sram_note"
+    if ! awk -v cell="$design" -v area="$area" '
+        $0 ~ "^[[:space:]]*cell[[:space:]]*\\([[:space:]]*\"?" cell "\"?[[:space:]]*\\)" { inside = 1 }
+        inside && /^[[:space:]]*area[[:space:]]*:/ { sub(/:.*/, ": " area ";"); inside = 0; changed++ }
+        { print }
+        END { exit changed != 1 }' "$results/${design}_$corner.lib" > "$out/${design}_$corner.lib"; then
+      echo "collect_views: no area of $design in $results/${design}_$corner.lib" >&2
+      exit 1
+    fi
+    add "${design}_$corner.lib" "$level" "Liberty $corner" "abstract; area set to the outline" \
+      "$results/${design}_$corner.lib" "area $area um2 (LEF SIZE); $sram_note"
   done
 
   cp "$results/$design.v" "$out/"

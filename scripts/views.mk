@@ -7,32 +7,45 @@ VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # CROSS-CHECK OF THE VIEWS
 # LEF and Liberty as OpenROAD reads them, GDS as KLayout reads it, each
-# against the other views and the level's final DEF. make views writes them.
-views-check:
-	$(VIEWS_PYTHON) scripts/check_views.py $(VIEWS) --def core=$(VIEWS_CORE_RESULTS)/6_final.def \
-	  --def cluster=$(VIEWS_CLUSTER_RESULTS)/6_final.def
+# against the other views, the level's final DEF and its sign-off GDS.
+# make views writes them.
+VIEWS_LAYOUTS = --def core=$(VIEWS_CORE_RESULTS)/6_final.def --gds core=$(VIEWS_CORE_RESULTS)/6_final.gds \
+  --def cluster=$(VIEWS_CLUSTER_RESULTS)/6_final.def --gds cluster=$(VIEWS_CLUSTER_RESULTS)/6_final.gds
 
-# A copy of the core's views with a stale LEF and a slow Liberty view that
-# lost a pin must fail, on every line that tests/views/core_fault.expected
-# names.
+views-check:
+	$(VIEWS_PYTHON) scripts/check_views.py $(VIEWS) $(VIEWS_LAYOUTS)
+
+# Damaged copies of each level's views must fail, on every line that
+# tests/views/LEVEL_fault.expected names. The core gets a stale LEF, a slow
+# Liberty view that lost a pin, a typical one with the cells' area as the
+# abstract wrote it, and a GDS with a layer outside the kit and a wire
+# beyond the outline. The cluster gets a LEF whose fout0_data[3] is one
+# pitch off its west partner.
 VIEWS_FAULT ?= build/views_fault
 
 views-check-fault:
 	rm -rf $(VIEWS_FAULT)
-	mkdir -p $(VIEWS_FAULT)
-	for file in mti_core.gds mti_core.v mti_core_typical.lib mti_core_fast.lib; do \
-	  ln -s $(abspath $(VIEWS))/$$file $(VIEWS_FAULT)/$$file; \
+	for level in core cluster; do \
+	  mkdir -p $(VIEWS_FAULT)/$$level; \
+	  for file in $(abspath $(VIEWS))/mti_*; do ln -s $$file $(VIEWS_FAULT)/$$level/; done; \
 	done
-	sed -f tests/views/core_lef.sed $(VIEWS)/mti_core.lef > $(VIEWS_FAULT)/mti_core.lef
-	sed -f tests/views/core_slow_lib.sed $(VIEWS)/mti_core_slow.lib > $(VIEWS_FAULT)/mti_core_slow.lib
-	if $(VIEWS_PYTHON) scripts/check_views.py $(VIEWS_FAULT) --level core \
-	    --def core=$(VIEWS_CORE_RESULTS)/6_final.def > $(VIEWS_FAULT)/check.txt; then \
-	  echo "views-check-fault: the damaged views passed"; exit 1; \
-	fi
-	while read -r line; do \
-	  grep -qF -- "$$line" $(VIEWS_FAULT)/check.txt || { echo "views-check-fault: no line '$$line'"; exit 1; }; \
-	done < tests/views/core_fault.expected
-	grep '^FAIL' $(VIEWS_FAULT)/check.txt
+	rm $(VIEWS_FAULT)/core/mti_core.lef $(VIEWS_FAULT)/core/mti_core_slow.lib $(VIEWS_FAULT)/core/mti_core_typical.lib \
+	  $(VIEWS_FAULT)/core/mti_core.gds $(VIEWS_FAULT)/cluster/mti_cluster.lef
+	sed -f tests/views/core_lef.sed $(VIEWS)/mti_core.lef > $(VIEWS_FAULT)/core/mti_core.lef
+	sed -f tests/views/core_slow_lib.sed $(VIEWS)/mti_core_slow.lib > $(VIEWS_FAULT)/core/mti_core_slow.lib
+	cp $(VIEWS_CORE_RESULTS)/mti_core_typical.lib $(VIEWS_FAULT)/core/
+	$(VIEWS_PYTHON) tests/views/damage_gds.py $(VIEWS)/mti_core.gds $(VIEWS_FAULT)/core/mti_core.gds
+	sed -f tests/views/cluster_lef.sed $(VIEWS)/mti_cluster.lef > $(VIEWS_FAULT)/cluster/mti_cluster.lef
+	for level in core cluster; do \
+	  if $(VIEWS_PYTHON) scripts/check_views.py $(VIEWS_FAULT)/$$level --level $$level $(VIEWS_LAYOUTS) \
+	      > $(VIEWS_FAULT)/$$level/check.txt; then \
+	    echo "views-check-fault: the damaged $$level views passed"; exit 1; \
+	  fi; \
+	  while read -r line; do \
+	    grep -qF -- "$$line" $(VIEWS_FAULT)/$$level/check.txt || { echo "views-check-fault: no line '$$line'"; exit 1; }; \
+	  done < tests/views/$${level}_fault.expected; \
+	  grep '^FAIL' $(VIEWS_FAULT)/$$level/check.txt; \
+	done
 	@echo "views-check-fault: the damaged views failed as expected"
 
 # PICTURES
