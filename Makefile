@@ -8,7 +8,8 @@ SIGNOFF := signoff run -j $(THREADS)
   core core-place cluster cluster-place cluster-synth htree views early floorplan-check \
   floorplan-check-final floorplan-faults scan-shift scan-faults \
   floorplan-check-cluster floorplan-faults-cluster scan-shift-cluster scan-faults-cluster \
-  signoff signoff-core signoff-cluster clean
+  signoff signoff-core signoff-cluster release-bars \
+  release-bars-core release-bars-cluster clean
 
 all: core cluster views
 
@@ -118,7 +119,7 @@ check: ci
 
 # SIGN-OFF
 OWN_CHECKS := xcheck queue-latency floorplan-check-final floorplan-check-cluster scan-shift scan-shift-cluster \
-  flat-timing targets views-check
+  flat-timing flat-budget-fault targets views-check views-check-fault
 
 # A release run adds SIGNOFF_FLAGS=--record, so that its figures go to
 # runs/signoff.csv; a run with --release then holds later runs to them, and
@@ -129,3 +130,15 @@ signoff: all
 	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/core.toml
 	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/cluster.toml
 	$(MAKE) -k $(OWN_CHECKS)
+
+# RELEASE BARS
+# After a recording run, on the same build: both levels again against the
+# recorded figures, each into a folder of its own, so that the two may run
+# side by side (make -j2).
+release-bars: release-bars-core release-bars-cluster
+
+release-bars-core:
+	$(SIGNOFF) --release signoff/core.toml --out build/signoff/core.release
+
+release-bars-cluster:
+	$(SIGNOFF) --release signoff/cluster.toml --out build/signoff/cluster.release

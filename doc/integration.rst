@@ -169,14 +169,21 @@ figure                    after the H-tree     routed, balanced     limit
 port to root              172.2                192.4
 root to taps, mean        110.6                145.3
 tap spread                6.0                  8.8                  20
-core latency, min / max   180.0 / 206.9        179.9 / 206.9
+core latency, min / max   197.3 / 212.6        197.3 / 212.6
 insertion delay           508.2                557.7                595
-skew across the cluster   48.3                 44.8                 100
+skew across the cluster   41.6                 33.7                 100
+SRAM clock pins           491.0 to 503.3       544.0 to 559.1
 ========================  ===================  ===================  ========
 
 The first column is the H-tree step's own report (``4_htree.rpt``), with
 wires estimated after placement; the second is the routed tree with its
-extracted wires (``6_clock.rpt``), after the clock balance stage.
+extracted wires (``6_clock.rpt``), after the clock balance stage. Both give
+the skew as the specification defines it: the spread of the late arrivals
+at the registers of both levels, SRAMs and clock gates left out. A core's
+registers count as its tap's arrival plus the core's own late latencies
+(the core latency row), which come from the table of clock arrivals that
+the core's views carry (``mti_core_slow_clock.tsv``). The SRAMs' clock pins
+are reported beside it; with them the routed spread is 35.0 ps.
 
 The clock balance stage (``flow/cluster/clock_balance.tcl``) runs after
 detailed routing on the extracted design and moves no wire. It may give each
@@ -190,8 +197,8 @@ spine column 0 to the slower voltage, which moved that column's mean from
 
 Flat timing of the same layouts, over the 53,270 registers of both levels,
 measured an insertion delay of 557.7 ps, a skew of 33.7 ps and taps within
-8.8 ps at SS (382.4, 38.3 and 8.1 ps at FF). The core latency comes from the
-core's Liberty view.
+8.8 ps at SS (382.4, 38.3 and 8.1 ps at FF), and the SRAMs' clock pins at
+543.7 to 559.0 ps.
 
 ``pclk`` (100 MHz, asynchronous to ``clk``) enters on M4 at the west edge and
 clocks only the APB slave, whose flops form scan chain 27. The chip must deliver both
@@ -349,20 +356,27 @@ scan, shift         ``scan_in``, ``scan_out``                  both    5000 ps  
 Flat timing across both levels of the same layouts (as in the timing summary
 of the neighbour paths: the routed cluster with the routed core's netlist
 and parasitics read for each of the eight copies, 5% OCV) timed 2,388 core
-port pins of the eight placements in every mode and corner. At FF all of
-them lie inside their budgets. At SS, in both modes, four output pins of
-``u_core6`` (``res_data[0]``, ``[1]``, ``[2]`` and ``[5]``) come 0.0 to
-0.5 ps below their 0 ps minimum, so the budgets are not confirmed on those
-pins; the flat hold checks of their paths pass by +91.4 ps or more. The
-other 2,384 lie inside their budgets in every session. The worst paths
-between neighbours are:
+port pins of the eight placements in every mode and corner, and every one
+lies inside its budget. The smallest margin is +10.3 ps at SS
+(``u_core1/res_data[8]``, the hold share of an output) and +15.1 ps at FF.
+An output's share is read at the core's pin, where the timer carries the
+requirement of its loads back across the outside path.
+
+The spine's registers that capture the result outputs of cores 1, 2, 5 and
+6 hang off spine columns 1 and 2, whose registers' mean arrival is 9 to
+16 ps after the balance target, so the cluster's flow pads those outputs on
+the spine's side: 72 ``BUFx2`` pads named ``budget_pad<N>``, placed before
+the spine's loads after the clock balance and routed on their own nets
+(``5_5_port_pads.rpt``). A core placed in another cluster keeps the same
+budgets, so any spine that clocks its capturing registers after a core's
+mean arrival must pad the same way. The worst paths between neighbours are:
 
 ==================  ============  ============
 class               setup at SS   hold at FF
 ==================  ============  ============
 whole design        +25.6 ps      +9.7 ps
 cascade             +421.3 ps     +93.4 ps
-core to spine       +159.2 ps     +46.9 ps
+core to spine       +159.2 ps     +50.1 ps
 spine to core       +136.3 ps     +64.8 ps
 ==================  ============  ============
 
