@@ -9,7 +9,7 @@ Ports and registers are in the *Albany-MTI interface*, behaviour in the
 *Albany-MTI cluster specification*.
 
 Unless a section says otherwise, the figures come from the layouts of
-commit 5d9612a, which the release run rebuilt, from their views
+commit 7dee1a1, which the release 1.1 run rebuilt, from their views
 (``scripts/collect_views.sh``, as ``make views`` runs it), the cross-check of
 those views (``make views-check``), flat timing across both levels
 (``scripts/flat_timing.sh``) and the release run's sign-off of each level.
@@ -388,9 +388,9 @@ Hand-off views
 
 ``make views`` runs ``scripts/collect_views.sh``, which puts every view
 into ``build/views`` and lists the source, commit and checksum of each file
-in ``build/views/manifest.tsv``. For these notes the script collected the
-views from a copy of the layouts of commit 5d9612a, and its manifest names
-that commit. The flow's abstract step writes the LEF, the netlist and the
+in ``build/views/manifest.tsv``. For these notes the release 1.1 run
+collected the views from the layouts of commit 7dee1a1, and its manifest
+names that commit. The flow's abstract step writes the LEF, the netlist and the
 SPEF, and one Liberty view a corner, each corner in a session of its own
 and from the SDC without its driving cells. Two kinds of view differ from
 the flow's files:
@@ -534,7 +534,8 @@ failing on damaged copies. The core's have a LEF one row too tall with
 ``stat_issue``, a typical one with the abstract's cell area, and a GDS with
 a shape on layer 31/0 and an M2 wire 0.5 um beyond the east edge. The
 cluster's have a LEF with ``fout0_data[3]`` one pitch below its west
-partner. On the views of commit 5d9612a all 74 checks passed, and each
+partner. On the views of the release 1.1 run (commit 7dee1a1) all 74 checks
+passed, and each
 damaged set failed on every line that its fault list names:
 
 * outline: LEF SIZE, DEF die area and the GDS die-area layer are equal at

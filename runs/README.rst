@@ -27,9 +27,14 @@ run  commit   level    stage reached     WNS    TNS    hold   overflow  DRC  are
 15   b891a6a  cluster  drop and tree     n/r    n/r    n/r    n/r       0    n/r       008
 16   9132a93  both     GDS, flat timing  +25.6  0      +9.7   n/r       0    n/r       008
 17   5d9612a  both     release sign-off  +23.6  0      +8.4   n/r       0    4,614     009
+18   a05735f  cluster  pads before GR    n/r    n/r    n/r    n/r       0    n/r       010
+19   0492443  both     pads after route  +25.6  0      +9.7   n/r       0    4,620     010
+20   7dee1a1  both     release sign-off  +23.6  0      +8.4   n/r       0    4,620     011
 ===  =======  =======  ================  =====  =====  =====  ========  ===  ========  ======
 
 "n/r" is a figure the run did not report; "--" does not apply. Run 2 is the
 core's first sign-off run, with SS setup and FF hold from its report; run 5
 and runs 7 to 9 give flat timing across both levels, with the cluster's
-routed netlist and the core's read once for each copy.
+routed netlist and the core's read once for each copy. Runs 18 and 19 were
+built from the working tree on top of the named commit, before the pad stage
+was committed (run 19's files are those of commit 0492443).

@@ -2,7 +2,7 @@ name,figure,value
 cluster,bench_mac_rate_permille,1000
 cluster,bench_pass_latency_cycles,5
 cluster,bench_queue_latency_cycles,4
-cluster,cell_area_um2,4614.41
+cluster,cell_area_um2,4619.66
 cluster,core_area_um2,18918
 cluster,die_area_um2,173799
 cluster,excepted_endpoints,2982
@@ -14,7 +14,7 @@ cluster,power_mw,436.483
 cluster,setup_slack_ns,0.023551
 cluster,synth_cells,15454
 cluster,timed_endpoints,28010
-cluster,wire_length_um,413013
+cluster,wire_length_um,413056
 core,bench_mac_rate_permille,1000
 core,bench_pass_latency_cycles,5
 core,bench_queue_latency_cycles,4
