@@ -102,7 +102,7 @@ scan-faults-cluster: cluster
 
 clean:
 	rm -rf build/core build/cluster build/signoff build/views build/views_fault build/xcheck build/flat \
-	  build/latency
+	  build/latency build/formal
 
 include tools/checks.mk
 include scripts/checks.mk
@@ -110,6 +110,7 @@ include scripts/timing.mk
 include scripts/latency.mk
 include scripts/views.mk
 include scripts/lanes.mk
+include scripts/formal.mk
 
 # CONTINUOUS INTEGRATION
 ci: lint model cases lanes bench mutants coverage xcheck queue-latency core-place equivalence-core early \

@@ -117,13 +117,13 @@ Open: nothing is on the pending list (`signoff/pending` is gone).
 Known weaknesses:
 
 * one mutant survives the testbench at the cluster level, the relay's credit
-  reset. Its change is seen only in the first cycles of `rst_n`, while the
-  merge and the admission counters that would take a stale credit are in
-  reset in the same cycles, so no input that the specification allows shows
-  it. A formal proof of that argument (the mutant against the design, with
-  `rst_n` held low for the specified 16 cycles from any state) was started
-  with the machine's formal tools but not decided for this release, so the
-  mutant stays a listed survivor, not an equivalent one;
+  reset. A formal proof added after the release run (`make reset-proof`,
+  `tests/formal/README.rst`) shows that the mutant equals the design at
+  every spine output and register under any reset of the specified 16-cycle
+  minimum from any state that the reset pin can reach; three facts about
+  that start state are argued, not proved. From an arbitrary power-up state
+  with `rst_n` alone it shows on `apb_rdata` (`make reset-proof-power-up`
+  fails), so the mutant stays a listed survivor;
 * the queue latency check watches the cores' queue-write ports on the RTL
   only, from outside the sign-off bench, and not on a netlist;
 * the abort sweep covers slots 0 to 4 on core 0 and slots 5 to 7 on core 3,
