@@ -30,6 +30,7 @@ run  commit   level    stage reached     WNS    TNS    hold   overflow  DRC  are
 18   a05735f  cluster  pads before GR    n/r    n/r    n/r    n/r       0    n/r       010
 19   0492443  both     pads after route  +25.6  0      +9.7   n/r       0    4,620     010
 20   7dee1a1  both     release sign-off  +23.6  0      +8.4   n/r       0    4,620     011
+21   7dee1a1  both     power, 1.1        n/r    n/r    n/r    n/r       --   n/r       012
 ===  =======  =======  ================  =====  =====  =====  ========  ===  ========  ======
 
 "n/r" is a figure the run did not report; "--" does not apply. Run 2 is the

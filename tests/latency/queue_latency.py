@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import os
 import re
 import shlex
@@ -8,6 +7,9 @@ import shutil
 import subprocess
 import sys
 import time
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+import cluster_sources  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 BENCH = os.path.join(ROOT, "tests", "latency", "queue_latency_tb.sv")
@@ -24,19 +26,10 @@ class RunError(Exception):
 # SOURCES
 
 def rtl_files(out, patch):
-    """The cluster's RTL files, from a patched copy in the build folder when a patch is given."""
-    with open(os.path.join(ROOT, "designs", "cluster.json")) as handle:
-        files = json.load(handle)["files"]
-    if not patch:
-        return [os.path.join(ROOT, name) for name in files]
-    copy = os.path.join(out, "source")
-    shutil.rmtree(copy, ignore_errors=True)
-    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(copy, "rtl"))
-    applied = subprocess.run(["patch", "-p1", "--fuzz=0", "--no-backup-if-mismatch", "-d", copy, "-i",
-                              os.path.abspath(patch)], capture_output=True, text=True)
-    if applied.returncode:
-        raise RunError(f"patch {patch} does not apply: {applied.stdout.strip()} {applied.stderr.strip()}")
-    return [os.path.join(copy, name) for name in files]
+    try:
+        return cluster_sources.rtl_files(out, patch)
+    except cluster_sources.PatchError as error:
+        raise RunError(str(error))
 
 
 # RUNS
