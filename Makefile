@@ -102,7 +102,7 @@ scan-faults-cluster: cluster
 
 clean:
 	rm -rf build/core build/cluster build/signoff build/views build/views_fault build/xcheck build/flat \
-	  build/latency build/formal
+	  build/latency build/formal build/power
 
 include tools/checks.mk
 include scripts/checks.mk
@@ -111,15 +111,16 @@ include scripts/latency.mk
 include scripts/views.mk
 include scripts/lanes.mk
 include scripts/formal.mk
+include scripts/power.mk
 
 # CONTINUOUS INTEGRATION
-ci: lint model cases lanes bench mutants coverage xcheck queue-latency core-place equivalence-core early \
-  floorplan-check
+ci: lint model cases lanes bench mutants coverage xcheck queue-latency bank-activity bank-activity-fault \
+  core-place equivalence-core early floorplan-check
 
 check: ci
 
 # SIGN-OFF
-OWN_CHECKS := xcheck queue-latency floorplan-check-final floorplan-check-cluster scan-shift scan-shift-cluster \
+OWN_CHECKS := xcheck queue-latency bank-activity bank-activity-fault floorplan-check-final floorplan-check-cluster scan-shift scan-shift-cluster \
   flat-timing flat-budget-fault targets views-check views-check-fault
 
 # A release run adds SIGNOFF_FLAGS=--record, so that its figures go to

@@ -1,8 +1,10 @@
 // Eight SRAM banks with two read ports and one write port through a crossbar.
+// Each bank's clock passes a clock gate only in the cycle of its access.
 module core_banks
   import mti_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
 
   // P1 READS
   input  logic         read_a_valid,
@@ -31,6 +33,8 @@ module core_banks
     logic       hit_a;
     logic       hit_b;
     logic       hit_write;
+    logic       access;
+    logic       bank_clk;
     logic [7:0] address;
 
     assign hit_a = read_a_valid & (read_a_bank == 3'(k));
@@ -46,9 +50,24 @@ module core_banks
         address = read_b_addr;
     end
 
+    assign access = hit_a | hit_b | hit_write;
+
+    // BANK CLOCK GATE
+    // Open only in the cycle of the bank's access. The enable is the bank's
+    // own, decoded from the issue registers (P1) and the write register (P8),
+    // so it settles early in the cycle and the gate stands beside the bank's
+    // clock pin. Reset does not open it: the bank has no reset, and its
+    // enable is low while the core is in reset.
+    mti_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (access),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
     mti_sram_256x64 u_sram (
-      .clk        (clk),
-      .enable     (hit_a | hit_b | hit_write),
+      .clk        (bank_clk),
+      .enable     (access),
       .write      (hit_write),
       .address    (address),
       .write_data (write_data),

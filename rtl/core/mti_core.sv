@@ -298,6 +298,7 @@ module mti_core
 
   core_banks u_banks (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_a_valid (iss_valid & (iss_a_src == SRC_BANK)),
     .read_a_bank  (iss_a_bank),
     .read_a_addr  (iss_a_addr),
