@@ -392,13 +392,10 @@ in ``build/views/manifest.tsv``. For these notes the release 1.1 run
 collected the views from the layouts of commit 7dee1a1, and its manifest
 names that commit. The flow's abstract step writes the LEF, the netlist and the
 SPEF, and one Liberty view a corner, each corner in a session of its own
-and from the SDC without its driving cells. Two kinds of view differ from
-the flow's files:
+and from the SDC without its driving cells. Each level's GDS is the flow's
+final GDS, the file that sign-off reads, copied unchanged. One kind of view
+differs from the flow's files:
 
-* GDS. ``scripts/view_gds.py`` copies each level's final GDS without the
-  layers that are not in the kit's layer table. On these layouts that
-  removed layer 31/0 (16 shapes) from the core and from the ``mti_core``
-  cell of the cluster, and nothing else.
 * Liberty. The abstract gives the area of the cells inside the level (core
   9,613.272 um2, cluster 81,520.680 um2). The views give the area of the
   outline instead, the LEF's SIZE, at all three corners: 18,065.203 um2 for
@@ -417,7 +414,7 @@ the flow's files:
    * - ``mti_cluster.gds``
      - the tile, with the eight ``mti_core`` cells merged from the core's GDS,
        the kit's layers only
-     - final step, GDS merge; ``scripts/view_gds.py``
+     - final step, GDS merge
    * - ``mti_cluster.lef``
      - outline, pins, obstructions M1 to M9, M9 supply pins
      - abstract
@@ -439,7 +436,7 @@ the flow's files:
      - constraints
    * - ``mti_core.gds``
      - the core, the kit's layers only
-     - final step, GDS; ``scripts/view_gds.py``
+     - final step, GDS merge
    * - ``mti_core.lef``
      - outline, pins, obstructions M1 to M5, M5 supply pins
      - abstract
@@ -491,36 +488,16 @@ Notes on the views:
 * The netlists hold the physical cells, which have no Liberty view; a timer
   links them as black boxes.
 
-Layer 31/0 in the final GDS
----------------------------
+Placement blockages and the GDS
+-------------------------------
 
-The final GDS of each level, which sign-off reads, still carries layer
-31/0. The GDS merge reads the final DEF with the kit's LEF and DEF
-settings, which draw the DEF's placement blockages on a layer named
-``PLACEMENT_BLK``. The kit's layer map gives that name no number, so the
-reader assigns it the free number 31/0. No mask uses it, and the flow's DRC
-deck for the kit reads no layer 31.
-
-The core's DEF holds 16 placement blockages:
-
-* a soft blockage over each of the four SRAM pin channels, set by
-  ``flow/core/macros.tcl``;
-* a hard blockage over the interior of each channel, which
-  ``flow/core/post_pdn.tcl`` adds between the channel's end cells;
-* a hard blockage over each of the eight SRAMs with its 1 um halo
-  (``MACRO_PLACE_HALO``). The macro placement step adds the halos as soft
-  blockages. The same hook gives each a hard copy, because it takes every
-  soft blockage of the block, and only the hard copies are written to the
-  DEF.
-
-The SRAM row lies along the north edge and the halos are not clipped to the
-outline, so they reach 1 um beyond the north edge, and those of the two end
-SRAMs 1 um beyond the west and east edges. The core's final GDS therefore
-has a bounding box of -1 to 191.08 um in x and -0.023 to 96.04 um in y
-(192.08 x 96.063 um), where its outline is 190.08 x 95.04 um. The
-cluster's DEF has no blockages, and its 31/0 shapes are those of the eight
-merged cores, all inside the tile. The views are written without the layer,
-so only the sign-off files carry it.
+The GDS merge reads the final DEF with the kit's KLayout technology, which
+would draw the DEF's placement blockages on a layer of their own
+(``PLACEMENT_BLK``, given the free number 31/0 in release 1.1). No mask uses
+that layer, and the core's halo blockages reach 1 um beyond its outline.
+The flow gives the merge a copy of that technology, made in the build folder,
+with placement blockages turned off, so the final GDS of each level holds
+the kit's layers only, and sign-off's GDS and the delivered one are one file.
 
 What was checked
 ----------------
@@ -532,11 +509,11 @@ and on any file that it cannot read. ``make views-check-fault`` shows it
 failing on damaged copies. The core's have a LEF one row too tall with
 ``cout_valid`` turned into an input, a slow Liberty view that lost
 ``stat_issue``, a typical one with the abstract's cell area, and a GDS with
-a shape on layer 31/0 and an M2 wire 0.5 um beyond the east edge. The
+a shape on layer 31/0 and an M2 wire 0.5 um beyond the east edge, which
+also makes it differ from sign-off's GDS. The
 cluster's have a LEF with ``fout0_data[3]`` one pitch below its west
 partner. On the views of the release 1.1 run (commit 7dee1a1) all 74 checks
-passed, and each
-damaged set failed on every line that its fault list names:
+passed, and each damaged set failed on every line that its fault list names:
 
 * outline: LEF SIZE, DEF die area and the GDS die-area layer are equal at
   both levels;
@@ -545,9 +522,8 @@ damaged set failed on every line that its fault list names:
   above M5 in the core; no shape or label lies beyond the outline except
   inside a LEF pin or obstruction rectangle on its own layer, or on any LEF
   rectangle for a layer that the LEF does not name;
-* sign-off layout: each GDS view equals the level's final GDS in every cell,
-  instance and shape, once the layers outside the kit are taken from the
-  final GDS;
+* sign-off layout: each GDS view is the level's final GDS, the file that
+  sign-off reads, byte for byte (equal checksums);
 * pins: the same 346 core and 298 cluster signal pins, with the same
   directions, in the LEF, the DEF, the GDS labels, the netlist and the three
   Liberty views; every pin on an edge and on a permitted layer; every LEF
@@ -572,4 +548,4 @@ netlists beyond their ports, the pin table of these notes against the LEF,
 DRC and LVS of two neighbouring clusters with a channel between them (no
 such layout was built), the timing of a fabric link across such a channel,
 and antenna rules at the tile's edge. DRC and LVS are sign-off's and run on
-each level's final GDS, which the view equals on every layer of the kit.
+each level's final GDS, which is the view.

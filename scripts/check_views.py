@@ -2,6 +2,7 @@
 import argparse
 import glob
 import gzip
+import hashlib
 import os
 import re
 import subprocess
@@ -570,22 +571,17 @@ def check_blocks(report, level, layout, gds, block_views):
                           f"({sum(merged[0].values())} shapes against {sum(own[0].values())})")
 
 
-def check_signoff_gds(report, level, gds, path, table):
-    # The view must be the sign-off layout, less the layers outside the kit.
-    signoff = kdb.Layout()
-    signoff.read(path)
-    removed = []
-    for index in list(signoff.layer_indexes()):
-        info = signoff.get_info(index)
-        if (info.layer, info.datatype) not in table:
-            count = sum(cell.shapes(index).size() for cell in signoff.each_cell())
-            removed.append(f"{info.layer}/{info.datatype} ({count} shapes)")
-            signoff.delete_layer(index)
-    same = kdb.LayoutDiff().compare(gds["layout"], signoff, kdb.LayoutDiff.Silent)
-    left_out = "; without " + ", ".join(removed) if removed else ""
+def check_signoff_gds(report, level, view_path, path):
+    # The view is the sign-off GDS itself, byte for byte: the flow writes it
+    # with the kit's layers only, so nothing is taken out on the way.
+    digests = []
+    for name in (view_path, path):
+        with open(name, "rb") as handle:
+            digests.append(hashlib.sha256(handle.read()).hexdigest())
+    same = digests[0] == digests[1]
     report.check(same, level, "GDS against sign-off",
-                 f"every cell, instance and shape equal to {path}{left_out}" if same
-                 else f"cells, instances or shapes differ from {path}{left_out}")
+                 f"the same file as {path} (sha256 {digests[0][:16]})" if same
+                 else f"differs from {path} (sha256 {digests[0][:16]} against {digests[1][:16]})")
 
 
 def read_netlist(path, design):
@@ -637,7 +633,7 @@ def check_level(report, level, views, def_path, signoff_gds, table, gds_cache):
         check_supplies(report, level, settings, lef, layout, gds)
         check_liberty(report, level, lef, liberties)
         check_pairs(report, level, settings, lef)
-        check_signoff_gds(report, level, gds, signoff_gds, table)
+        check_signoff_gds(report, level, paths["gds"], signoff_gds)
     except (ValueError, OSError, KeyError, RuntimeError) as error:
         report.check(False, level, "checks finished", f"stopped: {error!r}")
         return

@@ -26,7 +26,10 @@ CORE_SPEF ?= $(CORE_VIEWS)/mti_core.spef
 CORE_CHAINS ?= $(CORE_VIEWS)/scan_chains.txt
 CORE_CLOCK ?= $(CORE_VIEWS)/mti_core_slow_clock.tsv
 
+KIT_LYT := $(BUILD)/kit_layers.lyt
+
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  KLAYOUT_TECH_FILE=$(abspath $(KIT_LYT)) \
   DESIGN_CONFIG=$(abspath flow/cluster/config.mk) WORK_HOME=$(abspath $(BUILD)) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=8 \
   CORE_LEF=$(abspath $(CORE_LEF)) CORE_LIB_SLOW=$(abspath $(CORE_LIB_SLOW)) \
@@ -34,6 +37,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   CORE_GDS=$(abspath $(CORE_GDS)) CORE_CLOCK=$(abspath $(CORE_CLOCK)) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
   $(ORFS_TOOL_VARS)
+
+include flow/common/gds.mk
 
 .PHONY: views synth floorplan place htree grt route final abstract clean
 views: $(CORE_LEF) $(CORE_LIB_SLOW) $(CORE_LIB_TYPICAL) $(CORE_LIB_FAST) $(CORE_GDS) \
@@ -111,7 +116,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/cluster/clock_balance.tcl fl
 # REPORTS AND GDS
 # The eight cores are merged from the core's own GDS.
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(CORE_GDS) flow/cluster/pre_final_report.tcl \
-    flow/cluster/post_final_report.tcl flow/cluster/clock_report.tcl
+    flow/cluster/post_final_report.tcl flow/cluster/clock_report.tcl $(KIT_LYT)
 	$(ORFS) do-finish do-gds
 
 # HAND-OFF VIEWS

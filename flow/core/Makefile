@@ -10,11 +10,16 @@ STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/mti_core.v
 
+KIT_LYT := $(BUILD)/kit_layers.lyt
+
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  KLAYOUT_TECH_FILE=$(abspath $(KIT_LYT)) \
   DESIGN_CONFIG=$(abspath flow/core/config.mk) WORK_HOME=$(abspath $(BUILD)) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=8 \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
   $(ORFS_TOOL_VARS)
+
+include flow/common/gds.mk
 
 # A stage is redone when the content of its inputs changes: each stamp holds
 # their checksums and is only rewritten when these differ.
@@ -94,8 +99,8 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FILL, REPORTS, GDS
-$(STAMPS)/final.sum: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$@,$(RESULTS)/5_route.odb $(COMMON_INPUTS))
+$(STAMPS)/final.sum: $(RESULTS)/5_route.odb $(KIT_LYT) FORCE
+	$(call stamp,$@,$(RESULTS)/5_route.odb $(KIT_LYT) $(COMMON_INPUTS))
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sum
 	$(ORFS) do-finish do-gds
