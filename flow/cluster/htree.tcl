@@ -112,7 +112,9 @@ if {[llength $tap_pins] != 8} {
 }
 
 # TRUNK RULES
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# The router keeps the trunk at the default width on M6 and M7 (a double
+# width was never drawn there), so the rule asks only for double spacing.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
   set_dont_touch [get_nets [$net getName]]
