@@ -9,3 +9,9 @@ unset_case_analysis [get_ports scan_en]
 # already take their share of the cycle inside.
 set_input_delay {*}$clk_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+
+# CORE PORT BUDGETS
+# The flow also times every core port at its budget. The stages that write
+# their SDC drop these settings, so the stages that repair timing source
+# the file again.
+source constraints/cluster_budgets.tcl

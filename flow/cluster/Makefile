@@ -73,6 +73,7 @@ $(NETLIST): $(CLUSTER_SYNTH_INPUTS) $(CORE_LIB_SLOW)
 # Every core view is copied before the flow starts, since its stages read
 # them by name.
 $(RESULTS)/1_synth.odb: $(NETLIST) flow/cluster/config.mk constraints/cluster_flow.sdc constraints/cluster_func.sdc \
+    constraints/cluster_budgets.tcl \
     $(CORE_LEF) $(CORE_LIB_SLOW) $(CORE_LIB_TYPICAL) $(CORE_LIB_FAST) $(CORE_GDS) $(CORE_NETLIST) $(CORE_SPEF) \
     $(CORE_CHAINS) $(CORE_CLOCK)
 	mkdir -p $(RESULTS)
@@ -94,7 +95,8 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/cluster/post_global_plac
 
 # CLOCK TREE
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cluster/htree.tcl flow/cluster/clock_report.tcl \
-    flow/cluster/fastroute.tcl tools/cluster/trunk_routing.tcl constraints/cluster_func.sdc constraints/cluster_flow.sdc
+    flow/cluster/fastroute.tcl tools/cluster/trunk_routing.tcl constraints/cluster_func.sdc constraints/cluster_flow.sdc \
+    constraints/cluster_budgets.tcl
 	$(ORFS) htree do-4_cts
 
 # GLOBAL ROUTE

@@ -44,6 +44,7 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(CLUSTER_DIR)/pdn.tcl
 export POST_PDN_TCL = $(CLUSTER_DIR)/bumps.tcl
 export FASTROUTE_TCL = $(CLUSTER_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/constraints/cluster_budgets.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_FLOORPLAN_TCL = $(CLUSTER_DIR)/post_floorplan.tcl
@@ -55,6 +56,8 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/post_global_place.tcl
+# The stage's SDC has lost the core port budgets, which are read again.
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/constraints/cluster_budgets.tcl
 
 # CLOCK TREE
 # The H-tree replaces the flow's tree step: make place, then make htree, and
