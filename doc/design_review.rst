@@ -3,8 +3,9 @@ Design review
 
 The plan was checked against the requirements before any design work, by
 working concrete cases through it. A second set of cases came from a later
-pass of the plan against the requirements, and a third set came up while the
-specification was written.
+pass of the plan against the requirements, a third set came up while the
+specification was written, and a fourth with the release 1.1 layouts and the
+bank clock gates of release 1.2.
 Every row below gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the testbench run or flow run that
 covers it.
@@ -69,7 +70,9 @@ Plan review
      - A busy slot's gated state sees no clock edge during the synchronous
        reset and issues with stale addresses afterwards.
      - high
-     - Every clock gate is enabled while its domain's reset is asserted.
+     - Every clock gate in front of registers is enabled while its domain's
+       reset is asserted. The SRAM banks' gates of release 1.2 have no
+       register behind them and stay closed in reset (row P4).
      - ``+test=resets``: all slots busy and FIFOs part full at reset, then every mask idle and fresh operations correct; ``+test=reset_sweep`` from a random start and sign-off's gate-level runs from three random starts and from all ones stand for any state a scan load leaves. The scan shift simulation itself is not followed by a reset
    * - R8
      - Operand A words fill a queue while operand B words wait behind them on
@@ -212,3 +215,52 @@ Specification review
      - Three chains per core and three ``clk`` chains in the spine, 28 in all;
        ``scan_in`` and ``scan_out`` widen accordingly.
      - chain report of each level's stitching; scan shift simulation
+
+Release 1.2 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The sign-off GDS of release 1.1 carries layer 31/0 (the DEF's
+       placement blockages, drawn by the GDS merge), and only the delivered
+       views drop it, so the GDS handed over is not the one signed off.
+     - medium
+     - The GDS merge reads the kit's KLayout technology with placement
+       blockages turned off, so the flow's GDS holds the kit's layers only;
+       the views copy it unchanged.
+     - ``make views-check``: every layer in the kit's table and the delivered
+       GDS the same file as sign-off's; ``make views-check-fault``
+   * - P2
+     - A mutant that holds a bank's clock gate open changes nothing at the
+       ports, so the locked testbench cannot catch it.
+     - low
+     - None in the design. A check of its own counts every bank's clock edges
+       and accesses on the power workload and fails on an edge outside an
+       access once reset has ended.
+     - ``make bank-activity`` and ``make bank-activity-fault`` (every gate
+       held open)
+   * - P3
+     - A bank's ``ICGx2`` driving the SRAM's 25 fF clock pin gives a 267 ps
+       edge at SS, and hung at the leaf buffer's depth it clocks the SRAM
+       about 50 ps after the registers.
+     - high
+     - A clock buffer behind each gate, both beside the SRAM, and the gate
+       hung as high on the register tree as brings the SRAM nearest the
+       registers' mean.
+     - core flow's tree report; sign-off's clocks and slack checks
+   * - P4
+     - Row R7 asks every gate to open in reset, which would clock each bank
+       125 times on the workload's reset for nothing.
+     - low
+     - The bank gates open only for an access: the SRAM has no reset, and
+       its enable is low in reset, so its contents are kept.
+     - ``make bank-activity`` (idle edges only before reset ends);
+       ``+test=resets``

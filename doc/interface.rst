@@ -172,3 +172,16 @@ APB read of a counter that changes in the same cycle        the value before or 
 ``presetn`` during an APB write                             the write takes effect or not (order free); no other write
                                                             is affected
 ==========================================================  ==============================================================
+
+Bank contents through reset and scan
+------------------------------------
+
+Each core's eight SRAM banks have no reset, and their clocks are gated by
+their accesses.
+A reset of ``rst_n`` alone keeps every bank's contents, because no bank is
+accessed while the core is in reset and its clock then stops.
+A bank word written before the reset reads back unchanged after it; a result
+still in the lanes when ``rst_n`` falls may or may not be written.
+In shift mode (``scan_en`` at 1) every bank's clock runs, and its enable and
+write enable follow the chains' contents, so a scan load leaves the banks'
+contents undefined.

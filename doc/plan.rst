@@ -59,8 +59,9 @@ Each passes a two-flop synchronizer in the spine (``spine_reset``) and is then
 distributed as a registered synchronous reset.
 The core receives ``rst_n`` from a register in the spine, one cycle after the
 spine's own logic, and registers it once more at its input.
-Every clock gate is enabled while its domain's reset is asserted, so that gated
-flops see clock edges during reset.
+Every clock gate in front of registers is enabled while its domain's reset
+is asserted, so that gated flops see clock edges during reset.
+The SRAM banks' clock gates are the exception (see *Bank clock gates*).
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,6 +398,37 @@ The picker issues at most one step per cycle, and a slot may issue on
 consecutive cycles: its accumulator is forwarded from P5 (and its exponent
 from P4) when the step behind it belongs to the same slot.
 
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+Each bank's clock passes a clock gate (``ICGx2`` or larger, behind
+``mti_clock_gate``) that opens only in a cycle in which the bank is read or
+written.
+Its enable is the bank's own access enable, which also drives the SRAM's
+``ce_in``: a read in P1 decoded from the issue registers, or a write in P8
+from the head of the reservation table.
+Both come straight from registers through a few levels of logic, so the
+enable settles early in the cycle.
+The gate stands beside the bank's clock pin, on the path that ``ce_in``
+already takes to that pin, and drives the pin through a clock buffer of its
+own, because the pin's 25 fF are too slow for a gate's output.
+The flow hangs each gate on the register tree at the depth that clocks its
+bank nearest the registers' mean (see *Clock*).
+The gate's clock pin is therefore about 90 ps ahead of the registers', and
+its enable, which leaves a register at about the registers' mean, still has
+most of the period: the core's final layout gave the eight gates 186 to
+448 ps of setup slack at SS (the flow's own extraction).
+
+The gate's test enable is ``scan_en``, as at every gate, so in shift mode
+every bank is clocked in every cycle and its ``ce_in`` and ``we_in`` follow
+whatever the chains hold; a bank's contents are not kept through a scan
+load.
+Reset does not open a bank's gate.
+The SRAM has no reset, and the issue and write registers hold its enable low
+while the core is in reset, so the bank sees no edge and keeps its
+contents; its read data is undefined until its next read, as after any idle
+cycle.
+
 Ready rules
 ~~~~~~~~~~~
 
@@ -709,6 +741,10 @@ Any other spread carries a name of its own.
 
 Clock buffers at both levels are LVT or SLVT, and clock gates are ``ICGx2``
 or larger.
+Inside the core each SRAM's clock comes from its bank's gate and a clock
+buffer beside the SRAM, hung on the register tree as many buffers above a
+leaf as bring the SRAM's late arrival nearest the registers' mean; the
+tree's sizing step then takes the gates and buffers with the rest.
 
 Core port budgets
 -----------------
@@ -767,13 +803,24 @@ The timer places a hierarchical pin at its net's driver, so the short wire
 inside the core is credited to the outside as well (0.2 to 0.3 ps on the
 result outputs); the timing summary gives the share at the loads beside it.
 
+The cluster's flow times every core port at its budget, not at the core's
+own timing: a core output leaves at the core's mean clock arrival plus the
+334.7 ps it keeps inside, and a core input is needed at that mean plus its
+outside budget.
+The core's outputs mostly leave 150 ps earlier than that, and without it the
+spine's placement put a station register 400 um from its core on a queue
+credit, and buffered the scan ports' wires to the edges no faster than the
+whole cycle needed, so that 19 pin results lay outside their budgets.
+Sign-off's constraints are the core's real views.
+
 The spine meets the hold budgets by pads, in the cluster's flow.
 After routing and the clock balance, every core output whose outside share
 of hold lies under 10 ps at SS gets a buffer before its loads in the spine,
 and only those nets are routed again.
-The result outputs of cores 1, 2, 5 and 6 need them, because spine columns 1
-and 2, which capture them, are clocked 9 to 16 ps after the balance target
-and cannot be brought forward by a change of threshold voltage.
+The outputs that need them are captured by the spine columns clocked
+latest, which the clock balance cannot bring forward by a change of
+threshold voltage; in release 1.1 these were the result outputs of cores 1,
+2, 5 and 6 (72 pads), and the run records name each release's.
 
 Power
 -----
@@ -784,3 +831,40 @@ The cluster's grid is an M8 and M9 mesh fed from bump sites on M9, joined to
 the cores' straps through M6 and M7.
 Static IR drop is limited to 2.5% per rail: 0.7% inside the core and 1.8% at
 the cluster, with each SRAM counted at 3.5 mW.
+
+Power is measured by sign-off on the testbench's sustained workload at the
+typical corner, with 3.5 mW added for each SRAM.
+The processor carries about 100,000 tiles, so each milliwatt of a core is
+about 800 W of the processor.
+
+=====  ==========  ===========  =================
+level  target      release 1.1  with bank gates
+=====  ==========  ===========  =================
+core   <= 44 mW    53.96 mW     about 35.2 mW
+tile   <= 360 mW   436.5 mW     about 286 mW
+=====  ==========  ===========  =================
+
+The last column is the expectation from the bank counts below; the README
+gives each release's measured figure.
+
+In release 1.1 the eight SRAMs were 49.28 mW of the core's 53.96 mW:
+28.0 mW specified, 1.03 mW leakage and 20.19 mW internal, nearly all of it
+the model's 1.345 pJ on each edge of a free-running clock.
+The picker reads at most two banks and writes one in a cycle, and on the
+workload 4,184 of a core's 60,952 bank-cycles are accesses, so gating each
+bank's clock by its access (*Bank clock gates*) removes about 18.8 mW a
+core.
+The run record *Power of release 1.1, and what gating the banks' clocks can
+remove* gives the arithmetic.
+
+The rest of the core drew 4.68 mW in release 1.1: registers 2.45 mW (the
+four lanes' pipeline registers 1.33 mW, descriptor table 0.32, queues 0.25,
+results 0.14, picker 0.19), clock tree 1.59 mW, logic 0.60 mW and the
+register clock gates 0.04 mW.
+No further gating is taken in release 1.2.
+Stopping every register's clock whenever its value holds could remove at
+most the registers' 2.45 mW and part of the tree's 1.59 mW, less than a
+quarter of what the bank gates remove.
+The largest group, the lanes' pipeline registers, holds the core's worst
+setup paths (the accumulate in P5), where an enable would cost the margin.
+

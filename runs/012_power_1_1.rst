@@ -109,8 +109,8 @@ Other candidates
 ----------------
 
 All the core's registers together draw 2.45 mW and its clock tree 1.59 mW,
-7.5% of the 1.1 figure: even gating every register in every cycle would
-remove less than a quarter of what the bank gates do, and the largest group,
-the four lanes' pipeline registers (1.33 mW), carries a new step in every
-cycle of the steady window. No other gating is taken in release 1.2; the
+7.5% of the 1.1 figure: stopping every register's clock whenever its value
+holds would remove less than a quarter of what the bank gates do. The
+largest group, the four lanes' pipeline registers (1.33 mW), holds the
+core's worst setup paths. No other gating is taken in release 1.2; the
 specification (Power) lists these shares.

@@ -31,6 +31,11 @@ run  commit   level    stage reached     WNS    TNS    hold   overflow  DRC  are
 19   0492443  both     pads after route  +25.6  0      +9.7   n/r       0    4,620     010
 20   7dee1a1  both     release sign-off  +23.6  0      +8.4   n/r       0    4,620     011
 21   7dee1a1  both     power, 1.1        n/r    n/r    n/r    n/r       --   n/r       012
+22   a41b0a2  core     SRAM gate trials  +28.9  0      n/r    n/r       0    n/r       013
+23   a41b0a2  core     sign-off, FAIL    +34.0  0      +6.3   n/r       0    4,076     013
+24   a41b0a2  cluster  GDS               +57.2  0      n/r    n/r       0    n/r       013
+25   90ccf8d  both     GDS, flat timing  +28.9  0      +4.7   n/r       0    n/r       013
+26   f1bcf45  both     GDS, flat timing  +28.9  0      +8.0   n/r       0    4,624     013
 ===  =======  =======  ================  =====  =====  =====  ========  ===  ========  ======
 
 "n/r" is a figure the run did not report; "--" does not apply. Run 2 is the
@@ -38,4 +43,8 @@ core's first sign-off run, with SS setup and FF hold from its report; run 5
 and runs 7 to 9 give flat timing across both levels, with the cluster's
 routed netlist and the core's read once for each copy. Runs 18 and 19 were
 built from the working tree on top of the named commit, before the pad stage
-was committed (run 19's files are those of commit 0492443).
+was committed (run 19's files are those of commit 0492443). Run 21 measured
+power alone on release 1.1's layouts. Runs 22 to 26 were built from the
+working tree while the named commit was the latest; the files of each are
+those of the next commit that changed the flow. Run 23's only failure is the
+record check, which holds the power figure to release 1.1's.

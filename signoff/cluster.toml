@@ -15,6 +15,13 @@ sdc = ["constraints/cluster_func.sdc"]
 name = "shift"
 sdc = ["constraints/cluster_shift.sdc"]
 
+# POWER
+# Release 1.2: the tile on sign-off's workload, the eight cores at their own
+# sign-off's power (specification, Power).
+[[goal]]
+figure = "power_mw"
+max = 360.0
+
 # PORT BUDGETS
 # The specification's fabric and APB budgets hold in shift too; scan ports
 # take the tester's 40% of the shift period there, and 100 ps in the

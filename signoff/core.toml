@@ -17,6 +17,14 @@ sdc = ["constraints/core_shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# POWER
+# Release 1.2: each SRAM bank's clock is gated by its access (specification,
+# Power). Goal on sign-off's workload, with the specification's 3.5 mW for
+# each SRAM added.
+[[goal]]
+figure = "power_mw"
+max = 44.0
+
 # PORT BUDGETS
 # Derived in the specification (Core port budgets) from the spine and
 # cascade paths; every port is registered at the core's edge.
