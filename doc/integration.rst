@@ -9,16 +9,11 @@ Ports and registers are in the *Albany-MTI interface*, behaviour in the
 *Albany-MTI cluster specification*.
 
 Unless a section says otherwise, the figures come from the layouts of
-commit 7dee1a1, which the release 1.1 run rebuilt, from their views
+commit 3572b17, which the release 1.2 run rebuilt, from their views
 (``scripts/collect_views.sh``, as ``make views`` runs it), the cross-check of
 those views (``make views-check``), flat timing across both levels
-(``scripts/flat_timing.sh``) and the release run's sign-off of each level.
-The core's layout is the same, byte for byte, as at commit b891a6a; the
-cluster's supply grid over the cores, its east-edge pins and its clock tree
-changed. The core's sign-off gave SIGNOFF PASS. The cluster's passed every
-layout, power, drop and timing check, but its testbench checks (bench,
-coverage, gate-level simulation) and its record check did not pass, so its
-verdict is FAIL and these notes quote none of its testbench figures.
+(``scripts/flat_timing.sh``) and the release run's sign-off of each level,
+which gave SIGNOFF PASS at both levels.
 Figures that rest on the typical-only ``fakeram_256x64`` SRAM model are
 estimates and are marked so.
 
@@ -166,13 +161,13 @@ arrivals. Figures are late arrivals at SS, in ps.
 ========================  ===================  ===================  ========
 figure                    after the H-tree     routed, balanced     limit
 ========================  ===================  ===================  ========
-port to root              172.2                192.4
-root to taps, mean        110.6                145.3
-tap spread                6.0                  8.8                  20
-core latency, min / max   197.3 / 212.6        197.3 / 212.6
-insertion delay           508.2                557.7                595
-skew across the cluster   41.6                 33.7                 100
-SRAM clock pins           491.0 to 503.3       544.0 to 559.1
+port to root              208.7                200.6
+root to taps, mean        137.1                150.0
+tap spread                10.3                 7.6                  20
+core latency, min / max   206.9 / 219.3        206.9 / 219.3
+insertion delay           570.5                575.7                595
+skew across the cluster   42.4                 37.9                 100
+SRAM clock pins           538.9 to 554.9       544.3 to 557.5
 ========================  ===================  ===================  ========
 
 The first column is the H-tree step's own report (``4_htree.rpt``), with
@@ -183,22 +178,25 @@ at the registers of both levels, SRAMs and clock gates left out. A core's
 registers count as its tap's arrival plus the core's own late latencies
 (the core latency row), which come from the table of clock arrivals that
 the core's views carry (``mti_core_slow_clock.tsv``). The SRAMs' clock pins
-are reported beside it; with them the routed spread is 35.0 ps.
+are reported beside it; with them the routed spread is also 37.9 ps.
+Inside the core each SRAM is clocked through its bank's clock gate and a
+clock buffer beside it, about 13 ps before the core's registers' mean.
 
 The clock balance stage (``flow/cluster/clock_balance.tcl``) runs after
 detailed routing on the extracted design and moves no wire. It may give each
 of the six half-row and column buffers the slower threshold voltage of the
 same size, and each spine tap the one that brings its registers' mean
 nearest the middle of the cores' registers. Its report
-(``5_4_clock_balance.rpt``) shows that on these layouts it kept all six
-trunk buffers (tap spread 8.8 ps before and after) and set the two cells of
-spine column 0 to the slower voltage, which moved that column's mean from
-520.2 to 534.2 ps against a target of 531.0 ps.
+(``5_4_clock_balance.rpt``) shows that on these layouts it gave the column
+buffers of columns 2 and 3 the slower voltage (tap spread 13.9 ps before,
+7.6 ps after) and set spine column 3 to the slower voltage, which moved that
+column's mean from 536.5 to 547.6 ps against a target of 545.0 ps; columns
+0 to 2 stay 4 to 10 ps after the target.
 
 Flat timing of the same layouts, over the 53,270 registers of both levels,
-measured an insertion delay of 557.7 ps, a skew of 33.7 ps and taps within
-8.8 ps at SS (382.4, 38.3 and 8.1 ps at FF), and the SRAMs' clock pins at
-543.7 to 559.0 ps.
+measured an insertion delay of 575.7 ps, a skew of 37.9 ps and taps within
+7.6 ps at SS (396.5, 36.1 and 8.1 ps at FF), and the SRAMs' clock pins at
+544.1 to 557.3 ps.
 
 ``pclk`` (100 MHz, asynchronous to ``clk``) enters on M4 at the west edge and
 clocks only the APB slave, whose flops form scan chain 27. The chip must deliver both
@@ -308,27 +306,29 @@ chip grid's drop comes on top and is the chip's to budget.
 =========================  =====  ===================  =============================
 figure                     share  measured             run
 =========================  =====  ===================  =============================
-core drop, VDD             0.7%   0.283%               release run, core sign-off
-core drop, VSS             0.7%   0.262%               release run, core sign-off
-cluster drop, VDD          1.8%   1.373%               release run, cluster sign-off
-cluster drop, VSS          1.8%   1.234%               release run, cluster sign-off
-both levels, VDD           2.5%   1.656%               sum of the two
-both levels, VSS           2.5%   1.496%               sum of the two
-current of one core        --     77.1 mA (estimate)   core sign-off, 53.95 mW
-current of the tile        --     624 mA (estimate)    cluster sign-off, 436.47 mW
+core drop, VDD             0.7%   0.172%               release run, core sign-off
+core drop, VSS             0.7%   0.221%               release run, core sign-off
+cluster drop, VDD          1.8%   0.889%               release run, cluster sign-off
+cluster drop, VSS          1.8%   0.798%               release run, cluster sign-off
+both levels, VDD           2.5%   1.060%               sum of the two
+both levels, VSS           2.5%   1.019%               sum of the two
+current of one core        --     49.9 mA (estimate)   core sign-off, 34.92 mW
+current of the tile        --     406 mA (estimate)    cluster sign-off, 284.23 mW
 =========================  =====  ===================  =============================
 
 Every drop is static, with the supplies held ideal at the core's M5 pins or
 at the cluster's bump points, and stays inside its share. The sums stay
-0.84% (VDD) and 1.00% (VSS) below the 2.5% limit. The worst
+1.44% (VDD) and 1.48% (VSS) below the 2.5% limit. The worst
 cluster points are inside the south row, at (686.683, 70.600) um in
 ``u_core7`` for VDD and at (98.283, 70.619) um in ``u_core4`` for VSS. The
-worst core points are at the SRAM clock buffer ``sram_clkbuf_6``.
+worst core points are at two leaf buffers of the clock tree
+(``clkbuf_leaf_1_clk`` and ``clkbuf_leaf_3_clk``). With the banks' clocks
+gated (release 1.2), the drops are about a third lower than in release 1.1.
 
 Currents are at 0.7 V, the supply of the drop analysis and of the power
-figures (TT). The cluster's power counts each core at the 53.95 mW of its own
+figures (TT). The cluster's power counts each core at the 34.92 mW of its own
 run, so the spine and its tree take the rest of the tile's current, about
-6.9 mA (4.8 mW). The power counts each SRAM at 3.5 mW from the typical-only
+6.9 mA (4.86 mW). The power counts each SRAM at 3.5 mW from the typical-only
 ``fakeram_256x64`` model and takes the activity of the testbench's sustained
 workload, so the currents and the drops are estimates.
 
@@ -357,27 +357,30 @@ Flat timing across both levels of the same layouts (as in the timing summary
 of the neighbour paths: the routed cluster with the routed core's netlist
 and parasitics read for each of the eight copies, 5% OCV) timed 2,388 core
 port pins of the eight placements in every mode and corner, and every one
-lies inside its budget. The smallest margin is +10.3 ps at SS
-(``u_core1/res_data[8]``, the hold share of an output) and +15.1 ps at FF.
+lies inside its budget. The smallest margin is +10.7 ps at SS
+(``u_core6/res_chan``, the hold share of an output) and +12.2 ps at FF
+(``u_core4/scan_in[0]``).
 An output's share is read at the core's pin, where the timer carries the
 requirement of its loads back across the outside path.
 
-The spine's registers that capture the result outputs of cores 1, 2, 5 and
-6 hang off spine columns 1 and 2, whose registers' mean arrival is 9 to
-16 ps after the balance target, so the cluster's flow pads those outputs on
-the spine's side: 72 ``BUFx2`` pads named ``budget_pad<N>``, placed before
-the spine's loads after the clock balance and routed on their own nets
-(``5_5_port_pads.rpt``). A core placed in another cluster keeps the same
-budgets, so any spine that clocks its capturing registers after a core's
-mean arrival must pad the same way. The worst paths between neighbours are:
+The spine's registers that capture four result outputs of core 1 and the
+result channel of core 2 are clocked late enough that their outside share
+of hold lay under 10 ps, so the cluster's flow pads those outputs on the
+spine's side: 5 ``BUFx2`` pads named ``budget_pad<N>``, placed before the
+spine's loads after the clock balance and routed on their own nets
+(``5_5_port_pads.rpt``; release 1.1 needed 72). The cluster's flow also
+times every core port at its budget rather than at the core's own timing,
+so that the spine's placement and repair keep every capturing and launching
+register within the budget's reach. A core placed in another cluster keeps
+the same budgets, so any spine must do the same. The worst paths between neighbours are:
 
 ==================  ============  ============
 class               setup at SS   hold at FF
 ==================  ============  ============
-whole design        +25.6 ps      +9.7 ps
-cascade             +421.3 ps     +93.4 ps
-core to spine       +159.2 ps     +50.1 ps
-spine to core       +136.3 ps     +64.8 ps
+whole design        +28.9 ps      +8.0 ps
+cascade             +492.5 ps     +89.7 ps
+core to spine       +160.2 ps     +48.0 ps
+spine to core       +136.0 ps     +65.3 ps
 ==================  ============  ============
 
 The timing summary of the neighbour paths gives each link. These slacks rest
@@ -388,8 +391,8 @@ Hand-off views
 
 ``make views`` runs ``scripts/collect_views.sh``, which puts every view
 into ``build/views`` and lists the source, commit and checksum of each file
-in ``build/views/manifest.tsv``. For these notes the release 1.1 run
-collected the views from the layouts of commit 7dee1a1, and its manifest
+in ``build/views/manifest.tsv``. For these notes the release 1.2 run
+collected the views from the layouts of commit 3572b17, and its manifest
 names that commit. The flow's abstract step writes the LEF, the netlist and the
 SPEF, and one Liberty view a corner, each corner in a session of its own
 and from the SDC without its driving cells. Each level's GDS is the flow's
@@ -397,7 +400,7 @@ final GDS, the file that sign-off reads, copied unchanged. One kind of view
 differs from the flow's files:
 
 * Liberty. The abstract gives the area of the cells inside the level (core
-  9,613.272 um2, cluster 81,520.680 um2). The views give the area of the
+  9,580.205 um2, cluster 81,265.473 um2). The views give the area of the
   outline instead, the LEF's SIZE, at all three corners: 18,065.203 um2 for
   the core (190.08 x 95.04 um) and 173,798.557 um2 for the cluster
   (784.998 x 221.4 um). This is the footprint that the chip's floorplan
@@ -465,10 +468,10 @@ Notes on the views:
 * ASAP7's extraction rules hold one process corner, so the SS, TT and FF
   SPEF files of a level are one extraction under three names; the corners
   differ in their Liberty views only. Sign-off extracts its own parasitics in
-  OpenROAD with the platform's via resistances. For the core (the same
-  layout as at commit b891a6a) that gave 8.5% less capacitance (33.2 against
-  36.3 pF over all nets) and 1.8% more total resistance than the flow's
-  SPEF.
+  OpenROAD with the platform's via resistances. For the core of release
+  1.1 that gave 8.5% less capacitance (33.2 against 36.3 pF over all nets)
+  and 1.8% more total resistance than the flow's SPEF; this was not measured
+  again for release 1.2 (sign-off's own figure is 32.6 pF).
 * The committed SDC files source the sign-off command's helper
   (``/opt/signoff/sdc.tcl``), and the core's read ``core_common.tcl`` by its
   path from the project root. The resolved files need neither: every port
@@ -512,7 +515,7 @@ failing on damaged copies. The core's have a LEF one row too tall with
 a shape on layer 31/0 and an M2 wire 0.5 um beyond the east edge, which
 also makes it differ from sign-off's GDS. The
 cluster's have a LEF with ``fout0_data[3]`` one pitch below its west
-partner. On the views of the release 1.1 run (commit 7dee1a1) all 74 checks
+partner. On the views of the release 1.2 run (commit 3572b17) all 74 checks
 passed, and each damaged set failed on every line that its fault list names:
 
 * outline: LEF SIZE, DEF die area and the GDS die-area layer are equal at

@@ -24,14 +24,14 @@ We build two levels.
 =========  ==================  =====================================  ================  ===========  ========
 level      top module          content                                cells (plan)      synthesized  placed
 =========  ==================  =====================================  ================  ===========  ========
-core       ``mti_core``        8 x ``fakeram_256x64``, picker, lanes  about 26,000      19,396       23,985
-cluster    ``mti_cluster``     ``mti_spine``, 8 core instances, tree  about 15,000 own  15,454       29,706
+core       ``mti_core``        8 x ``fakeram_256x64``, picker, lanes  about 26,000      19,363       23,626
+cluster    ``mti_cluster``     ``mti_spine``, 8 core instances, tree  about 15,000 own  15,493       30,167
 =========  ==================  =====================================  ================  ===========  ========
 
 The measured counts are those of the release layouts at four lanes, the
 largest accepted (runs/README.rst names the run); placed cells leave out
 fill, decap and tap cells and count the tree, repair and hold buffers.
-With the eight cores the tile holds 221,586 placed cells.
+With the eight cores the tile holds 219,175 placed cells.
 
 The core is hardened once and placed eight times.
 Cores 0 to 3 form the north row and cores 4 to 7 the south row, each row
