@@ -36,6 +36,7 @@ run  commit   level    stage reached     WNS    TNS    hold   overflow  DRC  are
 24   a41b0a2  cluster  GDS               +57.2  0      n/r    n/r       0    n/r       013
 25   90ccf8d  both     GDS, flat timing  +28.9  0      +4.7   n/r       0    n/r       013
 26   f1bcf45  both     GDS, flat timing  +28.9  0      +8.0   n/r       0    4,624     013
+27   3572b17  both     release sign-off  +34.0  0      +6.3   n/r       0    4,624     014
 ===  =======  =======  ================  =====  =====  =====  ========  ===  ========  ======
 
 "n/r" is a figure the run did not report; "--" does not apply. Run 2 is the
