@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Bank activity on sign-off's power workload.
-
-Runs the cluster testbench's workload with counters bound into every core and
-every SRAM model (tests/power/bank_activity.sv), and writes, for each bank of
-each core, its clock edges, reads, writes and idle edges. The check: once its
-core's reset has ended, a bank's clock passes an edge only in a cycle of its
-access (an idle edge in reset is counted and allowed, since the bank's
-enable is unknown until the issue registers are reset).
-The SRAM clock energy follows from the edges and the SRAM model's Liberty.
-"""
 import argparse
 import os
 import re
@@ -125,6 +115,8 @@ def main():
         print(f"BANK ACTIVITY FAIL: {error}")
         return 1
 
+    # A bank's clock may pass an edge outside an access only before its core's
+    # reset has ended, while the issue registers are still unknown.
     rows = ["core\tbank\tcycles\treset_cycles\tedges\treads\twrites\tidle_edges\tlast_idle_ps\treset_end_ps\t"
             "clock_mw"]
     misses = []

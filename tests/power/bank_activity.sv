@@ -1,6 +1,6 @@
-// Counters bound into the cores and their SRAM models, for the bank activity
-// check. They count clock edges and accesses and print one line each at the
-// end of the run; they drive nothing.
+// Clock edge and access counters bound into the cores and their SRAM models.
+
+`timescale 1ns / 1ps
 
 module bank_activity_core_probe (
   input logic clk,
