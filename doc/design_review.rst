@@ -263,4 +263,5 @@ Release 1.2 review
      - The bank gates open only for an access: the SRAM has no reset, and
        its enable is low in reset, so its contents are kept.
      - ``make bank-activity`` (idle edges only before reset ends);
-       ``+test=resets``
+       ``make lanes``: a reset of ``rst_n`` alone between phases, then every
+       written word read back (its fault case writes a bank in reset)

@@ -39,6 +39,7 @@ EXPECT_CASCADE = 4
 PRELOAD = 5
 EXPECT_BANK = 6
 RUN = 7
+RESET = 8
 END = 0
 
 
@@ -175,6 +176,12 @@ class Bench:
             self.record(EXPECT_CASCADE, len(cascade), *cascade)
         self.record(RUN, switches)
 
+    def reset(self):
+        """rst_n alone between phases: the banks keep their words, and every operation has ended."""
+        assert all(stream.available() == 0 for stream in self.core.queues)
+        self.comment("reset from rst_n alone; the words written so far must read back unchanged")
+        self.record(RESET)
+
     def read_back(self):
         """Every written region through the constant-one source to the fabric, eight slots a phase."""
         per_word = 2 if self.lanes == 2 else 1
@@ -219,6 +226,7 @@ def two_lanes():
         (0, queue(0, gap=1), bank(3, 0x81), bank(6, 0x20, 2), 1, 9),
         (1, bank(4, 0x80, 5), queue(1), bank(7, 0x60), 1, 6),
     ], switches=4)
+    bench.reset()
     bench.read_back()
     bench.image()
     return bench
@@ -243,6 +251,7 @@ def three_lanes():
         (3, bank(1, 0x20, 2), bank(5, 0x01), CASCADE, 2, 3),
     ])
     bench.regions.append((5, 0x00, 1, 8))
+    bench.reset()
     bench.read_back()
     bench.image()
     return bench

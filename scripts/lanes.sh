@@ -49,4 +49,33 @@ else
   status=1
 fi
 
+# BANK WRITE IN RESET
+# A patched copy of the RTL writes bank 1 word 10 while the core is in reset,
+# and the 2-lane run, which resets the core between phases, must fail on it.
+fault=$build/fault
+rm -rf "$fault"
+mkdir -p "$fault"
+cp -r rtl "$fault/"
+if ! patch -p1 --fuzz=0 --no-backup-if-mismatch -d "$fault" -i "$PWD/tests/faults/bank_write_in_reset.patch" \
+    > "$fault/patch.log" 2>&1; then
+  echo "lanes: tests/faults/bank_write_in_reset.patch does not apply, see $fault/patch.log" >&2
+  status=1
+elif ! verilator --binary --timing -j 4 --timescale 1ns/1ps -DMTI_LANES=2 \
+    --top-module core_lanes_tb -Mdir "$fault/obj" -o core_lanes_tb \
+    $(for file in $files; do echo "$fault/$file"; done) \
+    tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv \
+    tests/lanes/core_lanes_tb.sv > "$fault/build.log" 2>&1; then
+  echo "lanes: build of the patched core failed, see $fault/build.log" >&2
+  status=1
+else
+  "$fault/obj/core_lanes_tb" +cases=tests/cases/lanes2.hex > "$fault/run.log" 2>&1
+  if grep -qx "CORE LANES 2 FAIL: [0-9]* errors" "$fault/run.log"; then
+    echo "lanes: the core that writes a bank in reset fails as it must"
+    grep -m1 "ERROR.*bank 1 word 10" "$fault/run.log"
+  else
+    echo "lanes: the core that writes a bank in reset passed, see $fault/run.log" >&2
+    status=1
+  fi
+fi
+
 exit $status

@@ -14,6 +14,7 @@ module core_lanes_tb;
   localparam int PRELOAD = 5;
   localparam int EXPECT_BANK = 6;
   localparam int RUN = 7;
+  localparam int RESET = 8;
 
   localparam int SCRIPT_WORDS = 1 << 16;
   localparam int STORE_WORDS = 4096;
@@ -187,8 +188,9 @@ module core_lanes_tb;
     logic [1:0][1:0] port_queue;
     logic [1:0][31:0] port_data;
 
+    // A reset takes back every credit granted before it.
     for (int q = 0; q < FABRIC_QUEUES; q++)
-      credits[q] = queue_credits[q] + (rst_n ? int'(qcredit[2*q +: 2]) : 0);
+      credits[q] = rst_n ? queue_credits[q] + int'(qcredit[2*q +: 2]) : 0;
     valid = '0;
     port_queue = '0;
     port_data = '0;
@@ -282,6 +284,10 @@ module core_lanes_tb;
       owed_cascade++;
     end
 
+    if (!rst_n) begin
+      owed_result = 0;
+      owed_cascade = 0;
+    end
     if (cycle == reset_end + GRANT_DELAY) begin
       owed_result += RESULT_DEPTH;
       owed_cascade += CASCADE_DEPTH;
@@ -386,6 +392,19 @@ module core_lanes_tb;
                      expected));
   endtask
 
+  // RESET BETWEEN PHASES
+  // rst_n alone, for 20 cycles, with the core idle; the receivers grant their
+  // credits again after it.
+  task automatic reset_core();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    reset_end = cycle;
+    $display("reset from rst_n alone, cycles %0d to %0d", reset_end - 20, reset_end);
+  endtask
+
   // MAIN
   string cases;
   int    code;
@@ -467,6 +486,7 @@ module core_lanes_tb;
           for (int q = 0; q < FABRIC_QUEUES; q++)
             queue_gap[q] = 0;
         end
+        RESET: reset_core();
         END: ;
         default: begin
           fail($sformatf("unknown record %h at word %0d of %s", code, position - 1, cases));

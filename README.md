@@ -136,9 +136,11 @@ Known weaknesses:
   proved. From an arbitrary power-up state with `rst_n` alone it shows on
   `apb_rdata` (`make reset-proof-power-up` fails), so the mutant stays a
   listed survivor. The proof was not part of the release run;
-* the interface's statement that a bank keeps its contents through a reset
-  of `rst_n` alone is not exercised by the testbench, and the bank activity
-  check counts edges on the RTL only, not on a netlist;
+* that a bank keeps its contents through a reset of `rst_n` alone is
+  checked by the core's own bench at 2 and 3 lanes (`make lanes`, which
+  resets the core between phases and has a fault case that writes a bank in
+  reset), not by the locked testbench at 4 lanes; the bank activity check
+  counts edges on the RTL only, not on a netlist;
 * the core's hold margin at FF fell from 10.0 to 6.3 ps (a scan input into a
   descriptor register), and flat hold at FF from 9.7 to 8.0 ps;
 * the queue latency check watches the cores' queue-write ports on the RTL
