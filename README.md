@@ -86,7 +86,9 @@ the other own checks on the same layouts (`doc/timing_summary.rst`).
   far station register back to its core and sped up the scan ports' wires
   (19 pin results were over budget without it, `runs/013_bank_gates.rst`).
 * The specification and the interface say what the gated banks do in scan
-  shift and reset; the review table has a section for this release.
+  shift and reset; the review table has a section for this release. The
+  core's own bench resets the core between phases and reads every written
+  word back (`make lanes`, added after the release run).
 
 ## What is closed and open
 
