@@ -10,7 +10,7 @@ ORFS_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_TOOL)
 # functional SDC and writes the netlist and its reports into the folder.
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_INPUTS := $(SYNTH_SCRIPT) $(sort $(wildcard rtl/common/*.sv rtl/core/*.sv)) \
-  constraints/core_func.sdc constraints/core_common.tcl
+  $(or $(MTI_CONSTRAINTS),constraints)/core_func.sdc $(or $(MTI_CONSTRAINTS),constraints)/core_common.tcl
 
 define run_synthesis
 	mkdir -p $(1)

@@ -37,7 +37,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/core_func.sdc
+# The speed grade's constraints, constraints/1g0 for the 1.0 GHz grade.
+set constraints constraints
+if {[info exists env(MTI_CONSTRAINTS)] && $env(MTI_CONSTRAINTS) ne ""} { set constraints $env(MTI_CONSTRAINTS) }
+read_sdc -read_dir /opt/signoff $constraints/core_func.sdc
 
 # SYNTHESIS
 synthesize -effort high -stages $out_dir/stages

@@ -1,7 +1,7 @@
 # SYNTHESIS
 # The cluster's netlist, with the hardened core as a cell of its slow view.
 CLUSTER_SYNTH_INPUTS := tools/cluster/synth.tcl $(sort $(wildcard rtl/common/*.sv rtl/cluster/*.sv)) \
-  rtl/core/mti_core.sv constraints/cluster_func.sdc
+  rtl/core/mti_core.sv $(or $(MTI_CONSTRAINTS),constraints)/cluster_func.sdc
 
 define run_cluster_synthesis
 	mkdir -p $(1)

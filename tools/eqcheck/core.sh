@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# tools/eqcheck/core.sh WORK_DIR NETLIST, run from the project root
+# tools/eqcheck/core.sh WORK_DIR NETLIST [STAGES_DIR], run from the project root
 set -euo pipefail
 
 root=$(pwd)
 work=$(mkdir -p "$1" && realpath "$1")
 netlist=$(realpath "$2")
+stages=$(realpath "${3:-build/core/synth/stages}")
 
 # eqcheck refuses a path through a link and inputs in its own folder, so
 # it runs in the resolved folder with every input one level down.
@@ -50,7 +51,7 @@ open(sys.argv[2], 'w').write(header + body)
 PY
 
 # HINTS
-cp -r "$root/build/core/synth/stages" in/stages
+cp -r "$stages" in/stages
 
 # JOB
 library_list=$(printf "'%s', " "${libraries[@]}")
