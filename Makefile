@@ -4,7 +4,31 @@ SHELL := bash
 THREADS ?= 8
 SIGNOFF := signoff run -j $(THREADS)
 
-.PHONY: all check ci lint model cases bench mutants coverage \
+# SPEED GRADE
+# The 937.5 MHz grade is the design as released, built into build/ and
+# signed off by signoff/core.toml and signoff/cluster.toml. GRADE=1g0 builds
+# the 1.0 GHz grade of the same RTL (specification, Speed grades) into
+# build/1g0, with the constraints in constraints/1g0 and the sign-off
+# configurations signoff/core_1g0.toml and signoff/cluster_1g0.toml, which
+# scripts/grade_constraints.py writes.
+GRADE ?=
+ifeq ($(GRADE),)
+B := build
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),1g0)
+B := build/1g0
+GRADE_SUFFIX := _1g0
+else
+$(error no speed grade '$(GRADE)': the grades are the default (937.5 MHz) and 1g0)
+endif
+export MTI_GRADE := $(GRADE)
+export MTI_CONSTRAINTS := $(if $(GRADE),constraints/$(GRADE),constraints)
+SIGNOFF_CORE := signoff/core$(GRADE_SUFFIX).toml
+SIGNOFF_CLUSTER := signoff/cluster$(GRADE_SUFFIX).toml
+SIGNOFF_CORE_NAME := core$(GRADE_SUFFIX)
+SIGNOFF_CLUSTER_NAME := cluster$(GRADE_SUFFIX)
+
+.PHONY: all check ci lint model cases grade-constraints bench mutants coverage \
   core core-place cluster cluster-place cluster-synth htree views early floorplan-check \
   floorplan-check-final floorplan-faults scan-shift scan-faults \
   floorplan-check-cluster floorplan-faults-cluster scan-shift-cluster scan-faults-cluster \
@@ -26,47 +50,63 @@ cases:
 	python3 model/gen_cases.py
 	git diff --exit-code tests/cases
 
+# The grades' constraints and configurations are generated from the
+# released ones and must match them.
+grade-constraints:
+	python3 scripts/grade_constraints.py --check
+	rm -rf $(B)/grade_fault && mkdir -p $(B)/grade_fault
+	cp -r constraints signoff scripts $(B)/grade_fault/
+	sed -i 's/-period 1000 /-period 1010 /' $(B)/grade_fault/constraints/1g0/core_func.sdc
+	if (cd $(B)/grade_fault && python3 scripts/grade_constraints.py --check); then \
+	  echo "grade-constraints: a grade's SDC with another period passed the check"; exit 1; fi
+	@echo "grade-constraints: the check failed on a grade's SDC with another period, as it must"
+
 # SIMULATION
 bench:
-	$(SIGNOFF) signoff/core.toml --only lock,design,bench --out build/signoff/core.bench
-	$(SIGNOFF) signoff/cluster.toml --only lock,design,bench --out build/signoff/cluster.bench
+	$(SIGNOFF) $(SIGNOFF_CORE) --only lock,design,bench --out build/signoff/$(SIGNOFF_CORE_NAME).bench
+	$(SIGNOFF) $(SIGNOFF_CLUSTER) --only lock,design,bench --out build/signoff/$(SIGNOFF_CLUSTER_NAME).bench
 
 mutants:
-	$(SIGNOFF) signoff/core.toml --only mutants --out build/signoff/core.mutants
-	$(SIGNOFF) signoff/cluster.toml --only mutants --out build/signoff/cluster.mutants
+	$(SIGNOFF) $(SIGNOFF_CORE) --only mutants --out build/signoff/$(SIGNOFF_CORE_NAME).mutants
+	$(SIGNOFF) $(SIGNOFF_CLUSTER) --only mutants --out build/signoff/$(SIGNOFF_CLUSTER_NAME).mutants
 
 coverage:
-	$(SIGNOFF) signoff/core.toml --only coverage --out build/signoff/core.coverage
-	$(SIGNOFF) signoff/cluster.toml --only coverage --out build/signoff/cluster.coverage
+	$(SIGNOFF) $(SIGNOFF_CORE) --only coverage --out build/signoff/$(SIGNOFF_CORE_NAME).coverage
+	$(SIGNOFF) $(SIGNOFF_CLUSTER) --only coverage --out build/signoff/$(SIGNOFF_CLUSTER_NAME).coverage
 
 # LAYOUT
+CORE_FLOW := $(MAKE) -f flow/core/Makefile BUILD=$(B)/core
+CLUSTER_FLOW := $(MAKE) -f flow/cluster/Makefile BUILD=$(B)/cluster \
+  CORE_RESULTS=$(B)/core/results/asap7/core/base CORE_REPORTS=$(B)/core/reports/asap7/core/base
+
 core:
-	$(MAKE) -f flow/core/Makefile final abstract
+	$(CORE_FLOW) final abstract
 
 core-place:
-	$(MAKE) -f flow/core/Makefile place
+	$(CORE_FLOW) place
 
 cluster: core
-	$(MAKE) -f flow/cluster/Makefile final
+	$(CLUSTER_FLOW) final
 
 cluster-place: core
-	$(MAKE) -f flow/cluster/Makefile place
+	$(CLUSTER_FLOW) place
 
 htree: core
-	$(MAKE) -f flow/cluster/Makefile htree
+	$(CLUSTER_FLOW) htree
 
 cluster-synth: core
-	$(MAKE) -f flow/cluster/Makefile views synth
+	$(CLUSTER_FLOW) views synth
 
 views: core cluster
-	scripts/collect_views.sh build/views
+	CORE_RESULTS=$(B)/core/results/asap7/core/base CLUSTER_RESULTS=$(B)/cluster/results/asap7/cluster/base \
+	  scripts/collect_views.sh $(B)/views
 
 early: def-core-place cluster-synth
-	$(SIGNOFF) signoff/core.toml --early build/core/results/asap7/core/base/3_place.def
-	$(SIGNOFF) signoff/cluster.toml --early build/cluster/synth/mti_cluster.v
+	$(SIGNOFF) $(SIGNOFF_CORE) --early $(B)/core/results/asap7/core/base/3_place.def
+	$(SIGNOFF) $(SIGNOFF_CLUSTER) --early $(B)/cluster/synth/mti_cluster.v
 
-CORE_RESULTS := build/core/results/asap7/core/base
-CORE_CHAINS := build/core/reports/asap7/core/base/scan_chains.txt
+CORE_RESULTS := $(B)/core/results/asap7/core/base
+CORE_CHAINS := $(B)/core/reports/asap7/core/base/scan_chains.txt
 
 floorplan-check: def-core-place
 	python3 scripts/check_floorplan.py core $(CORE_RESULTS)/3_place.def flow/core/config.mk $(CORE_CHAINS)
@@ -78,14 +118,14 @@ floorplan-faults: core
 	python3 tests/floorplan_faults.py
 
 scan-shift: core
-	python3 scripts/scan_shift.py $(CORE_RESULTS)/6_final.v $(CORE_CHAINS) build/checks/scan --threads 4
+	python3 scripts/scan_shift.py $(CORE_RESULTS)/6_final.v $(CORE_CHAINS) $(B)/checks/scan --threads 4
 
 scan-faults: core
 	python3 tests/scan/scan_faults.py
 
-CLUSTER_RESULTS := build/cluster/results/asap7/cluster/base
-CLUSTER_CHAINS := build/cluster/reports/asap7/cluster/base/scan_chains.txt
-CORE_VIEWS := build/cluster/core_views
+CLUSTER_RESULTS := $(B)/cluster/results/asap7/cluster/base
+CLUSTER_CHAINS := $(B)/cluster/reports/asap7/cluster/base/scan_chains.txt
+CORE_VIEWS := $(B)/cluster/core_views
 
 floorplan-check-cluster: cluster
 	python3 scripts/check_floorplan.py cluster $(CLUSTER_RESULTS)/6_final.def flow/cluster/config.mk $(CLUSTER_CHAINS)
@@ -94,7 +134,7 @@ floorplan-faults-cluster: cluster
 	python3 tests/floorplan_faults.py --level cluster
 
 scan-shift-cluster: cluster
-	python3 scripts/scan_shift.py $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_CHAINS) build/checks_cluster/scan \
+	python3 scripts/scan_shift.py $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_CHAINS) $(B)/checks_cluster/scan \
 	  --core-netlist $(CORE_VIEWS)/mti_core.v --core-chains $(CORE_VIEWS)/scan_chains.txt --threads 4
 
 scan-faults-cluster: cluster
@@ -102,7 +142,7 @@ scan-faults-cluster: cluster
 
 clean:
 	rm -rf build/core build/cluster build/signoff build/views build/views_fault build/xcheck build/flat \
-	  build/latency build/formal build/power
+	  build/latency build/formal build/power build/1g0
 
 include tools/checks.mk
 include scripts/checks.mk
@@ -114,7 +154,7 @@ include scripts/formal.mk
 include scripts/power.mk
 
 # CONTINUOUS INTEGRATION
-ci: lint model cases lanes bench mutants coverage xcheck queue-latency bank-activity bank-activity-fault \
+ci: lint model cases grade-constraints lanes bench mutants coverage xcheck queue-latency bank-activity bank-activity-fault \
   core-place equivalence-core early floorplan-check
 
 check: ci
@@ -122,6 +162,12 @@ check: ci
 # SIGN-OFF
 OWN_CHECKS := xcheck queue-latency bank-activity bank-activity-fault floorplan-check-final floorplan-check-cluster scan-shift scan-shift-cluster \
   flat-timing flat-budget-fault targets views-check views-check-fault
+# A speed grade's own checks are those of its layouts and views, and the
+# H-tree's report; the RTL's checks are the same for every grade.
+ifneq ($(GRADE),)
+OWN_CHECKS := floorplan-check-final floorplan-check-cluster scan-shift scan-shift-cluster \
+  flat-timing flat-budget-fault targets views-check views-check-fault htree-report
+endif
 
 # A release run adds SIGNOFF_FLAGS=--record, so that its figures go to
 # runs/signoff.csv; a run with --release then holds later runs to them, and
@@ -129,9 +175,15 @@ OWN_CHECKS := xcheck queue-latency bank-activity bank-activity-fault floorplan-c
 SIGNOFF_FLAGS ?=
 
 signoff: all
-	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/core.toml
-	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/cluster.toml
+	$(SIGNOFF) $(SIGNOFF_FLAGS) $(SIGNOFF_CORE)
+	$(SIGNOFF) $(SIGNOFF_FLAGS) $(SIGNOFF_CLUSTER)
 	$(MAKE) -k $(OWN_CHECKS)
+
+# The H-tree's report of the routed cluster: the tree step's and the final
+# report's figures, as the flow wrote them.
+.PHONY: htree-report
+htree-report: cluster
+	cat $(B)/cluster/reports/asap7/cluster/base/4_htree.rpt $(B)/cluster/reports/asap7/cluster/base/6_clock.rpt
 
 # RELEASE BARS
 # After a recording run, on the same build: both levels again against the
@@ -140,7 +192,7 @@ signoff: all
 release-bars: release-bars-core release-bars-cluster
 
 release-bars-core:
-	$(SIGNOFF) --release signoff/core.toml --out build/signoff/core.release
+	$(SIGNOFF) --release $(SIGNOFF_CORE) --out build/signoff/$(SIGNOFF_CORE_NAME).release
 
 release-bars-cluster:
-	$(SIGNOFF) --release signoff/cluster.toml --out build/signoff/cluster.release
+	$(SIGNOFF) --release $(SIGNOFF_CLUSTER) --out build/signoff/$(SIGNOFF_CLUSTER_NAME).release

@@ -1,18 +1,20 @@
 #!/usr/bin/env bash
 # usage: scripts/collect_views.sh [OUT_DIR], from the project root
 # CORE_RESULTS and CLUSTER_RESULTS name other results folders, VIEWS_COMMIT
-# the commit that the layouts were built from (default: HEAD).
+# the commit that the layouts were built from (default: HEAD), and
+# MTI_CONSTRAINTS the speed grade's constraints (default: constraints).
 set -euo pipefail
 
 out=${1:-build/views}
 core_results=${CORE_RESULTS:-build/core/results/asap7/core/base}
 cluster_results=${CLUSTER_RESULTS:-build/cluster/results/asap7/cluster/base}
+constraints=${MTI_CONSTRAINTS:-constraints}
 corners="slow typical fast"
 modes="func shift"
 jobs=${VIEWS_JOBS:-2}
 
 commit=${VIEWS_COMMIT:-$(git rev-parse --short HEAD)}
-if [[ -z ${VIEWS_COMMIT:-} && -n $(git status --porcelain -- rtl constraints flow designs tools) ]]; then
+if [[ -z ${VIEWS_COMMIT:-} && -n $(git status --porcelain -- rtl constraints signoff flow designs tools) ]]; then
   commit="$commit with uncommitted changes"
 fi
 
@@ -29,7 +31,7 @@ for level in core cluster; do
     needed+=("${!results}/${design}_$corner.lib")
   done
   for mode in $modes; do
-    needed+=("constraints/${level}_$mode.sdc")
+    needed+=("$constraints/${level}_$mode.sdc")
   done
 done
 for file in "${needed[@]}"; do
@@ -105,16 +107,16 @@ for level in core cluster; do
   done
 
   sdc_note="sources /opt/signoff/sdc.tcl"
-  if [[ -e constraints/${level}_common.tcl ]]; then
-    sdc_note="$sdc_note and constraints/${level}_common.tcl"
+  if [[ -e $constraints/${level}_common.tcl ]]; then
+    sdc_note="$sdc_note and $constraints/${level}_common.tcl"
   fi
   for mode in $modes; do
-    cp "constraints/${level}_$mode.sdc" "$out/sdc/"
-    add "sdc/${level}_$mode.sdc" "$level" "SDC $mode, source" committed "constraints/${level}_$mode.sdc" "$sdc_note"
+    cp "$constraints/${level}_$mode.sdc" "$out/sdc/"
+    add "sdc/${level}_$mode.sdc" "$level" "SDC $mode, source" committed "$constraints/${level}_$mode.sdc" "$sdc_note"
   done
-  if [[ -e constraints/${level}_common.tcl ]]; then
-    cp "constraints/${level}_common.tcl" "$out/sdc/"
-    add "sdc/${level}_common.tcl" "$level" "SDC, shared part" committed "constraints/${level}_common.tcl"
+  if [[ -e $constraints/${level}_common.tcl ]]; then
+    cp "$constraints/${level}_common.tcl" "$out/sdc/"
+    add "sdc/${level}_common.tcl" "$level" "SDC, shared part" committed "$constraints/${level}_common.tcl"
   fi
 done
 
@@ -143,7 +145,7 @@ resolve() {
   local log=$out/logs/mti_${level}_$mode.sdc.log
   local libraries=${level}_libraries
   VIEW_LIBRARIES=${!libraries} VIEW_DESIGN=mti_$level VIEW_NETLIST=${!results}/6_final.v \
-  VIEW_SPEF=${!results}/6_final.spef VIEW_SDC=constraints/${level}_$mode.sdc \
+  VIEW_SPEF=${!results}/6_final.spef VIEW_SDC=$constraints/${level}_$mode.sdc \
   VIEW_OUT=$out/mti_${level}_$mode.sdc \
     sta -no_init -no_splash -threads 1 -exit <(cat <<'TCL'
 foreach library $::env(VIEW_LIBRARIES) {
@@ -160,7 +162,7 @@ TCL
 ) > "$log" 2>&1
 }
 export -f resolve
-export out core_results cluster_results core_libraries cluster_libraries
+export out constraints core_results cluster_results core_libraries cluster_libraries
 # each session's log shows below whether it wrote its file
 for level in core cluster; do
   for mode in $modes; do
@@ -175,7 +177,7 @@ for level in core cluster; do
       echo "collect_views: the timer did not write $file (see $out/logs/$file.log)" >&2
       exit 1
     fi
-    add "$file" "$level" "SDC $mode, resolved" "timer on the routed netlist" "constraints/${level}_$mode.sdc"
+    add "$file" "$level" "SDC $mode, resolved" "timer on the routed netlist" "$constraints/${level}_$mode.sdc"
   done
 done
 

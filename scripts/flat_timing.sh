@@ -1,18 +1,21 @@
 #!/usr/bin/env bash
-# usage: FLAT_TIMER="COMMAND" scripts/flat_timing.sh [--core DIR] [--cluster DIR] [--doc FILE] [OUT_DIR]
+# usage: FLAT_TIMER="COMMAND" scripts/flat_timing.sh [--core DIR] [--cluster DIR] [--constraints DIR] [--doc FILE] [OUT_DIR]
 # from the project root, where COMMAND runs an OpenROAD Tcl script with one thread and exits.
 # DIR are the build folders of the two levels (build/core and build/cluster); with --doc the
-# timing summary is copied to FILE as well.
+# timing summary is copied to FILE as well. --constraints names the folder of
+# the speed grade's constraints (default constraints, the 937.5 MHz grade).
 set -euo pipefail
 
 invocation="scripts/flat_timing.sh $*"
 core_build=build/core
 cluster_build=build/cluster
+constraints=constraints
 doc=
 while (( $# )); do
   case $1 in
     --core) core_build=$2; shift 2 ;;
     --cluster) cluster_build=$2; shift 2 ;;
+    --constraints) constraints=$2; shift 2 ;;
     --doc) doc=$2; shift 2 ;;
     -*) echo "flat_timing: unknown option $1" >&2; exit 1 ;;
     *) break ;;
@@ -37,6 +40,17 @@ export FLAT_CLUSTER_SPEF=$cluster_results/6_final.spef
 export FLAT_CORE_NETLIST=$cluster_build/core_views/mti_core.v
 export FLAT_CORE_SPEF=$cluster_build/core_views/mti_core.spef
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export FLAT_CONSTRAINTS=$constraints
+clk_period=$(awk '/^create_clock -name clk / { for (i = 1; i < NF; i++) if ($i == "-period") print $(i + 1) }' \
+  "$constraints/cluster_func.sdc")
+if [[ -z $clk_period ]]; then
+  echo "flat_timing: no clk period in $constraints/cluster_func.sdc" >&2
+  exit 1
+fi
+if [[ ! -s $constraints/cluster_func.sdc || ! -s $constraints/core_func.sdc ]]; then
+  echo "flat_timing: no constraints in $constraints" >&2
+  exit 1
+fi
 layouts=("$FLAT_CLUSTER_NETLIST" "$FLAT_CLUSTER_SPEF" "$FLAT_CORE_NETLIST" "$FLAT_CORE_SPEF")
 
 for file in "${layouts[@]}"; do
@@ -57,8 +71,8 @@ stamped_sources() {
 cluster_copies() {
   local flow_sdc=$cluster_results/1_2_yosys.sdc abstract_sdc=$cluster_build/abstract_func.sdc
   [[ -s $flow_sdc && -s $abstract_sdc ]] || return 1
-  echo "$(sha256sum < "$flow_sdc" | cut -d' ' -f1) constraints/cluster_flow.sdc"
-  echo "$(sha256sum < "$abstract_sdc" | cut -d' ' -f1) constraints/cluster_func.sdc!abstract"
+  echo "$(sha256sum < "$flow_sdc" | cut -d' ' -f1) $constraints/cluster_flow.sdc"
+  echo "$(sha256sum < "$abstract_sdc" | cut -d' ' -f1) $constraints/cluster_func.sdc!abstract"
 }
 
 # The abstract's SDC is the functional SDC without its driving cells.
@@ -311,6 +325,8 @@ summary=$out/timing_summary.rst
   echo "Every session reads both levels' netlists and extracted parasitics, the"
   echo "cluster's constraints of its mode with propagated clocks, 5% OCV, and 32 ps"
   echo "setup and 8 ps hold uncertainty."
+  echo "The constraints are those of \`\`$constraints\`\`, with a \`\`clk\`\` period of ${clk_period} ps in the"
+  echo "functional mode."
   echo "The SRAM has a typical-only model, derated by 10%, so paths through it are"
   echo "estimates."
   echo

@@ -8,7 +8,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {FLAT_MODE FLAT_CORNER FLAT_OUT FLAT_CLUSTER_NETLIST FLAT_CLUSTER_SPEF
+foreach name {FLAT_MODE FLAT_CORNER FLAT_OUT FLAT_CONSTRAINTS FLAT_CLUSTER_NETLIST FLAT_CLUSTER_SPEF
               FLAT_CORE_NETLIST FLAT_CORE_SPEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
@@ -53,7 +53,7 @@ foreach core $cores {
 # The cluster's SDC of the mode, read as after the tree, so that its port
 # budgets count from the mean arrival of the flat design's registers.
 set ::clock_tree_built 1
-read_sdc constraints/cluster_$mode.sdc
+read_sdc $::env(FLAT_CONSTRAINTS)/cluster_$mode.sdc
 set_propagated_clock [all_clocks]
 # The core's own constraints give the SRAM's typical-only arcs 10%, which the
 # cluster's SDC does not see.
@@ -480,7 +480,7 @@ proc read_core_sdc {file} {
 }
 
 # A fault case points FLAT_BUDGET_SDC_DIR at altered copies.
-set core_sdc constraints/core_$mode.sdc
+set core_sdc $::env(FLAT_CONSTRAINTS)/core_$mode.sdc
 if {[info exists ::env(FLAT_BUDGET_SDC_DIR)] && $::env(FLAT_BUDGET_SDC_DIR) ne ""} {
   set core_sdc $::env(FLAT_BUDGET_SDC_DIR)/core_$mode.sdc
 }
@@ -651,6 +651,71 @@ dict for {verdict count} $counts {
 if {$smallest_margin eq ""} { fail "no core port pin was timed" }
 figure budget_margin_ps [format %.1f [lindex $smallest_margin 0]]
 figure budget_margin_pin [lindex $smallest_margin 1]
+
+# PATH CLASSES
+# The worst path of each class of the design, setup at SS and hold at FF in
+# the functional mode: every endpoint's worst path within 100 ps of its
+# requirement, each put into the first class whose rule its start and end
+# match. A class with no path that near reads "none". Slack is in the SDC's
+# unit, ps.
+proc path_class {start end} {
+  # names inside a core lose the instance, spine names their u_spine.
+  set in_core [regexp {^u_core\d/} $end]
+  set from_core [regexp {^u_core\d/} $start]
+  regsub {^u_core\d/} $start {} s
+  regsub {^u_core\d/} $end {} e
+  if {[string match {*u_apb*} $start] || [string match {*u_apb*} $end] || $end in {apb_rdata apb_ready apb_slverr}
+      || [regexp {^(apb_|presetn)} $start]} { return apb }
+  if {[regexp {^(fin|fout|rst_n|scan_|apb_)} $start] || [regexp {^(fin|fout|scan_|apb_)} $end]} { return cluster_ports }
+  if {$from_core != $in_core} { return core_ports }
+  if {$from_core && [regexp {^u_core(\d)/} $start -> a] && [regexp {^u_core(\d)/} $end -> b] && $a != $b} {
+    return core_ports
+  }
+  if {$in_core} {
+    if {[string match *u_icg* $e] && [string match *u_banks* $e]} { return sram_gate_enable }
+    if {[string match *u_icg* $e]} { return clock_gate_enable }
+    if {[regexp {u_banks\.g_bank\[\d\]\.u_sram} $s]} { return bank_read }
+    if {[regexp {u_banks\.g_bank\[\d\]\.u_sram} $e]} { return bank_write }
+    if {[string match *u_lane.p5_* $e]} { return lane_accumulate }
+    if {[string match *u_lane* $e]} { return lane_other }
+    if {[string match u_picker* $e] || [string match u_picker* $s]} { return picker }
+    return core_other
+  }
+  if {[string match *u_merge* $e]} { return spine_merge }
+  if {[string match *u_relay* $e] || [string match *g_pass* $e]} { return pass_through }
+  if {[regexp {u_ingress|u_route_table|u_station|u_admit} $e]} { return spine_steering }
+  return spine_other
+}
+set class_names {picker lane_accumulate lane_other bank_read bank_write sram_gate_enable clock_gate_enable
+                 core_other core_ports spine_steering spine_merge pass_through spine_other cluster_ports apb}
+if {$mode eq "func"} {
+  set side [expr {$corner eq "SS" ? "max" : "min"}]
+  set worst [dict create]
+  set count [dict create]
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 200000 -endpoint_path_count 1 \
+                      -slack_max 100 -sort_by_slack] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    set class [path_class $start $end]
+    if {$class ni $class_names} { fail "path class $class is not listed" }
+    if {$slack < 0} { dict incr count $class }
+    if {![dict exists $worst $class]} { dict set worst $class [list $slack $start $end] }
+  }
+  set stream [open $out/path_classes.tsv w]
+  puts $stream [join {class check worst_slack_ps failing_endpoints startpoint endpoint} \t]
+  foreach class $class_names {
+    set failing [expr {[dict exists $count $class] ? [dict get $count $class] : 0}]
+    if {[dict exists $worst $class]} {
+      lassign [dict get $worst $class] slack start end
+      puts $stream [join [list $class [expr {$side eq "max" ? "setup" : "hold"}] [format %.1f $slack] $failing $start $end] \t]
+    } else {
+      puts $stream [join [list $class [expr {$side eq "max" ? "setup" : "hold"}] none 0 - -] \t]
+    }
+  }
+  close $stream
+}
+
 close $figures
 
 set stream [open $out/untimed_ports.txt w]

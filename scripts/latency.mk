@@ -2,7 +2,7 @@
 
 include tools/latency.mk
 
-LATENCY_BUILD ?= build/latency
+LATENCY_BUILD ?= $(B)/latency
 
 # QUEUE LATENCY
 # Every core's queue write ports against the west-edge ports, on both channels.

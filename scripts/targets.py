@@ -127,16 +127,23 @@ def newest_report(pattern):
 
 def main():
     parser = argparse.ArgumentParser(description="Targets of the specification that sign-off does not measure.")
-    parser.add_argument("--core-def", default=f"{LEVELS['core']}/6_final.def")
-    parser.add_argument("--cluster-def", default=f"{LEVELS['cluster']}/6_final.def")
-    parser.add_argument("--core-logs", default="build/core/logs/asap7/core/base")
-    parser.add_argument("--cluster-logs", default="build/cluster/logs/asap7/cluster/base")
-    parser.add_argument("--flat", default="build/flat/func_SS/figures.tsv",
-                        help="figures of the flat run in the functional mode at SS")
+    parser.add_argument("--build", default="build",
+                        help="the speed grade's build folder (build, or build/1g0 for the 1.0 GHz grade)")
+    parser.add_argument("--core-def")
+    parser.add_argument("--cluster-def")
+    parser.add_argument("--core-logs")
+    parser.add_argument("--cluster-logs")
+    parser.add_argument("--flat", help="figures of the flat run in the functional mode at SS")
     parser.add_argument("--core-report", help="default: newest build/signoff/core*/report.json with an ir check")
     parser.add_argument("--cluster-report", help="default: newest build/signoff/cluster*/report.json with an ir check")
     parser.add_argument("--out", default="build/targets/targets.txt")
     args = parser.parse_args()
+    build = args.build
+    args.core_def = args.core_def or f"{build}/{LEVELS['core'][6:]}/6_final.def"
+    args.cluster_def = args.cluster_def or f"{build}/{LEVELS['cluster'][6:]}/6_final.def"
+    args.core_logs = args.core_logs or f"{build}/core/logs/asap7/core/base"
+    args.cluster_logs = args.cluster_logs or f"{build}/cluster/logs/asap7/cluster/base"
+    args.flat = args.flat or f"{build}/flat/func_SS/figures.tsv"
 
     lines = []
     misses = []

@@ -7,32 +7,32 @@ ifndef LAYOUT_TOOL
 include tools/flow.mk
 endif
 FLAT_TIMER ?= $(LAYOUT_TOOL) -no_init -no_splash -threads 1 -exit
-TIMING_CORE ?= build/core
-TIMING_CLUSTER ?= build/cluster
-TIMING_OUT ?= build/flat
-TIMING_DOC ?= doc/timing_summary.rst
+TIMING_CORE ?= $(B)/core
+TIMING_CLUSTER ?= $(B)/cluster
+TIMING_OUT ?= $(B)/flat
+TIMING_DOC ?= doc/timing_summary$(GRADE_SUFFIX).rst
 
 timing-summary:
 	FLAT_TIMER="$(FLAT_TIMER)" scripts/flat_timing.sh --core $(TIMING_CORE) --cluster $(TIMING_CLUSTER) \
-	  --doc $(TIMING_DOC) $(TIMING_OUT)
+	  --constraints $(MTI_CONSTRAINTS) --doc $(TIMING_DOC) $(TIMING_OUT)
 
 # BUDGET FAULT
 # The same layouts against core outputs whose minimum output delay is raised
 # from 0 to 15 ps, more than the smallest margin, so flat timing must fail on
 # pins outside their budget.
-FAULT_OUT ?= build/flat_fault
+FAULT_OUT ?= $(B)/flat_fault
 .PHONY: flat-budget-fault
 flat-budget-fault:
 	rm -rf $(FAULT_OUT)
 	mkdir -p $(FAULT_OUT)/sdc
-	sed 's/-min 0 \$$data_out/-min 15 $$data_out/' constraints/core_common.tcl > $(FAULT_OUT)/sdc/core_common.tcl
-	! cmp -s constraints/core_common.tcl $(FAULT_OUT)/sdc/core_common.tcl
+	sed 's/-min 0 \$$data_out/-min 15 $$data_out/' $(MTI_CONSTRAINTS)/core_common.tcl > $(FAULT_OUT)/sdc/core_common.tcl
+	! cmp -s $(MTI_CONSTRAINTS)/core_common.tcl $(FAULT_OUT)/sdc/core_common.tcl
 	for mode in func shift; do \
-	  sed 's|constraints/core_common.tcl|$(FAULT_OUT)/sdc/core_common.tcl|' constraints/core_$$mode.sdc \
+	  sed 's|$(MTI_CONSTRAINTS)/core_common.tcl|$(FAULT_OUT)/sdc/core_common.tcl|' $(MTI_CONSTRAINTS)/core_$$mode.sdc \
 	    > $(FAULT_OUT)/sdc/core_$$mode.sdc; \
 	done
 	if FLAT_BUDGET_SDC_DIR=$(FAULT_OUT)/sdc FLAT_TIMER="$(FLAT_TIMER)" scripts/flat_timing.sh \
-	    --core $(TIMING_CORE) --cluster $(TIMING_CLUSTER) $(FAULT_OUT)/flat > $(FAULT_OUT)/flat.log 2>&1; then \
+	    --core $(TIMING_CORE) --cluster $(TIMING_CLUSTER) --constraints $(MTI_CONSTRAINTS) $(FAULT_OUT)/flat > $(FAULT_OUT)/flat.log 2>&1; then \
 	  echo "flat-budget-fault: flat timing passed with the raised budget"; exit 1; \
 	fi
 	grep -q 'port_pins_over [1-9]' $(FAULT_OUT)/flat.log

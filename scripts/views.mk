@@ -1,8 +1,8 @@
 .PHONY: views-check views-check-fault pictures
 
-VIEWS ?= build/views
-VIEWS_CORE_RESULTS ?= build/core/results/asap7/core/base
-VIEWS_CLUSTER_RESULTS ?= build/cluster/results/asap7/cluster/base
+VIEWS ?= $(B)/views
+VIEWS_CORE_RESULTS ?= $(B)/core/results/asap7/core/base
+VIEWS_CLUSTER_RESULTS ?= $(B)/cluster/results/asap7/cluster/base
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # CROSS-CHECK OF THE VIEWS
@@ -21,7 +21,7 @@ views-check:
 # abstract wrote it, and a GDS with a layer outside the kit and a wire
 # beyond the outline. The cluster gets a LEF whose fout0_data[3] is one
 # pitch off its west partner.
-VIEWS_FAULT ?= build/views_fault
+VIEWS_FAULT ?= $(B)/views_fault
 
 views-check-fault:
 	rm -rf $(VIEWS_FAULT)

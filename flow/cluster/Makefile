@@ -5,6 +5,9 @@ include tools/flow.mk
 include tools/cluster/flow.mk
 
 BUILD ?= build/cluster
+# The speed grade's constraints: constraints (937.5 MHz) or constraints/1g0.
+export MTI_CONSTRAINTS ?= constraints
+C := $(MTI_CONSTRAINTS)
 RESULTS := $(BUILD)/results/asap7/cluster/base
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/mti_cluster.v
@@ -30,7 +33,7 @@ KIT_LYT := $(BUILD)/kit_layers.lyt
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   KLAYOUT_TECH_FILE=$(abspath $(KIT_LYT)) \
-  DESIGN_CONFIG=$(abspath flow/cluster/config.mk) WORK_HOME=$(abspath $(BUILD)) \
+  DESIGN_CONFIG=$(abspath flow/cluster/config.mk) WORK_HOME=$(abspath $(BUILD)) CLUSTER_BUILD=$(abspath $(BUILD)) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=8 \
   CORE_LEF=$(abspath $(CORE_LEF)) CORE_LIB_SLOW=$(abspath $(CORE_LIB_SLOW)) \
   CORE_LIB_FAST=$(abspath $(CORE_LIB_FAST)) CORE_LIB_TYPICAL=$(abspath $(CORE_LIB_TYPICAL)) \
@@ -72,13 +75,13 @@ $(NETLIST): $(CLUSTER_SYNTH_INPUTS) $(CORE_LIB_SLOW)
 
 # Every core view is copied before the flow starts, since its stages read
 # them by name.
-$(RESULTS)/1_synth.odb: $(NETLIST) flow/cluster/config.mk constraints/cluster_flow.sdc constraints/cluster_func.sdc \
-    constraints/cluster_budgets.tcl \
+$(RESULTS)/1_synth.odb: $(NETLIST) flow/cluster/config.mk $(C)/cluster_flow.sdc $(C)/cluster_func.sdc \
+    $(C)/cluster_budgets.tcl \
     $(CORE_LEF) $(CORE_LIB_SLOW) $(CORE_LIB_TYPICAL) $(CORE_LIB_FAST) $(CORE_GDS) $(CORE_NETLIST) $(CORE_SPEF) \
     $(CORE_CHAINS) $(CORE_CLOCK)
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/cluster_flow.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(C)/cluster_flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 # FLOORPLAN
@@ -95,8 +98,8 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/cluster/post_global_plac
 
 # CLOCK TREE
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cluster/htree.tcl flow/cluster/clock_report.tcl \
-    flow/cluster/fastroute.tcl tools/cluster/trunk_routing.tcl constraints/cluster_func.sdc constraints/cluster_flow.sdc \
-    constraints/cluster_budgets.tcl
+    flow/cluster/fastroute.tcl tools/cluster/trunk_routing.tcl $(C)/cluster_func.sdc $(C)/cluster_flow.sdc \
+    $(C)/cluster_budgets.tcl
 	$(ORFS) htree do-4_cts
 
 # GLOBAL ROUTE
@@ -124,8 +127,8 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(CORE_GDS) flow/cluster/pre_fina
 # HAND-OFF VIEWS
 # The core's script writes them, each corner's Liberty in a session of its
 # own and from the SDC without its driving cells.
-$(RESULTS)/mti_cluster.lef: $(RESULTS)/6_final.odb flow/core/abstract.tcl constraints/cluster_func.sdc
-	grep -v set_driving_cell constraints/cluster_func.sdc > $(BUILD)/abstract_func.sdc
+$(RESULTS)/mti_cluster.lef: $(RESULTS)/6_final.odb flow/core/abstract.tcl $(C)/cluster_func.sdc
+	grep -v set_driving_cell $(C)/cluster_func.sdc > $(BUILD)/abstract_func.sdc
 	for corner in slow typical fast; do \
 	  $(ORFS) ABSTRACT_CORNER=$$corner ABSTRACT_SDC=$(abspath $(BUILD)/abstract_func.sdc) \
 	    CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/core/abstract.tcl) || exit 1; \

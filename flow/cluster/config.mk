@@ -1,5 +1,8 @@
 CLUSTER_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export PROJECT_DIR := $(abspath $(CLUSTER_DIR)/../..)
+# The speed grade's constraints, from the project root (constraints/1g0 for
+# the 1.0 GHz grade).
+export MTI_CONSTRAINTS ?= constraints
 export CLUSTER_BUILD ?= $(PROJECT_DIR)/build/cluster
 
 # DESIGN
@@ -29,7 +32,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CORE_LIB_FAST)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(CORE_LIB_TYPICAL)
 
 # CONSTRAINTS
-export SDC_FILE = $(PROJECT_DIR)/constraints/cluster_flow.sdc
+export SDC_FILE = $(PROJECT_DIR)/$(MTI_CONSTRAINTS)/cluster_flow.sdc
 export CLUSTER_SDC = $(SDC_FILE)
 
 # SYNTHESIS
@@ -44,7 +47,7 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(CLUSTER_DIR)/pdn.tcl
 export POST_PDN_TCL = $(CLUSTER_DIR)/bumps.tcl
 export FASTROUTE_TCL = $(CLUSTER_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/constraints/cluster_budgets.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/$(MTI_CONSTRAINTS)/cluster_budgets.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_FLOORPLAN_TCL = $(CLUSTER_DIR)/post_floorplan.tcl
@@ -57,7 +60,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/post_global_place.tcl
 # The stage's SDC has lost the core port budgets, which are read again.
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/constraints/cluster_budgets.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/$(MTI_CONSTRAINTS)/cluster_budgets.tcl
 
 # CLOCK TREE
 # The H-tree replaces the flow's tree step: make place, then make htree, and

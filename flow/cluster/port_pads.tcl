@@ -47,7 +47,7 @@ set latency_rows [read_clock_table $::env(CORE_CLOCK)]
 # HOLD UNCERTAINTY
 # The budgets are the core's SDC's, which carries the hold uncertainty that
 # the outside share is counted with.
-set stream [open $::env(PROJECT_DIR)/constraints/core_func.sdc]
+set stream [open $::env(PROJECT_DIR)/$::env(MTI_CONSTRAINTS)/core_func.sdc]
 set core_sdc [read $stream]
 close $stream
 if {![regexp -line {^set_clock_uncertainty\s+-hold\s+([\d.]+)} $core_sdc -> hold_uncertainty]} {

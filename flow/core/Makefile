@@ -4,6 +4,9 @@ SHELL := bash
 include tools/flow.mk
 
 BUILD ?= build/core
+# The speed grade's constraints: constraints (937.5 MHz) or constraints/1g0.
+export MTI_CONSTRAINTS ?= constraints
+C := $(MTI_CONSTRAINTS)
 RESULTS := $(BUILD)/results/asap7/core/base
 LOGS := $(BUILD)/logs/asap7/core/base
 STAMPS := $(BUILD)/stamps
@@ -54,14 +57,14 @@ $(STAMPS)/synth_odb.sum: $(NETLIST) FORCE
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth_odb.sum
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/core_flow.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(C)/core_flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 # FLOORPLAN
 FLOORPLAN_INPUTS := $(RESULTS)/1_synth.odb $(COMMON_INPUTS) flow/core/macros.tcl \
   flow/core/pins.tcl flow/core/pdn.tcl flow/core/post_floorplan.tcl flow/core/post_pdn.tcl \
-  flow/common/scan_swap.tcl flow/common/sdc_check.tcl constraints/core_func.sdc constraints/core_flow.sdc \
-  constraints/core_common.tcl
+  flow/common/scan_swap.tcl flow/common/sdc_check.tcl $(C)/core_func.sdc $(C)/core_flow.sdc \
+  $(C)/core_common.tcl
 
 $(STAMPS)/floorplan.sum: $(RESULTS)/1_synth.odb FORCE
 	$(call stamp,$@,$(FLOORPLAN_INPUTS))
@@ -80,7 +83,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 # CLOCK TREE
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$@,$(RESULTS)/3_place.odb $(COMMON_INPUTS) flow/core/pre_cts.tcl \
-	  flow/core/post_cts.tcl constraints/core_func.sdc constraints/core_flow.sdc constraints/core_common.tcl)
+	  flow/core/post_cts.tcl $(C)/core_func.sdc $(C)/core_flow.sdc $(C)/core_common.tcl)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-cts
@@ -109,12 +112,12 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.sum
 # LEF, netlist and SPEF from the final database; the Liberty of each corner
 # in a session of its own, from the SDC without its driving cells.
 $(STAMPS)/abstract.sum: $(RESULTS)/6_final.odb FORCE
-	$(call stamp,$@,$(RESULTS)/6_final.odb flow/core/abstract.tcl constraints/core_func.sdc \
-	  constraints/core_common.tcl $(COMMON_INPUTS))
+	$(call stamp,$@,$(RESULTS)/6_final.odb flow/core/abstract.tcl $(C)/core_func.sdc \
+	  $(C)/core_common.tcl $(COMMON_INPUTS))
 
 $(RESULTS)/mti_core.lef: $(STAMPS)/abstract.sum
-	grep -v set_driving_cell constraints/core_common.tcl > $(BUILD)/abstract_common.tcl
-	sed 's|constraints/core_common.tcl|$(BUILD)/abstract_common.tcl|' constraints/core_func.sdc \
+	grep -v set_driving_cell $(C)/core_common.tcl > $(BUILD)/abstract_common.tcl
+	sed 's|$(C)/core_common.tcl|$(BUILD)/abstract_common.tcl|' $(C)/core_func.sdc \
 	  > $(BUILD)/abstract_func.sdc
 	for corner in slow typical fast; do \
 	  $(ORFS) ABSTRACT_CORNER=$$corner ABSTRACT_SDC=$(abspath $(BUILD)/abstract_func.sdc) \

@@ -1,12 +1,15 @@
 # Paths count from the project root, where the flow is started.
 export CORE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+# The speed grade's constraints, from the project root (constraints/1g0 for
+# the 1.0 GHz grade).
+export MTI_CONSTRAINTS ?= constraints
 
 # DESIGN
 export DESIGN_NAME = mti_core
 export DESIGN_NICKNAME = core
 export PLATFORM = asap7
 export VERILOG_FILES = $(CORE_ROOT)/rtl/core/mti_core.sv
-export SDC_FILE = $(CORE_ROOT)/constraints/core_flow.sdc
+export SDC_FILE = $(CORE_ROOT)/$(MTI_CONSTRAINTS)/core_flow.sdc
 export CORE_SDC = $(SDC_FILE)
 
 # LIBRARIES
