@@ -65,7 +65,11 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/$(MTI_CONSTRAINTS)/cluster_budgets.
 # CLOCK TREE
 # The H-tree replaces the flow's tree step: make place, then make htree, and
 # the later stages start from the database it writes.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired on the router's estimate after global routing, the last
+# stage that repairs; on the worst hold endpoints of registers that estimate
+# was up to 17.1 ps better than sign-off's extraction of the routed cluster
+# (run 30), so the margin is 18 ps.
+export HOLD_SLACK_MARGIN = 18
 
 # PORT BUDGET PADS
 # After routing, a core output whose outside share of hold lies under the

@@ -61,7 +61,11 @@ export POST_CTS_TCL = $(CORE_ROOT)/flow/core/post_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 \
   -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12_ASAP7_75t_SL
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired on the router's estimate after global routing, the last
+# stage that repairs; on the worst hold endpoints that estimate was up to
+# 12.9 ps better than sign-off's extraction of the routed core (run 30), so
+# the margin is 15 ps.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 

@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+# usage: HOLD_TIMER="COMMAND" scripts/hold_compare.sh LEVEL BUILD SIGNOFF_REPORT_DIR CONSTRAINTS OUT_DIR
+# from the project root, where COMMAND runs an OpenROAD Tcl script with one
+# thread and exits; LEVEL is core or cluster, BUILD the grade's build folder
+# (build or build/1g0), SIGNOFF_REPORT_DIR sign-off's folder of that level
+# (build/signoff/core and so on) and CONSTRAINTS the grade's constraints.
+#
+# The flow repairs hold at the fast corner on its own parasitics: the router's
+# estimate after global routing, the last stage that repairs, and its own
+# extraction of the final layout. Sign-off extracts again. This times the
+# level's worst hold endpoints of sign-off's extraction (200 of each path
+# group) in all three
+# views, each in a session of its own with the fast corner alone, and gives
+# how much better the flow saw each than sign-off does.
+set -euo pipefail
+
+if (( $# != 5 )); then
+  sed -n '2,6p' "$0" >&2
+  exit 1
+fi
+level=$1 build=$2 signoff_dir=$3 constraints=$4 out=$5
+if [[ -z ${HOLD_TIMER:-} ]]; then
+  echo "hold_compare: HOLD_TIMER is not set" >&2
+  exit 1
+fi
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+results=$build/$level/results/asap7/$level/base
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+libs=()
+for vt in RVT LVT SLVT; do
+  libs+=("$lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz" "$lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz"
+         "$lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz" "$lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib"
+         "$lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz")
+done
+libs+=("$lib_dir/fakeram_256x64.lib")
+if [[ $level == cluster ]]; then
+  libs+=("$build/cluster/core_views/mti_core_fast.lib")
+fi
+for file in "${libs[@]}" "$results/6_final.odb" "$results/5_1_grt.odb" "$results/6_final.spef" \
+            "$signoff_dir/parasitics/FF.spef" "$constraints/${level}_func.sdc"; do
+  if [[ ! -s $file ]]; then
+    echo "hold_compare: $file is missing or empty" >&2
+    exit 1
+  fi
+done
+
+rm -rf "$out"
+mkdir -p "$out"
+session() {
+  local name=$1 db=$2 spef=$3 endpoints=$4
+  HOLD_DB=$db HOLD_SPEF=$spef HOLD_SDC=$constraints/${level}_func.sdc HOLD_LIBS="${libs[*]}" \
+    HOLD_OUT=$out/$name.tsv HOLD_ENDPOINTS=$endpoints \
+    $HOLD_TIMER scripts/hold_compare.tcl > "$out/$name.log" 2>&1 \
+    || { echo "hold_compare: the $name session failed (see $out/$name.log)" >&2; return 1; }
+  grep -q "^hold compare: written" "$out/$name.log" \
+    || { echo "hold_compare: the $name session wrote no table (see $out/$name.log)" >&2; return 1; }
+}
+
+session signoff "$results/6_final.odb" "$signoff_dir/parasitics/FF.spef" ""
+session flow_final "$results/6_final.odb" "$results/6_final.spef" "$out/signoff.tsv" &
+final_pid=$!
+session flow_grt "$results/5_1_grt.odb" global_route "$out/signoff.tsv" &
+grt_pid=$!
+wait $final_pid
+wait $grt_pid
+
+# endpoint, slack at sign-off, in the flow's final extraction and in the
+# router's estimate, and the two differences
+paste "$out/signoff.tsv" <(cut -f2 "$out/flow_final.tsv") <(cut -f2 "$out/flow_grt.tsv") | awk -F'\t' '
+  BEGIN { OFS = "\t"; print "endpoint", "signoff_ps", "flow_final_ps", "flow_grt_ps", "final_less_signoff_ps", "grt_less_signoff_ps" }
+  $3 !~ /^-?[0-9.]+$/ || $4 !~ /^-?[0-9.]+$/ { print "hold_compare: endpoint " $1 " not timed in every view" > "/dev/stderr"; bad = 1; next }
+  { print $1, $2, $3, $4, sprintf("%.2f", $3 - $2), sprintf("%.2f", $4 - $2) }
+  END { exit bad }' > "$out/compare.tsv"
+
+# Registers and clock gates, whose hold the flow repairs, apart from ports.
+for kind in pins ports; do
+  awk -F'\t' -v kind=$kind 'NR > 1 && (kind == "pins") == ($1 ~ /\//) {
+      if (n == 0 || $2 < worst) { worst = $2; at = $1 }
+      if (n == 0 || $5 > final_gap) { final_gap = $5; final_at = $1 }
+      if (n == 0 || $6 > grt_gap) { grt_gap = $6; grt_at = $1 }
+      final_sum += $5; grt_sum += $6; n++ }
+    END {
+      what = kind == "pins" ? "register and clock gate pins" : "output ports"
+      if (n == 0) { if (kind == "pins") { print "hold_compare: no pin compared" > "/dev/stderr"; exit 1 } else exit 0 }
+      printf "%s compared: %d\n", what, n
+      printf "  worst hold slack at sign-off: %.2f ps at %s\n", worst, at
+      printf "  flow final extraction less sign-off: mean %+.2f ps, largest %+.2f ps at %s\n", final_sum / n, final_gap, final_at
+      printf "  router estimate after global routing less sign-off: mean %+.2f ps, largest %+.2f ps at %s\n", grt_sum / n, grt_gap, grt_at
+    }' "$out/compare.tsv"
+done | tee "$out/summary.txt"
