@@ -18,6 +18,7 @@ SRAM_LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "plat
                             "fakeram_256x64.lib")
 CORES = 8
 BANKS = 8
+LANES = 4
 PERIOD_NS = 1.0667
 TIME_LIMIT_S = 600
 
@@ -51,12 +52,23 @@ def clock_energy_pj():
 def read_log(log_path):
     cores = {}
     banks = {}
+    lanes = {}
     passed = False
     with open(log_path, errors="replace") as handle:
         for line in handle:
             line = line.rstrip("\n")
             if line.strip() == "BENCH PASS":
                 passed = True
+            lane = re.search(r"LANE ACTIVITY lane \S*\.u_core(\d)\.g_lane\[(\d)\]\.u_lane\.u_lane_activity steps (\d+)$",
+                             line)
+            if lane:
+                key = (int(lane.group(1)), int(lane.group(2)))
+                if key in lanes:
+                    raise RunError(f"core {key[0]} lane {key[1]} printed twice")
+                lanes[key] = int(lane.group(3))
+                continue
+            if "LANE ACTIVITY" in line:
+                raise RunError(f"unparsed line: {line}")
             at = line.find("BANK ACTIVITY")
             if at < 0:
                 continue
@@ -83,7 +95,9 @@ def read_log(log_path):
         raise RunError(f"counters of cores {sorted(cores)}, not 0 to {CORES - 1}")
     if sorted(banks) != [(c, b) for c in range(CORES) for b in range(BANKS)]:
         raise RunError(f"{len(banks)} bank counters, not {CORES * BANKS}")
-    return cores, banks
+    if sorted(lanes) != [(c, l) for c in range(CORES) for l in range(LANES)]:
+        raise RunError(f"{len(lanes)} lane counters, not {CORES * LANES}")
+    return cores, banks, lanes
 
 
 def main():
@@ -109,7 +123,7 @@ def main():
                                     stderr=subprocess.STDOUT, timeout=TIME_LIMIT_S)
         if result.returncode:
             raise RunError(f"the simulator exited {result.returncode}: see {log_path}")
-        cores, banks = read_log(log_path)
+        cores, banks, lanes = read_log(log_path)
         rise_pj, fall_pj = clock_energy_pj()
     except (RunError, cluster_sources.PatchError, OSError, subprocess.TimeoutExpired) as error:
         print(f"BANK ACTIVITY FAIL: {error}")
@@ -143,10 +157,12 @@ def main():
 
     lines = [f"bank activity on the workload, SRAM clock energy {rise_pj} + {fall_pj} pJ a cycle "
              f"(the SRAM model's Liberty), period {PERIOD_NS} ns",
-             "core  cycles  accesses  bank-cycles  edges  SRAM clock mW  free-running mW"]
+             "core  cycles  accesses  bank-cycles  edges  SRAM clock mW  free-running mW  lane steps  lane-cycles"]
     for core in range(CORES):
         cycles, accesses, edges, clock_mw, free_mw = totals[core]
-        lines.append(f"{core}     {cycles}  {accesses}  {BANKS * cycles}  {edges}  {clock_mw:.2f}  {free_mw:.2f}")
+        steps = sum(lanes[(core, lane)] for lane in range(LANES))
+        lines.append(f"{core}     {cycles}  {accesses}  {BANKS * cycles}  {edges}  {clock_mw:.2f}  {free_mw:.2f}  "
+                     f"{steps}  {LANES * cycles}")
     with open(os.path.join(out, "summary.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

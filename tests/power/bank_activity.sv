@@ -1,4 +1,5 @@
-// Clock edge and access counters bound into the cores and their SRAM models.
+// Clock edge and access counters bound into the cores, their SRAM models and
+// their lanes.
 
 `timescale 1ns / 1ps
 
@@ -53,6 +54,28 @@ module bank_activity_sram_probe (
              last_idle_ps);
 
 endmodule
+
+module bank_activity_lane_probe (
+  input logic clk,
+  input logic step_valid
+);
+
+  longint unsigned steps = 0;
+
+  // A busy cycle is one whose edge takes a step into the lane.
+  always @(posedge clk)
+    if (step_valid === 1'b1)
+      steps <= steps + 1;
+
+  final
+    $display("LANE ACTIVITY lane %m steps %0d", steps);
+
+endmodule
+
+bind core_lane bank_activity_lane_probe u_lane_activity (
+  .clk        (clk),
+  .step_valid (step_valid)
+);
 
 bind mti_core bank_activity_core_probe u_bank_activity (
   .clk     (clk),
