@@ -111,59 +111,71 @@ set dbu [$block getDbUnitsPerMicron]
 set margin $::env(PORT_PAD_MARGIN)
 set pad_cell $::env(PORT_PAD_CELL)
 set report [list "Core port budget pads at the slow corner, extracted parasitics, ps" ""]
-lappend report [format "margin %.1f ps, pad %s" $margin $pad_cell] ""
-lappend report [format "%-28s %8s %8s %5s" pin before padded pads]
+lappend report [format "margin %.1f ps, pad %s" $margin $pad_cell]
 set pads {}
-set touched {}
-set refused {}
-set timed 0
-for {set k 0} {$k < 8} {incr k} {
-  set core u_core$k
-  set mean [mean_arrival $core]
-  foreach pin [get_pins $core/*] {
-    if {[get_property $pin direction] ne "output"} continue
-    set share [hold_share $pin $mean]
-    if {$share eq ""} continue
-    incr timed
-    set before $share
-    set count 0
-    while {$share < $margin && $count < 4} {
-      set net [get_nets -of_objects $pin]
-      set loads [lmap load [get_pins -of_objects $net] {
-        expr {[get_property $load direction] eq "input" ? $load : [continue]}
-      }]
-      set slack [setup_slack $pin]
-      if {![llength $loads] || $slack eq "" || $slack < 200} {
-        lappend refused [get_full_name $pin]
-        break
-      }
-      set x 0.0
-      set y 0.0
-      foreach load $loads {
-        lassign [[sta::sta_to_db_pin $load] getAvgXY] -> load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-      }
-      set x [expr {$x / [llength $loads] / $dbu}]
-      set y [expr {$y / [llength $loads] / $dbu}]
-      lappend touched [get_full_name $net]
-      set pad [insert_buffer -buffer_cell $pad_cell -load_pins $loads -location [list $x $y] \
-        -buffer_name budget_pad -net_name budget_pad_net]
-      set pad_name [get_full_name $pad]
-      lappend pads $pad_name
-      lappend touched [get_full_name [get_nets -of_objects [get_pins $pad_name/Y]]]
-      incr count
+set all_touched {}
+
+# One round: pads on every output under the margin, then only the pads are
+# placed and only the touched nets routed again. The router may also move
+# a neighbour's wires, so a round follows while an output stays under the
+# margin, three at most.
+proc pad_round {round} {
+  global block dbu margin pad_cell report pads all_touched
+  set touched {}
+  set refused {}
+  set timed 0
+  set added 0
+  lappend report "" [format "round %d" $round] [format "%-28s %8s %8s %5s" pin before padded pads]
+  for {set k 0} {$k < 8} {incr k} {
+    set core u_core$k
+    set mean [mean_arrival $core]
+    foreach pin [get_pins $core/*] {
+      if {[get_property $pin direction] ne "output"} continue
       set share [hold_share $pin $mean]
-    }
-    if {$count} {
-      lappend report [format "%-28s %8.1f %8.1f %5d" [get_full_name $pin] $before $share $count]
+      if {$share eq ""} continue
+      incr timed
+      set before $share
+      set count 0
+      while {$share < $margin && $count < 4} {
+        set net [get_nets -of_objects $pin]
+        set loads [lmap load [get_pins -of_objects $net] {
+          expr {[get_property $load direction] eq "input" ? $load : [continue]}
+        }]
+        set slack [setup_slack $pin]
+        if {![llength $loads] || $slack eq "" || $slack < 200} {
+          lappend refused [get_full_name $pin]
+          break
+        }
+        set x 0.0
+        set y 0.0
+        foreach load $loads {
+          lassign [[sta::sta_to_db_pin $load] getAvgXY] -> load_x load_y
+          set x [expr {$x + $load_x}]
+          set y [expr {$y + $load_y}]
+        }
+        set x [expr {$x / [llength $loads] / $dbu}]
+        set y [expr {$y / [llength $loads] / $dbu}]
+        lappend touched [get_full_name $net]
+        set pad [insert_buffer -buffer_cell $pad_cell -load_pins $loads -location [list $x $y] \
+          -buffer_name budget_pad -net_name budget_pad_net]
+        set pad_name [get_full_name $pad]
+        lappend pads $pad_name
+        lappend touched [get_full_name [get_nets -of_objects [get_pins $pad_name/Y]]]
+        incr count
+        incr added
+        set share [hold_share $pin $mean]
+      }
+      if {$count} {
+        lappend report [format "%-28s %8.1f %8.1f %5d" [get_full_name $pin] $before $share $count]
+      }
     }
   }
-}
-if {!$timed} { error "port pads: no timed core output" }
-if {[llength $refused]} { error "port pads: [llength $refused] outputs under the margin keep too little setup: $refused" }
+  if {!$timed} { error "port pads: no timed core output" }
+  if {[llength $refused]} { error "port pads: [llength $refused] outputs under the margin keep too little setup: $refused" }
+  set ::timed $timed
+  if {!$added} { return 0 }
+  set all_touched [concat $all_touched $touched]
 
-if {[llength $pads]} {
   # LEGALIZE
   # Only the pads move: every other cell is locked while they are placed, and
   # the fill is taken out and put back around them.
@@ -188,7 +200,7 @@ if {[llength $pads]} {
 
   # ROUTE
   # The touched nets lose their wires and are routed again; every other wire,
-  # the trunk's among them, stays as it is.
+  # the trunk's among them, stays where the router leaves it.
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
   foreach name [lsort -unique $touched] {
@@ -206,10 +218,17 @@ if {[llength $pads]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_5_port_pads.spef
   read_spef $::env(RESULTS_DIR)/5_5_port_pads.spef
+  return $added
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  if {![pad_round $round]} break
+  lassign [smallest_share] lowest lowest_pin
+  if {$lowest >= $margin} break
 }
 
 lassign [smallest_share] lowest lowest_pin
-lappend report "" [format "%d core outputs timed, %d pads, on %d nets" $timed [llength $pads] [llength [lsort -unique $touched]]]
+lappend report "" [format "%d core outputs timed, %d pads, on %d nets" $timed [llength $pads] [llength [lsort -unique $all_touched]]]
 lappend report [format "smallest share after routing: %.1f ps at %s" $lowest $lowest_pin]
 lappend report [format "setup WNS %.1f ps, hold WNS %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
