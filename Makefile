@@ -161,12 +161,12 @@ check: ci
 
 # SIGN-OFF
 OWN_CHECKS := xcheck queue-latency bank-activity bank-activity-fault floorplan-check-final floorplan-check-cluster scan-shift scan-shift-cluster \
-  flat-timing flat-budget-fault targets views-check views-check-fault
+  flat-timing flat-budget-fault targets views-check views-check-fault hold-compare hold-compare-fault
 # A speed grade's own checks are those of its layouts and views, and the
 # H-tree's report; the RTL's checks are the same for every grade.
 ifneq ($(GRADE),)
 OWN_CHECKS := floorplan-check-final floorplan-check-cluster scan-shift scan-shift-cluster \
-  flat-timing flat-budget-fault targets views-check views-check-fault htree-report
+  flat-timing flat-budget-fault targets views-check views-check-fault htree-report hold-compare hold-compare-fault
 endif
 
 # A release run adds SIGNOFF_FLAGS=--record, so that its figures go to

@@ -12,7 +12,27 @@
 # group) in all three
 # views, each in a session of its own with the fast corner alone, and gives
 # how much better the flow saw each than sign-off does.
+#
+#        scripts/hold_compare.sh --judge OUT_DIR MARGIN_PS
+# judges a finished comparison: it fails unless the router's estimate was
+# better than sign-off by no more than the flow's hold margin at every
+# register and clock gate pin compared.
 set -euo pipefail
+
+if [[ ${1:-} == --judge ]]; then
+  if (( $# != 3 )) || [[ ! -s $2/compare.tsv ]]; then
+    echo "hold_compare: --judge needs a finished comparison and a margin" >&2
+    exit 1
+  fi
+  awk -F'\t' -v margin="$3" 'NR > 1 && $1 ~ /\// {
+      n++; if ($6 > margin) { over++; if ($6 > worst) { worst = $6; at = $1 } } }
+    END {
+      if (n == 0) { print "HOLD MARGIN FAIL: no register pin in the comparison"; exit 1 }
+      if (over) { printf "HOLD MARGIN FAIL: at %d of %d pins the router'"'"'s estimate was better than sign-off by more than the %s ps margin, most by %.2f ps at %s\n", over, n, margin, worst, at; exit 1 }
+      printf "HOLD MARGIN PASS: at all %d pins the router'"'"'s estimate was within the %s ps margin of sign-off\n", n, margin }' \
+    "$2/compare.tsv"
+  exit
+fi
 
 if (( $# != 5 )); then
   sed -n '2,6p' "$0" >&2

@@ -38,3 +38,25 @@ flat-budget-fault:
 	grep -q 'port_pins_over [1-9]' $(FAULT_OUT)/flat.log
 	grep 'port_pins_over' $(FAULT_OUT)/flat.log
 	@echo "flat-budget-fault: flat timing failed on pins outside the raised budget, as it must"
+
+# HOLD: THE FLOW AGAINST SIGN-OFF
+# Each level's worst hold endpoints of sign-off's extraction, timed again in
+# the flow's own final extraction and in the router's estimate after global
+# routing, where the flow last repairs hold; the flow's hold margin must
+# cover the gap at every register pin. The fault case judges the same tables
+# against a margin of 1 ps, which must fail.
+HOLD_OUT ?= $(B)/hold
+hold_margin = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/$(1)/config.mk)
+.PHONY: hold-compare hold-compare-fault
+hold-compare:
+	for level in core cluster; do \
+	  HOLD_TIMER="$(FLAT_TIMER)" scripts/hold_compare.sh $$level $(B) build/signoff/$${level}$(GRADE_SUFFIX) \
+	    $(MTI_CONSTRAINTS) $(HOLD_OUT)/$$level || exit 1; \
+	done
+	scripts/hold_compare.sh --judge $(HOLD_OUT)/core $(call hold_margin,core)
+	scripts/hold_compare.sh --judge $(HOLD_OUT)/cluster $(call hold_margin,cluster)
+
+hold-compare-fault:
+	if scripts/hold_compare.sh --judge $(HOLD_OUT)/core 1; then \
+	  echo "hold-compare-fault: a 1 ps margin passed"; exit 1; fi
+	@echo "hold-compare-fault: the judgement failed on a 1 ps margin, as it must"
