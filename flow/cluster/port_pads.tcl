@@ -125,6 +125,10 @@ proc pad_round {round} {
   set refused {}
   set timed 0
   set added 0
+  # an earlier round's pad may take another in front of it
+  foreach name $pads {
+    unset_dont_touch [get_cells $name]
+  }
   lappend report "" [format "round %d" $round] [format "%-28s %8s %8s %5s" pin before padded pads]
   for {set k 0} {$k < 8} {incr k} {
     set core u_core$k
