@@ -265,3 +265,72 @@ Release 1.2 review
      - ``make bank-activity`` (idle edges only before reset ends);
        ``make lanes``: a reset of ``rst_n`` alone between phases, then every
        written word read back (its fault case writes a bank in reset)
+
+Release 1.3 review
+------------------
+
+Findings of the release 1.2 review and of the 1.0 GHz grade's build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Sign-off's workload accesses 4,184 of a core's 60,952 bank-cycles
+       and never bank 7, so its power says nothing of the picker's full
+       rate.
+     - medium
+     - The specification gives the core's and the tile's power over the
+       workload's steady window, where every core issues a step a cycle to
+       its four lanes with two bank reads, measured by sign-off's power at
+       both grades, and adds a bank write a cycle by the SRAM model's
+       per-access energy (*Speed grades*, power at the picker's full rate).
+     - ``make peak-window`` and ``make peak-power`` at both grades;
+       ``make peak-window-fault``
+   * - G2
+     - The spine's placed cells are about twice its synthesized ones
+       (15,493 to 30,167), and nothing said what the flow added.
+     - low
+     - ``scripts/cell_breakdown.py`` sorts every added cell by kind, and
+       repair buffers by the driver of the net they serve; the
+       specification's cell table gives the kinds at both grades.
+     - the release record's cell table, from the release run's layouts
+   * - G3
+     - The core held +6.3 ps of hold at FF in sign-off while the flow
+       repairs to 10 ps: the router's estimate after global routing, where
+       repair last runs, was up to 12.9 ps (core) and 17.1 ps (cluster)
+       better than sign-off's extraction on the worst endpoints.
+     - medium
+     - Hold margins of 15 ps in the core and 18 ps in the cluster, at
+       both grades.
+     - ``make hold-compare`` (the gap at every compared register pin within
+       the margin) and ``make hold-compare-fault``
+   * - G4
+     - After the port budget pads are routed, the router also moves a
+       neighbour's wires: one output fell to 2.2 ps of its hold share at
+       SS and -1.0 ps at FF in flat timing.
+     - medium
+     - The pad stage pads again while an output stays under its margin,
+       three rounds at most.
+     - flat timing's port budget check at SS and FF; the pad stage's report
+   * - G5
+     - Sign-off's power runs the clock at the SDC's period, and the
+       testbench's default is 1.0667 ns, so the 1.0 GHz grade's power run
+       would not match its SDC.
+     - low
+     - The 1.0 GHz configurations run the workload with ``+period_ns=1.0``.
+     - sign-off's power check of ``core_1g0`` and ``cluster_1g0``
+   * - G6
+     - At 1.000 ns, release 1.2's layouts missed setup by 30.2 ps in the
+       core (the lanes' P5 accumulate) and 10.6 ps in the spine, and the
+       cores' minimum period was 1.0379 ns.
+     - high
+     - Both levels synthesized for 1.000 ns in the grade's own build; no
+       RTL or flow setting changed for it.
+     - sign-off's timing of ``core_1g0`` and ``cluster_1g0``; flat timing
+       with the grade's constraints

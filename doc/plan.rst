@@ -868,3 +868,101 @@ quarter of what the bank gates remove.
 The largest group, the lanes' pipeline registers, holds the core's worst
 setup paths (the accumulate in P5), where an enable would cost the margin.
 
+
+Speed grades
+------------
+
+The tile's clock is the weight-streaming link's lane rate divided by 16.
+The design is built in two speed grades from the same RTL, outlines,
+floorplan and H-tree:
+
+=========  ===========  ============  ============  ====================  ==============================
+grade      link lane    ``clk``       fabric        build                 sign-off configurations
+=========  ===========  ============  ============  ====================  ==============================
+937.5 MHz  15 Gb/s      1.0667 ns     30 Gb/s       ``make``, ``build/``  ``core``, ``cluster``
+1.0 GHz    16 Gb/s      1.000 ns      32 Gb/s       ``make GRADE=1g0``,   ``core_1g0``, ``cluster_1g0``
+                                                    ``build/1g0``
+=========  ===========  ============  ============  ====================  ==============================
+
+Each fabric channel carries one 32-bit word a cycle, so its rate follows
+the clock: 32 Gb/s a channel at 1.0 GHz.
+The 937.5 MHz grade is the released design and the default build.
+The 1.0 GHz grade is a second build of it: synthesis, layout and sign-off
+at a 1.000 ns ``clk`` in the functional mode.
+Its constraints (``constraints/1g0``) and sign-off configurations are
+written from the 937.5 MHz ones by ``scripts/grade_constraints.py``, which
+changes only the clock period, the bounds of one period and the core's
+data-input budget; ``make grade-constraints`` checks that they match.
+Both configurations include the same locked limits, whose period of
+1.0667 ns is a longest period.
+
+Targets
+~~~~~~~
+
+Every target holds at both grades, with only the clock's period changed:
+
+================================  =========================================
+target                            both grades
+================================  =========================================
+``clk`` in ``func``               1.0667 ns or 1.000 ns; SS 0.63 V 100 C,
+                                  5% OCV, hold also at FF
+uncertainty                       32 ps setup, 8 ps hold
+``pclk``, scan shift              100 MHz, asynchronous; 100 MHz
+port delays                       fabric 430 ps, APB 5.0 ns
+latencies                         west to east at most 5 cycles, west to a
+                                  core's queue at most 4
+throughput                        1000 per mille
+outlines, utilization             frozen outlines, 54% in the core
+layers                            core M1-M5, cluster M1-M7, M8/M9 power
+SLVT                              at most 28% at each level
+static IR drop                    2.5% a rail (0.7% core, 1.8% cluster)
+clock                             insertion at most 595 ps, skew at most
+                                  100 ps, taps within 20 ps
+hold buffers and pads             under 8% of cell area at each level
+core port budgets                 held in all eight placements, confirmed by
+                                  flat timing across both levels
+power on sign-off's workload      core at most 44 mW, tile at most 360 mW
+================================  =========================================
+
+Sign-off's workload runs at each grade's period (its ``+period_ns``), so a
+grade's power is at its own clock.
+
+Core port budgets at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.000 ns, 968 ps remain after the 32 ps setup uncertainty, 66.7 ps less
+than at 937.5 MHz.
+The data inputs give 40 ps of it and every other port keeps its 700 ps
+outside:
+
+* Data inputs (queue writes, descriptors, cascade words, reset) keep 478 ps
+  inside and give the outside 490 ps.
+  The core's worst port path at 937.5 MHz is one of them (a queue write's
+  ``qin0_queue`` to a queue entry's clock gate, 470.7 ps inside), and the
+  1.2 layouts timed at 1.000 ns placed every spine-to-core data input at
+  476 ps or less outside (the run record *Release 1.2 at 1.000 ns*).
+* Credit inputs and outputs keep 700 ps outside and 268 ps inside: an
+  output leaves a register at the core's edge, and a credit enters its
+  counter directly, which need about 150 ps.
+* A cascade link is a core output (268 ps inside the sender), 20 ps of tap
+  spread, about 5 ps across the channel and a data input (478 ps inside the
+  receiver): 771 ps, which fits the 968 ps.
+* Hold budgets are those of 937.5 MHz (-20 ps at inputs, 0 at outputs),
+  and scan keeps 700 ps outside in the functional mode and the shift
+  budgets in the shift mode.
+
+==================  =========================================  ======  =========  ==========
+link                core ports                                 side    delay max  delay min
+==================  =========================================  ======  =========  ==========
+spine to core       ``rst_n``, ``qin*``, ``desc_valid``,       input   490 ps     -20 ps
+                    ``desc_slot``, ``desc_data``
+credits             ``res_credit``, ``cout_credit``            input   700 ps     -20 ps
+cascade in          ``cin_valid``, ``cin_data``                input   490 ps     -20 ps
+outputs             ``qcredit``, ``desc_done``, ``res_*``,     output  700 ps     0 ps
+                    ``stat_*``, ``cout_*``, ``cin_credit``
+scan, functional    ``scan_in``, ``scan_out``                  both    700 ps     -20 ps, 0
+scan, shift         ``scan_in``, ``scan_out``                  both    5000 ps    -20 ps, 0
+==================  =========================================  ======  =========  ==========
+
+The cluster's flow times the core ports at these budgets, with the core
+keeping 268 ps inside an output, as at 937.5 MHz with 334.7 ps.
