@@ -602,7 +602,34 @@ def read_netlist(path, design):
     return ports
 
 
-def check_level(report, level, views, def_path, signoff_gds, table, gds_cache):
+def check_timing_views(report, level, views, design, clk_period_ps):
+    """The resolved SDC of each mode at the grade's clk period, and a SPEF
+    of the design for each corner."""
+    periods = {"func": clk_period_ps, "shift": 10000.0}
+    for mode, expected in periods.items():
+        path = os.path.join(views, f"{design}_{mode}.sdc")
+        if not os.path.isfile(path):
+            report.check(False, level, f"SDC {mode}", f"no {path}")
+            continue
+        with open(path) as handle:
+            found = re.findall(r"^create_clock -name clk -period ([\d.]+)", handle.read(), re.M)
+        ok = len(found) == 1 and abs(float(found[0]) - expected) < 0.05
+        report.check(ok, level, f"SDC {mode} period", f"clk {found[0] if found else 'not created'} ps"
+                     f" (expected {expected:g} ps)")
+    for corner in KIT_CORNER:
+        path = os.path.join(views, f"{design}_{corner}.spef")
+        name = None
+        if os.path.isfile(path):
+            with open(path) as handle:
+                for _ in range(10):
+                    match = re.match(r'\*DESIGN "([^"]+)"', handle.readline())
+                    if match:
+                        name = match.group(1)
+                        break
+        report.check(name == design, level, f"SPEF {corner}", f"design {name or 'not found'} in {os.path.basename(path)}")
+
+
+def check_level(report, level, views, def_path, signoff_gds, table, gds_cache, clk_period_ps):
     settings = LEVELS[level]
     design = settings["design"]
     files = {"lef": f"{design}.lef", "gds": f"{design}.gds", "netlist": f"{design}.v"}
@@ -634,6 +661,7 @@ def check_level(report, level, views, def_path, signoff_gds, table, gds_cache):
         check_liberty(report, level, lef, liberties)
         check_pairs(report, level, settings, lef)
         check_signoff_gds(report, level, paths["gds"], signoff_gds)
+        check_timing_views(report, level, views, design, clk_period_ps)
     except (ValueError, OSError, KeyError, RuntimeError) as error:
         report.check(False, level, "checks finished", f"stopped: {error!r}")
         return
@@ -659,6 +687,8 @@ def main():
                         help="the level's sign-off GDS, which the view must equal on the kit's layers")
     parser.add_argument("--level", dest="levels", action="append", choices=sorted(LEVELS),
                         help="check this level only (default: every level)")
+    parser.add_argument("--clk-period-ps", type=float, default=1066.7,
+                        help="the speed grade's clk period, which the functional SDC views must set")
     arguments = parser.parse_args()
     defs = dict(entry.split("=", 1) for entry in arguments.defs)
     signoff_gds = dict(entry.split("=", 1) for entry in arguments.signoff_gds)
@@ -673,7 +703,8 @@ def main():
         if level not in defs or level not in signoff_gds:
             report.check(False, level, "layout", "no DEF or sign-off GDS given (--def LEVEL=PATH, --gds LEVEL=PATH)")
             continue
-        check_level(report, level, arguments.views, defs[level], signoff_gds[level], table, gds_cache)
+        check_level(report, level, arguments.views, defs[level], signoff_gds[level], table, gds_cache,
+                    arguments.clk_period_ps)
     print(f"views: {report.passed} passed, {report.failed} failed")
     sys.exit(1 if report.failed else 0)
 

@@ -12,15 +12,18 @@ VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_LAYOUTS = --def core=$(VIEWS_CORE_RESULTS)/6_final.def --gds core=$(VIEWS_CORE_RESULTS)/6_final.gds \
   --def cluster=$(VIEWS_CLUSTER_RESULTS)/6_final.def --gds cluster=$(VIEWS_CLUSTER_RESULTS)/6_final.gds
 
+# The grade's clk period, which the functional SDC views must carry.
+VIEWS_PERIOD_PS := $(if $(GRADE),1000,1066.7)
+
 views-check:
-	$(VIEWS_PYTHON) scripts/check_views.py $(VIEWS) $(VIEWS_LAYOUTS)
+	$(VIEWS_PYTHON) scripts/check_views.py $(VIEWS) $(VIEWS_LAYOUTS) --clk-period-ps $(VIEWS_PERIOD_PS)
 
 # Damaged copies of each level's views must fail, on every line that
 # tests/views/LEVEL_fault.expected names. The core gets a stale LEF, a slow
 # Liberty view that lost a pin, a typical one with the cells' area as the
-# abstract wrote it, and a GDS with a layer outside the kit and a wire
-# beyond the outline. The cluster gets a LEF whose fout0_data[3] is one
-# pitch off its west partner.
+# abstract wrote it, a GDS with a layer outside the kit and a wire beyond
+# the outline, and a functional SDC at a 1.2 ns clock. The cluster gets a
+# LEF whose fout0_data[3] is one pitch off its west partner.
 VIEWS_FAULT ?= $(B)/views_fault
 
 views-check-fault:
@@ -30,7 +33,8 @@ views-check-fault:
 	  for file in $(abspath $(VIEWS))/mti_*; do ln -s $$file $(VIEWS_FAULT)/$$level/; done; \
 	done
 	rm $(VIEWS_FAULT)/core/mti_core.lef $(VIEWS_FAULT)/core/mti_core_slow.lib $(VIEWS_FAULT)/core/mti_core_typical.lib \
-	  $(VIEWS_FAULT)/core/mti_core.gds $(VIEWS_FAULT)/cluster/mti_cluster.lef
+	  $(VIEWS_FAULT)/core/mti_core.gds $(VIEWS_FAULT)/cluster/mti_cluster.lef $(VIEWS_FAULT)/core/mti_core_func.sdc
+	sed 's/^\(create_clock -name clk -period \)[0-9.]*/\11200.0000/' $(VIEWS)/mti_core_func.sdc > $(VIEWS_FAULT)/core/mti_core_func.sdc
 	sed -f tests/views/core_lef.sed $(VIEWS)/mti_core.lef > $(VIEWS_FAULT)/core/mti_core.lef
 	sed -f tests/views/core_slow_lib.sed $(VIEWS)/mti_core_slow.lib > $(VIEWS_FAULT)/core/mti_core_slow.lib
 	cp $(VIEWS_CORE_RESULTS)/mti_core_typical.lib $(VIEWS_FAULT)/core/
@@ -38,6 +42,7 @@ views-check-fault:
 	sed -f tests/views/cluster_lef.sed $(VIEWS)/mti_cluster.lef > $(VIEWS_FAULT)/cluster/mti_cluster.lef
 	for level in core cluster; do \
 	  if $(VIEWS_PYTHON) scripts/check_views.py $(VIEWS_FAULT)/$$level --level $$level $(VIEWS_LAYOUTS) \
+	      --clk-period-ps $(VIEWS_PERIOD_PS) \
 	      > $(VIEWS_FAULT)/$$level/check.txt; then \
 	    echo "views-check-fault: the damaged $$level views passed"; exit 1; \
 	  fi; \
