@@ -309,7 +309,8 @@ Findings of the release 1.2 review and of the 1.0 GHz grade's build.
      - Hold margins of 15 ps in the core and 18 ps in the cluster, at
        both grades.
      - ``make hold-compare`` (the gap at every compared register pin within
-       the margin) and ``make hold-compare-fault``
+       the margin) and ``make hold-compare-fault``; it passes at 937.5 MHz
+       and at the 1.0 GHz core, and fails at the 1.0 GHz cluster (G7)
    * - G4
      - After the port budget pads are routed, the router also moves a
        neighbour's wires: one output fell to 2.2 ps of its hold share at
@@ -334,3 +335,14 @@ Findings of the release 1.2 review and of the 1.0 GHz grade's build.
        RTL or flow setting changed for it.
      - sign-off's timing of ``core_1g0`` and ``cluster_1g0``; flat timing
        with the grade's constraints
+   * - G7
+     - At the 1.0 GHz cluster the router's estimate after global routing
+       was up to 33.2 ps better than sign-off at 20 registers of the APB
+       slave, whose inputs come from the west edge's ``apb_*`` ports, over
+       the 18 ps hold margin.
+     - low
+     - Open. Sign-off holds 48 to 106 ps of hold slack on each of them, and
+       on every ``clk`` register of both levels the gap stays within the
+       margin; a hold repair on the routed design's own extraction would
+       remove the gap and was not built for this release.
+     - ``make GRADE=1g0 hold-compare`` (fails, listed in the README)

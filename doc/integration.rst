@@ -8,8 +8,9 @@ the chip top must provide and what it can rely on when it places the tile.
 Ports and registers are in the *Albany-MTI interface*, behaviour in the
 *Albany-MTI cluster specification*.
 
-Unless a section says otherwise, the figures come from the layouts of
-commit 3572b17, which the release 1.2 run rebuilt, from their views
+Unless a section says otherwise, the figures are those of the 937.5 MHz
+grade, from the layouts of commit 358e9a8, which the release 1.3 run
+rebuilt, from their views
 (``scripts/collect_views.sh``, as ``make views`` runs it), the cross-check of
 those views (``make views-check``), flat timing across both levels
 (``scripts/flat_timing.sh``) and the release run's sign-off of each level,
@@ -128,7 +129,7 @@ The rules for each link:
   are the chip's: ``foutC_credit`` must be driven (0 stops the channel) and
   ``finC_valid`` held at 0 where no sender exists.
 
-The ``clk`` arrivals of two abutting clusters may differ by up to 83.9 ps,
+The ``clk`` arrivals of two abutting clusters may differ by up to 150.1 ps,
 either one first. The timing summary of the neighbour paths (*Abutment clock
 budget*) derives the window from the port paths of both edges, and flat
 timing of these layouts gives it as follows, with D the arrival at the east
@@ -137,11 +138,11 @@ cluster's ``clk`` port less the arrival at the west cluster's:
 =================  ======  ======  ======================================
 bound              D (ps)  corner  binding pair
 =================  ======  ======  ======================================
-lower, word setup  -83.9   SS      ``fout1_data[4]``, ``fin1_data[4]``
-upper, word hold   +197.7  FF      ``fout0_data[15]``, ``fin0_data[15]``
+lower, word setup  -150.1  SS      ``fout1_data[18]``, ``fin1_data[18]``
+upper, word hold   +202.6  FF      ``fout1_data[17]``, ``fin1_data[17]``
 =================  ======  ======  ======================================
 
-The credits' bounds (D <= +213.6 ps for setup at SS, D >= -236.6 ps for hold
+The credits' bounds (D <= +237.3 ps for setup at SS, D >= -222.6 ps for hold
 at FF) lie outside this window. The window takes no wire between the two
 pins. Each link's wire across the channel adds to its delay, so the chip top
 must time every fabric link with its own channel wire. No such timing has
@@ -161,13 +162,13 @@ arrivals. Figures are late arrivals at SS, in ps.
 ========================  ===================  ===================  ========
 figure                    after the H-tree     routed, balanced     limit
 ========================  ===================  ===================  ========
-port to root              208.7                200.6
-root to taps, mean        137.1                150.0
-tap spread                10.3                 7.6                  20
-core latency, min / max   206.9 / 219.3        206.9 / 219.3
-insertion delay           570.5                575.7                595
-skew across the cluster   42.4                 37.9                 100
-SRAM clock pins           538.9 to 554.9       544.3 to 557.5
+port to root              208.1                194.4
+root to taps, mean        138.0                140.0
+tap spread                13.6                 8.3                  20
+core latency, min / max   207.7 / 219.8        207.7 / 219.8
+insertion delay           574.3                559.7                595
+skew across the cluster   47.6                 37.0                 100
+SRAM clock pins           539.2 to 561.4       529.8 to 546.7
 ========================  ===================  ===================  ========
 
 The first column is the H-tree step's own report (``4_htree.rpt``), with
@@ -178,7 +179,7 @@ at the registers of both levels, SRAMs and clock gates left out. A core's
 registers count as its tap's arrival plus the core's own late latencies
 (the core latency row), which come from the table of clock arrivals that
 the core's views carry (``mti_core_slow_clock.tsv``). The SRAMs' clock pins
-are reported beside it; with them the routed spread is also 37.9 ps.
+are reported beside it; with them the routed spread is also 37.0 ps.
 Inside the core each SRAM is clocked through its bank's clock gate and a
 clock buffer beside it, about 13 ps before the core's registers' mean.
 
@@ -188,15 +189,19 @@ of the six half-row and column buffers the slower threshold voltage of the
 same size, and each spine tap the one that brings its registers' mean
 nearest the middle of the cores' registers. Its report
 (``5_4_clock_balance.rpt``) shows that on these layouts it gave the column
-buffers of columns 2 and 3 the slower voltage (tap spread 13.9 ps before,
-7.6 ps after) and set spine column 3 to the slower voltage, which moved that
-column's mean from 536.5 to 547.6 ps against a target of 545.0 ps; columns
-0 to 2 stay 4 to 10 ps after the target.
+buffers of columns 0 and 1 the slower voltage (tap spread 17.9 ps before,
+6.1 ps after) and set spine column 0 to the slower voltage, which moved that
+column's mean from 548.9 to 557.5 ps against a target of 555.8 ps; columns
+1 and 2 stay 11 and 16 ps after the target, and column 3 is at 554.7 ps.
+The port budget pads that follow moved the routed taps to within 8.3 ps.
+At the 1.0 GHz grade the same stage slowed column 3's buffer (tap spread
+10.6 to 7.1 ps), and spine columns 2 and 3 stay 28 and 33 ps after their
+target of 535.1 ps, since the stage can only slow a column.
 
 Flat timing of the same layouts, over the 53,270 registers of both levels,
-measured an insertion delay of 575.7 ps, a skew of 37.9 ps and taps within
-7.6 ps at SS (396.5, 36.1 and 8.1 ps at FF), and the SRAMs' clock pins at
-544.1 to 557.3 ps.
+measured an insertion delay of 559.7 ps, a skew of 37.1 ps and taps within
+8.3 ps at SS (379.2, 36.3 and 5.4 ps at FF), and the SRAMs' clock pins at
+530.1 to 546.8 ps.
 
 ``pclk`` (100 MHz, asynchronous to ``clk``) enters on M4 at the west edge and
 clocks only the APB slave, whose flops form scan chain 27. The chip must deliver both
@@ -306,29 +311,29 @@ chip grid's drop comes on top and is the chip's to budget.
 =========================  =====  ===================  =============================
 figure                     share  measured             run
 =========================  =====  ===================  =============================
-core drop, VDD             0.7%   0.172%               release run, core sign-off
-core drop, VSS             0.7%   0.221%               release run, core sign-off
+core drop, VDD             0.7%   0.190%               release run, core sign-off
+core drop, VSS             0.7%   0.223%               release run, core sign-off
 cluster drop, VDD          1.8%   0.889%               release run, cluster sign-off
-cluster drop, VSS          1.8%   0.798%               release run, cluster sign-off
-both levels, VDD           2.5%   1.060%               sum of the two
-both levels, VSS           2.5%   1.019%               sum of the two
-current of one core        --     49.9 mA (estimate)   core sign-off, 34.92 mW
-current of the tile        --     406 mA (estimate)    cluster sign-off, 284.23 mW
+cluster drop, VSS          1.8%   0.799%               release run, cluster sign-off
+both levels, VDD           2.5%   1.079%               sum of the two
+both levels, VSS           2.5%   1.021%               sum of the two
+current of one core        --     49.9 mA (estimate)   core sign-off, 34.93 mW
+current of the tile        --     406 mA (estimate)    cluster sign-off, 284.24 mW
 =========================  =====  ===================  =============================
 
 Every drop is static, with the supplies held ideal at the core's M5 pins or
 at the cluster's bump points, and stays inside its share. The sums stay
-1.44% (VDD) and 1.48% (VSS) below the 2.5% limit. The worst
+1.42% (VDD) and 1.48% (VSS) below the 2.5% limit. The worst
 cluster points are inside the south row, at (686.683, 70.600) um in
 ``u_core7`` for VDD and at (98.283, 70.619) um in ``u_core4`` for VSS. The
-worst core points are at two leaf buffers of the clock tree
-(``clkbuf_leaf_1_clk`` and ``clkbuf_leaf_3_clk``). With the banks' clocks
+worst core points are at a leaf buffer of the clock tree
+(``clkbuf_leaf_3_clk``, VDD) and a cell beside it (VSS). With the banks' clocks
 gated (release 1.2), the drops are about a third lower than in release 1.1.
 
 Currents are at 0.7 V, the supply of the drop analysis and of the power
-figures (TT). The cluster's power counts each core at the 34.92 mW of its own
+figures (TT). The cluster's power counts each core at the 34.93 mW of its own
 run, so the spine and its tree take the rest of the tile's current, about
-6.9 mA (4.86 mW). The power counts each SRAM at 3.5 mW from the typical-only
+6.9 mA (4.84 mW). The power counts each SRAM at 3.5 mW from the typical-only
 ``fakeram_256x64`` model and takes the activity of the testbench's sustained
 workload, so the currents and the drops are estimates.
 
@@ -357,18 +362,20 @@ Flat timing across both levels of the same layouts (as in the timing summary
 of the neighbour paths: the routed cluster with the routed core's netlist
 and parasitics read for each of the eight copies, 5% OCV) timed 2,388 core
 port pins of the eight placements in every mode and corner, and every one
-lies inside its budget. The smallest margin is +10.7 ps at SS
-(``u_core6/res_chan``, the hold share of an output) and +12.2 ps at FF
-(``u_core4/scan_in[0]``).
+lies inside its budget. The smallest margin is +10.4 ps at SS
+(``u_core1/res_tag[2]``, the hold share of an output) and +18.0 ps at FF
+(``u_core6/res_tag[1]``).
 An output's share is read at the core's pin, where the timer carries the
 requirement of its loads back across the outside path.
 
-The spine's registers that capture four result outputs of core 1 and the
-result channel of core 2 are clocked late enough that their outside share
-of hold lay under 10 ps, so the cluster's flow pads those outputs on the
-spine's side: 5 ``BUFx2`` pads named ``budget_pad<N>``, placed before the
-spine's loads after the clock balance and routed on their own nets
-(``5_5_port_pads.rpt``; release 1.1 needed 72). The cluster's flow also
+The spine's registers that capture result outputs of cores 1, 2 and 5 are
+clocked late enough that their outside share of hold lay under 10 ps, so
+the cluster's flow pads those outputs on the spine's side: 24 ``BUFx2`` pads
+named ``budget_pad<N>``, placed before the spine's loads after the clock
+balance and routed on their own nets, in three rounds, since routing one
+round's nets moved a few neighbours' wires under the margin
+(``5_5_port_pads.rpt``; release 1.2 needed 5, release 1.1 72; the 1.0 GHz
+grade 1). The cluster's flow also
 times every core port at its budget rather than at the core's own timing,
 so that the spine's placement and repair keep every capturing and launching
 register within the budget's reach. A core placed in another cluster keeps
@@ -377,23 +384,57 @@ the same budgets, so any spine must do the same. The worst paths between neighbo
 ==================  ============  ============
 class               setup at SS   hold at FF
 ==================  ============  ============
-whole design        +28.9 ps      +8.0 ps
-cascade             +492.5 ps     +89.7 ps
-core to spine       +160.2 ps     +48.0 ps
-spine to core       +136.0 ps     +65.3 ps
+whole design        +16.1 ps      +12.2 ps
+cascade             +481.0 ps     +91.1 ps
+core to spine       +266.5 ps     +50.4 ps
+spine to core       +186.3 ps     +62.5 ps
 ==================  ============  ============
 
 The timing summary of the neighbour paths gives each link. These slacks rest
 on the typical-only SRAM model.
+
+The 1.0 GHz grade
+-----------------
+
+The tile is also delivered in a 1.0 GHz grade for a 16 Gb/s link (the
+specification's *Speed grades*): the same RTL, outline, pins, floorplan,
+H-tree and supply, laid out again at a 1.000 ns ``clk``. Its views are
+``build/1g0/views`` (``make GRADE=1g0 views``), with the resolved SDC of
+each level at 1.000 ns, and everything in these notes holds for it except
+what this section gives. The figures come from the same release run.
+
+* Fabric: each channel carries one 32-bit word a cycle, 32 Gb/s a channel.
+  The fabric ports keep their 430 ps budgets at both ends.
+* Abutment: flat timing of the grade's layouts places the east cluster's
+  ``clk`` arrival D, less the west cluster's, within
+  -163.3 ps <= D <= +191.4 ps (lower bound the credits' hold at FF,
+  ``fin1_credit`` to ``fout1_credit``; upper bound the words' hold at FF,
+  ``fout0_data[24]`` to ``fin0_data[24]``), so two abutting clusters may
+  take ``clk`` up to 163.3 ps apart, either one first, again without the
+  channel's wire, which the chip top must time.
+* Core port budgets at 1.000 ns: data inputs (``rst_n``, ``qin*``,
+  ``desc_*``, ``cin_*``) take 490 ps outside instead of 530 ps; credits,
+  outputs and scan keep 700 ps and the hold budgets are unchanged. A spine
+  built for this grade must deliver the data inputs 40 ps sooner. Flat
+  timing of the grade's layouts held every one of the 2,388 timed pins,
+  with a smallest margin of +14.4 ps (``u_core2/res_data[10]``, FF).
+* Clock: insertion 578.3 ps, skew 50.8 ps and taps within 7.1 ps at SS
+  (flat timing); the grade's H-tree report is ``make GRADE=1g0
+  htree-report``.
+* Power on sign-off's workload at 1.000 ns: the core 35.32 mW and the tile
+  287.93 mW (estimates), so the supply current and drop change little from
+  the 937.5 MHz figures; the specification gives the power at the picker's
+  full rate, where the 1.0 GHz core and tile are each about 0.4 mW over
+  their goals of 44 and 360 mW.
 
 Hand-off views
 --------------
 
 ``make views`` runs ``scripts/collect_views.sh``, which puts every view
 into ``build/views`` and lists the source, commit and checksum of each file
-in ``build/views/manifest.tsv``. For these notes the release 1.2 run
-collected the views from the layouts of commit 3572b17, and its manifest
-names that commit. The flow's abstract step writes the LEF, the netlist and the
+in ``build/views/manifest.tsv`` (``build/1g0/views`` for the 1.0 GHz
+grade). For these notes the release 1.3 run collected the views from the
+layouts of commit 358e9a8, and its manifest names that commit. The flow's abstract step writes the LEF, the netlist and the
 SPEF, and one Liberty view a corner, each corner in a session of its own
 and from the SDC without its driving cells. Each level's GDS is the flow's
 final GDS, the file that sign-off reads, copied unchanged. One kind of view
@@ -471,7 +512,9 @@ Notes on the views:
   OpenROAD with the platform's via resistances. For the core of release
   1.1 that gave 8.5% less capacitance (33.2 against 36.3 pF over all nets)
   and 1.8% more total resistance than the flow's SPEF; this was not measured
-  again for release 1.2 (sign-off's own figure is 32.6 pF).
+  again since. On hold, the flow's final extraction and sign-off's agree
+  within 2.3 ps at the core's 200 worst hold endpoints and 6.3 ps at the
+  cluster's (``make hold-compare``, release record).
 * The committed SDC files source the sign-off command's helper
   (``/opt/signoff/sdc.tcl``), and the core's read ``core_common.tcl`` by its
   path from the project root. The resolved files need neither: every port
@@ -515,8 +558,10 @@ failing on damaged copies. The core's have a LEF one row too tall with
 a shape on layer 31/0 and an M2 wire 0.5 um beyond the east edge, which
 also makes it differ from sign-off's GDS. The
 cluster's have a LEF with ``fout0_data[3]`` one pitch below its west
-partner. On the views of the release 1.2 run (commit 3572b17) all 74 checks
-passed, and each damaged set failed on every line that its fault list names:
+partner, and a functional SDC view at a 1.2 ns clock. On the views of the
+release 1.3 run (commit 358e9a8), checked with the check of commit c73703c
+after the release run, all 84 checks passed at each grade, and each damaged
+set failed on every line that its fault list names:
 
 * outline: LEF SIZE, DEF die area and the GDS die-area layer are equal at
   both levels;
@@ -543,7 +588,10 @@ passed, and each damaged set failed on every line that its fault list names:
   FF), and ``clk`` (and ``pclk`` at the cluster) are clocks at every corner;
 * merge: the cluster's GDS holds eight ``mti_core`` cells at the DEF's
   locations and orientations, each equal in shapes and instances to the
-  core's own GDS view.
+  core's own GDS view;
+* timing views: each level's resolved SDC sets ``clk`` at the grade's
+  period in the functional mode (1066.7 or 1000 ps) and at 10 ns in shift,
+  and each corner's SPEF names its design.
 
 Not checked here: the timing arcs of the Liberty views against the layouts
 (flat timing stands in for them), the content of the SPEF files and

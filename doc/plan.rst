@@ -8,7 +8,8 @@ edge together with the through traffic.
 Each core runs up to eight tensor operations out of 16 KB of its own SRAM
 banks with ``LANES`` BF16 multiply-add lanes (4 in this implementation).
 The kit is ASAP7 and the core clock is 937.5 MHz (1.0667 ns), signed off at
-SS, 0.63 V, 100 C.
+SS, 0.63 V, 100 C; a second speed grade runs it at 1.0 GHz (*Speed
+grades*).
 
 Ports and registers are tabulated in the interface description
 (*Albany-MTI interface*), which also gives the outcome wherever two requests
@@ -21,17 +22,62 @@ Levels and partitions
 
 We build two levels.
 
-=========  ==================  =====================================  ================  ===========  ========
-level      top module          content                                cells (plan)      synthesized  placed
-=========  ==================  =====================================  ================  ===========  ========
-core       ``mti_core``        8 x ``fakeram_256x64``, picker, lanes  about 26,000      19,363       23,626
-cluster    ``mti_cluster``     ``mti_spine``, 8 core instances, tree  about 15,000 own  15,493       30,167
-=========  ==================  =====================================  ================  ===========  ========
+=========  ==================  =====================================  ================  ===============  ===============
+level      top module          content                                cells (plan)      synthesized      placed
+                                                                                        937.5 / 1.0      937.5 / 1.0
+=========  ==================  =====================================  ================  ===============  ===============
+core       ``mti_core``        8 x ``fakeram_256x64``, picker, lanes  about 26,000      19,363 / 19,419  24,689 / 24,754
+cluster    ``mti_cluster``     ``mti_spine``, 8 core instances, tree  about 15,000 own  15,479 / 16,175  30,918 / 31,229
+=========  ==================  =====================================  ================  ===============  ===============
 
-The measured counts are those of the release layouts at four lanes, the
-largest accepted (runs/README.rst names the run); placed cells leave out
-fill, decap and tap cells and count the tree, repair and hold buffers.
-With the eight cores the tile holds 219,175 placed cells.
+The measured counts are those of release 1.3's layouts at four lanes, the
+largest accepted, at the 937.5 MHz and the 1.0 GHz grade (*Speed grades*;
+runs/README.rst names the run); placed cells leave out fill, decap and tap
+cells and count the tree, repair and hold buffers.
+With the eight cores the tile holds 228,430 placed cells at 937.5 MHz and
+229,261 at 1.0 GHz.
+
+Cells that the flow adds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every placed cell that synthesis did not write is one that the layout flow
+added, named by the step that added it; ``scripts/cell_breakdown.py`` sorts
+them, and sorts the repair buffers by the first synthesized driver behind
+the net that each one serves. Release 1.3's layouts, at both grades:
+
+================================  ======  ======  ======  ======
+kind                              core    core    spine   spine
+                                  937.5   1.0     937.5   1.0
+================================  ======  ======  ======  ======
+placed standard cells             24,689  24,754  30,918  31,229
+synthesized, kept                 19,294  19,212  15,176  15,523
+added by the flow                 5,395   5,542   15,742  15,706
+repair buffers                    1,895   2,138   10,501  10,442
+- behind other logic              881     950     5,244   5,418
+- behind a register               527     644     1,960   1,890
+- behind a core's output          --      --      1,844   1,826
+- on the scan enable              376     458     779     668
+- behind an input port            111     86      605     583
+- on the reset tree               --      --      69      57
+hold buffers                      2,821   2,416   3,654   3,265
+port budget pads                  --      --      24      1
+clock tree                        366     560     793     839
+port buffers                      313     313     111     120
+remapped by timing repair         --      115     589     969
+ties                              --      --      70      70
+================================  ======  ======  ======  ======
+
+The spine's strip is 785 um long and 24.5 um high, so most of its nets are
+long: a station's words fan out to both cores of its column, the merge
+gathers all eight cores' results, the ingress and route tables serve the
+whole row, and the scan enable and reset reach every flop. Repair buffers
+those nets against the slew and capacitance limits (two thirds of the
+added cells), and the hold buffers sit on the short paths between
+registers of one column and on the cores' outputs that spine registers
+clocked after the cores capture. Synthesis writes none of these, so the
+spine's placed count is about twice its synthesized one at both grades.
+Remapped cells replace synthesized ones on paths that timing repair
+rebuilt.
 
 The core is hardened once and placed eight times.
 Cores 0 to 3 form the north row and cores 4 to 7 the south row, each row
@@ -44,10 +90,11 @@ Clocks, resets and modes
 ==========  =========  ======================  ========  ==============================
 clock       port       func                    shift     domain
 ==========  =========  ======================  ========  ==============================
-``clk``     ``clk``    1.0667 ns               10 ns     cores and spine datapath
+``clk``     ``clk``    1.0667 ns (1.000 ns)    10 ns     cores and spine datapath
 ``pclk``    ``pclk``   10 ns, asynchronous     10 ns     APB slave only
 ==========  =========  ======================  ========  ==============================
 
+The period in brackets is the 1.0 GHz grade's (*Speed grades*).
 In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 100 MHz from
 their own ports.
 There is no clock mux and no divided clock.
@@ -966,3 +1013,46 @@ scan, shift         ``scan_in``, ``scan_out``                  both    5000 ps  
 
 The cluster's flow times the core ports at these budgets, with the core
 keeping 268 ps inside an output, as at 937.5 MHz with 334.7 ps.
+
+Power at the picker's full rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's workload accesses 4,184 of a core's 60,952 bank-cycles, so the
+power goals say little of the most that the picker can issue: two bank
+reads and one bank write a cycle, with the four lanes busy.
+The workload holds a steady window between two snapshots of the
+performance counters in which every core issues a step a cycle to its four
+lanes with two bank reads (1,388 cycles at 937.5 MHz, 1,410 at 1.0 GHz);
+its results are written only once a 128-step accumulation ends.
+Sign-off's power over that window alone (``make peak-power``, which takes
+the window from ``signoff/*_peak.toml`` after ``make peak-window`` has found
+it again in the simulator) gives the reads and the lanes; a write a cycle
+adds the SRAM model's 2.69 pJ for the two edges of its gated clock and
+about 0.1 mW of its data pins, and the result path's hundred or so
+registers add less than 0.1 mW, which the table leaves out:
+
+================================  ==========  ==========
+figure (mW)                       937.5 MHz   1.0 GHz
+================================  ==========  ==========
+core, the steady window           40.75       41.65
+- eight SRAMs                     34.29       34.64
+  (3.5 mW each specified, their
+  clocks 5.07 and 5.40)
+- clock tree                      1.52        1.73
+- registers                       3.11        3.32
+- logic                           1.83        1.97
+a bank write a cycle              2.52        2.69
+its data pins                     0.10        0.10
+core at the picker's full rate    43.4        44.4
+spine's own cells, the window     4.30        4.81
+tile at the picker's full rate    351.3       360.4
+================================  ==========  ==========
+
+The tile is the cluster's own cells over the same window and eight cores
+at the full rate.
+At 937.5 MHz the core's 44 mW and the tile's 360 mW hold at the picker's
+full rate. At 1.0 GHz they do not: the core is about 0.4 mW over 44 mW and
+the tile about 0.4 mW over 360 mW. On sign-off's workload both grades are
+well within both goals (the release record *Release 1.3*).
+These figures rest on the typical-only SRAM model and its specified 3.5 mW,
+and the write is added by arithmetic, so they are estimates.

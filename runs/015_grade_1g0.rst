@@ -27,18 +27,18 @@ run, and the 1.0 GHz constraints and sign-off configurations of commit
 
 Sign-off's timing, at SS for setup and FF for hold:
 
-=======  =====================================================  ===========
-level    setup                                                  hold
-=======  =====================================================  ===========
-core     -30.2 ps, 55 of 12,531 endpoints, -451.3 ps in all;    +6.3 ps
+=======  ==========================================================  ===========
+level    setup                                                       hold
+=======  ==========================================================  ===========
+core     -30.2 ps, 55 of 12,531 endpoints, -451.3 ps in all;         +6.3 ps
          ``g_lane[2].u_lane.p5_sum_shift[4]`` to
          ``p5_work_sum[25]``
-cluster  -10.6 ps, one endpoint:                                +7.9 ps
+cluster  -10.6 ps, one endpoint:                                     +7.9 ps
          ``u_spine.g_channel[0].u_ingress.u_buffer.read_ptr[1]``
          to ``u_spine.u_admit.queue_count[35]``; and the eight
          cores' minimum period, 1.0379 ns in their views, 37.9 ps
          over the 1.000 ns clock
-=======  =====================================================  ===========
+=======  ==========================================================  ===========
 
 Every other timing check passed at both levels (electrical, corners,
 exceptions, constrained, clocks, sdc).

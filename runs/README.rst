@@ -37,6 +37,14 @@ run  commit   level    stage reached     WNS    TNS    hold   overflow  DRC  are
 25   90ccf8d  both     GDS, flat timing  +28.9  0      +4.7   n/r       0    n/r       013
 26   f1bcf45  both     GDS, flat timing  +28.9  0      +8.0   n/r       0    4,624     013
 27   3572b17  both     release sign-off  +34.0  0      +6.3   n/r       0    4,624     014
+28   3572b17  both G   1.2 at 1.000 ns   -37.8  -9224  +6.3   --        --   --        015
+29   232d641  both G   GDS, flat timing  +20.3  0      +6.6   n/r       0    n/r       015
+30   3572b17  both     hold comparison   n/r    n/r    +6.3   --        --   --        015
+31   94dcff1  both 2   GDS, flat timing  +16.1  0      -1.0   n/r       0    n/r       015
+32   9e0077e  both 2   GDS, flat, core   +16.1  0      +7.9   n/r       0    4,151     015
+33   9e0077e  both 2   peak power        --     --     --     --        --   --        016
+34   358e9a8  both     release sign-off  +16.1  0      +10.6  n/r       0    4,656     016
+35   358e9a8  both G   release sign-off  +32.9  0      +7.9   n/r       0    4,690     016
 ===  =======  =======  ================  =====  =====  =====  ========  ===  ========  ======
 
 "n/r" is a figure the run did not report; "--" does not apply. Run 2 is the
@@ -49,3 +57,11 @@ power alone on release 1.1's layouts. Runs 22 to 26 were built from the
 working tree while the named commit was the latest; the files of each are
 those of the next commit that changed the flow. Run 23's only failure is the
 record check, which holds the power figure to release 1.1's.
+In the level column, "G" marks a run of the 1.0 GHz grade and "2" one of
+both grades, whose WNS and hold are the worse of the two. Run 28 timed
+release 1.2's layouts at 1.000 ns; run 30 compared the flow's hold views
+with sign-off's on release 1.2's layouts; run 31's hold figure is a port
+budget's hold share at FF, the failure that the pad rounds mended; run 33
+measured power over the workload's steady window on run 32's layouts, which
+runs 34 and 35 rebuilt unchanged. Runs 34 and 35 are the two grades of
+release 1.3's run; their area is the cluster's.
