@@ -139,6 +139,36 @@ FIFO of outbound channel ``c``.
 The cycle and step counters run from the end of ``rst_n`` and wrap at 2^32.
 ``PERF_STEPS`` counts one per step issued in any core.
 
+Register map revisions
+----------------------
+
+The table above is revision 1, which base 1.4 and every earlier release
+carry.
+A revision that is made in metal and via layers alone raises the low byte of
+``ID`` by one.
+Revision 2 is the first metal revision of base 1.4 and changes two registers:
+
+=========  ========  ======  ========  ==============================================
+address    name      access  reset     revision 2
+=========  ========  ======  ========  ==============================================
+0x000      ``ID``    RO      4D544902  identification; 02 is the revision
+0x034      ``ERROR`` RW1C    0         bit 11: a channel's head has waited 64 cycles
+                                       or more (``BLOCKED`` bit 6 or 22)
+=========  ========  ======  ========  ==============================================
+
+``ERROR`` bit 11 is set in every ``clk`` cycle in which ``BLOCKED`` bit 6 or
+bit 22 is 1, and it stays set after the wait has ended, so that software that
+reads ``ERROR`` learns of a long wait that ``BLOCKED`` no longer shows.
+A write with bit 11 at 1 clears it, a write with bit 11 at 0 keeps it, and a
+reset of ``rst_n`` clears it (``presetn`` alone does not).
+A set and a clear in the same cycle leave it set, as for the other bits of
+``ERROR``.
+Bit 11 is therefore 1 from the cycle after the first cycle in which
+``BLOCKED`` bit 6 or 22 is 1, and a wait of 63 cycles that ends leaves it 0.
+Write data bit 11 reaches the ``clk`` domain under the same handshake as bits
+10 to 0.
+In revision 1, ``ERROR`` bit 11 reads 0 and ignores writes.
+
 Where requests meet
 -------------------
 
