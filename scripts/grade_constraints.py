@@ -18,12 +18,14 @@ figure. With --check the files are compared with what the generator would
 write, and any difference fails.
 """
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
 
 SOURCE = Path("constraints")
 CONFIGS = ["core.toml", "cluster.toml"]
+DESIGNS = ["core.json", "cluster.json"]
 FILES = ["core_common.tcl", "core_func.sdc", "core_shift.sdc", "core_flow.sdc",
          "cluster_func.sdc", "cluster_shift.sdc", "cluster_flow.sdc", "cluster_budgets.tcl"]
 
@@ -32,6 +34,8 @@ FILES = ["core_common.tcl", "core_func.sdc", "core_shift.sdc", "core_flow.sdc",
 GRADES = {
     "1g0": {
         "title": "1.0 GHz grade (1.000 ns, a 16 Gb/s link divided by 16)",
+        # the design description's functional clock
+        "period_ns": 1.0,
         # added to both configurations: sign-off's power runs the workload
         # with the clock at the SDC's period
         "power": ['workload = "test=workload +period_ns=1.0"'],
@@ -122,11 +126,26 @@ def generate(grade):
         text = re.sub(r"\bbuild/(core|cluster)/", rf"build/{grade}/\1/", text)
         text = re.sub(r"\bconstraints/(\w+\.(sdc|tcl))", rf"constraints/{grade}/\1", text)
         text = re.sub(r'command = "make ([^"]*)"', rf'command = "make \1 GRADE={grade}"', text)
+        text = re.sub(r'^design = "designs/(\w+)\.json"', rf'design = "designs/\1_{grade}.json"', text, flags=re.M)
         power = GRADES[grade]["power"]
         out[f"signoff/{name[:-5]}_{grade}.toml"] = (header(grade, f"signoff/{name}") + text
                                                     + power_table(power, " AT THE GRADE'S PERIOD"))
         out[f"signoff/{name[:-5]}_{grade}_peak.toml"] = peak(grade, f"{name[:-5]}_{grade}", text, power)
+    for name in DESIGNS:
+        out[f"designs/{name[:-5]}_{grade}.json"] = design(grade, name)
     return out
+
+
+def design(grade, name):
+    """The grade's design description: its clk period and its functional SDC."""
+    data = json.loads((Path("designs") / name).read_text())
+    clocks = [clock for clock in data["clocks"] if clock["port"] == "clk"]
+    if len(clocks) != 1:
+        sys.exit(f"grade_constraints: designs/{name} has {len(clocks)} clk entries, not 1")
+    clocks[0]["period_ns"] = GRADES[grade]["period_ns"]
+    clocks[0]["target_ns"] = GRADES[grade]["period_ns"]
+    data["flow"]["sdc"] = [re.sub(r"^constraints/", f"constraints/{grade}/", sdc) for sdc in data["flow"]["sdc"]]
+    return json.dumps(data, indent=2) + "\n"
 
 
 def generate_released():
@@ -141,7 +160,7 @@ def main():
     args = parser.parse_args()
     outputs = generate_released()
     for grade in sorted(GRADES):
-        outputs.update({name if name.startswith("signoff/") else str(SOURCE / grade / name): text
+        outputs.update({name if name.startswith(("signoff/", "designs/")) else str(SOURCE / grade / name): text
                         for name, text in generate(grade).items()})
     failed = False
     for name, text in outputs.items():
