@@ -57,6 +57,14 @@ and the hold comparison's fault case passed; **the hold comparison failed at
 the cluster** (below). ``make signoff`` therefore exited 2 for the 1.0 GHz
 grade. The check stays as it was run and the miss is listed in the README.
 
+By the specification's definition, a grade is signed off when one run
+gives ``SIGNOFF PASS`` at every level and every own check passes. Release
+1.3 therefore signed off the 937.5 MHz grade only: the 1.0 GHz grade passed
+sign-off at both levels and the release bars, but its ``make signoff``
+failed on the cluster's hold comparison, so that grade was not signed off
+in 1.3. The README of 1.3 said that both grades were; release 1.4 corrects
+it and keeps to the definition for every grade and revision.
+
 After the release run, on the same builds, the views check of commit
 c73703c, which adds the SDC views' clock period and the SPEF views, ran on
 both grades' views with its fault case (07:29 to 07:31 UTC): 84 checks
