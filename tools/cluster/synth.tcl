@@ -25,10 +25,13 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_po
 
 # SOURCES
 # Only the core's top module is read, as a black box for its ports, so that
-# every mti_core instance is the hardened cell.
-set common [lsearch -all -inline -not [lsort [glob rtl/common/*.sv]] */mti_pkg.sv]
+# every mti_core instance is the hardened cell. MTI_RTL names another copy of
+# the RTL folder, such as the ECO's patched one.
+set rtl rtl
+if {[info exists env(MTI_RTL)] && $env(MTI_RTL) ne ""} { set rtl $env(MTI_RTL) }
+set common [lsearch -all -inline -not [lsort [glob $rtl/common/*.sv]] */mti_pkg.sv]
 read_rtl -top mti_cluster -blackbox mti_core -ignore_assertions \
-  rtl/common/mti_pkg.sv {*}$common rtl/core/mti_core.sv {*}[lsort [glob rtl/cluster/*.sv]]
+  $rtl/common/mti_pkg.sv {*}$common $rtl/core/mti_core.sv {*}[lsort [glob $rtl/cluster/*.sv]]
 
 # REGISTERS
 set_register_policy keep
