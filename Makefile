@@ -152,6 +152,7 @@ include scripts/views.mk
 include scripts/lanes.mk
 include scripts/formal.mk
 include scripts/power.mk
+include scripts/eco.mk
 
 # CONTINUOUS INTEGRATION
 ci: lint model cases grade-constraints lanes bench mutants coverage xcheck queue-latency bank-activity bank-activity-fault \
