@@ -1,0 +1,94 @@
+# FOLDERS
+# The base's routed cluster stays in $(B)/cluster as its flow left it, and
+# the ECO's layout goes to $(B)/eco/cluster.
+ifndef LAYOUT_TOOL
+include tools/flow.mk
+endif
+include tools/cluster/eco.mk
+
+ECO_BASE := $(B)/cluster
+ECO_BASE_RESULTS := $(ECO_BASE)/results/asap7/cluster/base
+ECO_HOME := $(B)/eco/cluster
+ECO_WORK := $(ECO_HOME)/work
+ECO_RESULTS := $(ECO_HOME)/results/asap7/cluster/base
+ECO_REPORTS := $(ECO_HOME)/reports/asap7/cluster/base
+ECO_LOGS := $(ECO_HOME)/logs/asap7/cluster/base
+# The edits of the grade: the patch finder's, or a stand-in edit on a base
+# without spares (ECO_EDIT_SOURCE=standin).
+ECO_EDIT_SOURCE ?= patch
+ECO_EDITS ?= $(ECO_WORK)/edits.txt
+# Changed nets are routed on M2 to M5 only, so that the H-tree's layers and
+# the grid above stay as they are.
+ECO_BOTTOM_LAYER ?= M2
+ECO_TOP_LAYER ?= M5
+
+ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  KLAYOUT_TECH_FILE=$(abspath $(ECO_BASE)/kit_layers.lyt) \
+  DESIGN_CONFIG=$(abspath flow/cluster/config.mk) WORK_HOME=$(abspath $(ECO_HOME)) \
+  CLUSTER_BUILD=$(abspath $(ECO_BASE)) NUM_CORES=4 \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
+  ECO_BASE_ODB=$(abspath $(ECO_BASE_RESULTS)/6_final.odb) ECO_WORK=$(abspath $(ECO_WORK)) \
+  ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+  ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" \
+  $(ORFS_TOOL_VARS)
+eco_step = /usr/bin/time -f "$(1): %e s" -a -o $(ECO_WORK)/times.txt
+
+.PHONY: eco-layout eco-compare eco-clean
+
+eco-layout: $(ECO_RESULTS)/6_final.gds
+
+# EDITS
+ifeq ($(ECO_EDIT_SOURCE),standin)
+$(ECO_EDITS): eco/standin.tcl $(ECO_BASE_RESULTS)/6_final.odb
+	mkdir -p $(ECO_WORK)
+	$(ECO_ORFS) RUN_LOG_NAME_STEM=eco_0_standin run RUN_SCRIPT=$(abspath eco/standin.tcl)
+endif
+
+$(ECO_WORK)/edit.def: $(ECO_EDITS) eco/layout.tcl $(ECO_BASE_RESULTS)/6_final.odb
+	mkdir -p $(ECO_WORK)
+	$(call eco_step,edit) $(ECO_ORFS) RUN_LOG_NAME_STEM=eco_1_edit run RUN_SCRIPT=$(abspath eco/layout.tcl)
+
+# ROUTE
+$(ECO_WORK)/route.def: $(ECO_WORK)/edit.def eco/route.tcl
+	$(call eco_step,route) $(ECO_ORFS) RUN_LOG_NAME_STEM=eco_2_route run RUN_SCRIPT=$(abspath eco/route.tcl)
+
+# SPLICE
+$(ECO_WORK)/eco_nets.def: $(ECO_WORK)/route.def eco/splice.py
+	python3 eco/splice.py --nets-only $(ECO_WORK)/edit.def $(ECO_WORK)/route.def $(ECO_WORK)/changed_nets.txt $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/eco_nets.def eco/import.tcl
+	mkdir -p $(ECO_RESULTS)
+	$(call eco_step,import) $(ECO_ORFS) RUN_LOG_NAME_STEM=eco_3_import run RUN_SCRIPT=$(abspath eco/import.tcl)
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+
+# FINAL STAGE
+# The flow's report, extraction and GDS, as the base flow runs them after
+# its fill. Neither the clock balance nor the port pads run again, since both
+# change base cells.
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(call eco_step,final) $(ECO_ORFS) do-6_report
+	$(call eco_step,gds) $(ECO_ORFS) do-gds
+
+# COMPARISON WITH THE BASE
+eco-compare: $(ECO_RESULTS)/6_final.gds
+	$(call eco_step,compare) python3 eco/compare_layouts.py $(ECO_BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+	  --changed $(ECO_WORK)/changed_nets.txt --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  --report $(ECO_REPORTS)/eco_compare.rpt
+
+# The same comparison on a copy of the ECO's DEF in which one logic cell has
+# moved by one site must fail.
+eco-compare-fault: $(ECO_RESULTS)/6_final.gds
+	awk '!done && /^ *- / && !/FILLER|DECAP|TAPCELL/ && match($$0, /PLACED \( [0-9]+/) { \
+	  x = substr($$0, RSTART + 9, RLENGTH - 9); $$0 = substr($$0, 1, RSTART + 8) (x + 54) substr($$0, RSTART + RLENGTH); done = 1 } \
+	  { print }' $(ECO_RESULTS)/6_final.def > $(ECO_WORK)/moved_cell.def
+	! cmp -s $(ECO_RESULTS)/6_final.def $(ECO_WORK)/moved_cell.def
+	if python3 eco/compare_layouts.py $(ECO_BASE_RESULTS)/6_final.def $(ECO_WORK)/moved_cell.def \
+	    --changed $(ECO_WORK)/changed_nets.txt --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	    > $(ECO_WORK)/moved_cell.log; then \
+	  echo "eco-compare-fault: the comparison passed a moved cell"; exit 1; fi
+	grep -A1 "cells moved: 1" $(ECO_WORK)/moved_cell.log
+	@echo "eco-compare-fault: the comparison failed on a moved cell, as it must"
+
+eco-clean:
+	rm -rf $(ECO_HOME)
