@@ -38,6 +38,16 @@ eco_step = /usr/bin/time -f "$(1): %e s" -a -o $(ECO_WORK)/times.txt
 eco-layout: $(ECO_RESULTS)/6_final.gds
 
 # EDITS
+# The patch finder reads the base's own netlist and DEF of the grade.
+ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*
+
+ifeq ($(ECO_EDIT_SOURCE),patch)
+$(ECO_EDITS): eco/find_patch.py eco/netlist.py $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def
+	mkdir -p $(ECO_WORK) $(ECO_REPORTS)
+	$(call eco_step,find) python3 eco/find_patch.py $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def \
+	  --liberty '$(ECO_LIBERTY)' --edits $@ --report $(ECO_REPORTS)/eco_patch.rpt
+endif
+
 ifeq ($(ECO_EDIT_SOURCE),standin)
 $(ECO_EDITS): eco/standin.tcl $(ECO_BASE_RESULTS)/6_final.odb
 	mkdir -p $(ECO_WORK)

@@ -1,0 +1,479 @@
+#!/usr/bin/env python3
+"""Find the smallest spare-cell edit of a grade's routed cluster for
+revision 2 of the register map, and write it as connect and disconnect lines."""
+import argparse
+import copy
+import itertools
+import random
+import re
+import sys
+
+import netlist as nl
+
+# Spare gates: input pins in order, output pin, function.
+KINDS = {
+    "inv": (("A",), "Y", lambda m, a: m ^ a),
+    "buf": (("A",), "Y", lambda m, a: a),
+    "nand2": (("A", "B"), "Y", lambda m, a, b: m ^ (a & b)),
+    "nor2": (("A", "B"), "Y", lambda m, a, b: m ^ (a | b)),
+    "ao21": (("A1", "A2", "B"), "Y", lambda m, a1, a2, b: (a1 & a2) | b),
+    "oa21": (("A1", "A2", "B"), "Y", lambda m, a1, a2, b: (a1 | a2) & b),
+    "ao22": (("A1", "A2", "B1", "B2"), "Y", lambda m, a1, a2, b1, b2: (a1 & a2) | (b1 & b2)),
+}
+GATE_KINDS = ("inv", "nand2", "nor2", "oa21", "ao21", "ao22")
+# register map addresses that the patterns favour
+ADDRESSES = (0x000, 0x004, 0x008, 0x009, 0x00C, 0x00D, 0x00E, 0x00F, 0x010, 0x011, 0x014, 0x015, 0x016,
+             0x040, 0x060)
+ADDR_ID = 0x000
+ADDR_ERROR = 0x00D
+FUNCTIONS = ("reset", "access", "write", "select_error", "select_id", "clear", "wait0", "wait1")
+
+
+def synthesize(mask, target, care, signatures, most=2):
+    """Smallest network of spare gates over the given literals that gives
+    target wherever care is 1: a list of (kind, inputs), the last entry the
+    output, inputs naming literals or earlier gates (#0, #1, ...)."""
+    for name in sorted(signatures):
+        if (signatures[name] ^ target) & care == 0:
+            return [("wire", (name,))]
+    # networks by the value of their last gate, one more gate each round
+    networks = {None: []}
+    seen = {signatures[name] & care for name in signatures}
+    for size in range(1, most + 1):
+        grown = {}
+        for network in networks.values():
+            values = dict(signatures)
+            for index, (kind, inputs) in enumerate(network):
+                pins, _, function = KINDS[kind]
+                values[f"#{index}"] = function(mask, *(values[name] for name in inputs))
+            last = f"#{len(network) - 1}" if network else None
+            for kind in GATE_KINDS:
+                pins, _, function = KINDS[kind]
+                for inputs in itertools.product(sorted(values), repeat=len(pins)):
+                    if last and last not in inputs:
+                        continue
+                    value = function(mask, *(values[name] for name in inputs)) & care
+                    if value in seen:
+                        continue
+                    seen.add(value)
+                    candidate = network + [(kind, inputs)]
+                    if value == target & care:
+                        return candidate
+                    if size < most:
+                        grown[value] = candidate
+        networks = grown
+    return None
+
+
+def read_locations(path):
+    locations = {}
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = re.match(r"\s*-\s+(\S+)\s+\S+.*?(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match:
+                    locations[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    if not locations:
+        sys.exit(f"find_patch: no placed components in {path}")
+    return locations
+
+
+class Design:
+    """A netlist, its simulation and the functions of the change on it."""
+
+    def __init__(self, netlist, patterns, seed, sticky=None, data=None):
+        self.netlist = netlist
+        n = netlist
+        registers = set(n.registers())
+
+        def register(pattern):
+            found = [name for name in n.find(pattern) if name in registers]
+            if len(found) != 1:
+                sys.exit(f"find_patch: {len(found)} registers match {pattern}")
+            return found[0]
+
+        self.reset = register("u_spine.u_reset.west_rst_n$*")
+        self.request = register("u_spine.u_apb.u_request_sync.stage2$*")
+        self.acknowledge = register("u_spine.u_apb.acknowledge$*")
+        self.write = register("u_spine.u_apb.write_q$*")
+        self.address = [register(f"u_spine.u_apb.addr_q[{i}]$*") for i in range(10)]
+        self.waits = [register(f"u_spine.g_channel[{c}].u_ingress.wait_count[6]$*") for c in (0, 1)]
+        self.hold = {bit: register(f"u_spine.u_apb.hold_rdata[{bit}]$*") for bit in (0, 1, 11)}
+        self.data_hold = register("u_spine.u_apb.wdata_q[10]$*")
+        self.error = register("u_spine.u_regs.error[10]$*")
+
+        # Addresses come from the register map three times in four, and the
+        # handshake's registers favour an access, so that a decode of one
+        # address meets an access often.
+        draw = random.Random(seed)
+        mask = (1 << patterns) - 1
+
+        def biased(probability):
+            return sum(1 << k for k in range(patterns) if draw.random() < probability)
+
+        words = [draw.choice(ADDRESSES) if draw.random() < 0.75 else draw.getrandbits(10) for _ in range(patterns)]
+        states = {name: sum(((word >> i) & 1) << k for k, word in enumerate(words))
+                  for i, name in enumerate(self.address)}
+        states[self.reset] = biased(0.9)
+        states[self.request] = biased(0.8)
+        states[self.acknowledge] = biased(0.2)
+        self.sim = nl.Simulation(n, patterns, seed=seed, held={"scan_en": 0}, states=states)
+        self.values = self.sim.run()
+        self.mask = mask
+        m = mask
+        state = self.sim.state
+        self.sticky_state = state[sticky] if sticky else draw.getrandbits(patterns)
+        self.data_state = state[data] if data else draw.getrandbits(patterns)
+
+        reset = state[self.reset]
+        access = reset & state[self.request] & (m ^ state[self.acknowledge])
+        decode = {}
+        for value in (ADDR_ID, ADDR_ERROR):
+            term = m
+            for i, name in enumerate(self.address):
+                term &= state[name] if (value >> i) & 1 else m ^ state[name]
+            decode[value] = term
+        clear = access & state[self.write] & decode[ADDR_ERROR]
+        self.f = {
+            "reset": reset,
+            "access": access,
+            "write": state[self.write],
+            "select_error": decode[ADDR_ERROR],
+            "select_id": decode[ADDR_ID],
+            "clear": clear,
+            "wait0": state[self.waits[0]],
+            "wait1": state[self.waits[1]],
+        }
+        blocked = state[self.waits[0]] | state[self.waits[1]]
+        self.sticky_next = reset & (blocked | (self.sticky_state & (m ^ (clear & self.data_state))))
+        read_id = access & decode[ADDR_ID]
+        self.base_next = {bit: self.values[n.instances[self.hold[bit]][1]["D"]] for bit in self.hold}
+        self.targets = {
+            0: self.base_next[0] & (m ^ read_id),
+            1: (self.base_next[1] & (m ^ read_id)) | (read_id & (m ^ state[self.write])),
+            11: self.base_next[11] | (access & decode[ADDR_ERROR] & self.sticky_state),
+        }
+
+
+class Finder:
+    def __init__(self, args):
+        self.library = nl.Library(args.liberty)
+        self.netlist = nl.Netlist(args.netlist, self.library)
+        self.locations = read_locations(args.def_file)
+        self.args = args
+        self.log = []
+        self.edits = []
+        self.used = set()
+        self.new_nets = 0
+        self.spares = {}
+        for name in self.netlist.instances:
+            match = re.fullmatch(r"spare_([a-z0-9]+)_(\d+)", name)
+            if match:
+                self.spares.setdefault(match.group(1), []).append(name)
+        missing = [kind for kind in ("dff", "tiehi") + GATE_KINDS if not self.spares.get(kind)]
+        if missing:
+            sys.exit(f"find_patch: the base has no spare {', '.join(missing)} (spare_KIND_N cells)")
+        self.design = Design(self.netlist, args.patterns, args.seed)
+        self.mask = self.design.mask
+
+    # NETS BY FUNCTION
+    def literals(self):
+        """Existing nets that carry each function of the change, either polarity."""
+        design = self.design
+        n = self.netlist
+        index = {}
+        for net, value in design.values.items():
+            if net in n.driver or net in n.inputs:
+                index.setdefault(value, []).append(net)
+        self.available = {}
+        for name in FUNCTIONS:
+            for polarity, signature in (("", design.f[name]), ("!", self.mask ^ design.f[name])):
+                if index.get(signature):
+                    self.available[polarity + name] = (signature, index[signature])
+        self.log.append("Functions of the change carried by nets of the base")
+        self.log.append("")
+        for name in sorted(self.available):
+            nets = self.available[name][1]
+            self.log.append(f"  {name:14} {len(nets):3} nets, e.g. {' '.join(nets[:3])}")
+        for needed in ("reset", "clear", "wait0", "wait1", "select_error"):
+            if needed not in self.available and "!" + needed not in self.available:
+                sys.exit(f"find_patch: no net of the base carries {needed}")
+        if "apb_wdata[11]" not in n.inputs:
+            sys.exit("find_patch: no port apb_wdata[11]")
+
+    def signatures(self, extra=None):
+        table = {name: signature for name, (signature, _) in self.available.items()}
+        table["!sticky"] = self.mask ^ self.design.sticky_state
+        table["0"] = 0
+        table["1"] = self.mask
+        table.update(extra or {})
+        return table
+
+    # REWIRING INSIDE A REGISTER'S CONE
+    def rewire(self, register, target, depth=4):
+        """The pin of the register's input cone whose net, replaced by the
+        fewest spare gates, gives target: a constant first, then an existing
+        net, then one gate."""
+        n = self.netlist
+        sim = self.design.sim
+        d_net = n.instances[register][1]["D"]
+        pins = []
+        frontier = [(n.driver[d_net][0], 0)]
+        seen = set()
+        while frontier:
+            instance, level = frontier.pop(0)
+            if instance in seen or level > depth:
+                continue
+            seen.add(instance)
+            cell, connections = n.instances[instance]
+            if self.library.cells[cell]["sequential"]:
+                continue
+            for pin, net in sorted(connections.items()):
+                if pin in self.library.outputs(cell):
+                    continue
+                pins.append((level, instance, pin, net))
+                if net in n.driver and len(n.loads.get(net, [])) == 1:
+                    frontier.append((n.driver[net][0], level + 1))
+        m = self.mask
+        best = None
+        for level, instance, pin, net in pins:
+            low = sim.run({(instance, pin): 0})[d_net]
+            high = sim.run({(instance, pin): m})[d_net]
+            care = low ^ high
+            if (low ^ target) & (m ^ care):
+                continue
+            wanted = (target ^ low) & care
+            table = self.signatures({"<pin>": self.design.values[net]})
+            network = synthesize(m, wanted, care, table, most=1)
+            if network is None:
+                continue
+            # Fewest gates first, a constant before a net, and then the
+            # smallest change of the pin's value, which is the change's own
+            # term rather than a net that only agrees with it on the patterns.
+            kind, inputs = network[-1]
+            gates = sum(1 for entry in network if entry[0] != "wire")
+            new_value = table[inputs[0]] if kind == "wire" else None
+            changed = bin((new_value ^ self.design.values[net]) & care).count("1") if new_value is not None else 0
+            cost = (gates, kind != "wire" or inputs[0] not in ("0", "1"), changed, level)
+            if best is None or cost < best[0]:
+                best = (cost, instance, pin, net, network)
+        return best
+
+    # SPARES AND NETS BY PLACE
+    def nearest(self, kind, point, accept=None):
+        best = None
+        for name in self.spares[kind]:
+            if name in self.used or (accept and not accept(name)):
+                continue
+            x, y = self.locations[name]
+            distance = abs(x - point[0]) + abs(y - point[1])
+            if best is None or distance < best[0]:
+                best = (distance, name)
+        if best is None:
+            sys.exit(f"find_patch: no spare {kind} left")
+        self.used.add(best[1])
+        return best[1]
+
+    def nearest_net(self, literal, point):
+        nets = self.available[literal][1]
+        n = self.netlist
+
+        def distance(net):
+            driver = n.driver.get(net, (None,))[0]
+            x, y = self.locations.get(driver, (0, 0))
+            return abs(x - point[0]) + abs(y - point[1])
+        return min(nets, key=distance)
+
+    def clock_root(self, instance):
+        """The port or clock gate at the root of a register's clock."""
+        n = self.netlist
+        net = n.instances[instance][1]["CLK"]
+        while net in n.driver:
+            driver = n.driver[net][0]
+            cell, pins = n.instances[driver]
+            if re.match(r"(BUF|HB|INV)", cell) and "A" in pins:
+                net = pins["A"]
+            else:
+                return driver
+        return net
+
+    # EDITS
+    def connect(self, instance, pin, net):
+        if self.netlist.instances[instance][1].get(pin):
+            self.edits.append(f"disconnect {instance} {pin}")
+        self.edits.append(f"connect {instance} {pin} {net}")
+        self.netlist.instances[instance][1][pin] = net
+
+    def new_net(self, stem):
+        self.new_nets += 1
+        return f"eco_{stem}_{self.new_nets}"
+
+    def build(self, network, nets, near, stem):
+        """Spares for a network of synthesize(); returns its output net."""
+        outputs = []
+        for kind, inputs in network:
+            if kind == "wire":
+                outputs.append(nets[inputs[0]])
+                continue
+            pins, output_pin, _ = KINDS[kind]
+            spare = self.nearest(kind, near)
+            inputs_nets = [outputs[int(name[1:])] if name.startswith("#") else nets[name] for name in inputs]
+            for pin, net in zip(pins, inputs_nets):
+                self.connect(spare, pin, net)
+            output = self.new_net(stem)
+            self.connect(spare, output_pin, output)
+            outputs.append(output)
+            self.log.append(f"  {spare:16} {kind:6} {' '.join(inputs)} -> {output}")
+        return outputs[-1]
+
+    def literal_nets(self, names, point, extra=None):
+        nets = dict(extra or {})
+        for name in names:
+            if name in nets:
+                continue
+            if name in ("0", "1"):
+                tie = self.nearest("tiehi" if name == "1" else "tielo", point)
+                nets[name] = self.new_net("tie")
+                self.connect(tie, "H" if name == "1" else "L", nets[name])
+                self.log.append(f"  {tie:16} {'tie':6} -> {nets[name]}")
+            elif name in self.available:
+                nets[name] = self.nearest_net(name, point)
+        return nets
+
+    # THE PATCH
+    def run(self):
+        n = self.netlist
+        design = self.design
+        self.literals()
+
+        # Read data first, on the unedited netlist.
+        rewires = {}
+        for bit in (11, 0, 1):
+            rewires[bit] = self.rewire(design.hold[bit], design.targets[bit])
+            if rewires[bit] is None:
+                sys.exit(f"find_patch: no pin of hold_rdata[{bit}]'s cone takes the change with one spare gate")
+
+        # NEW REGISTERS
+        # Each is a spare flop on its register's own clock, so that it is on
+        # that clock's tree and chain already.
+        self.log += ["", "New registers"]
+        root = self.clock_root(design.data_hold)
+        data = self.nearest("dff", self.locations[design.data_hold],
+                            lambda name: self.clock_root(name) == root)
+        self.connect(data, "D", "apb_wdata[11]")
+        self.log.append(f"  {data:16} holds write data bit 11, clock from {root}, D from apb_wdata[11]")
+        root = self.clock_root(design.error)
+        sticky = self.nearest("dff", self.locations[design.error],
+                              lambda name: self.clock_root(name) == root)
+        self.log.append(f"  {sticky:16} ERROR bit 11, clock from {root}")
+        self.data, self.sticky = data, sticky
+        sticky_qn = n.instances[sticky][1]["QN"]
+        data_qn = n.instances[data][1]["QN"]
+        sticky_place = self.locations[sticky]
+
+        # STICKY BIT
+        # Exact over every value of its six inputs, which are independent.
+        self.log += ["", "ERROR bit 11 next state"]
+        variables = ("reset", "wait0", "wait1", "sticky", "data", "clear")
+        rows = 1 << len(variables)
+        table = {name: sum(1 << row for row in range(rows) if (row >> k) & 1) for k, name in enumerate(variables)}
+        full = (1 << rows) - 1
+        keep = table["sticky"] & (full ^ (table["clear"] & table["data"]))
+        inputs = {"!sticky": full ^ table["sticky"], "!data": full ^ table["data"]}
+        for name in ("clear", "reset", "wait0", "wait1"):
+            for polarity in ("", "!"):
+                if polarity + name in self.available:
+                    inputs[polarity + name] = table[name] if not polarity else full ^ table[name]
+        keep_network = synthesize(full, keep, full, inputs, most=3)
+        following = {name: inputs[name] for name in inputs if name.lstrip("!") in ("reset", "wait0", "wait1")}
+        following["keep"] = keep
+        next_state = table["reset"] & (table["wait0"] | table["wait1"] | keep)
+        next_network = synthesize(full, next_state, full, following, most=3)
+        if keep_network is None or next_network is None:
+            sys.exit("find_patch: no network of three spare gates for ERROR bit 11")
+        nets = self.literal_nets([name for _, used in keep_network for name in used if not name.startswith("#")],
+                                 sticky_place, {"!sticky": sticky_qn, "!data": data_qn})
+        keep_net = self.build(keep_network, nets, sticky_place, "keep")
+        nets = self.literal_nets([name for _, used in next_network for name in used
+                                  if not name.startswith("#") and name != "keep"], sticky_place, {"keep": keep_net})
+        self.connect(sticky, "D", self.build(next_network, nets, sticky_place, "sticky_next"))
+
+        # READ DATA
+        self.log += ["", "Read data into the APB slave's holding register"]
+        for bit in (11, 0, 1):
+            cost, instance, pin, net, network = rewires[bit]
+            self.log.append(f"  bit {bit}: {instance}/{pin}, now on {net}")
+            place = self.locations[instance]
+            names = [name for _, used in network for name in used if not name.startswith("#")]
+            nets = self.literal_nets([name for name in names if name not in ("<pin>", "!sticky")], place,
+                                     {"<pin>": net, "!sticky": sticky_qn})
+            output = self.build(network, nets, place, f"read{bit}")
+            self.connect(instance, pin, output)
+            self.log.append(f"    -> {output}")
+
+    # CHECK
+    def check(self):
+        """Every register's next state and every output of the edited netlist
+        against the change, on new patterns."""
+        base = Design(self.base_netlist, self.args.patterns, self.args.seed + 1)
+        edited = Design(self.netlist, self.args.patterns, self.args.seed + 1, sticky=self.sticky, data=self.data)
+        faults = []
+        n = self.netlist
+        m = self.mask
+        expected = {}
+        for register in n.registers():
+            if register in (self.sticky, self.data):
+                continue
+            d_net = n.instances[register][1]["D"]
+            expected[register] = base.values.get(self.base_netlist.instances[register][1]["D"])
+        for bit, register in edited.hold.items():
+            expected[register] = edited.targets[bit]
+        expected[self.sticky] = edited.sticky_next
+        expected[self.data] = edited.values["apb_wdata[11]"]
+        for register, value in expected.items():
+            d_net = n.instances[register][1]["D"]
+            if edited.values.get(d_net) != value:
+                faults.append(register)
+        for port in n.outputs:
+            if edited.values.get(port) != base.values.get(port):
+                faults.append(port)
+        self.log += ["", f"Check on {self.args.patterns} new patterns: {len(expected)} registers and "
+                     f"{len(n.outputs)} outputs, {len(faults)} differ from the change"]
+        for fault in faults[:20]:
+            self.log.append(f"  FAULT {fault}")
+        return not faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", help="the base's routed netlist of the grade")
+    parser.add_argument("def_file", help="the base's routed DEF of the grade, for places")
+    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the kit's cells")
+    parser.add_argument("--edits", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--patterns", type=int, default=4096)
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    finder = Finder(args)
+    finder.base_netlist = copy.deepcopy(finder.netlist)
+    finder.run()
+    finder.netlist.index()
+    passed = finder.check()
+    finder.log += ["", f"{sum(1 for edit in finder.edits if edit.startswith('connect'))} connections, "
+                   f"{len(finder.used)} spares: {' '.join(sorted(finder.used))}"]
+    with open(args.report, "w") as stream:
+        stream.write("\n".join(finder.log) + "\n")
+    print("\n".join(finder.log))
+    if not passed:
+        sys.exit("find_patch: the edited netlist does not give the change")
+    with open(args.edits, "w") as stream:
+        stream.write("\n".join(finder.edits) + "\n")
+
+
+if __name__ == "__main__":
+    main()
