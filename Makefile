@@ -153,6 +153,7 @@ include scripts/lanes.mk
 include scripts/formal.mk
 include scripts/power.mk
 include scripts/eco.mk
+include eco/layout.mk
 
 # CONTINUOUS INTEGRATION
 ci: lint model cases grade-constraints lanes bench mutants coverage xcheck queue-latency bank-activity bank-activity-fault \
