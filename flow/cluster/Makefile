@@ -93,7 +93,8 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_DIR)/footprint.tc
 	$(ORFS) do-floorplan
 
 # PLACEMENT
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/cluster/post_global_place.tcl flow/cluster/scan_stitch.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/cluster/post_global_place.tcl flow/cluster/scan_stitch.tcl \
+    flow/common/spares.tcl flow/cluster/spares.tsv
 	$(ORFS) do-place
 
 # CLOCK TREE

@@ -75,7 +75,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 # PLACEMENT
 $(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$@,$(RESULTS)/2_floorplan.odb $(COMMON_INPUTS) flow/core/post_global_place.tcl \
-	  flow/common/scan_stitch.tcl flow/common/sdc_check.tcl)
+	  flow/common/scan_stitch.tcl flow/common/sdc_check.tcl flow/common/spares.tcl flow/core/spares.tsv)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	$(ORFS) do-place
