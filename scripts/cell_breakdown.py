@@ -32,6 +32,7 @@ KINDS = [
     ("port buffers", re.compile(r"^((input|output)\d+|scan_out_\d+_buffer)$")),
     ("remapped by repair", re.compile(r"^remap\d+$")),
     ("ties", re.compile(r"^(u_core\d_\d+|tie\w*\d+)$")),
+    ("spare cells", re.compile(r"^spare_[a-z0-9]+_\d+$")),
 ]
 
 

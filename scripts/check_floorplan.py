@@ -19,6 +19,13 @@ MAX_LAYER = {"core": "M5", "cluster": "M7"}
 POWER_TOP = "M9"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
+# Spare cells, by the kind in their name
+SPARE_NAME = re.compile(r"^spare_([a-z0-9]+)_(\d+)$")
+SPARE_CELLS = {"nand2": "NAND2x1", "nor2": "NOR2x1", "inv": "INVx1", "ao21": "AO21x1", "oa21": "OA21x2",
+               "ao22": "AO22x1", "buf": "BUFx2", "dff": "SDFHx1", "tiehi": "TIEHIx1", "tielo": "TIELOx1",
+               "tie": "TIELOx1"}
+CLOCK_PORTS = {"core": {"clk"}, "cluster": {"clk", "pclk"}}
+
 # Cluster
 CORE_MACRO = "mti_core"
 CORE_COLUMNS = 4
@@ -1085,6 +1092,122 @@ def run_cluster(results, arguments, settings):
     check_cluster_pins(results, layout, strip)
     check_cluster_chains(results, layout, macros, chains)
     check_cluster_layers(results, settings, layout, lef_vias)
+    check_spares(results, layout, macros, arguments.spares or os.path.join(ROOT, "flow", "cluster", "spares.tsv"),
+                 "cluster")
+
+
+# SPARE CELLS
+
+def read_spare_table(path):
+    """Spares of each kind and the number of groups that the level's table asks for."""
+    try:
+        with open(path) as handle:
+            lines = [line.rstrip("\n") for line in handle if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        raise InputError(f"cannot read spare table {path}: {error}")
+    if not lines:
+        raise InputError(f"spare table {path} is empty")
+    header = lines[0].split("\t")
+    kinds = header[3:]
+    if header[:3] != ["area", "beside", "groups"] or not kinds or set(kinds) - set(SPARE_CELLS):
+        raise InputError(f"spare table {path}: header not understood: {lines[0]}")
+    totals = {kind: 0 for kind in kinds}
+    groups = 0
+    for line in lines[1:]:
+        fields = line.split("\t")
+        grid = re.fullmatch(r"(\d+)x(\d+)", fields[2]) if len(fields) == len(header) else None
+        if len(fields) != len(header) or not (grid or fields[2].isdigit()) or \
+                not all(field.isdigit() for field in fields[3:]):
+            raise InputError(f"spare table {path}: row not understood: {line}")
+        count = int(grid.group(1)) * int(grid.group(2)) if grid else int(fields[2])
+        groups += count
+        for kind, field in zip(kinds, fields[3:]):
+            totals[kind] += count * int(field)
+    totals["tie"] = groups
+    return totals
+
+
+def check_spares(results, layout, macros, table_path, level):
+    wanted = read_spare_table(table_path)
+    netlist = Netlist(layout, macros)
+
+    # count, names and cells
+    found = {}
+    wrong = []
+    for name, entry in layout["components"].items():
+        match = SPARE_NAME.match(name)
+        if not match:
+            continue
+        kind, number = match.group(1), int(match.group(2))
+        found.setdefault(kind, set()).add(number)
+        # Repair may resize a spare flop, which is left free for the tree.
+        cell = "SDFHx" if kind == "dff" else SPARE_CELLS.get(kind, "") + "_"
+        if kind not in SPARE_CELLS or not entry[0].startswith(cell):
+            wrong.append(f"{name} ({entry[0]})")
+    faults = [f"{kind} {len(found.get(kind, ()))} of {count}" for kind, count in wanted.items()
+              if found.get(kind, set()) != set(range(count))]
+    faults += [f"{len(found[kind])} {kind} not in the table" for kind in found if kind not in wanted]
+    total = sum(len(numbers) for numbers in found.values())
+    results.line(not faults and not wrong, "spare cells",
+                 f"{total} spares, " + ", ".join(f"{kind} {len(found.get(kind, ()))}" for kind in wanted)
+                 + (f"; off the table: {', '.join(faults)}" if faults else "")
+                 + (f"; wrong cell: {', '.join(wrong[:4])}" if wrong else ""),
+                 f"{sum(wanted.values())} as the spare table gives, numbered from 0, of the named cells")
+
+    # inputs tied low, outputs unused
+    ties = {f"spare_tie_{number}" for number in found.get("tie", ())}
+    faults = []
+    for name in sorted(layout["components"]):
+        match = SPARE_NAME.match(name)
+        if not match or match.group(1) not in SPARE_CELLS:
+            continue
+        kind = match.group(1)
+        pins = macros[layout["components"][name][0]]["pins"]
+        for pin, shape in sorted(pins.items()):
+            if shape["use"] in ("POWER", "GROUND"):
+                continue
+            net = netlist.net_of.get((name, pin))
+            if kind == "dff" and pin != "D":
+                continue
+            if kind == "tie":
+                loads = [term for term in layout["connections"].get(net, []) if term != (name, pin)]
+                if not loads or any(not SPARE_NAME.match(instance) for instance, _ in loads):
+                    faults.append(f"{name} drives {', '.join(f'{i}/{p}' for i, p in loads) or 'nothing'}")
+            elif shape["direction"] == "OUTPUT":
+                loads = [term for term in layout["connections"].get(net, []) if term != (name, pin)]
+                if loads:
+                    faults.append(f"{name}/{pin} drives {', '.join(f'{i}/{p}' for i, p in loads[:2])}")
+            elif netlist.driver.get(net, (None,))[0] not in ties:
+                faults.append(f"{name}/{pin} on {net or 'no net'}")
+    results.line(not faults, "spare inputs",
+                 "; ".join(faults[:4]) + (" ..." if len(faults) > 4 else "") if faults else
+                 f"every spare input on one of {len(ties)} spare tie cells, no spare output used",
+                 "inputs held low by a spare tie cell, outputs unconnected")
+
+    # flops on a clock tree and the scan enable
+    faults = []
+    clocks = {}
+    for number in sorted(found.get("dff", ())):
+        flop = f"spare_dff_{number}"
+        if flop not in layout["components"]:
+            continue
+        source = netlist.clock_source(flop, "CLK")
+        clocks[source] = clocks.get(source, 0) + 1
+        if source not in CLOCK_PORTS[level]:
+            faults.append(f"{flop} clocked from {source or 'no port'}")
+        enable = netlist.net_of.get((flop, "SE"))
+        for _ in range(64):
+            driver = netlist.driver.get(enable)
+            if driver is None or driver[0] == "PIN" or not netlist.repeater(driver[0]):
+                break
+            enable = netlist.net_of.get((driver[0], "A"))
+        if netlist.driver.get(enable) != ("PIN", "scan_en"):
+            faults.append(f"{flop} SE not on scan_en")
+    results.line(bool(clocks) and not faults, "spare flop clocks",
+                 "; ".join(faults[:4]) if faults else
+                 ", ".join(f"{count} on {source}" for source, count in sorted(clocks.items(), key=str))
+                 + ", SE on scan_en",
+                 f"every spare flop on the tree of {' or '.join(sorted(CLOCK_PORTS[level]))}, SE on scan_en")
 
 
 # MAIN
@@ -1130,6 +1253,8 @@ def run(arguments):
     check_pins(results, layout)
     check_chains(results, layout, chains)
     check_layers(results, level, settings, layout, lef_vias)
+    check_spares(results, layout, macros, arguments.spares or os.path.join(ROOT, "flow", "core", "spares.tsv"),
+                 "core")
     return results
 
 
@@ -1142,6 +1267,7 @@ def main():
     parser.add_argument("--lef-dir", help="LEF folder of the platform (default from FLOW_HOME)")
     parser.add_argument("--core-lef", default=os.path.join(ROOT, "build", "cluster", "core_views", "mti_core.lef"),
                         help="core abstract that the cluster placed")
+    parser.add_argument("--spares", help="spare table of the level (default flow/LEVEL/spares.tsv)")
     arguments = parser.parse_args()
     try:
         results = run(arguments)

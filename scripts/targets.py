@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from check_floorplan import InputError, SPARE_NAME, read_spare_table
+
 # LIMITS OF THE SPECIFICATION
 SLVT_PCT = 28.0          # SLVT cells, each level
 HOLD_AREA_PCT = 8.0      # hold buffers, share of cell area, each level (strictly under)
@@ -23,6 +25,7 @@ PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
 SLVT_SUFFIX = "_ASAP7_75t_SL"
 HOLD_NAME = re.compile(r"hold\d+$")
 PAD_NAME = re.compile(r"budget_pad\d+$")    # the cluster's port budget pads
+ROOT = Path(__file__).resolve().parent.parent
 
 
 class Missing(Exception):
@@ -180,11 +183,29 @@ def main():
         result(f"{level} SLVT cells", f"{share:.2f} %", f"{SLVT_PCT:.1f} %", share <= SLVT_PCT,
                f"{slvt} of {len(cells)} cells")
 
+        # Spare cells count among the cells of both shares; their own count
+        # must be the level's table.
+        area = sum(sizes[master] for _, master in cells)
+        try:
+            wanted = read_spare_table(ROOT / "flow" / level / "spares.tsv")
+        except InputError as error:
+            unmeasured(f"{level} spare cells", "table", str(error))
+        else:
+            spares = [(instance, master) for instance, master in cells if SPARE_NAME.match(instance)]
+            kinds = {}
+            for instance, master in spares:
+                kinds[SPARE_NAME.match(instance).group(1)] = kinds.get(SPARE_NAME.match(instance).group(1), 0) + 1
+            spare_area = sum(sizes[master] for _, master in spares)
+            result(f"{level} spare cells", f"{len(spares)}", f"{sum(wanted.values())}",
+                   kinds == {kind: count for kind, count in wanted.items() if count},
+                   f"{100.0 * len(spares) / len(cells):.2f} % of {len(cells)} cells, {spare_area:.1f} um2 "
+                   f"({100.0 * spare_area / area:.2f} % of {area:.1f} um2); "
+                   + ", ".join(f"{kind} {kinds.get(kind, 0)}" for kind in wanted))
+
         # The flow's hold repair names each buffer it inserts hold<N>. The
         # names are trusted only while they are buffers and no more than the
         # repair logs report inserted, because later steps can remove
         # buffers but never add one under that name.
-        area = sum(sizes[master] for _, master in cells)
         hold = [(instance, master) for instance, master in cells if HOLD_NAME.match(instance)]
         strange = sorted({master for _, master in hold if not master.startswith(("BUF", "HB"))})
         logged = repair_log_count(log_dir)

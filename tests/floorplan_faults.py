@@ -184,6 +184,34 @@ def signal_on_m8(layout):
 
 # CHAIN REPORT EDITS
 
+def untie_spare(layout):
+    """Input A of spare_nand2_0 taken off its tie net."""
+    return layout.replace(" ( spare_nand2_0 A )", "", 1)
+
+
+def renumber_spare(layout):
+    """spare_ao22_1 renamed spare_ao22_99, which leaves a gap in the numbers."""
+    return re.sub(r"spare_ao22_1(?=[ )])", "spare_ao22_99", layout)
+
+
+def unclock_spare(layout):
+    """spare_dff_0 taken off its clock net and put on its tie net."""
+    layout = layout.replace(" ( spare_dff_0 CLK )", "", 1)
+    return layout.replace("( spare_dff_0 D )", "( spare_dff_0 D ) ( spare_dff_0 CLK )", 1)
+
+
+def use_spare_output(layout):
+    """The output of spare_inv_0 joined to its group's tie net."""
+    return layout.replace("( spare_inv_0 A )", "( spare_inv_0 A ) ( spare_inv_0 Y )", 1)
+
+
+def swap_spare_cell(layout):
+    """spare_ao22_0 drawn as an AO21, one input short."""
+    line = re.search(r"^\s+- spare_ao22_0 AO22x1_(ASAP7_75t_\w+) .*$", layout, re.M).group(0)
+    return layout.replace(line, line.replace("AO22x1_", "AO21x1_"), 1).replace(" ( spare_ao22_0 B2 )", "", 1) \
+        .replace(" ( spare_ao22_0 B1 )", " ( spare_ao22_0 B )", 1)
+
+
 def split_report(report):
     chains = []
     for line in report.splitlines():
@@ -278,6 +306,9 @@ def core_cases(layout, report, config):
         ("truncated layout", "cannot check", truncate(reference), None, None),
         ("CORE_AREA left out of the settings", "cannot check", reference,
          re.sub(r"(?m)^export CORE_AREA .*$", "", config), None),
+        ("spare NAND2 input off its tie", "spare inputs", untie_spare(reference), None, None),
+        ("spare AO22 1 numbered 99", "spare cells", renumber_spare(reference), None, None),
+        ("spare flop clocked from its tie net", "spare flop clocks", unclock_spare(reference), None, None),
     ]
     synchronizer_layout, synchronizer_report = end_on_synchronizer(reference, report)
     cases.append(("chain 2 ends on a synchronizer's stage1", "chain ends",
@@ -311,6 +342,9 @@ def cluster_cases(layout, report, config):
         ("chain 27 missing from the report", "spine chain count", layout, None, drop_last_chain(report)),
         ("two flops of chain 24 swapped in the report", "spine chain order", layout, None,
          swap_neighbours(report)),
+        ("spare inverter output used", "spare inputs", use_spare_output(layout), None, None),
+        ("spare AO22 drawn as an AO21", "spare cells", swap_spare_cell(layout), None, None),
+        ("spare flop clocked from its tie net", "spare flop clocks", unclock_spare(layout), None, None),
         ("truncated layout", "cannot check", truncate(layout), None, None),
     ]
     return layout, cases
