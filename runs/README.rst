@@ -45,6 +45,7 @@ run  commit   level    stage reached     WNS    TNS    hold   overflow  DRC  are
 33   9e0077e  both 2   peak power        --     --     --     --        --   --        016
 34   358e9a8  both     release sign-off  +16.1  0      +10.6  n/r       0    4,656     016
 35   358e9a8  both G   release sign-off  +32.9  0      +7.9   n/r       0    4,690     016
+36   bae874d  both 2   GDS, spares       +13.9  0      n/r    n/r       n/r  4,601     017
 ===  =======  =======  ================  =====  =====  =====  ========  ===  ========  ======
 
 "n/r" is a figure the run did not report; "--" does not apply. Run 2 is the
@@ -64,4 +65,6 @@ with sign-off's on release 1.2's layouts; run 31's hold figure is a port
 budget's hold share at FF, the failure that the pad rounds mended; run 33
 measured power over the workload's steady window on run 32's layouts, which
 runs 34 and 35 rebuilt unchanged. Runs 34 and 35 are the two grades of
-release 1.3's run; their area is the cluster's.
+release 1.3's run; their area is the cluster's. Run 36 added spare cells
+at both grades; its WNS is the flow's final estimate and its area the
+cluster's at 937.5 MHz.
