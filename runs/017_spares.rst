@@ -46,23 +46,28 @@ Own checks on run 36's layouts::
   PASS  spare cells      356 spares, nand2 34, nor2 32, inv 54, ao21 34, oa21 24, ao22 24, buf 54, dff 26, tiehi 24, tielo 24, tie 26
   PASS  spare flop clocks  24 on clk, 2 on pclk, SE on scan_en
   Verdict: EQUIVALENT (exit 0)   (placed core, both grades)
-  SCAN SHIFT PASS        (core, 937.5 MHz)
+  SCAN SHIFT PASS        (core and cluster, both grades)
   XCHECK PASS
+
+Flat timing of the 937.5 MHz layouts: setup +22.4 ps at SS, hold +13.3 ps
+at FF, insertion 574.0 ps, skew 38.5 ps, taps within 8.9 ps. The targets
+check passes every target but the static IR drop, for which no sign-off
+report with an ``ir`` check exists in this run (``FAIL``, not measured).
 
 Sign-off on the 937.5 MHz layouts, ``--only logic``::
 
   SIGNOFF PARTIAL core (not signed off): 5 passed; not applicable: frozen
   SIGNOFF PARTIAL cluster (not signed off): 5 passed; not applicable: frozen
 
-and ``--only placement`` on the core: ``PASS  placement    4 of 4 items
-passed`` (cell area 4,180.6 um2).
+and ``--only placement``: ``PASS  placement`` at both levels (cell area
+4,180.6 um2 in the core, 4,601.4 um2 in the cluster).
 
 ``tests/floorplan_faults.py`` passed 18 cases at the core and 24 at the
 cluster, six of them spare faults.
 
-Not run or not finished when this was written: the cluster's scan shift at
-both grades and the core's at 1.0 GHz, flat timing and the targets check
-at 937.5 MHz, sign-off's placement check of the cluster, every other
-sign-off check, and
-any sign-off of the 1.0 GHz layouts. The targets check cannot pass the
-static IR drop without a full sign-off report, which this run did not make.
+Not run: sign-off's other checks (timing, routing, DRC, LVS, power and
+the rest), any sign-off of the 1.0 GHz layouts, flat timing and the
+targets check at 1.0 GHz, and the scan fault cases (``make scan-faults``).
+The 1.0 GHz checks were run by their scripts' own command lines, not
+through make, because make would have placed both grades again after the
+comment change.
