@@ -118,10 +118,23 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/cluster/clock_balance.tcl fl
 	$(ORFS) RUN_LOG_NAME_STEM=5_5_port_pads run RUN_SCRIPT=$(abspath flow/cluster/port_pads.tcl) \
 	  || { rm -f $@; exit 1; }
 
+# HOLD REPAIR
+# The last hold repair, on the flow's own extraction of the padded layout. The
+# stage keeps its input as 5_route_before_hold.odb and writes 5_route.odb.
+REPORTS := $(BUILD)/reports/asap7/cluster/base
+.PHONY: hold
+hold: $(REPORTS)/5_6_hold_repair.rpt
+
+$(REPORTS)/5_6_hold_repair.rpt: $(RESULTS)/5_route.odb flow/common/hold_repair.tcl flow/cluster/fastroute.tcl \
+    flow/cluster/config.mk tools/flow.mk $(C)/cluster_func.sdc $(C)/cluster_flow.sdc $(C)/cluster_budgets.tcl \
+    $(CORE_CLOCK)
+	$(ORFS) RUN_LOG_NAME_STEM=5_6_hold_repair run RUN_SCRIPT=$(abspath flow/common/hold_repair.tcl) \
+	  || { rm -f $@; exit 1; }
+
 # REPORTS AND GDS
 # The eight cores are merged from the core's own GDS.
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(CORE_GDS) flow/cluster/pre_final_report.tcl \
-    flow/cluster/post_final_report.tcl flow/cluster/clock_report.tcl $(KIT_LYT)
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(REPORTS)/5_6_hold_repair.rpt $(CORE_GDS) \
+    flow/cluster/pre_final_report.tcl flow/cluster/post_final_report.tcl flow/cluster/clock_report.tcl $(KIT_LYT)
 	$(ORFS) do-finish do-gds
 
 # HAND-OFF VIEWS

@@ -65,10 +65,12 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/$(MTI_CONSTRAINTS)/cluster_budgets.
 # CLOCK TREE
 # The H-tree replaces the flow's tree step: make place, then make htree, and
 # the later stages start from the database it writes.
-# Hold is repaired on the router's estimate after global routing, the last
-# stage that repairs; on the worst hold endpoints of registers that estimate
-# was up to 17.1 ps better than sign-off's extraction of the routed cluster
-# (run 30), so the margin is 18 ps.
+# Hold is repaired with this margin at every stage that repairs, last after
+# routing and the port budget pads on the flow's own extraction
+# (flow/common/hold_repair.tcl). On the worst hold endpoints of registers
+# that extraction came within 6.3 ps of sign-off's (runs 34 and 35), and the
+# router's estimate after global routing, where the last repair ran before,
+# up to 17.1 ps better (run 30).
 export HOLD_SLACK_MARGIN = 18
 
 # PORT BUDGET PADS

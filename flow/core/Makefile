@@ -101,8 +101,25 @@ $(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# HOLD REPAIR
+# The last hold repair, on the flow's own extraction of the routed core. The
+# stage keeps its input as 5_route_before_hold.odb and writes 5_route.odb, so
+# it runs again on its own inputs' stamp or on a newer 5_route.odb from the
+# route stage.
+REPORTS := $(BUILD)/reports/asap7/core/base
+.PHONY: hold
+hold: $(REPORTS)/5_6_hold_repair.rpt
+
+$(STAMPS)/hold.sum: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$@,$(COMMON_INPUTS) flow/common/hold_repair.tcl $(C)/core_func.sdc $(C)/core_flow.sdc \
+	  $(C)/core_common.tcl)
+
+$(REPORTS)/5_6_hold_repair.rpt: $(STAMPS)/hold.sum $(RESULTS)/5_route.odb
+	$(ORFS) RUN_LOG_NAME_STEM=5_6_hold_repair run RUN_SCRIPT=$(abspath flow/common/hold_repair.tcl) \
+	  || { rm -f $@; exit 1; }
+
 # FILL, REPORTS, GDS
-$(STAMPS)/final.sum: $(RESULTS)/5_route.odb $(KIT_LYT) FORCE
+$(STAMPS)/final.sum: $(REPORTS)/5_6_hold_repair.rpt $(KIT_LYT) FORCE
 	$(call stamp,$@,$(RESULTS)/5_route.odb $(KIT_LYT) $(COMMON_INPUTS))
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sum

@@ -61,10 +61,11 @@ export POST_CTS_TCL = $(CORE_ROOT)/flow/core/post_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 \
   -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12_ASAP7_75t_SL
-# Hold is repaired on the router's estimate after global routing, the last
-# stage that repairs; on the worst hold endpoints that estimate was up to
-# 12.9 ps better than sign-off's extraction of the routed core (run 30), so
-# the margin is 15 ps.
+# Hold is repaired with this margin at every stage that repairs, last after
+# routing on the flow's own extraction (flow/common/hold_repair.tcl). On the
+# worst hold endpoints that extraction came within 2.3 ps of sign-off's
+# (runs 34 and 35), and the router's estimate after global routing, where the
+# last repair ran before, up to 12.9 ps better (run 30).
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
