@@ -5,18 +5,19 @@
 # (build or build/1g0), SIGNOFF_REPORT_DIR sign-off's folder of that level
 # (build/signoff/core and so on) and CONSTRAINTS the grade's constraints.
 #
-# The flow repairs hold at the fast corner on its own parasitics: the router's
-# estimate after global routing, the last stage that repairs, and its own
-# extraction of the final layout. Sign-off extracts again. This times the
-# level's worst hold endpoints of sign-off's extraction (200 of each path
-# group) in all three
-# views, each in a session of its own with the fast corner alone, and gives
-# how much better the flow saw each than sign-off does.
+# The flow's last hold repair runs after routing, on its own extraction of
+# the layout, and the final report extracts that layout again
+# (6_final.spef). Sign-off extracts once more. This times the level's worst
+# hold endpoints of sign-off's extraction (200 of each path group) in
+# sign-off's parasitics, in the flow's final extraction and, for comparison
+# only, in the router's estimate after global routing, each in a session of
+# its own with the fast corner alone, and gives how much better the flow saw
+# each than sign-off does.
 #
 #        scripts/hold_compare.sh --judge OUT_DIR MARGIN_PS
-# judges a finished comparison: it fails unless the router's estimate was
-# better than sign-off by no more than the flow's hold margin at every
-# register and clock gate pin compared.
+# judges a finished comparison: it fails unless the flow's final extraction
+# was better than sign-off by no more than the flow's hold margin at every
+# register and clock gate pin compared. The router's estimate is not judged.
 set -euo pipefail
 
 if [[ ${1:-} == --judge ]]; then
@@ -25,11 +26,14 @@ if [[ ${1:-} == --judge ]]; then
     exit 1
   fi
   awk -F'\t' -v margin="$3" 'NR > 1 && $1 ~ /\// {
-      n++; if ($6 > margin) { over++; if ($6 > worst) { worst = $6; at = $1 } } }
+      if ($2 !~ /^-?[0-9.]+$/ || $3 !~ /^-?[0-9.]+$/) { print "HOLD MARGIN FAIL: unreadable line " NR ": " $0; bad = 1; exit 1 }
+      n++; gap = $3 - $2
+      if (gap > margin) { over++; if (over == 1 || gap > worst) { worst = gap; at = $1 } } }
     END {
+      if (bad) exit 1
       if (n == 0) { print "HOLD MARGIN FAIL: no register pin in the comparison"; exit 1 }
-      if (over) { printf "HOLD MARGIN FAIL: at %d of %d pins the router'"'"'s estimate was better than sign-off by more than the %s ps margin, most by %.2f ps at %s\n", over, n, margin, worst, at; exit 1 }
-      printf "HOLD MARGIN PASS: at all %d pins the router'"'"'s estimate was within the %s ps margin of sign-off\n", n, margin }' \
+      if (over) { printf "HOLD MARGIN FAIL: at %d of %d pins the flow'"'"'s final extraction was better than sign-off by more than the %s ps margin, most by %.2f ps at %s\n", over, n, margin, worst, at; exit 1 }
+      printf "HOLD MARGIN PASS: at all %d pins the flow'"'"'s final extraction was within the %s ps margin of sign-off\n", n, margin }' \
     "$2/compare.tsv"
   exit
 fi
@@ -105,6 +109,6 @@ for kind in pins ports; do
       printf "%s compared: %d\n", what, n
       printf "  worst hold slack at sign-off: %.2f ps at %s\n", worst, at
       printf "  flow final extraction less sign-off: mean %+.2f ps, largest %+.2f ps at %s\n", final_sum / n, final_gap, final_at
-      printf "  router estimate after global routing less sign-off: mean %+.2f ps, largest %+.2f ps at %s\n", grt_sum / n, grt_gap, grt_at
+      printf "  router estimate after global routing less sign-off, not judged: mean %+.2f ps, largest %+.2f ps at %s\n", grt_sum / n, grt_gap, grt_at
     }' "$out/compare.tsv"
 done | tee "$out/summary.txt"

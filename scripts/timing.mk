@@ -41,10 +41,12 @@ flat-budget-fault:
 
 # HOLD: THE FLOW AGAINST SIGN-OFF
 # Each level's worst hold endpoints of sign-off's extraction, timed again in
-# the flow's own final extraction and in the router's estimate after global
-# routing, where the flow last repairs hold; the flow's hold margin must
-# cover the gap at every register pin. The fault case judges the same tables
-# against a margin of 1 ps, which must fail.
+# the flow's own extraction of the final layout, the layout of the flow's last
+# hold repair, and in the router's estimate after global routing for
+# comparison. The flow's hold margin must cover the final extraction's gap at
+# every register pin. The fault case takes the core's table and makes the
+# final extraction better than sign-off by 1 ps more than the margin at its
+# first register pin, which must fail the judgement at that pin alone.
 HOLD_OUT ?= $(B)/hold
 hold_margin = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/$(1)/config.mk)
 .PHONY: hold-compare hold-compare-fault
@@ -57,6 +59,13 @@ hold-compare:
 	scripts/hold_compare.sh --judge $(HOLD_OUT)/cluster $(call hold_margin,cluster)
 
 hold-compare-fault:
-	if scripts/hold_compare.sh --judge $(HOLD_OUT)/core 1; then \
-	  echo "hold-compare-fault: a 1 ps margin passed"; exit 1; fi
-	@echo "hold-compare-fault: the judgement failed on a 1 ps margin, as it must"
+	rm -rf $(HOLD_OUT)/fault
+	mkdir -p $(HOLD_OUT)/fault
+	awk -F'\t' -v OFS='\t' -v margin=$(call hold_margin,core) \
+	  'NR > 1 && !done && $$1 ~ /\// { $$3 = sprintf("%.2f", $$2 + margin + 1); $$5 = sprintf("%.2f", margin + 1); done = 1 } \
+	   { print } END { if (!done) exit 1 }' $(HOLD_OUT)/core/compare.tsv > $(HOLD_OUT)/fault/compare.tsv
+	if scripts/hold_compare.sh --judge $(HOLD_OUT)/fault $(call hold_margin,core) > $(HOLD_OUT)/fault/judge.txt; then \
+	  cat $(HOLD_OUT)/fault/judge.txt; echo "hold-compare-fault: a pin 1 ps beyond the margin passed"; exit 1; fi
+	cat $(HOLD_OUT)/fault/judge.txt
+	grep -q '^HOLD MARGIN FAIL: at 1 of ' $(HOLD_OUT)/fault/judge.txt
+	@echo "hold-compare-fault: the judgement failed at the one pin beyond the margin, as it must"
