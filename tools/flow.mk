@@ -4,6 +4,10 @@
 # LAYOUT TOOL
 LAYOUT_TOOL := $(shell command -v laypnr)
 ORFS_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_TOOL)
+# The post-route hold repair pads only endpoints under the margin; by
+# default laypnr's repair_timing -hold also pads endpoints that meet it, by
+# about 10 ps (1,055 buffers where 47 served on release 1.3's core).
+export HOLD_REPAIR_ARGS := -hold_missed_only
 
 # SYNTHESIS
 # One run of the script reads the RTL, the slow-corner libraries and the
