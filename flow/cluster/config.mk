@@ -67,11 +67,11 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/$(MTI_CONSTRAINTS)/cluster_budgets.
 # the later stages start from the database it writes.
 # Hold is repaired with this margin at every stage that repairs, last after
 # routing and the port budget pads on the flow's own extraction
-# (flow/common/hold_repair.tcl). On the worst hold endpoints of registers
-# that extraction came within 6.3 ps of sign-off's (runs 34 and 35), and the
-# router's estimate after global routing, where the last repair ran before,
-# up to 17.1 ps better (run 30).
-export HOLD_SLACK_MARGIN = 18
+# (flow/common/hold_repair.tcl). At the worst hold endpoints of registers
+# that extraction was at most 8.0 ps better than sign-off's over four builds
+# of both grades (runs 34, 35 and 37), and its largest gap moved by 2.3 ps
+# from build to build, so 11 ps.
+export HOLD_SLACK_MARGIN = 11
 
 # PORT BUDGET PADS
 # After routing, a core output whose outside share of hold lies under the

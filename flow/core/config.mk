@@ -62,11 +62,11 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 \
   -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12_ASAP7_75t_SL
 # Hold is repaired with this margin at every stage that repairs, last after
-# routing on the flow's own extraction (flow/common/hold_repair.tcl). On the
-# worst hold endpoints that extraction came within 2.3 ps of sign-off's
-# (runs 34 and 35), and the router's estimate after global routing, where the
-# last repair ran before, up to 12.9 ps better (run 30).
-export HOLD_SLACK_MARGIN = 15
+# routing on the flow's own extraction (flow/common/hold_repair.tcl). At the
+# worst hold endpoints that extraction was at most 2.3 ps better than
+# sign-off's over four builds of both grades (runs 34, 35 and 37), and its
+# largest gap moved by 0.8 ps from build to build, so 5 ps.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 
