@@ -1,0 +1,1 @@
++test=long_wait
