@@ -100,7 +100,11 @@ def generate(grade):
     design_path, design, grade_edits = base_design(grade)
     design = edited(design_path, design, grade_edits, {})
     design = edited(design_path, design, DESIGN_EDITS, {})
-    json.loads(design)
+    # the testbench patch's own runs join the base's
+    data = json.loads(design)
+    data["bench"]["plusargs"] += [line.strip() for line in Path("eco/tb_tests.txt").read_text().splitlines()
+                                  if line.strip()]
+    design = json.dumps(data, indent=2) + "\n"
 
     config_path = Path(eco["config"])
     lines = config_path.read_text().splitlines(keepends=True)
