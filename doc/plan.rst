@@ -1040,6 +1040,35 @@ buffer beside the SRAM, hung on the register tree as many buffers above a
 leaf as bring the SRAM's late arrival nearest the registers' mean; the
 tree's sizing step then takes the gates and buffers with the rest.
 
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired at FF in every stage that repairs, each time with the
+level's margin: after the tree, after global routing, and last after
+routing on the flow's own extraction of the routed design, read for both
+corners (``flow/common/hold_repair.tcl``, after the fill at the core and
+after the port budget pads at the cluster).
+The last stage pads only endpoints under the margin, places the new cells
+with every other cell locked, and routes only their nets again.
+Its margin covers how much better the flow's extraction sees hold than
+sign-off's own extraction.
+``make hold-compare`` measures that gap at every register and clock gate
+pin among sign-off's 200 worst hold endpoints of each path group, and fails
+where it exceeds the margin.
+
+=======  =================================  ==========================  ======
+level    largest gap (runs 34, 35, 37)      drift of the largest gap    margin
+=======  =================================  ==========================  ======
+core     2.3 ps                             0.8 ps                      5 ps
+cluster  8.0 ps                             2.3 ps                      11 ps
+=======  =================================  ==========================  ======
+
+The drift is the spread of the largest gap over the builds measured: both
+grades of release 1.3, release 1.2, and a rebuild with the stage in place.
+Before release 1.4 the last repair ran on the router's estimate after global
+routing, which was up to 12.9 ps (core) and 33.2 ps (the 1.0 GHz cluster's
+APB inputs) better than sign-off, so the margins were 15 and 18 ps.
+
 Core port budgets
 -----------------
 
