@@ -46,6 +46,8 @@ run  commit   level    stage reached     WNS    TNS    hold   overflow  DRC  are
 34   358e9a8  both     release sign-off  +16.1  0      +10.6  n/r       0    4,656     016
 35   358e9a8  both G   release sign-off  +32.9  0      +7.9   n/r       0    4,690     016
 36   bae874d  both 2   GDS, spares       +13.9  0      n/r    n/r       n/r  4,601     017
+37   79e8e10  both     hold stage trials +26.1  0      +7.3   n/r       0    n/r       018
+38   988e5eb  both 2   GDS, flat, timing +14.7  0      +3.4   n/r       0    n/r       018
 ===  =======  =======  ================  =====  =====  =====  ========  ===  ========  ======
 
 "n/r" is a figure the run did not report; "--" does not apply. Run 2 is the
@@ -68,3 +70,8 @@ runs 34 and 35 rebuilt unchanged. Runs 34 and 35 are the two grades of
 release 1.3's run; their area is the cluster's. Run 36 added spare cells
 at both grades; its WNS is the flow's final estimate and its area the
 cluster's at 937.5 MHz.
+Run 37 tried the post-route hold stage on copies of release 1.3's routed
+layouts and rebuilt the 937.5 MHz grade with it at margins of 5 and 8 ps
+(WNS and hold from sign-off's timing of the core). Run 38 built both grades
+with spares, the stage and the margins of 5 and 11 ps; its WNS is flat
+timing's at the 1.0 GHz grade and its hold the 1.0 GHz core's at sign-off.
