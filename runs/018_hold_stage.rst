@@ -83,7 +83,7 @@ largest gap, judged         1.57 ps      1.41 ps      5.84 ps      4.67 ps
 Flat timing held setup by +29.5 ps (937.5 MHz) and +14.7 ps (1.0 GHz) at SS
 and hold by +8.4 and +5.8 ps at FF. ``make hold-compare`` passed at both
 levels of both grades. The 1.0 GHz core's setup fell from +37.1 ps in
-release 1.3 to +10.1 ps, on the lanes' accumulate paths; the margins leave
-it less hold padding, so that fall lies in the tree and placement of this
-build, which varied by as much between builds of 1.3.
+release 1.3 to +10.1 ps; its worst path now starts at the ``cout_credit``
+input, inside the port's budget, and ends at the cascade FIFO's credit
+register, a path of the port's own placement rather than of hold padding.
 Not run on run 38: the rest of sign-off, which the release run gives.
