@@ -22,5 +22,6 @@ $(CORE_RESULTS)/3_place.def: $(CORE_RESULTS)/3_place.odb
 	$(LAYPNR) <(printf 'read_db %s\nwrite_def %s\n' $< $@)
 
 # FOUR-STATE RESET CHECK
-xcheck:
-	tools/xcheck.sh $(or $(B),build)/xcheck
+# With ECO=1, on the patched copy of the RTL.
+xcheck: $(if $(ECO),eco-sources)
+	tools/xcheck.sh $(or $(LB),build)/xcheck $(if $(ECO),build/eco/src)
