@@ -28,6 +28,24 @@ SIGNOFF_CLUSTER := signoff/cluster$(GRADE_SUFFIX).toml
 SIGNOFF_CORE_NAME := core$(GRADE_SUFFIX)
 SIGNOFF_CLUSTER_NAME := cluster$(GRADE_SUFFIX)
 
+# ECO 1
+# Revision 2 of the register map is a metal-only ECO on the base's routed
+# cluster (eco/). With ECO=1 the layout checks judge the ECO's cluster in
+# $(B)/eco/cluster, beside the base's core, and write into $(B)/eco, and
+# sign-off reads the ECO's configuration.
+ECO ?=
+ifeq ($(ECO),)
+LB := $(B)
+CLUSTER_LAYOUT := cluster
+else ifeq ($(ECO),1)
+LB := $(B)/eco
+CLUSTER_LAYOUT := eco-layout
+SIGNOFF_CLUSTER := signoff/cluster$(GRADE_SUFFIX)_eco.toml
+SIGNOFF_CLUSTER_NAME := cluster$(GRADE_SUFFIX)_eco
+else
+$(error ECO is 1 or empty, not '$(ECO)')
+endif
+
 .PHONY: all check ci lint model cases grade-constraints bench mutants coverage \
   core core-place cluster cluster-place cluster-synth htree views early floorplan-check \
   floorplan-check-final floorplan-faults scan-shift scan-faults \
@@ -97,9 +115,9 @@ htree: core
 cluster-synth: core
 	$(CLUSTER_FLOW) views synth
 
-views: core cluster
-	CORE_RESULTS=$(B)/core/results/asap7/core/base CLUSTER_RESULTS=$(B)/cluster/results/asap7/cluster/base \
-	  scripts/collect_views.sh $(B)/views
+views: core $(CLUSTER_LAYOUT) $(if $(ECO),eco-abstract)
+	CORE_RESULTS=$(B)/core/results/asap7/core/base CLUSTER_RESULTS=$(LB)/cluster/results/asap7/cluster/base \
+	  scripts/collect_views.sh $(LB)/views
 
 early: def-core-place cluster-synth
 	$(SIGNOFF) $(SIGNOFF_CORE) --early $(B)/core/results/asap7/core/base/3_place.def
@@ -123,18 +141,20 @@ scan-shift: core
 scan-faults: core
 	python3 tests/scan/scan_faults.py
 
-CLUSTER_RESULTS := $(B)/cluster/results/asap7/cluster/base
+# An ECO keeps the base's chains; the spares that it rewires are its own.
+CLUSTER_RESULTS := $(LB)/cluster/results/asap7/cluster/base
 CLUSTER_CHAINS := $(B)/cluster/reports/asap7/cluster/base/scan_chains.txt
 CORE_VIEWS := $(B)/cluster/core_views
 
-floorplan-check-cluster: cluster
-	python3 scripts/check_floorplan.py cluster $(CLUSTER_RESULTS)/6_final.def flow/cluster/config.mk $(CLUSTER_CHAINS)
+floorplan-check-cluster: $(CLUSTER_LAYOUT)
+	python3 scripts/check_floorplan.py cluster $(CLUSTER_RESULTS)/6_final.def flow/cluster/config.mk $(CLUSTER_CHAINS) \
+	  --core-lef $(CORE_VIEWS)/mti_core.lef $(if $(ECO),--used-spares $(LB)/cluster/work/edits.txt)
 
 floorplan-faults-cluster: cluster
 	python3 tests/floorplan_faults.py --level cluster
 
-scan-shift-cluster: cluster
-	python3 scripts/scan_shift.py $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_CHAINS) $(B)/checks_cluster/scan \
+scan-shift-cluster: $(CLUSTER_LAYOUT)
+	python3 scripts/scan_shift.py $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_CHAINS) $(LB)/checks_cluster/scan \
 	  --core-netlist $(CORE_VIEWS)/mti_core.v --core-chains $(CORE_VIEWS)/scan_chains.txt --threads 4
 
 scan-faults-cluster: cluster
@@ -154,6 +174,7 @@ include scripts/formal.mk
 include scripts/power.mk
 include scripts/eco.mk
 include eco/layout.mk
+include eco/views.mk
 
 # CONTINUOUS INTEGRATION
 ci: lint model cases grade-constraints lanes bench mutants coverage xcheck queue-latency bank-activity bank-activity-fault \
@@ -176,16 +197,32 @@ endif
 # nothing may be open. The command takes the two in separate runs.
 SIGNOFF_FLAGS ?=
 
+# The ECO's own checks are those of its cluster and views, its comparison
+# with the base and the timing of its new paths, each with its fault case,
+# and the four-state check of the patched RTL at 937.5 MHz.
+ECO_CHECKS := floorplan-check-cluster scan-shift-cluster flat-timing flat-budget-fault targets views-check \
+  views-check-fault htree-report hold-compare hold-compare-fault eco-compare eco-compare-fault eco-timing \
+  eco-timing-fault eco-core-unchanged $(if $(GRADE),,xcheck)
+
+# The base first, then the ECO on the base's routed cluster; the run fails
+# if either does.
 signoff: all
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(SIGNOFF_CORE)
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(SIGNOFF_CLUSTER)
-	$(MAKE) -k $(OWN_CHECKS)
+	status=0; $(MAKE) -k $(OWN_CHECKS) || status=1; \
+	  $(MAKE) ECO=1 signoff-eco || status=1; exit $$status
+
+.PHONY: signoff-eco
+signoff-eco: eco-sources eco-synth views
+	$(SIGNOFF) $(SIGNOFF_FLAGS) $(SIGNOFF_CLUSTER)
+	$(MAKE) -k ECO=1 $(ECO_CHECKS)
 
 # The H-tree's report of the routed cluster: the tree step's and the final
-# report's figures, as the flow wrote them.
+# report's figures, as the flow wrote them. An ECO builds no tree, and its
+# final report is its own.
 .PHONY: htree-report
-htree-report: cluster
-	cat $(B)/cluster/reports/asap7/cluster/base/4_htree.rpt $(B)/cluster/reports/asap7/cluster/base/6_clock.rpt
+htree-report: $(CLUSTER_LAYOUT)
+	cat $(B)/cluster/reports/asap7/cluster/base/4_htree.rpt $(LB)/cluster/reports/asap7/cluster/base/6_clock.rpt
 
 # RELEASE BARS
 # After a recording run, on the same build: both levels again against the

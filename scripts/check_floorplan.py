@@ -5,6 +5,7 @@ import glob
 import os
 import re
 import sys
+from pathlib import Path
 
 UTILIZATION_TARGET = 54.0
 UTILIZATION_BAND = 1.0
@@ -1093,7 +1094,7 @@ def run_cluster(results, arguments, settings):
     check_cluster_chains(results, layout, macros, chains)
     check_cluster_layers(results, settings, layout, lef_vias)
     check_spares(results, layout, macros, arguments.spares or os.path.join(ROOT, "flow", "cluster", "spares.tsv"),
-                 "cluster")
+                 "cluster", arguments.used_spares)
 
 
 # SPARE CELLS
@@ -1127,9 +1128,40 @@ def read_spare_table(path):
     return totals
 
 
-def check_spares(results, layout, macros, table_path, level):
+def read_used_spares(path):
+    """Spares that a metal revision uses: every instance that its edits connect."""
+    if not path:
+        return set()
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read the revision's edits {path}: {error}")
+    used = set()
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] not in ("connect", "disconnect") or len(words) != (4 if words[0] == "connect" else 3):
+            raise InputError(f"{path}: edit not understood: {line}")
+        if words[0] == "connect":
+            used.add(words[1])
+    if not used:
+        raise InputError(f"{path}: no edit connects a cell")
+    return used
+
+
+def check_spares(results, layout, macros, table_path, level, used_path=None):
     wanted = read_spare_table(table_path)
+    used = read_used_spares(used_path)
     netlist = Netlist(layout, macros)
+    base = sorted(name for name in used if not SPARE_NAME.match(name))
+    used -= set(base)
+    missing = sorted(name for name in used if name not in layout["components"])
+    if used or base:
+        results.line(bool(used) and not missing, "spares used",
+                     f"{len(used)} spares and {len(base)} base cells rewired by the revision"
+                     + (f"; spares not in the layout: {', '.join(missing[:4])}" if missing else ""),
+                     "the revision's new logic on spare cells of the layout")
 
     # count, names and cells
     found = {}
@@ -1162,6 +1194,8 @@ def check_spares(results, layout, macros, table_path, level):
         if not match or match.group(1) not in SPARE_CELLS:
             continue
         kind = match.group(1)
+        if name in used:
+            continue
         pins = macros[layout["components"][name][0]]["pins"]
         for pin, shape in sorted(pins.items()):
             if shape["use"] in ("POWER", "GROUND"):
@@ -1181,7 +1215,8 @@ def check_spares(results, layout, macros, table_path, level):
                 faults.append(f"{name}/{pin} on {net or 'no net'}")
     results.line(not faults, "spare inputs",
                  "; ".join(faults[:4]) + (" ..." if len(faults) > 4 else "") if faults else
-                 f"every spare input on one of {len(ties)} spare tie cells, no spare output used",
+                 f"every spare input on one of {len(ties)} spare tie cells, no spare output used"
+                 + (f" ({len(used)} rewired spares left out)" if used else ""),
                  "inputs held low by a spare tie cell, outputs unconnected")
 
     # flops on a clock tree and the scan enable
@@ -1268,6 +1303,8 @@ def main():
     parser.add_argument("--core-lef", default=os.path.join(ROOT, "build", "cluster", "core_views", "mti_core.lef"),
                         help="core abstract that the cluster placed")
     parser.add_argument("--spares", help="spare table of the level (default flow/LEVEL/spares.tsv)")
+    parser.add_argument("--used-spares", help="edits of a metal revision, whose rewired spares are left out of "
+                        "the check of spare inputs and outputs")
     arguments = parser.parse_args()
     try:
         results = run(arguments)

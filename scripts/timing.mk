@@ -8,8 +8,8 @@ include tools/flow.mk
 endif
 FLAT_TIMER ?= $(LAYOUT_TOOL) -no_init -no_splash -threads 1 -exit
 TIMING_CORE ?= $(B)/core
-TIMING_CLUSTER ?= $(B)/cluster
-TIMING_OUT ?= $(B)/flat
+TIMING_CLUSTER ?= $(LB)/cluster
+TIMING_OUT ?= $(LB)/flat
 TIMING_DOC ?= doc/timing_summary$(GRADE_SUFFIX).rst
 
 timing-summary:
@@ -20,7 +20,7 @@ timing-summary:
 # The same layouts against core outputs whose minimum output delay is raised
 # from 0 to 15 ps, more than the smallest margin, so flat timing must fail on
 # pins outside their budget.
-FAULT_OUT ?= $(B)/flat_fault
+FAULT_OUT ?= $(LB)/flat_fault
 .PHONY: flat-budget-fault
 flat-budget-fault:
 	rm -rf $(FAULT_OUT)
@@ -47,24 +47,31 @@ flat-budget-fault:
 # every register pin. The fault case takes the core's table and makes the
 # final extraction better than sign-off by 1 ps more than the margin at its
 # first register pin, which must fail the judgement at that pin alone.
-HOLD_OUT ?= $(B)/hold
+HOLD_OUT ?= $(LB)/hold
 hold_margin = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/$(1)/config.mk)
 .PHONY: hold-compare hold-compare-fault
+# An ECO compares its cluster alone, since its core is the base's; its
+# fault case takes the cluster's table.
+HOLD_LEVELS := $(if $(ECO),cluster,core cluster)
+HOLD_FAULT_LEVEL := $(firstword $(HOLD_LEVELS))
+
 hold-compare:
-	for level in core cluster; do \
-	  HOLD_TIMER="$(FLAT_TIMER)" scripts/hold_compare.sh $$level $(B) build/signoff/$${level}$(GRADE_SUFFIX) \
+	for level in $(HOLD_LEVELS); do \
+	  HOLD_TIMER="$(FLAT_TIMER)" scripts/hold_compare.sh $$level $(LB) build/signoff/$${level}$(GRADE_SUFFIX)$(if $(ECO),_eco) \
 	    $(MTI_CONSTRAINTS) $(HOLD_OUT)/$$level || exit 1; \
 	done
-	scripts/hold_compare.sh --judge $(HOLD_OUT)/core $(call hold_margin,core)
-	scripts/hold_compare.sh --judge $(HOLD_OUT)/cluster $(call hold_margin,cluster)
+	for level in $(HOLD_LEVELS); do \
+	  scripts/hold_compare.sh --judge $(HOLD_OUT)/$$level $$(sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/$$level/config.mk) \
+	    || status=1; \
+	done; exit $${status:-0}
 
 hold-compare-fault:
 	rm -rf $(HOLD_OUT)/fault
 	mkdir -p $(HOLD_OUT)/fault
-	awk -F'\t' -v OFS='\t' -v margin=$(call hold_margin,core) \
+	awk -F'\t' -v OFS='\t' -v margin=$(call hold_margin,$(HOLD_FAULT_LEVEL)) \
 	  'NR > 1 && !done && $$1 ~ /\// { $$3 = sprintf("%.2f", $$2 + margin + 1); $$5 = sprintf("%.2f", margin + 1); done = 1 } \
-	   { print } END { if (!done) exit 1 }' $(HOLD_OUT)/core/compare.tsv > $(HOLD_OUT)/fault/compare.tsv
-	if scripts/hold_compare.sh --judge $(HOLD_OUT)/fault $(call hold_margin,core) > $(HOLD_OUT)/fault/judge.txt; then \
+	   { print } END { if (!done) exit 1 }' $(HOLD_OUT)/$(HOLD_FAULT_LEVEL)/compare.tsv > $(HOLD_OUT)/fault/compare.tsv
+	if scripts/hold_compare.sh --judge $(HOLD_OUT)/fault $(call hold_margin,$(HOLD_FAULT_LEVEL)) > $(HOLD_OUT)/fault/judge.txt; then \
 	  cat $(HOLD_OUT)/fault/judge.txt; echo "hold-compare-fault: a pin 1 ps beyond the margin passed"; exit 1; fi
 	cat $(HOLD_OUT)/fault/judge.txt
 	grep -q '^HOLD MARGIN FAIL: at 1 of ' $(HOLD_OUT)/fault/judge.txt

@@ -1,8 +1,8 @@
 .PHONY: views-check views-check-fault pictures
 
-VIEWS ?= $(B)/views
+VIEWS ?= $(LB)/views
 VIEWS_CORE_RESULTS ?= $(B)/core/results/asap7/core/base
-VIEWS_CLUSTER_RESULTS ?= $(B)/cluster/results/asap7/cluster/base
+VIEWS_CLUSTER_RESULTS ?= $(LB)/cluster/results/asap7/cluster/base
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # CROSS-CHECK OF THE VIEWS
@@ -24,7 +24,7 @@ views-check:
 # abstract wrote it, a GDS with a layer outside the kit and a wire beyond
 # the outline, and a functional SDC at a 1.2 ns clock. The cluster gets a
 # LEF whose fout0_data[3] is one pitch off its west partner.
-VIEWS_FAULT ?= $(B)/views_fault
+VIEWS_FAULT ?= $(LB)/views_fault
 
 views-check-fault:
 	rm -rf $(VIEWS_FAULT)
