@@ -341,8 +341,136 @@ Findings of the release 1.2 review and of the 1.0 GHz grade's build.
        slave, whose inputs come from the west edge's ``apb_*`` ports, over
        the 18 ps hold margin.
      - low
-     - Open. Sign-off holds 48 to 106 ps of hold slack on each of them, and
-       on every ``clk`` register of both levels the gap stays within the
-       margin; a hold repair on the routed design's own extraction would
-       remove the gap and was not built for this release.
-     - ``make GRADE=1g0 hold-compare`` (fails, listed in the README)
+     - Open in release 1.3. Sign-off holds 48 to 106 ps of hold slack on
+       each of them, and on every ``clk`` register of both levels the gap
+       stays within the margin. Closed in release 1.4 by H2.
+     - ``make GRADE=1g0 hold-compare`` (failed in release 1.3)
+
+Release 1.4 review
+------------------
+
+Findings of the release 1.3 review, and the hazards of the spare cells and
+of the first metal revision (register map revision 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The 1.0 GHz grade's ``make signoff`` exited with a failure (the
+       cluster's hold comparison), while the README said that both grades
+       were signed off.
+     - medium
+     - The release 1.3 record says that only the 937.5 MHz grade was
+       signed off; from release 1.4 the README applies the definition
+       (``SIGNOFF PASS`` at every level and every own check passing, in one
+       run) to every grade and revision.
+     - the release run's exit status and verdicts of each grade and
+       revision
+   * - H2
+     - The last hold repair ran on the router's estimate after global
+       routing, up to 12.9 ps (core), 17.1 ps (cluster) and 33.2 ps (the
+       1.0 GHz cluster's APB inputs) better than sign-off, where the flow's
+       own extraction was within 2.3 and 6.3 ps.
+     - medium
+     - A hold repair stage after routing on the flow's own extraction, at
+       both levels, routing only the changed nets (``flow/common/hold_repair.tcl``).
+     - ``make hold-compare`` judges that stage at both levels of both
+       grades; ``make hold-compare-fault``
+   * - H3
+     - Release 1.3's margins lay 0.9 ps above one build's gap, and the next
+       build missed: a margin without room for drift.
+     - medium
+     - Each margin is the largest gap over every build measured, plus the
+       drift of that gap between builds: 5 ps (core) and 11 ps (cluster),
+       fixed before the release run (specification, *Hold margins*).
+     - ``make hold-compare`` on the release run, at both grades
+   * - H4
+     - The 1.0 GHz configurations named the 937.5 MHz design description,
+       so sign-off's bench and gate simulation ran the grade at 1.0667 ns.
+     - low
+     - The grade generator writes ``designs/core_1g0.json`` and
+       ``designs/cluster_1g0.json`` with ``clk`` at 1.000 ns. At that
+       period the locked testbench's abort sweep cannot reach an abort 4
+       cycles after P (``pclk`` is exactly ten ``clk`` cycles), so its
+       ``descriptors`` run fails at both levels of the grade and stays
+       listed.
+     - ``make grade-constraints``; sign-off's design and bench checks of
+       ``core_1g0`` and ``cluster_1g0`` (``signoff/pending``)
+   * - H5
+     - A spare flip-flop on no clock tree, or on no scan chain, in the base
+       would add a clock sink when used, or break the rule that every scan
+       flop is on exactly one chain.
+     - medium
+     - Spare flops take the clock and scan enable of the flop beside them
+       (the slave's gated ``pclk`` at the APB groups) before the chains are
+       stitched, so the tree and the chains take them in.
+     - the floorplan check's spare flop clock and chain membership lines,
+       with planted faults (``make floorplan-faults``); the scan shift
+   * - H6
+     - Spares could push the core out of its 53 to 55% utilization band.
+     - low
+     - The core's spares were sized from the area after the new hold
+       stage: 348 cells, 0.8% of its cell area, the same count at both
+       grades.
+     - the floorplan check's utilization line at both grades
+   * - H7
+     - The APB slave captures write data bits 10 to 0 only, so a write of 1
+       to ``ERROR`` bit 11 would never reach ``clk``: the bit could not be
+       cleared.
+     - high
+     - Revision 2 adds bit 11 to the slave's holding register from a spare
+       flop on its gated ``pclk``, listed in the ECO's crossing table with
+       the scheme of ``wdata_q``.
+     - the ECO's bench run ``long_wait`` (cleared by a write of 1, kept by
+       a write of 0, a clear in mid-traffic); sign-off's crossing check of
+       the ECO
+   * - H8
+     - Incremental routing moves neighbours' wires and the clock trunk, so
+       a metal ECO would change nets it does not touch.
+     - high
+     - The ECO routes its changed nets in a scratch session in which every
+       other net is held as special wiring, and splices only their wiring
+       back; the clock balance and pad stages do not run on it.
+     - ``make ECO=1 eco-compare`` (every other net's wiring identical,
+       cells and fill unmoved) and its fault case; sign-off's frozen check;
+       the tap arrivals against the base's
+   * - H9
+     - An ECO configuration that names the base's design description judges
+       the base design, not revision 2.
+     - high
+     - Each grade's ECO has a design description of its own with the
+       patched RTL, testbench and model (``scripts/eco_configs.py``), and
+       files.synth is the patched RTL's netlist.
+     - the ECO's sign-off: bench (``long_wait``), gate simulation,
+       mutants, coverage, equivalence and RTL check of revision 2
+   * - H10
+     - The frozen check's keep list and layers decide what the ECO may
+       change; sign-off compares the layers that the table names, so a
+       table that names the ECO's own layers fails on its wires.
+     - medium
+     - The tables keep base layers, ports, pins, pin order, outline and
+       clock tree, and name the layers that must stay unchanged (V5 to M9);
+       the ECO's own comparison names the layers that changed (M1 to M5).
+     - sign-off's frozen check of each ECO; ``make ECO=1 eco-compare``
+   * - H11
+     - A patch copied as whole cones of the resynthesized netlist would take
+       far more spares than the change needs.
+     - medium
+     - The patch finder finds by function the base's nets that carry the
+       change's terms and builds only the new logic: 13 spares.
+     - sign-off's equivalence of each ECO against the patched RTL's
+       netlist; the patch report
+   * - H12
+     - The new short paths (``apb_wdata[11]`` to its holding flop, the new
+       scan hops) may miss hold.
+     - medium
+     - A spare buffer stands between the port and the holding flop; every
+       new path is timed at SS and FF in both modes.
+     - ``make ECO=1 eco-timing`` and its fault case; sign-off's timing of
+       each ECO
