@@ -55,9 +55,13 @@ $(ECO_NETLIST): $(ECO_STAMP) $(call cluster_synth_inputs,$(ECO_SRC)/rtl) $(ECO_C
 eco-configs:
 	python3 scripts/eco_configs.py --check
 	rm -rf $(B)/eco_fault && mkdir -p $(B)/eco_fault
+	mkdir -p $(B)/eco_fault/eco
 	cp -r designs signoff scripts $(B)/eco_fault/
+	cp eco/tb_tests.txt $(B)/eco_fault/eco/
 	sed -i 's/names = \["apb_wdata\[12\]"/names = ["apb_wdata[11]", "apb_wdata[12]"/' $(B)/eco_fault/signoff/cluster_eco.toml
 	grep -q '"apb_wdata\[11\]"' $(B)/eco_fault/signoff/cluster_eco.toml
-	if (cd $(B)/eco_fault && python3 scripts/eco_configs.py --check); then \
+	if (cd $(B)/eco_fault && python3 scripts/eco_configs.py --check) > $(B)/eco_fault/check.log 2>&1; then \
 	  echo "eco-configs: a configuration that allows apb_wdata[11] unread passed the check"; exit 1; fi
+	cat $(B)/eco_fault/check.log
+	grep -q "signoff/cluster_eco.toml differs" $(B)/eco_fault/check.log
 	@echo "eco-configs: the check failed on a configuration that allows apb_wdata[11] unread, as it must"
