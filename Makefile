@@ -177,7 +177,7 @@ include eco/layout.mk
 include eco/views.mk
 
 # CONTINUOUS INTEGRATION
-ci: lint model cases grade-constraints lanes bench mutants coverage xcheck queue-latency bank-activity bank-activity-fault \
+ci: lint model cases grade-constraints eco-configs eco-model lanes bench mutants coverage xcheck queue-latency bank-activity bank-activity-fault \
   core-place equivalence-core early floorplan-check
 
 check: ci
