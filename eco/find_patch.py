@@ -9,6 +9,7 @@ import re
 import sys
 
 import netlist as nl
+from splice import net_entries
 
 # Spare gates: input pins in order, output pin, function.
 KINDS = {
@@ -29,10 +30,11 @@ ADDR_ERROR = 0x00D
 FUNCTIONS = ("reset", "access", "write", "select_error", "select_id", "clear", "wait0", "wait1")
 
 
-def synthesize(mask, target, care, signatures, most=2):
+def synthesize(mask, target, care, signatures, most=2, stock=None):
     """Smallest network of spare gates over the given literals that gives
     target wherever care is 1: a list of (kind, inputs), the last entry the
-    output, inputs naming literals or earlier gates (#0, #1, ...)."""
+    output, inputs naming literals or earlier gates (#0, #1, ...). stock
+    limits the gates of each kind."""
     for name in sorted(signatures):
         if (signatures[name] ^ target) & care == 0:
             return [("wire", (name,))]
@@ -48,6 +50,8 @@ def synthesize(mask, target, care, signatures, most=2):
                 values[f"#{index}"] = function(mask, *(values[name] for name in inputs))
             last = f"#{len(network) - 1}" if network else None
             for kind in GATE_KINDS:
+                if stock is not None and sum(1 for used, _ in network if used == kind) >= stock.get(kind, 0):
+                    continue
                 pins, _, function = KINDS[kind]
                 for inputs in itertools.product(sorted(values), repeat=len(pins)):
                     if last and last not in inputs:
@@ -63,6 +67,53 @@ def synthesize(mask, target, care, signatures, most=2):
                         grown[value] = candidate
         networks = grown
     return None
+
+
+def read_groups(path):
+    """Group number and area of every spare name, counted as the placement
+    stage counts them: each kind from 0 over the level, in the table's order."""
+    groups = {}
+    areas = {}
+    header = None
+    group = 0
+    numbers = {}
+    with open(path) as stream:
+        for line in stream:
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if header is None:
+                header = fields
+                continue
+            area, _, count = fields[:3]
+            grid = re.fullmatch(r"(\d+)x(\d+)", count)
+            total = int(grid.group(1)) * int(grid.group(2)) if grid else int(count)
+            for _ in range(total):
+                areas[group] = area
+                for kind, number in zip(header[3:], fields[3:]):
+                    for _ in range(int(number)):
+                        index = numbers.get(kind, 0)
+                        numbers[kind] = index + 1
+                        groups[f"spare_{kind}_{index}"] = group
+                groups[f"spare_tie_{group}"] = group
+                group += 1
+    if not groups:
+        sys.exit(f"find_patch: no spares in {path}")
+    return groups, areas
+
+
+def read_wired_layers(path):
+    """The highest metal of each routed net of a DEF."""
+    with open(path) as stream:
+        lines = stream.readlines()
+    highest = {}
+    for name, (first, last) in net_entries(lines).items():
+        layers = re.findall(r"(?:ROUTED|NEW)\s+M(\d+)", "".join(lines[first:last + 1]))
+        if layers:
+            highest[name.replace("\\", "")] = max(int(layer) for layer in layers)
+    if not highest:
+        sys.exit(f"find_patch: no routed nets in {path}")
+    return highest
 
 
 def read_locations(path):
@@ -165,9 +216,12 @@ class Finder:
         self.library = nl.Library(args.liberty)
         self.netlist = nl.Netlist(args.netlist, self.library)
         self.locations = read_locations(args.def_file)
+        self.highest = read_wired_layers(args.def_file)
+        self.top_layer = int(args.top_layer.lstrip("M"))
         self.args = args
         self.log = []
         self.edits = []
+        self.paths = []
         self.used = set()
         self.new_nets = 0
         self.spares = {}
@@ -178,6 +232,17 @@ class Finder:
         missing = [kind for kind in ("dff", "tiehi") + GATE_KINDS if not self.spares.get(kind)]
         if missing:
             sys.exit(f"find_patch: the base has no spare {', '.join(missing)} (spare_KIND_N cells)")
+        self.group_of, self.area_of = read_groups(args.spares_table)
+        for kind, names in self.spares.items():
+            for name in names:
+                if name not in self.group_of:
+                    sys.exit(f"find_patch: {name} is not in {args.spares_table}")
+                tie_net = f"spare_tie_{self.group_of[name]}_net"
+                inputs = [net for pin, net in self.netlist.instances[name][1].items()
+                          if pin not in self.library.outputs(self.netlist.instances[name][0])
+                          and pin not in ("CLK", "SE", "SI")]
+                if any(net != tie_net for net in inputs):
+                    sys.exit(f"find_patch: {name} is not on {tie_net}, so the base does not match {args.spares_table}")
         self.design = Design(self.netlist, args.patterns, args.seed)
         self.mask = self.design.mask
 
@@ -215,10 +280,10 @@ class Finder:
         return table
 
     # REWIRING INSIDE A REGISTER'S CONE
-    def rewire(self, register, target, depth=4):
+    def rewire(self, register, target, stock, depth=4):
         """The pin of the register's input cone whose net, replaced by the
-        fewest spare gates, gives target: a constant first, then an existing
-        net, then one gate."""
+        fewest spare gates of the stock, gives target: a constant first, then
+        an existing net, then one gate."""
         n = self.netlist
         sim = self.design.sim
         d_net = n.instances[register][1]["D"]
@@ -242,6 +307,8 @@ class Finder:
         m = self.mask
         best = None
         for level, instance, pin, net in pins:
+            if not self.low_enough(net):
+                continue
             low = sim.run({(instance, pin): 0})[d_net]
             high = sim.run({(instance, pin): m})[d_net]
             care = low ^ high
@@ -249,7 +316,9 @@ class Finder:
                 continue
             wanted = (target ^ low) & care
             table = self.signatures({"<pin>": self.design.values[net]})
-            network = synthesize(m, wanted, care, table, most=1)
+            if not stock.get("tiehi"):
+                del table["1"]
+            network = synthesize(m, wanted, care, table, most=1, stock=stock)
             if network is None:
                 continue
             # Fewest gates first, a constant before a net, and then the
@@ -264,23 +333,40 @@ class Finder:
                 best = (cost, instance, pin, net, network)
         return best
 
-    # SPARES AND NETS BY PLACE
-    def nearest(self, kind, point, accept=None):
-        best = None
-        for name in self.spares[kind]:
-            if name in self.used or (accept and not accept(name)):
-                continue
-            x, y = self.locations[name]
-            distance = abs(x - point[0]) + abs(y - point[1])
-            if best is None or distance < best[0]:
-                best = (distance, name)
-        if best is None:
-            sys.exit(f"find_patch: no spare {kind} left")
-        self.used.add(best[1])
-        return best[1]
+    # SPARES BY GROUP, NETS BY PLACE
+    # Spares come from one group of the area that the table sizes for their
+    # part of the patch, the lowest-numbered of that kind first. Placement
+    # does not enter, so every build of the same base gives the same names.
+    def stock(self, group):
+        counts = {}
+        for kind, names in self.spares.items():
+            counts[kind] = sum(1 for name in names if self.group_of[name] == group and name not in self.used)
+        return counts
+
+    def take(self, kind, group):
+        free = [name for name in self.spares.get(kind, [])
+                if self.group_of[name] == group and name not in self.used]
+        if not free:
+            sys.exit(f"find_patch: no spare {kind} left in group {group}")
+        name = min(free, key=lambda name: int(name.rsplit("_", 1)[1]))
+        self.used.add(name)
+        return name
+
+    def groups(self, area):
+        found = sorted(group for group, name in self.area_of.items() if name == area)
+        if not found:
+            sys.exit(f"find_patch: the spare table has no {area} area")
+        return found
+
+    def low_enough(self, net):
+        """A net that the ECO may change: wired on no metal above its top
+        layer, since the router would route the whole net anew there."""
+        return self.highest.get(net, 0) <= self.top_layer
 
     def nearest_net(self, literal, point):
-        nets = self.available[literal][1]
+        nets = [net for net in self.available[literal][1] if self.low_enough(net)]
+        if not nets:
+            sys.exit(f"find_patch: every net that carries {literal} is wired above M{self.top_layer}")
         n = self.netlist
 
         def distance(net):
@@ -313,33 +399,40 @@ class Finder:
         self.new_nets += 1
         return f"eco_{stem}_{self.new_nets}"
 
-    def build(self, network, nets, near, stem):
-        """Spares for a network of synthesize(); returns its output net."""
+    def build(self, network, nets, group, stem, endpoint):
+        """Spares for a network of synthesize(); returns its output net.
+        Each input from a net of the base starts a new path to endpoint."""
         outputs = []
         for kind, inputs in network:
             if kind == "wire":
                 outputs.append(nets[inputs[0]])
                 continue
             pins, output_pin, _ = KINDS[kind]
-            spare = self.nearest(kind, near)
+            spare = self.take(kind, group)
             inputs_nets = [outputs[int(name[1:])] if name.startswith("#") else nets[name] for name in inputs]
-            for pin, net in zip(pins, inputs_nets):
+            for pin, name, net in zip(pins, inputs, inputs_nets):
                 self.connect(spare, pin, net)
+                if not name.startswith("#") and name not in ("0", "1", "keep"):
+                    literal = "base term" if name == "<pin>" else name
+                    self.paths.append((f"{literal} into {spare}/{pin}", "through", f"{spare}/{pin}", endpoint, "timed"))
             output = self.new_net(stem)
             self.connect(spare, output_pin, output)
             outputs.append(output)
             self.log.append(f"  {spare:16} {kind:6} {' '.join(inputs)} -> {output}")
         return outputs[-1]
 
-    def literal_nets(self, names, point, extra=None):
+    def literal_nets(self, names, point, group, extra=None):
         nets = dict(extra or {})
         for name in names:
             if name in nets:
                 continue
-            if name in ("0", "1"):
-                tie = self.nearest("tiehi" if name == "1" else "tielo", point)
+            if name == "0":
+                # the group's own tie net
+                nets[name] = f"spare_tie_{group}_net"
+            elif name == "1":
+                tie = self.take("tiehi", group)
                 nets[name] = self.new_net("tie")
-                self.connect(tie, "H" if name == "1" else "L", nets[name])
+                self.connect(tie, "H", nets[name])
                 self.log.append(f"  {tie:16} {'tie':6} -> {nets[name]}")
             elif name in self.available:
                 nets[name] = self.nearest_net(name, point)
@@ -351,57 +444,59 @@ class Finder:
         design = self.design
         self.literals()
 
-        # Read data first, on the unedited netlist.
-        rewires = {}
-        for bit in (11, 0, 1):
-            rewires[bit] = self.rewire(design.hold[bit], design.targets[bit])
-            if rewires[bit] is None:
-                sys.exit(f"find_patch: no pin of hold_rdata[{bit}]'s cone takes the change with one spare gate")
+        # SPARE GROUPS
+        # The holding flop and its input buffers come from the APB slave's
+        # first group, the rest from the first register-file group whose
+        # stock holds the whole patch.
+        data_group = self.groups("apb")[0]
+        for group in self.groups("registers"):
+            planned = self.plan(group)
+            if planned:
+                break
+        else:
+            sys.exit("find_patch: no register-file group holds the patch")
+        rewires, keep_network, next_network = planned
+        self.log += ["", f"Spare groups: {data_group} (apb) for write data bit 11, {group} (registers) for the rest"]
 
         # NEW REGISTERS
         # Each is a spare flop on its register's own clock, so that it is on
         # that clock's tree and chain already.
         self.log += ["", "New registers"]
+        data = self.take("dff", data_group)
         root = self.clock_root(design.data_hold)
-        data = self.nearest("dff", self.locations[design.data_hold],
-                            lambda name: self.clock_root(name) == root)
-        self.connect(data, "D", "apb_wdata[11]")
+        if self.clock_root(data) != root:
+            sys.exit(f"find_patch: {data} is clocked from {self.clock_root(data)}, wdata_q from {root}")
+        source = "apb_wdata[11]"
+        for stage in range(self.args.input_buffers):
+            buffer = self.take("buf", data_group)
+            self.connect(buffer, "A", source)
+            source = self.new_net("wdata11")
+            self.connect(buffer, "Y", source)
+            self.log.append(f"  {buffer:16} buf    hold delay {stage + 1} -> {source}")
+        self.connect(data, "D", source)
         self.log.append(f"  {data:16} holds write data bit 11, clock from {root}, D from apb_wdata[11]")
+        sticky = self.take("dff", group)
         root = self.clock_root(design.error)
-        sticky = self.nearest("dff", self.locations[design.error],
-                              lambda name: self.clock_root(name) == root)
+        if self.clock_root(sticky) != root:
+            sys.exit(f"find_patch: {sticky} is clocked from {self.clock_root(sticky)}, ERROR from {root}")
         self.log.append(f"  {sticky:16} ERROR bit 11, clock from {root}")
         self.data, self.sticky = data, sticky
         sticky_qn = n.instances[sticky][1]["QN"]
         data_qn = n.instances[data][1]["QN"]
+        for net in (sticky_qn, data_qn):
+            if not self.low_enough(net):
+                sys.exit(f"find_patch: {net} is wired above M{self.top_layer}")
         sticky_place = self.locations[sticky]
 
         # STICKY BIT
-        # Exact over every value of its six inputs, which are independent.
         self.log += ["", "ERROR bit 11 next state"]
-        variables = ("reset", "wait0", "wait1", "sticky", "data", "clear")
-        rows = 1 << len(variables)
-        table = {name: sum(1 << row for row in range(rows) if (row >> k) & 1) for k, name in enumerate(variables)}
-        full = (1 << rows) - 1
-        keep = table["sticky"] & (full ^ (table["clear"] & table["data"]))
-        inputs = {"!sticky": full ^ table["sticky"], "!data": full ^ table["data"]}
-        for name in ("clear", "reset", "wait0", "wait1"):
-            for polarity in ("", "!"):
-                if polarity + name in self.available:
-                    inputs[polarity + name] = table[name] if not polarity else full ^ table[name]
-        keep_network = synthesize(full, keep, full, inputs, most=3)
-        following = {name: inputs[name] for name in inputs if name.lstrip("!") in ("reset", "wait0", "wait1")}
-        following["keep"] = keep
-        next_state = table["reset"] & (table["wait0"] | table["wait1"] | keep)
-        next_network = synthesize(full, next_state, full, following, most=3)
-        if keep_network is None or next_network is None:
-            sys.exit("find_patch: no network of three spare gates for ERROR bit 11")
         nets = self.literal_nets([name for _, used in keep_network for name in used if not name.startswith("#")],
-                                 sticky_place, {"!sticky": sticky_qn, "!data": data_qn})
-        keep_net = self.build(keep_network, nets, sticky_place, "keep")
+                                 sticky_place, group, {"!sticky": sticky_qn, "!data": data_qn})
+        keep_net = self.build(keep_network, nets, group, "keep", f"{sticky}/D")
         nets = self.literal_nets([name for _, used in next_network for name in used
-                                  if not name.startswith("#") and name != "keep"], sticky_place, {"keep": keep_net})
-        self.connect(sticky, "D", self.build(next_network, nets, sticky_place, "sticky_next"))
+                                  if not name.startswith("#") and name != "keep"], sticky_place, group,
+                                 {"keep": keep_net})
+        self.connect(sticky, "D", self.build(next_network, nets, group, "sticky_next", f"{sticky}/D"))
 
         # READ DATA
         self.log += ["", "Read data into the APB slave's holding register"]
@@ -410,11 +505,84 @@ class Finder:
             self.log.append(f"  bit {bit}: {instance}/{pin}, now on {net}")
             place = self.locations[instance]
             names = [name for _, used in network for name in used if not name.startswith("#")]
-            nets = self.literal_nets([name for name in names if name not in ("<pin>", "!sticky")], place,
+            nets = self.literal_nets([name for name in names if name not in ("<pin>", "!sticky")], place, group,
                                      {"<pin>": net, "!sticky": sticky_qn})
-            output = self.build(network, nets, place, f"read{bit}")
+            endpoint = f"{design.hold[bit]}/D"
+            output = self.build(network, nets, group, f"read{bit}", endpoint)
             self.connect(instance, pin, output)
+            constant = output.startswith("eco_tie_") or output.startswith("spare_tie_")
+            self.paths.append((f"read data bit {bit} at {instance}/{pin}", "through", f"{instance}/{pin}", endpoint,
+                               "constant" if constant else "timed"))
             self.log.append(f"    -> {output}")
+
+    def new_paths(self):
+        """The new registers' own paths and scan hops, beside the gates' paths
+        that build() listed."""
+        n = self.netlist
+        design = self.design
+        data, sticky = self.data, self.sticky
+        rows = [("apb_wdata[11] into write data bit 11", "from", "apb_wdata[11]", f"{data}/D", "timed"),
+                ("write data bit 11 into clk", "from", f"{data}/CLK", f"{sticky}/D", "crossing"),
+                ("ERROR bit 11 to itself", "from", f"{sticky}/CLK", f"{sticky}/D", "timed"),
+                ("ERROR bit 11 to read data bit 11", "from", f"{sticky}/CLK", f"{design.hold[11]}/D", "timed")]
+        for register in (data, sticky):
+            qn = n.instances[register][1]["QN"]
+            following = [load for load in n.loads.get(qn, []) if load[1] == "SI"]
+            if len(following) != 1:
+                sys.exit(f"find_patch: {register} drives {len(following)} scan inputs")
+            rows.append((f"scan hop out of {register}", "from", f"{register}/CLK", f"{following[0][0]}/SI", "scan"))
+            rows.append((f"scan hop into {register}", "to", f"{register}/SI", f"{register}/SI", "scan"))
+        self.paths = rows + self.paths
+
+    def plan(self, group):
+        """The read data rewires and ERROR bit 11's networks from one group's
+        stock, or None where it runs short."""
+        design = self.design
+        stock = self.stock(group)
+        if stock.get("dff", 0) < 1:
+            return None
+
+        def spend(network):
+            for kind, inputs in network:
+                if kind != "wire":
+                    stock[kind] -= 1
+                if "1" in inputs:
+                    stock["tiehi"] -= 1
+
+        # Read data first, on the unedited netlist.
+        rewires = {}
+        for bit in (11, 0, 1):
+            rewires[bit] = self.rewire(design.hold[bit], design.targets[bit], stock)
+            if rewires[bit] is None:
+                return None
+            spend(rewires[bit][4])
+
+        # Exact over every value of its six inputs, which are independent.
+        variables = ("reset", "wait0", "wait1", "sticky", "data", "clear")
+        rows = 1 << len(variables)
+        table = {name: sum(1 << row for row in range(rows) if (row >> k) & 1) for k, name in enumerate(variables)}
+        full = (1 << rows) - 1
+        keep = table["sticky"] & (full ^ (table["clear"] & table["data"]))
+        inputs = {"!sticky": full ^ table["sticky"], "!data": full ^ table["data"], "0": 0}
+        for name in ("clear", "reset", "wait0", "wait1"):
+            for polarity in ("", "!"):
+                if polarity + name in self.available:
+                    inputs[polarity + name] = table[name] if not polarity else full ^ table[name]
+        if stock.get("tiehi", 0) > 0:
+            inputs["1"] = full
+        keep_network = synthesize(full, keep, full, inputs, most=3, stock=stock)
+        if keep_network is None:
+            return None
+        spend(keep_network)
+        following = {name: inputs[name] for name in inputs if name.lstrip("!") in ("reset", "wait0", "wait1", "0")}
+        if stock.get("tiehi", 0) > 0:
+            following["1"] = full
+        following["keep"] = keep
+        next_state = table["reset"] & (table["wait0"] | table["wait1"] | keep)
+        next_network = synthesize(full, next_state, full, following, most=3, stock=stock)
+        if next_network is None:
+            return None
+        return rewires, keep_network, next_network
 
     # CHECK
     def check(self):
@@ -456,6 +624,11 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the kit's cells")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--paths", required=True, help="table of the new paths, for the timing step")
+    parser.add_argument("--spares-table", required=True, help="the level's table of spare groups")
+    parser.add_argument("--top-layer", default="M5", help="the ECO's top routing layer")
+    parser.add_argument("--input-buffers", type=int, default=0,
+                        help="spare buffers between apb_wdata[11] and its holding flop, for hold")
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -463,6 +636,7 @@ def main():
     finder.base_netlist = copy.deepcopy(finder.netlist)
     finder.run()
     finder.netlist.index()
+    finder.new_paths()
     passed = finder.check()
     finder.log += ["", f"{sum(1 for edit in finder.edits if edit.startswith('connect'))} connections, "
                    f"{len(finder.used)} spares: {' '.join(sorted(finder.used))}"]
@@ -473,6 +647,9 @@ def main():
         sys.exit("find_patch: the edited netlist does not give the change")
     with open(args.edits, "w") as stream:
         stream.write("\n".join(finder.edits) + "\n")
+    with open(args.paths, "w") as stream:
+        stream.write("label\tkind\tpoint\tendpoint\tcheck\n")
+        stream.write("".join("\t".join(row) + "\n" for row in finder.paths))
 
 
 if __name__ == "__main__":

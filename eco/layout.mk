@@ -41,11 +41,18 @@ eco-layout: $(ECO_RESULTS)/6_final.gds
 # The patch finder reads the base's own netlist and DEF of the grade.
 ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*
 
+# Spares are taken by group from the level's table. ECO_INPUT_BUFFERS spare
+# buffers go between apb_wdata[11] and its holding flop, for hold.
+ECO_SPARES_TABLE := flow/cluster/spares.tsv
+ECO_INPUT_BUFFERS ?= 0
+
 ifeq ($(ECO_EDIT_SOURCE),patch)
-$(ECO_EDITS): eco/find_patch.py eco/netlist.py $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def
+$(ECO_EDITS): eco/find_patch.py eco/netlist.py $(ECO_SPARES_TABLE) $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def
 	mkdir -p $(ECO_WORK) $(ECO_REPORTS)
 	$(call eco_step,find) python3 eco/find_patch.py $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def \
-	  --liberty '$(ECO_LIBERTY)' --edits $@ --report $(ECO_REPORTS)/eco_patch.rpt
+	  --liberty '$(ECO_LIBERTY)' --spares-table $(ECO_SPARES_TABLE) --input-buffers $(ECO_INPUT_BUFFERS) \
+	  --top-layer $(ECO_TOP_LAYER) \
+	  --edits $@ --paths $(ECO_WORK)/paths.tsv --report $(ECO_REPORTS)/eco_patch.rpt
 endif
 
 ifeq ($(ECO_EDIT_SOURCE),standin)

@@ -68,11 +68,23 @@ set changed [lsort -unique $changed]
 
 # CHANGED NETS
 # They keep their wires, so that the router adds branches to new pins and
-# takes back those to pins that left, and their wires on M6 and M7 stay.
+# takes back those to pins that left.
+set top_level [[[ord::get_db_tech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
 foreach name $changed {
   set net [$block findNet $name]
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
     error "eco: the edit touches $name, a [$net getSigType] net"
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  $walker begin $wire
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} continue
+    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+      error "eco: $name has wire on [[$shape getTechLayer] getName], above $::env(ECO_TOP_LAYER)"
+    }
   }
 }
 if {[llength [$block getInsts]] != $cells_before} { error "eco: the cell count changed" }

@@ -51,14 +51,15 @@ puts [format "eco route: %d nets held with %d shapes, %.1f s" $held $shapes \
   [expr {([clock milliseconds] - $started) / 1000.0}]]
 
 # ROUTE
-# New wiring is guided on the ECO's layers. The detailed router's top layer
-# stays the base flow's, because it routes anew every net that has wire
-# above that layer, and a changed net's wires on M6 and M7 are kept.
+# Both routers keep to the ECO's layers. With the flow's top layer the
+# detailed router took M6 and M7 for new wiring despite the guides, which
+# changes layers that the ECO must leave as they are. It routes anew a net
+# that has wire above its top layer, so the edit step refuses such a net.
 set bottom $::env(ECO_BOTTOM_LAYER)
 set top $::env(ECO_TOP_LAYER)
 set_routing_layers -signal $bottom-$top
 global_route -guide_file $out/route.guide -verbose
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc $out/route_drc.rpt -verbose 1 {*}$::env(ECO_ROUTE_OPTIONS)
 set violations [detailed_route_num_drvs]
 if {$violations} { error "eco route: $violations routing violations" }
