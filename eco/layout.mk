@@ -87,6 +87,32 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(call eco_step,final) $(ECO_ORFS) do-6_report
 	$(call eco_step,gds) $(ECO_ORFS) do-gds
 
+# TIMING OF THE NEW PATHS
+# Every path that the edit made or changed, at both corners in both modes,
+# each in a session of its own on the ECO's extraction.
+ECO_TIMER := $(LAYOUT_TOOL) -no_init -no_splash -threads 1 -exit
+ECO_TIMING := $(ECO_HOME)/timing
+ECO_TIMING_SPEF ?= $(ECO_RESULTS)/6_final.spef
+ECO_CONSTRAINTS := $(or $(MTI_CONSTRAINTS),constraints)
+ECO_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+eco_libs = $(foreach vt,RVT LVT SLVT,$(ECO_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ECO_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(ECO_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(ECO_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(ECO_LIB_DIR)/fakeram_256x64.lib $(ECO_BASE)/core_views/mti_core_$(2).lib
+eco_timing_session = ECO_TIMING_DB=$(ECO_RESULTS)/6_final.odb ECO_TIMING_SPEF=$(ECO_TIMING_SPEF) \
+  ECO_TIMING_SDC=$(ECO_CONSTRAINTS)/cluster_$(3).sdc ECO_TIMING_LIBS="$(call eco_libs,$(1),$(2))" \
+  ECO_PATHS=$(ECO_WORK)/paths.tsv ECO_TIMING_OUT=$(ECO_TIMING)/$(1)_$(3).tsv \
+  $(ECO_TIMER) eco/timing.tcl > $(ECO_TIMING)/$(1)_$(3).log 2>&1
+
+.PHONY: eco-timing
+eco-timing: $(ECO_RESULTS)/6_final.gds eco/timing.tcl eco/timing_report.py
+	rm -rf $(ECO_TIMING) && mkdir -p $(ECO_TIMING)
+	($(call eco_timing_session,SS,slow,func)) & ($(call eco_timing_session,FF,fast,func)) & \
+	  ($(call eco_timing_session,SS,slow,shift)) & ($(call eco_timing_session,FF,fast,shift)) & wait
+	python3 eco/timing_report.py $(ECO_TIMING) --spef $(ECO_TIMING_SPEF) \
+	  --clock $(ECO_BASE)/reports/asap7/cluster/base/6_clock.rpt $(ECO_REPORTS)/6_clock.rpt \
+	  --report $(ECO_REPORTS)/eco_timing.rpt
+
 # COMPARISON WITH THE BASE
 eco-compare: $(ECO_RESULTS)/6_final.gds
 	$(call eco_step,compare) python3 eco/compare_layouts.py $(ECO_BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
