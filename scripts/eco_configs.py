@@ -49,14 +49,35 @@ CONFIG_EDITS = [
 # of the pclk holding register. It joins the crossing of wdata_q. frozen is
 # the [frozen] table against the routed base, and goals the ECO's own
 # [[goal]] entries. The layout step supplies all three.
+# Cells keep their places, the ports, pins, outline and clock tree stay, and
+# the edit reroutes on M1 to M5 only, below the H-tree's M6 and M7 and the
+# grid on M8 and M9.
+FROZEN_KEEP = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+ECO_LAYERS = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
+ECO_GOALS = [{"figure": figure, "max": 0} for figure in
+             ("cells_added", "cells_removed", "cells_resized", "cells_moved")]
+
 ECOS = {
     "": {
         "name": "cluster_eco",
         "build": "build",
         "config": "signoff/cluster.toml",
-        "hold_spare": None,
-        "frozen": None,
-        "goals": [],
+        "hold_spare": "spare_dff_16",
+        "frozen": {
+            "start": "build/cluster/results/asap7/cluster/base/6_final.def",
+            "keep": FROZEN_KEEP,
+            "layers": ECO_LAYERS,
+            "except": ["spare_dff_16", "spare_dff_18", "spare_inv_36", "spare_ao22_16", "spare_nand2_18",
+                       "spare_ao21_16", "spare_ao21_17", "spare_oa21_16", "spare_ao21_18"],
+            "reason": "spare cells of the APB slave's group 16 and the register file's group 18 take the patch "
+                      "in metal: spare_dff_16 holds write data bit 11 (wdata_q[11]) on the slave's gated pclk; "
+                      "spare_dff_18 is ERROR bit 11 on clk; spare_inv_36 and spare_ao22_16 keep the bit unless "
+                      "a write of 1 clears it; spare_nand2_18, spare_ao21_16 and spare_ao21_17 set it from the "
+                      "BLOCKED flags and apply the synchronous reset; spare_oa21_16 reads it into read data "
+                      "bit 11; spare_ao21_18 clears ID bit 0. Each only changes connections in the ECO's "
+                      "layers, and the flops stay on their clock nets and scan chains",
+        },
+        "goals": ECO_GOALS,
     },
     "1g0": {
         "name": "cluster_1g0_eco",
