@@ -113,6 +113,21 @@ eco-timing: $(ECO_RESULTS)/6_final.gds eco/timing.tcl eco/timing_report.py
 	  --clock $(ECO_BASE)/reports/asap7/cluster/base/6_clock.rpt $(ECO_REPORTS)/6_clock.rpt \
 	  --report $(ECO_REPORTS)/eco_timing.rpt
 
+# The same judgement on a copy of the tables in which the first new path's
+# hold at FF is -1 ps must fail.
+.PHONY: eco-timing-fault
+eco-timing-fault:
+	rm -rf $(ECO_WORK)/timing_fault && cp -r $(ECO_TIMING) $(ECO_WORK)/timing_fault
+	awk -F'\t' 'BEGIN { OFS = "\t" } !done && $$2 == "timed" && $$3 == "min" { $$4 = "-1.0"; done = 1 } { print }' \
+	  $(ECO_TIMING)/FF_func.tsv > $(ECO_WORK)/timing_fault/FF_func.tsv
+	! cmp -s $(ECO_TIMING)/FF_func.tsv $(ECO_WORK)/timing_fault/FF_func.tsv
+	if python3 eco/timing_report.py $(ECO_WORK)/timing_fault --spef $(ECO_TIMING_SPEF) \
+	    --clock $(ECO_BASE)/reports/asap7/cluster/base/6_clock.rpt $(ECO_REPORTS)/6_clock.rpt \
+	    --report $(ECO_WORK)/timing_fault/eco_timing.rpt > $(ECO_WORK)/timing_fault.log; then \
+	  echo "eco-timing-fault: the judgement passed a hold of -1 ps"; exit 1; fi
+	grep "hold -1.0 ps at FF in func" $(ECO_WORK)/timing_fault.log
+	@echo "eco-timing-fault: the judgement failed on a hold of -1 ps, as it must"
+
 # COMPARISON WITH THE BASE
 eco-compare: $(ECO_RESULTS)/6_final.gds
 	$(call eco_step,compare) python3 eco/compare_layouts.py $(ECO_BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
