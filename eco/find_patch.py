@@ -167,7 +167,10 @@ class Design:
         def biased(probability):
             return sum(1 << k for k in range(patterns) if draw.random() < probability)
 
-        words = [draw.choice(ADDRESSES) if draw.random() < 0.75 else draw.getrandbits(10) for _ in range(patterns)]
+        # Half the patterns take every address in turn, so that no register
+        # of the read mux is left out.
+        words = [k % 1024 if k < patterns // 2 else
+                 draw.choice(ADDRESSES) if draw.random() < 0.75 else draw.getrandbits(10) for k in range(patterns)]
         states = {name: sum(((word >> i) & 1) << k for k, word in enumerate(words))
                   for i, name in enumerate(self.address)}
         states[self.reset] = biased(0.9)
@@ -202,11 +205,12 @@ class Design:
         }
         blocked = state[self.waits[0]] | state[self.waits[1]]
         self.sticky_next = reset & (blocked | (self.sticky_state & (m ^ (clear & self.data_state))))
+        # ID is read data on a write too, as every register of the map is.
         read_id = access & decode[ADDR_ID]
         self.base_next = {bit: self.values[n.instances[self.hold[bit]][1]["D"]] for bit in self.hold}
         self.targets = {
             0: self.base_next[0] & (m ^ read_id),
-            1: (self.base_next[1] & (m ^ read_id)) | (read_id & (m ^ state[self.write])),
+            1: self.base_next[1] | read_id,
             11: self.base_next[11] | (access & decode[ADDR_ERROR] & self.sticky_state),
         }
 
@@ -255,11 +259,23 @@ class Finder:
         for net, value in design.values.items():
             if net in n.driver or net in n.inputs:
                 index.setdefault(value, []).append(net)
+        # A net that agrees with a function on one set of patterns may still
+        # differ on a rare state (one such net differed from the reset once
+        # in 4,096 checks), so every net must agree on a second set too.
+        second = Design(n, self.args.patterns, self.args.seed + 2)
+        # Register outputs are taken only from the register's own buffer and
+        # inverter tree: a clock gate's enable had passed both sets as the
+        # reset and differed on a third.
+        trees = {"reset": self.buffer_tree(design.reset), "wait0": self.buffer_tree(design.waits[0]),
+                 "wait1": self.buffer_tree(design.waits[1])}
         self.available = {}
         for name in FUNCTIONS:
             for polarity, signature in (("", design.f[name]), ("!", self.mask ^ design.f[name])):
-                if index.get(signature):
-                    self.available[polarity + name] = (signature, index[signature])
+                again = second.f[name] if not polarity else self.mask ^ second.f[name]
+                nets = [net for net in index.get(signature, []) if second.values.get(net) == again
+                        and (name not in trees or net in trees[name])]
+                if nets:
+                    self.available[polarity + name] = (signature, nets)
         self.log.append("Functions of the change carried by nets of the base")
         self.log.append("")
         for name in sorted(self.available):
@@ -270,6 +286,18 @@ class Finder:
                 sys.exit(f"find_patch: no net of the base carries {needed}")
         if "apb_wdata[11]" not in n.inputs:
             sys.exit("find_patch: no port apb_wdata[11]")
+
+    def buffer_tree(self, register):
+        n = self.netlist
+        nets = {n.instances[register][1]["QN"]}
+        pending = list(nets)
+        while pending:
+            for instance, pin in n.loads.get(pending.pop(), []):
+                cell, pins = n.instances[instance]
+                if re.match(r"(BUF|HB|INV)", cell) and pin == "A" and pins.get("Y") not in nets:
+                    nets.add(pins["Y"])
+                    pending.append(pins["Y"])
+        return nets
 
     def signatures(self, extra=None):
         table = {name: signature for name, (signature, _) in self.available.items()}
@@ -287,7 +315,8 @@ class Finder:
         n = self.netlist
         sim = self.design.sim
         d_net = n.instances[register][1]["D"]
-        pins = []
+        # the register's own D pin last, where a gate goes in front of it
+        pins = [(depth + 1, register, "D", d_net)]
         frontier = [(n.driver[d_net][0], 0)]
         seen = set()
         while frontier:
@@ -309,8 +338,11 @@ class Finder:
         for level, instance, pin, net in pins:
             if not self.low_enough(net):
                 continue
-            low = sim.run({(instance, pin): 0})[d_net]
-            high = sim.run({(instance, pin): m})[d_net]
+            if instance == register:
+                low, high = 0, m
+            else:
+                low = sim.run({(instance, pin): 0})[d_net]
+                high = sim.run({(instance, pin): m})[d_net]
             care = low ^ high
             if (low ^ target) & (m ^ care):
                 continue
@@ -526,8 +558,17 @@ class Finder:
                 ("ERROR bit 11 to itself", "from", f"{sticky}/CLK", f"{sticky}/D", "timed"),
                 ("ERROR bit 11 to read data bit 11", "from", f"{sticky}/CLK", f"{design.hold[11]}/D", "timed")]
         for register in (data, sticky):
-            qn = n.instances[register][1]["QN"]
-            following = [load for load in n.loads.get(qn, []) if load[1] == "SI"]
+            # the chain may pass hold buffers on its way to the next flop
+            following = []
+            nets = [n.instances[register][1]["QN"]]
+            while nets:
+                net = nets.pop()
+                for instance, pin in n.loads.get(net, []):
+                    cell, pins = n.instances[instance]
+                    if pin == "SI":
+                        following.append((instance, pin))
+                    elif re.match(r"(BUF|HB)", cell) and pin == "A":
+                        nets.append(pins["Y"])
             if len(following) != 1:
                 sys.exit(f"find_patch: {register} drives {len(following)} scan inputs")
             rows.append((f"scan hop out of {register}", "from", f"{register}/CLK", f"{following[0][0]}/SI", "scan"))
@@ -580,6 +621,8 @@ class Finder:
         following["keep"] = keep
         next_state = table["reset"] & (table["wait0"] | table["wait1"] | keep)
         next_network = synthesize(full, next_state, full, following, most=3, stock=stock)
+        if next_network is None:
+            next_network = synthesize(full, next_state, full, following, most=4, stock=stock)
         if next_network is None:
             return None
         return rewires, keep_network, next_network
