@@ -51,9 +51,10 @@ CONFIG_EDITS = [
 # [[goal]] entries. The layout step supplies all three.
 # Cells keep their places, the ports, pins, outline and clock tree stay, and
 # the edit reroutes on M1 to M5 only, below the H-tree's M6 and M7 and the
-# grid on M8 and M9.
+# grid on M8 and M9. Sign-off's layers are those held unchanged, so they
+# are the ones above M5.
 FROZEN_KEEP = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-ECO_LAYERS = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
+FROZEN_LAYERS = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 ECO_GOALS = [{"figure": figure, "max": 0} for figure in
              ("cells_added", "cells_removed", "cells_resized", "cells_moved")]
 
@@ -66,16 +67,14 @@ ECOS = {
         "frozen": {
             "start": "build/cluster/results/asap7/cluster/base/6_final.def",
             "keep": FROZEN_KEEP,
-            "layers": ECO_LAYERS,
-            "except": ["spare_dff_16", "spare_dff_18", "spare_inv_36", "spare_ao22_16", "spare_nand2_18",
-                       "spare_ao21_16", "spare_ao21_17", "spare_oa21_16", "spare_ao21_18"],
-            "reason": "spare cells of the APB slave's group 16 and the register file's group 18 take the patch "
-                      "in metal: spare_dff_16 holds write data bit 11 (wdata_q[11]) on the slave's gated pclk; "
-                      "spare_dff_18 is ERROR bit 11 on clk; spare_inv_36 and spare_ao22_16 keep the bit unless "
-                      "a write of 1 clears it; spare_nand2_18, spare_ao21_16 and spare_ao21_17 set it from the "
-                      "BLOCKED flags and apply the synchronous reset; spare_oa21_16 reads it into read data "
-                      "bit 11; spare_ao21_18 clears ID bit 0. Each only changes connections in the ECO's "
-                      "layers, and the flops stay on their clock nets and scan chains",
+            "layers": FROZEN_LAYERS,
+            "reason": "the patch only connects spare cells of the APB slave's group 16 and the register file's "
+                      "group 18 on M1 to M5: spare_dff_16 holds write data bit 11 (wdata_q[11]) on the slave's "
+                      "gated pclk; spare_dff_18 is ERROR bit 11 on clk; spare_inv_36 and spare_ao22_16 keep it "
+                      "unless a write of 1 clears it; spare_nor2_18, spare_ao21_16 and spare_inv_37 set it from "
+                      "the BLOCKED flags and apply the synchronous reset; spare_oa21_16 reads it into read data "
+                      "bit 11; spare_ao21_17 and spare_ao21_18 give ID bits 0 and 1. No spare moves and both "
+                      "flops keep their clock nets and chains, so no kept item changes and none is excepted",
         },
         "goals": ECO_GOALS,
     },
