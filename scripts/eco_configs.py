@@ -58,33 +58,39 @@ FROZEN_LAYERS = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 ECO_GOALS = [{"figure": figure, "max": 0} for figure in
              ("cells_added", "cells_removed", "cells_resized", "cells_moved")]
 
+
+
+def frozen_table(build, set_cells):
+    return {
+        "start": f"{build}/cluster/results/asap7/cluster/base/6_final.def",
+        "keep": FROZEN_KEEP,
+        "layers": FROZEN_LAYERS,
+        "reason": "the patch only connects spare cells of the APB slave's group 16 and the register file's "
+                  "group 18 on M1 to M5: spare_dff_16 holds write data bit 11 (wdata_q[11]) on the slave's "
+                  "gated pclk; spare_dff_18 is ERROR bit 11 on clk; spare_inv_36 and spare_ao22_16 keep it "
+                  f"unless a write of 1 clears it; {set_cells} set it from the BLOCKED flags and apply the "
+                  "synchronous reset; spare_oa21_16 reads it into read data bit 11; spare_ao21_17 and "
+                  "spare_ao21_18 give ID bits 0 and 1. No spare moves and both flops keep their clock nets "
+                  "and chains, so no kept item changes and none is excepted",
+    }
+
+
 ECOS = {
     "": {
         "name": "cluster_eco",
         "build": "build",
         "config": "signoff/cluster.toml",
         "hold_spare": "spare_dff_16",
-        "frozen": {
-            "start": "build/cluster/results/asap7/cluster/base/6_final.def",
-            "keep": FROZEN_KEEP,
-            "layers": FROZEN_LAYERS,
-            "reason": "the patch only connects spare cells of the APB slave's group 16 and the register file's "
-                      "group 18 on M1 to M5: spare_dff_16 holds write data bit 11 (wdata_q[11]) on the slave's "
-                      "gated pclk; spare_dff_18 is ERROR bit 11 on clk; spare_inv_36 and spare_ao22_16 keep it "
-                      "unless a write of 1 clears it; spare_nor2_18, spare_ao21_16 and spare_inv_37 set it from "
-                      "the BLOCKED flags and apply the synchronous reset; spare_oa21_16 reads it into read data "
-                      "bit 11; spare_ao21_17 and spare_ao21_18 give ID bits 0 and 1. No spare moves and both "
-                      "flops keep their clock nets and chains, so no kept item changes and none is excepted",
-        },
+        "frozen": frozen_table("build", "spare_nor2_18, spare_ao21_16 and spare_inv_37"),
         "goals": ECO_GOALS,
     },
     "1g0": {
         "name": "cluster_1g0_eco",
         "build": "build/1g0",
         "config": "signoff/cluster_1g0.toml",
-        "hold_spare": None,
-        "frozen": None,
-        "goals": [],
+        "hold_spare": "spare_dff_16",
+        "frozen": frozen_table("build/1g0", "spare_inv_37, spare_nor2_18, spare_ao21_16 and spare_inv_38"),
+        "goals": ECO_GOALS,
     },
 }
 
