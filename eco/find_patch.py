@@ -205,12 +205,13 @@ class Design:
         }
         blocked = state[self.waits[0]] | state[self.waits[1]]
         self.sticky_next = reset & (blocked | (self.sticky_state & (m ^ (clear & self.data_state))))
-        # ID is read data on a write too, as every register of the map is.
+        # A write to ID is a slave error and reads 0, so bit 1 is set on a
+        # read alone.
         read_id = access & decode[ADDR_ID]
         self.base_next = {bit: self.values[n.instances[self.hold[bit]][1]["D"]] for bit in self.hold}
         self.targets = {
             0: self.base_next[0] & (m ^ read_id),
-            1: self.base_next[1] | read_id,
+            1: (self.base_next[1] & (m ^ read_id)) | (read_id & (m ^ state[self.write])),
             11: self.base_next[11] | (access & decode[ADDR_ERROR] & self.sticky_state),
         }
 
