@@ -176,6 +176,14 @@ class Design:
         states[self.reset] = biased(0.9)
         states[self.request] = biased(0.8)
         states[self.acknowledge] = biased(0.2)
+        # In that half every address is read once and written once: a random
+        # access there missed a read mux term that sign-off then found.
+        accessed = sum(1 << k for k in range(min(patterns // 2, 2048)))
+        written = sum(1 << k for k in range(1024, min(patterns // 2, 2048)))
+        states[self.reset] |= accessed
+        states[self.request] |= accessed
+        states[self.acknowledge] &= ~accessed
+        states[self.write] = (draw.getrandbits(patterns) & ~accessed) | written
         self.sim = nl.Simulation(n, patterns, seed=seed, held={"scan_en": 0}, states=states)
         self.values = self.sim.run()
         self.mask = mask
