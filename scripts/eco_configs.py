@@ -60,7 +60,7 @@ ECO_GOALS = [{"figure": figure, "max": 0} for figure in
 
 
 
-def frozen_table(build, set_cells):
+def frozen_table(build, set_cells, id_cells):
     return {
         "start": f"{build}/cluster/results/asap7/cluster/base/6_final.def",
         "keep": FROZEN_KEEP,
@@ -69,9 +69,9 @@ def frozen_table(build, set_cells):
                   "group 18 on M1 to M5: spare_dff_16 holds write data bit 11 (wdata_q[11]) on the slave's "
                   "gated pclk; spare_dff_18 is ERROR bit 11 on clk; spare_inv_36 and spare_ao22_16 keep it "
                   f"unless a write of 1 clears it; {set_cells} set it from the BLOCKED flags and apply the "
-                  "synchronous reset; spare_oa21_16 reads it into read data bit 11; spare_ao21_17 and "
-                  "spare_ao21_18 give ID bits 0 and 1. No spare moves and both flops keep their clock nets "
-                  "and chains, so no kept item changes and none is excepted",
+                  f"synchronous reset; spare_oa21_16 reads it into read data bit 11; {id_cells}. No spare "
+                  "moves and both flops keep their clock nets and chains, so no kept item changes and none "
+                  "is excepted",
     }
 
 
@@ -81,7 +81,8 @@ ECOS = {
         "build": "build",
         "config": "signoff/cluster.toml",
         "hold_spare": "spare_dff_16",
-        "frozen": frozen_table("build", "spare_nor2_18, spare_ao21_16 and spare_inv_37"),
+        "frozen": frozen_table("build", "spare_nor2_18, spare_ao21_16 and spare_inv_37",
+                               "spare_ao21_17 and spare_ao21_18 give ID bits 0 and 1"),
         "goals": ECO_GOALS,
     },
     "1g0": {
@@ -89,7 +90,8 @@ ECOS = {
         "build": "build/1g0",
         "config": "signoff/cluster_1g0.toml",
         "hold_spare": "spare_dff_16",
-        "frozen": frozen_table("build/1g0", "spare_inv_37, spare_nor2_18, spare_ao21_16 and spare_inv_38"),
+        "frozen": frozen_table("build/1g0", "spare_nand2_18, spare_ao21_16 and spare_ao21_17",
+                               "spare_ao21_18 gives ID bit 0, and bit 1 is a retie onto the ID select"),
         "goals": ECO_GOALS,
     },
 }
