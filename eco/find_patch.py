@@ -489,15 +489,27 @@ class Finder:
         # The holding flop and its input buffers come from the APB slave's
         # first group, the rest from the first register-file group whose
         # stock holds the whole patch.
+        # The BLOCKED flags are ORed and buffered in the register-file group
+        # nearest their registers, because their own drivers, a flop and an
+        # inverter, broke the slew limit over the spine to a farther group.
         data_group = self.groups("apb")[0]
+        waits = [self.locations[name] for name in design.waits]
+        middle = (sum(x for x, _ in waits) / 2, sum(y for _, y in waits) / 2)
+        flags_group = min(self.groups("registers"), key=lambda group: (
+            abs(self.locations[f"spare_tie_{group}"][0] - middle[0])
+            + abs(self.locations[f"spare_tie_{group}"][1] - middle[1]), group))
         for group in self.groups("registers"):
-            planned = self.plan(group)
+            split = group != flags_group
+            if split and not all(self.stock(flags_group).get(kind, 0) for kind in ("nand2", "buf")):
+                continue
+            planned = self.plan(group, split)
             if planned:
                 break
         else:
             sys.exit("find_patch: no register-file group holds the patch")
         rewires, keep_network, next_network = planned
-        self.log += ["", f"Spare groups: {data_group} (apb) for write data bit 11, {group} (registers) for the rest"]
+        self.log += ["", f"Spare groups: {data_group} (apb) for write data bit 11, {flags_group} (registers) "
+                     f"for the BLOCKED flags, {group} (registers) for the rest"]
 
         # NEW REGISTERS
         # Each is a spare flop on its register's own clock, so that it is on
@@ -513,7 +525,7 @@ class Finder:
             self.connect(buffer, "A", source)
             source = self.new_net("wdata11")
             self.connect(buffer, "Y", source)
-            self.log.append(f"  {buffer:16} buf    hold delay {stage + 1} -> {source}")
+            self.log.append(f"  {buffer:16} buf    input buffer {stage + 1} -> {source}")
         self.connect(data, "D", source)
         self.log.append(f"  {data:16} holds write data bit 11, clock from {root}, D from apb_wdata[11]")
         sticky = self.take("dff", group)
@@ -531,12 +543,19 @@ class Finder:
 
         # STICKY BIT
         self.log += ["", "ERROR bit 11 next state"]
+        flags = {}
+        if split:
+            place = self.locations[f"spare_tie_{flags_group}"]
+            nets = self.literal_nets(["!wait0", "!wait1"], place, flags_group)
+            either = self.build([("nand2", ("!wait0", "!wait1")), ("buf", ("#0",))], nets, flags_group, "set",
+                                f"{sticky}/D")
+            flags = {"set": either}
         nets = self.literal_nets([name for _, used in keep_network for name in used if not name.startswith("#")],
                                  sticky_place, group, {"!sticky": sticky_qn, "!data": data_qn})
         keep_net = self.build(keep_network, nets, group, "keep", f"{sticky}/D")
         nets = self.literal_nets([name for _, used in next_network for name in used
                                   if not name.startswith("#") and name != "keep"], sticky_place, group,
-                                 {"keep": keep_net})
+                                 {"keep": keep_net, **flags})
         self.connect(sticky, "D", self.build(next_network, nets, group, "sticky_next", f"{sticky}/D"))
 
         # READ DATA
@@ -584,9 +603,10 @@ class Finder:
             rows.append((f"scan hop into {register}", "to", f"{register}/SI", f"{register}/SI", "scan"))
         self.paths = rows + self.paths
 
-    def plan(self, group):
+    def plan(self, group, split):
         """The read data rewires and ERROR bit 11's networks from one group's
-        stock, or None where it runs short."""
+        stock, or None where it runs short. With split, the BLOCKED flags
+        come in as one net, set."""
         design = self.design
         stock = self.stock(group)
         if stock.get("dff", 0) < 1:
@@ -624,7 +644,10 @@ class Finder:
         if keep_network is None:
             return None
         spend(keep_network)
-        following = {name: inputs[name] for name in inputs if name.lstrip("!") in ("reset", "wait0", "wait1", "0")}
+        wanted = ("reset", "0") if split else ("reset", "wait0", "wait1", "0")
+        following = {name: inputs[name] for name in inputs if name.lstrip("!") in wanted}
+        if split:
+            following["set"] = table["wait0"] | table["wait1"]
         if stock.get("tiehi", 0) > 0:
             following["1"] = full
         following["keep"] = keep

@@ -42,9 +42,11 @@ eco-layout: $(ECO_RESULTS)/6_final.gds
 ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*
 
 # Spares are taken by group from the level's table. ECO_INPUT_BUFFERS spare
-# buffers go between apb_wdata[11] and its holding flop, for hold.
+# buffers go between apb_wdata[11] and its holding flop. One is needed in
+# any case, because sign-off wants a buffer between a port and its logic;
+# more may be added for hold.
 ECO_SPARES_TABLE := flow/cluster/spares.tsv
-ECO_INPUT_BUFFERS ?= 0
+ECO_INPUT_BUFFERS ?= 1
 
 ifeq ($(ECO_EDIT_SOURCE),patch)
 $(ECO_EDITS): eco/find_patch.py eco/netlist.py $(ECO_SPARES_TABLE) $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def
