@@ -59,19 +59,24 @@ ECO_GOALS = [{"figure": figure, "max": 0} for figure in
              ("cells_added", "cells_removed", "cells_resized", "cells_moved")]
 
 
+# The patch finder's spares at each grade, from its report.
+PATCH_937 = ("in the APB slave's group 16, spare_buf_32 buffers apb_wdata[11] into spare_dff_16, which holds "
+             "write data bit 11 (wdata_q[11]) on the slave's gated pclk; in register-file group 19, beside the "
+             "ingress wait counters, spare_nand2_20 and spare_buf_41 give either BLOCKED flag; in register-file "
+             "group 18, spare_dff_18 is ERROR bit 11 on clk, spare_inv_36 and spare_ao22_16 keep it unless a "
+             "write of 1 clears it, spare_nand2_18, spare_nor2_18 and spare_ao21_16 set it and apply the "
+             "synchronous reset, spare_oa21_16 reads it into read data bit 11, and spare_ao21_17 and "
+             "spare_ao21_18 give ID bits 0 and 1")
+PATCH_1G0 = PATCH_937
 
-def frozen_table(build, set_cells, id_cells):
+
+def frozen_table(build, patch):
     return {
         "start": f"{build}/cluster/results/asap7/cluster/base/6_final.def",
         "keep": FROZEN_KEEP,
         "layers": FROZEN_LAYERS,
-        "reason": "the patch only connects spare cells of the APB slave's group 16 and the register file's "
-                  "group 18 on M1 to M5: spare_dff_16 holds write data bit 11 (wdata_q[11]) on the slave's "
-                  "gated pclk; spare_dff_18 is ERROR bit 11 on clk; spare_inv_36 and spare_ao22_16 keep it "
-                  f"unless a write of 1 clears it; {set_cells} set it from the BLOCKED flags and apply the "
-                  f"synchronous reset; spare_oa21_16 reads it into read data bit 11; {id_cells}. No spare "
-                  "moves and both flops keep their clock nets and chains, so no kept item changes and none "
-                  "is excepted",
+        "reason": f"the patch only connects spare cells on M1 to M5: {patch}. No spare moves and both flops "
+                  "keep their clock nets and chains, so no kept item changes and none is excepted",
     }
 
 
@@ -81,8 +86,7 @@ ECOS = {
         "build": "build",
         "config": "signoff/cluster.toml",
         "hold_spare": "spare_dff_16",
-        "frozen": frozen_table("build", "spare_nor2_18, spare_ao21_16 and spare_inv_37",
-                               "spare_ao21_17 and spare_ao21_18 give ID bits 0 and 1"),
+        "frozen": frozen_table("build", PATCH_937),
         "goals": ECO_GOALS,
     },
     "1g0": {
@@ -90,8 +94,7 @@ ECOS = {
         "build": "build/1g0",
         "config": "signoff/cluster_1g0.toml",
         "hold_spare": "spare_dff_16",
-        "frozen": frozen_table("build/1g0", "spare_nand2_18, spare_ao21_16 and spare_ao21_17",
-                               "spare_ao21_18 gives ID bit 0, and bit 1 is a retie onto the ID select"),
+        "frozen": frozen_table("build/1g0", PATCH_1G0),
         "goals": ECO_GOALS,
     },
 }
