@@ -44,40 +44,51 @@ a register's output only if it is in that register's own buffer tree (a
 clock gate's enable had passed as the reset and differed on a third set).
 A gate may also stand in front of a register's ``D`` pin.
 
+Sign-off's electrical check then failed on 13 pins over the slew limit
+(``spare_ao21_16/A1`` at 0.541 ns against 0.32 ns at SS) and on a port
+without a buffer (``apb_wdata[11]``). Both ``BLOCKED`` flags, driven by a
+flop and an ``INVx1``, had reached about 115 um west to group 18. The flags
+are now ORed and buffered in the register-file group nearest their wait
+counters (group 19), and one spare buffer of the APB group always stands
+between ``apb_wdata[11]`` and its holding flop.
+
 Patch at 937.5 MHz
 ------------------
 
-Groups 16 (APB slave) and 18 (register file), ten spares:
+Groups 16 (APB slave), 19 and 18 (register file), thirteen spares:
 
-===============  ======  =====================================================
-spare            kind    role
-===============  ======  =====================================================
-spare_dff_16     dff     write data bit 11 (``wdata_q[11]``), gated ``pclk``
-spare_dff_18     dff     ``ERROR`` bit 11, ``clk``
-spare_inv_36     inv     the bit in true polarity
-spare_ao22_16    ao22    kept unless a write of 1 to ``ERROR`` clears it
-spare_nor2_18    nor2    neither kept nor ``BLOCKED`` bit 6
-spare_ao21_16    ao21    nor bit 22, or in reset
-spare_inv_37     inv     next state
-spare_oa21_16    oa21    read data bit 11
-spare_ao21_17    ao21    ``ID`` bit 0 cleared on an access to ``ID``
-spare_ao21_18    ao21    ``ID`` bit 1 set on a read of ``ID``
-===============  ======  =====================================================
+===============  ======  =====  =================================================
+spare            kind    group  role
+===============  ======  =====  =================================================
+spare_buf_32     buf     16     buffer of ``apb_wdata[11]``
+spare_dff_16     dff     16     write data bit 11 (``wdata_q[11]``), gated ``pclk``
+spare_nand2_20   nand2   19     ``BLOCKED`` bit 6 or 22
+spare_buf_41     buf     19     drives the flags' OR to group 18
+spare_dff_18     dff     18     ``ERROR`` bit 11, ``clk``
+spare_inv_36     inv     18     the bit in true polarity
+spare_ao22_16    ao22    18     kept unless a write of 1 to ``ERROR`` clears it
+spare_nand2_18   nand2   18     kept and not in reset
+spare_nor2_18    nor2    18     kept, not in reset and no flag
+spare_ao21_16    ao21    18     next state
+spare_oa21_16    oa21    18     read data bit 11
+spare_ao21_17    ao21    18     ``ID`` bit 0 cleared on an access to ``ID``
+spare_ao21_18    ao21    18     ``ID`` bit 1 set on a read of ``ID``
+===============  ======  =====  =================================================
 
 The finder's own check of every register and output on 4,096 new patterns
-found none differing. No hold buffer was needed.
+found none differing.
 
 The layout comparison against the base's final DEF::
 
   cells added: 0, removed: 0, resized: 0, moved: 0
-  nets: 31295 in the base, 31303 in the ECO; 31279 held nets with the base's connections and wiring
+  nets: 31295 in the base, 31306 in the ECO; 31278 held nets with the base's connections and wiring
   layers changed: M1 V1 M2 V2 M3 V3 M4 V4 M5
   LAYOUT COMPARISON PASS
 
-Of the 24 nets rerouted, eight are new and 16 are base nets that gained or
-lost a pin. The two ``BLOCKED`` flags cross the spine from the ingress
-registers (249 and 149 wire and via shapes). The round took 53 s (find 20,
-edit 1, route 8, import 1, final report 5, GDS 13, comparison 4).
+Of the 28 nets rerouted, eleven are new and 17 are base nets that gained or
+lost a pin. The longest new wire is the buffered OR of the flags from group
+19 to group 18 (221 wire and via shapes). The round took 51 s (find 21,
+edit 1, route 6, import 1, final report 6, GDS 13, comparison 4).
 
 Timing of the new paths
 -----------------------
@@ -90,28 +101,27 @@ period of 10 ns:
 ========================================  ========  ========  =======  =======
 path                                      setup SS  setup FF  hold SS  hold FF
 ========================================  ========  ========  =======  =======
-``apb_wdata[11]`` to the holding bit        4810.4    4888.6     22.3      7.9
-crossing into ``clk`` (bound 1066.7)         632.5     868.3    false    false
-``BLOCKED`` flags to the sticky bit          446.9     761.9    287.9    146.5
-clear decode to the sticky bit               502.1     787.5    366.8    168.7
-reset to the sticky bit                      697.3     867.0    219.7    102.1
-sticky bit to itself                         707.8     883.7    190.8     82.9
-sticky bit to read data bit 11               764.7     906.6    156.6     65.8
-read data bit 11, base term                  246.6     629.2    198.1     87.0
-read data bit 0, base term                   152.0     602.0    256.2    120.0
-read data bit 1, base term                    63.1     535.0    248.6    121.5
+``apb_wdata[11]`` to the holding bit        4774.6    4871.7     63.6     25.2
+crossing into ``clk`` (bound 1066.7)         645.1     860.5    false    false
+``BLOCKED`` flags to the sticky bit          433.0     728.4    332.6    181.3
+clear decode to the sticky bit               487.8     777.8    372.1    174.6
+reset to the sticky bit                      536.2     790.1    324.9    154.6
+sticky bit to itself                         720.1     886.1    198.0     87.3
+sticky bit to read data bit 11               766.2     907.4    154.9     65.1
+read data bit 11, base term                  248.2     630.0    154.9     65.1
+read data bit 0, base term                   150.0     601.3    257.6    120.6
+read data bit 1, base term                    63.4     535.1    248.8    121.6
 scan hop out of ``spare_dff_16``            9721.0    9862.5    151.8     64.6
 scan hop into ``spare_dff_16``              9844.7    9909.7     63.0     21.7
-scan hop out of ``spare_dff_18``             890.8     968.9     78.4     29.1
+scan hop out of ``spare_dff_18``             892.3     969.5     77.1     28.5
 scan hop into ``spare_dff_18``               860.0     951.8     95.8     37.4
 ========================================  ========  ========  =======  =======
 
 ``false`` is a hold path between ``pclk`` and ``clk``, which the SDC makes
 false. The scan hops' setup is against ``clk`` in the functional mode and
-10 ns in shift. Write data bit 11 meets hold by 7.9 ps at FF with no
-buffer, where bits 0 to 10 took two to four each in the base flow. That is
-less than the cluster's 18 ps hold margin, so sign-off's own timing of the
-path decides whether spare buffers go in (``ECO_INPUT_BUFFERS``).
+10 ns in shift. Write data bit 11 meets hold by 25.2 ps at FF through its
+one spare buffer (7.9 ps without it), above the cluster's 18 ps hold
+margin, so no further buffer went in.
 
 Every tap arrival of the clock report is the base's within 0.1 ps
 (``u_core4`` 350.9 to 351.0 ps), with the insertion delay at 573.6 ps, the
@@ -131,8 +141,8 @@ The frozen table had listed M1 to M5 under ``layers`` and the spares under
 ``except``. Sign-off holds the listed layers unchanged and fails an except
 name that matches no change, so the table now lists V5 to M9 and excepts
 nothing. With that, ``frozen`` passes all 14 items. The second and third
-runs failed ``equiv`` and ``rtl`` again on ``hold_rdata[1]`` (above). The
-fourth, on the patch of this record::
+runs failed ``equiv`` and ``rtl`` again on ``hold_rdata[1]`` (above). On
+the patch of this record::
 
   PASS  size         2 of 2 items passed
   PASS  structure    7 of 7 items passed
@@ -142,30 +152,58 @@ fourth, on the patch of this record::
   PASS  frozen       14 of 14 items passed
   SIGNOFF PARTIAL cluster_eco (not signed off): 6 passed
 
+``--only timing,layout`` on the patch before the flags were buffered::
+
+  FAIL  electrical   8 of 13 items passed
+        fail slew/func/SS: 13 pins over; worst spare_ao21_16/A1 0.5411 ns (at most 0.32)
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: apb_wdata[11]
+
+and on the patch of this record::
+
+  PASS  placement, grid, macros, parasitics, corners, slack (36 items), routing,
+        constrained, exceptions, clocks, sdc
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 2 pins over; worst spare_nor2_18/B 0.3652 ns (at most 0.32), spare_ao21_16/A2 0.3652 ns
+        fail slew/shift/SS: the same 2 pins
+  ERROR power, ir    there is no file build/signoff/core/report.json
+  figures: setup_slack_ns=0.076171 hold_slack_ns=0.01559
+
+The two pins are the loads of the flags' OR, which ``spare_buf_41`` drives
+about 140 um from group 19 to group 18. No spare of the two control areas
+lies between them. ``power`` and ``ir`` read the core's sign-off report,
+which this build folder does not have, since the core was copied without
+its sign-off run.
+
 1.0 GHz grade
 -------------
 
-The same rule takes the same two groups and nine spares. ``ID`` bit 1 is a
-retie onto the ``ID`` select there, found with the patterns that read and
-write every address, and not yet proved. The layout comparison passes
-(no cell added, removed, resized or moved, layers M1 to M5), and
-``apb_wdata[11]`` meets hold by 15.6 ps at FF. The timing of the new paths
-fails setup at SS on read data bit 0 (-94.1 ps), which is bounded to one
-``clk`` period from ``addr_q``. The register-file group stands about
-100 um east of the holding register, and the APB slave's groups beside it
-have no ``ao21`` or ``oa21``. An earlier round at this grade stopped in the
-router (DRT-0073, no access point for the rewired pin ``_23748_/C``).
+The same rule takes the same three groups and twelve spares (a tie-high
+cell in place of a NAND and a NOR). ``ID`` bit 1 is a retie onto the ``ID``
+select there, found with the patterns that read and write every address,
+and not yet proved. The layout comparison passes (no cell added, removed,
+resized or moved, layers M1 to M5), and ``apb_wdata[11]`` meets hold by
+16.7 ps at FF. The timing of the new paths fails setup at SS on read data
+bit 0 (-92.4 ps), which is bounded to one ``clk`` period from ``addr_q``.
+Its gate, in group 18, stands about 45 um east of the holding register,
+and the APB slave's groups have no ``ao21`` or ``oa21``. An earlier round
+at this grade stopped in the router (DRT-0073, no access point for the
+rewired pin ``_23748_/C``).
 
 Open items
 ----------
 
-* ``--only timing,layout`` at 937.5 MHz had not finished when this record
-  was written, and ``--only decks`` was not run at either grade.
-* The 1.0 GHz patch was not signed off, and its read data bit 0 misses
-  setup by 94.1 ps. The read data gates must come from a group beside the
-  holding register, or the bits must be rewired earlier in their cones.
+* At 937.5 MHz, sign-off's slew check fails on the two loads of the
+  ``BLOCKED`` flags' buffered OR (0.365 ns against 0.32 ns at SS). A
+  repeater between groups 19 and 18 would need a spare of a route-table or
+  pattern group, outside the two control areas that the table sizes for
+  this patch.
+* ``power`` and ``ir`` were not measured (no core sign-off report in this
+  build folder), and ``--only decks`` was not run at either grade.
+* The 1.0 GHz patch was not signed off. Its read data bit 0 misses setup
+  by 92.4 ps, so its read data gates must come from a group beside the
+  holding register, or the bit must be rewired earlier in its cone.
 * The new paths were timed on the flow's extraction, not on sign-off's.
-  Write data bit 11 holds by 7.9 ps at FF at 937.5 MHz, under the
-  cluster's 18 ps hold margin.
+  Sign-off's own slack check passes at 937.5 MHz (setup +76.2 ps, hold
+  +15.6 ps over the whole cluster).
 * The finder's check is by random simulation. Only sign-off's equivalence
-  proves the patch.
+  proves the patch, which it did at 937.5 MHz only.
