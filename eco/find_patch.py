@@ -362,6 +362,11 @@ class Finder:
             network = synthesize(m, wanted, care, table, most=1, stock=stock)
             if network is None:
                 continue
+            # A retie onto another net of the read mux is left out: two that
+            # agreed with the change on every pattern were wrong for sign-off's
+            # equivalence (hold_rdata[1] at both grades).
+            if network[-1][0] == "wire" and network[-1][1][0] not in ("0", "1"):
+                continue
             # Fewest gates first, a constant before a net, and then the
             # smallest change of the pin's value, which is the change's own
             # term rather than a net that only agrees with it on the patterns.
