@@ -177,17 +177,37 @@ its sign-off run.
 1.0 GHz grade
 -------------
 
-The same rule takes the same three groups and twelve spares (a tie-high
-cell in place of a NAND and a NOR). ``ID`` bit 1 is a retie onto the ``ID``
-select there, found with the patterns that read and write every address,
-and not yet proved. The layout comparison passes (no cell added, removed,
-resized or moved, layers M1 to M5), and ``apb_wdata[11]`` meets hold by
-16.7 ps at FF. The timing of the new paths fails setup at SS on read data
-bit 0 (-92.4 ps), which is bounded to one ``clk`` period from ``addr_q``.
-Its gate, in group 18, stands about 45 um east of the holding register,
-and the APB slave's groups have no ``ao21`` or ``oa21``. An earlier round
-at this grade stopped in the router (DRT-0073, no access point for the
-rewired pin ``_23748_/C``).
+The same rule takes the same three groups and the same thirteen spares.
+Its first rounds reties ``ID`` bit 1 onto another net of the read mux,
+which sign-off's equivalence failed at ``hold_rdata[1]`` as at 937.5 MHz,
+so the finder no longer reties a read data pin onto a net. An earlier round
+stopped in the router (DRT-0073, no access point for the rewired pin
+``_23748_/C``). On the last patch::
+
+  cells added: 0, removed: 0, resized: 0, moved: 0
+  nets: 32153 in the base, 32164 in the ECO; 32136 held nets with the base's connections and wiring
+  layers changed: M1 V1 M2 V2 M3 V3 M4 V4 M5
+  LAYOUT COMPARISON PASS
+
+  PASS  size, structure, crossings, equiv (6 of 6), rtl (6 of 6), frozen (14 of 14)
+  SIGNOFF PARTIAL cluster_1g0_eco (not signed off): 6 passed
+
+The taps are the base's within 0.1 ps (insertion 564.2 ps, spread 5.1 ps,
+skew 50.9 ps), ``apb_wdata[11]`` holds by 16.7 ps at FF through its buffer
+and every hold of a new path is met. Setup fails at SS on the read mux,
+which is bounded to one ``clk`` period from ``addr_q``:
+
+=================================  ========  ========  =======  =======
+path                               setup SS  setup FF  hold SS  hold FF
+=================================  ========  ========  =======  =======
+read data bit 0, base term            -89.0     440.6    386.5    198.8
+read data bit 1, base term           -132.2     389.4    423.3    208.2
+read data bit 11, base term           169.5     560.7    241.7    105.8
+=================================  ========  ========  =======  =======
+
+The gates of bits 0 and 1 stand in group 18, about 45 um east of the
+holding register, and the APB slave's groups beside it have no ``ao21``
+or ``oa21``.
 
 Open items
 ----------
@@ -199,11 +219,12 @@ Open items
   this patch.
 * ``power`` and ``ir`` were not measured (no core sign-off report in this
   build folder), and ``--only decks`` was not run at either grade.
-* The 1.0 GHz patch was not signed off. Its read data bit 0 misses setup
-  by 92.4 ps, so its read data gates must come from a group beside the
-  holding register, or the bit must be rewired earlier in its cone.
+* The 1.0 GHz patch misses setup on read data bits 0 and 1 (-89.0 and
+  -132.2 ps at SS). Its read data gates must come from a group beside the
+  holding register, or the bits must be rewired earlier in their cones.
+  Sign-off's timing, layout and decks were not run at this grade.
 * The new paths were timed on the flow's extraction, not on sign-off's.
   Sign-off's own slack check passes at 937.5 MHz (setup +76.2 ps, hold
   +15.6 ps over the whole cluster).
 * The finder's check is by random simulation. Only sign-off's equivalence
-  proves the patch, which it did at 937.5 MHz only.
+  proves a patch, as it did for the last patch of each grade.
