@@ -168,6 +168,12 @@ and on the patch of this record::
   ERROR power, ir    there is no file build/signoff/core/report.json
   figures: setup_slack_ns=0.076171 hold_slack_ns=0.01559
 
+``--only decks`` on the same layout::
+
+  PASS  lvs          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 364 of the die's 1817 windows; --seed draws others
+
 The two pins are the loads of the flags' OR, which ``spare_buf_41`` drives
 about 140 um from group 19 to group 18. No spare of the two control areas
 lies between them. ``power`` and ``ir`` read the core's sign-off report,
@@ -218,7 +224,8 @@ Open items
   pattern group, outside the two control areas that the table sizes for
   this patch.
 * ``power`` and ``ir`` were not measured (no core sign-off report in this
-  build folder), and ``--only decks`` was not run at either grade.
+  build folder). The DRC deck ran on 364 of 1,817 windows, and the LVS
+  traced metal to pins without extracting devices.
 * The 1.0 GHz patch misses setup on read data bits 0 and 1 (-89.0 and
   -132.2 ps at SS). Its read data gates must come from a group beside the
   holding register, or the bits must be rewired earlier in their cones.
