@@ -41,11 +41,20 @@ eco-layout: $(ECO_RESULTS)/6_final.gds
 # The patch finder reads the base's own netlist and DEF of the grade.
 ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*
 
+# Spares are taken by group from the level's table. ECO_INPUT_BUFFERS spare
+# buffers go between apb_wdata[11] and its holding flop. One is needed in
+# any case, because sign-off wants a buffer between a port and its logic;
+# more may be added for hold.
+ECO_SPARES_TABLE := flow/cluster/spares.tsv
+ECO_INPUT_BUFFERS ?= 1
+
 ifeq ($(ECO_EDIT_SOURCE),patch)
-$(ECO_EDITS): eco/find_patch.py eco/netlist.py $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def
+$(ECO_EDITS): eco/find_patch.py eco/netlist.py $(ECO_SPARES_TABLE) $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def
 	mkdir -p $(ECO_WORK) $(ECO_REPORTS)
 	$(call eco_step,find) python3 eco/find_patch.py $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def \
-	  --liberty '$(ECO_LIBERTY)' --edits $@ --report $(ECO_REPORTS)/eco_patch.rpt
+	  --liberty '$(ECO_LIBERTY)' --spares-table $(ECO_SPARES_TABLE) --input-buffers $(ECO_INPUT_BUFFERS) \
+	  --top-layer $(ECO_TOP_LAYER) \
+	  --edits $@ --paths $(ECO_WORK)/paths.tsv --report $(ECO_REPORTS)/eco_patch.rpt
 endif
 
 ifeq ($(ECO_EDIT_SOURCE),standin)
@@ -79,6 +88,47 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/eco_nets.def eco/import.tcl
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(call eco_step,final) $(ECO_ORFS) do-6_report
 	$(call eco_step,gds) $(ECO_ORFS) do-gds
+
+# TIMING OF THE NEW PATHS
+# Every path that the edit made or changed, at both corners in both modes,
+# each in a session of its own on the ECO's extraction.
+ECO_TIMER := $(LAYOUT_TOOL) -no_init -no_splash -threads 1 -exit
+ECO_TIMING := $(ECO_HOME)/timing
+ECO_TIMING_SPEF ?= $(ECO_RESULTS)/6_final.spef
+ECO_CONSTRAINTS := $(or $(MTI_CONSTRAINTS),constraints)
+ECO_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+eco_libs = $(foreach vt,RVT LVT SLVT,$(ECO_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ECO_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(ECO_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(ECO_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(ECO_LIB_DIR)/fakeram_256x64.lib $(ECO_BASE)/core_views/mti_core_$(2).lib
+eco_timing_session = ECO_TIMING_DB=$(ECO_RESULTS)/6_final.odb ECO_TIMING_SPEF=$(ECO_TIMING_SPEF) \
+  ECO_TIMING_SDC=$(ECO_CONSTRAINTS)/cluster_$(3).sdc ECO_TIMING_LIBS="$(call eco_libs,$(1),$(2))" \
+  ECO_PATHS=$(ECO_WORK)/paths.tsv ECO_TIMING_OUT=$(ECO_TIMING)/$(1)_$(3).tsv \
+  $(ECO_TIMER) eco/timing.tcl > $(ECO_TIMING)/$(1)_$(3).log 2>&1
+
+.PHONY: eco-timing
+eco-timing: $(ECO_RESULTS)/6_final.gds eco/timing.tcl eco/timing_report.py
+	rm -rf $(ECO_TIMING) && mkdir -p $(ECO_TIMING)
+	($(call eco_timing_session,SS,slow,func)) & ($(call eco_timing_session,FF,fast,func)) & \
+	  ($(call eco_timing_session,SS,slow,shift)) & ($(call eco_timing_session,FF,fast,shift)) & wait
+	python3 eco/timing_report.py $(ECO_TIMING) --spef $(ECO_TIMING_SPEF) \
+	  --clock $(ECO_BASE)/reports/asap7/cluster/base/6_clock.rpt $(ECO_REPORTS)/6_clock.rpt \
+	  --report $(ECO_REPORTS)/eco_timing.rpt
+
+# The same judgement on a copy of the tables in which the first new path's
+# hold at FF is -1 ps must fail.
+.PHONY: eco-timing-fault
+eco-timing-fault:
+	rm -rf $(ECO_WORK)/timing_fault && cp -r $(ECO_TIMING) $(ECO_WORK)/timing_fault
+	awk -F'\t' 'BEGIN { OFS = "\t" } !done && $$2 == "timed" && $$3 == "min" { $$4 = "-1.0"; done = 1 } { print }' \
+	  $(ECO_TIMING)/FF_func.tsv > $(ECO_WORK)/timing_fault/FF_func.tsv
+	! cmp -s $(ECO_TIMING)/FF_func.tsv $(ECO_WORK)/timing_fault/FF_func.tsv
+	if python3 eco/timing_report.py $(ECO_WORK)/timing_fault --spef $(ECO_TIMING_SPEF) \
+	    --clock $(ECO_BASE)/reports/asap7/cluster/base/6_clock.rpt $(ECO_REPORTS)/6_clock.rpt \
+	    --report $(ECO_WORK)/timing_fault/eco_timing.rpt > $(ECO_WORK)/timing_fault.log; then \
+	  echo "eco-timing-fault: the judgement passed a hold of -1 ps"; exit 1; fi
+	grep "hold -1.0 ps at FF in func" $(ECO_WORK)/timing_fault.log
+	@echo "eco-timing-fault: the judgement failed on a hold of -1 ps, as it must"
 
 # COMPARISON WITH THE BASE
 eco-compare: $(ECO_RESULTS)/6_final.gds

@@ -49,22 +49,53 @@ CONFIG_EDITS = [
 # of the pclk holding register. It joins the crossing of wdata_q. frozen is
 # the [frozen] table against the routed base, and goals the ECO's own
 # [[goal]] entries. The layout step supplies all three.
+# Cells keep their places, the ports, pins, outline and clock tree stay, and
+# the edit reroutes on M1 to M5 only, below the H-tree's M6 and M7 and the
+# grid on M8 and M9. Sign-off's layers are those held unchanged, so they
+# are the ones above M5.
+FROZEN_KEEP = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+FROZEN_LAYERS = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+ECO_GOALS = [{"figure": figure, "max": 0} for figure in
+             ("cells_added", "cells_removed", "cells_resized", "cells_moved")]
+
+
+# The patch finder's spares at each grade, from its report.
+PATCH_937 = ("in the APB slave's group 16, spare_buf_32 buffers apb_wdata[11] into spare_dff_16, which holds "
+             "write data bit 11 (wdata_q[11]) on the slave's gated pclk; in register-file group 19, beside the "
+             "ingress wait counters, spare_nand2_20 and spare_buf_41 give either BLOCKED flag; in register-file "
+             "group 18, spare_dff_18 is ERROR bit 11 on clk, spare_inv_36 and spare_ao22_16 keep it unless a "
+             "write of 1 clears it, spare_nand2_18, spare_nor2_18 and spare_ao21_16 set it and apply the "
+             "synchronous reset, spare_oa21_16 reads it into read data bit 11, and spare_ao21_17 and "
+             "spare_ao21_18 give ID bits 0 and 1")
+PATCH_1G0 = PATCH_937
+
+
+def frozen_table(build, patch):
+    return {
+        "start": f"{build}/cluster/results/asap7/cluster/base/6_final.def",
+        "keep": FROZEN_KEEP,
+        "layers": FROZEN_LAYERS,
+        "reason": f"the patch only connects spare cells on M1 to M5: {patch}. No spare moves and both flops "
+                  "keep their clock nets and chains, so no kept item changes and none is excepted",
+    }
+
+
 ECOS = {
     "": {
         "name": "cluster_eco",
         "build": "build",
         "config": "signoff/cluster.toml",
-        "hold_spare": None,
-        "frozen": None,
-        "goals": [],
+        "hold_spare": "spare_dff_16",
+        "frozen": frozen_table("build", PATCH_937),
+        "goals": ECO_GOALS,
     },
     "1g0": {
         "name": "cluster_1g0_eco",
         "build": "build/1g0",
         "config": "signoff/cluster_1g0.toml",
-        "hold_spare": None,
-        "frozen": None,
-        "goals": [],
+        "hold_spare": "spare_dff_16",
+        "frozen": frozen_table("build/1g0", PATCH_1G0),
+        "goals": ECO_GOALS,
     },
 }
 
