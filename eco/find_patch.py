@@ -404,6 +404,31 @@ class Finder:
             sys.exit(f"find_patch: the spare table has no {area} area")
         return found
 
+    # Both rules below go by the places of the groups' tie cells, which are
+    # the base's, so every build of a base gives the same names.
+    def group_distance(self, group, point):
+        x, y = self.locations[f"spare_tie_{group}"]
+        return abs(x - point[0]) + abs(y - point[1])
+
+    def halfway_group(self, first, second, kind):
+        ends = [self.locations[f"spare_tie_{group}"] for group in (first, second)]
+        middle = ((ends[0][0] + ends[1][0]) / 2, (ends[0][1] + ends[1][1]) / 2)
+        found = [group for group in self.area_of if group not in (first, second) and self.stock(group).get(kind)]
+        if not found:
+            sys.exit(f"find_patch: no spare {kind} between groups {first} and {second}")
+        return min(found, key=lambda group: (self.group_distance(group, middle), group))
+
+    def nearest_group(self, point, network):
+        needed = {}
+        for kind, _ in network:
+            if kind != "wire":
+                needed[kind] = needed.get(kind, 0) + 1
+        found = [group for group in self.area_of
+                 if all(self.stock(group).get(kind, 0) >= count for kind, count in needed.items())]
+        if not found:
+            sys.exit(f"find_patch: no spare group holds {needed}")
+        return min(found, key=lambda group: (self.group_distance(group, point), group))
+
     def low_enough(self, net):
         """A net that the ECO may change: wired on no metal above its top
         layer, since the router would route the whole net anew there."""
@@ -554,6 +579,14 @@ class Finder:
             nets = self.literal_nets(["!wait0", "!wait1"], place, flags_group)
             either = self.build([("nand2", ("!wait0", "!wait1")), ("buf", ("#0",))], nets, flags_group, "set",
                                 f"{sticky}/D")
+            # One buffer drove the OR across the spine at 0.365 ns slew
+            # against 0.32 ns, so a second one stands halfway.
+            repeater_group = self.halfway_group(flags_group, group, "buf")
+            repeater = self.take("buf", repeater_group)
+            self.connect(repeater, "A", either)
+            either = self.new_net("set")
+            self.connect(repeater, "Y", either)
+            self.log.append(f"  {repeater:16} buf    repeater in group {repeater_group} -> {either}")
             flags = {"set": either}
         nets = self.literal_nets([name for _, used in keep_network for name in used if not name.startswith("#")],
                                  sticky_place, group, {"!sticky": sticky_qn, "!data": data_qn})
@@ -564,16 +597,22 @@ class Finder:
         self.connect(sticky, "D", self.build(next_network, nets, group, "sticky_next", f"{sticky}/D"))
 
         # READ DATA
+        # Bit 11 reads the sticky bit, so its gate stays in that group. With
+        # --read-gates-near-pin the gates of bits 0 and 1 come from the group
+        # nearest their mux pin: at 1.0 GHz the round trip of 45 um to group
+        # 18 missed setup.
         self.log += ["", "Read data into the APB slave's holding register"]
         for bit in (11, 0, 1):
             cost, instance, pin, net, network = rewires[bit]
-            self.log.append(f"  bit {bit}: {instance}/{pin}, now on {net}")
             place = self.locations[instance]
+            near = self.args.read_gates_near_pin and bit != 11
+            read_group = self.nearest_group(place, network) if near else group
+            self.log.append(f"  bit {bit}: {instance}/{pin}, now on {net}, gates of group {read_group}")
             names = [name for _, used in network for name in used if not name.startswith("#")]
-            nets = self.literal_nets([name for name in names if name not in ("<pin>", "!sticky")], place, group,
-                                     {"<pin>": net, "!sticky": sticky_qn})
+            nets = self.literal_nets([name for name in names if name not in ("<pin>", "!sticky")], place,
+                                     read_group, {"<pin>": net, "!sticky": sticky_qn})
             endpoint = f"{design.hold[bit]}/D"
-            output = self.build(network, nets, group, f"read{bit}", endpoint)
+            output = self.build(network, nets, read_group, f"read{bit}", endpoint)
             self.connect(instance, pin, output)
             constant = output.startswith("eco_tie_") or output.startswith("spare_tie_")
             self.paths.append((f"read data bit {bit} at {instance}/{pin}", "through", f"{instance}/{pin}", endpoint,
@@ -709,6 +748,8 @@ def main():
     parser.add_argument("--top-layer", default="M5", help="the ECO's top routing layer")
     parser.add_argument("--input-buffers", type=int, default=0,
                         help="spare buffers between apb_wdata[11] and its holding flop, for hold")
+    parser.add_argument("--read-gates-near-pin", action="store_true",
+                        help="take the gates of read data bits 0 and 1 from the group nearest their pins")
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()

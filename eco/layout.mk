@@ -47,12 +47,16 @@ ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nld
 # more may be added for hold.
 ECO_SPARES_TABLE := flow/cluster/spares.tsv
 ECO_INPUT_BUFFERS ?= 1
+# At 1.0 GHz the gates of read data bits 0 and 1 come from the group nearest
+# their mux pins. At 937.5 MHz they meet setup in group 18, and the ao21 of
+# the nearer pattern group 3 left three end-of-line violations on M2.
+ECO_READ_GATES := $(if $(filter 1g0,$(GRADE)),--read-gates-near-pin)
 
 ifeq ($(ECO_EDIT_SOURCE),patch)
 $(ECO_EDITS): eco/find_patch.py eco/netlist.py $(ECO_SPARES_TABLE) $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def
 	mkdir -p $(ECO_WORK) $(ECO_REPORTS)
 	$(call eco_step,find) python3 eco/find_patch.py $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def \
-	  --liberty '$(ECO_LIBERTY)' --spares-table $(ECO_SPARES_TABLE) --input-buffers $(ECO_INPUT_BUFFERS) \
+	  --liberty '$(ECO_LIBERTY)' --spares-table $(ECO_SPARES_TABLE) --input-buffers $(ECO_INPUT_BUFFERS) $(ECO_READ_GATES) \
 	  --top-layer $(ECO_TOP_LAYER) \
 	  --edits $@ --paths $(ECO_WORK)/paths.tsv --report $(ECO_REPORTS)/eco_patch.rpt
 endif

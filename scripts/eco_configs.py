@@ -60,14 +60,16 @@ ECO_GOALS = [{"figure": figure, "max": 0} for figure in
 
 
 # The patch finder's spares at each grade, from its report.
-PATCH_937 = ("in the APB slave's group 16, spare_buf_32 buffers apb_wdata[11] into spare_dff_16, which holds "
-             "write data bit 11 (wdata_q[11]) on the slave's gated pclk; in register-file group 19, beside the "
-             "ingress wait counters, spare_nand2_20 and spare_buf_41 give either BLOCKED flag; in register-file "
-             "group 18, spare_dff_18 is ERROR bit 11 on clk, spare_inv_36 and spare_ao22_16 keep it unless a "
-             "write of 1 clears it, spare_nand2_18, spare_nor2_18 and spare_ao21_16 set it and apply the "
-             "synchronous reset, spare_oa21_16 reads it into read data bit 11, and spare_ao21_17 and "
-             "spare_ao21_18 give ID bits 0 and 1")
-PATCH_1G0 = PATCH_937
+PATCH_COMMON = ("in the APB slave's group 16, spare_buf_32 buffers apb_wdata[11] into spare_dff_16, which holds "
+                "write data bit 11 (wdata_q[11]) on the slave's gated pclk; in register-file group 19, beside the "
+                "ingress wait counters, spare_nand2_20 and spare_buf_41 give either BLOCKED flag, and spare_buf_10 "
+                "of pattern group 5 repeats it halfway to group 18; in register-file group 18, spare_dff_18 is "
+                "ERROR bit 11 on clk, spare_inv_36 and spare_ao22_16 keep it unless a write of 1 clears it, "
+                "spare_nand2_18, spare_nor2_18 and spare_ao21_16 set it and apply the synchronous reset, and "
+                "spare_oa21_16 reads it into read data bit 11")
+PATCH_937 = PATCH_COMMON + ", and spare_ao21_17 and spare_ao21_18 give ID bits 0 and 1"
+PATCH_1G0 = PATCH_COMMON + ("; spare_ao21_22 and spare_ao21_23 of route-table group 20, the group nearest "
+                            "the read mux pins, give ID bits 0 and 1")
 
 
 def frozen_table(build, patch):
