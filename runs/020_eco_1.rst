@@ -55,7 +55,8 @@ between ``apb_wdata[11]`` and its holding flop.
 Patch at 937.5 MHz
 ------------------
 
-Groups 16 (APB slave), 19 and 18 (register file), thirteen spares:
+Groups 16 (APB slave), 19 and 18 (register file) and pattern group 5,
+fourteen spares:
 
 ===============  ======  =====  =================================================
 spare            kind    group  role
@@ -63,7 +64,8 @@ spare            kind    group  role
 spare_buf_32     buf     16     buffer of ``apb_wdata[11]``
 spare_dff_16     dff     16     write data bit 11 (``wdata_q[11]``), gated ``pclk``
 spare_nand2_20   nand2   19     ``BLOCKED`` bit 6 or 22
-spare_buf_41     buf     19     drives the flags' OR to group 18
+spare_buf_41     buf     19     drives the flags' OR towards group 18
+spare_buf_10     buf     5      repeats the flags' OR halfway to group 18
 spare_dff_18     dff     18     ``ERROR`` bit 11, ``clk``
 spare_inv_36     inv     18     the bit in true polarity
 spare_ao22_16    ao22    18     kept unless a write of 1 to ``ERROR`` clears it
@@ -215,23 +217,82 @@ The gates of bits 0 and 1 stand in group 18, about 45 um east of the
 holding register, and the APB slave's groups beside it have no ``ao21``
 or ``oa21``.
 
+Repeater and read data gates
+----------------------------
+
+The flags' OR now passes ``spare_buf_10`` of pattern group 5, the group
+with a free buffer nearest halfway between the tie cells of groups 19 and
+18. Since the rule reads only the base's places of the groups, every build
+of a base gives the same name. Slew at the OR's loads at SS, on the flow's
+extraction (sign-off's electrical check now passes 13 of 13 at both grades
+and prints no figure):
+
+==================================  ===========  ==========
+pin                                 937.5 MHz    1.0 GHz
+==================================  ===========  ==========
+``spare_buf_10/A`` (repeater)       142.5 ps     126.4 ps
+``spare_nor2_18/B``                 218.4 ps     138.2 ps
+``spare_ao21_16/A2``                218.3 ps     138.1 ps
+==================================  ===========  ==========
+
+Before the repeater, sign-off gave 0.365 ns at both loads at 937.5 MHz.
+
+At 1.0 GHz the misses on read data bits 0 and 1 came from wire, not from
+logic. The base's ``INVx1`` at each mux pin drove about 45 um east to the
+``ao21`` in group 18 (13.6 fF, 174 ps slew), and the ``ao21x1`` drove as
+far back (221 ps slew). The base had 175.1 and 142.1 ps of setup on these
+paths, and the round trip took about 265 ps. With ``--read-gates-near-pin``,
+which the layout step sets at 1.0 GHz, the gates of both bits come from the
+group nearest their mux pins that holds them, route-table group 20, about
+10 um away. The logic and the pins are as before. Setup at SS, functional
+mode, in ps:
+
+========================  ===========  ==========  ==========
+path                      937.5 MHz    1.0 GHz     1.0 GHz
+                                       before      after
+========================  ===========  ==========  ==========
+read data bit 0             151.6        -89.0        82.4
+read data bit 1              62.0       -132.2        53.6
+read data bit 11            244.5        169.5       169.6
+========================  ===========  ==========  ==========
+
+Hold of both bits is 261.8 and 261.2 ps at SS and 116.2 and 122.5 ps at FF.
+The first try took the same rule at 937.5 MHz, where it picked
+``spare_ao21_3`` of pattern group 3 for bit 0. The detailed router left
+three end-of-line violations on M2 beside that cell, so at 937.5 MHz both
+gates stay in group 18, which meets setup. The 1.0 GHz patch uses
+``spare_ao21_22`` and ``spare_ao21_23`` in place of ``spare_ao21_17`` and
+``spare_ao21_18``. Both layouts pass the comparison with no cell added,
+removed, resized or moved. Neither the NAND2, NOR2 and INV spares of the
+APB groups (32 and 61 um west of the holding register) nor a change
+earlier in the mux was tried, since the first attempt met setup.
+
+``signoff run ... --only logic,timing`` on both grades' patches::
+
+  937.5 MHz
+  PASS  size, structure, crossings, frozen (14 of 14), equiv (6 of 6), rtl (6 of 6),
+        parasitics, electrical (13 of 13), slack (36 of 36), corners, exceptions,
+        constrained, clocks, sdc
+  figures: setup_slack_ns=0.075714 hold_slack_ns=0.01559
+  SIGNOFF PARTIAL cluster_eco (not signed off): 14 passed
+
+  1.0 GHz
+  PASS  the same 14 checks
+  figures: period_ns=1 setup_slack_ns=0.054292 hold_slack_ns=0.013249
+  SIGNOFF PARTIAL cluster_1g0_eco (not signed off): 14 passed
+
 Open items
 ----------
 
-* At 937.5 MHz, sign-off's slew check fails on the two loads of the
-  ``BLOCKED`` flags' buffered OR (0.365 ns against 0.32 ns at SS). A
-  repeater between groups 19 and 18 would need a spare of a route-table or
-  pattern group, outside the two control areas that the table sizes for
-  this patch.
+* The repeater and the 1.0 GHz read gates take spares outside the two
+  control areas: one buffer of pattern group 5 and two ``ao21`` of
+  route-table group 20, which leaves that group none.
 * ``power`` and ``ir`` were not measured (no core sign-off report in this
-  build folder). The DRC deck ran on 364 of 1,817 windows, and the LVS
-  traced metal to pins without extracting devices.
-* The 1.0 GHz patch misses setup on read data bits 0 and 1 (-89.0 and
-  -132.2 ps at SS). Its read data gates must come from a group beside the
-  holding register, or the bits must be rewired earlier in their cones.
-  Sign-off's timing, layout and decks were not run at this grade.
-* The new paths were timed on the flow's extraction, not on sign-off's.
-  Sign-off's own slack check passes at 937.5 MHz (setup +76.2 ps, hold
-  +15.6 ps over the whole cluster).
+  build folder). The layout checks and decks were not rerun on either
+  grade's present patch; the DRC deck ran on 364 of 1,817 windows of the
+  earlier 937.5 MHz layout, and the LVS traced metal to pins without
+  extracting devices.
+* The new paths were timed on the flow's extraction, and the repeater's
+  slew figures are from that extraction, not from sign-off's.
 * The finder's check is by random simulation. Only sign-off's equivalence
-  proves a patch, as it did for the last patch of each grade.
+  proves a patch, as it did for the present patch of each grade.
