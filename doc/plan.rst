@@ -1332,3 +1332,45 @@ the tile about 0.4 mW over 360 mW. On sign-off's workload both grades are
 well within both goals (the release record *Release 1.3*).
 These figures rest on the typical-only SRAM model and its specified 3.5 mW,
 and the write is added by arithmetic, so they are estimates.
+
+Metal revisions
+---------------
+
+Base 1.4 is the layout whose base layers (cells, their places and the
+fill) stay fixed for later revisions. A revision changes metal and via
+layers only, on M1 to M5, and raises the low byte of ``ID`` (*Albany-MTI
+interface*, *Register map revisions*). Revision 2 is the first.
+
+* Its RTL, model and testbench changes are patches in ``eco/``, which
+  ``make eco-sources`` applies to copies in ``build/eco/src``; the base's
+  RTL, testbench and scripts stay as they are, so ``make`` rebuilds the
+  base.
+* ``make eco-synth`` synthesizes the patched copy at the grade's period.
+  That netlist is what sign-off's equivalence compares the revision's
+  layout with; it is not copied into the layout.
+* The patch finder (``eco/find_patch.py``) finds by function the base's
+  nets that carry the change's terms (the ``ERROR`` write decode, the
+  ``ERROR`` and ``ID`` read selects, the access, the register file's
+  synchronous reset and both ``wait_count[6]``) and builds only the new
+  logic from spares: the APB slave's first group for write data bit 11,
+  the register-file group nearest the wait counters for the flags' OR, a
+  pattern group halfway for its repeater where the slew needs one, and the
+  first register-file group for the rest. Gates that the change leaves
+  without a load stay, with their inputs driven.
+* The layout step connects and disconnects pins only, routes the changed
+  nets on M2 to M5 with every other net held as special wiring, and splices
+  their wires back into the base's database. No cell is added, removed,
+  resized or moved, and neither the clock balance nor the pad stage runs.
+* Each grade's revision has its own design description
+  (``designs/cluster_eco.json``, ``designs/cluster_1g0_eco.json``) and
+  sign-off configuration (``signoff/cluster_eco.toml``,
+  ``signoff/cluster_1g0_eco.toml``), written by ``scripts/eco_configs.py``
+  from the base's, with the same locked limits, a ``[frozen]`` table
+  against the base's routed layout of that grade and goals of no cell
+  added, removed, resized or moved. Sign-off's frozen check holds the
+  layers that the table names, so the table names those that must not
+  change (V5 to M9); the revision's own comparison names those that did.
+* ``make signoff`` builds and signs off the base, then the revision, and
+  runs the project's checks on both (``make ECO=1 CHECK`` for one check of
+  the revision). The hand-off views of each grade are the revision's, in
+  ``build/eco/views``, with the base's kept in ``build/views``.
