@@ -69,6 +69,10 @@ def synthesize(mask, target, care, signatures, most=2, stock=None):
     return None
 
 
+# groups beside control logic, as against the pattern over the spine
+CONTROL_AREAS = ("apb", "registers", "route_tables", "stations")
+
+
 def read_groups(path):
     """Group number and area of every spare name, counted as the placement
     stage counts them: each kind from 0 over the level, in the table's order."""
@@ -418,13 +422,14 @@ class Finder:
             sys.exit(f"find_patch: no spare {kind} between groups {first} and {second}")
         return min(found, key=lambda group: (self.group_distance(group, middle), group))
 
-    def nearest_group(self, point, network):
+    def nearest_group(self, point, network, areas=None):
         needed = {}
         for kind, _ in network:
             if kind != "wire":
                 needed[kind] = needed.get(kind, 0) + 1
         found = [group for group in self.area_of
-                 if all(self.stock(group).get(kind, 0) >= count for kind, count in needed.items())]
+                 if (areas is None or self.area_of[group] in areas)
+                 and all(self.stock(group).get(kind, 0) >= count for kind, count in needed.items())]
         if not found:
             sys.exit(f"find_patch: no spare group holds {needed}")
         return min(found, key=lambda group: (self.group_distance(group, point), group))
@@ -571,6 +576,15 @@ class Finder:
                 sys.exit(f"find_patch: {net} is wired above M{self.top_layer}")
         sticky_place = self.locations[sticky]
 
+        # The holding flop's QN alone drove the bit to the register file at
+        # 0.355 ns of slew against 0.32 ns, so a buffer of its own group
+        # drives that wire. The crossing has most of a period to spare.
+        driver = self.take("buf", data_group)
+        self.connect(driver, "A", data_qn)
+        data_qn = self.new_net("wdata11")
+        self.connect(driver, "Y", data_qn)
+        self.log.append(f"  {driver:16} buf    drives write data bit 11 towards group {group} -> {data_qn}")
+
         # STICKY BIT
         self.log += ["", "ERROR bit 11 next state"]
         flags = {}
@@ -600,13 +614,16 @@ class Finder:
         # Bit 11 reads the sticky bit, so its gate stays in that group. With
         # --read-gates-near-pin the gates of bits 0 and 1 come from the group
         # nearest their mux pin: at 1.0 GHz the round trip of 45 um to group
-        # 18 missed setup.
+        # 18 missed setup. With --read-gates-near-control they come from the
+        # nearest control group: at 937.5 MHz the nearest pattern group's cells
+        # left the router end-of-line violations on two bases.
         self.log += ["", "Read data into the APB slave's holding register"]
         for bit in (11, 0, 1):
             cost, instance, pin, net, network = rewires[bit]
             place = self.locations[instance]
-            near = self.args.read_gates_near_pin and bit != 11
-            read_group = self.nearest_group(place, network) if near else group
+            near = (self.args.read_gates_near_pin or self.args.read_gates_near_control) and bit != 11
+            areas = None if self.args.read_gates_near_pin else CONTROL_AREAS
+            read_group = self.nearest_group(place, network, areas) if near else group
             self.log.append(f"  bit {bit}: {instance}/{pin}, now on {net}, gates of group {read_group}")
             names = [name for _, used in network for name in used if not name.startswith("#")]
             nets = self.literal_nets([name for name in names if name not in ("<pin>", "!sticky")], place,
@@ -750,6 +767,8 @@ def main():
                         help="spare buffers between apb_wdata[11] and its holding flop, for hold")
     parser.add_argument("--read-gates-near-pin", action="store_true",
                         help="take the gates of read data bits 0 and 1 from the group nearest their pins")
+    parser.add_argument("--read-gates-near-control", action="store_true",
+                        help="take them from the nearest group beside control logic, not of the pattern")
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()

@@ -47,10 +47,12 @@ ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nld
 # more may be added for hold.
 ECO_SPARES_TABLE := flow/cluster/spares.tsv
 ECO_INPUT_BUFFERS ?= 1
-# At 1.0 GHz the gates of read data bits 0 and 1 come from the group nearest
-# their mux pins. At 937.5 MHz they meet setup in group 18, and the ao21 of
-# the nearer pattern group 3 left three end-of-line violations on M2.
-ECO_READ_GATES := $(if $(filter 1g0,$(GRADE)),--read-gates-near-pin)
+# The gates of read data bits 0 and 1 go near their mux pins, since the
+# round trip to the register-file group missed setup (1.0 GHz) and slew
+# (937.5 MHz). At 937.5 MHz they come from the nearest control group: the
+# ao21 of the nearer pattern group 3 left the router end-of-line violations
+# on M2 on two bases.
+ECO_READ_GATES := $(if $(filter 1g0,$(GRADE)),--read-gates-near-pin,--read-gates-near-control)
 
 ifeq ($(ECO_EDIT_SOURCE),patch)
 $(ECO_EDITS): eco/find_patch.py eco/netlist.py $(ECO_SPARES_TABLE) $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def

@@ -59,17 +59,14 @@ ECO_GOALS = [{"figure": figure, "max": 0} for figure in
              ("cells_added", "cells_removed", "cells_resized", "cells_moved")]
 
 
-# The patch finder's spares at each grade, from its report.
-PATCH_COMMON = ("in the APB slave's group 16, spare_buf_32 buffers apb_wdata[11] into spare_dff_16, which holds "
-                "write data bit 11 (wdata_q[11]) on the slave's gated pclk; in register-file group 19, beside the "
-                "ingress wait counters, spare_nand2_20 and spare_buf_41 give either BLOCKED flag, and spare_buf_10 "
-                "of pattern group 5 repeats it halfway to group 18; in register-file group 18, spare_dff_18 is "
-                "ERROR bit 11 on clk, spare_inv_36 and spare_ao22_16 keep it unless a write of 1 clears it, "
-                "spare_nand2_18, spare_nor2_18 and spare_ao21_16 set it and apply the synchronous reset, and "
-                "spare_oa21_16 reads it into read data bit 11")
-PATCH_937 = PATCH_COMMON + ", and spare_ao21_17 and spare_ao21_18 give ID bits 0 and 1"
-PATCH_1G0 = PATCH_COMMON + ("; spare_ao21_22 and spare_ao21_23 of route-table group 20, the group nearest "
-                            "the read mux pins, give ID bits 0 and 1")
+# The spares that the patch finder takes depend on the base's placement,
+# so the reason describes them and the finder's report (eco_patch.rpt) names
+# each with its role.
+PATCH = ("write data bit 11 on a spare flop of the APB slave's first group, on the slave's gated pclk, with "
+         "a spare buffer from apb_wdata[11] and one towards the register file; the BLOCKED flags ORed in the "
+         "register-file group nearest the wait counters and repeated halfway; ERROR bit 11 on a spare flop "
+         "of the first register-file group, with its next state and the read data bit 11 from that group's "
+         "gates; ID bits 0 and 1 by a tie or a gate of the control group nearest their read mux pins")
 
 
 def frozen_table(build, patch):
@@ -88,7 +85,7 @@ ECOS = {
         "build": "build",
         "config": "signoff/cluster.toml",
         "hold_spare": "spare_dff_16",
-        "frozen": frozen_table("build", PATCH_937),
+        "frozen": frozen_table("build", PATCH),
         "goals": ECO_GOALS,
     },
     "1g0": {
@@ -96,7 +93,7 @@ ECOS = {
         "build": "build/1g0",
         "config": "signoff/cluster_1g0.toml",
         "hold_spare": "spare_dff_16",
-        "frozen": frozen_table("build/1g0", PATCH_1G0),
+        "frozen": frozen_table("build/1g0", PATCH),
         "goals": ECO_GOALS,
     },
 }
