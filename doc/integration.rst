@@ -427,6 +427,34 @@ what this section gives. The figures come from the same release run.
   full rate, where the 1.0 GHz core and tile are each about 0.4 mW over
   their goals of 44 and 360 mW.
 
+Spare cells and metal revisions
+-------------------------------
+
+From release 1.4 both levels carry spare cells in their base layers (the
+specification's *Spare cells*): 348 in each core and 356 in the spine, in
+groups over the standard-cell area and beside the control logic. Their
+inputs are held low by their own tie cells and their outputs are open;
+spare flops are on the clock tree and a scan chain of the logic beside
+them. They are ordinary placed cells to the chip top: they appear in the
+netlists, the LEF's obstructions and the GDS, draw leakage only, and their
+flops shift with the chains they sit on.
+
+A metal revision changes M1 to M5 of the spine only, and the low byte of
+``ID`` tells the revisions apart (*Albany-MTI interface*, *Register map
+revisions*). Revision 2 adds ``ERROR`` bit 11, which records that a
+channel's head waited 64 cycles or more until software writes 1 to it or
+``rst_n`` resets it, and reads ``ID`` as 4D544902. Software that reads
+``ERROR`` should expect bit 11, and a handler that clears ``ERROR`` with
+all ones clears it too. The revision adds no port, no clock sink, no scan
+flop and no chain; ``apb_wdata[11]`` is now read. The core and its views
+are the base's, byte for byte.
+
+The hand-off views of each grade are revision 2's, in ``build/eco/views``
+(``build/1g0/eco/views`` for the 1.0 GHz grade), collected by ``make ECO=1
+views``; the base's views stay in ``build/views``. The outline, pins,
+pin order, supplies and clock tree are the same in both (sign-off's frozen
+check of the revision).
+
 Hand-off views
 --------------
 

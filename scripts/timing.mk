@@ -18,14 +18,15 @@ timing-summary:
 
 # BUDGET FAULT
 # The same layouts against core outputs whose minimum output delay is raised
-# from 0 to 15 ps, more than the smallest margin, so flat timing must fail on
-# pins outside their budget.
+# from 0 to 60 ps, more than the smallest output margin of any build so far
+# (15 ps no longer was at 1.0 GHz in release 1.4), so flat timing must fail
+# on pins outside their budget.
 FAULT_OUT ?= $(LB)/flat_fault
 .PHONY: flat-budget-fault
 flat-budget-fault:
 	rm -rf $(FAULT_OUT)
 	mkdir -p $(FAULT_OUT)/sdc
-	sed 's/-min 0 \$$data_out/-min 15 $$data_out/' $(MTI_CONSTRAINTS)/core_common.tcl > $(FAULT_OUT)/sdc/core_common.tcl
+	sed 's/-min 0 \$$data_out/-min 60 $$data_out/' $(MTI_CONSTRAINTS)/core_common.tcl > $(FAULT_OUT)/sdc/core_common.tcl
 	! cmp -s $(MTI_CONSTRAINTS)/core_common.tcl $(FAULT_OUT)/sdc/core_common.tcl
 	for mode in func shift; do \
 	  sed 's|$(MTI_CONSTRAINTS)/core_common.tcl|$(FAULT_OUT)/sdc/core_common.tcl|' $(MTI_CONSTRAINTS)/core_$$mode.sdc \
