@@ -954,30 +954,27 @@ Fill, decap and tap cells stay out as before.
 ``scripts/cell_breakdown.py`` lists them as a kind of their own among the
 cells that the flow adds.
 
-Measured in run 36, at both grades (shares of the level's standard cells,
-fill, decap and taps left out):
+Measured in the release runs of base 1.4 (runs 39 and 40), with the
+post-route hold stage, at both grades (shares of the level's standard
+cells, fill, decap and taps left out):
 
 ================================  =========  =========  =========  =========
 figure                            core       core       spine      spine
                                   937.5      1.0        937.5      1.0
 ================================  =========  =========  =========  =========
 spare cells                       348        348        356        356
-spare area                        32.5 um2   32.5 um2   33.4 um2   33.5 um2
-share of the level's cells        1.39%      1.41%      1.17%      1.13%
-share of the level's cell area    0.78%      0.79%      0.73%      0.72%
-core utilization                  54.62%     54.40%     --         --
-SLVT cells                        5.43%      6.74%      0.00%      0.00%
-hold buffers and pads             4.90%      4.21%      4.49%      4.36%
+spare area                        32.5 um2   32.5 um2   33.4 um2   33.4 um2
+share of the level's cells        1.45%      1.46%      1.19%      1.15%
+share of the level's cell area    0.79%      0.80%      0.73%      0.71%
+core utilization                  54.19%     54.03%     --         --
+SLVT cells                        5.36%      7.08%      0.00%      0.00%
+hold buffers and pads             2.85%      2.76%      3.68%      3.08%
 ================================  =========  =========  =========  =========
 
-The same core without spares, built from the same commit, is at 54.45%
-(release 1.3: 54.45% and 54.55%).
-An earlier version of the stage, which cut the control areas from south
-to north, gave 54.86% and 54.82%: there the core's clock tree took 574
-cells where it had taken 366, and repair 23 um2 more, while the spares
-stayed at 32.5 um2.
-The band's top is therefore 0.14 to 0.60 points away with spares, and the
-clock tree's step from one build to the next is the larger part of it.
+Without the hold stage and at release 1.3's margins, the core with spares
+was at 54.62% and 54.40% (run 36); the stage and its smaller margins took
+the hold buffers from about 4.9% to 2.8% of the core's cell area, so the
+band's top is 0.8 and 1.0 points away with spares.
 
 Checks
 ~~~~~~
