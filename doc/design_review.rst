@@ -398,8 +398,10 @@ of the first metal revision (register map revision 2).
        ``designs/cluster_1g0.json`` with ``clk`` at 1.000 ns. At that
        period the locked testbench's abort sweep cannot reach an abort 4
        cycles after P (``pclk`` is exactly ten ``clk`` cycles), so its
-       ``descriptors`` run fails at both levels of the grade and stays
-       listed.
+       ``descriptors`` run fails in the bench and both gate simulations at
+       both levels of the grade, and coverage and the mutant runs, which
+       need every run to pass, do not run. It stays listed, and the grade is
+       not signed off.
      - ``make grade-constraints``; sign-off's design and bench checks of
        ``core_1g0`` and ``cluster_1g0`` (``signoff/pending``)
    * - H5
@@ -463,7 +465,8 @@ of the first metal revision (register map revision 2).
        far more spares than the change needs.
      - medium
      - The patch finder finds by function the base's nets that carry the
-       change's terms and builds only the new logic: 13 spares.
+       change's terms and builds only the new logic: 14 spares at each
+       grade.
      - sign-off's equivalence of each ECO against the patched RTL's
        netlist; the patch report
    * - H12
@@ -474,3 +477,16 @@ of the first metal revision (register map revision 2).
        new path is timed at SS and FF in both modes.
      - ``make ECO=1 eco-timing`` and its fault case; sign-off's timing of
        each ECO
+   * - H13
+     - On the release base the read gates of ``ID`` bits 0 and 1 in the
+       register-file group lay far from their mux pins: 0.383 ns of slew
+       and -155.7 ps of setup at ``hold_rdata[1]`` at 937.5 MHz, and
+       -89.0 and -132.2 ps at 1.0 GHz on the development base; write data
+       bit 11 reached the register file at 0.355 ns of slew.
+     - high
+     - The gates come from the control group nearest their pins (937.5 MHz;
+       the nearest pattern group's cells left the router 48 violations) or
+       the nearest group (1.0 GHz), and a spare buffer of the APB group
+       drives write data bit 11.
+     - sign-off's electrical and slack checks of each revision;
+       ``make ECO=1 eco-timing``
