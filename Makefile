@@ -42,6 +42,10 @@ LB := $(B)/eco
 CLUSTER_LAYOUT := eco-layout
 SIGNOFF_CLUSTER := signoff/cluster$(GRADE_SUFFIX)_eco.toml
 SIGNOFF_CLUSTER_NAME := cluster$(GRADE_SUFFIX)_eco
+# The revision inserts no repair cell, so the base's logs count its hold
+# buffers and pads; its global route is the base's.
+export FLAT_CLUSTER_LOGS := $(B)/cluster/logs/asap7/cluster/base
+export HOLD_GRT_OPTIONAL := 1
 else
 $(error ECO is 1 or empty, not '$(ECO)')
 endif

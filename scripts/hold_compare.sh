@@ -90,9 +90,13 @@ wait $grt_pid
 
 # endpoint, slack at sign-off, in the flow's final extraction and in the
 # router's estimate, and the two differences
-paste "$out/signoff.tsv" <(cut -f2 "$out/flow_final.tsv") <(cut -f2 "$out/flow_grt.tsv") | awk -F'\t' '
+# A metal revision's router estimate is the base's, where a pin that the
+# revision connects may be untimed (HOLD_GRT_OPTIONAL=1): it is then n/r in
+# that column, which is not judged.
+paste "$out/signoff.tsv" <(cut -f2 "$out/flow_final.tsv") <(cut -f2 "$out/flow_grt.tsv") | awk -F'\t' -v optional="${HOLD_GRT_OPTIONAL:-0}" '
   BEGIN { OFS = "\t"; print "endpoint", "signoff_ps", "flow_final_ps", "flow_grt_ps", "final_less_signoff_ps", "grt_less_signoff_ps" }
-  $3 !~ /^-?[0-9.]+$/ || $4 !~ /^-?[0-9.]+$/ { print "hold_compare: endpoint " $1 " not timed in every view" > "/dev/stderr"; bad = 1; next }
+  $3 !~ /^-?[0-9.]+$/ || ($4 !~ /^-?[0-9.]+$/ && !optional) { print "hold_compare: endpoint " $1 " not timed in every view" > "/dev/stderr"; bad = 1; next }
+  $4 !~ /^-?[0-9.]+$/ { print $1, $2, $3, "n/r", sprintf("%.2f", $3 - $2), "n/r"; next }
   { print $1, $2, $3, $4, sprintf("%.2f", $3 - $2), sprintf("%.2f", $4 - $2) }
   END { exit bad }' > "$out/compare.tsv"
 
@@ -101,14 +105,15 @@ for kind in pins ports; do
   awk -F'\t' -v kind=$kind 'NR > 1 && (kind == "pins") == ($1 ~ /\//) {
       if (n == 0 || $2 < worst) { worst = $2; at = $1 }
       if (n == 0 || $5 > final_gap) { final_gap = $5; final_at = $1 }
-      if (n == 0 || $6 > grt_gap) { grt_gap = $6; grt_at = $1 }
-      final_sum += $5; grt_sum += $6; n++ }
+      if ($6 != "n/r" && (grt_n == 0 || $6 > grt_gap)) { grt_gap = $6; grt_at = $1 }
+      if ($6 != "n/r") { grt_sum += $6; grt_n++ }
+      final_sum += $5; n++ }
     END {
       what = kind == "pins" ? "register and clock gate pins" : "output ports"
       if (n == 0) { if (kind == "pins") { print "hold_compare: no pin compared" > "/dev/stderr"; exit 1 } else exit 0 }
       printf "%s compared: %d\n", what, n
       printf "  worst hold slack at sign-off: %.2f ps at %s\n", worst, at
       printf "  flow final extraction less sign-off: mean %+.2f ps, largest %+.2f ps at %s\n", final_sum / n, final_gap, final_at
-      printf "  router estimate after global routing less sign-off, not judged: mean %+.2f ps, largest %+.2f ps at %s\n", grt_sum / n, grt_gap, grt_at
+      printf "  router estimate after global routing less sign-off, not judged: mean %+.2f ps, largest %+.2f ps at %s\n", (grt_n ? grt_sum / grt_n : 0), grt_gap, grt_at
     }' "$out/compare.tsv"
 done | tee "$out/summary.txt"
