@@ -281,18 +281,123 @@ earlier in the mux was tried, since the first attempt met setup.
   figures: period_ns=1 setup_slack_ns=0.054292 hold_slack_ns=0.013249
   SIGNOFF PARTIAL cluster_1g0_eco (not signed off): 14 passed
 
+Release runs 41 and 42
+----------------------
+
+The revision of the release bases (runs 39 and 40) ran from commit e833681
+(8ceec53 and f4f2926 for the checks that were run again, below) on each
+grade's release build folder: ``make ECO=1 signoff-eco
+SIGNOFF_FLAGS=--record`` and ``make GRADE=1g0 ECO=1 signoff-eco
+SIGNOFF_FLAGS=--record``, 19:21 to 20:23 UTC, then the revision's own
+checks. Neither base stage ran again; the revision read each base's final
+layout.
+
+On the release base the development patch failed sign-off at 937.5 MHz:
+the gate of ``ID`` bit 1 in register-file group 18 drove its mux pin at
+0.383 ns of slew (0.32 ns allowed) and missed setup at ``hold_rdata[1]`` by
+155.7 ps. Taking the gate from the nearest group (pattern group 3) left the
+router 48 violations; taking it from the nearest control group (route table
+group 20) met setup by +81.6 ps, and sign-off then found write data bit 11
+at 0.355 ns of slew on its way from the APB group to group 18, which a
+spare buffer of the APB group now drives. With both (commit e833681) a trial
+passed sign-off's electrical, slack, equivalence, frozen and structure
+checks, and the release runs used it. Each grade took 14 spares:
+
+=================  ======================================  ====================================
+role               937.5 MHz                               1.0 GHz
+=================  ======================================  ====================================
+write data bit 11  spare_buf_32, spare_dff_16,              the same
+                   spare_buf_33 (group 16)
+flags' OR          spare_nand2_20, spare_buf_41 (19),      spare_nand2_20, spare_buf_41 (19),
+                   spare_buf_10 (pattern 5)                spare_buf_8 (pattern 4)
+``ERROR`` bit 11   spare_dff_18, spare_inv_36,             the same
+                   spare_ao22_16, spare_ao21_16,
+                   spare_ao21_17, spare_oa21_16 (18)
+``ID`` bit 0       spare_tiehi_16 (18)                     spare_tiehi_3 (pattern 3)
+``ID`` bit 1       spare_ao21_22 (route table 20)          spare_ao21_3 (pattern 3)
+=================  ======================================  ====================================
+
+Each round took about a minute (find 33 s, edit 1 s, route 5 s, import 1 s,
+final report 7 s, GDS 13 s at 937.5 MHz). The layout comparison against each
+base::
+
+  cells added: 0, removed: 0, resized: 0, moved: 0 (93,775 and 95,488 cells,
+  fill, decap and taps included)
+  LAYOUT COMPARISON PASS
+
+Sign-off::
+
+  SIGNOFF FAIL cluster_eco (not signed off): 30 passed; failed: goals
+  SIGNOFF FAIL cluster_1g0_eco (not signed off): 25 passed; failed: goals;
+    open: bench, coverage, mutants, gatesim, levels
+
+with ``fail cells_added: 1 (at most 0)`` at each grade, while its frozen
+check passed all 14 items (``base_layers: 0 changes``) and its figures gave
+0 cells removed, resized or moved and 29 nets rerouted. The one is the spare
+tie cell that the revision connects for ``ID`` bit 0: in the base's netlist
+it has no pin on a net (``TIEHIx1_ASAP7_75t_R spare_tiehi_16 ();``), and
+sign-off's count takes it as absent there. This is listed with a ``tool:``
+reason in ``signoff/pending``, and the layout comparison stands in. The
+1.0 GHz revision's open items are the locked testbench's ``descriptors``
+run at 1.000 ns, as at the base; its own run ``long_wait`` passed at both
+grades. Sign-off's timing of the whole cluster: setup +61.7 ps and hold
++11.2 ps at 937.5 MHz, +22.9 and +9.3 ps at 1.0 GHz, as the bases.
+
+New paths, slack in ps at SS and FF in the functional mode
+(``make ECO=1 eco-timing`` on the revision's extraction; every path met in
+both modes):
+
+==================================  =========================  =========================
+path                                937.5 MHz setup / hold FF  1.0 GHz setup / hold FF
+==================================  =========================  =========================
+``apb_wdata[11]`` to its flop       +4772.2 / +30.8            +4757.2 / +41.4
+crossing into ``clk``               +614.4 / false path        +658.5 / false path
+``BLOCKED`` flags to the OR         +643.9 / +96.1             +432.4 / +144.1
+sticky bit to itself                +722.2 / +83.6             +677.3 / +76.8
+read data bit 11                    +175.0 / +139.8            +248.3 / +68.3
+read data bit 1                     +81.6 / +117.9             +75.3 / +115.3
+scan hops of the two flops          +847.9 / +19.0 (least)     +818.5 / +23.0 (least)
+==================================  =========================  =========================
+
+Read data bit 0 is a constant now and is not timed. Every tap arrival of
+the revision's clock report is its base's within 0.1 ps.
+
+Own checks of each revision: the floorplan and spare check, the scan shift
+through the base's chains, the views check (84 passed) and its fault case,
+the H-tree report, the layout comparison and its fault case, the timing of
+the new paths and its fault case, the check that the core's views are the
+base's, and at 937.5 MHz the four-state check of the patched RTL passed.
+Flat timing and the hold comparison failed on their first run for reasons
+of the checks, not of the layout: flat timing looked for the revision's
+hold buffers in the revision's own logs, which hold only its steps, and
+the hold comparison stopped at ``spare_dff_16/D``, which the base's router
+estimate leaves untimed. Commit f4f2926 reads the base's logs and marks
+such a pin n/r in the estimate's column, which is not judged; both were
+then run again (below).
+
+Run again with commit f4f2926: at 937.5 MHz flat timing passed (setup
++29.5 ps at SS, hold +8.4 ps at FF, every core port within its budget), its
+fault case, the targets and the hold comparison (largest gap 6.04 ps within
+11 ps) and its fault case passed, so every own check of the 937.5 MHz
+revision passed. At 1.0 GHz the same passed (flat setup +14.7 ps, hold
++5.8 ps; largest gap 5.29 ps) but for flat timing's count of hold buffers:
+2,071 named against 2,039 in the base's repair logs, which the mistaken
+rerun below had rewritten; the timing figures themselves passed.
+
 Open items
 ----------
 
-* The repeater and the 1.0 GHz read gates take spares outside the two
-  control areas: one buffer of pattern group 5 and two ``ao21`` of
-  route-table group 20, which leaves that group none.
-* ``power`` and ``ir`` were not measured (no core sign-off report in this
-  build folder). The layout checks and decks were not rerun on either
-  grade's present patch; the DRC deck ran on 364 of 1,817 windows of the
-  earlier 937.5 MHz layout, and the LVS traced metal to pins without
-  extracting devices.
-* The new paths were timed on the flow's extraction, and the repeater's
-  slew figures are from that extraction, not from sign-off's.
-* The finder's check is by random simulation. Only sign-off's equivalence
-  proves a patch, as it did for the present patch of each grade.
+* ``cells_added`` (tool, above): the revisions are not signed off.
+* The 1.0 GHz revision, as its base, is not signed off: the locked
+  testbench's ``descriptors`` run at 1.000 ns.
+* The repeaters and ``ID`` gates take spares outside the two control areas
+  (pattern groups 3, 4 and 5 and route-table group 20).
+* On the 1.0 GHz release build, a check command started by mistake at
+  20:31 UTC ran the base's cluster flow again from synthesis to the pad
+  stage before it was stopped. It rewrote the base's intermediate databases
+  and logs and the synthesized netlist from the same inputs; the final
+  layout (``6_final.*``) and every result made before it were untouched.
+  The revision's flat timing reads that build's repair logs.
+* The new paths were timed on the flow's extraction; sign-off times the
+  whole cluster. The finder's own check is by random simulation; sign-off's
+  equivalence proved each grade's patch.

@@ -46,11 +46,13 @@ run  commit   level    stage reached     WNS    TNS    hold   overflow  DRC  are
 34   358e9a8  both     release sign-off  +16.1  0      +10.6  n/r       0    4,656     016
 35   358e9a8  both G   release sign-off  +32.9  0      +7.9   n/r       0    4,690     016
 36   bae874d  both 2   GDS, spares       +13.9  0      n/r    n/r       n/r  4,601     017
-37   79e8e10  both     hold stage trials +26.1  0      +7.3   n/r       0    n/r       018
-38   988e5eb  both 2   GDS, flat, timing +14.7  0      +3.4   n/r       0    n/r       018
+37   79e8e10  both     hold stage tries  +26.1  0      +7.3   n/r       0    n/r       018
+38   988e5eb  both 2   GDS and timing    +14.7  0      +3.4   n/r       0    n/r       018
 39   c661436  both     release sign-off  +29.5  0      +7.9   n/r       0    4,595     019
 40   a0e85a9  both G   release sign-off  +14.7  0      +3.4   n/r       0    4,670     019
-@ECOROWS@===  =======  =======  ================  =====  =====  =====  ========  ===  ========  ======
+41   e833681  both     ECO 1 sign-off    +29.5  0      +8.4   --        0    4,595     020
+42   e833681  both G   ECO 1 sign-off    +14.7  0      +5.8   --        0    4,670     020
+===  =======  =======  ================  =====  =====  =====  ========  ===  ========  ======
 
 "n/r" is a figure the run did not report; "--" does not apply. Run 2 is the
 core's first sign-off run, with SS setup and FF hold from its report; run 5
@@ -79,4 +81,6 @@ with spares, the stage and the margins of 5 and 11 ps; its WNS is flat
 timing's at the 1.0 GHz grade and its hold the 1.0 GHz core's at sign-off.
 Runs 39 and 40 are the two grades of base 1.4's release run; their WNS is
 flat timing's, their hold the worst of sign-off's levels and flat timing,
-and their area the cluster's. @ECOTEXT@
+and their area the cluster's.
+Runs 41 and 42 are revision 2 (ECO 1) on those builds, with flat timing's
+WNS and hold.

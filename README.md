@@ -21,14 +21,27 @@ The project calls a grade or revision signed off when one run gives
   of commit c661436 with an empty build folder rebuilt both levels from RTL
   to GDS and gave `SIGNOFF PASS` for the core (29 passed) and the cluster
   (30 passed), and every own check passed (`runs/019_release_1_4.rst`).
-* **937.5 MHz, revision 2: @ECO937_STATUS@**
+* **937.5 MHz, revision 2: not signed off.** The ECO on the release build
+  (from commit e833681) changed metal and via layers only and passed every
+  own check (flat timing and the hold comparison after a fix to the checks,
+  run again on the same build), but sign-off of the revised cluster gives `SIGNOFF FAIL` (30
+  passed) on one goal, `cells_added` 1: it counts the spare tie cell that
+  the revision connects for `ID` bit 0 as added, although its own frozen
+  check finds every base cell in its place. That row stands in
+  `signoff/pending` with a `tool:` reason, and the layout comparison (0
+  cells added, removed, resized or moved) stands in for it
+  (`runs/020_eco_1.rst`).
 * **1.0 GHz, base 1.4: not signed off.** Sign-off gives `SIGNOFF OPEN` at
   both levels (core 25 passed, cluster 25 passed): the locked testbench's
   `descriptors` run cannot reach an abort 4 cycles after P at 1.000 ns,
   where `pclk` is exactly ten `clk` cycles, so that run fails in the bench
   and the gate simulations and stops coverage and the mutant runs
-  (`signoff/pending`). Every target is met and every own check passes.
-* **1.0 GHz, revision 2: not signed off**, for the same reason: @ECO1G0_STATUS@
+  (`signoff/pending`). Every target is met, and every own check passed
+  (two after a fix to the checks, `runs/019_release_1_4.rst`).
+* **1.0 GHz, revision 2: not signed off**, for the same reason: the locked testbench's `descriptors` run at 1.000 ns, and
+  the same `cells_added` count. Its own checks passed but flat timing's
+  count of hold buffers against the base's logs, which a mistaken rerun of
+  the base flow had rewritten (`runs/020_eco_1.rst`).
 
 Release 1.3 signed off the 937.5 MHz grade only; its README said both
 grades, but the 1.0 GHz grade's `make signoff` failed on the hold
@@ -44,7 +57,7 @@ Every figure comes from the release runs of `runs/019_release_1_4.rst`:
 runs 39 (937.5 MHz) and 40 (1.0 GHz) for the base, on clean checkouts of
 commits c661436 and a0e85a9 (the same design with four more rows in
 `signoff/pending`), and runs 41 and 42 for revision 2, from commit
-@ECO_COMMIT@ on the same build folders (`runs/020_eco_1.rst`). Release 1.3's
+e833681 on the same build folders (`runs/020_eco_1.rst`). Release 1.3's
 figures stand beside them in the records. Figures that rest on the
 typical-only `fakeram_256x64` model (with a 10% derate on its arcs), power
 and drop among them, are estimates.
@@ -52,10 +65,10 @@ and drop among them, are estimates.
 | target | limit | 937.5 MHz | 1.0 GHz |
 |---|---|---|---|
 | sign-off, base | SIGNOFF PASS at both levels | PASS: core 29, cluster 30 passed | OPEN: core 25, cluster 25 passed; the locked bench's `descriptors` run (above) |
-| sign-off, revision 2 (cluster) | SIGNOFF PASS | @ECO937_SIGNOFF@ | @ECO1G0_SIGNOFF@ |
-| revision 2, frozen figures | no cell added, removed, resized or moved | @ECO937_FROZEN@ | @ECO1G0_FROZEN@ |
+| sign-off, revision 2 (cluster) | SIGNOFF PASS | FAIL, 30 passed; `cells_added` 1 (tool: a connected spare tie cell, pending) | FAIL, 25 passed; `cells_added` 1 (tool, pending); open: the `descriptors` run |
+| revision 2, frozen figures | no cell added, removed, resized or moved | 0 removed, resized or moved; sign-off counts 1 added (the tie, above), the layout comparison 0; 29 nets rerouted on M1 to M5; 14 spares; taps within 0.1 ps of the base | the same: 0 / 1 (tie) / 0 / 0, 29 nets, 14 spares, taps within 0.1 ps |
 | power on sign-off's workload (estimate) | core at most 44 mW, tile at most 360 mW | core 35.00 mW, tile 284.8 mW | core 35.22 mW, tile 287.0 mW |
-| power at the picker's full rate (estimate, specification) | stated against 44 and 360 mW | core 43.5 mW, tile 352.0 mW: within | @PEAK1G0@ |
+| power at the picker's full rate (estimate, specification) | stated against 44 and 360 mW | core 43.5 mW, tile 352.0 mW: within | core 44.3 mW, tile 359.3 mW: core 0.3 mW over 44 mW, tile within |
 | clock, setup at SS, 5% OCV, 32 ps | 1.0667 ns / 1.000 ns, slack >= 0 | core +36.3 ps, cluster +61.8 ps; flat +29.5 ps | core +10.1 ps, cluster +22.9 ps; flat +14.7 ps |
 | hold at SS and FF, 8 ps | slack >= 0 | core +7.9 ps, cluster +11.2 ps; flat +8.4 ps (FF) | core +3.4 ps, cluster +9.3 ps; flat +5.8 ps (FF) |
 | every core-to-core and spine-to-core hold, both corners | slack >= 0 | worst +50.2 ps at FF | worst +44.5 ps at FF |
@@ -145,8 +158,11 @@ Open:
   three configurations). The run passes at 1.0667 ns, and every abort that
   it makes at 1.000 ns gives the results it expects. The testbench is
   locked, so only its owner can change the sweep;
-* @ECO_OPEN@
-* at 1.0 GHz and the picker's full rate the core and the tile are @PEAK1G0_OPEN@.
+* revision 2 is not signed off at either grade: sign-off's `cells_added`
+  counts the connected spare tie cell (a `tool:` row in `signoff/pending`),
+  and at 1.0 GHz the `descriptors` run also stands open;
+* at 1.0 GHz and the picker's full rate the core is about 0.3 mW over its
+  44 mW goal (44.3 mW, an estimate); the tile is within 360 mW (359.3 mW).
 
 Known weaknesses:
 
