@@ -230,7 +230,8 @@ its fault case, the core's flow through
 placement with its constraint, macro and supply checks, the equivalence of
 the placed core to the RTL, sign-off's early run on both levels, and the
 floorplan and scan check of the placed core, and checks that the grade's
-generated constraints match (17 to 31 minutes on this machine).
+generated constraints and the revision's generated configurations match,
+and runs the patched model's tests (17 to 31 minutes on this machine).
 `make` rebuilds every result from the committed files: both levels to GDS and
 the hand-off views in `build/views`. `make signoff` does that, then runs the
 sign-off command on the core and on the cluster and the project's own checks.
@@ -239,6 +240,12 @@ insertion delay and skew. After a recording run (`SIGNOFF_FLAGS=--record`),
 `make -j2 release-bars` runs sign-off's release bars on both levels. `make
 timing-summary` and `make pictures` regenerate `doc/timing_summary.rst` and
 the pictures from the layouts.
+
+`make signoff` then builds revision 2 on the base's routed cluster (`make
+eco-sources eco-synth eco-layout`, `eco/`) and runs sign-off and the
+revision's own checks on it; `ECO=1` on a layout check (`make ECO=1
+floorplan-check-cluster`, `make ECO=1 views`, `make ECO=1 eco-compare`)
+judges the revision's cluster instead, in `build/eco`.
 
 `GRADE=1g0` on any of these targets builds and checks the 1.0 GHz grade
 instead, in `build/1g0` with `constraints/1g0` and the configurations
