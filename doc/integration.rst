@@ -9,8 +9,9 @@ Ports and registers are in the *Albany-MTI interface*, behaviour in the
 *Albany-MTI cluster specification*.
 
 Unless a section says otherwise, the figures are those of the 937.5 MHz
-grade, from the layouts of commit 358e9a8, which the release 1.3 run
-rebuilt, from their views
+grade, from the layouts of commit c661436, which the release 1.4 run of
+base 1.4 rebuilt (revision 2 changes only the spine's metal, and its
+figures are in the release record *ECO 1*), from their views
 (``scripts/collect_views.sh``, as ``make views`` runs it), the cross-check of
 those views (``make views-check``), flat timing across both levels
 (``scripts/flat_timing.sh``) and the release run's sign-off of each level,
@@ -129,7 +130,7 @@ The rules for each link:
   are the chip's: ``foutC_credit`` must be driven (0 stops the channel) and
   ``finC_valid`` held at 0 where no sender exists.
 
-The ``clk`` arrivals of two abutting clusters may differ by up to 150.1 ps,
+The ``clk`` arrivals of two abutting clusters may differ by up to 165.4 ps,
 either one first. The timing summary of the neighbour paths (*Abutment clock
 budget*) derives the window from the port paths of both edges, and flat
 timing of these layouts gives it as follows, with D the arrival at the east
@@ -138,11 +139,11 @@ cluster's ``clk`` port less the arrival at the west cluster's:
 =================  ======  ======  ======================================
 bound              D (ps)  corner  binding pair
 =================  ======  ======  ======================================
-lower, word setup  -150.1  SS      ``fout1_data[18]``, ``fin1_data[18]``
-upper, word hold   +202.6  FF      ``fout1_data[17]``, ``fin1_data[17]``
+lower, word setup  -165.4  SS      ``fout1_data[5]``, ``fin1_data[5]``
+upper, word hold   +182.9  FF      ``fout0_data[17]``, ``fin0_data[17]``
 =================  ======  ======  ======================================
 
-The credits' bounds (D <= +237.3 ps for setup at SS, D >= -222.6 ps for hold
+The credits' bounds (D <= +183.5 ps for setup at SS, D >= -240.4 ps for hold
 at FF) lie outside this window. The window takes no wire between the two
 pins. Each link's wire across the channel adds to its delay, so the chip top
 must time every fabric link with its own channel wire. No such timing has
@@ -198,10 +199,10 @@ At the 1.0 GHz grade the same stage slowed column 3's buffer (tap spread
 10.6 to 7.1 ps), and spine columns 2 and 3 stay 28 and 33 ps after their
 target of 535.1 ps, since the stage can only slow a column.
 
-Flat timing of the same layouts, over the 53,270 registers of both levels,
-measured an insertion delay of 559.7 ps, a skew of 37.1 ps and taps within
-8.3 ps at SS (379.2, 36.3 and 5.4 ps at FF), and the SRAMs' clock pins at
-530.1 to 546.8 ps.
+Flat timing of the release 1.4 layouts, over the 53,486 registers of both
+levels, measured an insertion delay of 566.9 ps, a skew of 46.8 ps and taps
+within 5.3 ps at SS (383.5 and 42.5 ps at FF), and the SRAMs' clock pins at
+534.4 to 545.5 ps.
 
 ``pclk`` (100 MHz, asynchronous to ``clk``) enters on M4 at the west edge and
 clocks only the APB slave, whose flops form scan chain 27. The chip must deliver both
@@ -407,25 +408,25 @@ what this section gives. The figures come from the same release run.
   The fabric ports keep their 430 ps budgets at both ends.
 * Abutment: flat timing of the grade's layouts places the east cluster's
   ``clk`` arrival D, less the west cluster's, within
-  -163.3 ps <= D <= +191.4 ps (lower bound the credits' hold at FF,
-  ``fin1_credit`` to ``fout1_credit``; upper bound the words' hold at FF,
-  ``fout0_data[24]`` to ``fin0_data[24]``), so two abutting clusters may
-  take ``clk`` up to 163.3 ps apart, either one first, again without the
+  -86.7 ps <= D <= +180.2 ps (lower bound the words' setup at SS,
+  ``fout0_data[7]`` to ``fin0_data[7]``; upper bound the words' hold at FF,
+  ``fout1_data[24]`` to ``fin1_data[24]``), so two abutting clusters may
+  take ``clk`` up to 86.7 ps apart, either one first, again without the
   channel's wire, which the chip top must time.
 * Core port budgets at 1.000 ns: data inputs (``rst_n``, ``qin*``,
   ``desc_*``, ``cin_*``) take 490 ps outside instead of 530 ps; credits,
   outputs and scan keep 700 ps and the hold budgets are unchanged. A spine
   built for this grade must deliver the data inputs 40 ps sooner. Flat
   timing of the grade's layouts held every one of the 2,388 timed pins,
-  with a smallest margin of +14.4 ps (``u_core2/res_data[10]``, FF).
-* Clock: insertion 578.3 ps, skew 50.8 ps and taps within 7.1 ps at SS
+  with a smallest margin of +13.8 ps (``u_core0/desc_data[117]``, FF).
+* Clock: insertion 573.3 ps, skew 48.2 ps and taps within 4.9 ps at SS
   (flat timing); the grade's H-tree report is ``make GRADE=1g0
   htree-report``.
-* Power on sign-off's workload at 1.000 ns: the core 35.32 mW and the tile
-  287.93 mW (estimates), so the supply current and drop change little from
+* Power on sign-off's workload at 1.000 ns: the core 35.22 mW and the tile
+  287.01 mW (estimates), so the supply current and drop change little from
   the 937.5 MHz figures; the specification gives the power at the picker's
-  full rate, where the 1.0 GHz core and tile are each about 0.4 mW over
-  their goals of 44 and 360 mW.
+  full rate, where the 1.0 GHz core is about 0.3 mW over its goal of
+  44 mW (44.3 mW) and the tile within 360 mW (359.3 mW).
 
 Spare cells and metal revisions
 -------------------------------
@@ -461,8 +462,9 @@ Hand-off views
 ``make views`` runs ``scripts/collect_views.sh``, which puts every view
 into ``build/views`` and lists the source, commit and checksum of each file
 in ``build/views/manifest.tsv`` (``build/1g0/views`` for the 1.0 GHz
-grade). For these notes the release 1.3 run collected the views from the
-layouts of commit 358e9a8, and its manifest names that commit. The flow's abstract step writes the LEF, the netlist and the
+grade). For these notes the release 1.4 runs collected the views from the
+layouts of commit c661436 and, for revision 2, commit e833681, and each
+manifest names its commit. The flow's abstract step writes the LEF, the netlist and the
 SPEF, and one Liberty view a corner, each corner in a session of its own
 and from the SDC without its driving cells. Each level's GDS is the flow's
 final GDS, the file that sign-off reads, copied unchanged. One kind of view

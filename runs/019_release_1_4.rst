@@ -113,8 +113,9 @@ The hold stage added no buffer at the core and 16 (937.5 MHz) and 11
 far fewer hold buffers than 1.3's. The 937.5 MHz grade took back most of
 the setup that 1.3's margins had cost. At 1.0 GHz the core's worst setup
 path now starts at the ``cout_credit`` input, inside its budget, and the
-abutment window narrowed from 163.3 to 86.7 ps, which we did not trace to
-its paths; both are figures, not limits. The 1.0 GHz core's
+abutment window narrowed from 163.3 to 86.7 ps, now bound by the fabric
+words' setup at SS (``fout0_data[7]`` to ``fin0_data[7]``); both are
+figures, not limits. The 1.0 GHz core's
 hold of +3.4 ps lies within what the 5 ps margin and the measured gap
 allow. Spare cells take 348 of the core's cells (0.79% of its cell area)
 and 356 of the spine's (0.73%).
