@@ -589,9 +589,9 @@ a shape on layer 31/0 and an M2 wire 0.5 um beyond the east edge, which
 also makes it differ from sign-off's GDS. The
 cluster's have a LEF with ``fout0_data[3]`` one pitch below its west
 partner, and a functional SDC view at a 1.2 ns clock. On the views of the
-release 1.3 run (commit 358e9a8), checked with the check of commit c73703c
-after the release run, all 84 checks passed at each grade, and each damaged
-set failed on every line that its fault list names:
+release 1.4 runs, of base 1.4 and of revision 2 at each grade, all 84 checks
+passed, and each damaged set failed on every line that its fault list
+names:
 
 * outline: LEF SIZE, DEF die area and the GDS die-area layer are equal at
   both levels;
