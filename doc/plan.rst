@@ -1307,7 +1307,7 @@ registers add less than 0.1 mW, which the table leaves out:
 ================================  ==========  ==========
 figure (mW)                       937.5 MHz   1.0 GHz
 ================================  ==========  ==========
-core, the steady window           40.75       41.65
+core, the steady window           40.84       41.54
 - eight SRAMs                     34.29       34.64
   (3.5 mW each specified, their
   clocks 5.07 and 5.40)
@@ -1316,17 +1316,19 @@ core, the steady window           40.75       41.65
 - logic                           1.83        1.97
 a bank write a cycle              2.52        2.69
 its data pins                     0.10        0.10
-core at the picker's full rate    43.4        44.4
-spine's own cells, the window     4.30        4.81
-tile at the picker's full rate    351.3       360.4
+core at the picker's full rate    43.5        44.3
+spine's own cells, the window     4.33        4.70
+tile at the picker's full rate    352.0       359.3
 ================================  ==========  ==========
 
 The tile is the cluster's own cells over the same window and eight cores
 at the full rate.
 At 937.5 MHz the core's 44 mW and the tile's 360 mW hold at the picker's
-full rate. At 1.0 GHz they do not: the core is about 0.4 mW over 44 mW and
-the tile about 0.4 mW over 360 mW. On sign-off's workload both grades are
-well within both goals (the release record *Release 1.3*).
+full rate. At 1.0 GHz the core is about 0.3 mW over 44 mW and the tile
+within 360 mW. On sign-off's workload both grades are well within both
+goals. The core's and tile's totals are from the release runs of base 1.4,
+spares included (``make peak-power``); the split of the core's window
+below its total is release 1.3's.
 These figures rest on the typical-only SRAM model and its specified 3.5 mW,
 and the write is added by arithmetic, so they are estimates.
 
