@@ -125,6 +125,12 @@ the workload's steady window, plus a bank write a cycle by arithmetic) is
 given in the specification's *Speed grades*: at 937.5 MHz the core 43.5 mW
 and the tile 352.0 mW.
 
-Not run: sign-off's release bars (run 39's were started and stopped by the
-full disk; see the README for what followed), and a whole-chip check of two
-abutting clusters.
+Release bars: after the disk was cleared, ``make -j2 THREADS=4
+release-bars`` on run 39's build (20:00 to 21:27 UTC) gave::
+
+  SIGNOFF PASS core: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS cluster: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The bars of ``core_1g0`` and ``cluster_1g0`` were not run: both have open
+items, and the bars admit none. Not run either: a check of two abutting
+clusters.

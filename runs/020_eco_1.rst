@@ -387,7 +387,8 @@ rerun below had rewritten; the timing figures themselves passed.
 Open items
 ----------
 
-* ``cells_added`` (tool, above): the revisions are not signed off.
+* ``cells_added`` (tool, above): the revisions are not signed off, and their
+  release bars, which admit no open item, were not run.
 * The 1.0 GHz revision, as its base, is not signed off: the locked
   testbench's ``descriptors`` run at 1.000 ns.
 * The repeaters and ``ID`` gates take spares outside the two control areas

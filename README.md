@@ -20,7 +20,8 @@ The project calls a grade or revision signed off when one run gives
 * **937.5 MHz, base 1.4: signed off.** `make signoff` on a clean checkout
   of commit c661436 with an empty build folder rebuilt both levels from RTL
   to GDS and gave `SIGNOFF PASS` for the core (29 passed) and the cluster
-  (30 passed), and every own check passed (`runs/019_release_1_4.rst`).
+  (30 passed), and every own check passed; sign-off's release bars on the
+  same build passed (core 30, cluster 31) (`runs/019_release_1_4.rst`).
 * **937.5 MHz, revision 2: not signed off.** The ECO on the release build
   (from commit e833681) changed metal and via layers only and passed every
   own check (flat timing and the hold comparison after a fix to the checks,
