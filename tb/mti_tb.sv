@@ -41,6 +41,7 @@ module mti_tb;
   localparam int FABRIC_GRANT_WAIT = 64;
 
   // CLOCKS
+  localparam real PCLK_NS = 10.0;
   real period_ns = 1.0667;
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -59,9 +60,9 @@ module mti_tb;
     #3.3;
     forever begin
       pclk = 1'b1;
-      #5.0;
+      #(PCLK_NS / 2.0);
       pclk = 1'b0;
-      #5.0;
+      #(PCLK_NS / 2.0);
       if (pclk_hold) begin
         pclk_parked = 1'b1;
         wait (!pclk_hold);
@@ -1720,13 +1721,29 @@ module mti_tb;
   endtask
 
   // ABORT RACES
-  // Cycles from a trial's pclk restart to the load of its abort, as the
-  // sweep measures it. The trials place P from ABORT_FIRST to ABORT_LAST
-  // cycles ahead of that, and the sweep fails if that misses its range.
-  localparam int ABORT_LOAD = 33;
+  // The trials place P from ABORT_FIRST to ABORT_LAST cycles ahead of the
+  // abort's load, and the sweep fails if that misses its range.
   localparam int ABORT_FIRST = 3;
   localparam int ABORT_LAST = 21;
   localparam int SWEEP_EXIT_TAG = 19;  // north cascade exit, channel 0
+  localparam int ABORT_CLK_EDGES = 4;  // request seen to abort loaded, in clk
+
+  // Cycles from a trial's pclk restart to the load of its abort, from both
+  // periods. The command is posted 5 ns after the restart, the master drives
+  // its setup phase at the next pclk rise, the slave registers the select
+  // one rise later and raises its request to clk at the rise after that.
+  // The abort loads ABORT_CLK_EDGES clk edges after the first edge that sees
+  // the request. A count measured at one clk period is wrong at another,
+  // since only the clk side counts in clk cycles. +abort_load=N replaces the
+  // derived count, to see the sweep fail when P is placed wrongly.
+  function automatic int abort_load();
+    int load;
+    real request_ns;
+    if ($value$plusargs("abort_load=%d", load))
+      return load;
+    request_ns = 0.3 + 3 * PCLK_NS;
+    return int'($floor(request_ns / period_ns)) + 1 + ABORT_CLK_EDGES;
+  endfunction
 
   // Restarts pclk 0.3 ns after a clk edge, so that every trial sees the same
   // phase, and returns the number of the cycle that edge starts.
@@ -1797,6 +1814,7 @@ module mti_tb;
     int          d_high;
     int          wanted;
     int          waited;
+    int          load;
     string       where;
     logic [127:0] descriptor [3];
 
@@ -1862,6 +1880,7 @@ module mti_tb;
     descriptor[1] = desc_pack(q);
     descriptor[2] = desc_pack(r);
 
+    load = abort_load();
     trials = 0;
     for (int k = ABORT_FIRST; k <= ABORT_LAST; k++) begin
       op_predict(p);
@@ -1877,9 +1896,9 @@ module mti_tb;
           command(1, core, slot);
         end
         begin
-          send_descriptor_at(p, reference[trials] + ABORT_LOAD - k);
-          send_descriptor_at(q, reference[trials] + ABORT_LOAD - k + 21);
-          send_descriptor_at(r, reference[trials] + ABORT_LOAD - k + 27);
+          send_descriptor_at(p, reference[trials] + load - k);
+          send_descriptor_at(q, reference[trials] + load - k + 21);
+          send_descriptor_at(r, reference[trials] + load - k + 27);
         end
       join
       waited = 0;
@@ -1940,8 +1959,8 @@ module mti_tb;
         check(results[i] == wanted, $sformatf("%s: abort %0d cycles after P gave %0d results, expected %0d",
                                               where, d, results[i], wanted));
       end
-      $display("%s: abort loaded %0d cycles after the pclk restart, %0d to %0d cycles after P", where, land,
-               d_low, d_high);
+      $display("%s: abort loaded %0d cycles after the pclk restart (placed for %0d), %0d to %0d cycles after P",
+               where, land, load, d_low, d_high);
       check(d_low <= 4 && d_high >= 18,
             $sformatf("%s: aborts cover %0d to %0d cycles after P, 4 to 18 needed", where, d_low, d_high));
     end
