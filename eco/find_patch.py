@@ -22,6 +22,9 @@ KINDS = {
     "ao22": (("A1", "A2", "B1", "B2"), "Y", lambda m, a1, a2, b1, b2: (a1 & a2) | (b1 & b2)),
 }
 GATE_KINDS = ("inv", "nand2", "nor2", "oa21", "ao21", "ao22")
+# Spare gates whose output is high while every input is on the group's
+# tie-low net, as the base leaves them, smallest first.
+ONE_KINDS = ("inv", "nor2", "nand2")
 # register map addresses that the patterns favour
 ADDRESSES = (0x000, 0x004, 0x008, 0x009, 0x00C, 0x00D, 0x00E, 0x00F, 0x010, 0x011, 0x014, 0x015, 0x016,
              0x040, 0x060)
@@ -246,7 +249,7 @@ class Finder:
             match = re.fullmatch(r"spare_([a-z0-9]+)_(\d+)", name)
             if match:
                 self.spares.setdefault(match.group(1), []).append(name)
-        missing = [kind for kind in ("dff", "tiehi") + GATE_KINDS if not self.spares.get(kind)]
+        missing = [kind for kind in ("dff",) + GATE_KINDS if not self.spares.get(kind)]
         if missing:
             sys.exit(f"find_patch: the base has no spare {', '.join(missing)} (spare_KIND_N cells)")
         self.group_of, self.area_of = read_groups(args.spares_table)
@@ -260,6 +263,14 @@ class Finder:
                           and pin not in ("CLK", "SE", "SI")]
                 if any(net != tie_net for net in inputs):
                     sys.exit(f"find_patch: {name} is not on {tie_net}, so the base does not match {args.spares_table}")
+        # Tie-high cells that drive a net of the base. A spare tie cell has
+        # no connected pin in the base's netlist, so a revision that used it
+        # would add a cell.
+        self.tie_high = {}
+        for name, (cell, pins) in self.netlist.instances.items():
+            if cell.startswith("TIEHI") and not name.startswith("spare_") and pins.get("H"):
+                if self.low_enough(pins["H"]):
+                    self.tie_high[pins["H"]] = self.locations[name]
         self.design = Design(self.netlist, args.patterns, args.seed)
         self.mask = self.design.mask
 
@@ -361,7 +372,7 @@ class Finder:
                 continue
             wanted = (target ^ low) & care
             table = self.signatures({"<pin>": self.design.values[net]})
-            if not stock.get("tiehi"):
+            if not self.ones_left(stock):
                 del table["1"]
             network = synthesize(m, wanted, care, table, most=1, stock=stock)
             if network is None:
@@ -402,6 +413,13 @@ class Finder:
         self.used.add(name)
         return name
 
+    def ones_left(self, stock, needed=None):
+        """Constant-high sources left in a stock, after the gates needed."""
+        if self.tie_high:
+            return 1
+        needed = needed or {}
+        return sum(stock.get(kind, 0) - needed.get(kind, 0) for kind in ONE_KINDS)
+
     def groups(self, area):
         found = sorted(group for group, name in self.area_of.items() if name == area)
         if not found:
@@ -424,12 +442,15 @@ class Finder:
 
     def nearest_group(self, point, network, areas=None):
         needed = {}
-        for kind, _ in network:
+        ones = 0
+        for kind, inputs in network:
             if kind != "wire":
                 needed[kind] = needed.get(kind, 0) + 1
+            ones += sum(1 for name in inputs if name == "1")
         found = [group for group in self.area_of
                  if (areas is None or self.area_of[group] in areas)
-                 and all(self.stock(group).get(kind, 0) >= count for kind, count in needed.items())]
+                 and all(self.stock(group).get(kind, 0) >= count for kind, count in needed.items())
+                 and self.ones_left(self.stock(group), needed) >= ones]
         if not found:
             sys.exit(f"find_patch: no spare group holds {needed}")
         return min(found, key=lambda group: (self.group_distance(group, point), group))
@@ -506,13 +527,32 @@ class Finder:
                 # the group's own tie net
                 nets[name] = f"spare_tie_{group}_net"
             elif name == "1":
-                tie = self.take("tiehi", group)
-                nets[name] = self.new_net("tie")
-                self.connect(tie, "H", nets[name])
-                self.log.append(f"  {tie:16} {'tie':6} -> {nets[name]}")
+                nets[name] = self.constant_one(point, group)
             elif name in self.available:
                 nets[name] = self.nearest_net(name, point)
         return nets
+
+    # CONSTANT HIGH
+    # From a tie-high net of the base where its cell is nearer the pin than
+    # the group, else from a spare gate of the group whose inputs stay on the
+    # group's tie-low net. Either source has a connected pin in the base, so
+    # the revision adds no cell.
+    def constant_one(self, point, group):
+        tie = self.locations[f"spare_tie_{group}"]
+        reach = abs(tie[0] - point[0]) + abs(tie[1] - point[1])
+        nearest = min(((abs(x - point[0]) + abs(y - point[1]), net) for net, (x, y) in self.tie_high.items()),
+                      default=None)
+        if nearest and nearest[0] <= reach:
+            self.log.append(f"  {'tie-high net':16} {'tie':6} -> {nearest[1]} of the base")
+            return nearest[1]
+        for kind in ONE_KINDS:
+            if self.stock(group).get(kind):
+                spare = self.take(kind, group)
+                net = self.new_net("tie")
+                self.connect(spare, KINDS[kind][1], net)
+                self.log.append(f"  {spare:16} {kind:6} inputs on spare_tie_{group}_net -> {net}")
+                return net
+        sys.exit(f"find_patch: no constant-high source in group {group}")
 
     # THE PATCH
     def run(self):
@@ -631,7 +671,7 @@ class Finder:
             endpoint = f"{design.hold[bit]}/D"
             output = self.build(network, nets, read_group, f"read{bit}", endpoint)
             self.connect(instance, pin, output)
-            constant = output.startswith("eco_tie_") or output.startswith("spare_tie_")
+            constant = output.startswith("eco_tie_") or output.startswith("spare_tie_") or output in self.tie_high
             self.paths.append((f"read data bit {bit} at {instance}/{pin}", "through", f"{instance}/{pin}", endpoint,
                                "constant" if constant else "timed"))
             self.log.append(f"    -> {output}")
@@ -677,8 +717,10 @@ class Finder:
             for kind, inputs in network:
                 if kind != "wire":
                     stock[kind] -= 1
-                if "1" in inputs:
-                    stock["tiehi"] -= 1
+                if "1" in inputs and not self.tie_high:
+                    one = next((kind for kind in ONE_KINDS if stock.get(kind, 0) > 0), None)
+                    if one:
+                        stock[one] -= 1
 
         # Read data first, on the unedited netlist.
         rewires = {}
@@ -699,9 +741,11 @@ class Finder:
             for polarity in ("", "!"):
                 if polarity + name in self.available:
                     inputs[polarity + name] = table[name] if not polarity else full ^ table[name]
-        if stock.get("tiehi", 0) > 0:
-            inputs["1"] = full
+        # A constant high costs a spare gate, so it is offered only where the
+        # network can't do without it.
         keep_network = synthesize(full, keep, full, inputs, most=3, stock=stock)
+        if keep_network is None and self.ones_left(stock):
+            keep_network = synthesize(full, keep, full, {**inputs, "1": full}, most=3, stock=stock)
         if keep_network is None:
             return None
         spend(keep_network)
@@ -709,13 +753,12 @@ class Finder:
         following = {name: inputs[name] for name in inputs if name.lstrip("!") in wanted}
         if split:
             following["set"] = table["wait0"] | table["wait1"]
-        if stock.get("tiehi", 0) > 0:
-            following["1"] = full
         following["keep"] = keep
         next_state = table["reset"] & (table["wait0"] | table["wait1"] | keep)
-        next_network = synthesize(full, next_state, full, following, most=3, stock=stock)
-        if next_network is None:
-            next_network = synthesize(full, next_state, full, following, most=4, stock=stock)
+        next_network = None
+        for literals, most in ((following, 3), (following, 4), ({**following, "1": full}, 3), ({**following, "1": full}, 4)):
+            if next_network is None and ("1" not in literals or self.ones_left(stock)):
+                next_network = synthesize(full, next_state, full, literals, most=most, stock=stock)
         if next_network is None:
             return None
         return rewires, keep_network, next_network
