@@ -36,6 +36,7 @@ SIGNOFF_CLUSTER_NAME := cluster$(GRADE_SUFFIX)
 ECO ?=
 ifeq ($(ECO),)
 LB := $(B)
+BASE_CLUSTER_FILES := $(B)/cluster
 CLUSTER_LAYOUT := cluster
 else ifeq ($(ECO),1)
 LB := $(B)/eco
@@ -43,8 +44,11 @@ CLUSTER_LAYOUT := eco-layout
 SIGNOFF_CLUSTER := signoff/cluster$(GRADE_SUFFIX)_eco.toml
 SIGNOFF_CLUSTER_NAME := cluster$(GRADE_SUFFIX)_eco
 # The revision inserts no repair cell, so the base's logs count its hold
-# buffers and pads; its global route is the base's.
-export FLAT_CLUSTER_LOGS := $(B)/cluster/logs/asap7/cluster/base
+# buffers and pads; its global route is the base's. Its checks read the
+# copy of the base's logs and reports taken when the revision was made
+# (eco/layout.mk), which a later run of the base flow can't rewrite.
+BASE_CLUSTER_FILES := $(B)/eco/base
+export FLAT_CLUSTER_LOGS := $(BASE_CLUSTER_FILES)/logs/asap7/cluster/base
 export HOLD_GRT_OPTIONAL := 1
 else
 $(error ECO is 1 or empty, not '$(ECO)')
@@ -147,7 +151,7 @@ scan-faults: core
 
 # An ECO keeps the base's chains; the spares that it rewires are its own.
 CLUSTER_RESULTS := $(LB)/cluster/results/asap7/cluster/base
-CLUSTER_CHAINS := $(B)/cluster/reports/asap7/cluster/base/scan_chains.txt
+CLUSTER_CHAINS := $(BASE_CLUSTER_FILES)/reports/asap7/cluster/base/scan_chains.txt
 CORE_VIEWS := $(B)/cluster/core_views
 
 floorplan-check-cluster: $(CLUSTER_LAYOUT)
@@ -206,7 +210,7 @@ SIGNOFF_FLAGS ?=
 # and the four-state check of the patched RTL at 937.5 MHz.
 ECO_CHECKS := floorplan-check-cluster scan-shift-cluster flat-timing flat-budget-fault targets views-check \
   views-check-fault htree-report hold-compare hold-compare-fault eco-compare eco-compare-fault eco-timing \
-  eco-timing-fault eco-core-unchanged $(if $(GRADE),,xcheck)
+  eco-timing-fault eco-core-unchanged eco-base-unchanged eco-base-unchanged-fault $(if $(GRADE),,xcheck)
 
 # The base first, then the ECO on the base's routed cluster; the run fails
 # if either does.
@@ -226,7 +230,7 @@ signoff-eco: eco-sources eco-synth views
 # final report is its own.
 .PHONY: htree-report
 htree-report: $(CLUSTER_LAYOUT)
-	cat $(B)/cluster/reports/asap7/cluster/base/4_htree.rpt $(LB)/cluster/reports/asap7/cluster/base/6_clock.rpt
+	cat $(BASE_CLUSTER_FILES)/reports/asap7/cluster/base/4_htree.rpt $(LB)/cluster/reports/asap7/cluster/base/6_clock.rpt
 
 # RELEASE BARS
 # After a recording run, on the same build: both levels again against the

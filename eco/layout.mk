@@ -37,6 +37,35 @@ eco_step = /usr/bin/time -f "$(1): %e s" -a -o $(ECO_WORK)/times.txt
 
 eco-layout: $(ECO_RESULTS)/6_final.gds
 
+# THE BASE AS THE REVISION FOUND IT
+# The base's logs and reports are copied when the revision is made, and its
+# final files' checksums kept beside them. The revision's checks read the
+# copies, so a later run of the base flow, even one stopped part way, can't
+# change what they judge; eco-base-unchanged fails once the base's final
+# files differ from those the revision was made on.
+ECO_BASE_COPY := $(B)/eco/base
+ECO_BASE_FINALS := $(foreach suffix,odb def v sdc spef gds,$(ECO_BASE_RESULTS)/6_final.$(suffix))
+
+$(ECO_BASE_COPY)/finals.sha256: $(ECO_BASE_FINALS)
+	rm -rf $(ECO_BASE_COPY) && mkdir -p $(ECO_BASE_COPY)
+	cp -r $(ECO_BASE)/logs $(ECO_BASE)/reports $(ECO_BASE_COPY)/
+	sha256sum $(ECO_BASE_FINALS) > $@.part
+	mv $@.part $@
+
+.PHONY: eco-base-unchanged eco-base-unchanged-fault
+eco-base-unchanged: $(ECO_BASE_COPY)/finals.sha256
+	sha256sum --check --strict $<
+	@echo "eco-base-unchanged: the base's final files are those the revision was made on"
+
+# A checksum list with one digit changed must fail.
+eco-base-unchanged-fault: $(ECO_BASE_COPY)/finals.sha256
+	awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $< > $(ECO_WORK)/finals_fault.sha256
+	! cmp -s $< $(ECO_WORK)/finals_fault.sha256
+	if sha256sum --check --strict $(ECO_WORK)/finals_fault.sha256 > $(ECO_WORK)/finals_fault.log 2>&1; then \
+	  echo "eco-base-unchanged-fault: a changed checksum passed"; exit 1; fi
+	grep FAILED $(ECO_WORK)/finals_fault.log
+	@echo "eco-base-unchanged-fault: the check failed on a changed checksum, as it must"
+
 # EDITS
 # The patch finder reads the base's own netlist and DEF of the grade.
 ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*
@@ -55,7 +84,8 @@ ECO_INPUT_BUFFERS ?= 1
 ECO_READ_GATES := $(if $(filter 1g0,$(GRADE)),--read-gates-near-pin,--read-gates-near-control)
 
 ifeq ($(ECO_EDIT_SOURCE),patch)
-$(ECO_EDITS): eco/find_patch.py eco/netlist.py $(ECO_SPARES_TABLE) $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def
+$(ECO_EDITS): eco/find_patch.py eco/netlist.py $(ECO_SPARES_TABLE) $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def \
+  $(ECO_BASE_COPY)/finals.sha256
 	mkdir -p $(ECO_WORK) $(ECO_REPORTS)
 	$(call eco_step,find) python3 eco/find_patch.py $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def \
 	  --liberty '$(ECO_LIBERTY)' --spares-table $(ECO_SPARES_TABLE) --input-buffers $(ECO_INPUT_BUFFERS) $(ECO_READ_GATES) \
@@ -64,7 +94,7 @@ $(ECO_EDITS): eco/find_patch.py eco/netlist.py $(ECO_SPARES_TABLE) $(ECO_BASE_RE
 endif
 
 ifeq ($(ECO_EDIT_SOURCE),standin)
-$(ECO_EDITS): eco/standin.tcl $(ECO_BASE_RESULTS)/6_final.odb
+$(ECO_EDITS): eco/standin.tcl $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_COPY)/finals.sha256
 	mkdir -p $(ECO_WORK)
 	$(ECO_ORFS) RUN_LOG_NAME_STEM=eco_0_standin run RUN_SCRIPT=$(abspath eco/standin.tcl)
 endif
@@ -118,7 +148,7 @@ eco-timing: $(ECO_RESULTS)/6_final.gds eco/timing.tcl eco/timing_report.py
 	($(call eco_timing_session,SS,slow,func)) & ($(call eco_timing_session,FF,fast,func)) & \
 	  ($(call eco_timing_session,SS,slow,shift)) & ($(call eco_timing_session,FF,fast,shift)) & wait
 	python3 eco/timing_report.py $(ECO_TIMING) --spef $(ECO_TIMING_SPEF) \
-	  --clock $(ECO_BASE)/reports/asap7/cluster/base/6_clock.rpt $(ECO_REPORTS)/6_clock.rpt \
+	  --clock $(ECO_BASE_COPY)/reports/asap7/cluster/base/6_clock.rpt $(ECO_REPORTS)/6_clock.rpt \
 	  --report $(ECO_REPORTS)/eco_timing.rpt
 
 # The same judgement on a copy of the tables in which the first new path's
@@ -130,7 +160,7 @@ eco-timing-fault:
 	  $(ECO_TIMING)/FF_func.tsv > $(ECO_WORK)/timing_fault/FF_func.tsv
 	! cmp -s $(ECO_TIMING)/FF_func.tsv $(ECO_WORK)/timing_fault/FF_func.tsv
 	if python3 eco/timing_report.py $(ECO_WORK)/timing_fault --spef $(ECO_TIMING_SPEF) \
-	    --clock $(ECO_BASE)/reports/asap7/cluster/base/6_clock.rpt $(ECO_REPORTS)/6_clock.rpt \
+	    --clock $(ECO_BASE_COPY)/reports/asap7/cluster/base/6_clock.rpt $(ECO_REPORTS)/6_clock.rpt \
 	    --report $(ECO_WORK)/timing_fault/eco_timing.rpt > $(ECO_WORK)/timing_fault.log; then \
 	  echo "eco-timing-fault: the judgement passed a hold of -1 ps"; exit 1; fi
 	grep "hold -1.0 ps at FF in func" $(ECO_WORK)/timing_fault.log
