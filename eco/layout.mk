@@ -53,14 +53,14 @@ $(ECO_BASE_COPY)/finals.sha256: $(ECO_BASE_FINALS)
 	mv $@.part $@
 
 .PHONY: eco-base-unchanged eco-base-unchanged-fault
-eco-base-unchanged: $(ECO_BASE_COPY)/finals.sha256
-	sha256sum --check --strict $<
+eco-base-unchanged: | $(ECO_BASE_COPY)/finals.sha256
+	sha256sum --check --strict $(ECO_BASE_COPY)/finals.sha256
 	@echo "eco-base-unchanged: the base's final files are those the revision was made on"
 
 # A checksum list with one digit changed must fail.
-eco-base-unchanged-fault: $(ECO_BASE_COPY)/finals.sha256
-	awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $< > $(ECO_WORK)/finals_fault.sha256
-	! cmp -s $< $(ECO_WORK)/finals_fault.sha256
+eco-base-unchanged-fault: | $(ECO_BASE_COPY)/finals.sha256
+	awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $(ECO_BASE_COPY)/finals.sha256 > $(ECO_WORK)/finals_fault.sha256
+	! cmp -s $(ECO_BASE_COPY)/finals.sha256 $(ECO_WORK)/finals_fault.sha256
 	if sha256sum --check --strict $(ECO_WORK)/finals_fault.sha256 > $(ECO_WORK)/finals_fault.log 2>&1; then \
 	  echo "eco-base-unchanged-fault: a changed checksum passed"; exit 1; fi
 	grep FAILED $(ECO_WORK)/finals_fault.log
