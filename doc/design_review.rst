@@ -490,3 +490,63 @@ of the first metal revision (register map revision 2).
        drives write data bit 11.
      - sign-off's electrical and slack checks of each revision;
        ``make ECO=1 eco-timing``
+
+Release 1.5 review
+------------------
+
+Findings of the release 1.4 run, which left the 1.0 GHz grade and
+register map revision 2 unsigned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The testbench placed the abort sweep's operation P by a count of
+       cycles (33) from the ``pclk`` restart to the abort's load, measured
+       at 1.0667 ns. At 1.000 ns the abort loads two cycles later, so the
+       aborts covered 5 to 23 cycles after P and never 4, and the
+       ``descriptors`` run failed its own range check.
+     - high
+     - The count is derived from both periods: the ``pclk`` part of the
+       crossing in nanoseconds, the ``clk`` part in cycles (33 at
+       1.0667 ns, 35 at 1.000 ns). The range check and every trial's
+       checks are unchanged.
+     - the ``descriptors`` run at both grades and both levels, on RTL and
+       both netlists; the same run with ``+abort_load=33`` at 1.000 ns
+       fails the range check
+   * - J2
+     - A spare tie cell has no connected pin in the base's netlist, so
+       sign-off counted the one that revision 2 connected as an added cell
+       (``spare_tiehi_16``, ``spare_tiehi_3``), and the revision could not
+       pass the release bars.
+     - medium
+     - The patch finder takes a constant 1 from a cell that the base
+       already connects: a tie-high net of the base, or a spare gate whose
+       inputs stay on its group's tie net. For a later base the
+       specification connects each spare tie cell (*Spare cells*).
+     - sign-off's frozen figures of each revision (``cells_added`` 0);
+       ``make ECO=1 eco-compare``
+   * - J3
+     - Two own checks of release 1.4 were mended after the release run and
+       run again on the finished build, so that build was reported as
+       passing checks that its own run had failed.
+     - medium
+     - A configuration is signed off only by one run that gives
+       ``SIGNOFF PASS`` and passes every own check; a check mended later is
+       reported as such, and the run is made again.
+     - the release 1.5 runs of both grades, each from a clean checkout
+   * - J4
+     - The revision's flat timing read the base's logs, which a later,
+       stopped run of the base flow had rewritten, and its hold-buffer count
+       failed.
+     - medium
+     - The revision copies the base's logs and reports when it is made, and
+       keeps checksums of the base's final files; its checks read the
+       copies.
+     - ``make ECO=1 eco-base-unchanged`` and its fault case

@@ -895,6 +895,33 @@ The post-route hold stage of release 1.4 and its smaller margins lower the
 hold buffers, which leaves the band more room than the spares take
 (*Hold margins*).
 
+Constants in a revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In base 1.4 the ``tiehi`` and ``tielo`` spares have no pin on a net.
+Sign-off's frozen figures take a cell with no connected pin as absent from
+the base, so a revision that connects one counts as adding a cell, although
+nothing is placed anew.
+A revision of base 1.4 therefore takes a new constant from a cell that the
+base already connects:
+
+* a tie-high net of the base, where its tie cell is nearer the pin than the
+  group that serves the revision;
+* otherwise a spare ``inv``, then ``nor2``, then ``nand2`` of that group,
+  whose inputs stay on the group's tie net, so that its output is high.
+
+A new constant 0 is the group's tie net itself.
+Revision 2 takes one inverter for ``ID`` bit 0 at each grade.
+
+From the next base on, each group's ``tiehi`` spare drives input ``B`` of
+the group's ``ao21`` in place of the tie net, and its ``tielo`` spare drives
+input ``A`` of the group's second ``inv``.
+Both tie cells then have a connected pin in the base, and the two gates
+keep constant outputs (1 and 1), as every spare does.
+A revision takes the tie cell's net as its constant and may leave the gate
+on it.
+Base 1.4 is not rebuilt for this.
+
 Inputs, outputs and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
