@@ -9,9 +9,9 @@
 +  localparam logic [31:0] ERROR_LONG_WAIT = 32'h800;
 +
    // CLOCKS
+   localparam real PCLK_NS = 10.0;
    real period_ns = 1.0667;
-   logic clk = 1'b0;
-@@ -136,6 +140,7 @@
+@@ -137,6 +141,7 @@
    int    errors = 0;
    int    cyc = 0;
    string test_name = "workload";
@@ -19,7 +19,7 @@
  
    function automatic void fail(string message);
      errors++;
-@@ -179,6 +184,7 @@
+@@ -180,6 +185,7 @@
    bit receiver_hold [2] = '{1'b0, 1'b0};
    bit receiver_in_reset [2] = '{1'b1, 1'b1};
    int receiver_trickle = 0;             // when set, credits go out only in every so many cycles
@@ -27,7 +27,7 @@
  
    // SCOREBOARD
    typedef struct {
-@@ -276,8 +282,10 @@
+@@ -277,8 +283,10 @@
        rst_high++;
        rst_low = 0;
      end
@@ -39,7 +39,7 @@
      if (rst_low == 8 && !link_manual)
        flush_expectations();
  
-@@ -344,8 +352,9 @@
+@@ -345,8 +353,9 @@
            east_word(c, fout_tag[c], fout_data[c], cyc - 1);
          end
        end
@@ -51,7 +51,7 @@
          receiver_owed[c]--;
          receiver_open[c]++;
          fout_credit[c] <= 1'b1;
-@@ -569,6 +578,8 @@
+@@ -570,6 +579,8 @@
      check(slverr == expect_error, $sformatf("APB read of %03h: slverr %0d, expected %0d", address, slverr, expect_error));
      if (register_mask(word) != 0 && done && !slverr && !reply_resets)
        register_copy[word] = data;
@@ -60,7 +60,7 @@
    endtask
  
    // READ DATA BETWEEN TRANSFERS
-@@ -983,12 +994,17 @@
+@@ -984,12 +995,17 @@
      apb_write_reg(A_CMD, 32'((code << 8) | (queue << 6) | (slot << 3) | core));
    endtask
  
@@ -79,7 +79,7 @@
    endtask
  
    task automatic check_drops(string what);
-@@ -2281,7 +2297,7 @@
+@@ -2300,7 +2316,7 @@
        clk_reset(16);
        begin
          @(posedge rst_n);
@@ -88,7 +88,7 @@
        end
      join
      wait_link_up();
-@@ -2397,7 +2413,7 @@
+@@ -2416,7 +2432,7 @@
                                     'h060, 'h0FC, 'h200, 'hFFC};
      int          read_only [8] = '{A_ID, A_BLOCKED, A_BUSY_LO, A_BUSY_HI, A_DROPS, A_RESET_DROPS,
                                     A_PERF_CYCLES, A_PERF_STEPS};
@@ -97,7 +97,7 @@
      op_t         o;
  
      // reset values
-@@ -2435,7 +2451,7 @@
+@@ -2454,7 +2470,7 @@
      // read-only registers refuse writes and keep their values
      for (int i = 0; i < 8; i++)
        apb_write_reg(read_only[i], 32'hFFFF_FFFF, 1'b1);
@@ -106,7 +106,7 @@
      apb_expect(A_DROPS, 0, "DROPS after a write");
      apb_expect(A_BUSY_LO, 0, "BUSY_LO after a write");
  
-@@ -2451,7 +2467,7 @@
+@@ -2470,7 +2486,7 @@
      end
  
      // address bits 1:0 are ignored
@@ -115,7 +115,7 @@
      apb_write_reg(A_CASCADE_EXIT0 + 2, 32'h3);
      apb_expect(A_CASCADE_EXIT0, 32'h3, "CASCADE_EXIT0 written at 022");
  
-@@ -2498,6 +2514,312 @@
+@@ -2517,6 +2533,312 @@
      check_credits_home("apb");
    endtask
  
@@ -428,7 +428,7 @@
    // ARITHMETIC
    localparam int VECTOR_WORDS = 1 << 20;
    logic [15:0] vector_memory [VECTOR_WORDS];
-@@ -2877,6 +3199,7 @@
+@@ -2896,6 +3218,7 @@
        "apb": test_apb();
        "arith": test_arith();
        "slots": test_slots();
