@@ -39,14 +39,14 @@ cluster_1g0_eco,core_area_um2,18918
 cluster_1g0_eco,die_area_um2,173799
 cluster_1g0_eco,excepted_endpoints,2986
 cluster_1g0_eco,exceptions,12
-cluster_1g0_eco,hold_slack_ns,0.009319
+cluster_1g0_eco,hold_slack_ns,0.009318
 cluster_1g0_eco,max_delays_ns,11
 cluster_1g0_eco,period_ns,1
 cluster_1g0_eco,power_mw,287.009
 cluster_1g0_eco,setup_slack_ns,0.022866
 cluster_1g0_eco,synth_cells,16119
 cluster_1g0_eco,timed_endpoints,28066
-cluster_1g0_eco,wire_length_um,431081
+cluster_1g0_eco,wire_length_um,431082
 cluster_eco,bench_mac_rate_permille,1000
 cluster_eco,bench_pass_latency_cycles,5
 cluster_eco,bench_queue_latency_cycles,4
@@ -59,10 +59,10 @@ cluster_eco,hold_slack_ns,0.011155
 cluster_eco,max_delays_ns,11.0667
 cluster_eco,period_ns,1.0667
 cluster_eco,power_mw,284.828
-cluster_eco,setup_slack_ns,0.061691
+cluster_eco,setup_slack_ns,0.061806
 cluster_eco,synth_cells,15511
 cluster_eco,timed_endpoints,28066
-cluster_eco,wire_length_um,416350
+cluster_eco,wire_length_um,416354
 core,bench_mac_rate_permille,1000
 core,bench_pass_latency_cycles,5
 core,bench_queue_latency_cycles,4
