@@ -134,3 +134,127 @@ release-bars`` on run 39's build (20:00 to 21:27 UTC) gave::
 The bars of ``core_1g0`` and ``cluster_1g0`` were not run: both have open
 items, and the bars admit none. Not run either: a check of two abutting
 clusters.
+
+Figures as released
+-------------------
+
+The README's table of release 1.4, from runs 39 to 42 (base at commits
+c661436 and a0e85a9, revision 2 from e833681), as it stood until release
+1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - target
+     - limit
+     - 937.5 MHz
+     - 1.0 GHz
+   * - sign-off, base
+     - SIGNOFF PASS at both levels
+     - PASS: core 29, cluster 30 passed
+     - OPEN: core 25, cluster 25 passed; the locked bench's ``descriptors`` run (above)
+   * - sign-off, revision 2 (cluster)
+     - SIGNOFF PASS
+     - FAIL, 30 passed; ``cells_added`` 1 (tool: a connected spare tie cell, pending)
+     - FAIL, 25 passed; ``cells_added`` 1 (tool, pending); open: the ``descriptors`` run
+   * - revision 2, frozen figures
+     - no cell added, removed, resized or moved
+     - 0 removed, resized or moved; sign-off counts 1 added (the tie, above), the layout comparison 0; 29 nets rerouted on M1 to M5; 14 spares; taps within 0.1 ps of the base
+     - the same: 0 / 1 (tie) / 0 / 0, 29 nets, 14 spares, taps within 0.1 ps
+   * - power on sign-off's workload (estimate)
+     - core at most 44 mW, tile at most 360 mW
+     - core 35.00 mW, tile 284.8 mW
+     - core 35.22 mW, tile 287.0 mW
+   * - power at the picker's full rate (estimate, specification)
+     - stated against 44 and 360 mW
+     - core 43.5 mW, tile 352.0 mW: within
+     - core 44.3 mW, tile 359.3 mW: core 0.3 mW over 44 mW, tile within
+   * - clock, setup at SS, 5% OCV, 32 ps
+     - 1.0667 ns / 1.000 ns, slack >= 0
+     - core +36.3 ps, cluster +61.8 ps; flat +29.5 ps
+     - core +10.1 ps, cluster +22.9 ps; flat +14.7 ps
+   * - hold at SS and FF, 8 ps
+     - slack >= 0
+     - core +7.9 ps, cluster +11.2 ps; flat +8.4 ps (FF)
+     - core +3.4 ps, cluster +9.3 ps; flat +5.8 ps (FF)
+   * - every core-to-core and spine-to-core hold, both corners
+     - slack >= 0
+     - worst +50.2 ps at FF
+     - worst +44.5 ps at FF
+   * - core port budgets, all eight placements
+     - each pin within its budget (data inputs 530 / 490 ps)
+     - all 2,388 timed pins; smallest margin +10.5 ps (``u_core5/res_tag[4]``, SS)
+     - all 2,388 timed pins; smallest margin +13.8 ps (``u_core0/desc_data[117]``, FF)
+   * - fabric 430 ps, APB 5.0 ns port delays
+     - specification's
+     - met (sign-off's port checks)
+     - met
+   * - throughput
+     - 1000 per mille
+     - 1000 (testbench workload)
+     - 1000
+   * - west port to east port
+     - at most 5 cycles
+     - 5 (testbench)
+     - 5
+   * - west port to a core's queue
+     - at most 4 cycles
+     - 4 at every core and channel (``make queue-latency``)
+     - 4 (testbench; the RTL check is the same)
+   * - core utilization
+     - 53 to 55%
+     - 54.19%
+     - 54.03%
+   * - layers
+     - core M1-M5, cluster M1-M7, M8/M9 power
+     - held (floorplan checks, sign-off routing)
+     - held
+   * - SLVT share
+     - at most 28% a level
+     - core 5.36%, cluster 0%
+     - core 7.08%, cluster 0%
+   * - hold buffers and pads
+     - under 8% of cell area
+     - core 2.85%, cluster 3.68% (69 pads)
+     - core 2.76%, cluster 3.08% (33 pads)
+   * - spare cells
+     - the specification's table
+     - core 348 (1.45% of cells, 0.79% of area), spine 356 (1.19%, 0.73%)
+     - core 348 (1.46%, 0.80%), spine 356 (1.15%, 0.71%)
+   * - the flow's hold margin against sign-off (``make hold-compare``)
+     - the flow's final extraction within the margin at every compared pin
+     - core within 5 ps (1.57), cluster within 11 ps (5.84)
+     - core within 5 ps (1.41), cluster within 11 ps (4.67)
+   * - insertion delay
+     - at most 595 ps
+     - 566.9 ps
+     - 573.3 ps
+   * - skew across the cluster (late arrivals at SS, registers of both levels)
+     - at most 100 ps
+     - 46.8 ps; SRAM clock pins 534.4 to 545.5 ps
+     - 48.2 ps
+   * - tap arrivals
+     - within 20 ps
+     - 5.3 ps
+     - 4.9 ps
+   * - static IR drop per rail
+     - 2.5% (core 0.7%, cluster 1.8%)
+     - VDD 1.070%; VSS 0.952%
+     - VDD 1.099%; VSS 0.968%
+   * - outline
+     - core 18,065.3 um2, cluster 173,799 um2
+     - 18,065 um2 and 173,799 um2
+     - the same
+   * - cells
+     - core about 26,000; spine about 15,000; flat about 223,000
+     - core 19,363 synthesized, 23,923 placed; spine 15,713 and 29,959; flat 221,343 placed
+     - core 19,419 and 23,764; spine 16,159 and 30,877; flat 220,989
+   * - scan
+     - chains of at most 2,500 flops
+     - 24 core chains of 1,979, 4 spine chains
+     - the same chains
+   * - coverage, mutants
+     - 90%; 26 of 30 and 14 of 20
+     - core and cluster pass (96.7% of mutants killed)
+     - not run: the ``descriptors`` run fails at 1.000 ns (pending)

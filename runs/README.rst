@@ -52,6 +52,8 @@ run  commit   level    stage reached     WNS    TNS    hold   overflow  DRC  are
 40   a0e85a9  both G   release sign-off  +14.7  0      +3.4   n/r       0    4,670     019
 41   e833681  both     ECO 1 sign-off    +29.5  0      +8.4   --        0    4,595     020
 42   e833681  both G   ECO 1 sign-off    +14.7  0      +5.8   --        0    4,670     020
+43   94319c4  both     release, base+2   +29.5  0      +7.9   n/r       0    4,595     023
+44   94319c4  both G   release, base+2   +14.7  0      +3.4   n/r       0    4,670     023
 ===  =======  =======  ================  =====  =====  =====  ========  ===  ========  ======
 
 "n/r" is a figure the run did not report; "--" does not apply. Run 2 is the
@@ -84,3 +86,6 @@ flat timing's, their hold the worst of sign-off's levels and flat timing,
 and their area the cluster's.
 Runs 41 and 42 are revision 2 (ECO 1) on those builds, with flat timing's
 WNS and hold.
+Runs 43 and 44 are the two grades of release 1.5's run, each building base
+1.4 and revision 2 in one ``make signoff``; their figures are the base's
+as in runs 39 and 40, whose layouts they equal.
