@@ -9,9 +9,10 @@ Ports and registers are in the *Albany-MTI interface*, behaviour in the
 *Albany-MTI cluster specification*.
 
 Unless a section says otherwise, the figures are those of the 937.5 MHz
-grade, from the layouts of commit c661436, which the release 1.4 run of
-base 1.4 rebuilt (revision 2 changes only the spine's metal, and its
-figures are in the release record *ECO 1*), from their views
+grade, from the layouts of base 1.4, which the release 1.5 run rebuilt at
+commit 94319c4 byte for byte as release 1.4 had built them at commit
+c661436 (revision 2 changes only the spine's metal, and its figures are in
+the release records *ECO 1* and *Release 1.5*), from their views
 (``scripts/collect_views.sh``, as ``make views`` runs it), the cross-check of
 those views (``make views-check``), flat timing across both levels
 (``scripts/flat_timing.sh``) and the release run's sign-off of each level,
@@ -450,9 +451,11 @@ all ones clears it too. The revision adds no port, no clock sink, no scan
 flop and no chain; ``apb_wdata[11]`` is now read. The core and its views
 are the base's, byte for byte.
 
-The hand-off views of each grade are revision 2's, in ``build/eco/views``
-(``build/1g0/eco/views`` for the 1.0 GHz grade), collected by ``make ECO=1
-views``; the base's views stay in ``build/views``. The outline, pins,
+Release 1.5 hands off revision 2 at both grades: the views of each grade
+are revision 2's, in ``build/eco/views`` (``build/1g0/eco/views`` for the
+1.0 GHz grade), collected by ``make ECO=1 views``; the base's views stay in
+``build/views``. Both revisions were signed off in the release 1.5 runs
+(runs 43 and 44), with the base of the same build. The outline, pins,
 pin order, supplies and clock tree are the same in both (sign-off's frozen
 check of the revision).
 
@@ -462,9 +465,9 @@ Hand-off views
 ``make views`` runs ``scripts/collect_views.sh``, which puts every view
 into ``build/views`` and lists the source, commit and checksum of each file
 in ``build/views/manifest.tsv`` (``build/1g0/views`` for the 1.0 GHz
-grade). For these notes the release 1.4 runs collected the views from the
-layouts of commit c661436 and, for revision 2, commit e833681, and each
-manifest names its commit. The flow's abstract step writes the LEF, the netlist and the
+grade). For these notes the release 1.5 runs collected the views of base
+and revision from the layouts of commit 94319c4, and each manifest names
+its commit. The flow's abstract step writes the LEF, the netlist and the
 SPEF, and one Liberty view a corner, each corner in a session of its own
 and from the SDC without its driving cells. Each level's GDS is the flow's
 final GDS, the file that sign-off reads, copied unchanged. One kind of view
@@ -589,7 +592,7 @@ a shape on layer 31/0 and an M2 wire 0.5 um beyond the east edge, which
 also makes it differ from sign-off's GDS. The
 cluster's have a LEF with ``fout0_data[3]`` one pitch below its west
 partner, and a functional SDC view at a 1.2 ns clock. On the views of the
-release 1.4 runs, of base 1.4 and of revision 2 at each grade, all 84 checks
+release 1.5 runs, of base 1.4 and of revision 2 at each grade, all 84 checks
 passed, and each damaged set failed on every line that its fault list
 names:
 
