@@ -34,6 +34,17 @@ that::
 
   load = floor(30.3 ns / period) + 1 + 4     33 at 1.0667 ns, 35 at 1.000 ns
 
+The changed lines of ``tb/mti_tb.sv`` (commit d15eccc), beside the new
+function and the pclk generator's half periods::
+
+  -  localparam int ABORT_LOAD = 33;
+  +  localparam int ABORT_CLK_EDGES = 4;  // request seen to abort loaded, in clk
+  +    request_ns = 0.3 + 3 * PCLK_NS;
+  +    return int'($floor(request_ns / period_ns)) + 1 + ABORT_CLK_EDGES;
+  +    load = abort_load();
+  -          send_descriptor_at(p, reference[trials] + ABORT_LOAD - k);
+  +          send_descriptor_at(p, reference[trials] + load - k);
+
 The sweep places P, Q and R from that count. The range check (4 to 18
 needed), the rule for the expected number of results and every trial's
 checks are unchanged, and so is every other run. ``+abort_load=N`` replaces
@@ -60,7 +71,9 @@ core   slots        mode         1.0667 ns          1.000 ns
 =====  ===========  ===========  =================  =================
 
 Each entry is the load cycle and the range of cycles after P, the same for
-every slot of the row.
+every slot of the row. Sign-off's ``descriptors`` runs in release 1.5's runs
+43 and 44 printed the same eight lines in each of the six configurations
+(RTL, with revision 2's patch for the revisions).
 
 The bad input: at 1.000 ns with ``+abort_load=33``, the old count, the run
 fails its range check in every slot, as release 1.4's did::
