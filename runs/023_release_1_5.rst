@@ -140,8 +140,9 @@ peak-power`` is not part of ``make signoff``); the layouts are release
 1.4's, so its figures stand: the 1.0 GHz core 44.3 mW against 44 mW, an
 estimate, still listed and not in this release's scope.
 
-Not run: the formal reset proof (``make reset-proof``), which is not among
-the own checks, and a check of two abutting clusters.
+Not run in the release runs: the formal reset proof (``make reset-proof``),
+which is not among the own checks and ran afterwards (below), and a check
+of two abutting clusters.
 
 Release bars
 ------------
@@ -168,3 +169,41 @@ UTC, with the same configuration and recorded figures.
 The layout pictures (``doc/*.png``) are those of commit c661436, whose
 layouts these runs rebuilt unchanged. Release 1.4's commit builds as
 before: release 1.5 changed nothing that its checkout reads.
+
+Reset proof
+-----------
+
+The relay's credit-reset mutant survives the testbench at the cluster level,
+and the formal proof (*Reset proof of the relay credit mutant*) shows it
+equal to the design after every reset of the specified length. The spine's RTL has not changed since the
+proof was last decided (commit 2dfc59a); the later RTL change, the banks'
+clock gates, is in the core, which the proof leaves out. After the release,
+on a clean clone of commit 94319c4 with an empty ``HOME``, the proof and its
+fault case ran side by side at four prover threads each, from 03:29:55 UTC
+on 2026-12-25:
+
+=========================  ======================  ======================================  =========
+make target                patch                   result                                  wall time
+=========================  ======================  ======================================  =========
+``reset-proof``            ``relay_credit_reset``  ``RESET PROOF PASS``                    357 s
+``reset-proof-fault``      ``relay_credit_hold``   ``out_fin_credit`` fails in step 4,     112 s
+                                                   so ``RESET PROOF FAULT SEEN``
+=========================  ======================  ======================================  =========
+
+Lines from the proof::
+
+  reset proof: relay_credit_reset.patch, model proof, 16 outputs and 354 registers compared
+  base: engine_0 (abc bmc3) returned PASS
+  step: engine_0 (smtbmc --induction yices) returned pass for induction
+  step: DONE (UNKNOWN, rc=4)
+  reach: failed assertion reset_miter.reach_traffic at .../reset_miter.sv:84.5-84.89 step 24
+  RESET PROOF PASS: relay_credit_reset.patch, task proof
+
+The step task runs the induction alone, so the prover reports it UNKNOWN by
+itself; the script counts it as a proof only because the induction passed
+and the base task (24 cycles, passed) is deeper than the step (8 cycles).
+The reach task must fail: it finds traffic on the fabric outputs after the
+reset, so the assumptions do not exclude normal operation. Both verdicts
+equal the proof's first run. The power-up case (``make
+reset-proof-power-up``), which fails and keeps the mutant listed, was not
+run again.
