@@ -9,16 +9,21 @@ Ports and registers are in the *Albany-MTI interface*, behaviour in the
 *Albany-MTI cluster specification*.
 
 Unless a section says otherwise, the figures are those of the 937.5 MHz
-grade, from the layouts of base 1.4, which the release 1.5 run rebuilt at
-commit 94319c4 byte for byte as release 1.4 had built them at commit
-c661436 (revision 2 changes only the spine's metal, and its figures are in
-the release records *ECO 1* and *Release 1.5*), from their views
-(``scripts/collect_views.sh``, as ``make views`` runs it), the cross-check of
-those views (``make views-check``), flat timing across both levels
-(``scripts/flat_timing.sh``) and the release run's sign-off of each level,
-which gave SIGNOFF PASS at both levels.
+grade from run 43, and those of the 1.0 GHz grade from run 44: the two
+release runs of release 1.5 at commit 94319c4 (record *Release 1.5*). They
+rebuilt the layouts of base 1.4 byte for byte as release 1.4 had built them
+at commit c661436, and revision 2 on them, which changes only the spine's
+metal (record *ECO 1: register map revision 2 on spare cells*). The figures
+come from the level's views (``scripts/collect_views.sh``, as ``make
+views`` runs it), the cross-check of those views (``make views-check``),
+flat timing across both levels (``scripts/flat_timing.sh``), the flow's
+reports and each level's sign-off, which gave SIGNOFF PASS at both levels
+and in revision 2. Revision 2's figures are given in *Targets and results*
+and where a section names them.
 Figures that rest on the typical-only ``fakeram_256x64`` SRAM model are
-estimates and are marked so.
+estimates and are marked so. The RTL of the base is release 1.2's (frozen at
+commit e117d61, changed after the freeze only by the banks' clock gates,
+commit 710d7aa), and revision 2 is a patch in ``eco/``.
 
 Outline
 -------
@@ -31,7 +36,7 @@ orientation            R0, so that the fabric runs west to east
 routing layers         M1 to M7 for signals, M8 and M9 for power
 obstructions           M1 to M9 over the whole outline (LEF), so no chip wire crosses
                        the tile
-supply pins            M9 straps over the full height (see *Power*)
+supply pins            M9 straps from y 3.231 to 218.169 um (see *Power*)
 =====================  ==============================================================
 
 The eight cores sit in two rows, one on each side of a 24.552 um spine strip.
@@ -157,20 +162,20 @@ Clock
 centre line to the root buffer in the middle of the tile, then through the
 H-tree on M6 and M7 to one tap at each core's clock pin. The trunk's nets
 are held to M6 and M7 and routed ahead of the signals, and each has only its
-pin access below M6 (at most 0.5 um a net). The spine's registers hang off
+pin access below M6. The spine's registers hang off
 the four column points and are delayed to meet the cores' register
-arrivals. Figures are late arrivals at SS, in ps.
+arrivals. Figures are late arrivals at SS, in ps, from run 43.
 
 ========================  ===================  ===================  ========
 figure                    after the H-tree     routed, balanced     limit
 ========================  ===================  ===================  ========
-port to root              208.1                194.4
-root to taps, mean        138.0                140.0
-tap spread                13.6                 8.3                  20
-core latency, min / max   207.7 / 219.8        207.7 / 219.8
-insertion delay           574.3                559.7                595
-skew across the cluster   47.6                 37.0                 100
-SRAM clock pins           539.2 to 561.4       529.8 to 546.7
+port to root              208.2                189.9
+root to taps, mean        135.9                145.7
+tap spread                7.1                  5.3                  20
+core latency, min / max   205.9 / 220.7        205.9 / 220.8
+insertion delay           568.6                567.0                595
+skew across the cluster   25.7                 46.8                 100
+SRAM clock pins           541.6 to 555.4       534.3 to 546.2
 ========================  ===================  ===================  ========
 
 The first column is the H-tree step's own report (``4_htree.rpt``), with
@@ -181,32 +186,37 @@ at the registers of both levels, SRAMs and clock gates left out. A core's
 registers count as its tap's arrival plus the core's own late latencies
 (the core latency row), which come from the table of clock arrivals that
 the core's views carry (``mti_core_slow_clock.tsv``). The SRAMs' clock pins
-are reported beside it; with them the routed spread is also 37.0 ps.
+are reported beside it; with them the routed spread is also 46.8 ps.
 Inside the core each SRAM is clocked through its bank's clock gate and a
 clock buffer beside it, about 13 ps before the core's registers' mean.
+The routed skew is set by the spine's registers, which spread further once
+routed and repaired for hold: the earliest, in spine column 0, at 520.2 ps
+and the latest, in column 1, at 567.0 ps, while the cores' registers lie
+between 539.3 and 559.5 ps.
 
 The clock balance stage (``flow/cluster/clock_balance.tcl``) runs after
 detailed routing on the extracted design and moves no wire. It may give each
 of the six half-row and column buffers the slower threshold voltage of the
 same size, and each spine tap the one that brings its registers' mean
 nearest the middle of the cores' registers. Its report
-(``5_4_clock_balance.rpt``) shows that on these layouts it gave the column
-buffers of columns 0 and 1 the slower voltage (tap spread 17.9 ps before,
-6.1 ps after) and set spine column 0 to the slower voltage, which moved that
-column's mean from 548.9 to 557.5 ps against a target of 555.8 ps; columns
-1 and 2 stay 11 and 16 ps after the target, and column 3 is at 554.7 ps.
-The port budget pads that follow moved the routed taps to within 8.3 ps.
-At the 1.0 GHz grade the same stage slowed column 3's buffer (tap spread
-10.6 to 7.1 ps), and spine columns 2 and 3 stay 28 and 33 ps after their
-target of 535.1 ps, since the stage can only slow a column.
+(``5_4_clock_balance.rpt``, run 43) shows that on these layouts it gave the
+column buffers of columns 2 and 3 the slower voltage (tap spread 16.1 ps
+before, 5.3 ps after) and changed no spine tap. Against its target of
+533.6 ps, spine column 0 is at 533.4 ps and column 3 at 529.7 ps, and
+columns 1 and 2 stay 15.3 and 6.9 ps after the target (548.9 and
+540.5 ps), since the stage can only slow a column. The port budget pads
+that follow leave the taps within 5.3 ps. At the 1.0 GHz grade (run 44) the
+same stage slowed column 0's buffer (tap spread 9.2 to 4.9 ps), and spine
+columns 2 and 3 stay 19.3 and 10.2 ps after their target of 538.6 ps.
 
-Flat timing of the release 1.4 layouts, over the 53,486 registers of both
-levels, measured an insertion delay of 566.9 ps, a skew of 46.8 ps and taps
+Flat timing of these layouts, over the 53,486 registers of both levels,
+measured an insertion delay of 566.9 ps, a skew of 46.8 ps and taps
 within 5.3 ps at SS (383.5 and 42.5 ps at FF), and the SRAMs' clock pins at
-534.4 to 545.5 ps.
+534.4 to 545.5 ps (run 43; revision 2 567.2 ps, 46.8 ps and 5.4 ps).
 
 ``pclk`` (100 MHz, asynchronous to ``clk``) enters on M4 at the west edge and
-clocks only the APB slave, whose flops form scan chain 27. The chip must deliver both
+clocks only the APB slave, the ``pclk`` side of the reset block and two
+spare flops, which together form scan chain 27. The chip must deliver both
 clocks to every cluster of a row, and keep them running while a reset is
 asserted, because every reset inside the design is synchronous.
 
@@ -265,12 +275,15 @@ stays in one clock domain.
 =========  ======================  =========================  ==============
 chains     ports                   content                    flops a chain
 =========  ======================  =========================  ==============
-0 to 23    ``scan_in[3k+j]`` to    core ``k``, chain ``j``    1,971
+0 to 23    ``scan_in[3k+j]`` to    core ``k``, chain ``j``    1,979
            ``scan_out[3k+j]``
-24 to 26   ``scan_in[24..26]``     spine, ``clk``             1,989, 1,989,
-                                                              1,988
-27         ``scan_in[27]``         spine, ``pclk``            67
+24 to 26   ``scan_in[24..26]``     spine, ``clk``             1,997, 1,997,
+                                                              1,996
+27         ``scan_in[27]``         spine, ``pclk``            69
 =========  ======================  =========================  ==============
+
+The chain lengths include the spare flops and are the same at both grades
+(scan shift check, runs 43 and 44).
 
 ``scan_in`` enters on the west edge and ``scan_out`` leaves on the east edge.
 In shift the tester has 4.0 ns outside each scan port (40% of the period);
@@ -310,34 +323,41 @@ The specification limits static IR drop to 2.5% per rail and shares it out:
 0.7% inside each core and 1.8% in the cluster above the cores' pins. The
 chip grid's drop comes on top and is the chip's to budget.
 
-=========================  =====  ===================  =============================
-figure                     share  measured             run
-=========================  =====  ===================  =============================
-core drop, VDD             0.7%   0.190%               release run, core sign-off
-core drop, VSS             0.7%   0.223%               release run, core sign-off
-cluster drop, VDD          1.8%   0.889%               release run, cluster sign-off
-cluster drop, VSS          1.8%   0.799%               release run, cluster sign-off
-both levels, VDD           2.5%   1.079%               sum of the two
-both levels, VSS           2.5%   1.021%               sum of the two
-current of one core        --     49.9 mA (estimate)   core sign-off, 34.93 mW
-current of the tile        --     406 mA (estimate)    cluster sign-off, 284.24 mW
-=========================  =====  ===================  =============================
+=========================  =====  ===================  ===================
+figure                     share  937.5 MHz, run 43    1.0 GHz, run 44
+=========================  =====  ===================  ===================
+core drop, VDD             0.7%   0.179%               0.202%
+core drop, VSS             0.7%   0.151%               0.163%
+cluster drop, VDD          1.8%   0.891%               0.896%
+cluster drop, VSS          1.8%   0.800%               0.805%
+both levels, VDD           2.5%   1.070%               1.099%
+both levels, VSS           2.5%   0.952%               0.968%
+power of one core          --     35.00 mW             35.22 mW
+current of one core        --     50.0 mA              50.3 mA
+power of the tile          --     284.83 mW            287.01 mW
+current of the tile        --     407 mA               410 mA
+=========================  =====  ===================  ===================
 
-Every drop is static, with the supplies held ideal at the core's M5 pins or
-at the cluster's bump points, and stays inside its share. The sums stay
-1.42% (VDD) and 1.48% (VSS) below the 2.5% limit. The worst
-cluster points are inside the south row, at (686.683, 70.600) um in
-``u_core7`` for VDD and at (98.283, 70.619) um in ``u_core4`` for VSS. The
-worst core points are at a leaf buffer of the clock tree
-(``clkbuf_leaf_3_clk``, VDD) and a cell beside it (VSS). With the banks' clocks
-gated (release 1.2), the drops are about a third lower than in release 1.1.
+The drops come from sign-off's drop analysis of each level and their sums
+from the project's target check. Every drop is static, with the supplies
+held ideal at the core's M5 pins or at the cluster's bump points, and stays
+inside its share. The sums stay 1.43% (VDD) and 1.55% (VSS) below the 2.5%
+limit at 937.5 MHz, and 1.40% and 1.53% at 1.0 GHz. The worst cluster
+points are inside the south row, at (686.683, 70.600) um in ``u_core7`` for
+VDD and at (98.283, 70.619) um in ``u_core4`` for VSS, at both grades. The
+worst core points at 937.5 MHz are a leaf buffer of the clock tree
+(``clkbuf_leaf_2_clk``, VDD) and a cell 27 um from it (VSS); at 1.0 GHz both
+rails' worst point is the leaf buffer ``clkbuf_leaf_41_clk``. With the banks'
+clocks gated (release 1.2), the drops are about a third lower than in
+release 1.1 (record *Release 1.2*).
 
 Currents are at 0.7 V, the supply of the drop analysis and of the power
-figures (TT). The cluster's power counts each core at the 34.93 mW of its own
+figures (TT). The cluster's power counts each core at the power of its own
 run, so the spine and its tree take the rest of the tile's current, about
-6.9 mA (4.84 mW). The power counts each SRAM at 3.5 mW from the typical-only
-``fakeram_256x64`` model and takes the activity of the testbench's sustained
-workload, so the currents and the drops are estimates.
+6.9 mA (4.86 mW) at 937.5 MHz and 7.5 mA (5.26 mW) at 1.0 GHz. The power
+counts each SRAM at 3.5 mW from the typical-only ``fakeram_256x64`` model
+and takes the activity of the testbench's sustained workload, so the
+currents and the drops are estimates.
 
 Core port budgets
 -----------------
@@ -364,36 +384,41 @@ Flat timing across both levels of the same layouts (as in the timing summary
 of the neighbour paths: the routed cluster with the routed core's netlist
 and parasitics read for each of the eight copies, 5% OCV) timed 2,388 core
 port pins of the eight placements in every mode and corner, and every one
-lies inside its budget. The smallest margin is +10.4 ps at SS
-(``u_core1/res_tag[2]``, the hold share of an output) and +18.0 ps at FF
-(``u_core6/res_tag[1]``).
+lies inside its budget. The smallest margin is +10.5 ps at SS
+(``u_core5/res_tag[4]``, the hold share of an output) and +11.6 ps at FF
+(``u_core4/scan_in[1]``, an input's hold budget) in run 43 (revision 2
++10.4 and +10.6 ps at the same pins), and +13.8 ps at 1.0 GHz
+(``u_core0/desc_data[117]`` at FF, run 44).
 An output's share is read at the core's pin, where the timer carries the
 requirement of its loads back across the outside path.
 
-The spine's registers that capture result outputs of cores 1, 2 and 5 are
-clocked late enough that their outside share of hold lay under 10 ps, so
-the cluster's flow pads those outputs on the spine's side: 24 ``BUFx2`` pads
-named ``budget_pad<N>``, placed before the spine's loads after the clock
-balance and routed on their own nets, in three rounds, since routing one
-round's nets moved a few neighbours' wires under the margin
-(``5_5_port_pads.rpt``; release 1.2 needed 5, release 1.1 72; the 1.0 GHz
-grade 1). The cluster's flow also
-times every core port at its budget rather than at the core's own timing,
-so that the spine's placement and repair keep every capturing and launching
-register within the budget's reach. A core placed in another cluster keeps
-the same budgets, so any spine must do the same. The worst paths between neighbours are:
+The spine's registers that capture result outputs of cores 1, 2, 5 and 6
+are clocked late enough that their outside share of hold lay under 10 ps,
+so the cluster's flow pads those outputs on the spine's side with ``BUFx2``
+pads named ``budget_pad<N>``, placed before the spine's loads after the
+clock balance and routed on their own nets. Run 43 placed 69 pads on 138
+nets in two rounds, since routing the first round's nets moved a few
+neighbours' wires under the margin, and run 44 placed 33 on 66 nets in one
+round (``5_5_port_pads.rpt``; release 1.2 needed 5, release 1.1 72). The
+cluster's flow also times every core port at its budget rather than at the
+core's own timing, so that the spine's placement and repair keep every
+capturing and launching register within the budget's reach. A core placed
+in another cluster keeps the same budgets, so any spine must do the same.
+The worst paths between neighbours in flat timing are:
 
-==================  ============  ============
-class               setup at SS   hold at FF
-==================  ============  ============
-whole design        +16.1 ps      +12.2 ps
-cascade             +481.0 ps     +91.1 ps
-core to spine       +266.5 ps     +50.4 ps
-spine to core       +186.3 ps     +62.5 ps
-==================  ============  ============
+==================  ============  ============  ============  ============
+class               setup at SS   hold at FF    setup at SS   hold at FF
+                    937.5 MHz     937.5 MHz     1.0 GHz       1.0 GHz
+==================  ============  ============  ============  ============
+whole design        +29.5 ps      +8.4 ps       +14.7 ps      +5.8 ps
+cascade             +474.4 ps     +89.3 ps      +464.9 ps     +78.0 ps
+core to spine       +270.5 ps     +50.2 ps      +165.4 ps     +44.5 ps
+spine to core       +200.8 ps     +52.5 ps      +170.0 ps     +52.7 ps
+==================  ============  ============  ============  ============
 
-The timing summary of the neighbour paths gives each link. These slacks rest
-on the typical-only SRAM model.
+The timing summaries of the neighbour paths (one a grade, from the layouts
+of runs 43 and 44) give each link. These slacks rest on the typical-only
+SRAM model.
 
 The 1.0 GHz grade
 -----------------
@@ -401,9 +426,11 @@ The 1.0 GHz grade
 The tile is also delivered in a 1.0 GHz grade for a 16 Gb/s link (the
 specification's *Speed grades*): the same RTL, outline, pins, floorplan,
 H-tree and supply, laid out again at a 1.000 ns ``clk``. Its views are
-``build/1g0/views`` (``make GRADE=1g0 views``), with the resolved SDC of
-each level at 1.000 ns, and everything in these notes holds for it except
-what this section gives. The figures come from the same release run.
+``build/1g0/views`` for the base and ``build/1g0/eco/views`` for revision
+2, the released views (``make GRADE=1g0 views``, ``make GRADE=1g0 ECO=1
+views``), with the resolved SDC of each level at 1.000 ns. Everything in
+these notes holds for it except what this section gives and the figures
+that other sections give for each grade. The figures come from run 44.
 
 * Fabric: each channel carries one 32-bit word a cycle, 32 Gb/s a channel.
   The fabric ports keep their 430 ps budgets at both ends.
@@ -474,7 +501,8 @@ final GDS, the file that sign-off reads, copied unchanged. One kind of view
 differs from the flow's files:
 
 * Liberty. The abstract gives the area of the cells inside the level (core
-  9,580.205 um2, cluster 81,265.473 um2). The views give the area of the
+  9,607.163 um2 and cluster 81,452.835 um2 in run 43, 9,577.916 and
+  81,293.549 um2 in run 44). The views give the area of the
   outline instead, the LEF's SIZE, at all three corners: 18,065.203 um2 for
   the core (190.08 x 95.04 um) and 173,798.557 um2 for the cluster
   (784.998 x 221.4 um). This is the footprint that the chip's floorplan
@@ -544,10 +572,15 @@ Notes on the views:
   differ in their Liberty views only. Sign-off extracts its own parasitics in
   OpenROAD with the platform's via resistances. For the core of release
   1.1 that gave 8.5% less capacitance (33.2 against 36.3 pF over all nets)
-  and 1.8% more total resistance than the flow's SPEF; this was not measured
-  again since. On hold, the flow's final extraction and sign-off's agree
-  within 2.3 ps at the core's 200 worst hold endpoints and 6.3 ps at the
-  cluster's (``make hold-compare``, release record).
+  and 1.8% more total resistance than the flow's SPEF. That comparison was
+  not made again since; sign-off's own extraction gave the core 33.03 pF of
+  wire capacitance in run 43. On hold, the flow's final extraction reads at
+  most 1.57 ps more slack than sign-off's at the core's 200 worst hold
+  endpoints and 5.84 ps at the cluster's 335 (``make hold-compare``, run
+  43; 1.41 and 4.67 ps in run 44). At the cluster's 35 output ports the
+  difference reaches 11.66 ps (``scan_out[27]``, run 43; revision 2
+  11.90 ps) and 8.34 ps (``apb_rdata[19]``, run 44); the check compares
+  these ports but does not judge them (*Known limitations*).
 * The committed SDC files source the sign-off command's helper
   (``/opt/signoff/sdc.tcl``), and the core's read ``core_common.tcl`` by its
   path from the project root. The resolved files need neither: every port
@@ -589,9 +622,9 @@ failing on damaged copies. The core's have a LEF one row too tall with
 ``cout_valid`` turned into an input, a slow Liberty view that lost
 ``stat_issue``, a typical one with the abstract's cell area, and a GDS with
 a shape on layer 31/0 and an M2 wire 0.5 um beyond the east edge, which
-also makes it differ from sign-off's GDS. The
-cluster's have a LEF with ``fout0_data[3]`` one pitch below its west
-partner, and a functional SDC view at a 1.2 ns clock. On the views of the
+also makes it differ from sign-off's GDS, and a functional SDC view at a
+1.2 ns clock. The cluster's have a LEF with ``fout0_data[3]`` one pitch
+below its west partner. On the views of the
 release 1.5 runs, of base 1.4 and of revision 2 at each grade, all 84 checks
 passed, and each damaged set failed on every line that its fault list
 names:
@@ -633,3 +666,368 @@ DRC and LVS of two neighbouring clusters with a channel between them (no
 such layout was built), the timing of a fabric link across such a channel,
 and antenna rules at the tile's edge. DRC and LVS are sign-off's and run on
 each level's final GDS, which is the view.
+
+Build targets
+-------------
+
+The test command, which CI runs on a clean checkout through ``.ci/run``, is
+``make ci``. It runs sign-off's lock, design, bench, mutant and coverage
+checks at both levels, the reference model's tests, the 2- and 3-lane core
+bench, the four-state reset check, the queue latency check, the bank
+activity check and its fault case, the core's flow through placement with
+its constraint, macro and supply checks, the equivalence of the placed core
+to the RTL, sign-off's early run on both levels, and the floorplan and scan
+check of the placed core, and checks that the grade's generated constraints
+and the revision's generated configurations match, and runs the patched
+model's tests (18 minutes on this machine unloaded, record *Release 1.5*).
+``make`` rebuilds every result from the committed files: both levels to GDS
+and the hand-off views in ``build/views``. ``make signoff`` does that, then
+runs the sign-off command on the core and on the cluster and the project's
+own checks. ``make htree`` rebuilds the H-tree and writes its report of tap
+arrivals, insertion delay and skew. After a recording run
+(``SIGNOFF_FLAGS=--record``), ``make -j2 release-bars`` runs sign-off's
+release bars on both levels, and ``make ECO=1 release-bars-cluster`` on the
+revision's cluster. ``make timing-summary`` and ``make pictures`` regenerate
+the *Timing summary of the neighbour paths* and the pictures from the
+layouts.
+
+``make signoff`` then builds revision 2 on the base's routed cluster (``make
+eco-sources eco-synth eco-layout``, ``eco/``) and runs sign-off and the
+revision's own checks on it; ``ECO=1`` on a layout check (``make ECO=1
+floorplan-check-cluster``, ``make ECO=1 views``, ``make ECO=1 eco-compare``)
+judges the revision's cluster instead, in ``build/eco``.
+
+``GRADE=1g0`` on any of these targets builds and checks the 1.0 GHz grade
+instead, in ``build/1g0`` with ``constraints/1g0`` and the configurations
+``signoff/core_1g0.toml`` and ``signoff/cluster_1g0.toml``, with a timing
+summary of its own. ``make grade-constraints``, part of ``make
+ci``, checks that the grade's generated files match the released ones.
+``make hold-compare`` times each level's worst hold endpoints in the flow's
+views against sign-off's, and ``make peak-power`` runs sign-off's power over
+the workload's steady window (``signoff/*_peak.toml``) after ``make
+peak-window`` has found that window again in the simulator. ``make
+reset-proof`` and its fault case ``make reset-proof-fault`` run the formal
+proof of the relay's credit-reset mutant (*Reset proof of the relay credit
+mutant*).
+
+Targets and results
+-------------------
+
+The specification's targets against release 1.5's figures, from run 43
+(937.5 MHz) and run 44 (1.0 GHz) at commit 94319c4 (record *Release 1.5*),
+except where a row names another record. Base and revision figures are
+given where they differ. Figures that rest on the typical-only
+``fakeram_256x64`` model (with a 10% derate on its arcs), power and drop
+among them, are estimates. The README carries the main rows of this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - target
+     - limit
+     - 937.5 MHz, run 43
+     - 1.0 GHz, run 44
+   * - sign-off, base
+     - SIGNOFF PASS at both levels
+     - PASS: core 29, cluster 30 passed
+     - PASS: core 29, cluster 30 passed
+   * - sign-off, revision 2 (cluster)
+     - SIGNOFF PASS
+     - PASS, 31 passed
+     - PASS, 31 passed
+   * - revision 2, frozen figures
+     - no cell added, removed, resized or moved
+     - 0 added, removed, resized or moved; 29 nets rerouted on M1 to M5; 14 spares; taps within 0.2 ps of the base
+     - 0 / 0 / 0 / 0; 29 nets; 14 spares; taps within 0.1 ps
+   * - power on sign-off's workload (estimate)
+     - core at most 44 mW, tile at most 360 mW
+     - core 35.00 mW, tile 284.83 mW (revision 284.83)
+     - core 35.22 mW, tile 287.01 mW (revision 287.01)
+   * - power at the picker's full rate (estimate, specification's *Speed grades*; record *Release 1.4, base*)
+     - stated against 44 and 360 mW
+     - core 43.5 mW, tile 352.0 mW: within (release 1.4's layouts, which these equal)
+     - core 44.3 mW, tile 359.3 mW: core 0.3 mW over 44 mW, tile within (the same)
+   * - clock, setup at SS, 5% OCV, 32 ps
+     - 1.0667 ns / 1.000 ns, slack >= 0
+     - core +36.3 ps, cluster +61.8 ps (revision +61.8); flat +29.5 ps (revision +29.5)
+     - core +10.1 ps, cluster +22.9 ps (revision +22.9); flat +14.7 ps (revision +14.7)
+   * - hold at SS and FF, 8 ps
+     - slack >= 0
+     - core +7.9 ps, cluster +11.2 ps (revision +11.2); flat +8.4 ps (FF)
+     - core +3.4 ps, cluster +9.3 ps (revision +9.3); flat +5.8 ps (FF)
+   * - every core-to-core and spine-to-core hold, both corners
+     - slack >= 0
+     - worst +50.2 ps at FF
+     - worst +44.5 ps at FF
+   * - core port budgets, all eight placements
+     - each pin within its budget (data inputs 530 / 490 ps)
+     - all 2,388 timed pins; smallest margin +10.5 ps (``u_core5/res_tag[4]``, SS; revision +10.4)
+     - all 2,388 timed pins; smallest margin +13.8 ps (``u_core0/desc_data[117]``, FF)
+   * - fabric 430 ps, APB 5.0 ns port delays
+     - specification's
+     - met (sign-off's port checks)
+     - met
+   * - abort sweep of the ``descriptors`` run
+     - aborts 4 to 18 cycles after P
+     - 3 to 21 in all 8 sweeps of every configuration (load 33 cycles, as placed)
+     - 3 to 21 in all 8 sweeps of every configuration (load 35, as placed)
+   * - throughput
+     - 1000 per mille
+     - 1000 (testbench workload)
+     - 1000
+   * - west port to east port
+     - at most 5 cycles
+     - 5 (testbench)
+     - 5
+   * - west port to a core's queue
+     - at most 4 cycles
+     - 4 at every core and channel (``make queue-latency``)
+     - 4 (testbench; the RTL check is the same)
+   * - core utilization
+     - 53 to 55%
+     - 54.19%
+     - 54.03%
+   * - layers
+     - core M1-M5, cluster M1-M7, M8/M9 power
+     - held (floorplan checks, sign-off routing)
+     - held
+   * - SLVT share
+     - at most 28% a level
+     - core 5.36%, cluster 0%
+     - core 7.08%, cluster 0%
+   * - hold buffers and pads
+     - under 8% of cell area
+     - core 2.85%, cluster 3.68% (69 pads)
+     - core 2.76%, cluster 3.08% (33 pads)
+   * - spare cells
+     - the specification's table
+     - core 348 (1.45% of cells, 0.79% of area), spine 356 (1.19%, 0.73%)
+     - core 348 (1.46%, 0.80%), spine 356 (1.15%, 0.71%)
+   * - the flow's hold margin against sign-off (``make hold-compare``)
+     - the flow's final extraction within the margin at every compared pin
+     - core within 5 ps (1.57), cluster within 11 ps (5.84; revision 6.04)
+     - core within 5 ps (1.41), cluster within 11 ps (4.67; revision 5.29)
+   * - insertion delay
+     - at most 595 ps
+     - 566.9 ps (revision 567.2)
+     - 573.3 ps (revision 573.4)
+   * - skew across the cluster (late arrivals at SS, registers of both levels)
+     - at most 100 ps
+     - 46.8 ps; SRAM clock pins 534.4 to 545.5 ps (revision 545.6)
+     - 48.2 ps; SRAM clock pins 528.5 to 569.6 ps (revision 569.7)
+   * - tap arrivals
+     - within 20 ps
+     - 5.3 ps (revision 5.4)
+     - 4.9 ps (revision 5.0)
+   * - static IR drop per rail
+     - 2.5% (core 0.7%, cluster 1.8%)
+     - VDD 1.070%; VSS 0.952%
+     - VDD 1.099%; VSS 0.968%
+   * - outline
+     - core 18,065.3 um2, cluster 173,799 um2
+     - 18,065 um2 and 173,799 um2
+     - the same
+   * - cells
+     - core about 26,000; spine about 15,000; flat about 223,000
+     - core 19,363 synthesized, 23,923 placed; spine 15,713 and 29,959; flat 221,343 placed
+     - core 19,419 and 23,764; spine 16,159 and 30,877; flat 220,989
+   * - scan
+     - chains of at most 2,500 flops
+     - 24 core chains of 1,979, 4 spine chains
+     - the same chains
+   * - coverage, mutants
+     - 90%; 26 of 30 and 14 of 20
+     - lines 99.40% (core) and 100% (cluster), branches 99.35% and 99.67%; 29 of 30 and 20 of 20 mutants at each level; the revision the same. Survivors: a bank gate's enable (``make bank-activity`` catches it) and the relay's credit reset (``make reset-proof``: RESET PROOF PASS on commit 94319c4's RTL, record *Release 1.5*)
+     - the same figures at both levels and in the revision
+
+Known limitations
+-----------------
+
+Release 1.5 has one open item. At 1.0 GHz and the picker's full rate the
+core is estimated at 44.3 mW against its goal of 44 mW (the tile 359.3 mW
+against 360 mW), from ``make peak-power`` on release 1.4's layouts (record
+*Release 1.4, base*), which release 1.5 rebuilt byte for byte. It is not a
+sign-off goal and was not run again. A chip that runs the 1.0 GHz grade at
+the full rate must budget the core at 44.3 mW.
+
+The limitations below were found by the checks, by probes or by reasoning.
+Each gives its figure, the run or check that shows it, and what the chip top
+must do about it, where anything. Runs 43 and 44 are release 1.5's runs of
+the 937.5 MHz and 1.0 GHz grades (record *Release 1.5*).
+
+#. **The 1.0 GHz grade's thin margins.** Three figures of the 1.0 GHz grade
+   are small, though all are met.
+
+   * The core's hold at FF is +3.4 ps in sign-off (run 44, ``core_1g0``),
+     on the path from ``cin_data[13]`` to a queue entry, with the cascade
+     input at its hold budget (-20 ps) and 8 ps of hold uncertainty. The
+     flow's final extraction reads the core's worst hold endpoints at most
+     1.41 ps more optimistically than sign-off (``make GRADE=1g0
+     hold-compare``, run 44), inside the flow's 5 ps hold margin. Placed in
+     the cluster, the worst cascade path holds +78.0 ps at FF, and the tile
+     +5.8 ps (flat timing, run 44). The chip top must bring no more hold
+     uncertainty into the tile than the 8 ps that the constraints assume. A
+     spine that places the core elsewhere must keep every core input within
+     its hold budget.
+   * The core's setup at SS is +10.1 ps (run 44, ``core_1g0``), on the path
+     from ``cout_credit`` to ``u_result.u_cascade_fifo.credit_in``, with the
+     input at its 700 ps budget. Nothing is asked of the chip top. A spine
+     that places the core elsewhere must deliver ``cout_credit`` within its
+     budget.
+   * Two abutting clusters may take ``clk`` at most 86.7 ps apart at 1.0 GHz
+     in base and revision, against 165.4 ps at 937.5 MHz (165.5 ps in
+     revision 2; flat timing, runs 44 and 43, *The 1.0 GHz grade* and
+     *Abutment of the fabric ports*). The lower bound is the fabric words'
+     setup at SS (``fout0_data[7]`` to ``fin0_data[7]``), and the window
+     takes no channel wire. The chip top must deliver ``clk`` to
+     neighbouring clusters within this window, less the delay of each link's
+     wire across the channel, and time every link.
+
+#. **The testbench's abort count rests on the design's timing.** The
+   testbench derives the abort's load from the ``pclk`` rises that an APB
+   write takes and four ``clk`` edges in the crossing: 33 cycles at
+   1.0667 ns and 35 at 1.000 ns, which covered aborts 3 to 21 cycles after
+   P against 4 to 18 needed in every sweep (runs 43 and 44, ``descriptors``
+   run; record *Abort sweep at any clock period*). At a ``clk`` period where
+   a ``pclk`` rise falls on a ``clk`` edge the count could be one cycle out,
+   and the sweep's range check would then fail. Nothing is asked of the
+   chip top.
+
+#. **Revision 2's frozen layers are named, not derived.** The sign-off
+   configurations of revision 2 list the layers that must not change (V5 to
+   M9) under ``[frozen] layers``, since sign-off holds the layers that the
+   table names, and except no spare, since no kept item of a spare changes
+   and sign-off fails an except name that matches nothing. Sign-off's
+   frozen check passed 14 of 14 items, and the revision's own layout
+   comparison found M1 to M5 and their vias changed and no cell added,
+   removed, resized or moved (runs 43 and 44). Nothing is asked of the chip
+   top.
+
+#. **Revision 2's new paths are timed by the project's step.** The paths
+   that the revision adds are timed on the flow's extraction by ``make
+   ECO=1 eco-timing``, which passed at SS and FF in both modes (runs 43 and
+   44); sign-off times the whole cluster (``cluster_eco`` setup +61.8 and
+   +22.9 ps, hold +11.2 and +9.3 ps). Nothing is asked of the chip top.
+
+#. **Revision 2 took spares outside the control areas.** The ``ID`` gates
+   and the repeaters come from pattern and route-table spare groups where
+   the register-file groups lie too far from their pins: ``spare_buf_10``
+   (pattern group 5) and ``spare_ao21_22`` (route-table group 20) at
+   937.5 MHz, ``spare_buf_8`` (pattern group 4), ``spare_ao21_3`` and
+   ``spare_inv_6`` (pattern group 3) at 1.0 GHz (records *ECO 1: register
+   map revision 2 on spare cells* and *Revision 2's constant*; the same
+   spares in runs 43 and 44). Each of those groups has one buffer, AO21 or
+   inverter fewer for a later revision. Nothing is asked of the chip top.
+
+#. **A core mutant survives the testbench.** A bank gate's enable stuck at 1
+   (``u_banks.g_bank[7].u_gate.enable``) keeps that bank's clock running and
+   changes nothing at the ports, so sign-off's mutant check kills 29 of 30
+   at both grades (runs 43 and 44). ``make bank-activity`` catches it: all
+   64 banks are clocked only in their accesses, and the check fails on the
+   patched RTL as it must (run 43, on the RTL, which both grades share). The
+   testbench cannot see it. Nothing is asked of the chip top, but the power figures
+   assume gated banks.
+
+#. **A cluster mutant survives the testbench.** The relay's credit reset
+   (``spine_relay``) survives at both grades (29 of 30, runs 43 and 44). The
+   formal proof ``make reset-proof`` shows the mutant equal to the design at
+   every output of the spine and every register but the mutated one, after
+   any reset of ``rst_n`` of the specified 16 cycles or more, and its fault
+   case fails as it must (both run on commit 94319c4's RTL, record *Release
+   1.5*). From an arbitrary power-up state with ``rst_n`` alone the mutant
+   can be told from the design on ``apb_rdata``, through an APB read that
+   the slave completes from its own power-up state (``make
+   reset-proof-power-up`` fails, *Reset proof of the relay credit mutant*),
+   so the mutant stays a listed survivor. The chip top must assert
+   ``presetn`` and ``rst_n`` at power-up for their minimum lengths before
+   the first APB transfer. That this also hides the mutant has not been
+   proved, since power-up with ``presetn`` applied is not among the proof's
+   cases.
+
+#. **Some behaviour is checked outside the testbench.** That a bank keeps
+   its contents through a reset of ``rst_n`` alone is checked by the core's
+   own bench at two and three lanes (``make lanes``, in CI), not by the
+   cluster testbench at four lanes. The bank activity check and the queue
+   latency check (4 cycles at every core and channel, 192 of 192 words, run
+   43) run on the RTL only. Software that keeps bank contents across
+   ``rst_n`` relies on the two- and three-lane check. Nothing is asked of
+   the chip top.
+
+#. **The four-state check does not exercise the spares.** It runs on the
+   RTL, which has no spare cells (run 43, every control output known from
+   the sixth ``pclk`` cycle of reset to 400 cycles after it). Nothing is
+   asked of the chip top.
+
+#. **The abort sweep covers eight slots.** It aborts in slots 0 to 4 of core
+   0 and slots 5 to 7 of core 3, not every slot of every core
+   (*Cluster testbench*, runs 43 and 44). Nothing is asked of the chip top.
+
+#. **The scan follow-on simulation is zero-delay.** The scan shift check
+   flushes all 28 chains (1,979 flops in each core chain, 1,997, 1,997,
+   1,996 and 69 in the spine's) and then runs a reset and a transfer, in a
+   cycle-based simulation without delays (runs 43 and 44). Shift timing is
+   sign-off's and flat timing's (shift mode at SS and FF). The tester must
+   keep to the 4.0 ns outside each scan port at the 10 ns shift clock
+   (*Modes and scan*).
+
+#. **The drop analysis concentrates each core's current.** Sign-off's drop
+   analysis of the cluster feeds each core's current into the middle of its
+   M5 pins. Run 43 gives VDD 0.179% in the core and 0.891% in the cluster
+   (1.070% of 2.5%), run 44 0.202% and 0.896% (1.099%), each inside its
+   share (*Power*). The real spread of a core's current is not modelled.
+   The chip top must budget its own grid's drop on top of these, with the
+   bump sites of ``bumps.toml``.
+
+#. **Abutting clusters need a channel.** The fabric ports face each other
+   pin for pin (``make views-check``, all 78 pairs, runs 43 and 44), but the
+   west edge also takes the chip's 114 pins, and the 28 ``scan_out`` pins
+   on the east edge lie at the y of some of them (*Abutment of the fabric
+   ports*). The chip top must leave a routing channel between neighbouring
+   clusters, bring its own signals through it, route each fabric link as a
+   straight M4 wire across it, and time every link with its wire. No DRC,
+   LVS or timing of two clusters with a channel has been run.
+
+#. **The balance stage can only slow a spine column.** The H-tree's trunk
+   keeps to M6 and M7 but steps off the spine's centre line in places, so
+   the spine's columns arrive unevenly. The clock balance stage can only
+   slow a column, so a column that arrives late stays after its target: at
+   937.5 MHz spine columns 1 and 2 stay at 548.9 and 540.5 ps against a
+   target of 533.6 ps, at 1.0 GHz columns 2 and 3 at 557.9 and 548.8 ps
+   against 538.6 ps (``5_4_clock_balance.rpt``, runs 43 and 44). The skew
+   across the tile stays 46.8 and 48.2 ps against 100 ps. Nothing is asked
+   of the chip top.
+
+#. **The cluster's flow estimates the core ports' timing.** It times each
+   core port at its budget from the core's mean clock arrival at a 20 ps
+   tap slew. Flat timing, which reads every register of both levels, is the
+   check: every one of the 2,388 timed pins lies within its budget, the
+   smallest margin +10.5 ps at 937.5 MHz and +13.8 ps at 1.0 GHz (runs 43
+   and 44). Nothing is asked of the chip top; a spine built for another
+   cluster must be checked the same way.
+
+#. **Flat timing credits a core's inner wire to the outside.** The timer
+   places a hierarchical pin at its net's driver, so the short wire inside
+   a core counts to the outside share in flat timing's budget check. The
+   specification gives it as 0.2 to 0.3 ps on the result outputs (*Core
+   port budgets*); runs 43 and 44 did not measure it apart, since their
+   budget tables give the whole wire from the core's pin to its loads. It is
+   far below the smallest budget margin (+10.5 and +13.8 ps, runs 43 and
+   44). Nothing is asked of the chip top.
+
+#. **The hold comparison does not judge the cluster's outputs.** ``make
+   hold-compare`` holds the flow's final extraction to sign-off's at the
+   registers and clock gates only. At the cluster's 35 output ports the flow
+   reads up to 11.66 ps more hold slack than sign-off in the base
+   (``scan_out[27]``, run 43) and 11.90 ps in revision 2, whose views are
+   the released ones, beyond the cluster's 11 ps margin; at 1.0 GHz the
+   difference is up to 8.34 ps in both (``apb_rdata[19]``, run 44).
+   Sign-off's own worst hold at these ports, with their outside budgets, is
+   +98.26 ps (revision +98.45 ps) and +105.51 ps. The Liberty and SPEF views
+   come from the flow's extraction, so the chip top must allow at least
+   12 ps more hold margin on paths that start at the cluster's outputs when
+   it times with these views.
+
+The SRAM model has a typical view only, so every slack, power and drop
+figure that rests on it is an estimate (*Hand-off views*). Not run in
+release 1.5: ``make peak-power``, and any check of two abutting clusters.
