@@ -495,7 +495,9 @@ Release 1.5 review
 ------------------
 
 Findings of the release 1.4 run, which left the 1.0 GHz grade and
-register map revision 2 unsigned.
+register map revision 2 unsigned. J5 and J6 were found in the hand-off
+documents after the release 1.5 runs, by comparing them with those runs'
+logs and reports.
 
 .. list-table::
    :header-rows: 1
@@ -550,3 +552,27 @@ register map revision 2 unsigned.
        keeps checksums of the base's final files; its checks read the
        copies.
      - ``make ECO=1 eco-base-unchanged`` and its fault case
+   * - J5
+     - The integration notes' clock, scan, power, port budget and view
+       sections still gave release 1.3's figures (insertion 559.7 ps, chains
+       of 1,971 flops, drop 1.079%, 24 budget pads), while their opening
+       said that the figures were base 1.4's.
+     - medium
+     - Every figure of those sections is the one that runs 43 and 44 gave,
+       with the run named, and the 1.0 GHz grade's figures stand beside the
+       937.5 MHz ones.
+     - a comparison of each of the notes' 142 figures with the logs and
+       reports of runs 43 and 44 (62 were stale and were corrected)
+   * - J6
+     - ``make hold-compare`` compares the cluster's 35 output ports but
+       judges only its registers and clock gates. There the flow's
+       extraction, from which the Liberty and SPEF views come, reads up to
+       11.90 ps more hold slack than sign-off (revision 2, ``scan_out[27]``),
+       beyond the cluster's 11 ps margin.
+     - medium
+     - Listed among the integration notes' *Known limitations*, with the
+       chip top's action: at least 12 ps more hold margin on paths from the
+       cluster's outputs when it times with the views. The check is
+       unchanged.
+     - not covered by a check; sign-off's own hold at those ports is
+       +98.26 ps or more
