@@ -5,12 +5,17 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(CLUSTER_SDC)
-set_propagated_clock [all_clocks]
+# The parasitics come before the SDC, so that the reference registers of
+# its port budgets are picked from wired arrivals, and again after it, since
+# a load that it sets after its first arrival is timed only once they are
+# read again.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_clock_balance.spef
 read_spef $::env(RESULTS_DIR)/5_4_clock_balance.spef
+set ::clock_tree_built 1
+read_sdc $::env(CLUSTER_SDC)
+read_spef $::env(RESULTS_DIR)/5_4_clock_balance.spef
+set_propagated_clock [all_clocks]
 source $::env(PROJECT_DIR)/flow/cluster/clock_report.tcl
 
 set block [ord::get_db_block]

@@ -7,12 +7,17 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(CLUSTER_SDC)
-set_propagated_clock [all_clocks]
+# The parasitics come before the SDC, so that the reference registers of
+# its port budgets are picked from wired arrivals, and again after it, since
+# a load that it sets after its first arrival is timed only once they are
+# read again.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_5_port_pads.spef
 read_spef $::env(RESULTS_DIR)/5_5_port_pads.spef
+set ::clock_tree_built 1
+read_sdc $::env(CLUSTER_SDC)
+read_spef $::env(RESULTS_DIR)/5_5_port_pads.spef
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set margin $::env(PORT_PAD_MARGIN)

@@ -22,6 +22,11 @@ if {[file exists $results/5_6_hold_repair.odb] && [file exists $results/5_route_
 }
 read_db $results/5_route_before_hold.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The SDC is read before any parasitics, so the reference register of its
+# port budgets is picked from unwired arrivals (release record 1.6, K1).
+# Read after them, it is another register, and the repair changes at the
+# cluster at 937.5 MHz and at the core at 1.0 GHz: the order stays until the
+# next base.
 set ::clock_tree_built 1
 read_sdc $::env([string toupper $::env(DESIGN_NICKNAME)]_SDC)
 set_propagated_clock [all_clocks]

@@ -1,0 +1,95 @@
+# The port budgets' reference register of one flow session, picked with the
+# SDC read before any parasitics and picked again with the parasitics loaded
+# first, and how far each lies from the wired mean clock arrival; started by
+# scripts/reference_offsets.sh from the project root with
+#   REF_SESSION   the session's name, for the table
+#   REF_CORNERS   the session's corners: "slow", "fast", "typical" or "slow fast"
+#   REF_LIBS_slow (and so on) each corner's Liberty files, macros' included
+#   REF_DB        the session's input database
+#   REF_SDC       the SDC that the session reads
+#   REF_SPEF      the parasitics that the session reads, or "extract" for its
+#                 own extraction with REF_RULES, written to REF_OUT.spef
+#   REF_ORDER     which the session reads first now: "SDC" or "parasitics"
+#   REF_OUT       the table to write
+# The reference is the register nearest the mean at every corner of the
+# session, as the constraint helper's at_mean_arrival picks it.
+
+proc fail {message} {
+  puts stderr "reference offsets: $message"
+  exit 1
+}
+foreach name {REF_SESSION REF_CORNERS REF_DB REF_SDC REF_SPEF REF_ORDER REF_OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+}
+set corners $::env(REF_CORNERS)
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach library $::env(REF_LIBS_$corner) { read_liberty -corner $corner $library }
+  }
+} else {
+  foreach library $::env(REF_LIBS_$corners) { read_liberty $library }
+}
+read_db $::env(REF_DB)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(REF_SDC)
+set_propagated_clock [all_clocks]
+if {[info commands ::clock_arrival::sinks] eq ""} { fail "the constraint helper's arrival procedures are not defined here" }
+
+# {corner {pin name: latency}} of the clock's registers
+proc latencies {clock} {
+  set found {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    dict for {pin time} $pins { dict set found $corner [get_full_name $pin] $time }
+  }
+  return $found
+}
+proc reference {clock} {
+  set words [at_mean_arrival $clock]
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} { fail "at_mean_arrival $clock named no reference register" }
+  get_full_name [lindex $words $at+1]
+}
+proc mean {pins} { expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]} }
+
+set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+foreach clock $clocks {
+  set before($clock) [reference $clock]
+  set unwired($clock) [latencies $clock]
+}
+
+# PARASITICS
+if {$::env(REF_SPEF) eq "extract"} {
+  if {![info exists ::env(REF_RULES)]} { fail "REF_RULES is not set" }
+  extract_parasitics -ext_model_file $::env(REF_RULES)
+  set spef $::env(REF_OUT).spef
+  write_spef $spef
+} else {
+  set spef $::env(REF_SPEF)
+}
+if {[llength $corners] > 1} {
+  foreach corner $corners { read_spef -corner $corner $spef }
+} else {
+  read_spef $spef
+}
+
+set stream [open $::env(REF_OUT) w]
+if {$::env(REF_ORDER) ni {SDC parasitics}} { fail "REF_ORDER is $::env(REF_ORDER)" }
+puts $stream [join {session reads_first clock scene registers picked_sdc_first picked_wired same sdc_first_less_mean_ps wired_less_mean_ps wired_mean_ps unwired_mean_ps} \t]
+foreach clock $clocks {
+  set after [reference $clock]
+  set wired [latencies $clock]
+  dict for {corner pins} $wired {
+    set wired_mean [mean $pins]
+    if {![dict exists $pins $before($clock)] || ![dict exists $pins $after]} { fail "$clock: a picked register has no wired arrival at $corner" }
+    set unwired_mean [expr {[dict exists $unwired($clock) $corner] ? [format %.2f [mean [dict get $unwired($clock) $corner]]] : "n/a"}]
+    puts $stream [join [list $::env(REF_SESSION) $::env(REF_ORDER) $clock $corner [dict size $pins] $before($clock) $after \
+      [expr {$before($clock) eq $after ? "yes" : "no"}] \
+      [format %.2f [expr {[dict get $pins $before($clock)] - $wired_mean}]] \
+      [format %.2f [expr {[dict get $pins $after] - $wired_mean}]] \
+      [format %.2f $wired_mean] $unwired_mean] \t]
+  }
+}
+close $stream
+puts "reference offsets: written $::env(REF_OUT)"
