@@ -192,12 +192,14 @@ check: ci
 
 # SIGN-OFF
 OWN_CHECKS := xcheck queue-latency bank-activity bank-activity-fault floorplan-check-final floorplan-check-cluster scan-shift scan-shift-cluster \
-  flat-timing flat-budget-fault targets views-check views-check-fault hold-compare hold-compare-fault
+  flat-timing flat-budget-fault targets views-check views-check-fault views-timing views-timing-fault \
+  hold-compare hold-compare-fault reference-offsets
 # A speed grade's own checks are those of its layouts and views, and the
 # H-tree's report; the RTL's checks are the same for every grade.
 ifneq ($(GRADE),)
 OWN_CHECKS := floorplan-check-final floorplan-check-cluster scan-shift scan-shift-cluster \
-  flat-timing flat-budget-fault targets views-check views-check-fault htree-report hold-compare hold-compare-fault
+  flat-timing flat-budget-fault targets views-check views-check-fault views-timing views-timing-fault htree-report \
+  hold-compare hold-compare-fault reference-offsets
 endif
 
 # A release run adds SIGNOFF_FLAGS=--record, so that its figures go to
@@ -209,21 +211,24 @@ SIGNOFF_FLAGS ?=
 # with the base and the timing of its new paths, each with its fault case,
 # and the four-state check of the patched RTL at 937.5 MHz.
 ECO_CHECKS := floorplan-check-cluster scan-shift-cluster flat-timing flat-budget-fault targets views-check \
-  views-check-fault htree-report hold-compare hold-compare-fault eco-compare eco-compare-fault eco-timing \
+  views-check-fault views-timing views-timing-fault htree-report hold-compare hold-compare-fault reference-offsets \
+  eco-compare eco-compare-fault eco-timing \
   eco-timing-fault eco-core-unchanged eco-base-unchanged eco-base-unchanged-fault $(if $(GRADE),,xcheck)
 
 # The base first, then the ECO on the base's routed cluster; the run fails
 # if either does.
+# After each cluster's sign-off, the hand-off step writes the cluster's
+# timing views again from sign-off's extraction (scripts/views.mk).
 signoff: all
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(SIGNOFF_CORE)
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(SIGNOFF_CLUSTER)
-	status=0; $(MAKE) -k $(OWN_CHECKS) || status=1; \
+	status=0; $(MAKE) handoff || status=1; $(MAKE) -k $(OWN_CHECKS) || status=1; \
 	  $(MAKE) ECO=1 signoff-eco || status=1; exit $$status
 
 .PHONY: signoff-eco
 signoff-eco: eco-sources eco-synth views
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(SIGNOFF_CLUSTER)
-	$(MAKE) -k ECO=1 $(ECO_CHECKS)
+	status=0; $(MAKE) ECO=1 handoff || status=1; $(MAKE) -k ECO=1 $(ECO_CHECKS) || status=1; exit $$status
 
 # The H-tree's report of the routed cluster: the tree step's and the final
 # report's figures, as the flow wrote them. An ECO builds no tree, and its

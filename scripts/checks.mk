@@ -7,9 +7,12 @@
 include tools/flow.mk
 FLAT_TIMER := $(LAYOUT_TOOL) -no_init -no_splash -threads 1 -exit
 
+# The cluster's parasitics are sign-off's extraction, which reads its clock
+# tree slower than the flow's (release record 1.6, K2); the core's are the
+# copy that the cluster was built on.
 flat-timing:
 	FLAT_TIMER="$(FLAT_TIMER)" scripts/flat_timing.sh --core $(B)/core --cluster $(LB)/cluster \
-	  --constraints $(MTI_CONSTRAINTS) $(LB)/flat
+	  --cluster-spef build/signoff/$(SIGNOFF_CLUSTER_NAME)/parasitics/SS.spef --constraints $(MTI_CONSTRAINTS) $(LB)/flat
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # The clock figures come from the flat run, so flat-timing runs first.

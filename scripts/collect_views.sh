@@ -3,6 +3,11 @@
 # CORE_RESULTS and CLUSTER_RESULTS name other results folders, VIEWS_COMMIT
 # the commit that the layouts were built from (default: HEAD), and
 # MTI_CONSTRAINTS the speed grade's constraints (default: constraints).
+# After sign-off, the hand-off step (scripts/handoff_views.sh) sets
+# CLUSTER_PARASITICS to sign-off's parasitics folder of the cluster and
+# CLUSTER_LIBERTY to the folder of the Liberty views that it wrote from
+# them: the cluster's Liberty and SPEF views and its resolved SDC then come
+# from sign-off's extraction, and the flow's results stay as they are.
 set -euo pipefail
 
 out=${1:-build/views}
@@ -12,6 +17,21 @@ constraints=${MTI_CONSTRAINTS:-constraints}
 corners="slow typical fast"
 modes="func shift"
 jobs=${VIEWS_JOBS:-2}
+cluster_parasitics=${CLUSTER_PARASITICS:-}
+cluster_liberty=${CLUSTER_LIBERTY:-$cluster_results}
+if [[ -n $cluster_parasitics && -z ${CLUSTER_LIBERTY:-} ]] || [[ -z $cluster_parasitics && -n ${CLUSTER_LIBERTY:-} ]]; then
+  echo "collect_views: CLUSTER_PARASITICS and CLUSTER_LIBERTY go together" >&2
+  exit 1
+fi
+# sign-off's extraction under each corner's name
+signoff_corner() { case $1 in slow) echo SS ;; typical) echo TT ;; fast) echo FF ;; esac; }
+# the Liberty folder and the SPEF of each level's timing views
+liberty_dir() { if [[ $1 == cluster ]]; then echo "$cluster_liberty"; else echo "$core_results"; fi; }
+spef_of() {
+  local level=$1 corner=$2 results=${1}_results
+  if [[ $level == cluster && -n $cluster_parasitics ]]; then echo "$cluster_parasitics/$(signoff_corner "$corner").spef"
+  else echo "${!results}/mti_$level.spef"; fi
+}
 
 commit=${VIEWS_COMMIT:-$(git rev-parse --short HEAD)}
 if [[ -z ${VIEWS_COMMIT:-} && -n $(git status --porcelain -- rtl constraints signoff flow designs tools) ]]; then
@@ -25,10 +45,9 @@ needed=()
 for level in core cluster; do
   results=${level}_results
   design=mti_$level
-  needed+=("${!results}/6_final.gds" "${!results}/6_final.v" "${!results}/$design.lef"
-           "${!results}/$design.v" "${!results}/$design.spef")
+  needed+=("${!results}/6_final.gds" "${!results}/6_final.v" "${!results}/$design.lef" "${!results}/$design.v")
   for corner in $corners; do
-    needed+=("${!results}/${design}_$corner.lib")
+    needed+=("$(liberty_dir $level)/${design}_$corner.lib" "$(spef_of $level $corner)")
   done
   for mode in $modes; do
     needed+=("$constraints/${level}_$mode.sdc")
@@ -84,25 +103,34 @@ for level in core cluster; do
   # the outline, so the views give the LEF's SIZE instead.
   area=$(awk '$1 == "SIZE" && $3 == "BY" { printf "%.3f", $2 * $4; found = 1; exit } END { exit !found }' \
     "$out/$design.lef") || { echo "collect_views: no SIZE in $out/$design.lef" >&2; exit 1; }
+  liberty=$(liberty_dir $level)
+  liberty_step="abstract; area set to the outline"
+  if [[ $level == cluster && -n $cluster_parasitics ]]; then
+    liberty_step="hand-off step, abstract on sign-off's extraction; area set to the outline"
+  fi
   for corner in $corners; do
     if ! awk -v cell="$design" -v area="$area" '
         $0 ~ "^[[:space:]]*cell[[:space:]]*\\([[:space:]]*\"?" cell "\"?[[:space:]]*\\)" { inside = 1 }
         inside && /^[[:space:]]*area[[:space:]]*:/ { sub(/:.*/, ": " area ";"); inside = 0; changed++ }
         { print }
-        END { exit changed != 1 }' "$results/${design}_$corner.lib" > "$out/${design}_$corner.lib"; then
-      echo "collect_views: no area of $design in $results/${design}_$corner.lib" >&2
+        END { exit changed != 1 }' "$liberty/${design}_$corner.lib" > "$out/${design}_$corner.lib"; then
+      echo "collect_views: no area of $design in $liberty/${design}_$corner.lib" >&2
       exit 1
     fi
-    add "${design}_$corner.lib" "$level" "Liberty $corner" "abstract; area set to the outline" \
-      "$results/${design}_$corner.lib" "area $area um2 (LEF SIZE); $sram_note"
+    add "${design}_$corner.lib" "$level" "Liberty $corner" "$liberty_step" \
+      "$liberty/${design}_$corner.lib" "area $area um2 (LEF SIZE); $sram_note"
   done
 
   cp "$results/$design.v" "$out/"
   add "$design.v" "$level" netlist abstract "$results/$design.v" "with tap, fill and decap cells"
 
+  spef_step="final stage, extraction"
+  if [[ $level == cluster && -n $cluster_parasitics ]]; then
+    spef_step="sign-off's extraction"
+  fi
   for corner in $corners; do
-    cp "$results/$design.spef" "$out/${design}_$corner.spef"
-    add "${design}_$corner.spef" "$level" "SPEF $corner" "final stage, extraction" "$results/$design.spef" \
+    cp "$(spef_of $level $corner)" "$out/${design}_$corner.spef"
+    add "${design}_$corner.spef" "$level" "SPEF $corner" "$spef_step" "$(spef_of $level $corner)" \
       "one extraction for every corner"
   done
 
@@ -145,7 +173,7 @@ resolve() {
   local log=$out/logs/mti_${level}_$mode.sdc.log
   local libraries=${level}_libraries
   VIEW_LIBRARIES=${!libraries} VIEW_DESIGN=mti_$level VIEW_NETLIST=${!results}/6_final.v \
-  VIEW_SPEF=${!results}/6_final.spef VIEW_SDC=$constraints/${level}_$mode.sdc \
+  VIEW_SPEF=$(spef_of $level slow) VIEW_SDC=$constraints/${level}_$mode.sdc \
   VIEW_OUT=$out/mti_${level}_$mode.sdc \
     sta -no_init -no_splash -threads 1 -exit <(cat <<'TCL'
 foreach library $::env(VIEW_LIBRARIES) {
@@ -161,7 +189,8 @@ puts "written $::env(VIEW_OUT)"
 TCL
 ) > "$log" 2>&1
 }
-export -f resolve
+export -f resolve spef_of signoff_corner
+export cluster_parasitics
 export out constraints core_results cluster_results core_libraries cluster_libraries
 # each session's log shows below whether it wrote its file
 for level in core cluster; do
@@ -177,7 +206,11 @@ for level in core cluster; do
       echo "collect_views: the timer did not write $file (see $out/logs/$file.log)" >&2
       exit 1
     fi
-    add "$file" "$level" "SDC $mode, resolved" "timer on the routed netlist" "$constraints/${level}_$mode.sdc"
+    step="timer on the routed netlist"
+    if [[ $level == cluster && -n $cluster_parasitics ]]; then
+      step="$step and sign-off's extraction"
+    fi
+    add "$file" "$level" "SDC $mode, resolved" "$step" "$constraints/${level}_$mode.sdc"
   done
 done
 

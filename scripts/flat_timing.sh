@@ -1,21 +1,26 @@
 #!/usr/bin/env bash
-# usage: FLAT_TIMER="COMMAND" scripts/flat_timing.sh [--core DIR] [--cluster DIR] [--constraints DIR] [--doc FILE] [OUT_DIR]
+# usage: FLAT_TIMER="COMMAND" scripts/flat_timing.sh [--core DIR] [--cluster DIR] [--cluster-spef FILE] [--constraints DIR] [--doc FILE] [OUT_DIR]
 # from the project root, where COMMAND runs an OpenROAD Tcl script with one thread and exits.
 # DIR are the build folders of the two levels (build/core and build/cluster); with --doc the
 # timing summary is copied to FILE as well. --constraints names the folder of
 # the speed grade's constraints (default constraints, the 937.5 MHz grade).
+# --cluster-spef names the cluster's parasitics: sign-off's extraction, once
+# sign-off has run (default: the flow's final extraction). The core's are
+# the copy that the cluster was built on.
 set -euo pipefail
 
 invocation="scripts/flat_timing.sh $*"
 core_build=build/core
 cluster_build=build/cluster
 constraints=constraints
+cluster_spef=
 doc=
 while (( $# )); do
   case $1 in
     --core) core_build=$2; shift 2 ;;
     --cluster) cluster_build=$2; shift 2 ;;
     --constraints) constraints=$2; shift 2 ;;
+    --cluster-spef) cluster_spef=$2; shift 2 ;;
     --doc) doc=$2; shift 2 ;;
     -*) echo "flat_timing: unknown option $1" >&2; exit 1 ;;
     *) break ;;
@@ -36,7 +41,7 @@ cluster_logs=${FLAT_CLUSTER_LOGS:-$cluster_build/logs/asap7/cluster/base}
 core_results=$core_build/results/asap7/core/base
 core_logs=$core_build/logs/asap7/core/base
 export FLAT_CLUSTER_NETLIST=$cluster_results/6_final.v
-export FLAT_CLUSTER_SPEF=$cluster_results/6_final.spef
+export FLAT_CLUSTER_SPEF=${cluster_spef:-$cluster_results/6_final.spef}
 export FLAT_CORE_NETLIST=$cluster_build/core_views/mti_core.v
 export FLAT_CORE_SPEF=$cluster_build/core_views/mti_core.spef
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -325,6 +330,12 @@ summary=$out/timing_summary.rst
   echo "Every session reads both levels' netlists and extracted parasitics, the"
   echo "cluster's constraints of its mode with propagated clocks, 5% OCV, and 32 ps"
   echo "setup and 8 ps hold uncertainty."
+  if [[ -n $cluster_spef ]]; then
+    echo "The cluster's parasitics are sign-off's extraction, the core's the flow's"
+    echo "(the copy that the cluster was built on)."
+  else
+    echo "The parasitics of both levels are the flow's final extraction."
+  fi
   echo "The constraints are those of \`\`$constraints\`\`, with a \`\`clk\`\` period of ${clk_period} ps in the"
   echo "functional mode."
   echo "The SRAM has a typical-only model, derated by 10%, so paths through it are"

@@ -11,10 +11,12 @@ TIMING_CORE ?= $(B)/core
 TIMING_CLUSTER ?= $(LB)/cluster
 TIMING_OUT ?= $(LB)/flat
 TIMING_DOC ?= doc/timing_summary$(GRADE_SUFFIX).rst
+# The cluster's parasitics are sign-off's extraction, so sign-off runs first.
+TIMING_CLUSTER_SPEF ?= build/signoff/$(SIGNOFF_CLUSTER_NAME)/parasitics/SS.spef
 
 timing-summary:
 	FLAT_TIMER="$(FLAT_TIMER)" scripts/flat_timing.sh --core $(TIMING_CORE) --cluster $(TIMING_CLUSTER) \
-	  --constraints $(MTI_CONSTRAINTS) --doc $(TIMING_DOC) $(TIMING_OUT)
+	  --cluster-spef $(TIMING_CLUSTER_SPEF) --constraints $(MTI_CONSTRAINTS) --doc $(TIMING_DOC) $(TIMING_OUT)
 
 # BUDGET FAULT
 # The same layouts against core outputs whose minimum output delay is raised
@@ -33,7 +35,8 @@ flat-budget-fault:
 	    > $(FAULT_OUT)/sdc/core_$$mode.sdc; \
 	done
 	if FLAT_BUDGET_SDC_DIR=$(FAULT_OUT)/sdc FLAT_TIMER="$(FLAT_TIMER)" scripts/flat_timing.sh \
-	    --core $(TIMING_CORE) --cluster $(TIMING_CLUSTER) --constraints $(MTI_CONSTRAINTS) $(FAULT_OUT)/flat > $(FAULT_OUT)/flat.log 2>&1; then \
+	    --core $(TIMING_CORE) --cluster $(TIMING_CLUSTER) --cluster-spef $(TIMING_CLUSTER_SPEF) \
+	    --constraints $(MTI_CONSTRAINTS) $(FAULT_OUT)/flat > $(FAULT_OUT)/flat.log 2>&1; then \
 	  echo "flat-budget-fault: flat timing passed with the raised budget"; exit 1; \
 	fi
 	grep -q 'port_pins_over [1-9]' $(FAULT_OUT)/flat.log
@@ -56,6 +59,17 @@ hold_margin = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/$(1)/confi
 HOLD_LEVELS := $(if $(ECO),cluster,core cluster)
 HOLD_FAULT_LEVEL := $(firstword $(HOLD_LEVELS))
 
+# The cluster's ports are judged too: the flow's final extraction may read
+# no more than HOLD_PORT_BOUND more hold slack at a port than sign-off, both
+# counted from sign-off's reference registers. Measured on release 1.5's
+# layouts at both grades, base and revision 2, it read up to 13.88 ps more
+# (revision 2 at 937.5 MHz, fin1_credit): its clock tree is faster than
+# sign-off's by 22 ps at FF, and a port's register and the reference
+# register gain by different amounts (release record 1.6, K2). The bound is
+# that measurement rounded up to the ps. The core's ports are compared and
+# not judged: its views are not written again.
+HOLD_PORT_BOUND := 14
+
 hold-compare:
 	for level in $(HOLD_LEVELS); do \
 	  HOLD_TIMER="$(FLAT_TIMER)" scripts/hold_compare.sh $$level $(LB) build/signoff/$${level}$(GRADE_SUFFIX)$(if $(ECO),_eco) \
@@ -63,7 +77,7 @@ hold-compare:
 	done
 	for level in $(HOLD_LEVELS); do \
 	  scripts/hold_compare.sh --judge $(HOLD_OUT)/$$level $$(sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/$$level/config.mk) \
-	    || status=1; \
+	    $$([ $$level = cluster ] && echo $(HOLD_PORT_BOUND)) || status=1; \
 	done; exit $${status:-0}
 
 hold-compare-fault:
@@ -77,3 +91,35 @@ hold-compare-fault:
 	cat $(HOLD_OUT)/fault/judge.txt
 	grep -q '^HOLD MARGIN FAIL: at 1 of ' $(HOLD_OUT)/fault/judge.txt
 	@echo "hold-compare-fault: the judgement failed at the one pin beyond the margin, as it must"
+	rm -rf $(HOLD_OUT)/port_fault
+	mkdir -p $(HOLD_OUT)/port_fault
+	cp $(HOLD_OUT)/cluster/compare.tsv $(HOLD_OUT)/port_fault/compare.tsv
+	awk -F'\t' -v OFS='\t' -v bound=$(HOLD_PORT_BOUND) \
+	  'NR > 1 && !done && $$5 != "untimed" { $$4 = sprintf("%.2f", $$3 + bound + 1); $$5 = sprintf("%.2f", bound + 1); done = 1 } \
+	   { print } END { if (!done) exit 1 }' $(HOLD_OUT)/cluster/ports_FF.tsv > $(HOLD_OUT)/port_fault/ports_FF.tsv
+	# the register pins pass under a margin of 1000 ps, so that only the port can fail
+	if scripts/hold_compare.sh --judge $(HOLD_OUT)/port_fault 1000 $(HOLD_PORT_BOUND) > $(HOLD_OUT)/port_fault/judge.txt; then \
+	  cat $(HOLD_OUT)/port_fault/judge.txt; echo "hold-compare-fault: a port 1 ps beyond the bound passed"; exit 1; fi
+	cat $(HOLD_OUT)/port_fault/judge.txt
+	grep -q '^PORT HOLD MARGIN FAIL: at 1 of ' $(HOLD_OUT)/port_fault/judge.txt
+	grep -q '^HOLD MARGIN PASS' $(HOLD_OUT)/port_fault/judge.txt
+	@echo "hold-compare-fault: the port judgement failed at the one port beyond the bound, as it must"
+
+# THE PORT BUDGETS' REFERENCE REGISTER IN EACH FLOW SESSION
+# Each session that reads the SDC (hold repair and abstract at both levels,
+# clock balance and port pads at the cluster) probed on the database it was
+# given: the reference register that it picks before any parasitics, the one
+# it would pick with them, and how far each lies from the wired mean
+# (scripts/reference_offsets.sh). A revision runs only the abstract.
+REF_OUT ?= $(LB)/reference_offsets
+.PHONY: reference-offsets
+reference-offsets:
+ifeq ($(ECO),)
+	REF_TIMER="$(FLAT_TIMER)" scripts/reference_offsets.sh core $(B)/core/results/asap7/core/base $(CORE_VIEWS) \
+	  $(MTI_CONSTRAINTS) $(REF_OUT)
+	REF_TIMER="$(FLAT_TIMER)" scripts/reference_offsets.sh cluster $(LB)/cluster/results/asap7/cluster/base $(CORE_VIEWS) \
+	  $(MTI_CONSTRAINTS) $(REF_OUT)
+else
+	REF_TIMER="$(FLAT_TIMER)" scripts/reference_offsets.sh cluster $(LB)/cluster/results/asap7/cluster/base $(CORE_VIEWS) \
+	  $(MTI_CONSTRAINTS) $(REF_OUT) "abstract_slow abstract_typical abstract_fast"
+endif

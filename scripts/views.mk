@@ -67,3 +67,53 @@ pictures:
 	$(VIEWS_PYTHON) scripts/layout_picture.py $(VIEWS_CORE_RESULTS)/6_final.gds doc/core.png \
 	  --macro-lef $(SRAM_LEF) --pins 1 \
 	  --note "Drawn by make pictures (scripts/layout_picture.py) from the routed core of commit $(VIEWS_COMMIT)"
+
+# HAND-OFF VIEWS FROM SIGN-OFF'S EXTRACTION
+# After the cluster's sign-off: the cluster's Liberty views written again
+# from sign-off's parasitics, with its SPEF and resolved SDC, into the views
+# folder (scripts/handoff_views.sh). The flow's results stay as they are.
+SIGNOFF_CORE_DIR = build/signoff/$(SIGNOFF_CORE_NAME)
+SIGNOFF_CLUSTER_DIR = build/signoff/$(SIGNOFF_CLUSTER_NAME)
+.PHONY: handoff views-timing views-timing-fault
+handoff:
+	HANDOFF_TIMER="$(FLAT_TIMER)" scripts/handoff_views.sh $(VIEWS_CLUSTER_RESULTS) $(SIGNOFF_CLUSTER_DIR) \
+	  $(VIEWS_CORE_RESULTS) $(CORE_VIEWS) $(MTI_CONSTRAINTS) $(LB)/handoff $(VIEWS)
+
+# THE VIEWS' PORT TIMING AGAINST SIGN-OFF
+# Each released Liberty view of the level as one instance against the
+# layout on sign-off's parasitics, port by port (scripts/views_timing.sh).
+# The cluster's views must come from sign-off's extraction; the core's come
+# from the flow's, which this release does not rewrite. The cluster's
+# resets are timed at setup by a set_max_delay that no Liberty view
+# carries: listed, not judged. An ECO checks its cluster alone, since its
+# core views are the base's.
+VIEWS_TIMING ?= $(LB)/views_timing
+VIEWS_TIMING_LEVELS := $(if $(ECO),cluster,core cluster)
+views-timing:
+	for level in $(VIEWS_TIMING_LEVELS); do \
+	  if [ $$level = core ]; then \
+	    results=$(VIEWS_CORE_RESULTS) signoff=$(SIGNOFF_CORE_DIR) source=flow unmodeled=; \
+	  else \
+	    results=$(VIEWS_CLUSTER_RESULTS) signoff=$(SIGNOFF_CLUSTER_DIR) source=signoff unmodeled="rst_n presetn"; \
+	  fi; \
+	  VIEWS_TIMER="$(FLAT_TIMER)" VIEWS_SOURCE=$$source VIEWS_UNMODELED="$$unmodeled" scripts/views_timing.sh $$level \
+	    $(VIEWS) $$results $$signoff $(CORE_VIEWS) $(MTI_CONSTRAINTS) $(VIEWS_TIMING) || status=1; \
+	done; exit $${status:-0}
+
+# The cluster's fast view with the hold constraint of fin0_data[3] lowered
+# by 5 ps, timed in place of the released one: the check must fail at that
+# port alone.
+VIEWS_TIMING_FAULT ?= $(LB)/views_timing_fault
+views-timing-fault:
+	rm -rf $(VIEWS_TIMING_FAULT)
+	mkdir -p $(VIEWS_TIMING_FAULT)
+	cp -r $(VIEWS_TIMING)/cluster $(VIEWS_TIMING_FAULT)/cluster
+	python3 tests/views/damage_liberty_hold.py $(VIEWS)/mti_cluster_fast.lib $(VIEWS_TIMING_FAULT)/damaged_fast.lib 'fin0_data[3]' 5
+	VIEWS_TIMER="$(FLAT_TIMER)" scripts/views_timing.sh --view fast $(VIEWS_TIMING_FAULT)/damaged_fast.lib \
+	  $(VIEWS_TIMING_FAULT)/cluster
+	if scripts/views_timing.sh --judge $(VIEWS_TIMING_FAULT)/cluster > $(VIEWS_TIMING_FAULT)/judge.txt; then \
+	  cat $(VIEWS_TIMING_FAULT)/judge.txt; echo "views-timing-fault: the damaged view passed"; exit 1; fi
+	cat $(VIEWS_TIMING_FAULT)/judge.txt
+	grep -q '^cluster fast (hold): [0-9]* ports judged, 1 beyond' $(VIEWS_TIMING_FAULT)/judge.txt
+	test "$$(awk -F'\t' '$$9 ~ /^FAIL/ { print $$1 }' $(VIEWS_TIMING_FAULT)/cluster/fast_compare.tsv)" = 'fin0_data[3]'
+	@echo "views-timing-fault: the damaged view failed at fin0_data[3] alone, as it must"
