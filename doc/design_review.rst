@@ -576,3 +576,77 @@ logs and reports.
        unchanged.
      - not covered by a check; sign-off's own hold at those ports is
        +98.26 ps or more
+
+Release 1.6 review
+------------------
+
+Findings in the hand-off of release 1.5: where the flow's timing sessions and
+views part from sign-off at the cluster's ports (K1, K2), and what that
+gap does to the clock targets (K3). The figures
+before the fixes are those of release 1.5's layouts (runs 43 and 44,
+probed in run 45), after them those of release 1.6's runs 46 and 47, which
+rebuilt the same layouts byte for byte (record *Release 1.6*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The abstract (both levels), the clock balance, the port pads and the
+       hold repair read the SDC before any parasitics, so the constraint
+       helper picked each port budget's reference register from unwired
+       arrivals, and every budget of the session counted from that
+       register's wired arrival instead of the mean: from -15.06 ps (clock
+       balance, ``clk``) to +19.45 ps (cluster abstract at fast, ``clk``)
+       from the wired mean at 937.5 MHz, from -13.14 to +18.04 ps at
+       1.0 GHz.
+     - low
+     - The abstract, clock balance and port pad sessions read the
+       parasitics first and again after the SDC; each then picks the
+       register nearest the wired mean (within 0.2 ps for ``clk``; ``pclk``
+       clocks 69 registers, the nearest 3.3 ps off at 1.0 GHz). Their
+       layouts and the Liberty views of both levels are byte for byte those
+       of release 1.5 at both grades.
+       The hold repair keeps its order, since with the wires in its repair
+       changes (cluster at 937.5 MHz, core at 1.0 GHz): its offsets are a
+       known limitation and the first change of the next base.
+     - ``make reference-offsets`` (every session's pick both ways); the
+       release runs' checksums against release 1.5
+   * - K2
+     - The cluster's Liberty and SPEF views came from the flow's final
+       extraction, which reads the clock trunk and tree faster than
+       sign-off's (mean register arrival 333.5 against 355.7 ps at FF). A
+       view carries that clock inside its arcs: counted from the mean clock
+       arrival, it read input hold up to 28.9 ps and output setup up to
+       36.0 ps better than the layout on sign-off's parasitics (run 48). J6's
+       11.90 ps at the outputs was that gap as sign-off counts it, from a
+       reference register of each extraction's own choice.
+     - high
+     - After each cluster sign-off, ``make handoff`` writes the cluster's
+       Liberty views again from sign-off's parasitics and hands off
+       sign-off's SPEF and the SDC resolved on it; the flow's results stay.
+       Flat timing, and with it the timing summaries, the abutment window
+       and the clock targets, reads the cluster's parasitics from sign-off
+       too. The views now agree with sign-off within 1.46 ps at every port,
+       and the chip top needs no extra hold margin at the outputs.
+     - ``make views-timing`` (every Liberty view against sign-off, port by
+       port, within 2.0 ps) and its fault case; ``make hold-compare``
+       judging the cluster's port hold within 14 ps, and its fault case
+   * - K3
+     - Found through K2: on sign-off's extraction the clock arrives 26 to
+       28 ps later at SS than the flow's extraction said, so the 1.0 GHz
+       grade's insertion delay is 601.6 ps against the specification's
+       595 ps (573.3 ps on the flow's extraction, release 1.5), and the
+       937.5 MHz grade's 592.5 ps.
+     - medium
+     - None in this release, which changes no mask. ``make targets``
+       judges the insertion on sign-off's extraction and fails at 1.0 GHz
+       in base and revision; the item is open, with the chip top's action,
+       for the next base's tree.
+     - ``make GRADE=1g0 targets`` (fails); flat timing on sign-off's
+       extraction

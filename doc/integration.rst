@@ -9,16 +9,18 @@ Ports and registers are in the *Albany-MTI interface*, behaviour in the
 *Albany-MTI cluster specification*.
 
 Unless a section says otherwise, the figures are those of the 937.5 MHz
-grade from run 43, and those of the 1.0 GHz grade from run 44: the two
-release runs of release 1.5 at commit 94319c4 (record *Release 1.5*). They
-rebuilt the layouts of base 1.4 byte for byte as release 1.4 had built them
-at commit c661436, and revision 2 on them, which changes only the spine's
-metal (record *ECO 1: register map revision 2 on spare cells*). The figures
-come from the level's views (``scripts/collect_views.sh``, as ``make
-views`` runs it), the cross-check of those views (``make views-check``),
-flat timing across both levels (``scripts/flat_timing.sh``), the flow's
-reports and each level's sign-off, which gave SIGNOFF PASS at both levels
-and in revision 2. Revision 2's figures are given in *Targets and results*
+grade from run 46, and those of the 1.0 GHz grade from run 47: the two
+release runs of release 1.6 at commit 21fc962 (record *Release 1.6*). They
+rebuilt the layouts of base 1.4 and of revision 2 byte for byte as release
+1.5 had built them (runs 43 and 44 at commit 94319c4, record *Release
+1.5*); revision 2 changes only the spine's metal (record *ECO 1: register
+map revision 2 on spare cells*). The figures come from the level's views
+(``scripts/collect_views.sh``, as ``make views`` and ``make handoff`` run
+it), the checks of those views (``make views-check``, ``make
+views-timing``), flat timing across both levels with the cluster on
+sign-off's extraction (``scripts/flat_timing.sh``), the flow's reports and
+each level's sign-off, which gave SIGNOFF PASS at both levels and in
+revision 2. Revision 2's figures are given in *Targets and results*
 and where a section names them.
 Figures that rest on the typical-only ``fakeram_256x64`` SRAM model are
 estimates and are marked so. The RTL of the base is release 1.2's (frozen at
@@ -136,21 +138,25 @@ The rules for each link:
   are the chip's: ``foutC_credit`` must be driven (0 stops the channel) and
   ``finC_valid`` held at 0 where no sender exists.
 
-The ``clk`` arrivals of two abutting clusters may differ by up to 165.4 ps,
-either one first. The timing summary of the neighbour paths (*Abutment clock
-budget*) derives the window from the port paths of both edges, and flat
-timing of these layouts gives it as follows, with D the arrival at the east
+The ``clk`` arrivals of two abutting clusters may differ by up to 153.3 ps,
+either one first (165.4 ps in release 1.5, whose flat timing read the
+cluster on the flow's extraction). The timing summary of the neighbour
+paths (*Abutment clock budget*) derives the window from the port paths of
+both edges, and flat timing of these layouts, with the cluster on sign-off's
+extraction, gives it as follows (run 46), with D the arrival at the east
 cluster's ``clk`` port less the arrival at the west cluster's:
 
 =================  ======  ======  ======================================
 bound              D (ps)  corner  binding pair
 =================  ======  ======  ======================================
-lower, word setup  -165.4  SS      ``fout1_data[5]``, ``fin1_data[5]``
-upper, word hold   +182.9  FF      ``fout0_data[17]``, ``fin0_data[17]``
+lower, word setup  -153.3  SS      ``fout1_data[11]``, ``fin1_data[11]``
+upper, word hold   +180.6  FF      ``fout0_data[17]``, ``fin0_data[17]``
 =================  ======  ======  ======================================
 
-The credits' bounds (D <= +183.5 ps for setup at SS, D >= -240.4 ps for hold
-at FF) lie outside this window. The window takes no wire between the two
+The lower bound's pair moved from ``fout1_data[5]`` to ``fout1_data[11]``
+with the extraction; the upper bound's is release 1.5's. The credits'
+bounds (D <= +198.9 ps for setup at SS, D >= -231.6 ps for hold at FF) lie
+outside this window. The window takes no wire between the two
 pins. Each link's wire across the channel adds to its delay, so the chip top
 must time every fabric link with its own channel wire. No such timing has
 been run, because no channel has been drawn.
@@ -164,7 +170,7 @@ H-tree on M6 and M7 to one tap at each core's clock pin. The trunk's nets
 are held to M6 and M7 and routed ahead of the signals, and each has only its
 pin access below M6. The spine's registers hang off
 the four column points and are delayed to meet the cores' register
-arrivals. Figures are late arrivals at SS, in ps, from run 43.
+arrivals. Figures are late arrivals at SS, in ps, from run 46.
 
 ========================  ===================  ===================  ========
 figure                    after the H-tree     routed, balanced     limit
@@ -199,20 +205,25 @@ detailed routing on the extracted design and moves no wire. It may give each
 of the six half-row and column buffers the slower threshold voltage of the
 same size, and each spine tap the one that brings its registers' mean
 nearest the middle of the cores' registers. Its report
-(``5_4_clock_balance.rpt``, run 43) shows that on these layouts it gave the
+(``5_4_clock_balance.rpt``, run 46) shows that on these layouts it gave the
 column buffers of columns 2 and 3 the slower voltage (tap spread 16.1 ps
 before, 5.3 ps after) and changed no spine tap. Against its target of
 533.6 ps, spine column 0 is at 533.4 ps and column 3 at 529.7 ps, and
 columns 1 and 2 stay 15.3 and 6.9 ps after the target (548.9 and
 540.5 ps), since the stage can only slow a column. The port budget pads
-that follow leave the taps within 5.3 ps. At the 1.0 GHz grade (run 44) the
+that follow leave the taps within 5.3 ps. At the 1.0 GHz grade (run 47) the
 same stage slowed column 0's buffer (tap spread 9.2 to 4.9 ps), and spine
 columns 2 and 3 stay 19.3 and 10.2 ps after their target of 538.6 ps.
 
-Flat timing of these layouts, over the 53,486 registers of both levels,
-measured an insertion delay of 566.9 ps, a skew of 46.8 ps and taps
-within 5.3 ps at SS (383.5 and 42.5 ps at FF), and the SRAMs' clock pins at
-534.4 to 545.5 ps (run 43; revision 2 567.2 ps, 46.8 ps and 5.4 ps).
+Both columns of the table come from the flow's own extraction, which reads
+the clock tree faster than sign-off's (*Hand-off views*). Flat timing of
+these layouts over the 53,486 registers of both levels, with the cluster on
+sign-off's extraction and the cores on the flow's, measured an insertion
+delay of 592.5 ps, a skew of 43.9 ps and taps from 361.1 to 368.2 ps
+(within 7.1 ps) at SS (402.9 and 39.2 ps at FF), and the SRAMs' clock pins
+at 561.7 to 576.0 ps (run 46; revision 2 593.1 ps, 44.1 ps and 6.9 ps). On the flow's
+extraction the same layouts gave 566.9 ps, 46.8 ps and 5.3 ps (release 1.5,
+run 46): the taps arrive 26 ps later on sign-off's extraction.
 
 ``pclk`` (100 MHz, asynchronous to ``clk``) enters on M4 at the west edge and
 clocks only the APB slave, the ``pclk`` side of the reset block and two
@@ -283,7 +294,7 @@ chains     ports                   content                    flops a chain
 =========  ======================  =========================  ==============
 
 The chain lengths include the spare flops and are the same at both grades
-(scan shift check, runs 43 and 44).
+(scan shift check, runs 46 and 47).
 
 ``scan_in`` enters on the west edge and ``scan_out`` leaves on the east edge.
 In shift the tester has 4.0 ns outside each scan port (40% of the period);
@@ -324,7 +335,7 @@ The specification limits static IR drop to 2.5% per rail and shares it out:
 chip grid's drop comes on top and is the chip's to budget.
 
 =========================  =====  ===================  ===================
-figure                     share  937.5 MHz, run 43    1.0 GHz, run 44
+figure                     share  937.5 MHz, run 46    1.0 GHz, run 47
 =========================  =====  ===================  ===================
 core drop, VDD             0.7%   0.179%               0.202%
 core drop, VSS             0.7%   0.151%               0.163%
@@ -381,14 +392,15 @@ scan, shift         ``scan_in``, ``scan_out``                  both    5000 ps  
 ==================  =========================================  ======  =======  =======
 
 Flat timing across both levels of the same layouts (as in the timing summary
-of the neighbour paths: the routed cluster with the routed core's netlist
-and parasitics read for each of the eight copies, 5% OCV) timed 2,388 core
-port pins of the eight placements in every mode and corner, and every one
-lies inside its budget. The smallest margin is +10.5 ps at SS
-(``u_core5/res_tag[4]``, the hold share of an output) and +11.6 ps at FF
-(``u_core4/scan_in[1]``, an input's hold budget) in run 43 (revision 2
-+10.4 and +10.6 ps at the same pins), and +13.8 ps at 1.0 GHz
-(``u_core0/desc_data[117]`` at FF, run 44).
+of the neighbour paths: the routed cluster on sign-off's extraction with the
+routed core's netlist and parasitics read for each of the eight copies, 5%
+OCV) timed 2,388 core port pins of the eight placements in every mode and
+corner, and every one lies inside its budget. The smallest margin is
++10.4 ps at SS (``u_core5/res_data[11]``, the hold share of an output) and
++10.9 ps at FF (``u_core4/scan_in[1]``, an input's hold budget) in run 46
+(revision 2 +10.0 and +11.1 ps at the same pins), and +13.6 ps at 1.0 GHz
+(``u_core4/desc_data[106]`` at FF, run 47). On the flow's extraction
+release 1.5 gave +10.5, +11.6 and +13.8 ps.
 An output's share is read at the core's pin, where the timer carries the
 requirement of its loads back across the outside path.
 
@@ -396,9 +408,9 @@ The spine's registers that capture result outputs of cores 1, 2, 5 and 6
 are clocked late enough that their outside share of hold lay under 10 ps,
 so the cluster's flow pads those outputs on the spine's side with ``BUFx2``
 pads named ``budget_pad<N>``, placed before the spine's loads after the
-clock balance and routed on their own nets. Run 43 placed 69 pads on 138
+clock balance and routed on their own nets. Run 46 placed 69 pads on 138
 nets in two rounds, since routing the first round's nets moved a few
-neighbours' wires under the margin, and run 44 placed 33 on 66 nets in one
+neighbours' wires under the margin, and run 47 placed 33 on 66 nets in one
 round (``5_5_port_pads.rpt``; release 1.2 needed 5, release 1.1 72). The
 cluster's flow also times every core port at its budget rather than at the
 core's own timing, so that the spine's placement and repair keep every
@@ -410,15 +422,15 @@ The worst paths between neighbours in flat timing are:
 class               setup at SS   hold at FF    setup at SS   hold at FF
                     937.5 MHz     937.5 MHz     1.0 GHz       1.0 GHz
 ==================  ============  ============  ============  ============
-whole design        +29.5 ps      +8.4 ps       +14.7 ps      +5.8 ps
-cascade             +474.4 ps     +89.3 ps      +464.9 ps     +78.0 ps
-core to spine       +270.5 ps     +50.2 ps      +165.4 ps     +44.5 ps
-spine to core       +200.8 ps     +52.5 ps      +170.0 ps     +52.7 ps
+whole design        +29.5 ps      +8.4 ps       +22.7 ps      +5.8 ps
+cascade             +479.6 ps     +92.8 ps      +466.8 ps     +77.8 ps
+core to spine       +282.9 ps     +49.4 ps      +172.1 ps     +44.1 ps
+spine to core       +211.3 ps     +51.9 ps      +180.9 ps     +52.1 ps
 ==================  ============  ============  ============  ============
 
 The timing summaries of the neighbour paths (one a grade, from the layouts
-of runs 43 and 44) give each link. These slacks rest on the typical-only
-SRAM model.
+of runs 46 and 47, the cluster on sign-off's extraction) give each link.
+These slacks rest on the typical-only SRAM model.
 
 The 1.0 GHz grade
 -----------------
@@ -430,26 +442,29 @@ H-tree and supply, laid out again at a 1.000 ns ``clk``. Its views are
 2, the released views (``make GRADE=1g0 views``, ``make GRADE=1g0 ECO=1
 views``), with the resolved SDC of each level at 1.000 ns. Everything in
 these notes holds for it except what this section gives and the figures
-that other sections give for each grade. The figures come from run 44.
+that other sections give for each grade. The figures come from run 47.
 
 * Fabric: each channel carries one 32-bit word a cycle, 32 Gb/s a channel.
   The fabric ports keep their 430 ps budgets at both ends.
-* Abutment: flat timing of the grade's layouts places the east cluster's
-  ``clk`` arrival D, less the west cluster's, within
-  -86.7 ps <= D <= +180.2 ps (lower bound the words' setup at SS,
-  ``fout0_data[7]`` to ``fin0_data[7]``; upper bound the words' hold at FF,
-  ``fout1_data[24]`` to ``fin1_data[24]``), so two abutting clusters may
-  take ``clk`` up to 86.7 ps apart, either one first, again without the
-  channel's wire, which the chip top must time.
+* Abutment: flat timing of the grade's layouts, the cluster on sign-off's
+  extraction, places the east cluster's ``clk`` arrival D, less the west
+  cluster's, within -72.1 ps <= D <= +178.1 ps (lower bound the words'
+  setup at SS, ``fout0_data[7]`` to ``fin0_data[7]``; upper bound the
+  words' hold at FF, ``fout1_data[24]`` to ``fin1_data[24]``; run 47), so
+  two abutting clusters may take ``clk`` up to 72.1 ps apart, either one
+  first, again without the channel's wire, which the chip top must time.
+  Release 1.5 gave 86.7 ps on the flow's extraction, with the same pairs.
 * Core port budgets at 1.000 ns: data inputs (``rst_n``, ``qin*``,
   ``desc_*``, ``cin_*``) take 490 ps outside instead of 530 ps; credits,
   outputs and scan keep 700 ps and the hold budgets are unchanged. A spine
   built for this grade must deliver the data inputs 40 ps sooner. Flat
   timing of the grade's layouts held every one of the 2,388 timed pins,
-  with a smallest margin of +13.8 ps (``u_core0/desc_data[117]``, FF).
-* Clock: insertion 573.3 ps, skew 48.2 ps and taps within 4.9 ps at SS
-  (flat timing); the grade's H-tree report is ``make GRADE=1g0
-  htree-report``.
+  with a smallest margin of +13.6 ps (``u_core4/desc_data[106]``, FF).
+* Clock: insertion 601.6 ps, over the specification's 595 ps, skew 51.6 ps
+  and taps within 3.3 ps at SS (flat timing with the cluster on sign-off's
+  extraction, run 47; 573.3, 48.2 and 4.9 ps on the flow's extraction in
+  release 1.5). The insertion is an open item (*Known limitations*). The
+  grade's H-tree report is ``make GRADE=1g0 htree-report``.
 * Power on sign-off's workload at 1.000 ns: the core 35.22 mW and the tile
   287.01 mW (estimates), so the supply current and drop change little from
   the 937.5 MHz figures; the specification gives the power at the picker's
@@ -478,11 +493,12 @@ all ones clears it too. The revision adds no port, no clock sink, no scan
 flop and no chain; ``apb_wdata[11]`` is now read. The core and its views
 are the base's, byte for byte.
 
-Release 1.5 hands off revision 2 at both grades: the views of each grade
+Release 1.6 hands off revision 2 at both grades: the views of each grade
 are revision 2's, in ``build/eco/views`` (``build/1g0/eco/views`` for the
-1.0 GHz grade), collected by ``make ECO=1 views``; the base's views stay in
-``build/views``. Both revisions were signed off in the release 1.5 runs
-(runs 43 and 44), with the base of the same build. The outline, pins,
+1.0 GHz grade), collected by ``make ECO=1 views`` and written again by
+``make ECO=1 handoff`` after the revision's sign-off; the base's views stay
+in ``build/views``. Both revisions were signed off in the release 1.6 runs
+(runs 46 and 47), with the base of the same build. The outline, pins,
 pin order, supplies and clock tree are the same in both (sign-off's frozen
 check of the revision).
 
@@ -492,22 +508,40 @@ Hand-off views
 ``make views`` runs ``scripts/collect_views.sh``, which puts every view
 into ``build/views`` and lists the source, commit and checksum of each file
 in ``build/views/manifest.tsv`` (``build/1g0/views`` for the 1.0 GHz
-grade). For these notes the release 1.5 runs collected the views of base
-and revision from the layouts of commit 94319c4, and each manifest names
-its commit. The flow's abstract step writes the LEF, the netlist and the
-SPEF, and one Liberty view a corner, each corner in a session of its own
-and from the SDC without its driving cells. Each level's GDS is the flow's
-final GDS, the file that sign-off reads, copied unchanged. One kind of view
-differs from the flow's files:
+grade). The flow's abstract step writes the LEF, the netlist and the SPEF,
+and one Liberty view a corner, each corner in a session of its own and from
+the SDC without its driving cells. Each level's GDS is the flow's final
+GDS, the file that sign-off reads, copied unchanged.
+
+After each cluster's sign-off, ``make handoff`` (``scripts/handoff_views.sh``)
+writes the cluster's timing views again from sign-off's extraction of that
+layout: the abstract script writes the three Liberty views from sign-off's
+SS, TT and FF parasitics, each in a session of its own, and the views
+folder is written again with them, with sign-off's SPEF and with the
+cluster's SDC resolved on it. The flow's extraction reads the cluster's
+clock tree 22 ps faster than sign-off's at FF (*Known limitations*), and a
+view carries its extraction's clock in every arc, so the cluster's views
+come from the extraction that sign-off times. The flow's results are not
+touched, and the core's views stay the flow's (its clock differs by 0.2 ps
+between the two extractions). For these notes the release 1.6 runs wrote
+the views of base and revision from the layouts of commit 21fc962, which
+are release 1.5's byte for byte, and each manifest names its commit. One
+kind of view differs from the flow's files:
 
 * Liberty. The abstract gives the area of the cells inside the level (core
-  9,607.163 um2 and cluster 81,452.835 um2 in run 43, 9,577.916 and
-  81,293.549 um2 in run 44). The views give the area of the
+  9,607.163 um2 and cluster 81,452.835 um2 in run 46, 9,577.916 and
+  81,293.549 um2 in run 47). The views give the area of the
   outline instead, the LEF's SIZE, at all three corners: 18,065.203 um2 for
   the core (190.08 x 95.04 um) and 173,798.557 um2 for the cluster
   (784.998 x 221.4 um). This is the footprint that the chip's floorplan
   must reserve for each level. The flow's own copies keep the abstract's
   figure.
+
+The views model the functional mode only: each Liberty view is written with
+``scan_en`` held at 0 by the functional SDC. The chip top times scan shift
+at the cluster's ports from the netlist and SPEF views with the resolved
+shift-mode SDC (``mti_cluster_shift.sdc``), whose scan ports carry the
+tester's 4.0 ns at the 10 ns shift clock (*Modes and scan*).
 
 .. list-table::
    :header-rows: 1
@@ -524,18 +558,19 @@ differs from the flow's files:
      - outline, pins, obstructions M1 to M9, M9 supply pins
      - abstract
    * - ``mti_cluster_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing model at SS, TT and FF (estimate: SRAM arcs), area of the
-       outline
-     - abstract, one corner a session; area from the LEF
+     - timing model at SS, TT and FF in the functional mode (estimate: SRAM
+       arcs), area of the outline
+     - hand-off step: abstract on sign-off's SS, TT and FF parasitics, one
+       corner a session; area from the LEF
    * - ``mti_cluster.v``
      - routed netlist with tap, fill and decap cells
      - abstract
    * - ``mti_cluster_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - parasitics of the tile's own nets
-     - final step, extraction
+     - sign-off's extraction
    * - ``mti_cluster_func.sdc``, ``_shift.sdc``
      - each mode's constraints, resolved
-     - timer on the routed netlist
+     - timer on the routed netlist and sign-off's extraction
    * - ``sdc/cluster_func.sdc``, ``_shift.sdc``
      - each mode's constraints as committed
      - constraints
@@ -546,8 +581,8 @@ differs from the flow's files:
      - outline, pins, obstructions M1 to M5, M5 supply pins
      - abstract
    * - ``mti_core_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing model at SS, TT and FF (estimate: SRAM arcs), area of the
-       outline
+     - timing model at SS, TT and FF in the functional mode (estimate: SRAM
+       arcs), area of the outline
      - abstract, one corner a session; area from the LEF
    * - ``mti_core.v``
      - routed netlist with tap, fill and decap cells
@@ -569,18 +604,41 @@ Notes on the views:
   and drop figure above.
 * ASAP7's extraction rules hold one process corner, so the SS, TT and FF
   SPEF files of a level are one extraction under three names; the corners
-  differ in their Liberty views only. Sign-off extracts its own parasitics in
-  OpenROAD with the platform's via resistances. For the core of release
-  1.1 that gave 8.5% less capacitance (33.2 against 36.3 pF over all nets)
-  and 1.8% more total resistance than the flow's SPEF. That comparison was
-  not made again since; sign-off's own extraction gave the core 33.03 pF of
-  wire capacitance in run 43. On hold, the flow's final extraction reads at
-  most 1.57 ps more slack than sign-off's at the core's 200 worst hold
-  endpoints and 5.84 ps at the cluster's 335 (``make hold-compare``, run
-  43; 1.41 and 4.67 ps in run 44). At the cluster's 35 output ports the
-  difference reaches 11.66 ps (``scan_out[27]``, run 43; revision 2
-  11.90 ps) and 8.34 ps (``apb_rdata[19]``, run 44); the check compares
-  these ports but does not judge them (*Known limitations*).
+  differ in their Liberty views only. The flow extracts with the router's
+  own extraction, sign-off with OpenROAD's and the kit's rules, with the
+  cut resistances that sign-off's folder names (17.2 ohm for V1 to V3,
+  11.8 for V4 and V5, 8.2 for V6 and V7, 6.3 for V8 and V9). On the same
+  layout the two differ most on the long clock nets: the root net of the
+  H-tree holds 56.7 fF in the flow's extraction and 61.6 fF in sign-off's
+  (21.1 and 27.4 fF of it coupling), so the mean clock arrival at the
+  cluster's registers is 333.5 ps in the flow's extraction and 355.7 ps in
+  sign-off's at FF, 503.3 and 531.4 ps at SS (run 46). The core's clock
+  differs by 0.2 ps.
+* ``make views-timing`` times each released Liberty view as one instance
+  against the layout on sign-off's parasitics, port by port, slow for
+  setup and fast for hold, with every outside delay counted from the
+  layout's mean clock arrival (*What was checked*). The cluster's views of
+  base and revision agree with sign-off within 1.24 ps at every port at
+  937.5 MHz and within 1.46 ps at 1.0 GHz (runs 46 and 47; the resets'
+  setup is listed, not judged, see below). The views written from the
+  flow's extraction, which release 1.5 handed off, read input hold up to
+  28.9 ps and output setup up to 36.0 ps better than sign-off, and output
+  hold up to 27.4 ps and input setup up to 45.3 ps worse (run 48, on the
+  same layouts, base and revision at both grades). The core's views, from the flow's extraction, read hold up
+  to 4.1 ps (937.5 MHz, ``qcredit[6]``) and 4.7 ps (1.0 GHz,
+  ``qin1_data[20]``) better than sign-off, and setup up to 1.7 ps better.
+* Counted from the SDC's own reference registers, as sign-off counts, the
+  flow's final extraction reads up to 13.53 ps more hold slack than
+  sign-off at a cluster port (``fin1_credit``, run 46; 13.88 ps in
+  revision 2) and 11.23 ps at 1.0 GHz (``fin0_data[19]``, run 47), both
+  counted from sign-off's reference registers; ``make hold-compare`` holds
+  it to 14 ps. On hold at the registers it reads at most 1.57 ps more slack
+  than sign-off's at the core's 200 worst hold endpoints and 5.84 ps at the
+  cluster's 335 (runs 46; 1.41 and 4.67 ps in run 47).
+* ``rst_n`` and ``presetn`` are bounded at setup by a
+  ``set_max_delay -ignore_clock_latency`` of one ``clk`` period, which no
+  Liberty view carries: the views give them setup against the clock
+  instead. The chip top keeps the SDC's bound on them.
 * The committed SDC files source the sign-off command's helper
   (``/opt/signoff/sdc.tcl``), and the core's read ``core_common.tcl`` by its
   path from the project root. The resolved files need neither: every port
@@ -625,7 +683,7 @@ a shape on layer 31/0 and an M2 wire 0.5 um beyond the east edge, which
 also makes it differ from sign-off's GDS, and a functional SDC view at a
 1.2 ns clock. The cluster's have a LEF with ``fout0_data[3]`` one pitch
 below its west partner. On the views of the
-release 1.5 runs, of base 1.4 and of revision 2 at each grade, all 84 checks
+release 1.6 runs, of base 1.4 and of revision 2 at each grade, all 84 checks
 passed, and each damaged set failed on every line that its fault list
 names:
 
@@ -659,9 +717,27 @@ names:
   period in the functional mode (1066.7 or 1000 ps) and at 10 ns in shift,
   and each corner's SPEF names its design.
 
-Not checked here: the timing arcs of the Liberty views against the layouts
-(flat timing stands in for them), the content of the SPEF files and
-netlists beyond their ports, the pin table of these notes against the LEF,
+``make views-timing`` (``scripts/views_timing.sh``) checks the timing of the
+Liberty views. It times each released view of each level, slow for setup
+and fast for hold, as one instance in the functional mode with the SDC
+that the views were written from, and the same ports of the layout on
+sign-off's parasitics, in sessions of their own; in both, every outside
+delay counts from the layout's mean clock arrival at that corner, since a
+view has no register to refer to. It fails where a port's slack differs by
+more than 2.0 ps, the allowance for the Liberty model (views written from
+an extraction differed from the layout timed on it by at most 1.46 ps at
+any port of either level, release record *Release 1.6*), plus, for a view
+written from another extraction than sign-off's, the difference between
+the two extractions at that port; the cluster's views must come from
+sign-off's. It also fails on a port timed in one session only and on any
+table it cannot read. ``make views-timing-fault`` lowers the hold
+constraint of ``fin0_data[3]`` in the cluster's fast view by 5 ps, which
+must fail at that port alone. In runs 46 and 47 it judged 270 ports at SS
+and 272 at FF of the cluster (the resets' setup listed) and 315 of the core
+at each corner, all within their allowance, in base and revision.
+
+Not checked here: the Liberty views at TT and in the shift mode, the content
+of the SPEF files and netlists beyond their ports, the pin table of these notes against the LEF,
 DRC and LVS of two neighbouring clusters with a channel between them (no
 such layout was built), the timing of a fabric link across such a channel,
 and antenna rules at the tile's edge. DRC and LVS are sign-off's and run on
@@ -682,8 +758,13 @@ and the revision's generated configurations match, and runs the patched
 model's tests (18 minutes on this machine unloaded, record *Release 1.5*).
 ``make`` rebuilds every result from the committed files: both levels to GDS
 and the hand-off views in ``build/views``. ``make signoff`` does that, then
-runs the sign-off command on the core and on the cluster and the project's
-own checks. ``make htree`` rebuilds the H-tree and writes its report of tap
+runs the sign-off command on the core and on the cluster, then ``make
+handoff``, which writes the cluster's timing views again from sign-off's
+extraction, and the project's own checks, among them ``make views-timing``
+and ``make reference-offsets`` (each flow session's port budget reference,
+*Known limitations*). Flat timing, its fault case and ``make
+timing-summary`` read the cluster's parasitics from sign-off's extraction,
+so they run after the cluster's sign-off. ``make htree`` rebuilds the H-tree and writes its report of tap
 arrivals, insertion delay and skew. After a recording run
 (``SIGNOFF_FLAGS=--record``), ``make -j2 release-bars`` runs sign-off's
 release bars on both levels, and ``make ECO=1 release-bars-cluster`` on the
@@ -702,8 +783,8 @@ instead, in ``build/1g0`` with ``constraints/1g0`` and the configurations
 ``signoff/core_1g0.toml`` and ``signoff/cluster_1g0.toml``, with a timing
 summary of its own. ``make grade-constraints``, part of ``make
 ci``, checks that the grade's generated files match the released ones.
-``make hold-compare`` times each level's worst hold endpoints in the flow's
-views against sign-off's, and ``make peak-power`` runs sign-off's power over
+``make hold-compare`` times each level's worst hold endpoints and every
+port in the flow's final extraction against sign-off's, and ``make peak-power`` runs sign-off's power over
 the workload's steady window (``signoff/*_peak.toml``) after ``make
 peak-window`` has found that window again in the simulator. ``make
 reset-proof`` and its fault case ``make reset-proof-fault`` run the formal
@@ -713,8 +794,8 @@ mutant*).
 Targets and results
 -------------------
 
-The specification's targets against release 1.5's figures, from run 43
-(937.5 MHz) and run 44 (1.0 GHz) at commit 94319c4 (record *Release 1.5*),
+The specification's targets against release 1.6's figures, from run 46
+(937.5 MHz) and run 47 (1.0 GHz) at commit 21fc962 (record *Release 1.6*),
 except where a row names another record. Base and revision figures are
 given where they differ. Figures that rest on the typical-only
 ``fakeram_256x64`` model (with a 10% derate on its arcs), power and drop
@@ -726,8 +807,8 @@ among them, are estimates. The README carries the main rows of this table.
 
    * - target
      - limit
-     - 937.5 MHz, run 43
-     - 1.0 GHz, run 44
+     - 937.5 MHz, run 46
+     - 1.0 GHz, run 47
    * - sign-off, base
      - SIGNOFF PASS at both levels
      - PASS: core 29, cluster 30 passed
@@ -751,19 +832,19 @@ among them, are estimates. The README carries the main rows of this table.
    * - clock, setup at SS, 5% OCV, 32 ps
      - 1.0667 ns / 1.000 ns, slack >= 0
      - core +36.3 ps, cluster +61.8 ps (revision +61.8); flat +29.5 ps (revision +29.5)
-     - core +10.1 ps, cluster +22.9 ps (revision +22.9); flat +14.7 ps (revision +14.7)
+     - core +10.1 ps, cluster +22.9 ps (revision +22.9); flat +22.7 ps (revision +22.7)
    * - hold at SS and FF, 8 ps
      - slack >= 0
-     - core +7.9 ps, cluster +11.2 ps (revision +11.2); flat +8.4 ps (FF)
-     - core +3.4 ps, cluster +9.3 ps (revision +9.3); flat +5.8 ps (FF)
+     - core +7.9 ps, cluster +11.2 ps (revision +11.2); flat +8.4 ps (FF; revision +8.4)
+     - core +3.4 ps, cluster +9.3 ps (revision +9.3); flat +5.8 ps (FF; revision +5.8)
    * - every core-to-core and spine-to-core hold, both corners
      - slack >= 0
-     - worst +50.2 ps at FF
-     - worst +44.5 ps at FF
+     - worst +49.4 ps at FF
+     - worst +44.1 ps at FF
    * - core port budgets, all eight placements
      - each pin within its budget (data inputs 530 / 490 ps)
-     - all 2,388 timed pins; smallest margin +10.5 ps (``u_core5/res_tag[4]``, SS; revision +10.4)
-     - all 2,388 timed pins; smallest margin +13.8 ps (``u_core0/desc_data[117]``, FF)
+     - all 2,388 timed pins; smallest margin +10.4 ps (``u_core5/res_data[11]``, SS; revision +10.0)
+     - all 2,388 timed pins; smallest margin +13.6 ps (``u_core4/desc_data[106]``, FF; revision +13.6)
    * - fabric 430 ps, APB 5.0 ns port delays
      - specification's
      - met (sign-off's port checks)
@@ -805,21 +886,25 @@ among them, are estimates. The README carries the main rows of this table.
      - core 348 (1.45% of cells, 0.79% of area), spine 356 (1.19%, 0.73%)
      - core 348 (1.46%, 0.80%), spine 356 (1.15%, 0.71%)
    * - the flow's hold margin against sign-off (``make hold-compare``)
-     - the flow's final extraction within the margin at every compared pin
-     - core within 5 ps (1.57), cluster within 11 ps (5.84; revision 6.04)
-     - core within 5 ps (1.41), cluster within 11 ps (4.67; revision 5.29)
-   * - insertion delay
+     - the flow's final extraction within the margin at every compared pin, and within 14 ps at every cluster port
+     - core within 5 ps (1.57), cluster within 11 ps (5.84; revision 6.04); cluster ports 13.53 ps (revision 13.88)
+     - core within 5 ps (1.41), cluster within 11 ps (4.67; revision 5.29); cluster ports 11.23 ps (revision 11.42)
+   * - Liberty views against sign-off at every port (``make views-timing``)
+     - within 2.0 ps, plus the extraction's gap for the core's views
+     - cluster within 1.24 ps (revision 1.22); core within its allowance (setup -4.91 against 6.51 ps at ``cin_credit``)
+     - cluster within 1.46 ps (revision 1.46); core within its allowance
+   * - insertion delay (flat timing, the cluster on sign-off's extraction)
      - at most 595 ps
-     - 566.9 ps (revision 567.2)
-     - 573.3 ps (revision 573.4)
+     - 592.5 ps (revision 593.1 ps); release 1.5 566.9 ps on the flow's extraction
+     - **601.6 ps, open** (revision 601.8 ps); release 1.5 573.3 ps on the flow's extraction
    * - skew across the cluster (late arrivals at SS, registers of both levels)
      - at most 100 ps
-     - 46.8 ps; SRAM clock pins 534.4 to 545.5 ps (revision 545.6)
-     - 48.2 ps; SRAM clock pins 528.5 to 569.6 ps (revision 569.7)
+     - 43.9 ps; SRAM clock pins 561.7 to 576.0 ps (revision 44.1 ps and 561.8 to 576.0 ps)
+     - 51.6 ps; SRAM clock pins 552.2 to 591.8 ps (revision 51.6 ps and 552.4 to 592.0 ps)
    * - tap arrivals
      - within 20 ps
-     - 5.3 ps (revision 5.4)
-     - 4.9 ps (revision 5.0)
+     - 7.1 ps (revision 6.9)
+     - 3.3 ps (revision 3.2)
    * - static IR drop per rail
      - 2.5% (core 0.7%, cluster 1.8%)
      - VDD 1.070%; VSS 0.952%
@@ -844,43 +929,56 @@ among them, are estimates. The README carries the main rows of this table.
 Known limitations
 -----------------
 
-Release 1.5 has one open item. At 1.0 GHz and the picker's full rate the
-core is estimated at 44.3 mW against its goal of 44 mW (the tile 359.3 mW
-against 360 mW), from ``make peak-power`` on release 1.4's layouts (record
-*Release 1.4, base*), which release 1.5 rebuilt byte for byte. It is not a
-sign-off goal and was not run again. A chip that runs the 1.0 GHz grade at
-the full rate must budget the core at 44.3 mW.
+Release 1.6 has two open items, both at 1.0 GHz.
+
+* At the picker's full rate the core is estimated at 44.3 mW against its
+  goal of 44 mW (the tile 359.3 mW against 360 mW), from ``make
+  peak-power`` on release 1.4's layouts (record *Release 1.4, base*), which
+  releases 1.5 and 1.6 rebuilt byte for byte. It is not a sign-off goal and
+  was not run again. A chip that runs the 1.0 GHz grade at the full rate
+  must budget the core at 44.3 mW.
+* The clock's insertion delay is 601.6 ps at SS against the specification's
+  595 ps (revision 2 601.8 ps), from flat timing with the cluster on
+  sign-off's extraction, and ``make GRADE=1g0 targets`` fails on it in base
+  and revision (run 47). Release 1.5 reported 573.3 ps from the flow's
+  extraction, which reads the cluster's clock tree faster than sign-off's
+  (item *The flow's extraction reads the cluster's clock faster*). The
+  937.5 MHz grade's is 592.5 ps (run 46). Nothing in this release changes
+  a mask; a faster trunk is for the next base. The chip top must budget the
+  1.0 GHz tile's insertion at 601.6 ps at SS (412.7 ps at FF).
 
 The limitations below were found by the checks, by probes or by reasoning.
 Each gives its figure, the run or check that shows it, and what the chip top
-must do about it, where anything. Runs 43 and 44 are release 1.5's runs of
-the 937.5 MHz and 1.0 GHz grades (record *Release 1.5*).
+must do about it, where anything. Runs 46 and 47 are release 1.6's runs of
+the 937.5 MHz and 1.0 GHz grades, and run 48 timed on their builds the
+views that the flow itself writes (record *Release 1.6*).
 
 #. **The 1.0 GHz grade's thin margins.** Three figures of the 1.0 GHz grade
    are small, though all are met.
 
-   * The core's hold at FF is +3.4 ps in sign-off (run 44, ``core_1g0``),
+   * The core's hold at FF is +3.4 ps in sign-off (run 47, ``core_1g0``),
      on the path from ``cin_data[13]`` to a queue entry, with the cascade
      input at its hold budget (-20 ps) and 8 ps of hold uncertainty. The
      flow's final extraction reads the core's worst hold endpoints at most
      1.41 ps more optimistically than sign-off (``make GRADE=1g0
-     hold-compare``, run 44), inside the flow's 5 ps hold margin. Placed in
-     the cluster, the worst cascade path holds +78.0 ps at FF, and the tile
-     +5.8 ps (flat timing, run 44). The chip top must bring no more hold
+     hold-compare``, run 47), inside the flow's 5 ps hold margin. Placed in
+     the cluster, the worst cascade path holds +77.8 ps at FF, and the tile
+     +5.8 ps (flat timing, run 47). The chip top must bring no more hold
      uncertainty into the tile than the 8 ps that the constraints assume. A
      spine that places the core elsewhere must keep every core input within
      its hold budget.
-   * The core's setup at SS is +10.1 ps (run 44, ``core_1g0``), on the path
+   * The core's setup at SS is +10.1 ps (run 47, ``core_1g0``), on the path
      from ``cout_credit`` to ``u_result.u_cascade_fifo.credit_in``, with the
      input at its 700 ps budget. Nothing is asked of the chip top. A spine
      that places the core elsewhere must deliver ``cout_credit`` within its
      budget.
-   * Two abutting clusters may take ``clk`` at most 86.7 ps apart at 1.0 GHz
-     in base and revision, against 165.4 ps at 937.5 MHz (165.5 ps in
-     revision 2; flat timing, runs 44 and 43, *The 1.0 GHz grade* and
-     *Abutment of the fabric ports*). The lower bound is the fabric words'
-     setup at SS (``fout0_data[7]`` to ``fin0_data[7]``), and the window
-     takes no channel wire. The chip top must deliver ``clk`` to
+   * Two abutting clusters may take ``clk`` at most 72.1 ps apart at 1.0 GHz
+     (revision 2 72.1 ps), against 153.3 ps at 937.5 MHz (revision 2
+     152.4 ps; flat timing with the cluster on sign-off's extraction,
+     runs 47 and 46, *The 1.0 GHz grade* and *Abutment of the fabric
+     ports*). Release 1.5 gave 86.7 and 165.4 ps on the flow's extraction.
+     The lower bound is the fabric words' setup at SS (``fout0_data[7]`` to
+     ``fin0_data[7]``), and the window takes no channel wire. The chip top must deliver ``clk`` to
      neighbouring clusters within this window, less the delay of each link's
      wire across the channel, and time every link.
 
@@ -888,7 +986,7 @@ the 937.5 MHz and 1.0 GHz grades (record *Release 1.5*).
    testbench derives the abort's load from the ``pclk`` rises that an APB
    write takes and four ``clk`` edges in the crossing: 33 cycles at
    1.0667 ns and 35 at 1.000 ns, which covered aborts 3 to 21 cycles after
-   P against 4 to 18 needed in every sweep (runs 43 and 44, ``descriptors``
+   P against 4 to 18 needed in every sweep (runs 46 and 47, ``descriptors``
    run; record *Abort sweep at any clock period*). At a ``clk`` period where
    a ``pclk`` rise falls on a ``clk`` edge the count could be one cycle out,
    and the sweep's range check would then fail. Nothing is asked of the
@@ -901,13 +999,13 @@ the 937.5 MHz and 1.0 GHz grades (record *Release 1.5*).
    and sign-off fails an except name that matches nothing. Sign-off's
    frozen check passed 14 of 14 items, and the revision's own layout
    comparison found M1 to M5 and their vias changed and no cell added,
-   removed, resized or moved (runs 43 and 44). Nothing is asked of the chip
+   removed, resized or moved (runs 46 and 47). Nothing is asked of the chip
    top.
 
 #. **Revision 2's new paths are timed by the project's step.** The paths
    that the revision adds are timed on the flow's extraction by ``make
-   ECO=1 eco-timing``, which passed at SS and FF in both modes (runs 43 and
-   44); sign-off times the whole cluster (``cluster_eco`` setup +61.8 and
+   ECO=1 eco-timing``, which passed at SS and FF in both modes (runs 46 and
+   47); sign-off times the whole cluster (``cluster_eco`` setup +61.8 and
    +22.9 ps, hold +11.2 and +9.3 ps). Nothing is asked of the chip top.
 
 #. **Revision 2 took spares outside the control areas.** The ``ID`` gates
@@ -917,20 +1015,20 @@ the 937.5 MHz and 1.0 GHz grades (record *Release 1.5*).
    937.5 MHz, ``spare_buf_8`` (pattern group 4), ``spare_ao21_3`` and
    ``spare_inv_6`` (pattern group 3) at 1.0 GHz (records *ECO 1: register
    map revision 2 on spare cells* and *Revision 2's constant*; the same
-   spares in runs 43 and 44). Each of those groups has one buffer, AO21 or
+   spares in runs 46 and 47). Each of those groups has one buffer, AO21 or
    inverter fewer for a later revision. Nothing is asked of the chip top.
 
 #. **A core mutant survives the testbench.** A bank gate's enable stuck at 1
    (``u_banks.g_bank[7].u_gate.enable``) keeps that bank's clock running and
    changes nothing at the ports, so sign-off's mutant check kills 29 of 30
-   at both grades (runs 43 and 44). ``make bank-activity`` catches it: all
+   at both grades (runs 46 and 47). ``make bank-activity`` catches it: all
    64 banks are clocked only in their accesses, and the check fails on the
-   patched RTL as it must (run 43, on the RTL, which both grades share). The
+   patched RTL as it must (run 46, on the RTL, which both grades share). The
    testbench cannot see it. Nothing is asked of the chip top, but the power figures
    assume gated banks.
 
 #. **A cluster mutant survives the testbench.** The relay's credit reset
-   (``spine_relay``) survives at both grades (29 of 30, runs 43 and 44). The
+   (``spine_relay``) survives at both grades (29 of 30, runs 46 and 47). The
    formal proof ``make reset-proof`` shows the mutant equal to the design at
    every output of the spine and every register but the mutated one, after
    any reset of ``rst_n`` of the specified 16 cycles or more, and its fault
@@ -950,37 +1048,37 @@ the 937.5 MHz and 1.0 GHz grades (record *Release 1.5*).
    own bench at two and three lanes (``make lanes``, in CI), not by the
    cluster testbench at four lanes. The bank activity check and the queue
    latency check (4 cycles at every core and channel, 192 of 192 words, run
-   43) run on the RTL only. Software that keeps bank contents across
+   46) run on the RTL only. Software that keeps bank contents across
    ``rst_n`` relies on the two- and three-lane check. Nothing is asked of
    the chip top.
 
 #. **The four-state check does not exercise the spares.** It runs on the
-   RTL, which has no spare cells (run 43, every control output known from
+   RTL, which has no spare cells (run 46, every control output known from
    the sixth ``pclk`` cycle of reset to 400 cycles after it). Nothing is
    asked of the chip top.
 
 #. **The abort sweep covers eight slots.** It aborts in slots 0 to 4 of core
    0 and slots 5 to 7 of core 3, not every slot of every core
-   (*Cluster testbench*, runs 43 and 44). Nothing is asked of the chip top.
+   (*Cluster testbench*, runs 46 and 47). Nothing is asked of the chip top.
 
 #. **The scan follow-on simulation is zero-delay.** The scan shift check
    flushes all 28 chains (1,979 flops in each core chain, 1,997, 1,997,
    1,996 and 69 in the spine's) and then runs a reset and a transfer, in a
-   cycle-based simulation without delays (runs 43 and 44). Shift timing is
+   cycle-based simulation without delays (runs 46 and 47). Shift timing is
    sign-off's and flat timing's (shift mode at SS and FF). The tester must
    keep to the 4.0 ns outside each scan port at the 10 ns shift clock
    (*Modes and scan*).
 
 #. **The drop analysis concentrates each core's current.** Sign-off's drop
    analysis of the cluster feeds each core's current into the middle of its
-   M5 pins. Run 43 gives VDD 0.179% in the core and 0.891% in the cluster
-   (1.070% of 2.5%), run 44 0.202% and 0.896% (1.099%), each inside its
+   M5 pins. Run 46 gives VDD 0.179% in the core and 0.891% in the cluster
+   (1.070% of 2.5%), run 47 0.202% and 0.896% (1.099%), each inside its
    share (*Power*). The real spread of a core's current is not modelled.
    The chip top must budget its own grid's drop on top of these, with the
    bump sites of ``bumps.toml``.
 
 #. **Abutting clusters need a channel.** The fabric ports face each other
-   pin for pin (``make views-check``, all 78 pairs, runs 43 and 44), but the
+   pin for pin (``make views-check``, all 78 pairs, runs 46 and 47), but the
    west edge also takes the chip's 114 pins, and the 28 ``scan_out`` pins
    on the east edge lie at the y of some of them (*Abutment of the fabric
    ports*). The chip top must leave a routing channel between neighbouring
@@ -994,40 +1092,90 @@ the 937.5 MHz and 1.0 GHz grades (record *Release 1.5*).
    slow a column, so a column that arrives late stays after its target: at
    937.5 MHz spine columns 1 and 2 stay at 548.9 and 540.5 ps against a
    target of 533.6 ps, at 1.0 GHz columns 2 and 3 at 557.9 and 548.8 ps
-   against 538.6 ps (``5_4_clock_balance.rpt``, runs 43 and 44). The skew
-   across the tile stays 46.8 and 48.2 ps against 100 ps. Nothing is asked
-   of the chip top.
+   against 538.6 ps (``5_4_clock_balance.rpt``, runs 46 and 47, on the
+   flow's extraction). The skew across the tile stays 43.9 and 51.6 ps
+   against 100 ps (flat timing, the cluster on sign-off's extraction).
+   Nothing is asked of the chip top.
 
 #. **The cluster's flow estimates the core ports' timing.** It times each
    core port at its budget from the core's mean clock arrival at a 20 ps
    tap slew. Flat timing, which reads every register of both levels, is the
    check: every one of the 2,388 timed pins lies within its budget, the
-   smallest margin +10.5 ps at 937.5 MHz and +13.8 ps at 1.0 GHz (runs 43
-   and 44). Nothing is asked of the chip top; a spine built for another
+   smallest margin +10.4 ps at 937.5 MHz and +13.6 ps at 1.0 GHz (runs 46
+   and 47). Nothing is asked of the chip top; a spine built for another
    cluster must be checked the same way.
 
 #. **Flat timing credits a core's inner wire to the outside.** The timer
    places a hierarchical pin at its net's driver, so the short wire inside
    a core counts to the outside share in flat timing's budget check. The
    specification gives it as 0.2 to 0.3 ps on the result outputs (*Core
-   port budgets*); runs 43 and 44 did not measure it apart, since their
+   port budgets*); runs 46 and 47 did not measure it apart, since their
    budget tables give the whole wire from the core's pin to its loads. It is
-   far below the smallest budget margin (+10.5 and +13.8 ps, runs 43 and
-   44). Nothing is asked of the chip top.
+   far below the smallest budget margin (+10.4 and +13.6 ps, runs 46 and
+   47). Nothing is asked of the chip top.
 
-#. **The hold comparison does not judge the cluster's outputs.** ``make
-   hold-compare`` holds the flow's final extraction to sign-off's at the
-   registers and clock gates only. At the cluster's 35 output ports the flow
-   reads up to 11.66 ps more hold slack than sign-off in the base
-   (``scan_out[27]``, run 43) and 11.90 ps in revision 2, whose views are
-   the released ones, beyond the cluster's 11 ps margin; at 1.0 GHz the
-   difference is up to 8.34 ps in both (``apb_rdata[19]``, run 44).
-   Sign-off's own worst hold at these ports, with their outside budgets, is
-   +98.26 ps (revision +98.45 ps) and +105.51 ps. The Liberty and SPEF views
-   come from the flow's extraction, so the chip top must allow at least
-   12 ps more hold margin on paths that start at the cluster's outputs when
-   it times with these views.
+#. **The flow's extraction reads the cluster's clock faster.** The flow
+   extracts with the router's own extraction, sign-off with OpenROAD's and
+   the kit's rules. On the same layout the flow's gives the long clock nets
+   less coupling capacitance (the H-tree's root net 56.7 against 61.6 fF),
+   so it puts the mean clock arrival at the cluster's registers 22.3 ps
+   earlier at FF (333.5 against 355.7 ps) and 28.1 ps earlier at SS
+   (503.3 against 531.4 ps; run 46); the core's clock differs by 0.2 ps.
+   The flow repairs, balances the tree and reports on its own extraction,
+   so its H-tree and clock balance reports (*Clock*) and its own slacks
+   read the clock early. Release 1.5's Liberty views of the cluster were
+   written from it and carried that clock in every arc: counted from the
+   mean clock arrival they read input hold up to 28.9 ps and output setup
+   up to 36.0 ps better than sign-off (run 48). Counted from reference
+   registers as sign-off counts, the gap at the outputs' hold was up to
+   11.90 ps (J6 in the *Design review*), and up to 35.5 ps at revision 2's
+   ``fin1_credit`` where the flow's extraction picked another reference
+   register, whose reconvergence credit with the port's register is larger
+   (run 45). The cluster's views now come from sign-off's extraction (*Hand-off
+   views*) and agree with it within 1.24 ps at every port at 937.5 MHz and
+   1.46 ps at 1.0 GHz (``make views-timing``, runs 46 and 47); flat timing,
+   the abutment window and the clock targets read the cluster on sign-off's
+   extraction too. ``make hold-compare`` holds the flow's final extraction
+   to at most 14 ps more hold slack than sign-off at every cluster port,
+   counted from sign-off's reference registers (largest 13.53 ps at
+   ``fin1_credit``, run 46; 13.88 ps in revision 2; 11.23 ps at 1.0 GHz),
+   since the views no longer rest on it. The chip top needs no hold margin
+   beyond the constraints' at the cluster's outputs when it times with the
+   views.
+
+#. **The hold repair picks its port budget reference without wires.** The
+   constraint helper picks the register nearest the mean clock arrival when
+   the SDC is read. The flow's hold repair reads the SDC before any
+   parasitics, so its port budgets count from a register that lies, wired,
+   -7.55 ps (SS) and -2.80 ps (FF) from the cluster's mean at 937.5 MHz and
+   -8.75 and -5.97 ps at 1.0 GHz, and -1.03 and -0.59 ps from the core's
+   mean at 937.5 MHz (``make reference-offsets``, runs 46 and 47). Read
+   after the parasitics, the repair changes (the cluster's at 937.5 MHz,
+   the core's at 1.0 GHz), so its order stays until the next base: it is
+   the next base's first change. The abstract, clock balance and port pad
+   sessions read the parasitics first since this release, which changed
+   none of their results (*Design review*, K1). The repair mends register
+   pins only, and sign-off judges every port at its budget. Nothing is
+   asked of the chip top.
+
+#. **The core's views come from the flow's extraction.** Release 1.6 does
+   not write them again. At the core's ports they read hold up to 4.1 ps
+   (937.5 MHz, ``qcredit[6]``) and 4.7 ps (1.0 GHz, ``qin1_data[20]``)
+   better than the core on sign-off's parasitics, and setup up to 1.7 ps
+   better (``make views-timing``, runs 46 and 47), which is the two
+   extractions' difference at those ports. The cluster's sign-off and flat
+   timing time the cores by these views and this extraction; the smallest
+   core-to-spine and spine-to-core hold there is +44.1 ps. Nothing is asked
+   of the chip top, which sees the cores only inside the tile's views.
+
+#. **The views do not carry the resets' bound.** ``rst_n`` and ``presetn``
+   are asynchronous and bounded at setup by a ``set_max_delay
+   -ignore_clock_latency`` of one ``clk`` period, which no Liberty view
+   holds; ``make views-timing`` lists their setup and judges their hold.
+   The chip top must keep that bound on both resets, as the resolved SDC
+   gives it.
 
 The SRAM model has a typical view only, so every slack, power and drop
 figure that rests on it is an estimate (*Hand-off views*). Not run in
-release 1.5: ``make peak-power``, and any check of two abutting clusters.
+release 1.6: ``make peak-power``, the reset proof (its RTL is release
+1.5's, record *Release 1.5*), and any check of two abutting clusters.

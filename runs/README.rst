@@ -54,6 +54,10 @@ run  commit   level    stage reached     WNS    TNS    hold   overflow  DRC  are
 42   e833681  both G   ECO 1 sign-off    +14.7  0      +5.8   --        0    4,670     020
 43   94319c4  both     release, base+2   +29.5  0      +7.9   n/r       0    4,595     023
 44   94319c4  both G   release, base+2   +14.7  0      +3.4   n/r       0    4,670     023
+45   43c66aa  both 2   probes of 43, 44  --     --     --     --        --   --        024
+46   21fc962  both     release, base+2   +29.5  0      +7.9   n/r       0    4,595     024
+47   21fc962  both G   release, base+2   +22.7  0      +3.4   n/r       0    4,670     024
+48   21fc962  both 2   flow's views      --     --     --     --        --   --        024
 ===  =======  =======  ================  =====  =====  =====  ========  ===  ========  ======
 
 "n/r" is a figure the run did not report; "--" does not apply. Run 2 is the
@@ -89,3 +93,10 @@ WNS and hold.
 Runs 43 and 44 are the two grades of release 1.5's run, each building base
 1.4 and revision 2 in one ``make signoff``; their figures are the base's
 as in runs 39 and 40, whose layouts they equal.
+Run 45 probed the build folders of runs 43 and 44 with release 1.6's
+scripts from the working tree on top of commit 43c66aa, before they were
+committed as 6dc18d8 and 21fc962; it built no layout, and reran single
+flow stages on copies of their stage inputs. Runs 46 and 47 are the two grades of release 1.6's
+run, whose layouts equal runs 43 and 44's; their WNS is flat timing's with
+the cluster on sign-off's extraction. Run 48 timed, on the builds of runs
+46 and 47, the cluster views that the flow itself writes.

@@ -13,42 +13,47 @@ spine, under a scripted clock H-tree on M6 and M7.
 
 ## Status
 
-Release 1.5, commit 94319c4. Base 1.4 and its first metal revision
-(register map revision 2) are signed off at both grades. Runs 43 (937.5
-MHz) and 44 (1.0 GHz), each one `make signoff` on a clean checkout, rebuilt
-both levels from RTL to GDS, made revision 2 on the routed cluster and gave
-SIGNOFF PASS in all six configurations, with every own check passing (run
-record *Release 1.5*). Revision 2 is the released revision at both grades.
-The specification, RTL, testbench, constraints, flow, hand-off views and
-sign-off of both grades are closed. One item is open: at 1.0 GHz and the
-picker's full rate the core is estimated at 44.3 mW against its 44 mW goal.
-Not run in release 1.5: `make peak-power` and any check of two abutting
-clusters. The known limitations, with what the chip top must do about each,
-are listed in the *Integration notes*, *Known limitations*.
+Release 1.6, commit 21fc962. Base 1.4 and its first metal revision
+(register map revision 2) are signed off at both grades. Runs 46 (937.5
+MHz) and 47 (1.0 GHz), each one `make signoff` on a clean checkout, rebuilt
+both levels and revision 2 byte for byte as release 1.5 had and gave
+SIGNOFF PASS in all six configurations (run record *Release 1.6*). The
+cluster's Liberty and SPEF views now come from sign-off's extraction and
+agree with sign-off within 1.46 ps at every port; the flow's own
+extraction reads the cluster's clock 22 ps early at FF. Every own check
+passed at 937.5 MHz. At 1.0 GHz one failed, in base and revision: on
+sign-off's extraction the clock's insertion delay is 601.6 ps against
+595 ps. Revision 2 is the released revision at both grades.
 
-| configuration | sign-off, runs 43 / 44 | release bar, same builds |
+Two items are open, both at 1.0 GHz: that insertion delay, and the core at
+the picker's full rate, estimated at 44.3 mW against its 44 mW goal. The
+rest is closed. Not run in release 1.6: `make peak-power`, the reset proof
+(its RTL is release 1.5's) and any check of two abutting clusters. The
+known limitations, with what the chip top must do about each, are in the
+*Integration notes*, *Known limitations*.
+
+| configuration | sign-off, runs 46 / 47 | release bar, same builds |
 |---|---|---|
-| `core`, `core_1g0` | SIGNOFF PASS, 29 passed in each | SIGNOFF PASS, 30 passed in each |
-| `cluster`, `cluster_1g0` | SIGNOFF PASS, 30 passed in each | SIGNOFF PASS, 31 passed in each (937.5 MHz rerun alone after running out of memory) |
-| `cluster_eco`, `cluster_1g0_eco` (revision 2) | SIGNOFF PASS, 31 passed in each | SIGNOFF PASS, 32 passed in each |
+| `core`, `core_1g0` | SIGNOFF PASS, 29 passed in each | run after runs 46 and 47 (record) |
+| `cluster`, `cluster_1g0` | SIGNOFF PASS, 30 passed in each | the same |
+| `cluster_eco`, `cluster_1g0_eco` (revision 2) | SIGNOFF PASS, 31 passed in each | the same |
 
 ## Targets and results
 
-Figures from run 43 (937.5 MHz) and run 44 (1.0 GHz). Power and drop rest
-on the typical-only SRAM model and are estimates. In these rows revision
-2's figures differ from the base's by 0.3 ps at most. The full table, with
-revision 2's figures and the rows not shown here (frozen figures, port
-delays, abort sweep, utilization, layers, SLVT, hold buffers, spares, hold
-comparison, outline, cells, scan), is in the *Integration notes*, *Targets
-and results*.
+Figures from run 46 (937.5 MHz) and run 47 (1.0 GHz); flat timing reads the
+cluster on sign-off's extraction. Power and drop rest on the typical-only
+SRAM model and are estimates. In these rows revision 2's figures differ
+from the base's by 0.6 ps at most. The full table is in the *Integration
+notes*, *Targets and results*.
 
 | target | limit | 937.5 MHz | 1.0 GHz |
 |---|---|---|---|
-| setup at SS, 5% OCV, 32 ps | 1.0667 / 1.000 ns, slack >= 0 | core +36.3, cluster +61.8, flat +29.5 ps | core +10.1, cluster +22.9, flat +14.7 ps |
+| setup at SS, 5% OCV, 32 ps | 1.0667 / 1.000 ns, slack >= 0 | core +36.3, cluster +61.8, flat +29.5 ps | core +10.1, cluster +22.9, flat +22.7 ps |
 | hold at SS and FF, 8 ps | slack >= 0 | core +7.9, cluster +11.2, flat +8.4 ps | core +3.4, cluster +9.3, flat +5.8 ps |
-| core-to-core and core-spine hold | slack >= 0 | +50.2 ps at FF | +44.5 ps at FF |
-| core port budgets, 8 placements | each pin within its budget | 2,388 pins, smallest margin +10.5 ps | 2,388 pins, +13.8 ps |
-| insertion, skew, tap spread | 595, 100, 20 ps | 566.9, 46.8, 5.3 ps | 573.3, 48.2, 4.9 ps |
+| core-to-core and core-spine hold | slack >= 0 | +49.4 ps at FF | +44.1 ps at FF |
+| core port budgets, 8 placements | each pin within its budget | 2,388 pins, smallest margin +10.4 ps | 2,388 pins, +13.6 ps |
+| insertion, skew, tap spread | 595, 100, 20 ps | 592.5, 43.9, 7.1 ps | **601.6** (open), 51.6, 3.3 ps |
+| Liberty views against sign-off | 2.0 ps at every port | within 1.24 ps | within 1.46 ps |
 | static IR drop, both levels | 2.5% a rail | VDD 1.070%, VSS 0.952% | VDD 1.099%, VSS 0.968% |
 | power, sign-off's workload | core 44, tile 360 mW | 35.00, 284.83 mW | 35.22, 287.01 mW |
 | power, picker's full rate (record *Release 1.4, base*) | core 44, tile 360 mW | 43.5, 352.0 mW | **44.3** (open), 359.3 mW |
@@ -65,12 +70,13 @@ RTL of 94319c4, record *Release 1.5*).
 
     make ci          # the test command that .ci/run calls (18 min here)
     make             # both levels to GDS, hand-off views in build/views
-    make signoff     # the same, then revision 2, sign-off and own checks
+    make signoff     # the same, sign-off, hand-off views, own checks, revision 2
 
 `GRADE=1g0` on any target builds and checks the 1.0 GHz grade in
 `build/1g0`. `ECO=1` on a layout check judges revision 2's cluster in
-`build/eco`. The released views are revision 2's, from `make ECO=1 views`
-in `build/eco/views` (`build/1g0/eco/views`). Other targets are `make -j2
+`build/eco`. The released views are revision 2's, which `make ECO=1
+handoff` writes after its sign-off into `build/eco/views`
+(`build/1g0/eco/views`). Other targets are `make -j2
 release-bars` after a run with `SIGNOFF_FLAGS=--record`, `make htree`,
 `make timing-summary`, `make pictures`, `make reset-proof` and `make
 peak-power`.
