@@ -610,8 +610,9 @@ rebuilt the same layouts byte for byte (record *Release 1.6*).
        parasitics first and again after the SDC; each then picks the
        register nearest the wired mean (within 0.2 ps for ``clk``; ``pclk``
        clocks 69 registers, the nearest 3.3 ps off at 1.0 GHz). Their
-       layouts and the Liberty views of both levels are byte for byte those
-       of release 1.5 at both grades.
+       layouts, and the abstract's Liberty views of both levels in the
+       flow's results, are byte for byte those of release 1.5 at both
+       grades.
        The hold repair keeps its order, since with the wires in its repair
        changes (cluster at 937.5 MHz, core at 1.0 GHz): its offsets are a
        known limitation and the first change of the next base.

@@ -223,7 +223,8 @@ delay of 592.5 ps, a skew of 43.9 ps and taps from 361.1 to 368.2 ps
 (within 7.1 ps) at SS (402.9 and 39.2 ps at FF), and the SRAMs' clock pins
 at 561.7 to 576.0 ps (run 46; revision 2 593.1 ps, 44.1 ps and 6.9 ps). On the flow's
 extraction the same layouts gave 566.9 ps, 46.8 ps and 5.3 ps (release 1.5,
-run 46): the taps arrive 26 ps later on sign-off's extraction.
+run 43): on sign-off's extraction the taps arrive 27 to 29 ps later and the
+latest register 25.6 ps later.
 
 ``pclk`` (100 MHz, asynchronous to ``clk``) enters on M4 at the west edge and
 clocks only the APB slave, the ``pclk`` side of the reset block and two
@@ -439,8 +440,9 @@ The tile is also delivered in a 1.0 GHz grade for a 16 Gb/s link (the
 specification's *Speed grades*): the same RTL, outline, pins, floorplan,
 H-tree and supply, laid out again at a 1.000 ns ``clk``. Its views are
 ``build/1g0/views`` for the base and ``build/1g0/eco/views`` for revision
-2, the released views (``make GRADE=1g0 views``, ``make GRADE=1g0 ECO=1
-views``), with the resolved SDC of each level at 1.000 ns. Everything in
+2, the released views (``make GRADE=1g0 views`` and ``make GRADE=1g0
+handoff``, the same with ``ECO=1``, each hand-off step after its sign-off),
+with the resolved SDC of each level at 1.000 ns. Everything in
 these notes holds for it except what this section gives and the figures
 that other sections give for each grade. The figures come from run 47.
 
@@ -497,8 +499,9 @@ Release 1.6 hands off revision 2 at both grades: the views of each grade
 are revision 2's, in ``build/eco/views`` (``build/1g0/eco/views`` for the
 1.0 GHz grade), collected by ``make ECO=1 views`` and written again by
 ``make ECO=1 handoff`` after the revision's sign-off; the base's views stay
-in ``build/views``. Both revisions were signed off in the release 1.6 runs
-(runs 46 and 47), with the base of the same build. The outline, pins,
+in ``build/views``. Both revisions gave SIGNOFF PASS in the release 1.6 runs
+(runs 46 and 47), with the base of the same build; at 1.0 GHz the grade's
+targets check fails on the insertion delay (*Known limitations*). The outline, pins,
 pin order, supplies and clock tree are the same in both (sign-off's frozen
 check of the revision).
 
@@ -525,8 +528,9 @@ come from the extraction that sign-off times. The flow's results are not
 touched, and the core's views stay the flow's (its clock differs by 0.2 ps
 between the two extractions). For these notes the release 1.6 runs wrote
 the views of base and revision from the layouts of commit 21fc962, which
-are release 1.5's byte for byte, and each manifest names its commit. One
-kind of view differs from the flow's files:
+are release 1.5's byte for byte, and each manifest names its commit.
+Besides the cluster's timing views, one kind of view differs from the
+flow's files:
 
 * Liberty. The abstract gives the area of the cells inside the level (core
   9,607.163 um2 and cluster 81,452.835 um2 in run 46, 9,577.916 and
@@ -627,14 +631,12 @@ Notes on the views:
   same layouts, base and revision at both grades). The core's views, from the flow's extraction, read hold up
   to 4.1 ps (937.5 MHz, ``qcredit[6]``) and 4.7 ps (1.0 GHz,
   ``qin1_data[20]``) better than sign-off, and setup up to 1.7 ps better.
-* Counted from the SDC's own reference registers, as sign-off counts, the
-  flow's final extraction reads up to 13.53 ps more hold slack than
-  sign-off at a cluster port (``fin1_credit``, run 46; 13.88 ps in
-  revision 2) and 11.23 ps at 1.0 GHz (``fin0_data[19]``, run 47), both
-  counted from sign-off's reference registers; ``make hold-compare`` holds
-  it to 14 ps. On hold at the registers it reads at most 1.57 ps more slack
+* Counted from sign-off's reference registers, the flow's final extraction
+  reads up to 13.53 ps more hold slack than sign-off at a cluster port
+  (``fin1_credit``, run 46; 13.88 ps in revision 2) and 11.23 ps at 1.0 GHz
+  (``fin0_data[19]``, run 47); ``make hold-compare`` holds it to 14 ps. On hold at the registers it reads at most 1.57 ps more slack
   than sign-off's at the core's 200 worst hold endpoints and 5.84 ps at the
-  cluster's 335 (runs 46; 1.41 and 4.67 ps in run 47).
+  cluster's 335 (run 46; 1.41 and 4.67 ps in run 47).
 * ``rst_n`` and ``presetn`` are bounded at setup by a
   ``set_max_delay -ignore_clock_latency`` of one ``clk`` period, which no
   Liberty view carries: the views give them setup against the clock
@@ -643,10 +645,11 @@ Notes on the views:
   (``/opt/signoff/sdc.tcl``), and the core's read ``core_common.tcl`` by its
   path from the project root. The resolved files need neither: every port
   delay names its reference register, and the timer wrote them from the
-  routed netlist with the tree built. On the layouts of commit 5d9612a both
-  forms gave the same worst setup and hold slack in the functional mode at
-  SS (core +34.50 and +25.89 ps, cluster +26.70 and +29.47 ps, slow
-  libraries and the flow's SPEF only).
+  routed netlist with the tree built. On the layouts of commit 5d9612a
+  (run 17, record *Release 1.0 run*; not repeated since) both forms gave
+  the same worst setup and hold slack in the functional mode at SS (core
+  +34.50 and +25.89 ps, cluster +26.70 and +29.47 ps, slow libraries and
+  the flow's SPEF only).
 * The ``fakeram_256x64`` cells are empty in both GDS files.
 * The kit's layers of the core reach up to 0.023 um beyond its south and
   north edges: the rails of the edge rows, their vias, the cells' own
@@ -733,8 +736,8 @@ sign-off's. It also fails on a port timed in one session only and on any
 table it cannot read. ``make views-timing-fault`` lowers the hold
 constraint of ``fin0_data[3]`` in the cluster's fast view by 5 ps, which
 must fail at that port alone. In runs 46 and 47 it judged 270 ports at SS
-and 272 at FF of the cluster (the resets' setup listed) and 315 of the core
-at each corner, all within their allowance, in base and revision.
+and 272 at FF of the cluster (271 and 273 in revision 2, the resets' setup
+listed) and 315 of the core at each corner, all within their allowance.
 
 Not checked here: the Liberty views at TT and in the shift mode, the content
 of the SPEF files and netlists beyond their ports, the pin table of these notes against the LEF,
@@ -938,14 +941,14 @@ Release 1.6 has two open items, both at 1.0 GHz.
   was not run again. A chip that runs the 1.0 GHz grade at the full rate
   must budget the core at 44.3 mW.
 * The clock's insertion delay is 601.6 ps at SS against the specification's
-  595 ps (revision 2 601.8 ps), from flat timing with the cluster on
+  595 ps, and 601.8 ps in revision 2, from flat timing with the cluster on
   sign-off's extraction, and ``make GRADE=1g0 targets`` fails on it in base
   and revision (run 47). Release 1.5 reported 573.3 ps from the flow's
   extraction, which reads the cluster's clock tree faster than sign-off's
   (item *The flow's extraction reads the cluster's clock faster*). The
   937.5 MHz grade's is 592.5 ps (run 46). Nothing in this release changes
   a mask; a faster trunk is for the next base. The chip top must budget the
-  1.0 GHz tile's insertion at 601.6 ps at SS (412.7 ps at FF).
+  released 1.0 GHz tile's insertion at 601.8 ps at SS (412.8 ps at FF).
 
 The limitations below were found by the checks, by probes or by reasoning.
 Each gives its figure, the run or check that shows it, and what the chip top
@@ -972,15 +975,15 @@ views that the flow itself writes (record *Release 1.6*).
      input at its 700 ps budget. Nothing is asked of the chip top. A spine
      that places the core elsewhere must deliver ``cout_credit`` within its
      budget.
-   * Two abutting clusters may take ``clk`` at most 72.1 ps apart at 1.0 GHz
-     (revision 2 72.1 ps), against 153.3 ps at 937.5 MHz (revision 2
-     152.4 ps; flat timing with the cluster on sign-off's extraction,
+   * Two abutting clusters may take ``clk`` at most 72.1 ps apart at
+     1.0 GHz in base and revision, against 153.3 ps at 937.5 MHz (152.4 ps
+     in revision 2; flat timing with the cluster on sign-off's extraction,
      runs 47 and 46, *The 1.0 GHz grade* and *Abutment of the fabric
      ports*). Release 1.5 gave 86.7 and 165.4 ps on the flow's extraction.
      The lower bound is the fabric words' setup at SS (``fout0_data[7]`` to
-     ``fin0_data[7]``), and the window takes no channel wire. The chip top must deliver ``clk`` to
-     neighbouring clusters within this window, less the delay of each link's
-     wire across the channel, and time every link.
+     ``fin0_data[7]``), and the window takes no channel wire. The chip top
+     must deliver ``clk`` to neighbouring clusters within this window, less
+     the delay of each link's wire across the channel, and time every link.
 
 #. **The testbench's abort count rests on the design's timing.** The
    testbench derives the abort's load from the ``pclk`` rises that an APB
@@ -1118,7 +1121,7 @@ views that the flow itself writes (record *Release 1.6*).
    extracts with the router's own extraction, sign-off with OpenROAD's and
    the kit's rules. On the same layout the flow's gives the long clock nets
    less coupling capacitance (the H-tree's root net 56.7 against 61.6 fF),
-   so it puts the mean clock arrival at the cluster's registers 22.3 ps
+   so it puts the mean clock arrival at the cluster's registers 22.2 ps
    earlier at FF (333.5 against 355.7 ps) and 28.1 ps earlier at SS
    (503.3 against 531.4 ps; run 46); the core's clock differs by 0.2 ps.
    The flow repairs, balances the tree and reports on its own extraction,
@@ -1151,8 +1154,8 @@ views that the flow itself writes (record *Release 1.6*).
    -8.75 and -5.97 ps at 1.0 GHz, and -1.03 and -0.59 ps from the core's
    mean at 937.5 MHz (``make reference-offsets``, runs 46 and 47). Read
    after the parasitics, the repair changes (the cluster's at 937.5 MHz,
-   the core's at 1.0 GHz), so its order stays until the next base: it is
-   the next base's first change. The abstract, clock balance and port pad
+   the core's at 1.0 GHz, run 45), so its order stays until the next base,
+   whose first change it is. The abstract, clock balance and port pad
    sessions read the parasitics first since this release, which changed
    none of their results (*Design review*, K1). The repair mends register
    pins only, and sign-off judges every port at its budget. Nothing is

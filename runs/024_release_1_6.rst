@@ -62,8 +62,9 @@ stays as it is; the item is open.
 The layouts are release 1.5's
 -----------------------------
 
-Every file of both levels' results folders, of revision 2's and of the
-views, at both grades, was compared with release 1.5's (runs 43 and 44):
+Every file of both levels' results folders and of revision 2's, at both
+grades, was compared with release 1.5's (runs 43 and 44, whose sums were
+kept), and every view with copies of release 1.5's four views folders:
 with ``sha256sum``, and GDS files with ``scripts/gds_sum.py``, which blanks
 the time stamps that a GDS stream records when it is written and hashes
 the rest.
@@ -82,9 +83,37 @@ GDS, blanked (6_final.gds)   core 277ca30a,     core 0d298157, cluster 772b190d,
 "The same" is every file byte for byte (DEF, netlist, databases, SPEF,
 the flow's Liberty views, clock tables, reports of the results folders),
 but for the GDS files, whose time stamps alone differ; their blanked sums
-(first eight digits above) equal release 1.5's. The core's hand-off views
-(LEF, GDS, netlist, Liberty, SPEF, resolved SDC) are release 1.5's at both
-grades, in the base's and the revision's views folders.
+(first eight digits above) equal release 1.5's. The final DEF and netlist
+of each layout, release 1.5 and 1.6 alike (sha256, first 16 digits):
+
+===================  ===================================  ===================================
+layout               937.5 MHz, DEF / netlist             1.0 GHz, DEF / netlist
+===================  ===================================  ===================================
+core                 33b13088df31dd1e / 0eb29e631e089007  92a1a83227cced65 / b13f145ca02a734c
+cluster, base        0dac03f2bc7ae387 / e4040bf32241d0ae  ba9408e2f945f33c / db119504935420c0
+cluster, revision 2  776fc6fc276b1e55 / e8d06888f8915962  f86353fc946d07d9 / 33f40dc485987cd8
+===================  ===================================  ===================================
+
+The core's hand-off views are release 1.5's at both grades, in the base's
+and the revision's views folders (sha256, first 16 digits; the GDS by its
+blanked sum):
+
+==========================  ================  ================
+core view                   937.5 MHz         1.0 GHz
+==========================  ================  ================
+``mti_core.lef``            1e3712e79bec8bea  1e3712e79bec8bea
+``mti_core.gds`` (blanked)  277ca30a6691b938  0d29815763a0533d
+``mti_core.v``              bb25f5f0d08e1427  3aed315a615ae65c
+``mti_core_slow.lib``       f253d38e81caf990  06709500f43fa150
+``mti_core_typical.lib``    729a09d0a745443e  229bb27a89d26423
+``mti_core_fast.lib``       be89042b519dad44  75f3e96a90e231b8
+``mti_core_*.spef``         4087ea4a9580b4d7  858160d51383b253
+``mti_core_func.sdc``       9c99fc75e7e948bd  0e5b29445a55745f
+``mti_core_shift.sdc``      f607f807ff887cab  1d3991b54108ef2c
+==========================  ================  ================
+
+``scripts/gds_sum.py`` fails on a stream that ends inside a record or has
+no end record, as it did on a truncated copy of the core's GDS.
 
 The flow's own Liberty views of the cluster (``mti_cluster_*.lib`` in its
 results), written now with the parasitics read before the SDC, are
@@ -123,6 +152,23 @@ constraint helper picks with the SDC read before any parasitics (release
 first, and how far each lies, wired, from the wired mean clock arrival.
 The same figures came from runs 46 and 47 as from run 45 on release 1.5's
 layouts (ps; a session with two corners picks one register for both):
+
+The ``clk`` registers picked at 937.5 MHz, with the SDC first and with the
+wires first (``reference_offsets/*.tsv`` of run 46; clock pins left out;
+the 1.0 GHz grade's picks are other registers of the same kinds)::
+
+  core     hold repair      g_lane[1].u_lane.g_slot[0].slot_class[0]           u_queues.g_queue[2].g_entry[1].word[18]
+  core     abstract, SS     g_lane[2].u_lane.g_slot[0].slot_class[0]           u_queues.g_queue[0].g_entry[4].word[31]
+  core     abstract, TT     u_desc_table.desc_done[0]                          g_lane[3].u_lane.g_slot[3].slot_sum[28]
+  core     abstract, FF     u_desc_table.g_fields[4].a_bank_q[0]               u_result.u_res_fifo.g_entry[4].word[34]
+  cluster  clock balance    spare_dff_25                                       u_spine.u_merge.g_cascade[1].u_fifo.g_entry[2].value[30]
+  cluster  port pads        u_spine.g_column[3].u_station.result_word[41]      u_spine.u_merge.g_result[1].u_fifo.g_entry[1].value[5]
+  cluster  hold repair      spare_dff_3                                        u_spine.g_column[0].u_station.result_word[11]
+  cluster  abstract, SS     u_spine.g_column[3].u_station.result_word[41]      u_spine.u_merge.g_result[1].u_fifo.g_entry[1].value[5]
+  cluster  abstract, TT     u_spine.g_column[0].u_station.g_core[0].g_word[2].value[0]
+                                                                               u_spine.g_column[1].u_station.queue_word[5]
+  cluster  abstract, FF     u_spine.g_channel[1].u_ingress.u_buffer.g_entry[6].value[32]
+                                                                               u_spine.g_column[2].u_station.g_core[0].g_word[2].value[8]
 
 The ``clk`` reference register's wired arrival less the wired mean, with
 the SDC read first (release 1.5's order) and with the wires read first:
@@ -225,7 +271,8 @@ SS, setup  -1.24 to +0.01 / -1.22 to +0.01  -1.46 to +0.01 / -1.46 to +0.00
 at FF (271 and 273 in the revision, which reads ``apb_wdata[11]``), the
 resets' setup listed (``rst_n``, ``presetn``: a ``set_max_delay
 -ignore_clock_latency`` that no Liberty view carries) and 24 ports untimed
-in every session (``scan_en`` and the unused APB bits). The core's views,
+in every session (23 in the revision; ``scan_en`` and the unused APB
+bits). The core's views,
 which come from the flow's extraction and are not written again, passed
 within their allowance (2.0 ps and the two extractions' difference at each
 port): hold up to 4.12 ps better than sign-off (937.5 MHz,
@@ -290,8 +337,8 @@ FF stays ``fout0_data[17]`` (+180.6 ps); at 1.0 GHz they stay
 ``fout0_data[7]`` (-72.1 ps) and ``fout1_data[24]`` (+178.1 ps). The chip
 top's bound on the ``clk`` arrivals of two abutting clusters is now
 153.3 ps at 937.5 MHz (152.4 ps in revision 2) and 72.1 ps at 1.0 GHz. The
-timing summaries (``doc/timing_summary*.rst``) were generated again from
-the base's layouts of runs 46 and 47 (``make timing-summary``).
+*Timing summary of the neighbour paths* of each grade was generated again
+from the base's layouts of runs 46 and 47 (``make timing-summary``).
 
 Found through it (K3): the 1.0 GHz grade's insertion delay, 601.6 ps, lies
 over the specification's 595 ps, and ``make GRADE=1g0 targets`` fails in

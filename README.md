@@ -13,17 +13,17 @@ spine, under a scripted clock H-tree on M6 and M7.
 
 ## Status
 
-Release 1.6, commit 21fc962. Base 1.4 and its first metal revision
-(register map revision 2) are signed off at both grades. Runs 46 (937.5
-MHz) and 47 (1.0 GHz), each one `make signoff` on a clean checkout, rebuilt
-both levels and revision 2 byte for byte as release 1.5 had and gave
-SIGNOFF PASS in all six configurations (run record *Release 1.6*). The
+Release 1.6, commit 21fc962. Runs 46 (937.5 MHz) and 47 (1.0 GHz), each
+one `make signoff` on a clean checkout, rebuilt base 1.4 and its first metal
+revision (register map revision 2) byte for byte as release 1.5 had and
+gave SIGNOFF PASS in all six configurations (run record *Release 1.6*). The
 cluster's Liberty and SPEF views now come from sign-off's extraction and
 agree with sign-off within 1.46 ps at every port; the flow's own
 extraction reads the cluster's clock 22 ps early at FF. Every own check
-passed at 937.5 MHz. At 1.0 GHz one failed, in base and revision: on
-sign-off's extraction the clock's insertion delay is 601.6 ps against
-595 ps. Revision 2 is the released revision at both grades.
+passed at 937.5 MHz, which is signed off. At 1.0 GHz one failed, in base
+and revision: on sign-off's extraction the clock's insertion delay is
+601.6 ps against 595 ps, so that grade is not signed off. Revision 2 is
+the released revision at both grades.
 
 Two items are open, both at 1.0 GHz: that insertion delay, and the core at
 the picker's full rate, estimated at 44.3 mW against its 44 mW goal. The
