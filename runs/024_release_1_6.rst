@@ -361,7 +361,17 @@ Release bars
 After both runs, on the same build folders and with ``runs/signoff.csv``
 as the runs recorded it (no row changed), each grade ran ``make -j2
 THREADS=4 release-bars`` beside ``make ECO=1 THREADS=4
-release-bars-cluster``, both grades at once, from 07:32 UTC.
+release-bars-cluster``, both grades at once, from 07:32 UTC::
+
+  SIGNOFF PASS core: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS core_1g0: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS cluster_eco: 32 passed; not applicable: antenna, rebuilt
+  SIGNOFF PASS cluster_1g0_eco: 32 passed; not applicable: antenna, rebuilt
+  SIGNOFF PASS cluster: 31 passed; not applicable: frozen, antenna, rebuilt
+  SIGNOFF PASS cluster_1g0: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The last two ended at 09:03 and 09:04 UTC. Six sign-offs at once held up
+to 45 GB of the machine's 47 GB; none was stopped.
 
 Not run
 -------
@@ -372,4 +382,7 @@ are release 1.4's, whose figures stand: the 1.0 GHz core 44.3 mW against
 which it proved, record *Release 1.5*), and any check of two abutting
 clusters.
 
-CI (``.ci/run``) runs on a clean clone with an empty ``HOME``.
+CI (``.ci/run``) passed on a clean clone of commit 0b51793 with an empty
+``HOME``, from 08:24 to 08:48 UTC beside the release bars. Its flow and
+check files are 21fc962's; the commits between changed documents and the
+tools notes and added ``scripts/gds_sum.py``.

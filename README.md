@@ -34,9 +34,9 @@ known limitations, with what the chip top must do about each, are in the
 
 | configuration | sign-off, runs 46 / 47 | release bar, same builds |
 |---|---|---|
-| `core`, `core_1g0` | SIGNOFF PASS, 29 passed in each | run after runs 46 and 47 (record) |
-| `cluster`, `cluster_1g0` | SIGNOFF PASS, 30 passed in each | the same |
-| `cluster_eco`, `cluster_1g0_eco` (revision 2) | SIGNOFF PASS, 31 passed in each | the same |
+| `core`, `core_1g0` | SIGNOFF PASS, 29 passed in each | SIGNOFF PASS, 30 passed in each |
+| `cluster`, `cluster_1g0` | SIGNOFF PASS, 30 passed in each | SIGNOFF PASS, 31 passed in each |
+| `cluster_eco`, `cluster_1g0_eco` (revision 2) | SIGNOFF PASS, 31 passed in each | SIGNOFF PASS, 32 passed in each |
 
 ## Targets and results
 
