@@ -61,14 +61,11 @@ HOLD_FAULT_LEVEL := $(firstword $(HOLD_LEVELS))
 
 # The cluster's ports are judged too: the flow's final extraction may read
 # no more than HOLD_PORT_BOUND more hold slack at a port than sign-off, both
-# counted from sign-off's reference registers. Measured on release 1.5's
-# layouts at both grades, base and revision 2, it read up to 13.88 ps more
-# (revision 2 at 937.5 MHz, fin1_credit): its clock tree is faster than
-# sign-off's by 22 ps at FF, and a port's register and the reference
-# register gain by different amounts (release record 1.6, K2). The bound is
-# that measurement rounded up to the ps. The core's ports are compared and
-# not judged: its views are not written again.
-HOLD_PORT_BOUND := 14
+# counted from sign-off's reference registers. Since the flow extracts as
+# sign-off does, it read 0.00 ps more at every port of both levels at both
+# grades (run 49); the bound is the 2.0 ps that make views-timing allows the
+# Liberty model. The core's ports are compared and not judged.
+HOLD_PORT_BOUND := 2
 
 hold-compare:
 	for level in $(HOLD_LEVELS); do \

@@ -1,6 +1,6 @@
 # SESSION
-# The routed and balanced design at the slow corner, with its own extracted
-# parasitics. The fast corner needs no pads, since the early clock that its
+# The routed and balanced design at the slow corner, with sign-off's
+# extraction of it. The fast corner needs no pads, since the early clock that its
 # hold requirement follows scales with the launching core's.
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
@@ -11,8 +11,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # its port budgets are picked from wired arrivals, and again after it, since
 # a load that it sets after its first arrival is timed only once they are
 # read again.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_5_port_pads.spef
+source $::env(PROJECT_DIR)/flow/common/extraction.tcl
+routed_parasitics $::env(RESULTS_DIR)/5_5_port_pads.spef
 read_spef $::env(RESULTS_DIR)/5_5_port_pads.spef
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
@@ -224,8 +224,7 @@ proc pad_round {round} {
   if {$violations} { error "port pads: $violations routing violations after the pads" }
 
   # TIMING AFTER
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_5_port_pads.spef
+  routed_parasitics $::env(RESULTS_DIR)/5_5_port_pads.spef
   read_spef $::env(RESULTS_DIR)/5_5_port_pads.spef
   return $added
 }

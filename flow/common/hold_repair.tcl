@@ -22,15 +22,11 @@ if {[file exists $results/5_6_hold_repair.odb] && [file exists $results/5_route_
 }
 read_db $results/5_route_before_hold.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-# The SDC is read before any parasitics, so the reference register of its
-# port budgets is picked from unwired arrivals (release record 1.6, K1).
-# Read after them, it is another register, and the repair changes at the
-# cluster at 937.5 MHz and at the core at 1.0 GHz: the order stays until the
-# next base.
-set ::clock_tree_built 1
-read_sdc $::env([string toupper $::env(DESIGN_NICKNAME)]_SDC)
-set_propagated_clock [all_clocks]
-source $::env(FASTROUTE_TCL)
+source [file join [file dirname [file normalize [info script]]] extraction.tcl]
+
+if {[info exists ::env(REPAIR_DONT_USE)]} {
+  set_dont_use $::env(REPAIR_DONT_USE)
+}
 
 set block [ord::get_db_block]
 set margin $::env(HOLD_SLACK_MARGIN)
@@ -39,14 +35,27 @@ set spef $results/5_6_hold_repair.spef
 set repair_options [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
 
 # TIMING
-# The SPEF is read for each corner: read once, it left the fast corner's hold
-# 6 ps off sign-off's.
-proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::spef
+# Sign-off's extraction, read for each corner: read once, the SPEF left the
+# fast corner's hold 6 ps off sign-off's.
+proc read_parasitics {} {
   read_spef -corner slow $::spef
   read_spef -corner fast $::spef
 }
+proc extract {} {
+  routed_parasitics $::spef
+  read_parasitics
+}
+
+# The parasitics come before the SDC, so that the reference registers of its
+# port budgets are picked from wired arrivals, and again after it, since a
+# load that it sets after its first arrival is timed only once they are read
+# again.
+extract
+set ::clock_tree_built 1
+read_sdc $::env([string toupper $::env(DESIGN_NICKNAME)]_SDC)
+read_parasitics
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
 
 proc worst_slack {corner delay} {
   set slacks [lmap path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
@@ -121,7 +130,6 @@ proc hold_area_share {} {
   expr {100.0 * $hold / $total}
 }
 
-extract
 set hold_before [worst_slack fast min]
 set setup_before [worst_slack slow max]
 set share_before [hold_area_share]

@@ -43,6 +43,7 @@ final: $(RESULTS)/6_final.odb
 abstract: $(RESULTS)/mti_core.lef
 
 COMMON_INPUTS := flow/core/config.mk tools/flow.mk flow/core/Makefile
+EXTRACTION := flow/common/extraction.tcl flow/common/rcx.tcl
 
 # SYNTHESIS
 $(STAMPS)/synth.sum: FORCE
@@ -111,7 +112,7 @@ REPORTS := $(BUILD)/reports/asap7/core/base
 hold: $(REPORTS)/5_6_hold_repair.rpt
 
 $(STAMPS)/hold.sum: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$@,$(COMMON_INPUTS) flow/common/hold_repair.tcl $(C)/core_func.sdc $(C)/core_flow.sdc \
+	$(call stamp,$@,$(COMMON_INPUTS) flow/common/hold_repair.tcl $(EXTRACTION) $(C)/core_func.sdc $(C)/core_flow.sdc \
 	  $(C)/core_common.tcl)
 
 $(REPORTS)/5_6_hold_repair.rpt: $(STAMPS)/hold.sum $(RESULTS)/5_route.odb
@@ -120,7 +121,7 @@ $(REPORTS)/5_6_hold_repair.rpt: $(STAMPS)/hold.sum $(RESULTS)/5_route.odb
 
 # FILL, REPORTS, GDS
 $(STAMPS)/final.sum: $(REPORTS)/5_6_hold_repair.rpt $(KIT_LYT) FORCE
-	$(call stamp,$@,$(RESULTS)/5_route.odb $(KIT_LYT) $(COMMON_INPUTS))
+	$(call stamp,$@,$(RESULTS)/5_route.odb $(KIT_LYT) $(COMMON_INPUTS) flow/core/post_final_report.tcl $(EXTRACTION))
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sum
 	$(ORFS) do-finish do-gds

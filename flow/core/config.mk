@@ -62,11 +62,16 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 \
   -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12_ASAP7_75t_SL
 # Hold is repaired with this margin at every stage that repairs, last after
-# routing on the flow's own extraction (flow/common/hold_repair.tcl). At the
-# worst hold endpoints that extraction was at most 2.3 ps better than
-# sign-off's over four builds of both grades (runs 34, 35 and 37), and its
-# largest gap moved by 0.8 ps from build to build, so 5 ps.
+# routing on sign-off's extraction (flow/common/hold_repair.tcl). Its final
+# SPEF is sign-off's byte for byte, and the stage's own two-corner session
+# read the worst hold endpoint at most 0.82 ps better than sign-off at both
+# grades (run 49), a gap that moved by 0.77 ps between the grades, which
+# gives 2 ps. The margin stays 5 ps: the core's views of a 2 ps build had
+# the cluster synthesized again, and that netlist placed 400 ps worse at
+# 1.0 GHz and missed setup after routing (run 49).
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 
+# FINAL REPORT
+export POST_FINAL_REPORT_TCL = $(CORE_ROOT)/flow/core/post_final_report.tcl
