@@ -120,6 +120,10 @@ cluster-place: core
 htree: core
 	$(CLUSTER_FLOW) htree
 
+.PHONY: clock-balance-fault
+clock-balance-fault: cluster
+	$(CLUSTER_FLOW) balance-fault
+
 cluster-synth: core
 	$(CLUSTER_FLOW) views synth
 
@@ -192,14 +196,14 @@ check: ci
 
 # SIGN-OFF
 OWN_CHECKS := xcheck queue-latency bank-activity bank-activity-fault floorplan-check-final floorplan-check-cluster scan-shift scan-shift-cluster \
-  flat-timing flat-budget-fault targets views-check views-check-fault views-timing views-timing-fault \
-  hold-compare hold-compare-fault reference-offsets
+  flat-timing flat-budget-fault targets views-check views-check-fault views-timing views-timing-fault htree-report htree-report-fault \
+  clock-balance-fault hold-compare hold-compare-fault reference-offsets
 # A speed grade's own checks are those of its layouts and views, and the
 # H-tree's report; the RTL's checks are the same for every grade.
 ifneq ($(GRADE),)
 OWN_CHECKS := floorplan-check-final floorplan-check-cluster scan-shift scan-shift-cluster \
   flat-timing flat-budget-fault targets views-check views-check-fault views-timing views-timing-fault htree-report \
-  hold-compare hold-compare-fault reference-offsets
+  htree-report-fault clock-balance-fault hold-compare hold-compare-fault reference-offsets
 endif
 
 # A release run adds SIGNOFF_FLAGS=--record, so that its figures go to
@@ -217,25 +221,42 @@ ECO_CHECKS := floorplan-check-cluster scan-shift-cluster flat-timing flat-budget
 
 # The base first, then the ECO on the base's routed cluster; the run fails
 # if either does.
-# After each cluster's sign-off, the hand-off step writes the cluster's
-# timing views again from sign-off's extraction (scripts/views.mk).
 signoff: all
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(SIGNOFF_CORE)
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(SIGNOFF_CLUSTER)
-	status=0; $(MAKE) handoff || status=1; $(MAKE) -k $(OWN_CHECKS) || status=1; \
+	status=0; $(MAKE) -k $(OWN_CHECKS) || status=1; \
 	  $(MAKE) ECO=1 signoff-eco || status=1; exit $$status
 
 .PHONY: signoff-eco
 signoff-eco: eco-sources eco-synth views
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(SIGNOFF_CLUSTER)
-	status=0; $(MAKE) ECO=1 handoff || status=1; $(MAKE) -k ECO=1 $(ECO_CHECKS) || status=1; exit $$status
+	$(MAKE) -k ECO=1 $(ECO_CHECKS)
 
 # The H-tree's report of the routed cluster: the tree step's and the final
 # report's figures, as the flow wrote them. An ECO builds no tree, and its
 # final report is its own.
-.PHONY: htree-report
+# The tree step's estimate must lie within HTREE_BOUND of the routed tree on
+# sign-off's extraction, at every tap and in the insertion delay
+# (specification, Clock). The fault case moves the routed insertion delay
+# one ps beyond it.
+HTREE_BOUND := 10
+HTREE_ESTIMATE = $(BASE_CLUSTER_FILES)/reports/asap7/cluster/base/4_htree.rpt
+HTREE_ROUTED = $(LB)/cluster/reports/asap7/cluster/base/6_clock.rpt
+.PHONY: htree-report htree-report-fault
 htree-report: $(CLUSTER_LAYOUT)
-	cat $(BASE_CLUSTER_FILES)/reports/asap7/cluster/base/4_htree.rpt $(LB)/cluster/reports/asap7/cluster/base/6_clock.rpt
+	cat $(HTREE_ESTIMATE) $(HTREE_ROUTED)
+	python3 scripts/htree_report.py $(HTREE_ESTIMATE) $(HTREE_ROUTED) --bound $(HTREE_BOUND)
+
+htree-report-fault: $(CLUSTER_LAYOUT)
+	mkdir -p $(LB)/htree_fault
+	awk -v bound=$(HTREE_BOUND) 'FNR == NR && /^insertion delay/ { estimate = $$3 } FNR != NR { \
+	  if (/^insertion delay/) { $$0 = sprintf("insertion delay %.1f", estimate + bound + 1) } print }' \
+	  $(HTREE_ESTIMATE) $(HTREE_ROUTED) > $(LB)/htree_fault/6_clock.rpt
+	if python3 scripts/htree_report.py $(HTREE_ESTIMATE) $(LB)/htree_fault/6_clock.rpt --bound $(HTREE_BOUND) \
+	    > $(LB)/htree_fault/judge.txt; then \
+	  cat $(LB)/htree_fault/judge.txt; echo "htree-report-fault: an insertion delay beyond the bound passed"; exit 1; fi
+	grep '^HTREE REPORT FAIL: .* at insertion delay$$' $(LB)/htree_fault/judge.txt
+	@echo "htree-report-fault: the judgement failed on the insertion delay beyond the bound, as it must"
 
 # RELEASE BARS
 # After a recording run, on the same build: both levels again against the

@@ -26,7 +26,7 @@ ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   KLAYOUT_TECH_FILE=$(abspath $(ECO_BASE)/kit_layers.lyt) \
   DESIGN_CONFIG=$(abspath flow/cluster/config.mk) WORK_HOME=$(abspath $(ECO_HOME)) \
   CLUSTER_BUILD=$(abspath $(ECO_BASE)) NUM_CORES=4 \
-  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL" \
   ECO_BASE_ODB=$(abspath $(ECO_BASE_RESULTS)/6_final.odb) ECO_WORK=$(abspath $(ECO_WORK)) \
   ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
   ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" \

@@ -25,7 +25,7 @@ OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}   # rd_o
 
 # kind of an added cell, by its name
 KINDS = [
-    ("clock tree", re.compile(r"^(clkbuf_|clkload|clk_(port|root|trunk|half|column|spine)|sram_clkbuf_)")),
+    ("clock tree", re.compile(r"^(clkbuf_|clkload|clk_(port|root|trunk|branch|half|column|spine)|sram_clkbuf_)")),
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("port budget pads", re.compile(r"^budget_pad\d+$")),
     ("repair buffers", re.compile(r"^(load_slew|rebuffer|wire|max_length|split|gate_clone)\d+")),

@@ -3,11 +3,6 @@
 # CORE_RESULTS and CLUSTER_RESULTS name other results folders, VIEWS_COMMIT
 # the commit that the layouts were built from (default: HEAD), and
 # MTI_CONSTRAINTS the speed grade's constraints (default: constraints).
-# After sign-off, the hand-off step (scripts/handoff_views.sh) sets
-# CLUSTER_PARASITICS to sign-off's parasitics folder of the cluster and
-# CLUSTER_LIBERTY to the folder of the Liberty views that it wrote from
-# them: the cluster's Liberty and SPEF views and its resolved SDC then come
-# from sign-off's extraction, and the flow's results stay as they are.
 set -euo pipefail
 
 out=${1:-build/views}
@@ -17,21 +12,9 @@ constraints=${MTI_CONSTRAINTS:-constraints}
 corners="slow typical fast"
 modes="func shift"
 jobs=${VIEWS_JOBS:-2}
-cluster_parasitics=${CLUSTER_PARASITICS:-}
-cluster_liberty=${CLUSTER_LIBERTY:-$cluster_results}
-if [[ -n $cluster_parasitics && -z ${CLUSTER_LIBERTY:-} ]] || [[ -z $cluster_parasitics && -n ${CLUSTER_LIBERTY:-} ]]; then
-  echo "collect_views: CLUSTER_PARASITICS and CLUSTER_LIBERTY go together" >&2
-  exit 1
-fi
-# sign-off's extraction under each corner's name
-signoff_corner() { case $1 in slow) echo SS ;; typical) echo TT ;; fast) echo FF ;; esac; }
 # the Liberty folder and the SPEF of each level's timing views
-liberty_dir() { if [[ $1 == cluster ]]; then echo "$cluster_liberty"; else echo "$core_results"; fi; }
-spef_of() {
-  local level=$1 corner=$2 results=${1}_results
-  if [[ $level == cluster && -n $cluster_parasitics ]]; then echo "$cluster_parasitics/$(signoff_corner "$corner").spef"
-  else echo "${!results}/mti_$level.spef"; fi
-}
+liberty_dir() { local results=${1}_results; echo "${!results}"; }
+spef_of() { local results=${1}_results; echo "${!results}/mti_$1.spef"; }
 
 commit=${VIEWS_COMMIT:-$(git rev-parse --short HEAD)}
 if [[ -z ${VIEWS_COMMIT:-} && -n $(git status --porcelain -- rtl constraints signoff flow designs tools) ]]; then
@@ -105,9 +88,6 @@ for level in core cluster; do
     "$out/$design.lef") || { echo "collect_views: no SIZE in $out/$design.lef" >&2; exit 1; }
   liberty=$(liberty_dir $level)
   liberty_step="abstract; area set to the outline"
-  if [[ $level == cluster && -n $cluster_parasitics ]]; then
-    liberty_step="hand-off step, abstract on sign-off's extraction; area set to the outline"
-  fi
   for corner in $corners; do
     if ! awk -v cell="$design" -v area="$area" '
         $0 ~ "^[[:space:]]*cell[[:space:]]*\\([[:space:]]*\"?" cell "\"?[[:space:]]*\\)" { inside = 1 }
@@ -125,9 +105,6 @@ for level in core cluster; do
   add "$design.v" "$level" netlist abstract "$results/$design.v" "with tap, fill and decap cells"
 
   spef_step="final stage, extraction"
-  if [[ $level == cluster && -n $cluster_parasitics ]]; then
-    spef_step="sign-off's extraction"
-  fi
   for corner in $corners; do
     cp "$(spef_of $level $corner)" "$out/${design}_$corner.spef"
     add "${design}_$corner.spef" "$level" "SPEF $corner" "$spef_step" "$(spef_of $level $corner)" \
@@ -189,8 +166,7 @@ puts "written $::env(VIEW_OUT)"
 TCL
 ) > "$log" 2>&1
 }
-export -f resolve spef_of signoff_corner
-export cluster_parasitics
+export -f resolve spef_of
 export out constraints core_results cluster_results core_libraries cluster_libraries
 # each session's log shows below whether it wrote its file
 for level in core cluster; do
@@ -207,9 +183,6 @@ for level in core cluster; do
       exit 1
     fi
     step="timer on the routed netlist"
-    if [[ $level == cluster && -n $cluster_parasitics ]]; then
-      step="$step and sign-off's extraction"
-    fi
     add "$file" "$level" "SDC $mode, resolved" "$step" "$constraints/${level}_$mode.sdc"
   done
 done

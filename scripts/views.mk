@@ -15,8 +15,12 @@ VIEWS_LAYOUTS = --def core=$(VIEWS_CORE_RESULTS)/6_final.def --gds core=$(VIEWS_
 # The grade's clk period, which the functional SDC views must carry.
 VIEWS_PERIOD_PS := $(if $(GRADE),1000,1066.7)
 
+# The delivered core views must also be those that the cluster's flow read
+# (scripts/views_match.sh).
 views-check:
-	$(VIEWS_PYTHON) scripts/check_views.py $(VIEWS) $(VIEWS_LAYOUTS) --clk-period-ps $(VIEWS_PERIOD_PS)
+	status=0; \
+	$(VIEWS_PYTHON) scripts/check_views.py $(VIEWS) $(VIEWS_LAYOUTS) --clk-period-ps $(VIEWS_PERIOD_PS) || status=1; \
+	scripts/views_match.sh $(VIEWS) $(CORE_VIEWS) || status=1; exit $$status
 
 # Damaged copies of each level's views must fail, on every line that
 # tests/views/LEVEL_fault.expected names. The core gets a stale LEF, a slow
@@ -51,6 +55,12 @@ views-check-fault:
 	  done < tests/views/$${level}_fault.expected; \
 	  grep '^FAIL' $(VIEWS_FAULT)/$$level/check.txt; \
 	done
+	rm -rf $(VIEWS_FAULT)/read && cp -r $(CORE_VIEWS) $(VIEWS_FAULT)/read
+	sed -i '0,/^ *capacitance : /s/^\( *capacitance : \)[0-9.]*/\10.999999/' $(VIEWS_FAULT)/read/mti_core_fast.lib
+	if scripts/views_match.sh $(VIEWS) $(VIEWS_FAULT)/read > $(VIEWS_FAULT)/match.txt; then \
+	  cat $(VIEWS_FAULT)/match.txt; echo "views-check-fault: a core view that the cluster read other than delivered passed"; exit 1; fi
+	grep -x 'VIEWS MATCH FAIL: .*/mti_core_fast.lib differs from .*/read/mti_core_fast.lib, which the cluster read, beyond the cell.s area' \
+	  $(VIEWS_FAULT)/match.txt
 	@echo "views-check-fault: the damaged views failed as expected"
 
 # PICTURES
@@ -68,25 +78,17 @@ pictures:
 	  --macro-lef $(SRAM_LEF) --pins 1 \
 	  --note "Drawn by make pictures (scripts/layout_picture.py) from the routed core of commit $(VIEWS_COMMIT)"
 
-# HAND-OFF VIEWS FROM SIGN-OFF'S EXTRACTION
-# After the cluster's sign-off: the cluster's Liberty views written again
-# from sign-off's parasitics, with its SPEF and resolved SDC, into the views
-# folder (scripts/handoff_views.sh). The flow's results stay as they are.
 SIGNOFF_CORE_DIR = build/signoff/$(SIGNOFF_CORE_NAME)
 SIGNOFF_CLUSTER_DIR = build/signoff/$(SIGNOFF_CLUSTER_NAME)
-.PHONY: handoff views-timing views-timing-fault
-handoff:
-	HANDOFF_TIMER="$(FLAT_TIMER)" scripts/handoff_views.sh $(VIEWS_CLUSTER_RESULTS) $(SIGNOFF_CLUSTER_DIR) \
-	  $(VIEWS_CORE_RESULTS) $(CORE_VIEWS) $(MTI_CONSTRAINTS) $(LB)/handoff $(VIEWS)
+.PHONY: views-timing views-timing-fault
 
 # THE VIEWS' PORT TIMING AGAINST SIGN-OFF
 # Each released Liberty view of the level as one instance against the
 # layout on sign-off's parasitics, port by port (scripts/views_timing.sh).
-# The cluster's views must come from sign-off's extraction; the core's come
-# from the flow's, which this release does not rewrite. The cluster's
-# resets are timed at setup by a set_max_delay that no Liberty view
-# carries: listed, not judged. An ECO checks its cluster alone, since its
-# core views are the base's.
+# The views of both levels come from the flow's final extraction, which is
+# sign-off's own on the same DEF. The cluster's resets are timed at setup by
+# a set_max_delay that no Liberty view carries: listed, not judged. An ECO
+# checks its cluster alone, since its core views are the base's.
 VIEWS_TIMING ?= $(LB)/views_timing
 VIEWS_TIMING_LEVELS := $(if $(ECO),cluster,core cluster)
 views-timing:
@@ -94,7 +96,7 @@ views-timing:
 	  if [ $$level = core ]; then \
 	    results=$(VIEWS_CORE_RESULTS) signoff=$(SIGNOFF_CORE_DIR) source=flow unmodeled=; \
 	  else \
-	    results=$(VIEWS_CLUSTER_RESULTS) signoff=$(SIGNOFF_CLUSTER_DIR) source=signoff unmodeled="rst_n presetn"; \
+	    results=$(VIEWS_CLUSTER_RESULTS) signoff=$(SIGNOFF_CLUSTER_DIR) source=flow unmodeled="rst_n presetn"; \
 	  fi; \
 	  VIEWS_TIMER="$(FLAT_TIMER)" VIEWS_SOURCE=$$source VIEWS_UNMODELED="$$unmodeled" scripts/views_timing.sh $$level \
 	    $(VIEWS) $$results $$signoff $(CORE_VIEWS) $(MTI_CONSTRAINTS) $(VIEWS_TIMING) || status=1; \

@@ -14,11 +14,11 @@
 # outside delay counts from the layout's mean clock arrival at that corner,
 # since a view has no register to refer to. A session on sign-off's
 # parasitics with the SDC's own reference registers gives, for the record,
-# the slack as sign-off counts it. Where the views come from another
-# extraction than sign-off's (the core's: the flow's), the layout is timed on
-# that one too, and the difference between the two extractions at a port
-# is added to its allowance; VIEWS_SOURCE (signoff or flow) names the one
-# that they must come from. Tables and verdicts go to OUT_DIR/LEVEL.
+# the slack as sign-off counts it. Where the views come from another SPEF
+# file than sign-off's (the flow's final extraction), the layout is timed on
+# that one too, and the difference between the two at a port is added to its
+# allowance; VIEWS_SOURCE (signoff or flow) names the one that they must
+# come from. Tables and verdicts go to OUT_DIR/LEVEL.
 #
 #        scripts/views_timing.sh --judge OUT_DIR/LEVEL
 # judges the tables again; and

@@ -30,6 +30,7 @@ CORE_CHAINS ?= $(CORE_VIEWS)/scan_chains.txt
 CORE_CLOCK ?= $(CORE_VIEWS)/mti_core_slow_clock.tsv
 
 KIT_LYT := $(BUILD)/kit_layers.lyt
+EXTRACTION := flow/common/extraction.tcl flow/common/rcx.tcl
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   KLAYOUT_TECH_FILE=$(abspath $(KIT_LYT)) \
@@ -38,7 +39,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   CORE_LEF=$(abspath $(CORE_LEF)) CORE_LIB_SLOW=$(abspath $(CORE_LIB_SLOW)) \
   CORE_LIB_FAST=$(abspath $(CORE_LIB_FAST)) CORE_LIB_TYPICAL=$(abspath $(CORE_LIB_TYPICAL)) \
   CORE_GDS=$(abspath $(CORE_GDS)) CORE_CLOCK=$(abspath $(CORE_CLOCK)) \
-  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL" \
   $(ORFS_TOOL_VARS)
 
 include flow/common/gds.mk
@@ -113,11 +114,25 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/cluster/fastroute.tcl tools/cl
 # spine's registers capture too late for the cores' hold budget get pads on
 # the spine's side, and only their nets are routed again.
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/cluster/clock_balance.tcl flow/cluster/clock_report.tcl \
-    flow/cluster/port_pads.tcl flow/cluster/fastroute.tcl flow/cluster/config.mk $(CORE_CLOCK)
+    flow/cluster/port_pads.tcl flow/cluster/fastroute.tcl flow/cluster/config.mk $(CORE_CLOCK) $(EXTRACTION)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) RUN_LOG_NAME_STEM=5_4_clock_balance run RUN_SCRIPT=$(abspath flow/cluster/clock_balance.tcl)
 	$(ORFS) RUN_LOG_NAME_STEM=5_5_port_pads run RUN_SCRIPT=$(abspath flow/cluster/port_pads.tcl) \
 	  || { rm -f $@; exit 1; }
+
+# The balance stage on a copy of the unbalanced cluster whose clk_column_1
+# has no slower threshold voltage must stop, and say so.
+BALANCE_FAULT := $(BUILD)/results/asap7/cluster/balance_fault
+.PHONY: balance-fault
+balance-fault: $(RESULTS)/5_route.odb
+	rm -rf $(BALANCE_FAULT) && mkdir -p $(BALANCE_FAULT)
+	$(ORFS) FLOW_VARIANT=balance_fault RUN_LOG_NAME_STEM=fault_copy \
+	  BALANCE_SOURCE=$(abspath $(RESULTS)/5_route_unbalanced.odb) run RUN_SCRIPT=$(abspath tests/flow/balance_fault.tcl)
+	if $(ORFS) FLOW_VARIANT=balance_fault RUN_LOG_NAME_STEM=fault_balance run \
+	    RUN_SCRIPT=$(abspath flow/cluster/clock_balance.tcl) > $(BALANCE_FAULT)/balance.log 2>&1; then \
+	  echo "balance-fault: the stage passed a buffer that it cannot slow"; exit 1; fi
+	grep 'clock balance: clk_column_1 (BUFx[0-9a-z]*_ASAP7_75t_R) has no slower threshold voltage' $(BALANCE_FAULT)/balance.log
+	@echo "balance-fault: the stage stopped on the buffer that it cannot slow, as it must"
 
 # HOLD REPAIR
 # The last hold repair, on the flow's own extraction of the padded layout. The
@@ -126,7 +141,7 @@ REPORTS := $(BUILD)/reports/asap7/cluster/base
 .PHONY: hold
 hold: $(REPORTS)/5_6_hold_repair.rpt
 
-$(REPORTS)/5_6_hold_repair.rpt: $(RESULTS)/5_route.odb flow/common/hold_repair.tcl flow/cluster/fastroute.tcl \
+$(REPORTS)/5_6_hold_repair.rpt: $(RESULTS)/5_route.odb flow/common/hold_repair.tcl $(EXTRACTION) flow/cluster/fastroute.tcl \
     flow/cluster/config.mk tools/flow.mk $(C)/cluster_func.sdc $(C)/cluster_flow.sdc $(C)/cluster_budgets.tcl \
     $(CORE_CLOCK)
 	$(ORFS) RUN_LOG_NAME_STEM=5_6_hold_repair run RUN_SCRIPT=$(abspath flow/common/hold_repair.tcl) \
@@ -135,7 +150,8 @@ $(REPORTS)/5_6_hold_repair.rpt: $(RESULTS)/5_route.odb flow/common/hold_repair.t
 # REPORTS AND GDS
 # The eight cores are merged from the core's own GDS.
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(REPORTS)/5_6_hold_repair.rpt $(CORE_GDS) \
-    flow/cluster/pre_final_report.tcl flow/cluster/post_final_report.tcl flow/cluster/clock_report.tcl $(KIT_LYT)
+    flow/cluster/pre_final_report.tcl flow/cluster/post_final_report.tcl flow/cluster/clock_report.tcl $(KIT_LYT) \
+    $(EXTRACTION)
 	$(ORFS) do-finish do-gds
 
 # HAND-OFF VIEWS

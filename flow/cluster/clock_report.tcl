@@ -76,6 +76,35 @@ proc clock_sinks {net} {
   list $taps $registers
 }
 
+# CLOCK STAGES
+# The clock buffers and gates from the clock port to a sink pin, as a list
+# of each stage's output pin and its late arrival.
+proc clock_stages {pin} {
+  set stages {}
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  while {1} {
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      set port [lindex [$net getBTerms] 0]
+      return [concat [list "[$port getName] (port, clock edge)" 0.0] $stages]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { error "clock report: no driver of [$net getName]" }
+    set inst [$driver getInst]
+    set output [$inst getName]/[[$driver getMTerm] getName]
+    set stages [concat [list "$output ([[$inst getMaster] getName])" [late_arrival $output]] $stages]
+    set input ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} { set input $candidate }
+    }
+    if {$input eq ""} { error "clock report: no clock input on [$inst getName]" }
+    set iterm $input
+  }
+}
+
 # REPORT
 # Late arrivals of clk at the slow corner. A core's registers count as its
 # tap's arrival plus the core's own range of late arrivals, and the skew is
@@ -140,6 +169,23 @@ proc clock_report {file_name} {
   lappend report [format "%-28s %8.1f %8.1f" "SRAM clock pins min/max" $sram_min $sram_max]
   lappend report [format "%-28s %8.1f" "spread with the SRAMs" \
     [expr {max($latest, $sram_max) - min($earliest, $sram_min)}]]
+
+  # stages from the port to the latest register, or to the latest tap and
+  # the core's own latest register behind it
+  if {$latest == $core_max} {
+    set end [lindex $tap_pins [lsearch -real -exact $tap_arrivals [tcl::mathfunc::max {*}$tap_arrivals]]]
+  } else {
+    set end [lindex $registers [lsearch -real -exact [lmap pin $registers { late_arrival $pin }] $latest]]
+  }
+  lappend report "" "Stages to the latest register: $end" [format "%-44s %8s %8s" "stage output" "arrival" "stage"]
+  set previous 0.0
+  foreach {name arrival} [clock_stages $end] {
+    lappend report [format "%-44s %8.1f %8.1f" $name $arrival [expr {$arrival - $previous}]]
+    set previous $arrival
+  }
+  if {$latest == $core_max} {
+    lappend report [format "%-44s %8.1f %8.1f" "core's latest register" $latest $core_late]
+  }
 
   set stream [open $file_name w]
   puts $stream [join $report "\n"]

@@ -22,8 +22,11 @@ export CORE_GDS ?= $(CORE_VIEWS)/mti_core.gds
 export ADDITIONAL_GDS = $(CORE_GDS)
 
 # CORNERS
-# Flops and clock buffers take the first threshold voltage named.
-export ASAP7_USE_VT = LVT RVT
+# Flops and clock buffers take the first threshold voltage named. SLVT is
+# read for the H-tree's trunk alone: the stock stages bar it by their
+# dont-use list, and the tree and hold repair stages by this one.
+export ASAP7_USE_VT = LVT RVT SLVT
+export REPAIR_DONT_USE = *_ASAP7_75t_SL
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CORE_LIB_SLOW)
@@ -66,12 +69,11 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/$(MTI_CONSTRAINTS)/cluster_budgets.
 # The H-tree replaces the flow's tree step: make place, then make htree, and
 # the later stages start from the database it writes.
 # Hold is repaired with this margin at every stage that repairs, last after
-# routing and the port budget pads on the flow's own extraction
-# (flow/common/hold_repair.tcl). At the worst hold endpoints of registers
-# that extraction was at most 8.0 ps better than sign-off's over four builds
-# of both grades (runs 34, 35 and 37), and its largest gap moved by 2.3 ps
-# from build to build, so 11 ps.
-export HOLD_SLACK_MARGIN = 11
+# routing and the port budget pads on sign-off's extraction
+# (flow/common/hold_repair.tcl). Its final SPEF is sign-off's byte for byte,
+# and the stage's own two-corner session read the worst hold endpoint at
+# most 0.07 ps better than sign-off at both grades (run 49), so 1 ps.
+export HOLD_SLACK_MARGIN = 1
 
 # PORT BUDGET PADS
 # After routing, a core output whose outside share of hold lies under the

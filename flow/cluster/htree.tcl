@@ -1,9 +1,24 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
+set_dont_use $::env(REPAIR_DONT_USE)
 
-# Trunk nets drive only buffers and are estimated as M6 wire, where they are
-# routed.
-set_wire_rc -clock -layer M6
+# CLOCK WIRES
+# The resistance and capacitance per micron that sign-off's extraction
+# gave the routed clock nets at both grades, vias included: the trunk, on
+# M6 and M7 at double spacing, and the spine's trees, on M2 to M7
+# (specification, Clock). The trunk is priced by its layers, so the layers
+# take the trunk's figures while the tree is built and reported, and the
+# platform's again while signals are repaired.
+proc clock_wires {} {
+  set_wire_rc -clock -resistance 3.97E-02 -capacitance 1.41E-01
+  set_layer_rc -layer M6 -resistance 1.53E-02 -capacitance 1.35E-01
+  set_layer_rc -layer M7 -resistance 1.53E-02 -capacitance 1.35E-01
+}
+proc signal_wires {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -resistance 3.97E-02 -capacitance 1.41E-01
+}
+clock_wires
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -49,13 +64,17 @@ lassign [centre [$clock_port getBBox]] port_x
 
 # PORT TO ROOT
 # The trunk runs east on the spine's centre line with a repeater at most
-# 200 um from the last. At the slow corner a buffer stage costs more than
-# 100 um of trunk, so the repeaters are few.
-set trunk_buffer BUFx16f_ASAP7_75t_L
+# 100 um from the last. On sign-off's extraction a 200 um stage of M6 cost
+# 75 to 100 ps at the slow corner, most of it in the wire, and two 100 um
+# stages cost less. The trunk's buffers are SLVT, about 6 ps a stage
+# faster than LVT at these loads.
+set trunk_flavor SL
+set trunk_buffer BUFx16f_ASAP7_75t_$trunk_flavor
+set reach [expr {100.0 * $dbu}]
 set trunk_start [expr {$port_x + 4 * $dbu}]
 set net [tree_buffer clk_port $trunk_buffer $trunk_start $spine_y $port_net]
 set trunk_nets [list $net]
-set segments [expr {int(ceil(($root_x - $trunk_start) / (200.0 * $dbu)))}]
+set segments [expr {int(ceil(($root_x - $trunk_start) / $reach))}]
 for {set index 1} {$index < $segments} {incr index} {
   set x [expr {$trunk_start + ($root_x - $trunk_start) * $index / $segments}]
   set net [tree_buffer clk_trunk_$index $trunk_buffer $x $spine_y $net]
@@ -63,11 +82,21 @@ for {set index 1} {$index < $segments} {incr index} {
 }
 
 # ROOT, HALF-ROW AND COLUMN POINTS
+# Each branch from the root to a half-row point gets repeaters at the same
+# reach, so the root drives two short stubs.
 set root_net [tree_buffer clk_root $trunk_buffer $root_x $spine_y $net]
 lappend trunk_nets $root_net
 set half_nets {}
 foreach half {0 1} {
-  set net [tree_buffer clk_half_$half $trunk_buffer [lindex $half_x $half] $spine_y $root_net]
+  set x_half [lindex $half_x $half]
+  set net $root_net
+  set segments [expr {int(ceil(abs($x_half - $root_x) / $reach))}]
+  for {set index 1} {$index < $segments} {incr index} {
+    set x [expr {$root_x + ($x_half - $root_x) * $index / $segments}]
+    set net [tree_buffer clk_branch_${half}_$index $trunk_buffer $x $spine_y $net]
+    lappend trunk_nets $net
+  }
+  set net [tree_buffer clk_half_$half $trunk_buffer $x_half $spine_y $net]
   lappend half_nets $net
   lappend trunk_nets $net
 }
@@ -75,11 +104,15 @@ set column_nets {}
 set spine_taps {}
 for {set column 0} {$column < 4} {incr column} {
   set x [lindex $column_x $column]
-  set net [tree_buffer clk_column_$column BUFx12f_ASAP7_75t_L $x $spine_y [lindex $half_nets [expr {$column / 2}]]]
+  set net [tree_buffer clk_column_$column BUFx12f_ASAP7_75t_$trunk_flavor $x $spine_y [lindex $half_nets [expr {$column / 2}]]]
   lappend column_nets $net
   lappend trunk_nets $net
-  # the spine's registers of this column hang off a tap beside the column point
-  lappend spine_taps [tree_buffer clk_spine_$column BUFx6f_ASAP7_75t_L [expr {$x + 2 * $dbu}] $spine_y $net]
+  # The spine's registers of this column hang off a tap beside the column
+  # point, fed from the half-row net ahead of the column buffer. Their own
+  # trees are deeper than a core's, and the balance below can only delay a
+  # column, so each column starts early and is slowed to its target.
+  lappend spine_taps [tree_buffer clk_spine_$column BUFx6f_ASAP7_75t_L [expr {$x + 2 * $dbu}] $spine_y \
+    [lindex $half_nets [expr {$column / 2}]]]
 }
 
 # SINKS
@@ -236,8 +269,7 @@ source $::env(FASTROUTE_TCL)
 global_route -allow_congestion
 estimate_parasitics -global_routing
 set target [mean [lmap pin $tap_pins { late_arrival $pin }]]
-set trunk_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-                 BUFx24_ASAP7_75t_L}
+set trunk_sizes [lmap size {BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} { string cat $size _ASAP7_75t_ $trunk_flavor }]
 set groups {}
 foreach half {0 1} {
   set cores [list [expr {2 * $half}] [expr {2 * $half + 1}] [expr {2 * $half + 4}] [expr {2 * $half + 5}]]
@@ -272,6 +304,7 @@ puts [format "taps on global routes: %.1f to %.1f ps" [tcl::mathfunc::min {*}$ta
 # again now that it is built.
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
+signal_wires
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
@@ -279,8 +312,12 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # TREE REPORT
+clock_wires
+estimate_parasitics -placement
 clock_report $::env(REPORTS_DIR)/4_htree.rpt
 report_clock_skew
+signal_wires
+estimate_parasitics -placement
 
 # PLACED TIMING
 set timing_file $::env(REPORTS_DIR)/4_htree_timing.rpt
