@@ -6,7 +6,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach net [$block getNets] {
-  if {![regexp {^clk_(port|trunk_\d+|root|half_\d|column_\d)_net$} [$net getName]]} continue
+  if {![regexp {^clk_(port|trunk_\d+|root|branch_\d_\d+|half_\d|column_\d)_net$} [$net getName]]} continue
   set boxes [lmap iterm [$net getITerms] { $iterm getBBox }]
   foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
   set xs [concat [lmap box $boxes { $box xMin }] [lmap box $boxes { $box xMax }]]
