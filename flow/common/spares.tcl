@@ -43,6 +43,30 @@ if {![llength $rows]} {
 }
 set kinds [lrange $header 3 end]
 
+proc kind_count {kinds counts kind} {
+  set column [lsearch -exact $kinds $kind]
+  expr {$column < 0 ? 0 : [lindex $counts $column]}
+}
+
+# TIE SPARE WIRING
+# A group's tiehi spare drives B of the group's first ao21, and its tielo
+# spare A of the group's second inv, so every row with a tie spare must
+# carry those gates.
+foreach row $rows {
+  set counts [lrange $row 3 end]
+  set tiehi [kind_count $kinds $counts tiehi]
+  set tielo [kind_count $kinds $counts tielo]
+  if {$tiehi > 1 || $tielo > 1} {
+    utl::error FLW 200 "$spare_table: [lindex $row 0] asks for $tiehi tiehi and $tielo tielo spares a group, and a group holds one of each at most"
+  }
+  if {$tiehi && [kind_count $kinds $counts ao21] < 1} {
+    utl::error FLW 201 "$spare_table: [lindex $row 0] has a tiehi spare but no ao21 for it to drive"
+  }
+  if {$tielo && [kind_count $kinds $counts inv] < 2} {
+    utl::error FLW 202 "$spare_table: [lindex $row 0] has a tielo spare but no second inv for it to drive"
+  }
+}
+
 # PLACED LOGIC
 # The standard-cell area is the box between the 1st and 99th percentile of
 # the placed logic in each direction, which leaves out the few cells placed
@@ -134,8 +158,10 @@ foreach row $rows {
 # CELLS
 # Each group's cells stand in two rows from its point, eastward, and the
 # detailed placer legalizes them. One tie cell holds every input of the
-# group low. Gates, buffers and ties are dont_touch. Flops stay free,
-# because the tree builder stops on a dont_touch sink.
+# group low, but for the first ao21's B on the tiehi spare and the second
+# inv's A on the tielo spare. Gates, buffers and ties are dont_touch, which
+# also refuses a later connection, so every net is joined before the flag is
+# set. Flops stay free, because the tree builder stops on a dont_touch sink.
 set row_height [$tie_master getHeight]
 set number [dict create]
 foreach kind $kinds {
@@ -156,6 +182,15 @@ foreach group $groups {
   set enable_net [[$neighbour findITerm SE] getNet]
   puts $report [join [list $tie_number $area [format %.2f [expr {double($x) / $dbu}]] \
     [format %.2f [expr {double($y) / $dbu}]] [$neighbour getName] [$clock_net getName]] "\t"]
+
+  set held [dict create]
+  set tie_outputs [dict create]
+  foreach {tie_kind output kind index pin} {tiehi H ao21 0 B tielo L inv 1 A} {
+    if {![kind_count $kinds $counts $tie_kind]} continue
+    set net [odb::dbNet_create $block spare_${tie_kind}_[dict get $number $tie_kind]_net]
+    dict set tie_outputs $tie_kind [list $output $net]
+    dict set held $kind,$index [list $pin $net]
+  }
 
   set offsets [list [$tie_master getWidth] 0]
   set line 1
@@ -179,8 +214,19 @@ foreach group $groups {
         [$inst findITerm D] connect $tie_net
         continue
       }
+      if {[dict exists $tie_outputs $kind]} {
+        lassign [dict get $tie_outputs $kind] output net
+        [$inst findITerm $output] connect $net
+      }
+      set held_pin ""
+      if {[dict exists $held $kind,$index]} {
+        lassign [dict get $held $kind,$index] held_pin held_net
+      }
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq $held_pin} {
+          $iterm connect $held_net
+        } else {
           $iterm connect $tie_net
         }
       }
