@@ -1099,8 +1099,8 @@ def run_cluster(results, arguments, settings):
 
 # SPARE CELLS
 
-def read_spare_table(path):
-    """Spares of each kind and the number of groups that the level's table asks for."""
+def read_spare_rows(path):
+    """The table's kinds and, for each row, its number of groups and its count of each kind."""
     try:
         with open(path) as handle:
             lines = [line.rstrip("\n") for line in handle if line.strip() and not line.startswith("#")]
@@ -1112,8 +1112,7 @@ def read_spare_table(path):
     kinds = header[3:]
     if header[:3] != ["area", "beside", "groups"] or not kinds or set(kinds) - set(SPARE_CELLS):
         raise InputError(f"spare table {path}: header not understood: {lines[0]}")
-    totals = {kind: 0 for kind in kinds}
-    groups = 0
+    rows = []
     for line in lines[1:]:
         fields = line.split("\t")
         grid = re.fullmatch(r"(\d+)x(\d+)", fields[2]) if len(fields) == len(header) else None
@@ -1121,15 +1120,64 @@ def read_spare_table(path):
                 not all(field.isdigit() for field in fields[3:]):
             raise InputError(f"spare table {path}: row not understood: {line}")
         count = int(grid.group(1)) * int(grid.group(2)) if grid else int(fields[2])
-        groups += count
-        for kind, field in zip(kinds, fields[3:]):
-            totals[kind] += count * int(field)
-    totals["tie"] = groups
+        rows.append((count, dict(zip(kinds, (int(field) for field in fields[3:])))))
+    return kinds, rows
+
+
+def read_spare_table(path):
+    """Spares of each kind and the number of groups that the level's table asks for."""
+    kinds, rows = read_spare_rows(path)
+    totals = {kind: sum(count * counts[kind] for count, counts in rows) for kind in kinds}
+    totals["tie"] = sum(count for count, _ in rows)
     return totals
 
 
+def read_spare_groups(path):
+    """Each group's spares by kind, named as the placement stage names them:
+    each kind numbered from 0 over the level, group after group."""
+    kinds, rows = read_spare_rows(path)
+    numbers = {kind: 0 for kind in kinds}
+    groups = []
+    for count, counts in rows:
+        for _ in range(count):
+            group = {"tie": [f"spare_tie_{len(groups)}"]}
+            for kind in kinds:
+                group[kind] = [f"spare_{kind}_{numbers[kind] + index}" for index in range(counts[kind])]
+                numbers[kind] += counts[kind]
+            groups.append(group)
+    return groups
+
+
+# A group's tie spares hold one gate input each in the base: the tiehi
+# spare's H drives B of the first ao21, the tielo spare's L drives A of the
+# second inv.
+TIE_SPARE_PINS = (("tiehi", "H", "ao21", 0, "B"), ("tielo", "L", "inv", 1, "A"))
+
+
+def spare_sources(groups):
+    """The pin that drives each spare input, and the pins that each tie drives.
+    Faults are groups whose tie spares lack their gate."""
+    source = {}
+    faults = []
+    for number, group in enumerate(groups):
+        tie = group["tie"][0]
+        for kind, names in group.items():
+            if kind in ("tie", "tiehi", "tielo"):
+                continue
+            for name in names:
+                source[name] = (tie, "L")
+        for tie_kind, output, kind, index, pin in TIE_SPARE_PINS:
+            ties = group.get(tie_kind, [])
+            if len(ties) > 1 or (ties and len(group.get(kind, [])) <= index):
+                faults.append(f"group {number}: {len(ties)} {tie_kind}, {len(group.get(kind, []))} {kind}")
+            elif ties:
+                source[(group[kind][index], pin)] = (ties[0], output)
+    return source, faults
+
+
 def read_used_spares(path):
-    """Spares that a metal revision uses: every instance that its edits connect."""
+    """Spares that a metal revision uses: every instance that its edits
+    connect, and every spare that they disconnect."""
     if not path:
         return set()
     try:
@@ -1139,11 +1187,13 @@ def read_used_spares(path):
     used = set()
     for line in lines:
         words = line.split()
-        if not words:
+        if not words or words[0].startswith("#"):
             continue
         if words[0] not in ("connect", "disconnect") or len(words) != (4 if words[0] == "connect" else 3):
             raise InputError(f"{path}: edit not understood: {line}")
-        if words[0] == "connect":
+        # A spare input taken off its tie, as an ao21's B freed from the
+        # tiehi spare, makes the spare the revision's.
+        if words[0] == "connect" or SPARE_NAME.match(words[1]):
             used.add(words[1])
     if not used:
         raise InputError(f"{path}: no edit connects a cell")
@@ -1186,9 +1236,18 @@ def check_spares(results, layout, macros, table_path, level, used_path=None):
                  + (f"; wrong cell: {', '.join(wrong[:4])}" if wrong else ""),
                  f"{sum(wanted.values())} as the spare table gives, numbered from 0, of the named cells")
 
-    # inputs tied low, outputs unused
-    ties = {f"spare_tie_{number}" for number in found.get("tie", ())}
-    faults = []
+    # inputs on the group's ties, outputs unused
+    groups = read_spare_groups(table_path)
+    source, faults = spare_sources(groups)
+    rewired = used | set(base)
+    owners = {}
+    for key, driver in source.items():
+        owners.setdefault(driver, set()).add(key if isinstance(key, str) else key[0])
+
+    def expected(instance, pin):
+        return source.get((instance, pin)) or source.get(instance)
+
+    held = {}
     for name in sorted(layout["components"]):
         match = SPARE_NAME.match(name)
         if not match or match.group(1) not in SPARE_CELLS:
@@ -1203,21 +1262,35 @@ def check_spares(results, layout, macros, table_path, level, used_path=None):
             net = netlist.net_of.get((name, pin))
             if kind == "dff" and pin != "D":
                 continue
-            if kind == "tie":
+            if shape["direction"] == "OUTPUT":
                 loads = [term for term in layout["connections"].get(net, []) if term != (name, pin)]
-                if not loads or any(not SPARE_NAME.match(instance) for instance, _ in loads):
-                    faults.append(f"{name} drives {', '.join(f'{i}/{p}' for i, p in loads) or 'nothing'}")
-            elif shape["direction"] == "OUTPUT":
-                loads = [term for term in layout["connections"].get(net, []) if term != (name, pin)]
-                if loads:
-                    faults.append(f"{name}/{pin} drives {', '.join(f'{i}/{p}' for i, p in loads[:2])}")
-            elif netlist.driver.get(net, (None,))[0] not in ties:
-                faults.append(f"{name}/{pin} on {net or 'no net'}")
+                if kind not in ("tie", "tiehi", "tielo"):
+                    if loads:
+                        faults.append(f"{name}/{pin} drives {', '.join(f'{i}/{p}' for i, p in loads[:2])}")
+                    continue
+                # A revision may take a tie's net as its constant.
+                stray = [term for term in loads if expected(*term) != (name, pin) and term[0] not in rewired]
+                waiting = owners.get((name, pin), set()) - used
+                if stray or (waiting and not loads):
+                    faults.append(f"{name} drives {', '.join(f'{i}/{p}' for i, p in (stray or loads)[:3]) or 'nothing'}")
+                elif kind != "tie" and any(expected(*term) == (name, pin) for term in loads):
+                    held[kind] = held.get(kind, 0) + 1
+                continue
+            wanted = expected(name, pin)
+            driver = netlist.driver.get(net)
+            if wanted is None:
+                faults.append(f"{name} is in no group of the spare table")
+            elif driver != wanted:
+                faults.append(f"{name}/{pin} on {net or 'no net'}" + (f" of {driver[0]}" if driver else "")
+                              + f", not {wanted[0]}")
     results.line(not faults, "spare inputs",
                  "; ".join(faults[:4]) + (" ..." if len(faults) > 4 else "") if faults else
-                 f"every spare input on one of {len(ties)} spare tie cells, no spare output used"
+                 f"every spare input on its group's tie cell ({len(groups)} groups), but for "
+                 f"{held.get('tiehi', 0)} ao21 B on a tiehi and {held.get('tielo', 0)} inv A on a tielo spare; "
+                 f"no other spare output used"
                  + (f" ({len(used)} rewired spares left out)" if used else ""),
-                 "inputs held low by a spare tie cell, outputs unconnected")
+                 "inputs on the group's tie cell, the first ao21's B on the group's tiehi and the second "
+                 "inv's A on its tielo spare, other outputs unconnected")
 
     # flops on a clock tree and the scan enable
     faults = []

@@ -205,6 +205,18 @@ def use_spare_output(layout):
     return layout.replace("( spare_inv_0 A )", "( spare_inv_0 A ) ( spare_inv_0 Y )", 1)
 
 
+def tiehi_on_wrong_pin(layout):
+    """spare_tiehi_0 moved from B of spare_ao21_0 to its A1, and B put on the group's tie net."""
+    layout = layout.replace("( spare_ao21_0 B )", "( spare_ao21_0 held )", 1)
+    layout = layout.replace("( spare_ao21_0 A1 )", "( spare_ao21_0 B )", 1)
+    return layout.replace("( spare_ao21_0 held )", "( spare_ao21_0 A1 )", 1)
+
+
+def open_tiehi(layout):
+    """spare_tiehi_0 taken off its net, which leaves B of spare_ao21_0 undriven."""
+    return layout.replace(" ( spare_tiehi_0 H )", "", 1)
+
+
 def swap_spare_cell(layout):
     """spare_ao22_0 drawn as an AO21, one input short."""
     line = re.search(r"^\s+- spare_ao22_0 AO22x1_(ASAP7_75t_\w+) .*$", layout, re.M).group(0)
@@ -308,6 +320,7 @@ def core_cases(layout, report, config):
          re.sub(r"(?m)^export CORE_AREA .*$", "", config), None),
         ("spare NAND2 input off its tie", "spare inputs", untie_spare(reference), None, None),
         ("spare AO22 1 numbered 99", "spare cells", renumber_spare(reference), None, None),
+        ("spare tiehi on the AO21's A1, not B", "spare inputs", tiehi_on_wrong_pin(reference), None, None),
         ("spare flop clocked from its tie net", "spare flop clocks", unclock_spare(reference), None, None),
     ]
     synchronizer_layout, synchronizer_report = end_on_synchronizer(reference, report)
@@ -343,6 +356,7 @@ def cluster_cases(layout, report, config):
         ("two flops of chain 24 swapped in the report", "spine chain order", layout, None,
          swap_neighbours(report)),
         ("spare inverter output used", "spare inputs", use_spare_output(layout), None, None),
+        ("spare tiehi left open", "spare inputs", open_tiehi(layout), None, None),
         ("spare AO22 drawn as an AO21", "spare cells", swap_spare_cell(layout), None, None),
         ("spare flop clocked from its tie net", "spare flop clocks", unclock_spare(layout), None, None),
         ("truncated layout", "cannot check", truncate(layout), None, None),
