@@ -213,11 +213,12 @@ SIGNOFF_FLAGS ?=
 
 # The ECO's own checks are those of its cluster and views, its comparison
 # with the base and the timing of its new paths, each with its fault case,
-# and the four-state check of the patched RTL at 937.5 MHz.
+# the patch finder's fault case, and the four-state check of the patched RTL
+# at 937.5 MHz.
 ECO_CHECKS := floorplan-check-cluster scan-shift-cluster flat-timing flat-budget-fault targets views-check \
   views-check-fault views-timing views-timing-fault htree-report hold-compare hold-compare-fault reference-offsets \
-  eco-compare eco-compare-fault eco-timing \
-  eco-timing-fault eco-core-unchanged eco-base-unchanged eco-base-unchanged-fault $(if $(GRADE),,xcheck)
+  eco-compare eco-compare-fault eco-timing eco-timing-fault eco-patch-fault \
+  eco-core-unchanged eco-base-unchanged eco-base-unchanged-fault $(if $(GRADE),,xcheck)
 
 # The base first, then the ECO on the base's routed cluster; the run fails
 # if either does.

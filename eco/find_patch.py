@@ -4,6 +4,7 @@ revision 2 of the register map, and write it as connect and disconnect lines."""
 import argparse
 import copy
 import itertools
+import math
 import random
 import re
 import sys
@@ -25,6 +26,9 @@ GATE_KINDS = ("inv", "nand2", "nor2", "oa21", "ao21", "ao22")
 # Spare gates whose output is high while every input is on the group's
 # tie-low net, as the base leaves them, smallest first.
 ONE_KINDS = ("inv", "nor2", "nand2")
+# From base 1.7 on, each group's tie spares hold one gate input each: the
+# tiehi's H drives B of the first ao21, the tielo's L A of the second inv.
+TIE_SPARE_PINS = (("tiehi", "H", "ao21", 0, "B"), ("tielo", "L", "inv", 1, "A"))
 # register map addresses that the patterns favour
 ADDRESSES = (0x000, 0x004, 0x008, 0x009, 0x00C, 0x00D, 0x00E, 0x00F, 0x010, 0x011, 0x014, 0x015, 0x016,
              0x040, 0x060)
@@ -257,15 +261,20 @@ class Finder:
             for name in names:
                 if name not in self.group_of:
                     sys.exit(f"find_patch: {name} is not in {args.spares_table}")
+        self.read_tie_spares()
+        for kind, names in self.spares.items():
+            for name in names:
                 tie_net = f"spare_tie_{self.group_of[name]}_net"
-                inputs = [net for pin, net in self.netlist.instances[name][1].items()
-                          if pin not in self.library.outputs(self.netlist.instances[name][0])
-                          and pin not in ("CLK", "SE", "SI")]
-                if any(net != tie_net for net in inputs):
-                    sys.exit(f"find_patch: {name} is not on {tie_net}, so the base does not match {args.spares_table}")
-        # Tie-high cells that drive a net of the base. A spare tie cell has
-        # no connected pin in the base's netlist, so a revision that used it
-        # would add a cell.
+                cell, pins = self.netlist.instances[name]
+                for pin, net in sorted(pins.items()):
+                    if pin in self.library.outputs(cell) or pin in ("CLK", "SE", "SI"):
+                        continue
+                    wanted = self.held.get((name, pin), (None, tie_net))[1]
+                    if net != wanted:
+                        sys.exit(f"find_patch: {name}/{pin} is on {net}, not {wanted}, so the base does not "
+                                 f"match {args.spares_table}")
+        # Tie-high cells that drive a net of the base. In a base whose tie
+        # spares are open, a revision that connected one would add a cell.
         self.tie_high = {}
         for name, (cell, pins) in self.netlist.instances.items():
             if cell.startswith("TIEHI") and not name.startswith("spare_") and pins.get("H"):
@@ -273,6 +282,57 @@ class Finder:
                     self.tie_high[pins["H"]] = self.locations[name]
         self.design = Design(self.netlist, args.patterns, args.seed)
         self.mask = self.design.mask
+        self.constants = set()
+
+    # TIE SPARES
+    # Base 1.4, which releases 1.4 to 1.6 carry, leaves every tie spare
+    # open, and base 1.7 wires each as TIE_SPARE_PINS gives. The rule for constants follows what the base
+    # holds; a base with some tie spares wired and some open, or one wired
+    # elsewhere, is neither, and the finder stops.
+    def group_members(self, kind, group):
+        return sorted((name for name in self.spares.get(kind, []) if self.group_of[name] == group),
+                      key=lambda name: int(name.rsplit("_", 1)[1]))
+
+    def read_tie_spares(self):
+        n = self.netlist
+        self.held = {}
+        self.tie_nets = {}
+        wired = []
+        open_ties = []
+        for kind, output, gate, index, pin in TIE_SPARE_PINS:
+            for name in sorted(self.spares.get(kind, []), key=lambda name: int(name.rsplit("_", 1)[1])):
+                group = self.group_of[name]
+                net = n.instances[name][1].get(output)
+                if not net:
+                    open_ties.append(name)
+                    continue
+                wired.append(name)
+                gates = self.group_members(gate, group)
+                wanted = [(gates[index], pin)] if len(gates) > index else []
+                loads = n.loads.get(net, [])
+                if loads != wanted or n.driver.get(net) != (name, output):
+                    where = f"{wanted[0][0]}/{pin}" if wanted else f"a {gate} that group {group} lacks"
+                    sys.exit(f"find_patch: {name} drives {', '.join(f'{i}/{p}' for i, p in loads) or 'nothing'} "
+                             f"on {net}, not {where} alone, so the base wires its tie spares neither as base 1.7 "
+                             f"does nor leaves them open as base 1.4 does")
+                self.held[wanted[0]] = (name, net)
+                self.tie_nets[(group, kind)] = net
+        if wired and open_ties:
+            sys.exit(f"find_patch: {len(wired)} tie spares are wired and {len(open_ties)} open "
+                     f"({', '.join(open_ties[:3])}), so the base is neither base 1.7 nor base 1.4")
+        self.ties_wired = bool(wired)
+        self.log.append("Constants")
+        self.log.append("")
+        if self.ties_wired:
+            counts = {kind: sum(1 for group, tie in self.tie_nets if tie == kind) for kind in ("tiehi", "tielo")}
+            self.log.append(f"  The base wires its tie spares ({counts['tiehi']} tiehi on an ao21's B, "
+                            f"{counts['tielo']} tielo on an inv's A), so a constant 1 is the group's tiehi net")
+            self.log.append("  and a constant 0 its tielo net, where the group has them.")
+        else:
+            self.log.append(f"  The base leaves its {len(open_ties)} tie spares open, so a constant 1 is a tie-high "
+                            f"net of the base or a spare gate,")
+            self.log.append("  and a constant 0 the group's tie net.")
+        self.log.append("")
 
     # NETS BY FUNCTION
     def literals(self):
@@ -409,14 +469,20 @@ class Finder:
                 if self.group_of[name] == group and name not in self.used]
         if not free:
             sys.exit(f"find_patch: no spare {kind} left in group {group}")
-        name = min(free, key=lambda name: int(name.rsplit("_", 1)[1]))
+        # A gate that holds a tie spare's pin comes last, so that the tie
+        # keeps its load where the group has another gate of the kind.
+        name = min(free, key=lambda name: (any(gate == name for gate, _ in self.held), int(name.rsplit("_", 1)[1])))
         self.used.add(name)
         return name
 
+    def free_one(self, stock):
+        """A constant high that costs no spare gate."""
+        return bool(self.tie_high) or (self.ties_wired and stock.get("tiehi", 0) > 0)
+
     def ones_left(self, stock, needed=None):
         """Constant-high sources left in a stock, after the gates needed."""
-        if self.tie_high:
-            return 1
+        if self.free_one(stock):
+            return math.inf
         needed = needed or {}
         return sum(stock.get(kind, 0) - needed.get(kind, 0) for kind in ONE_KINDS)
 
@@ -487,7 +553,12 @@ class Finder:
 
     # EDITS
     def connect(self, instance, pin, net):
-        if self.netlist.instances[instance][1].get(pin):
+        old = self.netlist.instances[instance][1].get(pin)
+        if (instance, pin) in self.held and old == self.held[(instance, pin)][1] and net != old:
+            tie = self.held[(instance, pin)][0]
+            self.edits.append(f"# {instance} {pin} freed from {old} of {tie}")
+            self.log.append(f"  {instance:16} {pin} freed from {old} of {tie}")
+        if old:
             self.edits.append(f"disconnect {instance} {pin}")
         self.edits.append(f"connect {instance} {pin} {net}")
         self.netlist.instances[instance][1][pin] = net
@@ -524,20 +595,41 @@ class Finder:
             if name in nets:
                 continue
             if name == "0":
-                # the group's own tie net
-                nets[name] = f"spare_tie_{group}_net"
+                nets[name] = self.constant_zero(group)
             elif name == "1":
                 nets[name] = self.constant_one(point, group)
             elif name in self.available:
                 nets[name] = self.nearest_net(name, point)
         return nets
 
-    # CONSTANT HIGH
-    # From a tie-high net of the base where its cell is nearer the pin than
-    # the group, else from a spare gate of the group whose inputs stay on the
-    # group's tie-low net. Either source has a connected pin in the base, so
-    # the revision adds no cell.
+    # CONSTANTS
+    # Each source has a connected pin in the base, so the revision adds no
+    # cell: a tie spare's net where the base wires them, otherwise a tie-high
+    # net of the base where its cell is nearer the pin than the group, else a
+    # spare gate of the group whose inputs stay on the group's tie-low net.
+    def constant_zero(self, group):
+        net = self.tie_nets.get((group, "tielo"))
+        if net:
+            self.log.append(f"  {'constant 0':16} {'tielo':6} -> {net}, group {group}'s tielo spare")
+        else:
+            net = f"spare_tie_{group}_net"
+            self.log.append(f"  {'constant 0':16} {'tie':6} -> {net}, group {group}'s tie net")
+        self.constants.add(net)
+        return net
+
     def constant_one(self, point, group):
+        net = self.tie_nets.get((group, "tiehi"))
+        if net:
+            self.log.append(f"  {'constant 1':16} {'tiehi':6} -> {net}, group {group}'s tiehi spare")
+            self.constants.add(net)
+            return net
+        if self.ties_wired:
+            self.log.append(f"  {'constant 1':16} group {group} has no tiehi spare, so base 1.4's rule serves")
+        net = self.constant_high(point, group)
+        self.constants.add(net)
+        return net
+
+    def constant_high(self, point, group):
         tie = self.locations[f"spare_tie_{group}"]
         reach = abs(tie[0] - point[0]) + abs(tie[1] - point[1])
         nearest = min(((abs(x - point[0]) + abs(y - point[1]), net) for net, (x, y) in self.tie_high.items()),
@@ -671,7 +763,7 @@ class Finder:
             endpoint = f"{design.hold[bit]}/D"
             output = self.build(network, nets, read_group, f"read{bit}", endpoint)
             self.connect(instance, pin, output)
-            constant = output.startswith("eco_tie_") or output.startswith("spare_tie_") or output in self.tie_high
+            constant = output in self.constants
             self.paths.append((f"read data bit {bit} at {instance}/{pin}", "through", f"{instance}/{pin}", endpoint,
                                "constant" if constant else "timed"))
             self.log.append(f"    -> {output}")
@@ -717,7 +809,7 @@ class Finder:
             for kind, inputs in network:
                 if kind != "wire":
                     stock[kind] -= 1
-                if "1" in inputs and not self.tie_high:
+                if "1" in inputs and not self.free_one(stock):
                     one = next((kind for kind in ONE_KINDS if stock.get(kind, 0) > 0), None)
                     if one:
                         stock[one] -= 1
@@ -821,6 +913,9 @@ def main():
     finder.netlist.index()
     finder.new_paths()
     passed = finder.check()
+    for (group, kind), net in sorted(finder.tie_nets.items()):
+        if not finder.netlist.loads.get(net):
+            finder.log.append(f"{net} of group {group} has no load left, and its {kind} spare keeps its pin on it")
     finder.log += ["", f"{sum(1 for edit in finder.edits if edit.startswith('connect'))} connections, "
                    f"{len(finder.used)} spares: {' '.join(sorted(finder.used))}"]
     with open(args.report, "w") as stream:

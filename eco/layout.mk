@@ -93,6 +93,23 @@ $(ECO_EDITS): eco/find_patch.py eco/netlist.py $(ECO_SPARES_TABLE) $(ECO_BASE_RE
 	  --edits $@ --paths $(ECO_WORK)/paths.tsv --report $(ECO_REPORTS)/eco_patch.rpt
 endif
 
+# The finder on a copy of the base's netlist in which group 0's tiehi net
+# also reaches A of the group's first nand2 must stop: that base is wired
+# neither as base 1.7 nor with its tie spares open.
+.PHONY: eco-patch-fault
+eco-patch-fault: $(ECO_BASE_RESULTS)/6_final.v $(ECO_BASE_RESULTS)/6_final.def
+	rm -rf $(ECO_WORK)/patch_fault && mkdir -p $(ECO_WORK)/patch_fault
+	sed '/ spare_nand2_0 (/ s/\.A(spare_tie_0_net)/.A(spare_tiehi_0_net)/' $(ECO_BASE_RESULTS)/6_final.v \
+	  > $(ECO_WORK)/patch_fault/6_final.v
+	! cmp -s $(ECO_BASE_RESULTS)/6_final.v $(ECO_WORK)/patch_fault/6_final.v
+	if python3 eco/find_patch.py $(ECO_WORK)/patch_fault/6_final.v $(ECO_BASE_RESULTS)/6_final.def \
+	    --liberty '$(ECO_LIBERTY)' --spares-table $(ECO_SPARES_TABLE) --input-buffers $(ECO_INPUT_BUFFERS) $(ECO_READ_GATES) \
+	    --top-layer $(ECO_TOP_LAYER) --edits $(ECO_WORK)/patch_fault/edits.txt --paths $(ECO_WORK)/patch_fault/paths.tsv \
+	    --report $(ECO_WORK)/patch_fault/eco_patch.rpt > $(ECO_WORK)/patch_fault/find.log 2>&1; then \
+	  echo "eco-patch-fault: the finder passed a tiehi spare that drives a nand2's input"; exit 1; fi
+	grep "find_patch: .*spare_nand2_0/A" $(ECO_WORK)/patch_fault/find.log
+	@echo "eco-patch-fault: the finder stopped on a tiehi spare that drives a nand2's input, as it must"
+
 ifeq ($(ECO_EDIT_SOURCE),standin)
 $(ECO_EDITS): eco/standin.tcl $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_COPY)/finals.sha256
 	mkdir -p $(ECO_WORK)
