@@ -142,11 +142,11 @@ The cycle and step counters run from the end of ``rst_n`` and wrap at 2^32.
 Register map revisions
 ----------------------
 
-The table above is revision 1, which base 1.4 and every earlier release
-carry.
+The table above is revision 1, which every base up to base 1.7 carries.
 A revision that is made in metal and via layers alone raises the low byte of
 ``ID`` by one.
-Revision 2 is the first metal revision of base 1.4 and changes two registers:
+Revision 2 is the first metal revision, made on base 1.4 and on base 1.7, and
+changes two registers:
 
 =========  ========  ======  ========  ==============================================
 address    name      access  reset     revision 2
@@ -168,6 +168,14 @@ Bit 11 is therefore 1 from the cycle after the first cycle in which
 Write data bit 11 reaches the ``clk`` domain under the same handshake as bits
 10 to 0.
 In revision 1, ``ERROR`` bit 11 reads 0 and ignores writes.
+
+Base 1.7 is built from the RTL of release 1.6, whose base is base 1.4, and
+changes only how the spare tie cells are wired, which no register shows.
+``ID`` therefore reads 4D544901 on base 1.7 as on release 1.6's base, and
+4D544902 with revision 2 on either (the low byte goes from 01 to 02).
+Software can't tell the two bases apart.
+The chip team tells them apart by the release documents and by the GDS and
+netlist checksums in the release record.
 
 Where requests meet
 -------------------

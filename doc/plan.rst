@@ -762,8 +762,10 @@ of function can be made in the metal and via layers alone.
 The flow creates them after global placement from a table for each level
 (``flow/core/spares.tsv``, ``flow/cluster/spares.tsv``), in groups placed
 beside the logic they are meant to serve.
-Each group has one tie cell that holds every spare input of the group low.
-The outputs are left open.
+Each group has one tie cell that holds the spare inputs of the group low,
+apart from one input of an ``ao21`` and one of an ``inv`` that the group's
+``tiehi`` and ``tielo`` spares drive (*Constants in a revision*).
+The gates' outputs are left open.
 The same tables serve both speed grades, so each grade carries the same
 spares.
 
@@ -898,37 +900,48 @@ hold buffers, which leaves the band more room than the spares take
 Constants in a revision
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-In base 1.4 the ``tiehi`` and ``tielo`` spares have no pin on a net.
+From base 1.7 on, each group's ``tiehi`` spare drives input ``B`` of the
+group's first ``ao21`` in place of the tie net, and its ``tielo`` spare
+drives input ``A`` of the group's second ``inv``.
+Both tie cells thus have a connected pin in the base, and the two gates keep
+constant outputs (1 and 1), as every spare does.
 Sign-off's frozen figures take a cell with no connected pin as absent from
-the base, so a revision that connects one counts as adding a cell, although
-nothing is placed anew.
-A revision of base 1.4 therefore takes a new constant from a cell that the
-base already connects:
+the base, so a revision that adds loads to these nets adds no cell.
+A revision takes its constants from the group that serves it:
 
-* a tie-high net of the base, where its tie cell is nearer the pin than the
-  group that serves the revision;
-* otherwise a spare ``inv``, then ``nor2``, then ``nand2`` of that group,
-  whose inputs stay on the group's tie net, so that its output is high.
+* a new constant 1 is the net of the group's ``tiehi`` spare;
+* a new constant 0 is the net of the group's ``tielo`` spare;
+* a group without tie spares (the APB slave's) gives a constant 0 from its
+  tie net and a constant 1 by base 1.4's rule below.
 
-A new constant 0 is the group's tie net itself.
-Revision 2 takes one inverter for ``ID`` bit 0 at each grade.
+A revision may leave the gate on the tie cell's net.
+Where it uses the first ``ao21`` as logic, that gate's ``B`` is taken off the
+``tiehi`` net, and the edit list marks it as freed.
+The patch finder takes it only after the group's other ``ao21`` spares, so
+that the tie cell keeps its load where it can.
+Where a group needs every ``ao21``, the ``tiehi`` net keeps the tie cell's
+pin but loses its load, and sign-off has not judged such a revision yet.
+A table row with a ``tiehi`` spare must hold an ``ao21``, and one with a
+``tielo`` spare two ``inv``, with at most one tie spare of each kind in a
+group, or the spare stage stops.
 
-From the next base on, each group's ``tiehi`` spare drives input ``B`` of
-the group's ``ao21`` in place of the tie net, and its ``tielo`` spare drives
-input ``A`` of the group's second ``inv``.
-Both tie cells then have a connected pin in the base, and the two gates
-keep constant outputs (1 and 1), as every spare does.
-A revision takes the tie cell's net as its constant and may leave the gate
-on it.
-Base 1.4 is not rebuilt for this.
+Base 1.4, which releases 1.4 to 1.6 carry, leaves both tie spares open, so
+a revision of it takes a constant 1 from a tie-high net of the base whose
+cell is nearer the pin than the group, or else from a spare ``inv``,
+``nor2`` or ``nand2`` of the group with its inputs on the tie net (revision
+2 takes one inverter for ``ID`` bit 0 at each grade), and a constant 0 from
+the group's tie net.
+The patch finder tells the two kinds of base apart by their netlist, logs
+the rule that gave each constant, and stops on a base that matches neither.
 
 Inputs, outputs and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every input of a spare gate, buffer or flop (``D``) is on its group's tie
-net, which only the ``TIELOx1`` named ``spare_tie_<n>`` drives.
-Spare outputs are unconnected, apart from the spare flops' ``QN`` in the
-scan chain.
+net, which only the ``TIELOx1`` named ``spare_tie_<n>`` drives, except the
+two inputs that the group's tie spares drive.
+Spare outputs are unconnected, apart from the tie spares' outputs and the
+spare flops' ``QN`` in the scan chain.
 Gates, buffers and tie cells are dont_touch, so that repair neither
 removes nor resizes them.
 Spare flops are left free, because the tree builder stops on a dont_touch
@@ -966,7 +979,8 @@ Spares are named ``spare_<kind>_<n>``, with the kinds of the table above and
 ``n`` counted from 0 for each kind over the level, in the order of the
 table's rows.
 The tie cell of group ``n`` is ``spare_tie_<n>`` and its net
-``spare_tie_<n>_net``.
+``spare_tie_<n>_net``; the tie spares' nets are ``spare_tiehi_<k>_net`` and
+``spare_tielo_<k>_net``, numbered as their cells.
 A change finds its spares by query (``get_cells spare_dff_*``) and picks the
 nearest; the flow's report ``spares.rpt`` lists each group's area, point,
 neighbouring flop and clock net.
@@ -1019,8 +1033,10 @@ Checks
   simulation a spare flop is unknown until its first clock edge, and it
   reaches only the next flop's ``SI``, so no control output depends on it.
 * The floorplan check holds each level's spares to its table by kind and
-  number, every spare input to a spare tie cell with no spare output
-  used, and every spare flop to a clock port's tree and to ``scan_en``.
+  number, every spare input to its group's tie cell (the first ``ao21``'s
+  ``B`` and the second ``inv``'s ``A`` to the group's tie spares), every tie
+  spare to those inputs alone with no other spare output used, and every
+  spare flop to a clock port's tree and to ``scan_en``.
   ``tests/floorplan_faults.py`` plants one fault of each kind at each level.
 * The targets check gives the spares' count, area and share at each level,
   and fails when the count differs from the table.
