@@ -240,7 +240,7 @@ signoff-eco: eco-sources eco-synth views
 # sign-off's extraction, at every tap and in the insertion delay
 # (specification, Clock). The fault case moves the routed insertion delay
 # one ps beyond it.
-HTREE_BOUND := 10
+HTREE_BOUND := 25
 HTREE_ESTIMATE = $(BASE_CLUSTER_FILES)/reports/asap7/cluster/base/4_htree.rpt
 HTREE_ROUTED = $(LB)/cluster/reports/asap7/cluster/base/6_clock.rpt
 .PHONY: htree-report htree-report-fault

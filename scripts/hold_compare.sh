@@ -5,14 +5,16 @@
 # (build or build/1g0), SIGNOFF_REPORT_DIR sign-off's folder of that level
 # (build/signoff/core and so on) and CONSTRAINTS the grade's constraints.
 #
-# The flow's last hold repair runs after routing, on its own extraction of
-# the layout, and the final report extracts that layout again
-# (6_final.spef). Sign-off extracts once more. This times the level's worst
-# hold endpoints of sign-off's extraction (200 of each path group) in
-# sign-off's parasitics, in the flow's final extraction and, for comparison
-# only, in the router's estimate after global routing, each in a session of
-# its own with the fast corner alone, and gives how much better the flow saw
-# each than sign-off does.
+# The flow's last hold repair runs after routing, on sign-off's extraction
+# of the layout with both corners loaded, and the final report extracts that
+# layout again (6_final.spef). Sign-off extracts once more. This times the
+# level's worst hold endpoints of sign-off's extraction (200 of each path
+# group) in sign-off's parasitics with the fast corner alone, as sign-off
+# times them, in the flow's final extraction with both corners loaded, as
+# the hold repair times it, and, for comparison only, in the router's
+# estimate after global routing with the fast corner alone, each in a
+# session of its own, and gives how much better the flow saw each than
+# sign-off does.
 #
 # Every port is also timed, at FF for hold and at SS for setup, on sign-off's
 # parasitics and on the flow's final extraction, each in a session of its own
@@ -97,8 +99,8 @@ done
 rm -rf "$out"
 mkdir -p "$out"
 session() {
-  local name=$1 db=$2 spef=$3 endpoints=$4
-  HOLD_DB=$db HOLD_SPEF=$spef HOLD_SDC=$constraints/${level}_func.sdc HOLD_LIBS="${libs[*]}" \
+  local name=$1 db=$2 spef=$3 endpoints=$4 slow=${5:-}
+  HOLD_DB=$db HOLD_SPEF=$spef HOLD_SDC=$constraints/${level}_func.sdc HOLD_LIBS="${libs[*]}" HOLD_SLOW_LIBS="$slow" \
     HOLD_OUT=$out/$name.tsv HOLD_ENDPOINTS=$endpoints \
     $HOLD_TIMER scripts/hold_compare.tcl > "$out/$name.log" 2>&1 \
     || { echo "hold_compare: the $name session failed (see $out/$name.log)" >&2; return 1; }
@@ -129,7 +131,7 @@ status=0
 for pid in "${pids[@]}"; do wait "$pid" || status=1; done
 (( status == 0 )) || exit 1
 pids=()
-session flow_final "$results/6_final.odb" "$results/6_final.spef" "$out/signoff.tsv" & pids+=($!)
+session flow_final "$results/6_final.odb" "$results/6_final.spef" "$out/signoff.tsv" "${slow_libs[*]}" & pids+=($!)
 session flow_grt "$results/5_1_grt.odb" global_route "$out/signoff.tsv" & pids+=($!)
 port_session ports_flow_FF FF "$results/6_final.spef" "$out/ports_signoff_FF.tsv.references" & pids+=($!)
 port_session ports_flow_SS SS "$results/6_final.spef" "$out/ports_signoff_SS.tsv.references" & pids+=($!)

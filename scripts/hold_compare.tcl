@@ -6,6 +6,8 @@
 #   HOLD_LIBS      the fast corner's Liberty files, macros' included
 #   HOLD_OUT       the table to write: endpoint and slack in ps
 #   HOLD_ENDPOINTS a file of endpoints to time, or empty: then the worst 200
+#   HOLD_SLOW_LIBS the slow corner's Liberty files, for a session that loads
+#                  both corners as the flow's hold repair does, or empty
 
 proc fail {message} {
   puts stderr "hold compare: $message"
@@ -15,8 +17,20 @@ foreach name {HOLD_DB HOLD_SPEF HOLD_SDC HOLD_LIBS HOLD_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
 
-foreach library $::env(HOLD_LIBS) {
-  read_liberty $library
+set corner_option {}
+if {[info exists ::env(HOLD_SLOW_LIBS)] && $::env(HOLD_SLOW_LIBS) ne ""} {
+  define_corners slow fast
+  foreach library $::env(HOLD_SLOW_LIBS) {
+    read_liberty -corner slow $library
+  }
+  foreach library $::env(HOLD_LIBS) {
+    read_liberty -corner fast $library
+  }
+  set corner_option {-corner fast}
+} else {
+  foreach library $::env(HOLD_LIBS) {
+    read_liberty $library
+  }
 }
 read_db $::env(HOLD_DB)
 if {$::env(HOLD_SPEF) eq "global_route"} {
@@ -26,7 +40,12 @@ if {$::env(HOLD_SPEF) eq "global_route"} {
   # both extractions divide the hierarchy by /, as the netlist does
   set divider [lindex [exec grep -m1 DIVIDER $::env(HOLD_SPEF)] 1]
   if {$divider ne "/"} { fail "$::env(HOLD_SPEF) divides its names by '$divider'" }
-  read_spef $::env(HOLD_SPEF)
+  if {[llength $corner_option]} {
+    read_spef -corner slow $::env(HOLD_SPEF)
+    read_spef -corner fast $::env(HOLD_SPEF)
+  } else {
+    read_spef $::env(HOLD_SPEF)
+  }
 }
 set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
@@ -50,7 +69,7 @@ if {[info exists ::env(HOLD_ENDPOINTS)] && $::env(HOLD_ENDPOINTS) ne ""} {
       puts $stream "$endpoint\tmissing"
       continue
     }
-    set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+    set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1 {*}$corner_option]
     if {![llength $paths]} {
       puts $stream "$endpoint\tuntimed"
       continue
@@ -59,7 +78,7 @@ if {[info exists ::env(HOLD_ENDPOINTS)] && $::env(HOLD_ENDPOINTS) ne ""} {
   }
   close $list
 } else {
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -sort_by_slack {*}$corner_option] {
     puts $stream "[get_full_name [get_property $path_end endpoint]]\t[format %.2f [get_property $path_end slack]]"
   }
 }

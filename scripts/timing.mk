@@ -63,9 +63,10 @@ HOLD_FAULT_LEVEL := $(firstword $(HOLD_LEVELS))
 # no more than HOLD_PORT_BOUND more hold slack at a port than sign-off, both
 # counted from sign-off's reference registers. Since the flow extracts as
 # sign-off does, it read 0.00 ps more at every port of both levels at both
-# grades (run 49); the bound is the 2.0 ps that make views-timing allows the
-# Liberty model. The core's ports are compared and not judged.
-HOLD_PORT_BOUND := 2
+# grades (run 49). The bound is the cluster's hold margin, so that a port
+# that the flow leaves at the margin cannot fail sign-off unseen. The core's
+# ports are compared and not judged.
+HOLD_PORT_BOUND := 1
 
 hold-compare:
 	for level in $(HOLD_LEVELS); do \

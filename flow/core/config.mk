@@ -65,11 +65,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 \
 # routing on sign-off's extraction (flow/common/hold_repair.tcl). Its final
 # SPEF is sign-off's byte for byte, and the stage's own two-corner session
 # read the worst hold endpoint at most 0.82 ps better than sign-off at both
-# grades (run 49), a gap that moved by 0.77 ps between the grades, which
-# gives 2 ps. The margin stays 5 ps: the core's views of a 2 ps build had
-# the cluster synthesized again, and that netlist placed 400 ps worse at
-# 1.0 GHz and missed setup after routing (run 49).
-export HOLD_SLACK_MARGIN = 5
+# grades (run 49), a gap that moved by 0.77 ps between the grades, so 2 ps.
+export HOLD_SLACK_MARGIN = 2
 export SETUP_SLACK_MARGIN = 0
 
 
