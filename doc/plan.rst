@@ -1050,31 +1050,79 @@ The H-tree branches on M6 to the two half-row points, again on M6 to the four
 column points, and on M7 north and south to the clock pin of each core at the
 middle of its spine-facing edge.
 These eight pins are the taps.
-The spine's own flops hang off the four column points and are balanced to the
-cores' internal latency.
+Three repeaters stand between the port buffer and the root, and one on each
+branch from the root to a half-row point, so that no branch of a trunk net
+runs more than 100 um from its driver.
+The trunk's 13 buffers (port, three repeaters, root, two branch repeaters,
+two half-row and four column buffers) are built SLVT, ``BUFx10`` to
+``BUFx24`` after sizing.
 
-===================  ================================================
-budget at SS         plan
-===================  ================================================
-port to root         about 150 ps
-root to taps         about 145 ps, taps within 20 ps of each other
-core internal        about 210 ps
-insertion delay      at most 595 ps
-skew, cluster        at most 100 ps
-===================  ================================================
+The spine's own flops hang off a tap buffer beside each column point, fed
+from the half-row net ahead of the column buffer.
+Their trees are deeper than a core's, so each column starts early and is
+slowed to the middle of the cores' register arrivals by ``BUFx2`` delay
+stages at placement.
+After routing, the clock balance stage may move each half-row and column
+buffer one step slower in threshold voltage (SLVT to LVT), and each spine
+tap with its delay stages from LVT to SLVT or RVT, which changes no wire.
+Every other clock buffer at both levels is LVT or SLVT, and clock gates are
+``ICGx2`` or larger.
 
-The cluster's skew is the spread of the late arrivals of the rising edge of
-``clk`` at SS, over the clock pins of every register of both levels.
+Port budgets do not see the insertion delay: the constraints count every
+port budget from the mean clock arrival of the level's registers, and the
+abutting clusters' clocks must meet within the window of *Abutment of the
+fabric ports*.
+
+=========================  ========================  ==============  ==============
+at SS, late (ps)           plan                      937.5 MHz       1.0 GHz
+=========================  ========================  ==============  ==============
+port to root output        about 185                 183.5           183.8
+root output to taps, mean  about 130                 129.1           135.3
+tap spread                 within 20                 2.6             3.1
+core, clock pin to flops   about 210                 203.1 to 218.4  201.5 to 219.7
+spine flops                --                        500.5 to 539.5  503.7 to 543.5
+insertion delay            at most 595, goal 585     539.5           543.5
+skew, cluster              at most 100               39.1            39.8
+SLVT cells of the tree     --                        12 of 13        11 of 13
+=========================  ========================  ==============  ==============
+
+The insertion delay is the latest late arrival of the rising edge of
+``clk`` at SS over the clock pins of every register of both levels, and the
+skew the spread of those arrivals.
 Clock gates are not endpoints and are left out, and so are the SRAMs, whose
 clock pins are reported beside the skew because they hang off the same tree.
+The figures above are the routed trees of run 49 on sign-off's extraction,
+which the flow now runs itself (*Hold margins*); in both the latest flop is
+a spine flop behind a clock gate.
 The tree's report (``make htree`` and the final report of the cluster's
-flow) and flat timing compute it the same way: the tree's report adds each
-core's own range of late arrivals, from the table that the core's views
-carry, to its tap's arrival, while flat timing reads every register.
+flow) adds each core's own range of late arrivals, from the table that the
+core's views carry, to its tap's arrival, and reads every spine flop.
+Flat timing reads every register, and ``make targets`` judges its insertion
+delay, skew and tap spread.
 Any other spread carries a name of its own.
 
-Clock buffers at both levels are LVT or SLVT, and clock gates are ``ICGx2``
-or larger.
+Release 1.6 had one repeater between port and root, LVT trunk buffers and the
+spine taps on the column nets: 592.5 and 601.6 ps of insertion delay.
+On sign-off's extraction a 200 um stage of its trunk cost 75 to 100 ps, most
+of it in the wire, where a 100 um stage of the new trunk costs 33 to 48 ps,
+and an SLVT buffer is about 6 ps faster than LVT at these loads.
+The project's goal of 585 ps leaves 10 ps beside the 595 ps limit, because
+two builds of one RTL differed by 9.1 ps in release 1.6.
+Hold between the taps is timed where it binds: sign-off times every level at
+SS and FF, and flat timing the core-to-core cascade and the paths between
+spine and cores at both corners.
+
+The tree step estimates the trunk's wires at placement with the resistance
+and capacitance per micron that sign-off's extraction gave the routed trunk
+(M6 and M7, 15.3 ohm and 0.135 fF, vias included), and the spine's tree nets
+with those of its routed clock nets (39.7 ohm and 0.141 fF).
+Its tap arrivals and insertion delay must lie within 25 ps of the routed
+report's (``make htree-report``).
+In run 49 they lay 6 to 22 ps below them, the estimate being early in every
+case, since the routed column stubs and via stacks are slower than their
+estimate.
+The bound is a check of the tree step, and no goal is judged on the estimate.
+
 Inside the core each SRAM's clock comes from its bank's gate and a clock
 buffer beside the SRAM, hung on the register tree as many buffers above a
 leaf as bring the SRAM's late arrival nearest the registers' mean; the
@@ -1083,31 +1131,43 @@ tree's sizing step then takes the gates and buffers with the rest.
 Hold margins
 ~~~~~~~~~~~~
 
+Every routed stage (clock balance, port budget pads, hold repair, final
+report) writes its layout as DEF and has OpenROAD extract it with the
+platform's rules, its first model and the platform's cut resistances, which
+is what sign-off does on the final DEF.
+The layout tool's own extraction gave the long clock nets less coupling than
+sign-off's (the H-tree's root net 21.1 against 27.4 fF), so up to release
+1.6 the flow saw the cluster's clock 22 ps early at FF and 28 ps at SS.
+In run 49 the flow's final SPEF equalled sign-off's byte for byte, but for
+its date line, at both levels and both grades.
+
 Hold is repaired at FF in every stage that repairs, each time with the
 level's margin: after the tree, after global routing, and last after
-routing on the flow's own extraction of the routed design, read for both
-corners (``flow/common/hold_repair.tcl``, after the fill at the core and
-after the port budget pads at the cluster).
-The last stage pads only endpoints under the margin, places the new cells
-with every other cell locked, and routes only their nets again.
-Its margin covers how much better the flow's extraction sees hold than
-sign-off's own extraction.
-``make hold-compare`` measures that gap at every register and clock gate
-pin among sign-off's 200 worst hold endpoints of each path group, and fails
-where it exceeds the margin.
+routing, read for both corners (``flow/common/hold_repair.tcl``, after the
+fill at the core and after the port budget pads at the cluster).
+The last stage takes out the fill, pads only endpoints under the margin,
+places the new cells with every other cell locked, routes only their nets
+again and fills once more.
+Its margin covers how much better its own session, which loads both
+corners, reads hold than sign-off does, which loads one.
+``make hold-compare`` times every register and clock gate pin among
+sign-off's 200 worst hold endpoints of each path group in both ways, and
+every port, and fails where the flow reads more slack than the level's
+margin (registers) or the cluster's margin (its ports).
 
-=======  =================================  ==========================  ======
-level    largest gap (runs 34, 35, 37)      drift of the largest gap    margin
-=======  =================================  ==========================  ======
-core     2.3 ps                             0.8 ps                      5 ps
-cluster  8.0 ps                             2.3 ps                      11 ps
-=======  =================================  ==========================  ======
+The margin is the largest gap over both grades plus its drift between
+them, rounded up to the whole picosecond.
 
-The drift is the spread of the largest gap over the builds measured: both
-grades of release 1.3, release 1.2, and a rebuild with the stage in place.
-Before release 1.4 the last repair ran on the router's estimate after global
-routing, which was up to 12.9 ps (core) and 33.2 ps (the 1.0 GHz cluster's
-APB inputs) better than sign-off, so the margins were 15 and 18 ps.
+=======  ================================  ==========================  ======
+level    largest gap, worst hold (run 49)  drift of the largest gap    margin
+=======  ================================  ==========================  ======
+core     0.82 ps (1.0 GHz)                 0.77 ps                     2 ps
+cluster  0.07 ps (937.5 MHz)               0.07 ps                     1 ps
+=======  ================================  ==========================  ======
+
+The gap here is the stage's final hold WNS at FF less sign-off's.
+Release 1.4 set the rule with the stage on the layout tool's extraction:
+gaps of 2.3 and 8.0 ps and margins of 5 and 11 ps.
 
 Core port budgets
 -----------------
