@@ -12,8 +12,9 @@
 # read before any parasitics, as picked with its parasitics loaded first,
 # and how far each lies from the wired mean clock arrival at each of its
 # corners (scripts/reference_offsets.tcl). The column reads_first says which
-# order the session keeps: the hold repair still reads the SDC first
-# (release record 1.6, K1). The tables go to OUT_DIR/LEVEL.tsv.
+# order the session keeps; every session reads the parasitics first since
+# base 1.7, and a routed session's are sign-off's extraction, as the flow
+# runs it. The tables go to OUT_DIR/LEVEL.tsv.
 set -euo pipefail
 
 if (( $# < 5 )); then
@@ -27,6 +28,7 @@ if [[ -z ${REF_TIMER:-} ]]; then
   exit 1
 fi
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+lef_dir=$FLOW_HOME/platforms/asap7/lef
 case $level in
   core) all="hold_repair abstract_slow abstract_typical abstract_fast" ;;
   cluster) all="clock_balance port_pads hold_repair abstract_slow abstract_typical abstract_fast" ;;
@@ -52,7 +54,7 @@ probe() {
   case $session in
     clock_balance) corners=slow; db=5_route_unbalanced.odb; spef=extract; sdc=$constraints/${level}_flow.sdc; order=parasitics ;;
     port_pads) corners=slow; db=5_route_unpadded.odb; spef=extract; sdc=$constraints/${level}_flow.sdc; order=parasitics ;;
-    hold_repair) corners="slow fast"; db=5_route_before_hold.odb; spef=extract; sdc=$constraints/${level}_flow.sdc; order=SDC ;;
+    hold_repair) corners="slow fast"; db=5_route_before_hold.odb; spef=extract; sdc=$constraints/${level}_flow.sdc; order=parasitics ;;
     abstract_*) corners=${session#abstract_}; db=6_final.odb; spef=$results/6_final.spef; sdc=$work/abstract_func.sdc; order=parasitics ;;
     *) echo "reference_offsets: no session '$session'" >&2; return 1 ;;
   esac
@@ -61,7 +63,10 @@ probe() {
   done
   REF_SESSION=$session REF_CORNERS="$corners" REF_LIBS_slow="$(cat "$work/SLOW.libs")" \
   REF_LIBS_typical="$(cat "$work/TYPICAL.libs")" REF_LIBS_fast="$(cat "$work/FAST.libs")" \
-  REF_DB=$results/$db REF_SDC=$sdc REF_SPEF=$spef REF_ORDER=$order REF_RULES=$FLOW_HOME/platforms/asap7/rcx_patterns.rules \
+  REF_DB=$results/$db REF_SDC=$sdc REF_SPEF=$spef REF_ORDER=$order RCX_RULES=$FLOW_HOME/platforms/asap7/rcx_patterns.rules \
+  PLATFORM_DIR=$FLOW_HOME/platforms/asap7 TECH_LEF=$lef_dir/asap7_tech_1x_201209.lef \
+  SC_LEF="$lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef" \
+  ADDITIONAL_LEFS="$lef_dir/fakeram_256x64.lef $([[ $level == cluster ]] && echo "$core_views/mti_core.lef")" \
   REF_OUT=$work/$session.tsv CORE_CLOCK=$core_views/mti_core_slow_clock.tsv MTI_CONSTRAINTS=$constraints \
     $REF_TIMER scripts/reference_offsets.tcl > "$work/$session.log" 2>&1 \
     && grep -q "^reference offsets: written" "$work/$session.log" \

@@ -8,7 +8,9 @@
 #   REF_DB        the session's input database
 #   REF_SDC       the SDC that the session reads
 #   REF_SPEF      the parasitics that the session reads, or "extract" for its
-#                 own extraction with REF_RULES, written to REF_OUT.spef
+#                 own extraction (sign-off's, flow/common/extraction.tcl, with
+#                 RCX_RULES, TECH_LEF, SC_LEF, ADDITIONAL_LEFS and
+#                 PLATFORM_DIR), written to REF_OUT.spef
 #   REF_ORDER     which the session reads first now: "SDC" or "parasitics"
 #   REF_OUT       the table to write
 # The reference is the register nearest the mean at every corner of the
@@ -60,11 +62,13 @@ foreach clock $clocks {
 }
 
 # PARASITICS
+# A routed session's own extraction is sign-off's, as the flow runs it.
 if {$::env(REF_SPEF) eq "extract"} {
-  if {![info exists ::env(REF_RULES)]} { fail "REF_RULES is not set" }
-  extract_parasitics -ext_model_file $::env(REF_RULES)
-  set spef $::env(REF_OUT).spef
-  write_spef $spef
+  foreach name {RCX_RULES TECH_LEF SC_LEF PLATFORM_DIR} {
+    if {![info exists ::env($name)]} { fail "$name is not set" }
+  }
+  source [file join [file dirname [file normalize [info script]]] .. flow common extraction.tcl]
+  set spef [routed_parasitics $::env(REF_OUT).spef]
 } else {
   set spef $::env(REF_SPEF)
 }
