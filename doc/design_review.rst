@@ -651,3 +651,217 @@ rebuilt the same layouts byte for byte (record *Release 1.6*).
        for the next base's tree.
      - ``make GRADE=1g0 targets`` (fails); flat timing on sign-off's
        extraction
+
+Release 1.7 review
+------------------
+
+Findings of base 1.7, the timing re-spin of the cluster and core on the
+flow's new extraction and clock tree, with revision 2 made again on it:
+the faults behind K1 to K3 and those found while building the base (L),
+and those of the review of the new clocking section before the release
+build (M). Runs 50 and 51 are release 1.7's runs of the two grades, run 49
+the trial builds before them (record *Release 1.7*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - K3 at its cause: on sign-off's extraction release 1.6's latest
+       register was a spine flop behind a clock gate, at 592.5 ps (937.5
+       MHz) and 601.6 ps (1.0 GHz). Its path spent 361.6 ps from the port to
+       the column buffer's output, in five LVT stages that each drove up to
+       200 um of M6 (74.4, 93.8 and 99.7 ps for the three long ones), and
+       230.9 ps in the spine's own tree behind the column tap.
+     - high
+     - The trunk gets a repeater every 100 um of branch and SLVT buffers
+       (13 cells), and the spine taps hang off the half-row nets so that
+       each column starts early and is slowed to its target. Insertion
+       delay on sign-off's extraction 535.5 and 552.8 ps (runs 50 and 51),
+       skew 41.0 and 53.2 ps, taps within 2.7 and 1.4 ps.
+     - ``make targets`` at both grades; ``make htree-report``; the
+       clocking section's review (M1 to M10)
+   * - L2
+     - The flow's extraction is the layout tool's own engine: on release
+       1.6's cluster it grounded 45.4 pF and coupled 29.1 pF where OpenRCX
+       grounds 30.5 and couples 38.3 pF (root net 56.7 against 61.6 fF),
+       and none of its settings moved a net (``-cc_model``,
+       ``-context_depth``, ``-coupling_threshold``, ``-max_res``).
+     - high
+     - Every routed stage writes DEF and has OpenRCX extract it as
+       sign-off does; the final SPEF equals sign-off's but for its date.
+     - ``make hold-compare``: 0.00 ps at every compared pin and port of
+       both levels and grades (runs 49 to 51)
+   * - L3
+     - The H-tree step sized the tree on placement estimates that sat
+       24 ps under sign-off's routed tree (568.6 against 592.5 ps), with
+       the spine's clock nets estimated as M6 wire (11.9 against 39.7 ohm
+       per um routed).
+     - medium
+     - The tree step estimates clock wires with the routed figures of
+       sign-off's extraction, and ``make htree-report`` holds its taps and
+       insertion delay within 25 ps of the routed report. The estimate
+       still runs early: up to 19.0 ps at 937.5 MHz (run 50), and up to
+       30.2 ps at 1.0 GHz (run 51), where the check fails. There the west
+       root branch routed 126.8 um against its 104 um bound, 27 um of it
+       in M7 jogs that no estimate sees, and the west taps came 14 ps after
+       the east ones before the balance stage. Open; no goal is judged on
+       the estimate.
+     - ``make htree-report`` (fails at 1.0 GHz) and ``make
+       htree-report-fault``
+   * - L4
+     - The specification set the tie wiring for the next base: a revision
+       of a base whose tie spares have no connected pin counts a connected
+       one as an added cell.
+     - medium
+     - The spare stage wires each group's tiehi to its first ``ao21``'s
+       ``B`` and its tielo to its second ``inv``'s ``A``; the floorplan
+       check's spare rule and the patch finder follow, each with a fault
+       case. Revision 2 now takes its constants from the tie nets; at
+       937.5 MHz it frees one ``ao21``'s ``B``, which leaves
+       ``spare_tiehi_18``'s net without a load (run 50).
+     - ``make floorplan-faults``, ``floorplan-faults-cluster``, ``make
+       ECO=1 eco-patch-fault``; the revision's sign-off (runs 50, 51)
+   * - L5
+     - The cluster's sign-off and flat timing read the core views that the
+       cluster's flow copied, while the views folder was filled from the
+       core's results later; a core rebuilt in between would be delivered
+       other than it was signed.
+     - medium
+     - ``make views-check`` compares every delivered core view with the one
+       the cluster read (byte for byte, the Liberty cell's area aside).
+     - ``make views-check`` and ``views-check-fault``
+   * - L6
+     - A tree change built before its review would send a full release
+       build out on an unchecked plan.
+     - low
+     - The clocking section was written from the trial builds of run 49
+       and reviewed (M1 to M10) before runs 50 and 51 started.
+     - this table
+   * - L7
+     - The clock balance stage found a buffer's threshold voltage by its
+       master's last letter and swapped between L and R. With an SLVT
+       trunk an older copy of that routine still ruled, so every buffer
+       read as LVT and was "restored" to LVT: in a trial build the taps
+       moved 14 ps later while the report named no buffer slowed.
+     - high
+     - The stage swaps along SLVT, LVT, RVT, may only slow a trunk buffer by
+       one step, and stops on a buffer that it cannot slow or whose twin is
+       missing; the spine columns may also take SLVT.
+     - ``make clock-balance-fault`` (a column buffer made RVT must stop
+       the stage)
+   * - L8
+     - Reading the SLVT library for the trunk let the tree step's own
+       repairs and tree builder take SLVT clock gates and buffers, which
+       the stock stages bar by their dont-use list: a trial build put an
+       ``ICGx8DC`` SLVT gate in a spine branch and a column at 582 ps.
+     - medium
+     - The tree step and the hold repair set the cluster's own dont-use
+       list (``REPAIR_DONT_USE``).
+     - ``make targets``: 15 and 13 SLVT cells at the cluster (runs 50,
+       51), all of them the trunk's and the spine columns' balance
+   * - L9
+     - The balance stage can only slow a spine column, and release 1.6 left
+       columns up to 19.3 ps after their target.
+     - medium
+     - The spine taps start from the half-row nets and may take SLVT after
+       routing.
+     - ``5_4_clock_balance.rpt`` of runs 50 and 51
+   * - L10
+     - The hold repair read the SDC before any parasitics (K1's rest).
+     - low
+     - It reads the parasitics first and again after the SDC.
+     - ``make reference-offsets``
+   * - L11
+     - The cluster's result at 1.0 GHz rests on the draw of its synthesis
+       and placement: a trial whose core views changed had the cluster
+       synthesized again, and that netlist placed at -551.9 ps with ideal
+       clocks (release 1.6's: -145.6 ps) and missed setup after routing by
+       70.3 ps. Another trial's port pads left one routing violation,
+       which stops the flow.
+     - medium
+     - None in this release; the release builds met setup and routed
+       clean. Listed in *Known limitations*.
+     - the release runs' setup and routing
+   * - M1
+     - The section did not say what the fabric ports' 430 ps budgets count
+       from; counted from the clock port, the 1.0 GHz outputs would have
+       -5.5 ps before any logic.
+     - low
+     - Stated: every port budget counts from the mean register arrival,
+       so the insertion delay is outside the budgets, and the abutting
+       clusters' window bounds the clocks between clusters.
+     - sign-off's port budgets; flat timing's abutment window
+   * - M2
+     - The budget rows did not add up to the insertion delay and skew, the
+       insertion delay was not defined, and the spine flops that set both
+       were missing.
+     - medium
+     - Defined; a spine row added; the tree's report reads every spine
+       flop, and flat timing is the check.
+     - ``make targets``; the tree's report
+   * - M3
+     - With a 25 ps estimate bound, an estimate at the 585 ps goal could
+       route to 607 ps, and a 2.6 ps tap spread to more than 20 ps.
+     - medium
+     - No goal is judged on the estimate: insertion delay, skew and tap
+       spread are judged on the routed tree. The estimate's one-sided bias
+       stays listed (L3).
+     - ``make targets``
+   * - M4
+     - Hold between taps that share only the path to the root (the cascade
+       across the centre) carries about 33 ps of OCV pessimism at SS, and
+       the spine taps' move to the half-row nets about 4 ps more on every
+       spine-to-core path; the section gave FF figures nowhere.
+     - medium
+     - Sign-off times hold at SS and FF; flat timing times the cascade and
+       the spine-to-core and core-to-spine paths at both corners.
+     - flat timing, runs 50 and 51: +43.6 and +46.3 ps at FF, +91.6 and
+       +86.6 ps at SS
+   * - M5
+     - The cluster's ports passed ``hold-compare`` at 2 ps while the
+       cluster's margin was 1 ps, so a port left at the margin could read
+       -0.9 ps at sign-off unseen.
+     - medium
+     - The port bound is the cluster's margin, 1 ps.
+     - ``make hold-compare`` and its fault case
+   * - M6
+     - ``hold-compare`` timed both extractions in one-corner sessions; with
+       byte-equal SPEF files it could only find 0.00 ps and never the gap
+       of the repair's two-corner session that the margin covers.
+     - medium
+     - The flow's side is timed with both corners loaded, as the repair
+       times it.
+     - ``make hold-compare`` (runs 50, 51)
+   * - M7
+     - The margin rule was not written down, so 2 and 1 ps could not be
+       recomputed.
+     - low
+     - Stated: the largest gap plus its drift, rounded up to the ps.
+     - *Hold margins*
+   * - M8
+     - The section allowed only LVT or SLVT clock buffers while balancing
+       to RVT, called every trunk buffer SLVT while counting 12 and 11 of
+       at least 13.
+     - low
+     - Built SLVT (13); the balance stage may take a trunk buffer one step
+       to LVT and a spine tap to RVT after routing; counts given as built
+       and balanced.
+     - the clock balance report
+   * - M9
+     - "No stage drives more than 100 um" cannot hold at the root and
+       half-row buffers, which each drive two branches.
+     - low
+     - The rule is per branch of a trunk net.
+     - the trunk's routed lengths (record *Release 1.7*)
+   * - M10
+     - The core's last hold repair follows the fill, and with every other
+       cell locked could find no free site.
+     - low
+     - The stage takes the fill out first and fills again after; stated.
+     - ``5_6_hold_repair.rpt``

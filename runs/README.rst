@@ -58,6 +58,10 @@ run  commit   level    stage reached     WNS    TNS    hold   overflow  DRC  are
 46   21fc962  both     release, base+2   +29.5  0      +7.9   n/r       0    4,595     024
 47   21fc962  both G   release, base+2   +22.7  0      +3.4   n/r       0    4,670     024
 48   21fc962  both 2   flow's views      --     --     --     --        --   --        024
+49   b0db4b3  both 2   tree trials       +28.7  0      +2.0   n/r       0    4,625     025
+50   95e5065  both     release, base+2   +28.7  0      +4.4   n/r       0    4,625     025
+51   95e5065  both G   release, base+2   +30.0  0      +2.0   n/r       0    4,567     025
+52   95e5065  both 2   peak power        --     --     --     --        --   --        025
 ===  =======  =======  ================  =====  =====  =====  ========  ===  ========  ======
 
 "n/r" is a figure the run did not report; "--" does not apply. Run 2 is the
@@ -100,3 +104,10 @@ flow stages on copies of their stage inputs. Runs 46 and 47 are the two grades o
 run, whose layouts equal runs 43 and 44's; their WNS is flat timing's with
 the cluster on sign-off's extraction. Run 48 timed, on the builds of runs
 46 and 47, the cluster views that the flow itself writes.
+Run 49 built both grades five times from the working tree on top of
+commit b0db4b3 while the tree, the extraction and the margins of release
+1.7 were tried, and once more with the core's old hold margin, with
+sign-off's slack, clock and parasitics checks on the third pair; its
+figures are those of its fifth pair, whose files are commit 95e5065's. Runs 50 and 51 are the two grades of release 1.7's run;
+their WNS and hold are flat timing's, their area the cluster's. Run 52
+measured power at the picker's full rate on the builds of runs 50 and 51.

@@ -13,50 +13,59 @@ spine, under a scripted clock H-tree on M6 and M7.
 
 ## Status
 
-Release 1.6, commit 21fc962. Runs 46 (937.5 MHz) and 47 (1.0 GHz), each
-one `make signoff` on a clean checkout, rebuilt base 1.4 and its first metal
-revision (register map revision 2) byte for byte as release 1.5 had and
-gave SIGNOFF PASS in all six configurations (run record *Release 1.6*). The
-cluster's Liberty and SPEF views now come from sign-off's extraction and
-agree with sign-off within 1.46 ps at every port; the flow's own
-extraction reads the cluster's clock 22 ps early at FF. Every own check
-passed at 937.5 MHz, which is signed off. At 1.0 GHz one failed, in base
-and revision: on sign-off's extraction the clock's insertion delay is
-601.6 ps against 595 ps, so that grade is not signed off. Revision 2 is
-the released revision at both grades.
+Release 1.7, commit 95e5065, is base 1.7 of both speed grades and register
+map revision 2 made again on it by the metal-only ECO flow (run record
+*Release 1.7*). The flow's routed stages now extract as sign-off does, so
+its final SPEF is sign-off's but for the date line. The H-tree has an SLVT
+trunk with a repeater every 100 um, and its spine taps start from the
+half-row nets. The clock's insertion delay on sign-off's extraction fell
+from 592.5 to 535.5 ps at 937.5 MHz and from 601.6 to 552.8 ps at 1.0 GHz.
 
-Two items are open, both at 1.0 GHz: that insertion delay, and the core at
-the picker's full rate, estimated at 44.3 mW against its 44 mW goal. The
-rest is closed. Not run in release 1.6: `make peak-power`, the reset proof
-(its RTL is release 1.5's) and any check of two abutting clusters. The
-known limitations, with what the chip top must do about each, are in the
-*Integration notes*, *Known limitations*.
+Runs 50 (937.5 MHz) and 51 (1.0 GHz), each one `make signoff` on a clean
+checkout, gave SIGNOFF PASS in all six configurations. Every own check
+passed at 937.5 MHz, which is signed off. At 1.0 GHz
+one own check failed in base and revision, so that grade is not signed off
+in this release. `make htree-report` judges the H-tree step's placement
+estimate against the routed tree, and the estimate lay up to 30.2 ps under
+the routed taps against the 25 ps bound. The west root branch routed
+126.8 um against its 104 um bound, with 27 um of M7 jogs. The grade's
+targets, the clock's among them, all passed. Revision 2 is the released
+revision at both grades.
 
-| configuration | sign-off, runs 46 / 47 | release bar, same builds |
+Open items:
+
+* the 1.0 GHz estimate bound above;
+* the core at the picker's full rate at 1.0 GHz, 44.5 mW against its 44 mW
+  goal, with the tile at 360.6 mW against 360 mW (estimates, run 52).
+
+Not run in release 1.7: the reset proof (the RTL is release 1.5's) and any
+check of two abutting clusters. The *Integration notes*, *Known
+limitations*, list the limitations and what the chip top must do about each.
+
+| configuration | sign-off, runs 50 / 51 | release bar, same builds |
 |---|---|---|
-| `core`, `core_1g0` | SIGNOFF PASS, 29 passed in each | SIGNOFF PASS, 30 passed in each |
-| `cluster`, `cluster_1g0` | SIGNOFF PASS, 30 passed in each | SIGNOFF PASS, 31 passed in each |
-| `cluster_eco`, `cluster_1g0_eco` (revision 2) | SIGNOFF PASS, 31 passed in each | SIGNOFF PASS, 32 passed in each |
+| `core`, `core_1g0` | SIGNOFF PASS, 29 passed in each | running on the same builds |
+| `cluster`, `cluster_1g0` | SIGNOFF PASS, 30 passed in each | running on the same builds |
+| `cluster_eco`, `cluster_1g0_eco` (revision 2) | SIGNOFF PASS, 31 passed in each | running on the same builds |
 
 ## Targets and results
 
-Figures from run 46 (937.5 MHz) and run 47 (1.0 GHz); flat timing reads the
-cluster on sign-off's extraction. Power and drop rest on the typical-only
-SRAM model and are estimates. In these rows revision 2's figures differ
-from the base's by 0.6 ps at most. The full table is in the *Integration
-notes*, *Targets and results*.
+Figures from run 50 (937.5 MHz) and run 51 (1.0 GHz); flat timing reads
+both levels on sign-off's extraction. Power and drop rest on the
+typical-only SRAM model and are estimates. The full table, with release
+1.6's figures, is in the *Integration notes*, *Targets and results*.
 
 | target | limit | 937.5 MHz | 1.0 GHz |
 |---|---|---|---|
-| setup at SS, 5% OCV, 32 ps | 1.0667 / 1.000 ns, slack >= 0 | core +36.3, cluster +61.8, flat +29.5 ps | core +10.1, cluster +22.9, flat +22.7 ps |
-| hold at SS and FF, 8 ps | slack >= 0 | core +7.9, cluster +11.2, flat +8.4 ps | core +3.4, cluster +9.3, flat +5.8 ps |
-| core-to-core and core-spine hold | slack >= 0 | +49.4 ps at FF | +44.1 ps at FF |
-| core port budgets, 8 placements | each pin within its budget | 2,388 pins, smallest margin +10.4 ps | 2,388 pins, +13.6 ps |
-| insertion, skew, tap spread | 595, 100, 20 ps | 592.5, 43.9, 7.1 ps | **601.6** (open), 51.6, 3.3 ps |
-| Liberty views against sign-off | 2.0 ps at every port | within 1.24 ps | within 1.46 ps |
-| static IR drop, both levels | 2.5% a rail | VDD 1.070%, VSS 0.952% | VDD 1.099%, VSS 0.968% |
-| power, sign-off's workload | core 44, tile 360 mW | 35.00, 284.83 mW | 35.22, 287.01 mW |
-| power, picker's full rate (record *Release 1.4, base*) | core 44, tile 360 mW | 43.5, 352.0 mW | **44.3** (open), 359.3 mW |
+| setup at SS, 5% OCV, 32 ps | 1.0667 / 1.000 ns, slack >= 0 | core +33.9, cluster +61.1, flat +28.7 ps | core +22.4, cluster +30.4, flat +30.0 ps |
+| hold at SS and FF, 8 ps | slack >= 0 | core +3.0, cluster +4.3, flat +4.4 ps | core +6.9, cluster +2.0, flat +2.0 ps |
+| core-to-core and core-spine hold | slack >= 0 | +43.6 ps at FF | +46.3 ps at FF |
+| core port budgets, 8 placements | each pin within its budget | 2,388 pins, smallest margin +10.3 ps | 2,388 pins, +7.0 ps |
+| insertion, skew, tap spread | 595, 100, 20 ps | 535.5, 41.0, 2.7 ps | 552.8, 53.2, 1.4 ps |
+| Liberty views against sign-off | 2.0 ps at every port | within 1.17 ps | within 1.07 ps |
+| static IR drop, both levels | 2.5% a rail | VDD 1.065%, VSS 0.956% | VDD 1.134%, VSS 1.051% |
+| power, sign-off's workload | core 44, tile 360 mW | 34.90, 284.21 mW | 35.36, 288.22 mW |
+| power, picker's full rate (run 52) | core 44, tile 360 mW | 43.3, 351.0 mW | **44.5**, **360.6** mW (open) |
 | throughput; west to east; to a queue | 1000 per mille; 5; 4 cycles | 1000; 5; 4 | 1000; 5; 4 |
 | coverage; mutants killed | 90%; 26 of 30, 14 of 20 | lines 99.40% core, 100% cluster, branches 99.35%, 99.67%; 29 of 30, 20 of 20 | the same |
 
@@ -70,13 +79,13 @@ RTL of 94319c4, record *Release 1.5*).
 
     make ci          # the test command that .ci/run calls (18 min here)
     make             # both levels to GDS, hand-off views in build/views
-    make signoff     # the same, sign-off, hand-off views, own checks, revision 2
+    make signoff     # the same, sign-off, own checks, revision 2
 
 `GRADE=1g0` on any target builds and checks the 1.0 GHz grade in
 `build/1g0`. `ECO=1` on a layout check judges revision 2's cluster in
 `build/eco`. The released views are revision 2's, which `make ECO=1
-handoff` writes after its sign-off into `build/eco/views`
-(`build/1g0/eco/views`). Other targets are `make -j2
+views` collects into `build/eco/views` (`build/1g0/eco/views`). Other
+targets are `make -j2
 release-bars` after a run with `SIGNOFF_FLAGS=--record`, `make htree`,
 `make timing-summary`, `make pictures`, `make reset-proof` and `make
 peak-power`.
