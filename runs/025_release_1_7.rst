@@ -281,6 +281,19 @@ fault case, ``clock-balance-fault``, the views match in ``views-check``
 and its fault case, and ``eco-patch-fault``). The 937.5 MHz grade is signed
 off.
 
+Release bars on the same builds, from 13:10 UTC, the base's two levels of
+each grade side by side (``make -j2 release-bars``) beside the revision's
+(``make ECO=1 release-bars-cluster``)::
+
+  SIGNOFF PASS core: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS cluster: 31 passed; not applicable: frozen, antenna, rebuilt
+  SIGNOFF PASS core_1g0: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS cluster_1g0: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The revision's two bars were killed by the kernel for want of memory two
+minutes in, with six sign-off runs and CI on the machine, and were started
+again alone at 14:20 UTC.
+
 Run 51 exited 2 at 13:05 UTC. ``make GRADE=1g0 htree-report`` failed in base
 and revision (the estimate, *The clock tree* above), and its fault case in
 the base, whose expected line names the insertion delay while the real

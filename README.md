@@ -14,39 +14,30 @@ spine, under a scripted clock H-tree on M6 and M7.
 ## Status
 
 Release 1.7, commit 95e5065, is base 1.7 of both speed grades and register
-map revision 2 made again on it by the metal-only ECO flow (run record
-*Release 1.7*). The flow's routed stages now extract as sign-off does, so
-its final SPEF is sign-off's but for the date line. The H-tree has an SLVT
-trunk with a repeater every 100 um, and its spine taps start from the
-half-row nets. The clock's insertion delay on sign-off's extraction fell
+map revision 2 made again on it (run record *Release 1.7*). The flow now
+extracts as sign-off does, and the H-tree has an SLVT trunk with a repeater
+every 100 um. On sign-off's extraction the clock's insertion delay fell
 from 592.5 to 535.5 ps at 937.5 MHz and from 601.6 to 552.8 ps at 1.0 GHz.
 
 Runs 50 (937.5 MHz) and 51 (1.0 GHz), each one `make signoff` on a clean
 checkout, gave SIGNOFF PASS in all six configurations. Every own check
-passed at 937.5 MHz, which is signed off. At 1.0 GHz
-one own check failed in base and revision, so that grade is not signed off
-in this release. `make htree-report` judges the H-tree step's placement
-estimate against the routed tree, and the estimate lay up to 30.2 ps under
-the routed taps against the 25 ps bound. The west root branch routed
-126.8 um against its 104 um bound, with 27 um of M7 jogs. The grade's
-targets, the clock's among them, all passed. Revision 2 is the released
-revision at both grades.
+passed at 937.5 MHz, which is signed off. At 1.0 GHz `make htree-report`
+failed in base and revision, so that grade is not signed off: the tree
+step's placement estimate lay up to 30.2 ps under the routed taps against
+its 25 ps bound, where a root branch routed with M7 jogs. Its targets, the
+clock's among them, passed. Revision 2 is the released revision.
 
-Open items:
-
-* the 1.0 GHz estimate bound above;
-* the core at the picker's full rate at 1.0 GHz, 44.5 mW against its 44 mW
-  goal, with the tile at 360.6 mW against 360 mW (estimates, run 52).
-
-Not run in release 1.7: the reset proof (the RTL is release 1.5's) and any
-check of two abutting clusters. The *Integration notes*, *Known
-limitations*, list the limitations and what the chip top must do about each.
+Open: that check, and at 1.0 GHz the core at the picker's full rate,
+44.5 mW against 44 mW, with the tile at 360.6 mW against 360 mW
+(estimates, run 52). Not run: the reset proof (the RTL is release 1.5's)
+and any check of two abutting clusters. The *Integration notes*, *Known
+limitations*, say what the chip top must do about each limitation.
 
 | configuration | sign-off, runs 50 / 51 | release bar, same builds |
 |---|---|---|
-| `core`, `core_1g0` | SIGNOFF PASS, 29 passed in each | running on the same builds |
-| `cluster`, `cluster_1g0` | SIGNOFF PASS, 30 passed in each | running on the same builds |
-| `cluster_eco`, `cluster_1g0_eco` (revision 2) | SIGNOFF PASS, 31 passed in each | running on the same builds |
+| `core`, `core_1g0` | SIGNOFF PASS, 29 passed in each | SIGNOFF PASS, 30 passed in each |
+| `cluster`, `cluster_1g0` | SIGNOFF PASS, 30 passed in each | SIGNOFF PASS, 31 passed in each |
+| `cluster_eco`, `cluster_1g0_eco` (revision 2) | SIGNOFF PASS, 31 passed in each | running again; the first runs ran out of memory |
 
 ## Targets and results
 
