@@ -292,7 +292,17 @@ each grade side by side (``make -j2 release-bars``) beside the revision's
 
 The revision's two bars were killed by the kernel for want of memory two
 minutes in, with six sign-off runs and CI on the machine, and were started
-again alone at 14:20 UTC.
+again alone at 14:20 UTC. Both ended::
+
+  SIGNOFF FAIL cluster_eco (not signed off): 31 passed; failed: faults; not applicable: antenna, rebuilt
+  SIGNOFF FAIL cluster_1g0_eco (not signed off): 31 passed; failed: faults; not applicable: antenna, rebuilt
+
+The ``faults`` check could not copy the project for its planted faults (no
+space left on the device, the build folders of release 1.6 and three CI
+clones filling it). With those deleted, ``signoff run --only faults`` on the
+same builds passed 2 of 2 at both grades (a partial run, not a bar). The
+revision's bars were not run again before this release landed, so they are
+open.
 
 Run 51 exited 2 at 13:05 UTC. ``make GRADE=1g0 htree-report`` failed in base
 and revision (the estimate, *The clock tree* above), and its fault case in
@@ -345,6 +355,8 @@ wired mean (``pclk``, 69 registers, within 2.91 ps).
 Not run, and open
 -----------------
 
+* Open: revision 2's release bars at both grades (31 passed, ``faults``
+  failed for a full disk and passed alone afterwards).
 * Open: ``make GRADE=1g0 htree-report`` (the tree step's estimate up to
   30.2 ps early against a 25 ps bound), so the 1.0 GHz grade is not signed
   off; the 1.0 GHz core at the picker's full rate, 44.5 mW against 44 mW,

@@ -27,7 +27,8 @@ step's placement estimate lay up to 30.2 ps under the routed taps against
 its 25 ps bound, where a root branch routed with M7 jogs. Its targets, the
 clock's among them, passed. Revision 2 is the released revision.
 
-Open: that check, and at 1.0 GHz the core at the picker's full rate,
+Open: that check, revision 2's release bars (above), and at 1.0 GHz the
+core at the picker's full rate,
 44.5 mW against 44 mW, with the tile at 360.6 mW against 360 mW
 (estimates, run 52). Not run: the reset proof (the RTL is release 1.5's)
 and any check of two abutting clusters. The *Integration notes*, *Known
@@ -37,7 +38,7 @@ limitations*, say what the chip top must do about each limitation.
 |---|---|---|
 | `core`, `core_1g0` | SIGNOFF PASS, 29 passed in each | SIGNOFF PASS, 30 passed in each |
 | `cluster`, `cluster_1g0` | SIGNOFF PASS, 30 passed in each | SIGNOFF PASS, 31 passed in each |
-| `cluster_eco`, `cluster_1g0_eco` (revision 2) | SIGNOFF PASS, 31 passed in each | running again; the first runs ran out of memory |
+| `cluster_eco`, `cluster_1g0_eco` (revision 2) | SIGNOFF PASS, 31 passed in each | SIGNOFF FAIL, 31 passed in each; `faults` could not copy the project (disk full), and passed alone once space was freed; not run again |
 
 ## Targets and results
 
