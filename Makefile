@@ -28,32 +28,6 @@ SIGNOFF_CLUSTER := signoff/cluster$(GRADE_SUFFIX).toml
 SIGNOFF_CORE_NAME := core$(GRADE_SUFFIX)
 SIGNOFF_CLUSTER_NAME := cluster$(GRADE_SUFFIX)
 
-# ECO 1
-# Revision 2 of the register map is a metal-only ECO on the base's routed
-# cluster (eco/). With ECO=1 the layout checks judge the ECO's cluster in
-# $(B)/eco/cluster, beside the base's core, and write into $(B)/eco, and
-# sign-off reads the ECO's configuration.
-ECO ?=
-ifeq ($(ECO),)
-LB := $(B)
-BASE_CLUSTER_FILES := $(B)/cluster
-CLUSTER_LAYOUT := cluster
-else ifeq ($(ECO),1)
-LB := $(B)/eco
-CLUSTER_LAYOUT := eco-layout
-SIGNOFF_CLUSTER := signoff/cluster$(GRADE_SUFFIX)_eco.toml
-SIGNOFF_CLUSTER_NAME := cluster$(GRADE_SUFFIX)_eco
-# The revision inserts no repair cell, so the base's logs count its hold
-# buffers and pads; its global route is the base's. Its checks read the
-# copy of the base's logs and reports taken when the revision was made
-# (eco/layout.mk), which a later run of the base flow can't rewrite.
-BASE_CLUSTER_FILES := $(B)/eco/base
-export FLAT_CLUSTER_LOGS := $(BASE_CLUSTER_FILES)/logs/asap7/cluster/base
-export HOLD_GRT_OPTIONAL := 1
-else
-$(error ECO is 1 or empty, not '$(ECO)')
-endif
-
 .PHONY: all check ci lint model cases grade-constraints bench mutants coverage \
   core core-place cluster cluster-place cluster-synth htree views early floorplan-check \
   floorplan-check-final floorplan-faults scan-shift scan-faults \
@@ -127,9 +101,9 @@ clock-balance-fault: cluster
 cluster-synth: core
 	$(CLUSTER_FLOW) views synth
 
-views: core $(CLUSTER_LAYOUT) $(if $(ECO),eco-abstract)
-	CORE_RESULTS=$(B)/core/results/asap7/core/base CLUSTER_RESULTS=$(LB)/cluster/results/asap7/cluster/base \
-	  scripts/collect_views.sh $(LB)/views
+views: core cluster
+	CORE_RESULTS=$(B)/core/results/asap7/core/base CLUSTER_RESULTS=$(B)/cluster/results/asap7/cluster/base \
+	  scripts/collect_views.sh $(B)/views
 
 early: def-core-place cluster-synth
 	$(SIGNOFF) $(SIGNOFF_CORE) --early $(B)/core/results/asap7/core/base/3_place.def
@@ -153,20 +127,19 @@ scan-shift: core
 scan-faults: core
 	python3 tests/scan/scan_faults.py
 
-# An ECO keeps the base's chains; the spares that it rewires are its own.
-CLUSTER_RESULTS := $(LB)/cluster/results/asap7/cluster/base
-CLUSTER_CHAINS := $(BASE_CLUSTER_FILES)/reports/asap7/cluster/base/scan_chains.txt
+CLUSTER_RESULTS := $(B)/cluster/results/asap7/cluster/base
+CLUSTER_CHAINS := $(B)/cluster/reports/asap7/cluster/base/scan_chains.txt
 CORE_VIEWS := $(B)/cluster/core_views
 
-floorplan-check-cluster: $(CLUSTER_LAYOUT)
+floorplan-check-cluster: cluster
 	python3 scripts/check_floorplan.py cluster $(CLUSTER_RESULTS)/6_final.def flow/cluster/config.mk $(CLUSTER_CHAINS) \
-	  --core-lef $(CORE_VIEWS)/mti_core.lef $(if $(ECO),--used-spares $(LB)/cluster/work/edits.txt)
+	  --core-lef $(CORE_VIEWS)/mti_core.lef
 
 floorplan-faults-cluster: cluster
 	python3 tests/floorplan_faults.py --level cluster
 
-scan-shift-cluster: $(CLUSTER_LAYOUT)
-	python3 scripts/scan_shift.py $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_CHAINS) $(LB)/checks_cluster/scan \
+scan-shift-cluster: cluster
+	python3 scripts/scan_shift.py $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_CHAINS) $(B)/checks_cluster/scan \
 	  --core-netlist $(CORE_VIEWS)/mti_core.v --core-chains $(CORE_VIEWS)/scan_chains.txt --threads 4
 
 scan-faults-cluster: cluster
@@ -184,12 +157,9 @@ include scripts/views.mk
 include scripts/lanes.mk
 include scripts/formal.mk
 include scripts/power.mk
-include scripts/eco.mk
-include eco/layout.mk
-include eco/views.mk
 
 # CONTINUOUS INTEGRATION
-ci: lint model cases grade-constraints eco-configs eco-model lanes bench mutants coverage xcheck queue-latency bank-activity bank-activity-fault \
+ci: lint model cases grade-constraints lanes bench mutants coverage xcheck queue-latency bank-activity bank-activity-fault \
   core-place equivalence-core early floorplan-check
 
 check: ci
@@ -211,52 +181,34 @@ endif
 # nothing may be open. The command takes the two in separate runs.
 SIGNOFF_FLAGS ?=
 
-# The ECO's own checks are those of its cluster and views, its comparison
-# with the base and the timing of its new paths, each with its fault case,
-# the patch finder's fault case, and the four-state check of the patched RTL
-# at 937.5 MHz.
-ECO_CHECKS := floorplan-check-cluster scan-shift-cluster flat-timing flat-budget-fault targets views-check \
-  views-check-fault views-timing views-timing-fault htree-report hold-compare hold-compare-fault reference-offsets \
-  eco-compare eco-compare-fault eco-timing eco-timing-fault eco-patch-fault \
-  eco-core-unchanged eco-base-unchanged eco-base-unchanged-fault $(if $(GRADE),,xcheck)
-
-# The base first, then the ECO on the base's routed cluster; the run fails
-# if either does.
 signoff: all
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(SIGNOFF_CORE)
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(SIGNOFF_CLUSTER)
-	status=0; $(MAKE) -k $(OWN_CHECKS) || status=1; \
-	  $(MAKE) ECO=1 signoff-eco || status=1; exit $$status
-
-.PHONY: signoff-eco
-signoff-eco: eco-sources eco-synth views
-	$(SIGNOFF) $(SIGNOFF_FLAGS) $(SIGNOFF_CLUSTER)
-	$(MAKE) -k ECO=1 $(ECO_CHECKS)
+	$(MAKE) -k $(OWN_CHECKS)
 
 # The H-tree's report of the routed cluster: the tree step's and the final
-# report's figures, as the flow wrote them. An ECO builds no tree, and its
-# final report is its own.
+# report's figures, as the flow wrote them.
 # The tree step's estimate must lie within HTREE_BOUND of the routed tree on
 # sign-off's extraction, at every tap and in the insertion delay
 # (specification, Clock). The fault case moves the routed insertion delay
 # one ps beyond it.
 HTREE_BOUND := 25
-HTREE_ESTIMATE = $(BASE_CLUSTER_FILES)/reports/asap7/cluster/base/4_htree.rpt
-HTREE_ROUTED = $(LB)/cluster/reports/asap7/cluster/base/6_clock.rpt
+HTREE_ESTIMATE = $(B)/cluster/reports/asap7/cluster/base/4_htree.rpt
+HTREE_ROUTED = $(B)/cluster/reports/asap7/cluster/base/6_clock.rpt
 .PHONY: htree-report htree-report-fault
-htree-report: $(CLUSTER_LAYOUT)
+htree-report: cluster
 	cat $(HTREE_ESTIMATE) $(HTREE_ROUTED)
 	python3 scripts/htree_report.py $(HTREE_ESTIMATE) $(HTREE_ROUTED) --bound $(HTREE_BOUND)
 
-htree-report-fault: $(CLUSTER_LAYOUT)
-	mkdir -p $(LB)/htree_fault
+htree-report-fault: cluster
+	mkdir -p $(B)/htree_fault
 	awk -v bound=$(HTREE_BOUND) 'FNR == NR && /^insertion delay/ { estimate = $$3 } FNR != NR { \
 	  if (/^insertion delay/) { $$0 = sprintf("insertion delay %.1f", estimate + bound + 1) } print }' \
-	  $(HTREE_ESTIMATE) $(HTREE_ROUTED) > $(LB)/htree_fault/6_clock.rpt
-	if python3 scripts/htree_report.py $(HTREE_ESTIMATE) $(LB)/htree_fault/6_clock.rpt --bound $(HTREE_BOUND) \
-	    > $(LB)/htree_fault/judge.txt; then \
-	  cat $(LB)/htree_fault/judge.txt; echo "htree-report-fault: an insertion delay beyond the bound passed"; exit 1; fi
-	grep '^HTREE REPORT FAIL: .* at insertion delay$$' $(LB)/htree_fault/judge.txt
+	  $(HTREE_ESTIMATE) $(HTREE_ROUTED) > $(B)/htree_fault/6_clock.rpt
+	if python3 scripts/htree_report.py $(HTREE_ESTIMATE) $(B)/htree_fault/6_clock.rpt --bound $(HTREE_BOUND) \
+	    > $(B)/htree_fault/judge.txt; then \
+	  cat $(B)/htree_fault/judge.txt; echo "htree-report-fault: an insertion delay beyond the bound passed"; exit 1; fi
+	grep '^HTREE REPORT FAIL: .* at insertion delay$$' $(B)/htree_fault/judge.txt
 	@echo "htree-report-fault: the judgement failed on the insertion delay beyond the bound, as it must"
 
 # RELEASE BARS

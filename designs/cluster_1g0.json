@@ -75,7 +75,8 @@
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5",
       "+test=apb",
       "+test=arith",
-      "+test=slots"
+      "+test=slots",
+      "+test=long_wait"
     ]
   },
   "spec": "doc/plan.rst",

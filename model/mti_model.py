@@ -650,12 +650,57 @@ class ModelLimit(Exception):
     """An outcome that depends on timing, which the functional model does not predict."""
 
 
+REGISTER_ID = 0x000
 REGISTER_CMD = 0x010
 REGISTER_CASCADE_EXIT = (0x020, 0x024)
+REGISTER_ERROR = 0x034
 REGISTER_ROUTE = (0x100, 0x180)
+
+# revision 2 of the register map
+ID_VALUE = 0x4D544902
 
 ERROR_CASCADE = 1 << 8
 ERROR_DROPPED = 1 << 9
+ERROR_LONG_WAIT = 1 << 11
+ERROR_BITS = 0xFFF
+LONG_WAIT_CYCLES = 64
+
+
+# LONG WAITS AND ERROR
+
+def blocked_flags(waiting):
+    """BLOCKED bit 6 (or 22) in each clk cycle, for a head that waits in the cycles marked True."""
+    count = 0
+    flags = []
+    for waits in waiting:
+        flags.append(count >= LONG_WAIT_CYCLES)
+        count = min(count + 1, LONG_WAIT_CYCLES) if waits else 0
+    return flags
+
+
+class ErrorRegister:
+    """ERROR from one clk cycle to the next.
+
+    A write clears the bits that it holds at 1, and an event in the cycle of
+    the write sets its bit all the same.
+    """
+
+    def __init__(self):
+        self.value = 0
+
+    def cycle(self, events=0, write=None):
+        kept = self.value if write is None else self.value & ~write
+        self.value = (kept | events) & ERROR_BITS
+        return self.value
+
+    def reset(self):
+        self.value = 0
+
+
+def long_wait_events(waiting):
+    """ERROR_LONG_WAIT in each cycle in which either channel's BLOCKED bit 6 is 1."""
+    flags = [blocked_flags(channel) for channel in waiting]
+    return [ERROR_LONG_WAIT if any(cycle) else 0 for cycle in zip(*flags)]
 
 
 class Cluster:
@@ -695,7 +740,9 @@ class Cluster:
         the end of the run (descriptors sent in one burst), and "none" lets
         each operation end before the next descriptor of that core loads.
         The slot an operation gets is not predicted, because it depends on
-        when the station sees desc_done.
+        when the station sees desc_done.  Nor is ERROR bit 11, which depends
+        on how long a head waits: long_wait_events and ErrorRegister give it
+        from the cycles in which each channel's head waits.
         """
         assert overlap in ("all", "none")
         passes = {}

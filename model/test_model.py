@@ -241,5 +241,49 @@ class ClusterRun(unittest.TestCase):
         self.assertEqual(outcome.descriptors[0].verdict, model.Verdict.REFUSED_BY_STATION)
 
 
+class Registers(unittest.TestCase):
+
+    def test_identification(self):
+        self.assertEqual(model.ID_VALUE, 0x4D544902)
+        self.assertEqual(model.ID_VALUE & 0xFF, 2)
+
+    def test_wait_of_63_cycles(self):
+        waiting = [True] * 63 + [False] * 8
+        self.assertFalse(any(model.blocked_flags(waiting)))
+        error = model.ErrorRegister()
+        for events in model.long_wait_events([waiting, [False] * len(waiting)]):
+            error.cycle(events)
+        self.assertEqual(error.value, 0)
+
+    def test_wait_of_64_cycles(self):
+        waiting = [True] * 64 + [False] * 8
+        flags = model.blocked_flags(waiting)
+        self.assertEqual([cycle for cycle, flag in enumerate(flags) if flag], [64])
+        error = model.ErrorRegister()
+        values = [error.cycle(events) for events in model.long_wait_events([[False] * len(waiting), waiting])]
+        self.assertEqual(values[63], 0)
+        self.assertTrue(all(value == model.ERROR_LONG_WAIT for value in values[64:]))
+
+    def test_flag_holds_while_the_head_waits(self):
+        flags = model.blocked_flags([True] * 100)
+        self.assertFalse(any(flags[:64]))
+        self.assertTrue(all(flags[64:]))
+
+    def test_write_one_to_clear(self):
+        error = model.ErrorRegister()
+        error.cycle(model.ERROR_LONG_WAIT | model.ERROR_DROPPED)
+        self.assertEqual(error.cycle(write=0), model.ERROR_LONG_WAIT | model.ERROR_DROPPED)
+        self.assertEqual(error.cycle(write=model.ERROR_LONG_WAIT), model.ERROR_DROPPED)
+        error.cycle(model.ERROR_LONG_WAIT)
+        self.assertEqual(error.cycle(model.ERROR_LONG_WAIT, write=0xFFFFFFFF), model.ERROR_LONG_WAIT)
+        self.assertEqual(error.cycle(write=0xFFFFFFFF), 0)
+
+    def test_reset_clears(self):
+        error = model.ErrorRegister()
+        error.cycle(model.ERROR_LONG_WAIT)
+        error.reset()
+        self.assertEqual(error.value, 0)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -37,7 +37,7 @@ fi
 # The core's netlist and parasitics are the copies that the cluster was
 # built on.
 cluster_results=$cluster_build/results/asap7/cluster/base
-cluster_logs=${FLAT_CLUSTER_LOGS:-$cluster_build/logs/asap7/cluster/base}
+cluster_logs=$cluster_build/logs/asap7/cluster/base
 core_results=$core_build/results/asap7/core/base
 core_logs=$core_build/logs/asap7/core/base
 export FLAT_CLUSTER_NETLIST=$cluster_results/6_final.v

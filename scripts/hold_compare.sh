@@ -154,13 +154,9 @@ done
 
 # endpoint, slack at sign-off, in the flow's final extraction and in the
 # router's estimate, and the two differences
-# A metal revision's router estimate is the base's, where a pin that the
-# revision connects may be untimed (HOLD_GRT_OPTIONAL=1): it is then n/r in
-# that column, which is not judged.
-paste "$out/signoff.tsv" <(cut -f2 "$out/flow_final.tsv") <(cut -f2 "$out/flow_grt.tsv") | awk -F'\t' -v optional="${HOLD_GRT_OPTIONAL:-0}" '
+paste "$out/signoff.tsv" <(cut -f2 "$out/flow_final.tsv") <(cut -f2 "$out/flow_grt.tsv") | awk -F'\t' '
   BEGIN { OFS = "\t"; print "endpoint", "signoff_ps", "flow_final_ps", "flow_grt_ps", "final_less_signoff_ps", "grt_less_signoff_ps" }
-  $3 !~ /^-?[0-9.]+$/ || ($4 !~ /^-?[0-9.]+$/ && !optional) { print "hold_compare: endpoint " $1 " not timed in every view" > "/dev/stderr"; bad = 1; next }
-  $4 !~ /^-?[0-9.]+$/ { print $1, $2, $3, "n/r", sprintf("%.2f", $3 - $2), "n/r"; next }
+  $3 !~ /^-?[0-9.]+$/ || $4 !~ /^-?[0-9.]+$/ { print "hold_compare: endpoint " $1 " not timed in every view" > "/dev/stderr"; bad = 1; next }
   { print $1, $2, $3, $4, sprintf("%.2f", $3 - $2), sprintf("%.2f", $4 - $2) }
   END { exit bad }' > "$out/compare.tsv"
 

@@ -8,8 +8,8 @@ include tools/flow.mk
 endif
 FLAT_TIMER ?= $(LAYOUT_TOOL) -no_init -no_splash -threads 1 -exit
 TIMING_CORE ?= $(B)/core
-TIMING_CLUSTER ?= $(LB)/cluster
-TIMING_OUT ?= $(LB)/flat
+TIMING_CLUSTER ?= $(B)/cluster
+TIMING_OUT ?= $(B)/flat
 TIMING_DOC ?= doc/timing_summary$(GRADE_SUFFIX).rst
 # The cluster's parasitics are sign-off's extraction, so sign-off runs first.
 TIMING_CLUSTER_SPEF ?= build/signoff/$(SIGNOFF_CLUSTER_NAME)/parasitics/SS.spef
@@ -23,7 +23,7 @@ timing-summary:
 # from 0 to 60 ps, more than the smallest output margin of any build so far
 # (15 ps no longer was at 1.0 GHz in release 1.4), so flat timing must fail
 # on pins outside their budget.
-FAULT_OUT ?= $(LB)/flat_fault
+FAULT_OUT ?= $(B)/flat_fault
 .PHONY: flat-budget-fault
 flat-budget-fault:
 	rm -rf $(FAULT_OUT)
@@ -51,12 +51,10 @@ flat-budget-fault:
 # every register pin. The fault case takes the core's table and makes the
 # final extraction better than sign-off by 1 ps more than the margin at its
 # first register pin, which must fail the judgement at that pin alone.
-HOLD_OUT ?= $(LB)/hold
+HOLD_OUT ?= $(B)/hold
 hold_margin = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/$(1)/config.mk)
 .PHONY: hold-compare hold-compare-fault
-# An ECO compares its cluster alone, since its core is the base's; its
-# fault case takes the cluster's table.
-HOLD_LEVELS := $(if $(ECO),cluster,core cluster)
+HOLD_LEVELS := core cluster
 HOLD_FAULT_LEVEL := $(firstword $(HOLD_LEVELS))
 
 # The cluster's ports are judged too: the flow's final extraction may read
@@ -70,7 +68,7 @@ HOLD_PORT_BOUND := 1
 
 hold-compare:
 	for level in $(HOLD_LEVELS); do \
-	  HOLD_TIMER="$(FLAT_TIMER)" scripts/hold_compare.sh $$level $(LB) build/signoff/$${level}$(GRADE_SUFFIX)$(if $(ECO),_eco) \
+	  HOLD_TIMER="$(FLAT_TIMER)" scripts/hold_compare.sh $$level $(B) build/signoff/$${level}$(GRADE_SUFFIX) \
 	    $(MTI_CONSTRAINTS) $(HOLD_OUT)/$$level || exit 1; \
 	done
 	for level in $(HOLD_LEVELS); do \
@@ -108,16 +106,11 @@ hold-compare-fault:
 # clock balance and port pads at the cluster) probed on the database it was
 # given: the reference register that it picks before any parasitics, the one
 # it would pick with them, and how far each lies from the wired mean
-# (scripts/reference_offsets.sh). A revision runs only the abstract.
-REF_OUT ?= $(LB)/reference_offsets
+# (scripts/reference_offsets.sh).
+REF_OUT ?= $(B)/reference_offsets
 .PHONY: reference-offsets
 reference-offsets:
-ifeq ($(ECO),)
 	REF_TIMER="$(FLAT_TIMER)" scripts/reference_offsets.sh core $(B)/core/results/asap7/core/base $(CORE_VIEWS) \
 	  $(MTI_CONSTRAINTS) $(REF_OUT)
-	REF_TIMER="$(FLAT_TIMER)" scripts/reference_offsets.sh cluster $(LB)/cluster/results/asap7/cluster/base $(CORE_VIEWS) \
+	REF_TIMER="$(FLAT_TIMER)" scripts/reference_offsets.sh cluster $(B)/cluster/results/asap7/cluster/base $(CORE_VIEWS) \
 	  $(MTI_CONSTRAINTS) $(REF_OUT)
-else
-	REF_TIMER="$(FLAT_TIMER)" scripts/reference_offsets.sh cluster $(LB)/cluster/results/asap7/cluster/base $(CORE_VIEWS) \
-	  $(MTI_CONSTRAINTS) $(REF_OUT) "abstract_slow abstract_typical abstract_fast"
-endif

@@ -1,8 +1,8 @@
 .PHONY: views-check views-check-fault pictures
 
-VIEWS ?= $(LB)/views
+VIEWS ?= $(B)/views
 VIEWS_CORE_RESULTS ?= $(B)/core/results/asap7/core/base
-VIEWS_CLUSTER_RESULTS ?= $(LB)/cluster/results/asap7/cluster/base
+VIEWS_CLUSTER_RESULTS ?= $(B)/cluster/results/asap7/cluster/base
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # CROSS-CHECK OF THE VIEWS
@@ -28,7 +28,7 @@ views-check:
 # abstract wrote it, a GDS with a layer outside the kit and a wire beyond
 # the outline, and a functional SDC at a 1.2 ns clock. The cluster gets a
 # LEF whose fout0_data[3] is one pitch off its west partner.
-VIEWS_FAULT ?= $(LB)/views_fault
+VIEWS_FAULT ?= $(B)/views_fault
 
 views-check-fault:
 	rm -rf $(VIEWS_FAULT)
@@ -87,10 +87,9 @@ SIGNOFF_CLUSTER_DIR = build/signoff/$(SIGNOFF_CLUSTER_NAME)
 # layout on sign-off's parasitics, port by port (scripts/views_timing.sh).
 # The views of both levels come from the flow's final extraction, which is
 # sign-off's own on the same DEF. The cluster's resets are timed at setup by
-# a set_max_delay that no Liberty view carries: listed, not judged. An ECO
-# checks its cluster alone, since its core views are the base's.
-VIEWS_TIMING ?= $(LB)/views_timing
-VIEWS_TIMING_LEVELS := $(if $(ECO),cluster,core cluster)
+# a set_max_delay that no Liberty view carries: listed, not judged.
+VIEWS_TIMING ?= $(B)/views_timing
+VIEWS_TIMING_LEVELS := core cluster
 views-timing:
 	for level in $(VIEWS_TIMING_LEVELS); do \
 	  if [ $$level = core ]; then \
@@ -105,7 +104,7 @@ views-timing:
 # The cluster's fast view with the hold constraint of fin0_data[3] lowered
 # by 5 ps, timed in place of the released one: the check must fail at that
 # port alone.
-VIEWS_TIMING_FAULT ?= $(LB)/views_timing_fault
+VIEWS_TIMING_FAULT ?= $(B)/views_timing_fault
 views-timing-fault:
 	rm -rf $(VIEWS_TIMING_FAULT)
 	mkdir -p $(VIEWS_TIMING_FAULT)

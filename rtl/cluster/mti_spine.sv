@@ -88,7 +88,7 @@ module mti_spine (
   logic             access;
   logic             access_write;
   logic [9:0]       access_addr;
-  logic [10:0]      access_wdata;
+  logic [11:0]      access_wdata;
   logic [31:0]      access_rdata;
   logic             access_slverr;
   logic [1:0]       route_write;

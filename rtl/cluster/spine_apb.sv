@@ -6,7 +6,7 @@ module spine_apb (
   input  logic        scan_en,
 
   // APB PORT
-  // Byte lanes and the write data above bit 10 address or hold nothing.
+  // Byte lanes and the write data above bit 11 address or hold nothing.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] apb_addr,
   input  logic        apb_sel,
@@ -24,7 +24,7 @@ module spine_apb (
   output logic        access,
   output logic        access_write,
   output logic [9:0]  access_addr,     // word address
-  output logic [10:0] access_wdata,
+  output logic [11:0] access_wdata,
   input  logic [31:0] access_rdata,
   input  logic        access_slverr
 );
@@ -33,7 +33,7 @@ module spine_apb (
   logic        enable_q;
   logic        write_q;
   logic [9:0]  addr_q;
-  logic [10:0] wdata_q;
+  logic [11:0] wdata_q;
   logic        hold_clk;
   logic        request;
   logic        served;          // the access phase on the bus has had its ready
@@ -67,7 +67,7 @@ module spine_apb (
   always_ff @(posedge hold_clk) begin
     write_q <= apb_write;
     addr_q <= apb_addr[11:2];
-    wdata_q <= apb_wdata[10:0];
+    wdata_q <= apb_wdata[11:0];
   end
 
   // PCLK HALF OF THE HANDSHAKE

@@ -8,7 +8,7 @@ module spine_regs (
   input  logic            access,
   input  logic            access_write,
   input  logic [9:0]      access_addr,
-  input  logic [10:0]     access_wdata,
+  input  logic [11:0]     access_wdata,
   output logic [31:0]     access_rdata,
   output logic            access_slverr,
 
@@ -39,7 +39,7 @@ module spine_regs (
   input  logic [7:0]      step_issue
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4D544901;
+  localparam logic [31:0] ID_VALUE = 32'h4D544902;
 
   // word addresses
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -58,8 +58,8 @@ module spine_regs (
 
   logic        write;
   logic        is_route;
-  logic [10:0] error;
-  logic [10:0] error_set;
+  logic [11:0] error;
+  logic [11:0] error_set;
   logic [15:0] drops;
   logic [15:0] reset_drops;
   logic        reset_arrival;    // a word arrived during the last clk reset
@@ -113,13 +113,13 @@ module spine_regs (
 
   // ERROR FLAGS
   // An event in the cycle of a clearing write wins, so that no event is lost.
-  assign error_set = {reset_arrival && rst_n, |route_drop, station_refused, refused};
+  assign error_set = {blocked[1][6] || blocked[0][6], reset_arrival && rst_n, |route_drop, station_refused, refused};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error <= 11'd0;
+      error <= 12'd0;
     end else if (write && (access_addr == ADDR_ERROR)) begin
-      error <= (error & ~access_wdata[10:0]) | error_set;
+      error <= (error & ~access_wdata[11:0]) | error_set;
     end else begin
       error <= error | error_set;
     end
@@ -194,7 +194,7 @@ module spine_regs (
           access_slverr = access_write;
         end
         ADDR_ERROR: begin
-          access_rdata = {21'd0, error};
+          access_rdata = {20'd0, error};
         end
         ADDR_BUSY_LO: begin
           access_rdata = {busy[3], busy[2], busy[1], busy[0]};
