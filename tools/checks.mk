@@ -22,6 +22,5 @@ $(CORE_RESULTS)/3_place.def: $(CORE_RESULTS)/3_place.odb
 	$(LAYPNR) <(printf 'read_db %s\nwrite_def %s\n' $< $@)
 
 # FOUR-STATE RESET CHECK
-# With ECO=1, on the patched copy of the RTL.
-xcheck: $(if $(ECO),eco-sources)
-	tools/xcheck.sh $(or $(LB),build)/xcheck $(if $(ECO),build/eco/src)
+xcheck:
+	tools/xcheck.sh build/xcheck
