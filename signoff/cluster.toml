@@ -122,18 +122,13 @@ reason = "four-phase request and acknowledge between pclk and clk, each through 
 [[crossing]]
 scheme = "qualified"
 from = ["u_spine.u_apb.addr_q", "u_spine.u_apb.wdata_q", "u_spine.u_apb.write_q"]
-reason = "address, data and direction are held from before the request rises until the acknowledge has fallen, so clk samples them only after its synchronized request"
+reason = "address, data and direction load only at a pclk edge that follows a cycle with the request low, presetn included, so they hold from the edge at which the request rises until one pclk cycle after it falls; clk samples them only while its synchronized request is high, which ends within three clk cycles of the fall"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_spine.u_apb.hold_rdata", "u_spine.u_apb.hold_slverr"]
 to = ["u_spine.u_apb.apb_rdata", "u_spine.u_apb.apb_slverr"]
 reason = "read data and error are held in clk from before the acknowledge rises, and pclk takes them only after its synchronized acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_spine.u_reset.root_rst_n"]
-reason = "the clk domain's reset state reaches pclk only through a two-flop synchronizer, which holds apb_ready low while clk is in reset"
 
 # OWN CHECKS SEEN TO FAIL
 [[fault]]

@@ -62,7 +62,6 @@ module mti_spine (
   logic        merge_rst_n;
   logic        presetn_clk_n;
   logic        apb_rst_n;
-  logic        clk_active;
   logic        assembly_grant;
   logic        result_grant;
   logic        pass_grant;
@@ -132,7 +131,6 @@ module mti_spine (
     .core_rst_n     (core_rst_n),
     .presetn_clk_n  (presetn_clk_n),
     .apb_rst_n      (apb_rst_n),
-    .clk_active     (clk_active),
     .assembly_grant (assembly_grant),
     .result_grant   (result_grant),
     .pass_grant     (pass_grant),
@@ -194,7 +192,6 @@ module mti_spine (
   spine_apb u_apb (
     .pclk          (pclk),
     .apb_rst_n     (apb_rst_n),
-    .clk_active    (clk_active),
     .scan_en       (scan_en),
     .apb_addr      (apb_addr),
     .apb_sel       (apb_sel),

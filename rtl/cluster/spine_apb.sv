@@ -2,7 +2,6 @@
 module spine_apb (
   input  logic        pclk,
   input  logic        apb_rst_n,
-  input  logic        clk_active,      // clk logic out of reset, seen in pclk
   input  logic        scan_en,
 
   // APB PORT
@@ -56,10 +55,12 @@ module spine_apb (
   end
 
   // Address, data and direction are frozen while the request is up, because
-  // the clk side samples them directly once it sees the request.
+  // the clk side samples them directly once it sees the request. presetn does
+  // not open the gate, because the clk side can still take the request for
+  // two cycles after the edge that clears it. The register has no reset.
   mti_clock_gate u_hold_gate (
     .clk         (pclk),
-    .enable      (!request || !apb_rst_n),
+    .enable      (!request),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
@@ -88,7 +89,7 @@ module spine_apb (
         request <= 1'b1;
         served <= 1'b0;
       end
-      if (request && acknowledge_sync && clk_active) begin
+      if (request && acknowledge_sync) begin
         request <= 1'b0;
         served <= 1'b1;
         apb_ready <= 1'b1;
@@ -118,10 +119,10 @@ module spine_apb (
   assign access_addr = addr_q;
   assign access_wdata = wdata_q;
 
+  // The acknowledge has no clk reset, so that a request served before rst_n is
+  // not served again after it. It falls with the request, which presetn clears.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acknowledge <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       acknowledge <= 1'b1;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;

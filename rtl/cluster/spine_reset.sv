@@ -16,7 +16,6 @@ module spine_reset
 
   // PCLK DOMAIN
   output logic       apb_rst_n,
-  output logic       clk_active,         // clk logic out of reset, seen in pclk
 
   // CREDIT GRANTS
   output logic       assembly_grant,     // spine cycle 8
@@ -78,13 +77,6 @@ module spine_reset
   always_ff @(posedge pclk) begin
     apb_rst_n <= presetn_sync_pclk;
   end
-
-  mti_sync u_clk_active_sync (
-    .clk      (pclk),
-    .rst_n    (1'b1),
-    .async_in (root_rst_n),
-    .sync_out (clk_active)
-  );
 
   // GRANT TIMING
   // cycle_count is N in the N-th cycle after west_rst_n rises and stops at 127.

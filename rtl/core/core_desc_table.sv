@@ -137,7 +137,7 @@ module core_desc_table
       in_abort <= desc_valid & (port_op == OP_ABORT);
       for (int q = 0; q < 5; q++)
         flushing[q] <= desc_valid & (port_op == OP_FLUSH)
-                     & (desc_data[4] ? (q == 4) : (desc_data[3:2] == 2'(q)));
+                     & (desc_data[4] ? (q == 4) : ((q < 4) && (desc_data[3:2] == 2'(q))));
     end
   end
 

@@ -36,7 +36,7 @@ MUTATED = "u_relay.pass_credit"
 
 # In the clk model every pclk register is a free input shared by both copies,
 # and the clk registers that the pclk half reads are compared instead.
-CLK_INTO_PCLK = ["u_apb.acknowledge", "u_apb.hold_rdata", "u_apb.hold_slverr", "u_reset.root_rst_n"]
+CLK_INTO_PCLK = ["u_apb.acknowledge", "u_apb.hold_rdata", "u_apb.hold_slverr"]
 PCLK_OUTPUTS = ["apb_rdata", "apb_ready", "apb_slverr"]
 
 
