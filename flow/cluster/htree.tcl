@@ -312,8 +312,11 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # TREE REPORT
+# On global routes, as in the tap balance: the router's detours round the
+# spine's wiring cost a trunk stage up to 10 ps that placement can't see.
 clock_wires
-estimate_parasitics -placement
+global_route -allow_congestion
+estimate_parasitics -global_routing
 clock_report $::env(REPORTS_DIR)/4_htree.rpt
 report_clock_skew
 signal_wires
