@@ -2068,6 +2068,38 @@ module mti_tb;
     batch_send();
     wait_drain(2000, "linked pair");
     wait_idle(20, "linked pair");
+
+    // flush of a fabric queue while cascade words wait for their consumer
+    begin
+      op_t         producer;
+      op_t         consumer;
+      logic [63:0] busy;
+      int          errors_before;
+      string       where;
+      where = "flush of fabric queue 0 of core 1 with cascade words waiting";
+      errors_before = errors;
+      batch_add(copy_op(0, 0, 5, 0, 1, 12));
+      batch_send();
+      wait_idle(10, $sformatf("%s, bank load", where));
+      producer = read_op(0, 5, 0, 1, 12, 0, 0);
+      producer.dst = DST_CASCADE;
+      run_op(producer);
+      wait_cycles(150);
+      read_busy(busy);
+      check(busy[7:0] != 0 && busy[15:8] == 0,
+            $sformatf("%s: busy masks %02h and %02h before the flush, expected core 0 held and core 1 free", where,
+                      busy[7:0], busy[15:8]));
+      command(2, 1, 0, 0);
+      wait_cycles(30);
+      consumer = chain_op(1, SRC_CASCADE, 0, SRC_ONE, 0, 1, 12);
+      consumer.dst = DST_FABRIC;
+      consumer.tag = 9;
+      consumer.chan = 0;
+      run_op(consumer);
+      wait_drain(600, where);
+      wait_idle(10, where);
+      check(errors == errors_before, $sformatf("%s: results of core 1 (tag 9) wrong or missing", where));
+    end
     expect_error_bits(32'h0, "cascade end");
     check_credits_home("cascade");
   endtask
@@ -2134,9 +2166,16 @@ module mti_tb;
 
   // RESETS
   real rst_fall_time = 0.0;
+  int  rst_fall_cycle = 0;
+  int  access_start_cycle = 0;  // clk cycle in which apb_enable last rose
 
-  always @(negedge rst_n)
+  always @(negedge rst_n) begin
     rst_fall_time = $realtime;
+    rst_fall_cycle = cyc;
+  end
+
+  always @(posedge apb_enable)
+    access_start_cycle = cyc;
 
   int presetn_low = 0;
 
@@ -2329,9 +2368,8 @@ module mti_tb;
 
   // RESET SWEEPS
   task automatic write_under_reset(int address, logic [31:0] data, bit use_presetn, bit use_rst_n, int delay,
-                                   bit delay_in_clk, output bit done);
-    logic [31:0] rdata;
-    bit          slverr;
+                                   bit delay_in_clk, output bit done, output logic [31:0] rdata);
+    bit slverr;
     done = 1'b0;
     fork
       begin
@@ -2366,12 +2404,24 @@ module mti_tb;
     register_copy.delete(address & ~3);
   endtask
 
+  localparam int ABORTED_TRIALS = 40;
+  localparam real ABORTED_RELEASE_FIRST = 27.7;  // ns from the fall of presetn
+  localparam real ABORTED_RELEASE_STEP = 0.4;
+
   task automatic test_reset_sweep();
     logic [31:0] value;
     logic [31:0] wanted;
+    logic [31:0] returned;
     bit          done;
     real         start;
     int          transfer_cycles;
+    int          access_cycle;
+    int          access_first;
+    int          access_last;
+    bit          slverr;
+    real         release_ns;
+    int          taken_count;
+    string       where;
 
     // length of one write in clk cycles
     start = $realtime;
@@ -2382,7 +2432,7 @@ module mti_tb;
     for (int k = 0; k < 9; k++) begin
       apb_write_reg(A_CASCADE_EXIT0, 32'h00A);
       wanted = 32'h100 | k;
-      write_under_reset(A_CASCADE_EXIT0, wanted, 1'b1, 1'b0, k, 1'b0, done);
+      write_under_reset(A_CASCADE_EXIT0, wanted, 1'b1, 1'b0, k, 1'b0, done, returned);
       apb_read_reg(A_CASCADE_EXIT0, value);
       check(value == wanted || (!done && value == 32'h00A),
             $sformatf("presetn in cycle %0d of a write: CASCADE_EXIT0 reads %03h (write %s)", k, value,
@@ -2391,25 +2441,83 @@ module mti_tb;
     end
 
     // rst_n over each clk cycle of a write
+    // The write must act exactly once. If it acts before the reset it returns
+    // the old entry, which the reset then clears. If it acts after the reset
+    // it returns 0 and its data stays.
+    access_first = 1000;
+    access_last = -1000;
     for (int j = 0; j < transfer_cycles; j++) begin
-      wanted = 32'h100 | (j % 32);
-      write_under_reset(A_CASCADE_EXIT0, wanted, 1'b0, 1'b1, j, 1'b1, done);
-      check(done, $sformatf("rst_n in cycle %0d of a write: transfer aborted", j));
-      apb_read_reg(A_CASCADE_EXIT0, value);
-      check(value == wanted || value == 0,
-            $sformatf("rst_n in cycle %0d of a write: CASCADE_EXIT0 reads %03h", j, value));
+      apb_write_reg(A_ROUTE0 + 4 * 5, 32'h83);
+      write_under_reset(A_ROUTE0 + 4 * 5, 32'h39, 1'b0, 1'b1, j, 1'b1, done, returned);
+      access_cycle = rst_fall_cycle - access_start_cycle;
+      access_first = (access_cycle < access_first) ? access_cycle : access_first;
+      access_last = (access_cycle > access_last) ? access_cycle : access_last;
+      where = $sformatf("rst_n %0d clk cycles into the access phase (trial %0d)", access_cycle, j);
+      check(done, $sformatf("%s: transfer aborted", where));
+      apb_read_reg(A_ROUTE0 + 4 * 5, value);
+      check((returned == 32'h83 && value == 0) || (returned == 0 && value == 32'h39),
+            $sformatf("%s: write of 39 over 83 returned %08h, ROUTE0[5] then reads %08h", where, returned, value));
     end
+    check(access_first <= 0 && access_last >= 35,
+          $sformatf("rst_n sweep: reset placed from %0d to %0d clk cycles into the access phase, 0 to 35 needed",
+                    access_first, access_last));
 
     // both resets together over each pclk cycle of a write
     for (int k = 0; k < 9; k++) begin
       wanted = 32'h11F ^ k;
-      write_under_reset(A_CASCADE_EXIT1, wanted, 1'b1, 1'b1, k, 1'b0, done);
+      write_under_reset(A_CASCADE_EXIT1, wanted, 1'b1, 1'b1, k, 1'b0, done, returned);
       apb_read_reg(A_CASCADE_EXIT1, value);
       check(value == wanted || value == 0,
             $sformatf("both resets in cycle %0d of a write: CASCADE_EXIT1 reads %03h", k, value));
       apb_write_reg(A_CASCADE_EXIT1, 32'h003);
       apb_expect(A_CASCADE_EXIT1, 32'h003, $sformatf("both resets in cycle %0d: next write", k));
     end
+
+    // presetn aborts a write that waits for rst_n
+    // The master, reset with the slave, leaves write set and another address
+    // and data on the bus. rst_n is released in steps over more than one pclk
+    // cycle, so that clk leaves reset in every phase of the slave's reset.
+    // Both entries are read once both resets have ended, because rst_n clears
+    // them. ROUTE0[5] may take the aborted write, ROUTE1[9] never.
+    taken_count = 0;
+    for (int trial = 0; trial < ABORTED_TRIALS; trial++) begin
+      release_ns = ABORTED_RELEASE_FIRST + ABORTED_RELEASE_STEP * trial;
+      @(posedge clk);
+      #(period_ns * 0.37);
+      rst_n = 1'b0;
+      wait_cycles(8);
+      fork
+        begin
+          apb_transfer(1'b1, A_ROUTE0 + 4 * 5, 32'h83, returned, slverr, done);
+          apb_write = 1'b1;
+          apb_addr = 12'(A_ROUTE1 + 4 * 9);
+          apb_wdata = 32'h5A;
+        end
+        begin
+          wait (apb_enable);
+          repeat (6) @(posedge pclk);
+          #1.0;
+          presetn = 1'b0;
+          #(release_ns);
+          rst_n = 1'b1;
+          repeat (8) @(posedge pclk);
+          #1.0;
+          presetn = 1'b1;
+        end
+      join
+      routes_cleared();
+      where = $sformatf("presetn in a write held by rst_n, rst_n released %.1f ns after presetn (trial %0d)",
+                        release_ns, trial);
+      check(!done, $sformatf("%s: write completed with rst_n asserted", where));
+      apb_read_reg(A_ROUTE1 + 4 * 9, value);
+      check(value == 0, $sformatf("%s: ROUTE1[9] reads %08h, expected 0", where, value));
+      apb_read_reg(A_ROUTE0 + 4 * 5, value);
+      check(value == 0 || value == 32'h83, $sformatf("%s: ROUTE0[5] reads %08h, expected 0 or 83", where, value));
+      if (value == 32'h83)
+        taken_count++;
+    end
+    $display("presetn in a write held by rst_n: the aborted write took effect in %0d of %0d trials", taken_count,
+             ABORTED_TRIALS);
 
     // the fabric works after the sweep
     wait_link_up();
