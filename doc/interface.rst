@@ -4,6 +4,8 @@ Albany-MTI interface
 This is what the cluster and the core show at their ports and registers.
 Behaviour behind the ports is in the *Albany-MTI cluster specification*.
 Every input and output is registered right at the edge.
+A credit pulse on ``res_credit``, ``cout_credit`` or ``foutC_credit`` in cycle
+``c`` allows a word on the port from cycle ``c + 3``.
 All ``clk`` ports are timed against ``clk`` and the APB ports against
 ``pclk``.
 
@@ -44,6 +46,8 @@ A sender may only send while it holds a credit.
 A credit pulse is one cycle high and gives one credit.
 After ``rst_n`` ends the cluster grants 8 credits on each ``finC_credit``, the
 first 64 cycles after the end of its internal reset, one a cycle.
+The first grant is 68 cycles after the cycle in which ``rst_n`` rises at the
+pin (4 cycles of synchronizer and reset registers, then 64).
 Its own outbound counters start at 0 and count ``foutC_credit`` pulses.
 
 Core ports
@@ -72,7 +76,10 @@ south    ``res_data``           out    32     word
 south    ``res_tag``            out    5      tag from the descriptor
 south    ``res_chan``           out    1      outbound channel
 south    ``res_credit``         in     1      one credit from the merge
-south    ``stat_busy``          out    8      slots active
+south    ``stat_busy``          out    8      slots active: a bit is high from two
+                                                 cycles after its loading descriptor was
+                                                 on the port and low from the cycle of
+                                                 its ``desc_done``
 south    ``stat_issue``         out    1      one step issued (one cycle late)
 south    ``stat_err_busy``      out    1      descriptor refused: slot active
 south    ``stat_err_bad``       out    1      descriptor refused: failed a load check
@@ -99,6 +106,7 @@ changes only in a cycle with ``apb_ready`` high or when ``presetn`` clears it
 to 0.
 A write returns the register's value from before the write, and 0 for
 ``CMD``, ``PERF_CTRL`` and a write refused with ``apb_slverr``.
+A read of ``CMD`` or ``PERF_CTRL`` returns 0 without ``apb_slverr``.
 
 =========  ==================  ======  ========  ==============================================
 address    name                access  reset     content
@@ -122,8 +130,12 @@ address    name                access  reset     content
 0x038      ``BUSY_LO``         RO      0         busy masks of cores 0 to 3, 8 bits each
 0x03C      ``BUSY_HI``         RO      0         busy masks of cores 4 to 7
 0x040      ``DROPS``           RO      0         words dropped by route (16 bits, saturating)
-0x044      ``RESET_DROPS``     RO      0         words arriving during ``clk`` reset (16 bits,
-                                                 saturating; cleared by ``presetn`` only)
+0x044      ``RESET_DROPS``     RO      0         words arriving during ``clk`` reset, from
+                                                 the second cycle after ``rst_n`` falls at
+                                                 the pin; words of the cycle it falls and
+                                                 the next are taken in and cleared by the
+                                                 reset (16 bits, saturating; cleared by
+                                                 ``presetn`` only)
 0x050      ``PERF_CTRL``       WO      --        0 snapshot: copy the cycle and step counters
 0x054      ``PERF_CYCLES``     RO      0         cycle counter at the last snapshot
 0x058      ``PERF_STEPS``      RO      0         steps issued by all cores at the last snapshot

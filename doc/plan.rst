@@ -236,6 +236,7 @@ If no slot is free the descriptor waits in the assembly register.
 The bit is cleared by the core's ``desc_done`` pulse for that slot.
 Commands written to ``CMD`` (slot abort, queue flush) are launched on the same
 port with priority over a waiting descriptor, and use no slot.
+A command is loaded in its core before the write's ``apb_ready``.
 
 Merge
 ~~~~~
@@ -244,13 +245,17 @@ Each outbound channel has one pass-through FIFO (depth 8).
 Results come from ten sources: the eight cores (one 4-entry FIFO each) and
 the two cascade exits of cores 3 and 7 (one 4-entry FIFO each).
 A core result carries its own tag and channel; a cascade word takes the tag
-and channel of its row's ``CASCADE_EXIT`` register in force when it enters the
-merge.
+and channel of its row's ``CASCADE_EXIT`` register in force when it leaves the
+merge, so a write also applies to exit words still waiting there.
 The words of one source keep their order, but the two words of a result can
 have words of other sources between them on the channel.
+Each source sends at most one word a cycle, in its order, so a head that
+waits for one channel holds its words for the other.
 At each outbound channel the pass-through FIFO and the result sources are
-served in turn: when both are waiting they alternate, and among the result
-sources a round-robin pointer starts after the last source served.
+served in turn.
+When both kinds wait, the kind not served last goes first.
+Among the result sources a round-robin pointer starts after the last source
+served, and it runs over cores 0 to 7, then the exits of cores 3 and 7.
 After reset the pass-through goes first and the pointer starts at core 0.
 A cascade word on ``cout_`` of core 3 or 7 in cycle ``u`` reaches the east
 port in cycle ``u + 2`` when nothing competes, and a core's result word on
@@ -282,6 +287,8 @@ cascade into core k+1           core k+1       8       cycle 1 of the core
 cascade of core 3 and 7         merge          4       cycle 8 of the spine
 ==============================  =============  ======  ==================================
 
+Cycle 1 of the core is the second cycle after ``rst_n`` is first high at the
+core's port.
 The first grant on the fabric link waits 64 cycles so that a sender released
 from reset up to 48 cycles later still counts every grant.
 The integration notes give that 48-cycle limit on the release stagger between
@@ -394,6 +401,8 @@ A descriptor with ``op`` 0 is loaded into its slot when the slot is free and
 the checks below pass.
 Otherwise it is refused, and the core raises ``stat_err`` for one cycle with
 the reason.
+``stat_err_busy`` or ``stat_err_bad`` pulses two cycles after the descriptor
+was on the port.
 
 * Refused as *busy*: the slot is already active.
   The slot keeps its operation and no ``desc_done`` pulse is given.
@@ -410,8 +419,10 @@ the reason.
 A destination bank equal to a source bank is legal.
 Each result written to that bank then blocks the read of one later step (see
 *Bank reservations*), so such an operation issues at most ``LEN`` steps in
-``LEN + 1`` cycles: half rate at ``LEN = 1``, where seven steps issue and the
-next seven wait.
+``LEN + 1`` cycles, and at 2 lanes at most ``2 LEN`` steps in ``2 LEN + 1``
+cycles.
+At 3 or 4 lanes that is half rate at ``LEN = 1``, where seven steps issue and
+the next seven wait.
 
 Pipeline
 ~~~~~~~~
@@ -488,6 +499,9 @@ aborted, and
 * a step that ends a result going to the fabric or the cascade finds ``W``
   unreserved places in that outbound FIFO (8 entries each).
 
+A place in an outbound FIFO is free again in the cycle its word is on the
+port.
+
 The lowest ready slot issues.
 Its queue claims lower the unclaimed counts in the same cycle, and a result's
 outbound places are reserved in the same cycle, so that a step issued in the
@@ -499,6 +513,8 @@ Bank reservations
 A table records the bank written in each of the next ``D`` cycles.
 A step that ends a result going to a bank reserves its bank for cycle
 ``t + D``.
+At 2 lanes only a step that writes (the second result of a pair, or an odd
+last one) reserves its bank.
 Since at most one step issues per cycle, two writes never meet in one cycle.
 The reads of one cycle and the write of that cycle therefore use three
 distinct banks.
@@ -517,6 +533,8 @@ their entries, and the credits are on ``qcredit`` one cycle later (up to two
 a queue each cycle).
 A flush removes every unclaimed word of its queue and returns their credits,
 two a cycle.
+A flush on the descriptor port in cycle ``d`` removes the words that were on
+``qin`` or ``cin`` up to cycle ``d``; later words stay.
 The sender must not flush a queue that an active slot uses.
 
 Results and done
@@ -535,10 +553,12 @@ Abort
 ~~~~~
 
 An abort stops the slot from issuing.
+A step may still issue in the cycle the abort is loaded, none after it.
 Steps already issued complete.
 ``desc_done`` for the slot pulses ``D + 1`` cycles after the abort was loaded,
 and queue words it had not claimed stay in the queue.
 An abort of a free slot does nothing and gives no pulse.
+An abort of a slot that is already being aborted does nothing.
 An abort loaded in the cycle in which the slot's last result leaves P8 comes
 too late: the operation finishes, ``desc_done`` pulses at its normal time,
 and the abort is dropped as for a free slot.
@@ -644,6 +664,9 @@ A sender keeps to these rules:
    needed to drain that queue was sent before it.
    This includes words for the operation that feeds it through the cascade:
    with core 0 feeding core 1 by cascade, core 0's operand words come first.
+   Words needed include those that a draining descriptor waits behind on
+   either channel, such as the rest of a descriptor that the other channel
+   has started for the same core.
 #. A tensor is read by an operation only after the operation that writes it
    has given its ``desc_done``, which follows its last bank write.
    An operation that reads words it writes itself gets old or new words
