@@ -280,7 +280,9 @@ reset          clock   minimum length      clears
 * After every ``rst_n`` software writes the route tables and the cascade exit
   registers again.
 * ``presetn`` alone does not disturb fabric traffic. ``apb_ready`` stays low
-  while either domain is in reset.
+  while ``presetn`` is asserted. During a ``clk`` reset it rises only for an
+  access that the ``clk`` side made before the reset, and every transfer is
+  made once (*Albany-MTI interface*, *Where requests meet*).
 
 APB
 ---

@@ -111,7 +111,8 @@ A read of ``CMD`` or ``PERF_CTRL`` returns 0 without ``apb_slverr``.
 =========  ==================  ======  ========  ==============================================
 address    name                access  reset     content
 =========  ==================  ======  ========  ==============================================
-0x000      ``ID``              RO      4D544901  identification
+0x000      ``ID``              RO      4D544902  identification; the low byte is the register
+                                                 map revision (2)
 0x010      ``CMD``             WO      --        9:8 command (1 abort slot, 2 flush fabric
                                                  queue, 3 flush cascade queue), 7:6 queue,
                                                  5:3 slot, 2:0 core
@@ -126,7 +127,9 @@ address    name                access  reset     content
                                                  (cascade source on core 0 or 4, or op not 0),
                                                  9 word dropped by its route,
                                                  10 word arrived during reset (set in the
-                                                 first cycle after reset)
+                                                 first cycle after reset),
+                                                 11 a channel's head has waited 64 cycles
+                                                 or more (``BLOCKED`` bit 6 or 22)
 0x038      ``BUSY_LO``         RO      0         busy masks of cores 0 to 3, 8 bits each
 0x03C      ``BUSY_HI``         RO      0         busy masks of cores 4 to 7
 0x040      ``DROPS``           RO      0         words dropped by route (16 bits, saturating)
@@ -151,23 +154,6 @@ FIFO of outbound channel ``c``.
 The cycle and step counters run from the end of ``rst_n`` and wrap at 2^32.
 ``PERF_STEPS`` counts one per step issued in any core.
 
-Register map revisions
-----------------------
-
-The table above is revision 1, which every base up to base 1.7 carries.
-A revision that is made in metal and via layers alone raises the low byte of
-``ID`` by one.
-Revision 2 is the first metal revision, made on base 1.4 and on base 1.7, and
-changes two registers:
-
-=========  ========  ======  ========  ==============================================
-address    name      access  reset     revision 2
-=========  ========  ======  ========  ==============================================
-0x000      ``ID``    RO      4D544902  identification; 02 is the revision
-0x034      ``ERROR`` RW1C    0         bit 11: a channel's head has waited 64 cycles
-                                       or more (``BLOCKED`` bit 6 or 22)
-=========  ========  ======  ========  ==============================================
-
 ``ERROR`` bit 11 is set in every ``clk`` cycle in which ``BLOCKED`` bit 6 or
 bit 22 is 1, and it stays set after the wait has ended, so that software that
 reads ``ERROR`` learns of a long wait that ``BLOCKED`` no longer shows.
@@ -177,15 +163,16 @@ A set and a clear in the same cycle leave it set, as for the other bits of
 ``ERROR``.
 Bit 11 is therefore 1 from the cycle after the first cycle in which
 ``BLOCKED`` bit 6 or 22 is 1, and a wait of 63 cycles that ends leaves it 0.
-Write data bit 11 reaches the ``clk`` domain under the same handshake as bits
-10 to 0.
-In revision 1, ``ERROR`` bit 11 reads 0 and ignores writes.
 
-Base 1.7 is built from the RTL of release 1.6, whose base is base 1.4, and
-changes only how the spare tie cells are wired, which no register shows.
-``ID`` therefore reads 4D544901 on base 1.7 as on release 1.6's base, and
-4D544902 with revision 2 on either (the low byte goes from 01 to 02).
-Software can't tell the two bases apart.
+Register map revisions
+----------------------
+
+The table above is register map revision 2.
+Revision 1 has no ``ERROR`` bit 11 (it reads 0 and ignores writes) and reads
+``ID`` as 4D544901.
+Bases up to 1.7 carry revision 1 in their RTL and revision 2 as a change of
+metal and via layers alone, and base 1.8 carries revision 2 in its RTL.
+Software can't tell base 1.8 from revision 2 on base 1.7.
 The chip team tells them apart by the release documents and by the GDS and
 netlist checksums in the release record.
 
@@ -218,7 +205,16 @@ APB write to a route entry while words with that tag wait   each word takes the 
                                                             a word arriving after ``apb_ready`` takes the new one
 APB ``CMD`` while a descriptor waits in the station         the command is launched first
 APB read of a counter that changes in the same cycle        the value before or after the change (order free)
-``rst_n`` during an APB transfer                            the transfer waits and completes after ``clk`` leaves reset
+``rst_n`` during an APB transfer that the ``clk`` side has  the access is not made again; the transfer completes 2 to 3
+already made                                                ``pclk`` cycles after the access with the value read then,
+                                                            also while ``clk`` logic is in reset, and the reset clears
+                                                            the register
+``rst_n`` during an APB transfer that the ``clk`` side has  the transfer waits (``apb_ready`` low) and is made once in
+not yet made                                                the first cycle after ``clk`` logic leaves reset, on the
+                                                            fresh registers: a read returns the reset value, a write
+                                                            returns it and takes effect; ``apb_ready`` rises 2 to 3
+                                                            ``pclk`` cycles later; a write of ``ERROR`` leaves bit 10
+                                                            set when words arrived during the reset
 ``presetn`` during an APB write                             the write takes effect or not (order free); no other write
                                                             is affected
 ==========================================================  ==============================================================

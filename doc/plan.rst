@@ -108,7 +108,9 @@ The core receives ``rst_n`` from a register in the spine, one cycle after the
 spine's own logic, and registers it once more at its input.
 Every clock gate in front of registers is enabled while its domain's reset
 is asserted, so that gated flops see clock edges during reset.
-The SRAM banks' clock gates are the exception (see *Bank clock gates*).
+The SRAM banks' clock gates are the exception (see *Bank clock gates*), and
+so is the gate of the APB slave's holding register, which has no reset (see
+*APB*).
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -121,9 +123,12 @@ Reset of one domain alone
   pipelines.
   SRAM contents are kept but are no longer meaningful to any operation.
   The counter ``RESET_DROPS`` is not cleared by ``rst_n``.
-  An APB transfer that is waiting for the ``clk`` side when ``rst_n`` is asserted
-  stays waiting (``apb_ready`` low) and completes after ``clk`` logic leaves
-  reset, on the freshly reset registers.
+  An APB transfer whose access the ``clk`` side has made before the reset is
+  not made again: it completes with the value that the access read, also
+  while ``clk`` logic is in reset, and the reset then clears the register.
+  A transfer that the ``clk`` side has not yet served stays waiting
+  (``apb_ready`` low) and is made once after ``clk`` logic leaves reset, on the
+  freshly reset registers.
   While ``clk`` logic is in reset no fabric word is accepted: a word that
   arrives is dropped and counted in ``RESET_DROPS``, and ``fin*_credit`` stays
   low.
@@ -146,6 +151,8 @@ Minimum lengths
 for at least 8 ``pclk`` cycles.
 The first covers the two synchronizer stages, the spine and core reset
 registers (3 stages) and the core's credit grant sequence, with margin.
+It counts the ``clk`` side alone, because no ``pclk`` register has to see a
+``clk`` reset.
 The second covers the two synchronizer stages on the ``pclk`` side and the
 fall of the ``clk`` side's acknowledge (two ``pclk`` cycles at most).
 Either reset may be asserted at any time, in any cycle of a transfer, and
@@ -686,12 +693,20 @@ a four-phase request and acknowledge handshake through two-flop
 synchronizers.
 The address, data and direction are held stable while the request is up, so
 the ``clk`` side samples them only after its synchronized request.
+Their holding register loads only in a ``pclk`` cycle after one with the
+request low, and ``presetn`` does not open its clock gate, so it keeps the
+transfer's contents for a ``pclk`` cycle after the request falls, which is
+longer than the ``clk`` side's synchronized request can stay high.
+The ``clk`` side's acknowledge has no ``clk`` reset and falls only with the
+request, so each request is served exactly once whatever ``rst_n`` does.
 ``apb_ready`` is low in every access cycle until the acknowledge is back,
 which takes 3 to 6 ``pclk`` cycles.
 A read returns the register value in the ``clk`` cycle of the access.
 An unmapped address, or a write to a read-only register, completes with
 ``apb_slverr`` set, and a read of it returns 0.
-While either domain is in reset, ``apb_ready`` stays low.
+``apb_ready`` stays low while ``presetn`` is asserted and for every transfer
+that the ``clk`` side has not served; while ``clk`` logic is in reset it can
+rise only for an access made before the reset.
 
 Scan
 ----
@@ -1135,15 +1150,15 @@ Hold between the taps is timed where it binds: sign-off times every level at
 SS and FF, and flat timing the core-to-core cascade and the paths between
 spine and cores at both corners.
 
-The tree step estimates the trunk's wires at placement with the resistance
-and capacitance per micron that sign-off's extraction gave the routed trunk
-(M6 and M7, 15.3 ohm and 0.135 fF, vias included), and the spine's tree nets
-with those of its routed clock nets (39.7 ohm and 0.141 fF).
+The tree step times the tree on global routes, with the resistance and
+capacitance per micron that sign-off's extraction gave the routed trunk (M6
+and M7, 15.3 ohm and 0.135 fF, vias included) and the spine's routed clock
+nets (39.7 ohm and 0.141 fF).
+Global routes see the detours round the spine's own wiring, which a
+placement estimate misses: in run 53 that estimate lay
+up to 35.4 ps below the routed taps, one trunk stage alone 10 ps.
 Its tap arrivals and insertion delay must lie within 25 ps of the routed
 report's (``make htree-report``).
-In run 49 they lay 6 to 22 ps below them, the estimate being early in every
-case, since the routed column stubs and via stacks are slower than their
-estimate.
 The bound is a check of the tree step, and no goal is judged on the estimate.
 
 Inside the core each SRAM's clock comes from its bank's gate and a clock
@@ -1464,41 +1479,16 @@ and the write is added by arithmetic, so they are estimates.
 Metal revisions
 ---------------
 
-Base 1.4 is the layout whose base layers (cells, their places and the
-fill) stay fixed for later revisions. A revision changes metal and via
-layers only, on M1 to M5, and raises the low byte of ``ID`` (*Albany-MTI
-interface*, *Register map revisions*). Revision 2 is the first.
-
-* Its RTL, model and testbench changes are patches in ``eco/``, which
-  ``make eco-sources`` applies to copies in ``build/eco/src``; the base's
-  RTL, testbench and scripts stay as they are, so ``make`` rebuilds the
-  base.
-* ``make eco-synth`` synthesizes the patched copy at the grade's period.
-  That netlist is what sign-off's equivalence compares the revision's
-  layout with; it is not copied into the layout.
-* The patch finder (``eco/find_patch.py``) finds by function the base's
-  nets that carry the change's terms (the ``ERROR`` write decode, the
-  ``ERROR`` and ``ID`` read selects, the access, the register file's
-  synchronous reset and both ``wait_count[6]``) and builds only the new
-  logic from spares: the APB slave's first group for write data bit 11,
-  the register-file group nearest the wait counters for the flags' OR, a
-  pattern group halfway for its repeater where the slew needs one, and the
-  first register-file group for the rest. Gates that the change leaves
-  without a load stay, with their inputs driven.
-* The layout step connects and disconnects pins only, routes the changed
-  nets on M2 to M5 with every other net held as special wiring, and splices
-  their wires back into the base's database. No cell is added, removed,
-  resized or moved, and neither the clock balance nor the pad stage runs.
-* Each grade's revision has its own design description
-  (``designs/cluster_eco.json``, ``designs/cluster_1g0_eco.json``) and
-  sign-off configuration (``signoff/cluster_eco.toml``,
-  ``signoff/cluster_1g0_eco.toml``), written by ``scripts/eco_configs.py``
-  from the base's, with the same locked limits, a ``[frozen]`` table
-  against the base's routed layout of that grade and goals of no cell
-  added, removed, resized or moved. Sign-off's frozen check holds the
-  layers that the table names, so the table names those that must not
-  change (V5 to M9); the revision's own comparison names those that did.
-* ``make signoff`` builds and signs off the base, then the revision, and
-  runs the project's checks on both (``make ECO=1 CHECK`` for one check of
-  the revision). The hand-off views of each grade are the revision's, in
-  ``build/eco/views``, with the base's kept in ``build/views``.
+A revision changes metal and via layers only, on M1 to M5, builds its logic
+from the spares, and raises the low byte of ``ID`` (*Albany-MTI interface*,
+*Register map revisions*).
+Base 1.8 carries register map revision 2 in its RTL and has no revision of
+its own.
+Revision 2 was made in metal on base 1.4 and on base 1.7 by the flow in
+``eco/``: RTL, model and testbench patches, a patch finder that finds the
+change's terms by function, a layout step that only connects and
+disconnects pins and routes the changed nets on M2 to M5, and a sign-off
+configuration for each grade with a ``[frozen]`` table against the base's
+routed layout.
+That flow is outside the build, since its patches apply to the RTL of
+revision 1.
