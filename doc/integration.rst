@@ -9,28 +9,37 @@ Ports and registers are in the *Albany-MTI interface*, behaviour in the
 *Albany-MTI cluster specification*.
 
 Unless a section says otherwise, the figures are those of the 937.5 MHz
-grade from run 50, and those of the 1.0 GHz grade from run 51: the two
-release runs of release 1.7 at commit 95e5065 (record *Release 1.7*). Each
-built base 1.7 of its grade from the RTL and made register map revision 2
-again on it, which changes only the spine's metal (record *ECO 1: register
-map revision 2 on spare cells*). Base 1.7 keeps release 1.6's RTL,
-constraints and limits. Its layouts differ on every layer: every routed
-stage extracts as sign-off does, the H-tree is faster, and each spare tie
-cell drives a spare gate, so that a revision takes its constants from their
-nets. The figures come from the level's views (``scripts/collect_views.sh``,
-as ``make views`` runs it), the checks of those views (``make views-check``,
-``make views-timing``), flat timing across both levels
-(``scripts/flat_timing.sh``), the flow's reports and each level's sign-off,
-which gave SIGNOFF PASS at both levels and in revision 2 at both grades.
-Every own check of run 50 passed. Run 51 ended in error: ``make GRADE=1g0
-htree-report`` failed in base and revision, and so did the base's fault case
-of that check, while every other own check passed (*Known limitations*).
-Revision 2's figures are given in *Targets and results* and where a
-section names them.
+grade from run 54, and those of the 1.0 GHz grade from run 55: the two
+release runs of release 1.8 at commit 16ef818 (record *Release 1.8*). Each
+built base 1.8 of its grade, both levels from the RTL, and no metal
+revision is delivered on it. Base 1.8 mends three defects of release 1.7 in
+the RTL:
+
+* a flush of fabric queue 0 also emptied the core's cascade queue;
+* an APB transfer met by ``rst_n`` could be served twice, or answered with
+  the value from before the reset;
+* after ``presetn`` the ``clk`` side could write an address that was never
+  a transfer.
+
+It also carries register map revision 2 (``ID`` 4D544902, ``ERROR`` bit 11)
+in its RTL, which release 1.7 delivered as a metal revision. The ports,
+outline, floorplan, constraints and limits are release 1.7's, and so is the
+H-tree, whose step now reports the tree on global routes. The figures come
+from the level's views (``scripts/collect_views.sh``, as ``make views`` runs
+it), the checks of those views (``make views-check``, ``make
+views-timing``), flat timing across both levels (``scripts/flat_timing.sh``),
+the flow's reports and each level's sign-off, which gave SIGNOFF PASS at
+both levels and both grades. Every own check of run 55 passed, among them
+``make GRADE=1g0 htree-report``, which failed in release 1.7. Run 54 ended
+in error on one check. ``make hold-compare`` found that the flow's final
+extraction, timed as the hold repair times it, reads 2.61 ps more hold
+slack than sign-off at five core scan inputs in the cluster, beyond the
+cluster's margin of 1 ps. Sign-off holds them by 4.37 ps or more (*Known
+limitations*). Every other own check of run 54 passed.
 Figures that rest on the typical-only ``fakeram_256x64`` SRAM model are
-estimates and are marked so. The RTL of the base is release 1.2's (frozen at
-commit e117d61, changed after the freeze only by the banks' clock gates,
-commit 710d7aa), and revision 2 is a patch in ``eco/``.
+estimates and are marked so. The RTL was frozen at commit e117d61 (release
+1.2) and has changed since by the banks' clock gates (commit 710d7aa),
+revision 2 (commit 34c613e) and the three repairs (commit 207d6cb).
 
 Outline
 -------
@@ -143,30 +152,28 @@ The rules for each link:
   are the chip's: ``foutC_credit`` must be driven (0 stops the channel) and
   ``finC_valid`` held at 0 where no sender exists.
 
-The ``clk`` arrivals of two abutting clusters may differ by up to 86.4 ps,
-either one first (153.3 ps in release 1.6). The timing summary of the
+The ``clk`` arrivals of two abutting clusters may differ by up to 180.5 ps,
+either one first (86.4 ps in release 1.7). The timing summary of the
 neighbour paths (*Abutment clock budget*) derives the window from the port
 paths of both edges, and flat timing of these layouts gives it as follows
-(run 50), with D the arrival at the east cluster's ``clk`` port less the
+(run 54), with D the arrival at the east cluster's ``clk`` port less the
 arrival at the west cluster's:
 
 =================  ======  ======  ======================================
 bound              D (ps)  corner  binding pair
 =================  ======  ======  ======================================
-lower, word setup  -86.4   SS      ``fout1_tag[1]``, ``fin1_tag[1]``
-upper, word hold   +209.1  FF      ``fout0_data[16]``, ``fin0_data[16]``
+lower, word setup  -180.5  SS      ``fout1_data[20]``, ``fin1_data[20]``
+upper, word hold   +181.4  FF      ``fout0_data[22]``, ``fin0_data[22]``
 =================  ======  ======  ======================================
 
-Revision 2 narrows the window to 82.1 ps (-82.1 <= D <= +208.4 ps) with the
-same pairs, and the 1.0 GHz grade's is 159.0 ps in base and revision (*The
-1.0 GHz grade*).
+The 1.0 GHz grade's window is 139.3 ps (*The 1.0 GHz grade*).
 
-Both pairs are new. Release 1.6's were ``fout1_data[11]`` (-153.3 ps) and
-``fout0_data[17]`` (+180.6 ps). The lower bound is now set by a tag output
-whose launching register takes its clock 81.1 ps after the capturing
-register at the other end of the link (509.1 ps late against 428.0 ps
-early at SS). The credits' bounds (D <= +239.7 ps for setup at SS,
-D >= -246.4 ps for hold at FF) lie outside this window. The window takes
+Both pairs are new. Release 1.7's were ``fout1_tag[1]`` (-86.4 ps) and
+``fout0_data[16]`` (+209.1 ps). The lower bound is set by a data output
+whose launching register takes its clock 63.8 ps after the capturing
+register at the other end of the link (511.7 ps late against 447.9 ps
+early at SS). The credits' bounds (D <= +241.2 ps for setup at SS,
+D >= -216.5 ps for hold at FF) lie outside this window. The window takes
 no wire between the two pins. Each link's wire across the channel adds to
 its delay, so the chip top must time every fabric link with its own channel
 wire. No such timing has been run, because no channel has been drawn.
@@ -185,24 +192,25 @@ of its driver. The trunk's nets are held to M6 and M7 and routed ahead of
 the signals, and each has only its pin access below M6. The spine's
 registers hang off a tap buffer beside each column point, fed from the
 half-row net ahead of the column buffer, and are delayed to meet the cores'
-register arrivals. Figures are late arrivals at SS, in ps, from run 50.
+register arrivals. Figures are late arrivals at SS, in ps, from run 54.
 
 ========================  ===================  ===================  ========
-figure                    after the H-tree     routed, balanced     limit
+figure                    tree step, global    routed, balanced     limit
+                          routes
 ========================  ===================  ===================  ========
-port to root              179.6                186.2
-root to taps, mean        119.9                129.6
-tap spread                8.1                  2.7                  20
-core latency, min / max   197.9 / 218.2        197.8 / 218.1
-spine registers           481.5 to 501.2       494.5 to 516.7
-insertion delay           522.5                535.7                595
-skew across the cluster   41.0                 41.2                 100
-SRAM clock pins           478.7 to 500.5       497.3 to 513.7
+port to root              191.0                194.8
+root to taps, mean        133.0                135.7
+tap spread                10.6                 3.4                  20
+core latency, min / max   209.8 / 219.9        209.9 / 219.9
+spine registers           505.4 to 540.5       505.6 to 542.8
+insertion delay           549.5                552.2                595
+skew across the cluster   44.1                 46.6                 100
+SRAM clock pins           501.4 to 534.7       511.3 to 537.4
 ========================  ===================  ===================  ========
 
-The first column is the H-tree step's own report (``4_htree.rpt``), with
-wires estimated after placement from the resistance and capacitance per
-micron that sign-off's extraction gave the routed trunk and spine clock
+The first column is the H-tree step's own report (``4_htree.rpt``), timed
+on a global route of the finished tree with the resistance and capacitance
+per micron that sign-off's extraction gave the routed trunk and spine clock
 nets. The second is the routed tree (``6_clock.rpt``) after the clock
 balance stage, on the flow's final extraction, which is sign-off's (*Hand-off
 views*). Both give the skew as the specification defines it: the spread of
@@ -210,50 +218,57 @@ the late arrivals at the registers of both levels, SRAMs and clock gates
 left out. A core's registers count as its tap's arrival plus the core's own
 late latencies (the core latency row), which come from the table of clock
 arrivals that the core's views carry (``mti_core_slow_clock.tsv``). The
-SRAMs' clock pins are reported beside it; with them the routed spread is
-also 41.2 ps. Inside the core each SRAM is clocked through its bank's clock
-gate and a clock buffer beside it, about 16 ps before the core's
-registers' mean (20 ps at 1.0 GHz). The latest register is now a core's
-(core 2, 535.7 ps) and the earliest a spine register of column 1
-(494.5 ps). The cores' registers lie between 512.6 and 535.7 ps.
+SRAMs' clock pins are reported beside it, and with them the routed spread is
+also 46.6 ps. Inside the core each SRAM is clocked through its bank's clock
+gate and a clock buffer beside it, about 20 ps before the mean of the core's
+registers (13 ps at 1.0 GHz) at a 20 ps tap slew. The latest register is a
+core's (core 1, 552.2 ps) and the earliest a spine register of column 2
+(505.6 ps). The cores' registers lie between 538.7 and 552.2 ps.
 
-The estimate runs early against the routed tree, by 11.7 to 19.0 ps at the
-taps and 13.2 ps in the insertion delay (run 50), since the routed column
-stubs and via stacks are slower than their estimate. ``make htree-report``
+The tree step's report lies within 10.2 ps of the routed tree at every tap
+(core 0, 319.0 against 329.2 ps) and 2.7 ps in the insertion delay (run 54),
+and at 1.0 GHz from 6.4 ps after to 2.0 ps before the routed taps and
+6.4 ps after it in the insertion delay (run 55). ``make htree-report``
 holds it to 25 ps at every tap and in the insertion delay, and no goal is
-judged on it. At 1.0 GHz it runs further early (*Known limitations*).
+judged on it. Release 1.7's
+report was timed on placement parasitics, which cannot see the router's
+detours round the spine's own wiring. On the same layouts (run 53) it lay
+up to 35.4 ps before the routed taps at 937.5 MHz, where the stage from
+``clk_trunk_2`` to ``clk_trunk_3`` alone routed 45.6 ps against 35.7 ps
+placed, and up to 32.3 ps at 1.0 GHz.
 
 The clock balance stage (``flow/cluster/clock_balance.tcl``) runs after
 detailed routing on the extracted design and moves no wire. It may take
 each of the six half-row and column buffers one step slower in threshold
 voltage (SLVT to LVT) at the same size, and give each spine tap with its
 delay stages the SLVT, LVT or RVT cells that bring its registers' mean
-nearest the middle of the cores' registers, so it can now speed a late
-column as well as slow an early one. Its report (``5_4_clock_balance.rpt``,
-run 50) shows that it gave ``clk_column_2`` LVT (tap spread 6.9 ps before,
-2.8 ps after) and spine columns 1 and 2 SLVT, which brought them from
-520.4 and 512.3 ps to 507.8 and 504.8 ps against a target of 507.9 ps.
-Columns 0 and 3 keep LVT, at 505.7 and 511.6 ps. The port budget pads
-that follow leave the taps within 2.7 ps. At the 1.0 GHz grade (run 51)
-the stage slowed ``clk_half_1``, ``clk_column_2`` and ``clk_column_3``
-(tap spread 14.4 to 1.7 ps), gave columns 1 and 2 SLVT and column 3 RVT
-against a target of 510.8 ps: column 1 went from 538.0 to 524.0 ps and
-stays 13.2 ps after the target, column 3 from 503.8 to 515.9 ps.
+nearest the middle of the cores' registers, so it can speed a late column
+as well as slow an early one. Its report (``5_4_clock_balance.rpt``, run
+54) shows that it gave ``clk_column_0`` and ``clk_column_1`` LVT, which
+brought the taps from 8.7 to 3.6 ps apart, and spine columns 2 and 3 SLVT,
+which brought them from 527.1 and 525.7 ps to 521.2 and 519.9 ps against a
+target of 519.7 ps. Columns 0 and 1 keep LVT, at 516.8 and 525.7 ps. The
+port budget pads that follow leave the taps within 3.4 ps. At the 1.0 GHz
+grade (run 55) the stage slowed ``clk_column_0``, ``clk_column_2`` and
+``clk_column_3`` (tap spread 6.8 to 0.9 ps) and gave spine column 1 SLVT,
+from 535.1 to 521.6 ps against a target of 527.2 ps. Columns 0, 2 and 3
+keep LVT, at 523.8, 526.0 and 518.2 ps.
 
 Flat timing of these layouts over the 53,486 registers of both levels, on
-sign-off's extraction, measured an insertion delay of 535.5 ps, a skew of
-41.0 ps and taps from 315.0 to 317.7 ps (within 2.7 ps) at SS (368.4 and
-36.8 ps at FF), and the SRAMs' clock pins at 497.2 to 513.5 ps (run 50;
-revision 2 536.1 ps, 40.6 ps and 2.4 ps). It agrees with the routed report
-within 0.2 ps. Release 1.6 gave 592.5 ps, 43.9 ps and taps from 361.1 to
-368.2 ps on the same extraction (run 46), so the latest register now comes
-57.0 ps sooner.
+sign-off's extraction, measured an insertion delay of 552.3 ps, a skew of
+46.7 ps and taps from 329.1 to 332.5 ps (within 3.4 ps) at SS (385.0 and
+43.5 ps at FF), and the SRAMs' clock pins at 511.1 to 537.5 ps (run 54). It
+agrees with the routed report within 0.1 ps. Release 1.7 gave 535.5 ps,
+41.0 ps and taps within 2.7 ps on the same extraction (run 50), so the
+latest register now comes 16.8 ps later, 14.7 ps of it before the taps
+(port to root 194.8 against 186.2 ps, root to taps 135.7 against 129.6 ps
+in the routed reports). The specification's 595 ps still leaves 42.7 ps.
 
 ``pclk`` (100 MHz, asynchronous to ``clk``) enters on M4 at the west edge and
-clocks only the APB slave, the ``pclk`` side of the reset block and two
-spare flops, which together form scan chain 27. The chip must deliver both
-clocks to every cluster of a row, and keep them running while a reset is
-asserted, because every reset inside the design is synchronous.
+clocks only the APB slave, the ``pclk`` side of the reset block and the
+spare flops beside them, which together form scan chain 27. The chip must
+deliver both clocks to every cluster of a row, and keep them running while
+a reset is asserted, because every reset inside the design is synchronous.
 
 Resets
 ------
@@ -280,9 +295,13 @@ reset          clock   minimum length      clears
 * After every ``rst_n`` software writes the route tables and the cascade exit
   registers again.
 * ``presetn`` alone does not disturb fabric traffic. ``apb_ready`` stays low
-  while ``presetn`` is asserted. During a ``clk`` reset it rises only for an
-  access that the ``clk`` side made before the reset, and every transfer is
-  made once (*Albany-MTI interface*, *Where requests meet*).
+  while ``presetn`` is asserted.
+* Every APB transfer is made once on the ``clk`` side, whatever ``rst_n``
+  does. A transfer whose access was made before a ``clk`` reset completes
+  with the value that it read, also while the reset is asserted. One that
+  was not yet made waits with ``apb_ready`` low and is made after the reset,
+  on the freshly reset registers (*Albany-MTI interface*, *Where requests
+  meet*).
 
 APB
 ---
@@ -292,8 +311,12 @@ four-phase request and acknowledge handshake through two-flop synchronizers,
 so ``pclk`` needs no phase relation to ``clk``. A transfer completes 3 to 6
 ``pclk`` cycles after its access phase starts. The address is a 12-bit byte
 address with bits 1:0 ignored, and an unmapped address or a write to a
-read-only register completes with ``apb_slverr``. The port budgets are
-5.0 ns outside on inputs and outputs, from the mean ``pclk`` arrival.
+read-only register completes with ``apb_slverr``. The slave holds the
+address, data and direction in a register without reset whose clock gate
+opens only after a ``pclk`` cycle with the request low, and ``presetn`` does
+not open it. A ``presetn`` during a write lets the write take effect or
+drops it, and makes no other write (*Where requests meet*). The port budgets
+are 5.0 ns outside on inputs and outputs, from the mean ``pclk`` arrival.
 
 Modes and scan
 --------------
@@ -319,8 +342,12 @@ chains     ports                   content                    flops a chain
 27         ``scan_in[27]``         spine, ``pclk``            69
 =========  ======================  =========================  ==============
 
-The chain lengths include the spare flops and are the same at both grades
-(scan shift check, runs 50 and 51).
+The chain lengths include the spare flops (scan shift check, run 54). At
+1.0 GHz chain 26 holds 1,997 flops and chain 27 holds 68 (run 55), because
+each spare flop takes the clock of the nearest flop beside it, and at
+937.5 MHz the pattern group at x = 146 um lies nearest the ``presetn``
+synchronizer, so its flop (``spare_dff_2``) is on ``pclk``. Release 1.7 had
+1,997, 1,997, 1,996 and 69 at both grades.
 
 ``scan_in`` enters on the west edge and ``scan_out`` leaves on the east edge.
 In shift the tester has 4.0 ns outside each scan port (40% of the period);
@@ -361,38 +388,39 @@ The specification limits static IR drop to 2.5% per rail and shares it out:
 chip grid's drop comes on top and is the chip's to budget.
 
 =========================  =====  ===================  ===================
-figure                     share  937.5 MHz, run 50    1.0 GHz, run 51
+figure                     share  937.5 MHz, run 54    1.0 GHz, run 55
 =========================  =====  ===================  ===================
-core drop, VDD             0.7%   0.176%               0.234%
-core drop, VSS             0.7%   0.158%               0.242%
-cluster drop, VDD          1.8%   0.888%               0.900%
-cluster drop, VSS          1.8%   0.798%               0.809%
-both levels, VDD           2.5%   1.065%               1.134%
-both levels, VSS           2.5%   0.956%               1.051%
-power of one core          --     34.90 mW             35.36 mW
-current of one core        --     49.9 mA              50.5 mA
-power of the tile          --     284.21 mW            288.22 mW
-current of the tile        --     406 mA               412 mA
+core drop, VDD             0.7%   0.170%               0.185%
+core drop, VSS             0.7%   0.176%               0.186%
+cluster drop, VDD          1.8%   0.894%               0.900%
+cluster drop, VSS          1.8%   0.803%               0.808%
+both levels, VDD           2.5%   1.064%               1.085%
+both levels, VSS           2.5%   0.979%               0.995%
+power of one core          --     35.13 mW             35.36 mW
+current of one core        --     50.2 mA              50.5 mA
+power of the tile          --     285.98 mW            288.14 mW
+current of the tile        --     409 mA               412 mA
 =========================  =====  ===================  ===================
 
 The drops come from sign-off's drop analysis of each level and their sums
 from the project's target check. Every drop is static, with the supplies
 held ideal at the core's M5 pins or at the cluster's bump points, and stays
-inside its share. The sums stay 1.43% (VDD) and 1.54% (VSS) below the 2.5%
-limit at 937.5 MHz, and 1.37% and 1.45% at 1.0 GHz. The worst cluster
+inside its share. The sums stay 1.436% (VDD) and 1.521% (VSS) below the
+2.5% limit at 937.5 MHz, and 1.415% and 1.505% at 1.0 GHz. The worst cluster
 points are inside the south row, at (686.683, 70.600) um in ``u_core7`` for
 VDD and at (98.283, 70.619) um in ``u_core4`` for VSS, at both grades. The
-worst core points are leaf buffers of the clock tree: ``clkbuf_leaf_19_clk``
-(VDD) and ``clkbuf_leaf_16_clk`` (VSS) at 937.5 MHz, ``clkbuf_leaf_0_clk``
-and ``clkbuf_leaf_4_clk`` at 1.0 GHz, where the core's drop rose from
-0.202% and 0.163% in release 1.6. With the banks' clocks gated (release
+worst core points are an inverter (``_26066_``, VDD) and the leaf clock
+buffer ``clkbuf_leaf_12_clk`` (VSS) at 937.5 MHz, and the leaf clock
+buffers ``clkbuf_leaf_47_clk`` and ``clkbuf_leaf_4_clk`` at 1.0 GHz.
+Release 1.7 gave the core 0.176% and 0.158% at 937.5 MHz and 0.234% and
+0.242% at 1.0 GHz (runs 50 and 51). With the banks' clocks gated (release
 1.2), the drops are about a third lower than in release 1.1 (record
 *Release 1.2*).
 
 Currents are at 0.7 V, the supply of the drop analysis and of the power
 figures (TT). The cluster's power counts each core at the power of its own
 run, so the spine and its tree take the rest of the tile's current, about
-7.2 mA (5.01 mW) at 937.5 MHz and 7.6 mA (5.33 mW) at 1.0 GHz. The power
+7.1 mA (4.98 mW) at 937.5 MHz and 7.5 mA (5.28 mW) at 1.0 GHz. The power
 counts each SRAM at 3.5 mW from the typical-only ``fakeram_256x64`` model
 and takes the activity of the testbench's sustained workload, so the
 currents and the drops are estimates.
@@ -422,85 +450,84 @@ Flat timing across both levels of the same layouts (as in the timing summary
 of the neighbour paths: the routed cluster on sign-off's extraction with the
 routed core's netlist and parasitics read for each of the eight copies, 5%
 OCV) timed 2,388 core port pins of the eight placements in every mode and
-corner, and every one lies inside its budget. The smallest margin is +10.3
-ps at SS (``u_core2/res_tag[0]``, the hold share of an output) and +12.6 ps
-at FF (``u_core6/res_data[2]``, the same) in run 50 (revision 2 +10.3 and
-+12.2 ps, the latter at ``u_core7/scan_out[0]``), and +7.0 ps at 1.0 GHz
-(``u_core0/desc_data[45]``, an input's hold budget at FF, run 51). Release
-1.6 gave +10.4, +10.9 and +13.6 ps. An output's share is read at the core's
-pin, where the timer carries the requirement of its loads back across the
-outside path.
+corner, and every one lies inside its budget. The smallest margin is +10.8
+ps at SS (``u_core2/res_data[20]``, the hold share of an output) and +8.4 ps
+at FF (``u_core2/qin1_data[12]``, an input's hold budget) in run 54, and
++8.1 ps at 1.0 GHz (``u_core7/desc_data[50]``, an input's hold budget at
+FF, run 55). Release 1.7 gave +10.3, +12.6 and +7.0 ps. An output's share
+is read at the core's pin, where the timer carries the requirement of its
+loads back across the outside path.
 
 Where a spine register that captures a core's result output is clocked
 late enough that the output's outside share of hold lies under 10 ps, the
 cluster's flow pads that output on the spine's side with a ``BUFx2`` pad
 named ``budget_pad<N>``, placed before the spine's loads after the clock
-balance and routed on its own net. Run 50 placed 7 pads on 14 nets, at
-result outputs of cores 1, 2 and 6, in three rounds, since routing each
-round's nets moved a neighbour's wires under the margin, and run 51 needed
-none (``5_5_port_pads.rpt``; release 1.6 placed 69 and 33). The
-cluster's flow also times every core port at its budget rather than at the
-core's own timing, so that the spine's placement and repair keep every
-capturing and launching register within the budget's reach. A core placed
-in another cluster keeps the same budgets, so any spine must do the same.
-The worst paths between neighbours in flat timing are:
+balance and routed on its own net. Run 54 placed 59 pads on 118 nets, at
+result outputs of cores 2 and 6, in one round, and run 55 placed 7 on
+14 nets, at result outputs of cores 1 and 5 (``5_5_port_pads.rpt``;
+release 1.7 placed 7 and none). The cluster's flow also times every core
+port at its budget rather than at the core's own timing, so that the
+spine's placement and repair keep every capturing and launching register
+within the budget's reach. A core placed in another cluster keeps the same
+budgets, so any spine must do the same. The worst paths between neighbours
+in flat timing are:
 
 ==================  ============  ============  ============  ============
 class               setup at SS   hold at FF    setup at SS   hold at FF
                     937.5 MHz     937.5 MHz     1.0 GHz       1.0 GHz
 ==================  ============  ============  ============  ============
-whole design        +28.7 ps      +4.4 ps       +30.0 ps      +2.0 ps
-cascade             +496.6 ps     +78.5 ps      +446.8 ps     +86.9 ps
-core to spine       +195.7 ps     +43.6 ps      +204.6 ps     +46.8 ps
-spine to core       +158.5 ps     +48.5 ps      +185.5 ps     +46.3 ps
+whole design        +23.3 ps      +2.4 ps       +25.5 ps      +3.9 ps
+cascade             +482.4 ps     +92.6 ps      +474.1 ps     +76.2 ps
+core to spine       +254.4 ps     +48.8 ps      +194.3 ps     +46.7 ps
+spine to core       +209.9 ps     +41.4 ps      +147.2 ps     +48.2 ps
 ==================  ============  ============  ============  ============
 
 The timing summaries of the neighbour paths (one a grade, from the layouts
-of runs 50 and 51, the cluster on sign-off's extraction) give each link.
-The whole design's worst hold at FF is a path inside the spine at both
-grades (at 937.5 MHz from a pass FIFO entry to a ``fout_data`` register),
-4.4 and 2.0 ps now that the cluster's hold margin is 1 ps (11 ps in
-release 1.6). These slacks rest on the typical-only SRAM model.
+of runs 54 and 55, the cluster on sign-off's extraction) give each link.
+The whole design's worst hold at FF is a scan hop inside the spine at both
+grades, from a pass FIFO entry to ``fout_tag[3]`` at 937.5 MHz and to
+another pass FIFO entry at 1.0 GHz, with the cluster's hold margin at
+1 ps. These slacks rest on the typical-only SRAM model.
 
 The 1.0 GHz grade
 -----------------
 
 The tile is also delivered in a 1.0 GHz grade for a 16 Gb/s link (the
 specification's *Speed grades*): the same RTL, outline, pins, floorplan,
-H-tree and supply, laid out again at a 1.000 ns ``clk``. Its views are
-``build/1g0/views`` for the base and ``build/1g0/eco/views`` for revision
-2, the released views (``make GRADE=1g0 views``, the same with ``ECO=1``),
-with the resolved SDC of each level at 1.000 ns. Everything in
-these notes holds for it except what this section gives and the figures
-that other sections give for each grade. The figures come from run 51.
+H-tree and supply, laid out again at a 1.000 ns ``clk``. Its views are in
+``build/1g0/views``, the released views (``make GRADE=1g0 views``), with the
+resolved SDC of each level at 1.000 ns. Everything in these notes holds for
+it except what this section gives and the figures that other sections give
+for each grade. The figures come from run 55.
 
 * Fabric: each channel carries one 32-bit word a cycle, 32 Gb/s a channel.
   The fabric ports keep their 430 ps budgets at both ends.
 * Abutment: flat timing of the grade's layouts places the east cluster's
-  ``clk`` arrival D, less the west cluster's, within -159.0 ps <= D <=
-  +177.4 ps (lower bound the words' setup at SS, ``fout1_data[9]`` to
-  ``fin1_data[9]``; upper bound the words' hold at FF, ``fout0_data[8]`` to
-  ``fin0_data[8]``; run 51), so two abutting clusters may take ``clk`` up
-  to 159.0 ps apart, either one first, again without the channel's wire,
-  which the chip top must time. Release 1.6 gave 72.1 ps (``fout0_data[7]``
-  and ``fout1_data[24]``).
+  ``clk`` arrival D, less the west cluster's, within -168.9 ps <= D <=
+  +139.3 ps (lower bound the words' setup at SS, ``fout1_data[21]`` to
+  ``fin1_data[21]``; upper bound the words' hold at FF, ``fout0_data[18]``
+  to ``fin0_data[18]``; run 55), so two abutting clusters may take ``clk``
+  up to 139.3 ps apart, either one first, again without the channel's
+  wire, which the chip top must time. Release 1.7 gave 159.0 ps
+  (``fout1_data[9]`` and ``fout0_data[8]``).
 * Core port budgets at 1.000 ns: data inputs (``rst_n``, ``qin*``,
   ``desc_*``, ``cin_*``) take 490 ps outside instead of 530 ps; credits,
   outputs and scan keep 700 ps and the hold budgets are unchanged. A spine
   built for this grade must deliver the data inputs 40 ps sooner. Flat
   timing of the grade's layouts held every one of the 2,388 timed pins,
-  with a smallest margin of +7.0 ps (``u_core0/desc_data[45]``, an input's
+  with a smallest margin of +8.1 ps (``u_core7/desc_data[50]``, an input's
   hold budget at FF).
-* Clock: insertion 552.8 ps, within the specification's 595 ps, skew
-  53.2 ps and taps within 1.4 ps at SS (flat timing, run 51; release 1.6
-  601.6, 51.6 and 3.3 ps), and ``make GRADE=1g0 targets`` passes. The
-  grade's H-tree report is ``make GRADE=1g0 htree-report``, which fails on
-  the tree step's estimate (*Known limitations*).
+* Clock: insertion 553.8 ps, within the specification's 595 ps, skew
+  41.8 ps and taps within 2.0 ps at SS (flat timing, run 55; release 1.7
+  552.8, 53.2 and 1.4 ps), and ``make GRADE=1g0 targets`` passes. The
+  grade's H-tree report is ``make GRADE=1g0 htree-report``, which passes:
+  the tree step's report lies within 6.4 ps of the routed tree.
 * Power on sign-off's workload at 1.000 ns: the core 35.36 mW and the tile
-  288.22 mW (estimates), so the supply current and drop change little from
-  the 937.5 MHz figures. At the picker's full rate base 1.7 puts the
+  288.14 mW (estimates), so the supply current and drop change little from
+  the 937.5 MHz figures. At the picker's full rate base 1.7 put the
   1.0 GHz core at 44.5 mW, 0.5 mW over its goal of 44 mW, and the tile at
   360.6 mW, 0.6 mW over 360 mW (``make peak-power``, run 52, estimates).
+  Base 1.8 has not been measured at the full rate.
 
 Spare cells and metal revisions
 -------------------------------
@@ -518,36 +545,21 @@ logic beside them. They are ordinary placed cells to the chip top: they
 appear in the netlists, the LEF's obstructions and the GDS, draw leakage
 only, and their flops shift with the chains they sit on.
 
-A metal revision changes M1 to M5 of the spine only, and the low byte of
-``ID`` tells the revisions apart (*Albany-MTI interface*, *Register map
-revisions*). Revision 2 adds ``ERROR`` bit 11, which records that a
-channel's head waited 64 cycles or more until software writes 1 to it or
-``rst_n`` resets it, and reads ``ID`` as 4D544902. Software that reads
+A metal revision changes metal and via layers only, on M1 to M5, and the
+low byte of ``ID`` tells the register map revisions apart (*Albany-MTI
+interface*, *Register map revisions*). Base 1.8 has no metal revision. It
+carries register map revision 2 in its RTL: ``ERROR`` bit 11 records that a
+channel's head waited 64 cycles or more, until software writes 1 to it or
+``rst_n`` resets it, and ``ID`` reads 4D544902. Software that reads
 ``ERROR`` should expect bit 11, and a handler that clears ``ERROR`` with
-all ones clears it too. The revision adds no port, no clock sink, no scan
-flop and no chain; ``apb_wdata[11]`` is now read. The core and its views
-are the base's, byte for byte.
+all ones clears it too. Every spare of the base is unused, with its inputs
+on its group's tie cells as built.
 
-Release 1.7 makes revision 2 again on base 1.7 with the project's ECO flow.
-It takes 15 spares at each grade (14 on base 1.4) and 45 connections, and
-now takes its constants from the tie nets. At 937.5 MHz (run 50) no new
-constant is needed: the read path of ``ID`` bits 0 and 1 uses both ``ao21``
-spares of group 20 (``spare_ao21_23``, and ``spare_ao21_22``, whose ``B``
-it takes off the ``tiehi`` net), so ``spare_tiehi_18``'s net keeps its tie
-cell's pin and no load (*Known limitations*). At 1.0 GHz (run 51) ``ID``
-bit 0 takes its constant 0 from group 18's ``tielo`` net
-(``spare_tielo_16_net``) through ``spare_ao21_18``, and every tie net keeps
-a load. The patch finder checked each edit list on 4,096 new patterns
-against the patched RTL (6,059 registers and 140 outputs, none differing).
-
-Release 1.7 hands off revision 2 at both grades: the views of each grade are
-revision 2's, in ``build/eco/views`` (``build/1g0/eco/views`` for the 1.0
-GHz grade), collected by ``make ECO=1 views``; the base's views stay in
-``build/views``. Both revisions gave SIGNOFF PASS in the release 1.7 runs
-(runs 50 and 51), with the base of the same build, and the grade's targets
-check passed in base and revision at both grades. The outline, pins, pin
-order, supplies and clock tree are the same in both (sign-off's frozen check
-of the revision).
+Release 1.7 delivered revision 2 as a metal revision of base 1.7, and
+software reads ``ID`` as 4D544902 on both, so only the release documents and
+the checksums in the release record tell the two apart. The revision's
+metal flow (``eco/``: patches, patch finder, layout step and sign-off
+configurations) is outside the build and runs at commit d2ef18a only.
 
 Hand-off views
 --------------
@@ -562,21 +574,20 @@ GDS, the file that sign-off reads, copied unchanged.
 
 Every routed stage of both levels extracts its layout as sign-off does, with
 OpenROAD's extraction, the kit's rules and sign-off's cut resistances, so
-the flow's final SPEF is sign-off's but for its date line (runs 50 and 51,
-both levels and revision 2), and the abstract writes the Liberty views on
-it. The views of both levels thus come from the extraction that sign-off
-times, and release 1.6's hand-off step, which wrote the cluster's timing
-views again after sign-off, is gone. For these notes runs 50 and 51 wrote
-the views of base and revision from the layouts of commit 95e5065, and each
-manifest names its commit. ``make views-check`` also holds every delivered
-core view to the copy that the cluster's flow read, byte for byte but for
-the Liberty cell's area, so that the cores in the tile's views are the ones
-that the cluster was built and signed on. One kind of view differs from the
-flow's files:
+the flow's final SPEF is sign-off's but for its date line (runs 54 and 55,
+both levels), and the abstract writes the Liberty views on it. The views of
+both levels thus come from the extraction that sign-off times, and release
+1.6's hand-off step, which wrote the cluster's timing views again after
+sign-off, is gone. For these notes runs 54 and 55 wrote the views from the
+layouts of commit 16ef818, and each manifest names its commit. ``make
+views-check`` also holds every delivered core view to the copy that the
+cluster's flow read, byte for byte but for the Liberty cell's area, so that
+the cores in the tile's views are the ones that the cluster was built and
+signed on. One kind of view differs from the flow's files:
 
 * Liberty. The abstract gives the area of the cells inside the level (core
-  9,606.726 um2 and cluster 81,479.313 um2 in run 50, 9,596.870 and
-  81,342.179 um2 in run 51). The views give the area of the
+  9,614.293 um2 and cluster 81,479.156 um2 in run 54, 9,604.466 and
+  81,415.527 um2 in run 55). The views give the area of the
   outline instead, the LEF's SIZE, at all three corners: 18,065.203 um2 for
   the core (190.08 x 95.04 um) and 173,798.557 um2 for the cluster
   (784.998 x 221.4 um). This is the footprint that the chip's floorplan
@@ -663,25 +674,26 @@ Notes on the views:
   against the layout on sign-off's parasitics, port by port, slow for
   setup and fast for hold, with every outside delay counted from the
   layout's mean clock arrival (*What was checked*). The views of both
-  levels agree with sign-off within 1.17 ps at every port of the cluster
-  and 0.38 ps of the core at 937.5 MHz, and within 1.07 and 0.39 ps at
-  1.0 GHz (runs 50 and 51; revision 2's cluster 1.17 and 1.28 ps; the
-  resets' setup is listed, not judged, see below). In release 1.6 the
-  core's views, then from the router's extraction, read hold up to 4.1 ps
-  better than sign-off.
+  levels agree with sign-off within 1.15 ps at every port of the cluster
+  and 0.45 ps of the core at 937.5 MHz, and within 1.08 and 0.33 ps at
+  1.0 GHz (runs 54 and 55; the resets' setup is listed, not judged, see
+  below). Release 1.7 gave 1.17 and 0.38 ps, and 1.07 and 0.39 ps.
 * Counted from sign-off's reference registers, the flow's final extraction
-  reads hold at every port of both levels exactly as sign-off does
-  (0.00 ps, runs 50 and 51), and ``make hold-compare`` holds the cluster's
-  ports to the cluster's margin of 1 ps (14 ps in release 1.6). At the
-  registers, timed with both corners loaded as the flow's last hold repair
-  times them, it reads at most 0.00 ps more slack than sign-off at the
-  core's 200 worst hold endpoints and 0.58 ps at the cluster's 335 (run 50;
-  0.00 and 0.03 ps in run 51), within the margins of 2 and 1 ps. The 35
-  output ports among those endpoints, read in the same two-corner session,
-  which picks one reference register for both corners, read up to 3.92 ps
-  more slack (``apb_slverr``, run 50; 2.82 ps at ``apb_rdata[0]`` in run
-  51). They are compared and not judged, since the repair mends register
-  pins only.
+  reads hold at every port of both levels exactly as sign-off does (0.00 ps,
+  runs 54 and 55), and ``make hold-compare`` holds the cluster's ports to
+  the cluster's margin of 1 ps. At the registers, timed with both corners
+  loaded as the flow's last hold repair times them, it reads at most 0.08 ps
+  more slack than sign-off at the core's 200 worst hold endpoints in run 54
+  and 0.05 ps in run 55, within the core's margin of 2 ps. At the cluster's
+  worst endpoints (334 in run 55, 335 in run 54) it reads 0.00 ps more in
+  run 55, but 2.61 ps more in run 54 at five core scan inputs
+  (``u_core0/scan_in[0]`` to ``[2]``, ``u_core4/scan_in[0]`` and ``[1]``),
+  beyond the margin of 1 ps, so the check fails there (*Known limitations*).
+  The 35 output ports among those endpoints, read in the same two-corner
+  session, which picks one reference register for both corners, read up to
+  7.86 ps more slack in run 54 (``apb_rdata[14]``) and 0.00 ps in run 55.
+  They are compared and not judged, since the repair mends register pins
+  only.
 * ``rst_n`` and ``presetn`` are bounded at setup by a
   ``set_max_delay -ignore_clock_latency`` of one ``clk`` period, which no
   Liberty view carries: the views give them setup against the clock
@@ -734,9 +746,8 @@ below its west partner. It also holds every delivered core view to the
 copy that the cluster's flow read (``scripts/views_match.sh``), byte for
 byte but for the Liberty cell's area, and its fault case changes one
 capacitance in the read copy of the fast view, which must fail. On the
-views of the release 1.7 runs, of base 1.7 and of revision 2 at each grade,
-all 84 checks passed, and each damaged set failed on every line that its
-fault list names:
+views of runs 54 and 55 all 84 checks passed at each grade, and each
+damaged set failed on every line that its fault list names:
 
 * outline: LEF SIZE, DEF die area and the GDS die-area layer are equal at
   both levels;
@@ -783,17 +794,18 @@ level's views name another extraction than the flow's. It also fails on a
 port timed in one session only and on any table it cannot read. ``make
 views-timing-fault`` lowers the hold constraint of ``fin0_data[3]`` in the
 cluster's fast view by 5 ps, which must fail at that port alone, and did in
-runs 50 and 51. In those runs it judged 270 ports at SS and 272 at FF of the
-cluster (271 and 273 in revision 2, which reads ``apb_wdata[11]``, the
-resets' setup listed) and 315 of the core at each corner, all within their
-allowance.
+runs 54 and 55. In those runs it judged 271 ports at SS and 273 at FF of the
+cluster (270 and 272 in release 1.7, whose base did not read
+``apb_wdata[11]``; the resets' setup listed) and 315 of the core at each
+corner, all within their allowance.
 
 Not checked here: the Liberty views at TT and in the shift mode, the content
-of the SPEF files and netlists beyond their ports, the pin table of these notes against the LEF,
-DRC and LVS of two neighbouring clusters with a channel between them (no
-such layout was built), the timing of a fabric link across such a channel,
-and antenna rules at the tile's edge. DRC and LVS are sign-off's and run on
-each level's final GDS, which is the view.
+of the SPEF files and netlists beyond their ports, the pin table of these
+notes against the LEF, DRC and LVS of two neighbouring clusters with a
+channel between them (no such layout was built), the timing of a fabric link
+across such a channel, and antenna rules at the tile's edge. DRC and LVS are
+sign-off's and run on each level's final GDS, which is the view, the DRC on
+a fifth of its windows (*Known limitations*).
 
 Build targets
 -------------
@@ -806,31 +818,27 @@ activity check and its fault case, the core's flow through placement with
 its constraint, macro and supply checks, the equivalence of the placed core
 to the RTL, sign-off's early run on both levels, and the floorplan and scan
 check of the placed core, and checks that the grade's generated constraints
-and the revision's generated configurations match, and runs the patched
-model's tests (18 minutes on this machine unloaded, record *Release 1.5*).
-``make`` rebuilds every result from the committed files: both levels to GDS
-and the hand-off views in ``build/views``. ``make signoff`` does that, then
-runs the sign-off command on the core and on the cluster and the project's
-own checks, among them ``make views-timing``, ``make hold-compare`` and
-``make reference-offsets`` (each flow session's port budget reference). Flat
-timing, its fault case and ``make timing-summary`` read the cluster's
-parasitics from sign-off's extraction, so they run after the cluster's
-sign-off. ``make htree`` rebuilds the H-tree and writes its report of tap
-arrivals, insertion delay and skew, and ``make htree-report`` sets that
-report beside the routed tree's and fails where a tap or the insertion delay
-differs by more than 25 ps. ``make clock-balance-fault`` shows the balance
-stage stopping on a column buffer made RVT, which it cannot slow. After a
-recording run (``SIGNOFF_FLAGS=--record``), ``make -j2 release-bars`` runs
-sign-off's release bars on both levels, and ``make ECO=1
-release-bars-cluster`` on the revision's cluster. ``make timing-summary``
-and ``make pictures`` regenerate the *Timing summary of the neighbour paths*
-and the pictures from the layouts.
+match (18 minutes on this machine unloaded when last timed, record *Release
+1.5*). ``make`` rebuilds every result from the committed files: both levels
+to GDS and the hand-off views in ``build/views``. ``make signoff`` does
+that, then runs the sign-off command on the core and on the cluster and the
+project's own checks, among them ``make views-timing``, ``make
+hold-compare`` and ``make reference-offsets`` (each flow session's port
+budget reference). Flat timing, its fault case and ``make timing-summary``
+read the cluster's parasitics from sign-off's extraction, so they run after
+the cluster's sign-off. ``make htree`` rebuilds the H-tree and writes its
+report of tap arrivals, insertion delay and skew, timed on a global route of
+the finished tree, and ``make htree-report`` sets that report beside the
+routed tree's and fails where a tap or the insertion delay differs by more
+than 25 ps. ``make clock-balance-fault`` shows the balance stage stopping on
+a column buffer made RVT, which it cannot slow. After a recording run
+(``SIGNOFF_FLAGS=--record``), ``make -j2 release-bars`` runs sign-off's
+release bars on both levels. ``make timing-summary`` and ``make pictures``
+regenerate the *Timing summary of the neighbour paths* and the pictures from
+the layouts.
 
-``make signoff`` then builds revision 2 on the base's routed cluster (``make
-eco-sources eco-synth eco-layout``, ``eco/``) and runs sign-off and the
-revision's own checks on it; ``ECO=1`` on a layout check (``make ECO=1
-floorplan-check-cluster``, ``make ECO=1 views``, ``make ECO=1 eco-compare``)
-judges the revision's cluster instead, in ``build/eco``.
+No target builds or checks a metal revision. Revision 2's flow in ``eco/``
+runs at commit d2ef18a (*Spare cells and metal revisions*).
 
 ``GRADE=1g0`` on any of these targets builds and checks the 1.0 GHz grade
 instead, in ``build/1g0`` with ``constraints/1g0`` and the configurations
@@ -848,13 +856,12 @@ credit mutant*).
 Targets and results
 -------------------
 
-The specification's targets against release 1.7's figures, from run 50
-(937.5 MHz) and run 51 (1.0 GHz) at commit 95e5065 (record *Release 1.7*),
-beside release 1.6's (runs 46 and 47, record *Release 1.6*), except where a
-row names another record. Base and revision figures are given where they
-differ. Figures that rest on the typical-only ``fakeram_256x64`` model (with
-a 10% derate on its arcs), power and drop among them, are estimates. The
-README carries the main rows of this table.
+The specification's targets against release 1.8's figures, from run 54
+(937.5 MHz) and run 55 (1.0 GHz) at commit 16ef818 (record *Release 1.8*),
+beside release 1.7's (runs 50 and 51, record *Release 1.7*), except where a
+row names another run. Figures that rest on the typical-only
+``fakeram_256x64`` model (with a 10% derate on its arcs), power and drop
+among them, are estimates. The README carries the main rows of this table.
 
 .. list-table::
    :header-rows: 1
@@ -862,54 +869,44 @@ README carries the main rows of this table.
 
    * - target
      - limit
-     - 937.5 MHz, run 50
-     - 1.0 GHz, run 51
-     - release 1.6, 937.5 MHz / 1.0 GHz
-   * - sign-off, base
+     - 937.5 MHz, run 54
+     - 1.0 GHz, run 55
+     - release 1.7, 937.5 MHz / 1.0 GHz
+   * - sign-off
      - SIGNOFF PASS at both levels
      - PASS: core 29, cluster 30 passed
      - PASS: core 29, cluster 30 passed
-     - the same
-   * - sign-off, revision 2 (cluster)
-     - SIGNOFF PASS
-     - PASS, 31 passed
-     - PASS, 31 passed
-     - PASS, 31 passed, both
-   * - revision 2, frozen figures
-     - no cell added, removed, resized or moved
-     - 0 added, removed, resized or moved; 33 nets rerouted on M1 to M5; 15 spares; taps within 1.0 ps of the base
-     - 0 / 0 / 0 / 0; 32 nets; 15 spares; taps within 0.9 ps
-     - 0 / 0 / 0 / 0; 29 nets; 14 spares; taps within 0.2 / 0.1 ps
+     - the same, and revision 2's cluster 31 passed
    * - power on sign-off's workload (estimate)
      - core at most 44 mW, tile at most 360 mW
-     - core 34.90 mW, tile 284.21 mW (revision 284.21)
-     - core 35.36 mW, tile 288.22 mW (revision 288.22)
-     - core 35.00 / 35.22 mW, tile 284.83 / 287.01 mW
-   * - power at the picker's full rate (estimate, specification's *Speed grades*; run 52)
+     - core 35.13 mW, tile 285.98 mW
+     - core 35.36 mW, tile 288.14 mW
+     - core 34.90 / 35.36 mW, tile 284.21 / 288.22 mW
+   * - power at the picker's full rate (estimate, specification's *Speed grades*)
      - stated against 44 and 360 mW
-     - core 43.3 mW, tile 351.0 mW
-     - core 44.5 mW (0.5 mW over 44 mW), tile 360.6 mW (0.6 mW over 360 mW)
-     - release 1.4's layouts: core 43.5 / 44.3 mW, tile 352.0 / 359.3 mW
+     - not measured on base 1.8
+     - not measured on base 1.8
+     - run 52 on base 1.7: core 43.3 / 44.5 mW, tile 351.0 / 360.6 mW
    * - clock, setup at SS, 5% OCV, 32 ps
      - 1.0667 ns / 1.000 ns, slack >= 0
-     - core +33.9 ps, cluster +61.1 ps (revision +61.0); flat +28.7 ps (revision +28.7)
-     - core +22.4 ps, cluster +30.4 ps (revision +30.3); flat +30.0 ps (revision +30.0)
-     - core +36.3 / +10.1 ps, cluster +61.8 / +22.9 ps, flat +29.5 / +22.7 ps
+     - core +24.2 ps, cluster +75.9 ps; flat +23.3 ps
+     - core +25.6 ps, cluster +49.4 ps; flat +25.5 ps
+     - core +33.9 / +22.4 ps, cluster +61.1 / +30.4 ps, flat +28.7 / +30.0 ps
    * - hold at SS and FF, 8 ps
      - slack >= 0
-     - core +3.0 ps, cluster +4.3 ps (revision +4.3); flat +4.4 ps (FF; revision +4.4)
-     - core +6.9 ps, cluster +2.0 ps (revision +2.0); flat +2.0 ps (FF; revision +2.0)
-     - core +7.9 / +3.4 ps, cluster +11.2 / +9.3 ps, flat +8.4 / +5.8 ps
+     - core +7.5 ps, cluster +2.4 ps; flat +2.4 ps (FF)
+     - core +7.6 ps, cluster +3.9 ps; flat +3.9 ps (FF)
+     - core +3.0 / +6.9 ps, cluster +4.3 / +2.0 ps, flat +4.4 / +2.0 ps
    * - every core-to-core and spine-to-core hold, both corners
      - slack >= 0
-     - worst +43.6 ps at FF
-     - worst +46.3 ps at FF
-     - +49.4 / +44.1 ps
+     - worst +41.4 ps at FF
+     - worst +46.7 ps at FF
+     - +43.6 / +46.3 ps
    * - core port budgets, all eight placements
      - each pin within its budget (data inputs 530 / 490 ps)
-     - all 2,388 timed pins; smallest margin +10.3 ps (``u_core2/res_tag[0]``, SS; revision +10.3)
-     - all 2,388 timed pins; smallest margin +7.0 ps (``u_core0/desc_data[45]``, FF; revision +7.0)
-     - +10.4 / +13.6 ps
+     - all 2,388 timed pins; smallest margin +8.4 ps (``u_core2/qin1_data[12]``, FF)
+     - all 2,388 timed pins; smallest margin +8.1 ps (``u_core7/desc_data[50]``, FF)
+     - +10.3 / +7.0 ps
    * - fabric 430 ps, APB 5.0 ns port delays
      - specification's
      - met (sign-off's port checks)
@@ -937,9 +934,9 @@ README carries the main rows of this table.
      - 4
    * - core utilization
      - 53 to 55%
-     - 54.19%
-     - 54.13%
-     - 54.19 / 54.03%
+     - 54.23%
+     - 54.18%
+     - 54.19 / 54.13%
    * - layers
      - core M1-M5, cluster M1-M7, M8/M9 power
      - held (floorplan checks, sign-off routing)
@@ -947,54 +944,54 @@ README carries the main rows of this table.
      - held
    * - SLVT share
      - at most 28% a level
-     - core 3.50%, cluster 0.05% (15 cells of the clock tree)
-     - core 8.07%, cluster 0.04% (13)
-     - core 5.36 / 7.08%, cluster 0%
+     - core 5.54%, cluster 0.04% (13 cells of the clock tree)
+     - core 6.84%, cluster 0.04% (12)
+     - core 3.50 / 8.07%, cluster 0.05 / 0.04%
    * - hold buffers and pads
      - under 8% of cell area
-     - core 3.31%, cluster 1.33% (7 pads)
-     - core 2.92%, cluster 2.24% (no pads)
-     - core 2.85 / 2.76%, cluster 3.68 / 3.08% (69 / 33 pads)
+     - core 2.58%, cluster 2.07% (59 pads)
+     - core 2.37%, cluster 1.59% (7 pads)
+     - core 3.31 / 2.92%, cluster 1.33 / 2.24% (7 / no pads)
    * - spare cells
      - the specification's table
-     - core 348 (1.46% of cells, 0.79% of area), spine 356 (1.21%, 0.72%)
-     - core 348 (1.45%, 0.80%), spine 356 (1.22%, 0.73%)
-     - the same counts
+     - core 348 (1.46% of cells, 0.79% of area), spine 356 (1.22%, 0.73%), all unused
+     - core 348 (1.46%, 0.79%), spine 356 (1.23%, 0.73%), all unused
+     - the same counts; revision 2 used 15 of the spine's
    * - the flow's hold margin against sign-off (``make hold-compare``)
      - the flow's final extraction within the level's margin (core 2 ps, cluster 1 ps) at every compared pin, and within 1 ps at every cluster port
-     - core 0.00 ps, cluster 0.58 ps (revision 0.58); cluster ports 0.00 ps
-     - core 0.00 ps, cluster 0.03 ps (revision 0.03); cluster ports 0.00 ps
-     - margins 5 and 11 ps, port bound 14 ps: core 1.57 / 1.41, cluster 5.84 / 4.67, ports 13.53 / 11.23 ps
+     - core 0.08 ps; **cluster 2.61 ps at five core scan inputs, the check fails**; cluster ports 0.00 ps
+     - core 0.05 ps, cluster 0.00 ps; cluster ports 0.00 ps
+     - core 0.00 / 0.00 ps, cluster 0.58 / 0.03 ps, ports 0.00 ps
    * - Liberty views against sign-off at every port (``make views-timing``)
      - within 2.0 ps
-     - cluster within 1.17 ps (revision 1.17), core within 0.38 ps
-     - cluster within 1.07 ps (revision 1.28), core within 0.39 ps
-     - cluster 1.24 / 1.46 ps; core within its allowance (the router's extraction)
+     - cluster within 1.15 ps, core within 0.45 ps
+     - cluster within 1.08 ps, core within 0.33 ps
+     - cluster 1.17 / 1.07 ps, core 0.38 / 0.39 ps
    * - insertion delay (flat timing)
      - at most 595 ps
-     - 535.5 ps (revision 536.1 ps)
-     - 552.8 ps (revision 553.5 ps)
-     - 592.5 / **601.6 ps, open**
+     - 552.3 ps
+     - 553.8 ps
+     - 535.5 / 552.8 ps
    * - skew across the cluster (late arrivals at SS, registers of both levels)
      - at most 100 ps
-     - 41.0 ps; SRAM clock pins 497.2 to 513.5 ps (revision 40.6 ps and 498.2 to 514.1 ps)
-     - 53.2 ps; SRAM clock pins 491.2 to 534.5 ps (revision 53.6 ps and 491.9 to 535.3 ps)
-     - 43.9 / 51.6 ps
+     - 46.7 ps; SRAM clock pins 511.1 to 537.5 ps
+     - 41.8 ps; SRAM clock pins 527.1 to 539.1 ps
+     - 41.0 / 53.2 ps
    * - tap arrivals
      - within 20 ps
-     - 2.7 ps (revision 2.4)
-     - 1.4 ps (revision 1.2)
-     - 7.1 / 3.3 ps
-   * - the tree step's estimate against the routed tree (``make htree-report``)
+     - 3.4 ps
+     - 2.0 ps
+     - 2.7 / 1.4 ps
+   * - the tree step's report against the routed tree (``make htree-report``)
      - within 25 ps at every tap and in the insertion delay (the project's bound)
-     - 11.7 to 19.0 ps at the taps, 13.2 ps in the insertion delay
-     - **22.3 to 30.2 ps at the taps, beyond at six; the check fails**; 23.4 ps in the insertion delay
-     - no check (at 937.5 MHz the estimate's 568.6 ps against 592.5 ps in flat timing)
+     - routed less the report +2.6 to +10.2 ps at the taps, +2.7 ps in the insertion delay (global routes)
+     - -6.4 to +2.0 ps at the taps, -6.4 ps in the insertion delay (global routes)
+     - +11.7 to +19.0 ps / **+22.3 to +30.2 ps, failed** (placement estimate)
    * - static IR drop per rail
      - 2.5% (core 0.7%, cluster 1.8%)
-     - VDD 1.065%; VSS 0.956%
-     - VDD 1.134%; VSS 1.051%
-     - VDD 1.070 / 1.099%; VSS 0.952 / 0.968%
+     - VDD 1.064%; VSS 0.979%
+     - VDD 1.085%; VSS 0.995%
+     - VDD 1.065 / 1.134%; VSS 0.956 / 1.051%
    * - outline
      - core 18,065.3 um2, cluster 173,799 um2
      - 18,065 um2 and 173,799 um2
@@ -1002,152 +999,134 @@ README carries the main rows of this table.
      - the same
    * - cells
      - core about 26,000; spine about 15,000; flat about 223,000
-     - core 19,363 synthesized, 23,848 placed; spine 15,510 and 29,498; flat 220,282 placed
-     - core 19,419 and 23,953; spine 15,630 and 29,092; flat 220,716
-     - flat 221,343 / 220,989 placed
+     - core 19,398 synthesized, 23,895 placed; spine 15,564 and 29,107; flat 220,267 placed
+     - core 19,468 and 23,821; spine 15,662 and 29,061; flat 219,629
+     - flat 220,282 / 220,716 placed
    * - scan
      - chains of at most 2,500 flops
-     - 24 core chains of 1,979, 4 spine chains
-     - the same chains
-     - the same chains
+     - 24 core chains of 1,979, 4 spine chains (1,997, 1,997, 1,996, 69)
+     - the same core chains; spine 1,997, 1,997, 1,997, 68
+     - 1,997, 1,997, 1,996, 69 at both grades
    * - coverage, mutants
      - 90%; 26 of 30 and 14 of 20
-     - lines 99.40% (core) and 100% (cluster), branches 99.35% and 99.67%; 29 of 30 and 20 of 20 mutants at each level; the revision the same. Survivors: a bank gate's enable (``make bank-activity`` catches it) and the relay's credit reset (``make reset-proof``: RESET PROOF PASS on commit 94319c4's RTL, record *Release 1.5*)
-     - the same figures at both levels and in the revision
+     - lines 99.40% (core) and 100% (cluster), branches 99.35% and 99.67%; 29 of 30 and 20 of 20 mutants at each level. Survivors: a bank gate's enable (``make bank-activity`` catches it) and the relay's credit reset (``make reset-proof``: RESET PROOF PASS on base 1.8's RTL, record *Release 1.8*)
+     - the same figures at both levels
      - the same
 
 Known limitations
 -----------------
 
-Release 1.7 closes release 1.6's open item, the 1.0 GHz grade's insertion
-delay: 552.8 ps against the specification's 595 ps (553.5 ps in revision
-2, run 51), where release 1.6 gave 601.6 ps. Two items stay open, both at
-1.0 GHz.
+Release 1.8 closes release 1.7's open item, ``make GRADE=1g0
+htree-report``, which passes at both grades now that the tree step reports
+the tree on global routes (runs 54 and 55). Two items are open.
 
-* At the picker's full rate the core is estimated at 44.5 mW against its
-  goal of 44 mW, and the tile at 360.6 mW against 360 mW (``make
-  peak-power`` on base 1.7, run 52; release 1.4's layouts gave 44.3 and
-  359.3 mW). The eight SRAMs take 34.6 mW of the core's 41.7 mW in the
-  workload's steady window and a bank write a cycle 2.7 mW more; the
-  cluster's new H-tree does not reach the core, and the core's own clock
-  tree costs 1.73 mW as before. It is not a sign-off goal. A chip that runs
-  the 1.0 GHz grade at the full rate must budget the core at 44.5 mW and
-  the tile at 360.6 mW.
-* ``make GRADE=1g0 htree-report`` fails in run 51, in base and revision:
-  the tree step's estimate lies 22.3 to 30.2 ps before the routed tree at
-  the taps (up to 30.9 ps against revision 2's routed report), beyond its
-  25 ps bound at six of the eight, and the base's fault case fails with it
-  (item *The tree step's estimate runs early*). No goal is judged on the
-  estimate.
+* ``make hold-compare`` fails in run 54 at the cluster. At five core scan
+  inputs (``u_core0/scan_in[0]`` to ``[2]``, ``u_core4/scan_in[0]`` and
+  ``[1]``), which the cluster's ``scan_in`` ports feed, the flow's final
+  extraction, timed with both corners in one session as the hold repair
+  times it, reads 2.61 ps more hold slack than sign-off, beyond the
+  cluster's margin of 1 ps. The gap is the same at all five, and counted
+  from sign-off's reference registers the two read those ports alike
+  (0.00 ps), so the gap is not the extraction's. The two-corner session
+  takes one reference register for the ports' delays at both corners
+  (``u_spine.g_column[3].u_station.result_word[20]``), whose clock at FF
+  arrives 2.61 ps after that of the register that sign-off takes with the
+  fast corner alone (``u_spine.u_merge.g_pass[0]``'s entry 0, bit 11), so
+  every path from an input port starts 2.61 ps later there. Sign-off holds the five by +4.37 to
+  +8.32 ps, so no path fails, but the repair could leave such a pin up to
+  1.6 ps short of sign-off's hold. The check passed in run 55 (0.00 ps) and
+  in release 1.7 (0.58 ps at most, run 50). By the project's rule the
+  937.5 MHz grade is not signed off while it fails. Nothing is asked of the
+  chip top.
+* At the picker's full rate base 1.7's core was estimated at 44.5 mW
+  against its goal of 44 mW at 1.0 GHz, and the tile at 360.6 mW against
+  360 mW (``make peak-power``, run 52; release 1.4's layouts gave 44.3 and
+  359.3 mW). The eight SRAMs took 34.6 mW of the core's 41.7 mW in the
+  workload's steady window and a bank write a cycle 2.7 mW more. Base 1.8
+  has not been measured at the full rate. On sign-off's workload its
+  1.0 GHz core draws 35.36 mW, as base 1.7's did, and its tile 288.14 mW
+  against 288.22 mW. It is not a sign-off goal. Until base 1.8 is
+  measured, a chip that runs the 1.0 GHz grade at the full rate must budget
+  the core at 44.5 mW and the tile at 360.6 mW.
 
 The limitations below were found by the checks, by probes or by reasoning.
 Each gives its figure, the run or check that shows it, and what the chip top
-must do about it, where anything. Runs 50 and 51 are release 1.7's runs of
-the 937.5 MHz and 1.0 GHz grades, and run 49 the trial builds before them
-(record *Release 1.7*).
+must do about it, where anything. Runs 54 and 55 are release 1.8's runs of
+the 937.5 MHz and 1.0 GHz grades, and run 53 the trial builds before them
+(record *Release 1.8*). Runs 49 to 52 are release 1.7's (record *Release
+1.7*).
 
-#. **Thin margins.** Some figures of base 1.7 are small, though all are
+#. **Thin margins.** Some figures of base 1.8 are small, though all are
    met.
 
-   * The core's hold at FF is +3.0 ps in sign-off at 937.5 MHz (run 50,
-     ``core``), on the path from ``cin_data[2]`` to a queue entry, with the
-     cascade input at its hold budget (-20 ps) and 8 ps of hold uncertainty,
-     and +6.9 ps at 1.0 GHz (run 51, ``core_1g0``). The flow's last hold
-     repair pads to a 2 ps margin on sign-off's own extraction (5 ps in
-     release 1.6), and ``make hold-compare`` finds the flow no more
-     optimistic than sign-off at the core's 200 worst hold endpoints (0.00
-     ps, runs 50 and 51). Placed in the cluster, the worst cascade path
-     holds +78.5 ps at FF (+86.9 ps at 1.0 GHz). The chip top must bring no
-     more hold uncertainty into the tile than the 8 ps that the constraints
-     assume. A spine that places the core elsewhere must keep every core
-     input within its hold budget.
-   * The cluster's hold at FF is +4.3 ps at 937.5 MHz and +2.0 ps at
-     1.0 GHz in sign-off (runs 50 and 51), on paths inside the spine, with
-     the cluster's hold margin at 1 ps (11 ps in release 1.6). Flat timing
-     gives the tile +4.4 and +2.0 ps. Nothing is asked of the chip top.
-   * Two abutting clusters may take ``clk`` at most 86.4 ps apart at
-     937.5 MHz (82.1 ps in revision 2), against 159.0 ps at 1.0 GHz in
-     base and revision (flat timing, runs 50 and 51,
-     *Abutment of the fabric ports* and *The 1.0 GHz grade*). Release 1.6
-     gave 153.3 and 72.1 ps, so the window narrowed at 937.5 MHz. The lower
-     bound is the fabric words' setup at SS (``fout1_tag[1]`` to
-     ``fin1_tag[1]``), and the window takes no channel wire. The chip top
-     must deliver ``clk`` to neighbouring clusters within this window, less
-     the delay of each link's wire across the channel, and time every link.
+   * The core's hold at FF is +7.5 ps in sign-off at 937.5 MHz (run 54,
+     ``core``) and +7.6 ps at 1.0 GHz (run 55, ``core_1g0``), on scan hops
+     inside the core (release 1.7: +3.0 and +6.9 ps). Its inputs, timed at
+     their hold budget of -20 ps with 8 ps of hold uncertainty, hold by
+     +10.5 ps at least (``qin1_data[29]``) and +8.8 ps at 1.0 GHz
+     (``cout_credit``). The flow's last hold repair pads to a 2 ps margin
+     on sign-off's own extraction, and ``make hold-compare`` finds the flow
+     at most 0.08 ps more optimistic than sign-off at the core's 200 worst
+     hold endpoints (0.05 ps at 1.0 GHz). Placed in the cluster, the worst
+     cascade path holds +92.6 ps at FF (+76.2 ps at 1.0 GHz). The chip top
+     must bring no more hold uncertainty into the tile than the 8 ps that
+     the constraints assume. A spine that places the core elsewhere must
+     keep every core input within its hold budget.
+   * The cluster's hold at FF is +2.4 ps at 937.5 MHz and +3.9 ps at
+     1.0 GHz in sign-off (runs 54 and 55), on scan hops inside the spine,
+     with the cluster's hold margin at 1 ps. Flat timing gives the tile the
+     same +2.4 and +3.9 ps. Nothing is asked of the chip top.
+   * Two abutting clusters may take ``clk`` at most 180.5 ps apart at
+     937.5 MHz and 139.3 ps at 1.0 GHz (flat timing, runs 54 and 55,
+     *Abutment of the fabric ports* and *The 1.0 GHz grade*). Release 1.7
+     gave 86.4 and 159.0 ps. The lower bound is the fabric words' setup at
+     SS at both grades, and the upper bound the words' hold at FF, and the
+     window takes no channel wire. The chip top must deliver ``clk`` to
+     neighbouring clusters within this window, less the delay of each
+     link's wire across the channel, and time every link.
 
 #. **The testbench's abort count rests on the design's timing.** The
    testbench derives the abort's load from the ``pclk`` rises that an APB
    write takes and four ``clk`` edges in the crossing: 33 cycles at
    1.0667 ns and 35 at 1.000 ns, which covered aborts 3 to 21 cycles after
-   P against 4 to 18 needed in every sweep (runs 50 and 51, ``descriptors``
+   P against 4 to 18 needed in every sweep (runs 54 and 55, ``descriptors``
    run; record *Abort sweep at any clock period*). At a ``clk`` period where
    a ``pclk`` rise falls on a ``clk`` edge the count could be one cycle out,
    and the sweep's range check would then fail. Nothing is asked of the
    chip top.
 
-#. **Revision 2's frozen layers are named, not derived.** The sign-off
-   configurations of revision 2 list the layers that must not change (V5 to
-   M9) under ``[frozen] layers``, since sign-off holds the layers that the
-   table names, and except no spare, since no kept item of a spare changes
-   and sign-off fails an except name that matches nothing. Sign-off's frozen
-   check passed 14 of 14 items at both grades, and the revision's own layout
-   comparison found M1 to M5 and their vias changed and no cell added,
-   removed, resized or moved (runs 50 and 51). The taps moved by up to 1.0
-   ps against the base (0.9 ps at 1.0 GHz; 0.2 ps in release 1.6), which is
-   no change of the frozen clock tree's cells or wires. Nothing is asked of
-   the chip top.
-
-#. **Revision 2's new paths are timed by the project's step.** The paths
-   that the revision adds are timed on the flow's final extraction, which
-   is now sign-off's, by ``make ECO=1 eco-timing``, which passed at SS and
-   FF in both modes (runs 50 and 51). The smallest hold is +10.0 ps at
-   937.5 MHz, on the scan hop into ``spare_dff_18`` at FF, and +25.3 ps at
-   1.0 GHz. Sign-off times the whole cluster (``cluster_eco`` setup +61.0
-   and +30.3 ps, hold +4.3 and +2.0 ps). Nothing is asked of the chip top.
-
-#. **Revision 2 took spares outside the control areas.** The ``ID`` gates
-   and a repeater come from route-table and pattern spare groups where the
-   register-file groups lie too far from their pins: ``spare_buf_10``
-   (pattern group 5), ``spare_ao21_22`` and ``spare_ao21_23`` (route-table
-   group 20) at 937.5 MHz, ``spare_buf_8`` (pattern group 4) and
-   ``spare_ao21_23`` (group 20) at 1.0 GHz (``eco_patch.rpt``, runs 50 and
-   51). Each of those groups has one buffer or AO21 fewer for a later
-   revision, and group 20 at 937.5 MHz none of its two AO21 spares. Nothing
-   is asked of the chip top.
-
-#. **Revision 2 leaves a tie-high net without a load.** At 937.5 MHz the
-   revision uses both AO21 spares of route-table group 20 as logic and
-   takes input ``B`` of ``spare_ao21_22`` off the group's ``tiehi`` net, so
-   ``spare_tiehi_18`` keeps its pin on a net with no load (run 50,
-   ``eco_patch.rpt``). The specification allows this where a group needs
-   every AO21 (*Constants in a revision*). Sign-off's frozen figures count
-   a cell by its connected pins, and the tie cell keeps its pin, so the
-   revision adds and removes no cell. Sign-off had not judged such a
-   revision before, and in run 50 its frozen check passed 14 of 14 items
-   on it. At 1.0 GHz every tie net keeps a load (run 51). A later revision
-   that needs a constant 1 in group 20 still finds it on that net. Nothing
-   is asked of the chip top.
+#. **The testbench's checks of the APB repairs have limits.** Under
+   ``rst_n`` a write to ``ROUTE0[5]`` is judged by the value that it returns
+   and the entry after the reset, so two accesses on the same side of the
+   reset, which write the same data, show only when the value returned is
+   the second one's. The ``presetn`` trials of the ``reset_sweep`` run meet
+   ``clk`` and ``pclk`` at whatever phase they have reached, which is not
+   pinned, so the trials that meet the race can move when an earlier part
+   of the run changes length. Both runs failed on release 1.7's RTL and pass
+   on base 1.8's (record *Release 1.8*). Nothing is asked of the chip top.
 
 #. **A core mutant survives the testbench.** A bank gate's enable stuck at 1
    (``u_banks.g_bank[7].u_gate.enable``) keeps that bank's clock running and
    changes nothing at the ports, so sign-off's mutant check kills 29 of 30
-   at both grades (runs 50 and 51). ``make bank-activity`` catches it: all
+   at both grades (runs 54 and 55). ``make bank-activity`` catches it: all
    64 banks are clocked only in their accesses, and the check fails on the
-   patched RTL as it must (run 50, on the RTL, which both grades share). The
+   patched RTL as it must (run 54, on the RTL, which both grades share). The
    testbench cannot see it. Nothing is asked of the chip top, but the power
    figures assume gated banks.
 
 #. **A cluster mutant survives the testbench.** The relay's credit reset
-   (``spine_relay``) survives at both grades (29 of 30, runs 50 and 51). The
+   (``spine_relay``) survives at both grades (29 of 30, runs 54 and 55). The
    formal proof ``make reset-proof`` shows the mutant equal to the design at
-   every output of the spine and every register but the mutated one, after
-   any reset of ``rst_n`` of the specified 16 cycles or more, and its fault
-   case fails as it must (both run on commit 94319c4's RTL, which release
-   1.7 keeps, record *Release 1.5*). From an arbitrary power-up state with
-   ``rst_n`` alone the mutant can be told from the design on ``apb_rdata``,
-   through an APB read that the slave completes from its own power-up state
-   (``make reset-proof-power-up`` fails, *Reset proof of the relay credit
-   mutant*), so the mutant stays a listed survivor. The chip top must
+   every output of the spine and every register but the mutated one, among
+   them the three ``clk`` registers that the ``pclk`` half reads, after any
+   reset of ``rst_n`` of the specified 16 cycles or more, and its fault
+   case fails as it must (both run on base 1.8's RTL, record *Release
+   1.8*). From an arbitrary power-up state with ``rst_n`` alone the mutant
+   could be told from the design on ``apb_rdata``, through an APB read that
+   the slave completes from its own power-up state (``make
+   reset-proof-power-up`` failed on release 1.5's RTL, *Reset proof of the
+   relay credit mutant*, and has not been run on base 1.8's, whose APB
+   slave changed), so the mutant stays a listed survivor. The chip top must
    assert ``presetn`` and ``rst_n`` at power-up for their minimum lengths
    before the first APB transfer. That this also hides the mutant has not
    been proved, since power-up with ``presetn`` applied is not among the
@@ -1158,37 +1137,46 @@ the 937.5 MHz and 1.0 GHz grades, and run 49 the trial builds before them
    own bench at two and three lanes (``make lanes``, in CI), not by the
    cluster testbench at four lanes. The bank activity check and the queue
    latency check (4 cycles at every core and channel, 192 of 192 words, run
-   50) run on the RTL only. Software that keeps bank contents across
+   54) run on the RTL only. Software that keeps bank contents across
    ``rst_n`` relies on the two- and three-lane check. Nothing is asked of
    the chip top.
 
 #. **The four-state check does not exercise the spares.** It runs on the
-   RTL, which has no spare cells (run 50, every control output known from
+   RTL, which has no spare cells (run 54, every control output known from
    the sixth ``pclk`` cycle of reset to 400 cycles after it). Nothing is
    asked of the chip top.
 
 #. **The abort sweep covers eight slots.** It aborts in slots 0 to 4 of core
    0 and slots 5 to 7 of core 3, not every slot of every core
-   (*Cluster testbench*, runs 50 and 51). Nothing is asked of the chip top.
+   (*Cluster testbench*, runs 54 and 55). Nothing is asked of the chip top.
 
 #. **The scan follow-on simulation is zero-delay.** The scan shift check
-   flushes all 28 chains (1,979 flops in each core chain, 1,997, 1,997,
-   1,996 and 69 in the spine's) and then runs a reset and a transfer, in a
-   cycle-based simulation without delays (runs 50 and 51). Shift timing is
-   sign-off's and flat timing's (shift mode at SS and FF). The tester must
-   keep to the 4.0 ns outside each scan port at the 10 ns shift clock
-   (*Modes and scan*).
+   flushes all 28 chains (1,979 flops in each core chain, and 1,997, 1,997,
+   1,996 and 69 in the spine's at 937.5 MHz, 1,997, 1,997, 1,997 and 68 at
+   1.0 GHz) and then runs a reset and a transfer, in a cycle-based
+   simulation without delays (runs 54 and 55). Shift timing is sign-off's
+   and flat timing's (shift mode at SS and FF). The tester must keep to the
+   4.0 ns outside each scan port at the 10 ns shift clock (*Modes and
+   scan*).
 
 #. **The drop analysis concentrates each core's current.** Sign-off's drop
    analysis of the cluster feeds each core's current into the middle of its
-   M5 pins. Run 50 gives VDD 0.176% in the core and 0.888% in the cluster
-   (1.065% of 2.5%), run 51 0.234% and 0.900% (1.134%), each inside its
+   M5 pins. Run 54 gives VDD 0.170% in the core and 0.894% in the cluster
+   (1.064% of 2.5%), run 55 0.185% and 0.900% (1.085%), each inside its
    share (*Power*). The real spread of a core's current is not modelled.
    The chip top must budget its own grid's drop on top of these, with the
    bump sites of ``bumps.toml``.
 
+#. **Sign-off's DRC reads a sample of each layout.** On ASAP7 sign-off runs
+   the flow's deck on a fifth of a level's 10 um windows: 40 of the core's
+   200 and 364 of the cluster's 1,817 in runs 54 and 55 (its ``--seed``
+   draws others). The rest of each layout was not checked against the deck in
+   this release. Markers in rules that stock blocks break too are counted
+   and not judged (14,032 in the core and 293,384 in the cluster at
+   937.5 MHz). The chip's own DRC must cover the whole tile.
+
 #. **Abutting clusters need a channel.** The fabric ports face each other
-   pin for pin (``make views-check``, all 78 pairs, runs 50 and 51), but the
+   pin for pin (``make views-check``, all 78 pairs, runs 54 and 55), but the
    west edge also takes the chip's 114 pins, and the 28 ``scan_out`` pins
    on the east edge lie at the y of some of them (*Abutment of the fabric
    ports*). The chip top must leave a routing channel between neighbouring
@@ -1196,49 +1184,47 @@ the 937.5 MHz and 1.0 GHz grades, and run 49 the trial builds before them
    straight M4 wire across it, and time every link with its wire. No DRC,
    LVS or timing of two clusters with a channel has been run.
 
-#. **The tree step's estimate runs early.** The H-tree step estimates the
-   clock wires at placement with the per-micron figures of sign-off's
-   extraction of the routed tree, yet its taps and insertion delay lie
-   before the routed tree's in every case: by 11.7 to 19.0 ps at the taps
-   and 13.2 ps in the insertion delay at 937.5 MHz (run 50), and by 22.3 to
-   30.2 ps and 23.4 ps at 1.0 GHz (run 51). There the balance stage also
-   slowed three trunk buffers after routing, but the largest gaps (30.1 and
-   30.2 ps at cores 1 and 5) lie behind buffers that it left alone. ``make
-   htree-report`` holds the gap to 25 ps and passes at 937.5 MHz; at 1.0 GHz
-   it fails at six taps (cores 1, 2, 3, 5, 6 and 7), and ``make GRADE=1g0
-   htree-report-fault`` fails with it, since its expected line names the
-   insertion delay while the worst figure is now a tap. The trial builds had
-   shown 6 to 22 ps (run 49). No goal is judged on the estimate: insertion
-   delay, skew and tap spread are judged on the routed tree. The tree step
-   sizes the trunk on its estimate, so a tree that meets a goal there can
-   miss it routed. Nothing is asked of the chip top.
+#. **The tree step's report is an estimate.** The H-tree step times the
+   finished tree on a global route with the per-micron figures of
+   sign-off's extraction of the routed tree. Its taps lie 2.6 to 10.2 ps
+   before the routed tree's at 937.5 MHz (run 54), and from 6.4 ps after to
+   2.0 ps before them at 1.0 GHz (run 55), within the 25 ps that ``make
+   htree-report`` allows. On placement parasitics, as release 1.7 reported
+   it, the same layouts gave up to 35.4 and 32.3 ps (run 53), since
+   placement cannot see the router's detours round the spine's own wiring.
+   The detailed routes can still differ from the global route, and the
+   balance stage evens the taps only after routing: at 937.5 MHz it slowed
+   two column buffers and brought the taps from 8.7 to 3.6 ps apart. No goal is judged on the estimate: insertion delay, skew
+   and tap spread are judged on the routed tree. Nothing is asked of the
+   chip top.
 
 #. **The cluster's flow estimates the core ports' timing.** It times each
    core port at its budget from the core's mean clock arrival at a 20 ps
    tap slew. Flat timing, which reads every register of both levels, is the
    check: every one of the 2,388 timed pins lies within its budget, the
-   smallest margin +10.3 ps at 937.5 MHz and +7.0 ps at 1.0 GHz (runs 50
-   and 51). Nothing is asked of the chip top; a spine built for another
+   smallest margin +8.4 ps at 937.5 MHz and +8.1 ps at 1.0 GHz (runs 54
+   and 55). Nothing is asked of the chip top; a spine built for another
    cluster must be checked the same way.
 
 #. **Flat timing credits a core's inner wire to the outside.** The timer
    places a hierarchical pin at its net's driver, so the short wire inside
    a core counts to the outside share in flat timing's budget check. The
    specification gives it as 0.2 to 0.3 ps on the result outputs (*Core
-   port budgets*); runs 50 and 51 did not measure it apart, since their
+   port budgets*); runs 54 and 55 did not measure it apart, since their
    budget tables give the whole wire from the core's pin to its loads. It is
-   far below the smallest budget margin (+10.3 and +7.0 ps, runs 50 and
-   51). Nothing is asked of the chip top.
+   far below the smallest budget margin (+8.4 and +8.1 ps, runs 54 and
+   55). Nothing is asked of the chip top.
 
-#. **The cluster's 1.0 GHz result rests on the draw of its synthesis and
+#. **The cluster's result rests on the draw of its synthesis and
    placement.** In run 49 a trial build whose core views had changed had
-   the cluster synthesized again, and that netlist placed at -551.9 ps with
-   ideal clocks (release 1.6's: -145.6 ps) and missed setup after routing
-   by 70.3 ps. Another trial's port budget pads left one routing violation,
-   which stops the flow. Run 51 met setup (cluster +30.4 ps in sign-off)
-   and routed clean, but a rebuild of the grade from other core views can
-   land on either outcome. Nothing is asked of the chip top, which takes
-   the views of run 51.
+   the cluster synthesized again, and at 1.0 GHz that netlist placed at
+   -551.9 ps with ideal clocks (release 1.6's: -145.6 ps) and missed setup
+   after routing by 70.3 ps. Another trial's port budget pads left one
+   routing violation, which stops the flow. Run 55 met setup (cluster
+   +49.4 ps in sign-off) and routed clean, but a rebuild of the grade from
+   other core views can land on either outcome. The pads move with the
+   draw too: run 54 placed 59 at 937.5 MHz, where run 50 placed 7. Nothing
+   is asked of the chip top, which takes the views of runs 54 and 55.
 
 #. **The views do not carry the resets' bound.** ``rst_n`` and ``presetn``
    are asynchronous and bounded at setup by a ``set_max_delay
@@ -1249,5 +1235,6 @@ the 937.5 MHz and 1.0 GHz grades, and run 49 the trial builds before them
 
 The SRAM model has a typical view only, so every slack, power and drop
 figure that rests on it is an estimate (*Hand-off views*). Not run in
-release 1.7: the reset proof (its RTL is release 1.5's, record *Release
-1.5*), and any check of two abutting clusters.
+release 1.8: ``make peak-power``, the reset proof's power-up case, and any
+check of two abutting clusters. The reset proof and its fault case ran on
+base 1.8's RTL outside runs 54 and 55 (record *Release 1.8*).

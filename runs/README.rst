@@ -62,6 +62,9 @@ run  commit   level    stage reached     WNS    TNS    hold   overflow  DRC  are
 50   95e5065  both     release, base+2   +28.7  0      +4.4   n/r       0    4,625     025
 51   95e5065  both G   release, base+2   +30.0  0      +2.0   n/r       0    4,567     025
 52   95e5065  both 2   peak power        --     --     --     --        --   --        025
+53   207d6cb  both 2   new base, trial   n/r    0      n/r    n/r       0    n/r       026
+54   16ef818  both     release, base     +23.3  0      +2.4   n/r       0    4,565     026
+55   16ef818  both G   release, base     +25.5  0      +3.9   n/r       0    4,580     026
 ===  =======  =======  ================  =====  =====  =====  ========  ===  ========  ======
 
 "n/r" is a figure the run did not report; "--" does not apply. Run 2 is the
@@ -111,3 +114,8 @@ sign-off's slack, clock and parasitics checks on the third pair; its
 figures are those of its fifth pair, whose files are commit 95e5065's. Runs 50 and 51 are the two grades of release 1.7's run;
 their WNS and hold are flat timing's, their area the cluster's. Run 52
 measured power at the picker's full rate on the builds of runs 50 and 51.
+Run 53 built both grades of base 1.8 from the working tree, whose RTL, flow
+and constraints were those of commit 207d6cb, and judged the tree step's
+report by hand; its layouts are those of runs 54 and 55. Runs 54 and 55 are
+the two grades of release 1.8's run; their WNS and hold are flat timing's,
+their area the cluster's.
