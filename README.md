@@ -13,74 +13,82 @@ spine, under a scripted clock H-tree on M6 and M7.
 
 ## Status
 
-Release 1.7, commit 95e5065, is base 1.7 of both speed grades and register
-map revision 2 made again on it (run record *Release 1.7*). The flow now
-extracts as sign-off does, and the H-tree has an SLVT trunk with a repeater
-every 100 um. On sign-off's extraction the clock's insertion delay fell
-from 592.5 to 535.5 ps at 937.5 MHz and from 601.6 to 552.8 ps at 1.0 GHz.
+Release 1.8, commit 16ef818, is base 1.8 of both speed grades: a new run of
+the core and the cluster from RTL that mends three defects of release 1.7
+and carries register map revision 2 (record *Release 1.8*):
 
-Runs 50 (937.5 MHz) and 51 (1.0 GHz), each one `make signoff` on a clean
-checkout, gave SIGNOFF PASS in all six configurations. Every own check
-passed at 937.5 MHz, which is signed off. At 1.0 GHz `make htree-report`
-failed in base and revision, so that grade is not signed off: the tree
-step's placement estimate lay up to 30.2 ps under the routed taps against
-its 25 ps bound, where a root branch routed with M7 jogs. Its targets, the
-clock's among them, passed. Revision 2 is the released revision.
+* a flush of fabric queue 0 also emptied the core's cascade queue;
+* an APB transfer met by `rst_n` could be served twice, or answered with
+  the value from before the reset;
+* after `presetn` the clk side could write an address that was never a
+  transfer.
 
-Open: that check, revision 2's release bars (above), and at 1.0 GHz the
-core at the picker's full rate,
-44.5 mW against 44 mW, with the tile at 360.6 mW against 360 mW
-(estimates, run 52). Not run: the reset proof (the RTL is release 1.5's)
-and any check of two abutting clusters. The *Integration notes*, *Known
+The testbench has a check for each, which fails on release 1.7's RTL. The
+H-tree step now reports the tree on global routes.
+
+Runs 54 (937.5 MHz) and 55 (1.0 GHz), each one `make signoff` on a clean
+checkout, gave SIGNOFF PASS in all four configurations. Every own check of
+run 55 passed, so the 1.0 GHz grade is signed off, `make GRADE=1g0
+htree-report` included. In run 54 `make hold-compare` failed, so the 937.5
+MHz grade is not signed off in this release: the flow's two-corner session
+reads 2.61 ps more hold slack than sign-off at five core scan inputs, where
+the cluster's margin is 1 ps, because it takes another reference register
+for the input ports at FF. Sign-off holds those pins by +4.37 ps or more.
+Every other own check of run 54 passed.
+
+Open: that check (`signoff/pending`), and at 1.0 GHz the core and tile at
+the picker's full rate, last measured on base 1.7 at 44.5 and 360.6 mW
+against 44 and 360 mW (run 52). Not run: `make peak-power` on base 1.8,
+the reset proof from an arbitrary power-up state, and any check of two
+abutting clusters. The *Integration notes*, *Known
 limitations*, say what the chip top must do about each limitation.
+Revision 2's metal-only flow (`eco/`) is outside the build; it runs at
+commit d2ef18a, whose `make signoff` makes the revision on base 1.7.
 
-| configuration | sign-off, runs 50 / 51 | release bar, same builds |
+| configuration | sign-off, runs 54 / 55 | release bar, same builds |
 |---|---|---|
 | `core`, `core_1g0` | SIGNOFF PASS, 29 passed in each | SIGNOFF PASS, 30 passed in each |
 | `cluster`, `cluster_1g0` | SIGNOFF PASS, 30 passed in each | SIGNOFF PASS, 31 passed in each |
-| `cluster_eco`, `cluster_1g0_eco` (revision 2) | SIGNOFF PASS, 31 passed in each | SIGNOFF FAIL, 31 passed in each; `faults` could not copy the project (disk full), and passed alone once space was freed; not run again |
 
 ## Targets and results
 
-Figures from run 50 (937.5 MHz) and run 51 (1.0 GHz); flat timing reads
+Figures from run 54 (937.5 MHz) and run 55 (1.0 GHz); flat timing reads
 both levels on sign-off's extraction. Power and drop rest on the
 typical-only SRAM model and are estimates. The full table, with release
-1.6's figures, is in the *Integration notes*, *Targets and results*.
+1.7's figures, is in the *Integration notes*, *Targets and results*.
 
 | target | limit | 937.5 MHz | 1.0 GHz |
 |---|---|---|---|
-| setup at SS, 5% OCV, 32 ps | 1.0667 / 1.000 ns, slack >= 0 | core +33.9, cluster +61.1, flat +28.7 ps | core +22.4, cluster +30.4, flat +30.0 ps |
-| hold at SS and FF, 8 ps | slack >= 0 | core +3.0, cluster +4.3, flat +4.4 ps | core +6.9, cluster +2.0, flat +2.0 ps |
-| core-to-core and core-spine hold | slack >= 0 | +43.6 ps at FF | +46.3 ps at FF |
-| core port budgets, 8 placements | each pin within its budget | 2,388 pins, smallest margin +10.3 ps | 2,388 pins, +7.0 ps |
-| insertion, skew, tap spread | 595, 100, 20 ps | 535.5, 41.0, 2.7 ps | 552.8, 53.2, 1.4 ps |
-| Liberty views against sign-off | 2.0 ps at every port | within 1.17 ps | within 1.07 ps |
-| static IR drop, both levels | 2.5% a rail | VDD 1.065%, VSS 0.956% | VDD 1.134%, VSS 1.051% |
-| power, sign-off's workload | core 44, tile 360 mW | 34.90, 284.21 mW | 35.36, 288.22 mW |
-| power, picker's full rate (run 52) | core 44, tile 360 mW | 43.3, 351.0 mW | **44.5**, **360.6** mW (open) |
+| setup at SS, 5% OCV, 32 ps | 1.0667 / 1.000 ns, slack >= 0 | core +24.2, cluster +75.9, flat +23.3 ps | core +25.6, cluster +49.4, flat +25.5 ps |
+| hold at SS and FF, 8 ps | slack >= 0 | core +7.5, cluster +2.4, flat +2.4 ps | core +7.6, cluster +3.9, flat +3.9 ps |
+| core-to-core and core-spine hold | slack >= 0 | +41.4 ps at FF | +46.7 ps at FF |
+| core port budgets, 8 placements | each pin within its budget | 2,388 pins, smallest margin +8.4 ps | 2,388 pins, +8.1 ps |
+| insertion, skew, tap spread | 595, 100, 20 ps | 552.3, 46.7, 3.4 ps | 553.8, 41.8, 2.0 ps |
+| tree step against the routed tree | 25 ps | within 10.2 ps | within 6.4 ps |
+| flow's hold against sign-off | core 2, cluster 1 ps | core 0.08, **cluster 2.61 ps** (open) | core 0.05, cluster 0.00 ps |
+| Liberty views against sign-off | 2.0 ps at every port | within 1.15 ps | within 1.08 ps |
+| static IR drop, both levels | 2.5% a rail | VDD 1.064%, VSS 0.979% | VDD 1.085%, VSS 0.995% |
+| power, sign-off's workload | core 44, tile 360 mW | 35.13, 285.98 mW | 35.36, 288.14 mW |
+| power, picker's full rate (run 52, base 1.7) | core 44, tile 360 mW | 43.3, 351.0 mW | **44.5**, **360.6** mW (open) |
 | throughput; west to east; to a queue | 1000 per mille; 5; 4 cycles | 1000; 5; 4 | 1000; 5; 4 |
 | coverage; mutants killed | 90%; 26 of 30, 14 of 20 | lines 99.40% core, 100% cluster, branches 99.35%, 99.67%; 29 of 30, 20 of 20 | the same |
 
 The mutants that survive are a bank gate's enable, which `make
 bank-activity` catches, and the relay's credit reset, which `make
 reset-proof` proves equal to the design after every reset of the specified
-length, though not from an arbitrary power-up state (RESET PROOF PASS on the
-RTL of 94319c4, record *Release 1.5*).
+length, though not from an arbitrary power-up state (RESET PROOF PASS on
+base 1.8's RTL, record *Release 1.8*).
 
 ## Building and testing
 
-    make ci          # the test command that .ci/run calls (18 min here)
+    make ci          # the test command that .ci/run calls (about 25 min here)
     make             # both levels to GDS, hand-off views in build/views
-    make signoff     # the same, sign-off, own checks, revision 2
+    make signoff     # the same, sign-off and the own checks
 
 `GRADE=1g0` on any target builds and checks the 1.0 GHz grade in
-`build/1g0`. `ECO=1` on a layout check judges revision 2's cluster in
-`build/eco`. The released views are revision 2's, which `make ECO=1
-views` collects into `build/eco/views` (`build/1g0/eco/views`). Other
-targets are `make -j2
-release-bars` after a run with `SIGNOFF_FLAGS=--record`, `make htree`,
-`make timing-summary`, `make pictures`, `make reset-proof` and `make
-peak-power`.
+`build/1g0`. Other targets are `make -j2 release-bars` after a run with
+`SIGNOFF_FLAGS=--record`, `make htree`, `make timing-summary`, `make
+pictures`, `make reset-proof` and `make peak-power`.
 
 ## Tools
 
@@ -102,7 +110,7 @@ peak-power`.
 | `constraints/` | SDC by level and mode, `1g0/` the generated 1.0 GHz set |
 | `flow/` | floorplan, grid, scan, clock tree and H-tree scripts |
 | `scripts/` | flat timing and the project's own checks |
-| `eco/` | revision 2's patches and metal-only layout step |
+| `eco/` | revision 2's metal-only flow on base 1.7, outside the build |
 | `tools/` | everything that names the four tools |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
