@@ -7,7 +7,9 @@
 # clock table at a 20 ps tap slew) plus the 334.7 ps that the core keeps
 # inside, and an input is needed at that mean plus its outside budget. The
 # output delay is divided by the late cell derate, which also applies to it.
-# Both hold at the slow corner only, where a session has several.
+# Both hold at the slow corner only: in a session of several corners in one
+# mode, at its slow scene; in one that gives each corner a mode of its own
+# (flow/common/corner_modes.tcl), in the slow corner's mode alone.
 set stream [open $::env(CORE_CLOCK)]
 gets $stream
 while {[gets $stream line] >= 0} {
@@ -16,13 +18,19 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 set core_inside [expr {1066.7 - 32 - 700}]
+set mode_scenes [lmap scene [get_scenes -modes [sta::cmd_mode_name]] { get_name $scene }]
+set all_scenes [lmap scene [get_scenes] { get_name $scene }]
 set corner_option {}
-foreach corner [sta::corners] {
-  if {[$corner name] eq "slow"} { set corner_option {-corner slow} }
+if {"slow" in $mode_scenes && [llength $all_scenes] > 1} {
+  set corner_option {-corner slow}
+}
+set budget_cores [get_cells -filter "ref_name == mti_core" *]
+if {"slow" ni $mode_scenes && "slow" in $all_scenes} {
+  set budget_cores {}
 }
 set output_delay [expr {($core_mean + $core_inside) / 1.05}]
 set unread {}
-foreach core [get_cells -filter "ref_name == mti_core" *] {
+foreach core $budget_cores {
   set name [get_full_name $core]
   set clock_pin [get_pins $name/clk]
   foreach pin [get_pins $name/* -filter "direction == output"] {
@@ -39,4 +47,8 @@ foreach core [get_cells -filter "ref_name == mti_core" *] {
     }
   }
 }
-puts "core port budgets: outputs at [format %.1f $output_delay] ps, inputs without a timing arc: [llength $unread]"
+if {[llength $budget_cores]} {
+  puts "core port budgets: outputs at [format %.1f $output_delay] ps, inputs without a timing arc: [llength $unread]"
+} else {
+  puts "core port budgets: none in this mode, which times no slow corner"
+}

@@ -10,8 +10,8 @@
 # layout again (6_final.spef). Sign-off extracts once more. This times the
 # level's worst hold endpoints of sign-off's extraction (200 of each path
 # group) in sign-off's parasitics with the fast corner alone, as sign-off
-# times them, in the flow's final extraction with both corners loaded, as
-# the hold repair times it, and, for comparison only, in the router's
+# times them, in the flow's final extraction with both corners loaded, each
+# in a mode of its own, as the hold repair times it, and, for comparison only, in the router's
 # estimate after global routing with the fast corner alone, each in a
 # session of its own, and gives how much better the flow saw each than
 # sign-off does.

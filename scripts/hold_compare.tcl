@@ -7,7 +7,9 @@
 #   HOLD_OUT       the table to write: endpoint and slack in ps
 #   HOLD_ENDPOINTS a file of endpoints to time, or empty: then the worst 200
 #   HOLD_SLOW_LIBS the slow corner's Liberty files, for a session that loads
-#                  both corners as the flow's hold repair does, or empty
+#                  both corners as the flow's hold repair does, each corner
+#                  in a mode of its own (flow/common/corner_modes.tcl), or
+#                  empty
 
 proc fail {message} {
   puts stderr "hold compare: $message"
@@ -19,13 +21,8 @@ foreach name {HOLD_DB HOLD_SPEF HOLD_SDC HOLD_LIBS HOLD_OUT} {
 
 set corner_option {}
 if {[info exists ::env(HOLD_SLOW_LIBS)] && $::env(HOLD_SLOW_LIBS) ne ""} {
-  define_corners slow fast
-  foreach library $::env(HOLD_SLOW_LIBS) {
-    read_liberty -corner slow $library
-  }
-  foreach library $::env(HOLD_LIBS) {
-    read_liberty -corner fast $library
-  }
+  source [file join [file dirname [file normalize [info script]]] .. flow common corner_modes.tcl]
+  corner_modes [dict create slow $::env(HOLD_SLOW_LIBS) fast $::env(HOLD_LIBS)]
   set corner_option {-corner fast}
 } else {
   foreach library $::env(HOLD_LIBS) {
@@ -48,13 +45,26 @@ if {$::env(HOLD_SPEF) eq "global_route"} {
   }
 }
 set ::clock_tree_built 1
-read_sdc $::env(HOLD_SDC)
-set_propagated_clock [all_clocks]
 # the SRAM model's typical-only arcs take 10%, as the core's SDC sets
 set sram_cells [get_lib_cells -quiet */fakeram_256x64]
-if {[llength $sram_cells]} {
-  set_timing_derate -early -cell_delay 0.90 $sram_cells
-  set_timing_derate -late -cell_delay 1.10 $sram_cells
+proc sram_derates {} {
+  if {[llength $::sram_cells]} {
+    set_timing_derate -early -cell_delay 0.90 $::sram_cells
+    set_timing_derate -late -cell_delay 1.10 $::sram_cells
+  }
+}
+if {[llength $corner_option]} {
+  read_sdc_by_corner $::env(HOLD_SDC)
+  in_every_mode sram_derates
+  foreach clock [all_clocks] {
+    dict for {mode register} [corner_reference [get_name $clock]] {
+      puts "hold compare: at $mode the port budgets of [get_name $clock] count from $register"
+    }
+  }
+} else {
+  read_sdc $::env(HOLD_SDC)
+  set_propagated_clock [all_clocks]
+  sram_derates
 }
 
 set stream [open $::env(HOLD_OUT) w]

@@ -14,7 +14,9 @@
 #   REF_ORDER     which the session reads first now: "SDC" or "parasitics"
 #   REF_OUT       the table to write
 # The reference is the register nearest the mean at every corner of the
-# session, as the constraint helper's at_mean_arrival picks it.
+# session, as the constraint helper's at_mean_arrival picks it. A session of
+# both corners gives each a mode of its own, as the flow's hold repair does
+# (flow/common/corner_modes.tcl), and each mode picks for its corner alone.
 
 proc fail {message} {
   puts stderr "reference offsets: $message"
@@ -24,19 +26,22 @@ foreach name {REF_SESSION REF_CORNERS REF_DB REF_SDC REF_SPEF REF_ORDER REF_OUT}
   if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
 set corners $::env(REF_CORNERS)
-if {[llength $corners] > 1} {
-  define_corners {*}$corners
-  foreach corner $corners {
-    foreach library $::env(REF_LIBS_$corner) { read_liberty -corner $corner $library }
-  }
+set modes [expr {[llength $corners] > 1}]
+if {$modes} {
+  source [file join [file dirname [file normalize [info script]]] .. flow common corner_modes.tcl]
+  corner_modes [concat {*}[lmap corner $corners { list $corner $::env(REF_LIBS_$corner) }]]
 } else {
   foreach library $::env(REF_LIBS_$corners) { read_liberty $library }
 }
 read_db $::env(REF_DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set ::clock_tree_built 1
-read_sdc $::env(REF_SDC)
-set_propagated_clock [all_clocks]
+if {$modes} {
+  read_sdc_by_corner $::env(REF_SDC)
+} else {
+  read_sdc $::env(REF_SDC)
+  set_propagated_clock [all_clocks]
+}
 if {[info commands ::clock_arrival::sinks] eq ""} { fail "the constraint helper's arrival procedures are not defined here" }
 
 # {corner {pin name: latency}} of the clock's registers
@@ -47,11 +52,19 @@ proc latencies {clock} {
   }
   return $found
 }
+# {corner register}: the register that each corner's ports count from
 proc reference {clock} {
-  set words [at_mean_arrival $clock]
-  set at [lsearch -exact $words -reference_pin]
-  if {$at < 0} { fail "at_mean_arrival $clock named no reference register" }
-  get_full_name [lindex $words $at+1]
+  if {$::modes} {
+    set picked [corner_reference $clock]
+  } else {
+    set words [at_mean_arrival $clock]
+    set at [lsearch -exact $words -reference_pin]
+    set picked [list $::corners [expr {$at < 0 ? "" : [get_full_name [lindex $words $at+1]]}]]
+  }
+  dict for {corner register} $picked {
+    if {$register eq ""} { fail "at_mean_arrival $clock named no reference register at $corner" }
+  }
+  return $picked
 }
 proc mean {pins} { expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]} }
 
@@ -84,14 +97,21 @@ puts $stream [join {session reads_first clock scene registers picked_sdc_first p
 foreach clock $clocks {
   set after [reference $clock]
   set wired [latencies $clock]
-  dict for {corner pins} $wired {
+  if {[dict size $wired] != [llength $corners]} { fail "$clock: arrivals at [dict size $wired] scenes for the corners $corners" }
+  foreach corner $corners {
+    # a session of one corner has one scene, whatever its name
+    set scene [expr {$modes ? $corner : [lindex [dict keys $wired] 0]}]
+    if {![dict exists $wired $scene]} { fail "$clock: no arrivals at the scene $scene" }
+    set pins [dict get $wired $scene]
     set wired_mean [mean $pins]
-    if {![dict exists $pins $before($clock)] || ![dict exists $pins $after]} { fail "$clock: a picked register has no wired arrival at $corner" }
-    set unwired_mean [expr {[dict exists $unwired($clock) $corner] ? [format %.2f [mean [dict get $unwired($clock) $corner]]] : "n/a"}]
-    puts $stream [join [list $::env(REF_SESSION) $::env(REF_ORDER) $clock $corner [dict size $pins] $before($clock) $after \
-      [expr {$before($clock) eq $after ? "yes" : "no"}] \
-      [format %.2f [expr {[dict get $pins $before($clock)] - $wired_mean}]] \
-      [format %.2f [expr {[dict get $pins $after] - $wired_mean}]] \
+    set picked_first [dict get $before($clock) $corner]
+    set picked_wired [dict get $after $corner]
+    if {![dict exists $pins $picked_first] || ![dict exists $pins $picked_wired]} { fail "$clock: a picked register has no wired arrival at $scene" }
+    set unwired_mean [expr {[dict exists $unwired($clock) $scene] ? [format %.2f [mean [dict get $unwired($clock) $scene]]] : "n/a"}]
+    puts $stream [join [list $::env(REF_SESSION) $::env(REF_ORDER) $clock $scene [dict size $pins] $picked_first $picked_wired \
+      [expr {$picked_first eq $picked_wired ? "yes" : "no"}] \
+      [format %.2f [expr {[dict get $pins $picked_first] - $wired_mean}]] \
+      [format %.2f [expr {[dict get $pins $picked_wired] - $wired_mean}]] \
       [format %.2f $wired_mean] $unwired_mean] \t]
   }
 }

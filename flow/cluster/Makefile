@@ -141,7 +141,7 @@ REPORTS := $(BUILD)/reports/asap7/cluster/base
 .PHONY: hold
 hold: $(REPORTS)/5_6_hold_repair.rpt
 
-$(REPORTS)/5_6_hold_repair.rpt: $(RESULTS)/5_route.odb flow/common/hold_repair.tcl $(EXTRACTION) flow/cluster/fastroute.tcl \
+$(REPORTS)/5_6_hold_repair.rpt: $(RESULTS)/5_route.odb flow/common/hold_repair.tcl flow/common/corner_modes.tcl $(EXTRACTION) flow/cluster/fastroute.tcl \
     flow/cluster/config.mk tools/flow.mk $(C)/cluster_func.sdc $(C)/cluster_flow.sdc $(C)/cluster_budgets.tcl \
     $(CORE_CLOCK)
 	$(ORFS) RUN_LOG_NAME_STEM=5_6_hold_repair run RUN_SCRIPT=$(abspath flow/common/hold_repair.tcl) \

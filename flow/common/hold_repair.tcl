@@ -1,12 +1,9 @@
 # SESSION
-# Both corners: hold is repaired at FF, and setup must still hold at SS.
-define_corners slow fast
-foreach library $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $library
-}
-foreach library $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $library
-}
+# Both corners: hold is repaired at FF, and setup must still hold at SS. Each
+# corner is a mode of its own, so that each counts the port budgets from its
+# own reference register, as sign-off does (flow/common/corner_modes.tcl).
+source [file join [file dirname [file normalize [info script]]] corner_modes.tcl]
+corner_modes [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)]
 
 # STAGE INPUT
 # The result is also kept as 5_6_hold_repair.odb. While 5_route.odb is still
@@ -52,10 +49,14 @@ proc extract {} {
 # again.
 extract
 set ::clock_tree_built 1
-read_sdc $::env([string toupper $::env(DESIGN_NICKNAME)]_SDC)
+read_sdc_by_corner $::env([string toupper $::env(DESIGN_NICKNAME)]_SDC)
 read_parasitics
-set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
+foreach clock [all_clocks] {
+  dict for {mode register} [corner_reference [get_name $clock]] {
+    puts "hold repair: at $mode the port budgets of [get_name $clock] count from $register"
+  }
+}
 
 proc worst_slack {corner delay} {
   set slacks [lmap path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {

@@ -112,7 +112,7 @@ REPORTS := $(BUILD)/reports/asap7/core/base
 hold: $(REPORTS)/5_6_hold_repair.rpt
 
 $(STAMPS)/hold.sum: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$@,$(COMMON_INPUTS) flow/common/hold_repair.tcl $(EXTRACTION) $(C)/core_func.sdc $(C)/core_flow.sdc \
+	$(call stamp,$@,$(COMMON_INPUTS) flow/common/hold_repair.tcl flow/common/corner_modes.tcl $(EXTRACTION) $(C)/core_func.sdc $(C)/core_flow.sdc \
 	  $(C)/core_common.tcl)
 
 $(REPORTS)/5_6_hold_repair.rpt: $(STAMPS)/hold.sum $(RESULTS)/5_route.odb
