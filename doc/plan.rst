@@ -1110,6 +1110,13 @@ Port budgets do not see the insertion delay: the constraints count every
 port budget from the mean clock arrival of the level's registers, and the
 abutting clusters' clocks must meet within the window of *Abutment of the
 fabric ports*.
+At each corner the count starts at the clock pin of the register whose
+arrival lies nearest that corner's mean, as sign-off picks it with the
+corner alone. The flow's sessions that time both corners on the routed
+layout (the last hold repair and the hold comparison) give each corner a
+mode of its own, so that each corner counts from its own register there
+too. The tree stages and the stock stages up to routing, which time on
+estimates, count both corners from one register.
 
 =========================  ========================  ==============  ==============
 at SS, late (ps)           plan                      937.5 MHz       1.0 GHz
@@ -1187,7 +1194,8 @@ The last stage takes out the fill, pads only endpoints under the margin,
 places the new cells with every other cell locked, routes only their nets
 again and fills once more.
 Its margin covers how much better its own session, which loads both
-corners, reads hold than sign-off does, which loads one.
+corners, each in a mode of its own, reads hold than sign-off does, which
+loads one.
 ``make hold-compare`` times every register and clock gate pin among
 sign-off's 200 worst hold endpoints of each path group in both ways, and
 every port, and fails where the flow reads more slack than the level's
