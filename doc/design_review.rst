@@ -865,3 +865,38 @@ the trial builds before them (record *Release 1.7*).
      - low
      - The stage takes the fill out first and fills again after; stated.
      - ``5_6_hold_repair.rpt``
+
+Release 1.8 review
+------------------
+
+Findings of release 1.8's runs. Run 54 is release 1.8's run of the
+937.5 MHz grade (record *Release 1.8*); runs 56 and 57 are release 1.9's
+runs of the two grades (record *Release 1.9*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - The flow's last hold repair and the hold comparison load both
+       corners in one session, and the constraints' port budgets counted
+       from one reference register for both corners, where sign-off, one
+       corner a session, takes each corner's own. In run 54 the cluster's
+       input ports started 2.61 ps later at FF there than in sign-off,
+       beyond the cluster's hold margin of 1 ps, and ``make hold-compare``
+       failed, so the 937.5 MHz grade was not signed off. Which register
+       is taken depends on the layout, so any level or grade could meet it.
+     - high
+     - Each corner of those sessions, and of the probe of the repair's
+       session, is a mode of its own with its own reference register,
+       picked as sign-off picks it (specification, *Clock*, *Hold
+       margins*). The tree stages and the stock stages up to routing, on
+       estimates, still count both corners from one register (*Integration
+       notes*, *Known limitations*).
+     - ``make hold-compare`` on run 54's layout (0.00 ps at every pin and
+       port) and in runs 56 and 57; ``make reference-offsets``

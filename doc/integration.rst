@@ -9,11 +9,11 @@ Ports and registers are in the *Albany-MTI interface*, behaviour in the
 *Albany-MTI cluster specification*.
 
 Unless a section says otherwise, the figures are those of the 937.5 MHz
-grade from run 54, and those of the 1.0 GHz grade from run 55: the two
-release runs of release 1.8 at commit 16ef818 (record *Release 1.8*). Each
-built base 1.8 of its grade, both levels from the RTL, and no metal
+grade from run 56, and those of the 1.0 GHz grade from run 57: the two
+release runs of release 1.9 at commit 4876572 (record *Release 1.9*). Each
+built base 1.8 of its grade again, both levels from the RTL, and no metal
 revision is delivered on it. Base 1.8 mends three defects of release 1.7 in
-the RTL:
+the RTL (record *Release 1.8*):
 
 * a flush of fabric queue 0 also emptied the core's cascade queue;
 * an APB transfer met by ``rst_n`` could be served twice, or answered with
@@ -23,19 +23,27 @@ the RTL:
 
 It also carries register map revision 2 (``ID`` 4D544902, ``ERROR`` bit 11)
 in its RTL, which release 1.7 delivered as a metal revision. The ports,
-outline, floorplan, constraints and limits are release 1.7's, and so is the
-H-tree, whose step now reports the tree on global routes. The figures come
-from the level's views (``scripts/collect_views.sh``, as ``make views`` runs
-it), the checks of those views (``make views-check``, ``make
-views-timing``), flat timing across both levels (``scripts/flat_timing.sh``),
-the flow's reports and each level's sign-off, which gave SIGNOFF PASS at
-both levels and both grades. Every own check of run 55 passed, among them
-``make GRADE=1g0 htree-report``, which failed in release 1.7. Run 54 ended
-in error on one check. ``make hold-compare`` found that the flow's final
-extraction, timed as the hold repair times it, reads 2.61 ps more hold
-slack than sign-off at five core scan inputs in the cluster, beyond the
-cluster's margin of 1 ps. Sign-off holds them by 4.37 ps or more (*Known
-limitations*). Every other own check of run 54 passed.
+outline, floorplan, sign-off constraints and limits are release 1.7's, and so
+is the H-tree, whose step reports the tree on global routes.
+
+Release 1.9 changes the flow alone. The flow's last hold repair and the
+hold comparison time both corners in one session, which in release 1.8
+counted the port budgets at both corners from one reference register,
+where sign-off takes each corner's own: in release 1.8's run 54 the cluster's input ports started
+2.61 ps later at FF there than in sign-off, against the cluster's hold
+margin of 1 ps, and ``make hold-compare`` failed, so the 937.5 MHz grade was
+not signed off. Each corner of those sessions is now a mode of its own with
+its own reference register. Runs 56 and 57 built the same layouts as
+release 1.8's runs 54 and 55 (the final DEF files equal but for their
+header lines, and every recorded sign-off figure the same), since the
+repair's reads at the pins that it pads did not change.
+The figures come from the level's views (``scripts/collect_views.sh``, as
+``make views`` runs it), the checks of those views (``make views-check``,
+``make views-timing``), flat timing across both levels
+(``scripts/flat_timing.sh``), the flow's reports and each level's sign-off,
+which gave SIGNOFF PASS at both levels and both grades. Every own check of
+both runs passed, ``make hold-compare`` among them, so both grades are
+signed off.
 Figures that rest on the typical-only ``fakeram_256x64`` SRAM model are
 estimates and are marked so. The RTL was frozen at commit e117d61 (release
 1.2) and has changed since by the banks' clock gates (commit 710d7aa),
@@ -156,7 +164,7 @@ The ``clk`` arrivals of two abutting clusters may differ by up to 180.5 ps,
 either one first (86.4 ps in release 1.7). The timing summary of the
 neighbour paths (*Abutment clock budget*) derives the window from the port
 paths of both edges, and flat timing of these layouts gives it as follows
-(run 54), with D the arrival at the east cluster's ``clk`` port less the
+(run 56), with D the arrival at the east cluster's ``clk`` port less the
 arrival at the west cluster's:
 
 =================  ======  ======  ======================================
@@ -192,7 +200,7 @@ of its driver. The trunk's nets are held to M6 and M7 and routed ahead of
 the signals, and each has only its pin access below M6. The spine's
 registers hang off a tap buffer beside each column point, fed from the
 half-row net ahead of the column buffer, and are delayed to meet the cores'
-register arrivals. Figures are late arrivals at SS, in ps, from run 54.
+register arrivals. Figures are late arrivals at SS, in ps, from run 56.
 
 ========================  ===================  ===================  ========
 figure                    tree step, global    routed, balanced     limit
@@ -226,9 +234,9 @@ core's (core 1, 552.2 ps) and the earliest a spine register of column 2
 (505.6 ps). The cores' registers lie between 538.7 and 552.2 ps.
 
 The tree step's report lies within 10.2 ps of the routed tree at every tap
-(core 0, 319.0 against 329.2 ps) and 2.7 ps in the insertion delay (run 54),
+(core 0, 319.0 against 329.2 ps) and 2.7 ps in the insertion delay (run 56),
 and at 1.0 GHz from 6.4 ps after to 2.0 ps before the routed taps and
-6.4 ps after it in the insertion delay (run 55). ``make htree-report``
+6.4 ps after it in the insertion delay (run 57). ``make htree-report``
 holds it to 25 ps at every tap and in the insertion delay, and no goal is
 judged on it. Release 1.7's
 report was timed on placement parasitics, which cannot see the router's
@@ -244,12 +252,12 @@ voltage (SLVT to LVT) at the same size, and give each spine tap with its
 delay stages the SLVT, LVT or RVT cells that bring its registers' mean
 nearest the middle of the cores' registers, so it can speed a late column
 as well as slow an early one. Its report (``5_4_clock_balance.rpt``, run
-54) shows that it gave ``clk_column_0`` and ``clk_column_1`` LVT, which
+56) shows that it gave ``clk_column_0`` and ``clk_column_1`` LVT, which
 brought the taps from 8.7 to 3.6 ps apart, and spine columns 2 and 3 SLVT,
 which brought them from 527.1 and 525.7 ps to 521.2 and 519.9 ps against a
 target of 519.7 ps. Columns 0 and 1 keep LVT, at 516.8 and 525.7 ps. The
 port budget pads that follow leave the taps within 3.4 ps. At the 1.0 GHz
-grade (run 55) the stage slowed ``clk_column_0``, ``clk_column_2`` and
+grade (run 57) the stage slowed ``clk_column_0``, ``clk_column_2`` and
 ``clk_column_3`` (tap spread 6.8 to 0.9 ps) and gave spine column 1 SLVT,
 from 535.1 to 521.6 ps against a target of 527.2 ps. Columns 0, 2 and 3
 keep LVT, at 523.8, 526.0 and 518.2 ps.
@@ -257,7 +265,7 @@ keep LVT, at 523.8, 526.0 and 518.2 ps.
 Flat timing of these layouts over the 53,486 registers of both levels, on
 sign-off's extraction, measured an insertion delay of 552.3 ps, a skew of
 46.7 ps and taps from 329.1 to 332.5 ps (within 3.4 ps) at SS (385.0 and
-43.5 ps at FF), and the SRAMs' clock pins at 511.1 to 537.5 ps (run 54). It
+43.5 ps at FF), and the SRAMs' clock pins at 511.1 to 537.5 ps (run 56). It
 agrees with the routed report within 0.1 ps. Release 1.7 gave 535.5 ps,
 41.0 ps and taps within 2.7 ps on the same extraction (run 50), so the
 latest register now comes 16.8 ps later, 14.7 ps of it before the taps
@@ -342,8 +350,8 @@ chains     ports                   content                    flops a chain
 27         ``scan_in[27]``         spine, ``pclk``            69
 =========  ======================  =========================  ==============
 
-The chain lengths include the spare flops (scan shift check, run 54). At
-1.0 GHz chain 26 holds 1,997 flops and chain 27 holds 68 (run 55), because
+The chain lengths include the spare flops (scan shift check, run 56). At
+1.0 GHz chain 26 holds 1,997 flops and chain 27 holds 68 (run 57), because
 each spare flop takes the clock of the nearest flop beside it, and at
 937.5 MHz the pattern group at x = 146 um lies nearest the ``presetn``
 synchronizer, so its flop (``spare_dff_2``) is on ``pclk``. Release 1.7 had
@@ -388,7 +396,7 @@ The specification limits static IR drop to 2.5% per rail and shares it out:
 chip grid's drop comes on top and is the chip's to budget.
 
 =========================  =====  ===================  ===================
-figure                     share  937.5 MHz, run 54    1.0 GHz, run 55
+figure                     share  937.5 MHz, run 56    1.0 GHz, run 57
 =========================  =====  ===================  ===================
 core drop, VDD             0.7%   0.170%               0.185%
 core drop, VSS             0.7%   0.176%               0.186%
@@ -452,9 +460,9 @@ routed core's netlist and parasitics read for each of the eight copies, 5%
 OCV) timed 2,388 core port pins of the eight placements in every mode and
 corner, and every one lies inside its budget. The smallest margin is +10.8
 ps at SS (``u_core2/res_data[20]``, the hold share of an output) and +8.4 ps
-at FF (``u_core2/qin1_data[12]``, an input's hold budget) in run 54, and
+at FF (``u_core2/qin1_data[12]``, an input's hold budget) in run 56, and
 +8.1 ps at 1.0 GHz (``u_core7/desc_data[50]``, an input's hold budget at
-FF, run 55). Release 1.7 gave +10.3, +12.6 and +7.0 ps. An output's share
+FF, run 57). Release 1.7 gave +10.3, +12.6 and +7.0 ps. An output's share
 is read at the core's pin, where the timer carries the requirement of its
 loads back across the outside path.
 
@@ -462,8 +470,8 @@ Where a spine register that captures a core's result output is clocked
 late enough that the output's outside share of hold lies under 10 ps, the
 cluster's flow pads that output on the spine's side with a ``BUFx2`` pad
 named ``budget_pad<N>``, placed before the spine's loads after the clock
-balance and routed on its own net. Run 54 placed 59 pads on 118 nets, at
-result outputs of cores 2 and 6, in one round, and run 55 placed 7 on
+balance and routed on its own net. Run 56 placed 59 pads on 118 nets, at
+result outputs of cores 2 and 6, in one round, and run 57 placed 7 on
 14 nets, at result outputs of cores 1 and 5 (``5_5_port_pads.rpt``;
 release 1.7 placed 7 and none). The cluster's flow also times every core
 port at its budget rather than at the core's own timing, so that the
@@ -483,7 +491,7 @@ spine to core       +209.9 ps     +41.4 ps      +147.2 ps     +48.2 ps
 ==================  ============  ============  ============  ============
 
 The timing summaries of the neighbour paths (one a grade, from the layouts
-of runs 54 and 55, the cluster on sign-off's extraction) give each link.
+of runs 56 and 57, the cluster on sign-off's extraction) give each link.
 The whole design's worst hold at FF is a scan hop inside the spine at both
 grades, from a pass FIFO entry to ``fout_tag[3]`` at 937.5 MHz and to
 another pass FIFO entry at 1.0 GHz, with the cluster's hold margin at
@@ -498,7 +506,7 @@ H-tree and supply, laid out again at a 1.000 ns ``clk``. Its views are in
 ``build/1g0/views``, the released views (``make GRADE=1g0 views``), with the
 resolved SDC of each level at 1.000 ns. Everything in these notes holds for
 it except what this section gives and the figures that other sections give
-for each grade. The figures come from run 55.
+for each grade. The figures come from run 57.
 
 * Fabric: each channel carries one 32-bit word a cycle, 32 Gb/s a channel.
   The fabric ports keep their 430 ps budgets at both ends.
@@ -506,7 +514,7 @@ for each grade. The figures come from run 55.
   ``clk`` arrival D, less the west cluster's, within -168.9 ps <= D <=
   +139.3 ps (lower bound the words' setup at SS, ``fout1_data[21]`` to
   ``fin1_data[21]``; upper bound the words' hold at FF, ``fout0_data[18]``
-  to ``fin0_data[18]``; run 55), so two abutting clusters may take ``clk``
+  to ``fin0_data[18]``; run 57), so two abutting clusters may take ``clk``
   up to 139.3 ps apart, either one first, again without the channel's
   wire, which the chip top must time. Release 1.7 gave 159.0 ps
   (``fout1_data[9]`` and ``fout0_data[8]``).
@@ -518,16 +526,16 @@ for each grade. The figures come from run 55.
   with a smallest margin of +8.1 ps (``u_core7/desc_data[50]``, an input's
   hold budget at FF).
 * Clock: insertion 553.8 ps, within the specification's 595 ps, skew
-  41.8 ps and taps within 2.0 ps at SS (flat timing, run 55; release 1.7
+  41.8 ps and taps within 2.0 ps at SS (flat timing, run 57; release 1.7
   552.8, 53.2 and 1.4 ps), and ``make GRADE=1g0 targets`` passes. The
   grade's H-tree report is ``make GRADE=1g0 htree-report``, which passes:
   the tree step's report lies within 6.4 ps of the routed tree.
 * Power on sign-off's workload at 1.000 ns: the core 35.36 mW and the tile
   288.14 mW (estimates), so the supply current and drop change little from
-  the 937.5 MHz figures. At the picker's full rate base 1.7 put the
-  1.0 GHz core at 44.5 mW, 0.5 mW over its goal of 44 mW, and the tile at
-  360.6 mW, 0.6 mW over 360 mW (``make peak-power``, run 52, estimates).
-  Base 1.8 has not been measured at the full rate.
+  the 937.5 MHz figures. At the picker's full rate the 1.0 GHz core is
+  44.5 mW, 0.5 mW over its goal of 44 mW, and the tile 360.5 mW, 0.5 mW
+  over 360 mW (``make peak-power``, run 58, estimates; base 1.7 gave 44.5
+  and 360.6 mW).
 
 Spare cells and metal revisions
 -------------------------------
@@ -574,11 +582,11 @@ GDS, the file that sign-off reads, copied unchanged.
 
 Every routed stage of both levels extracts its layout as sign-off does, with
 OpenROAD's extraction, the kit's rules and sign-off's cut resistances, so
-the flow's final SPEF is sign-off's but for its date line (runs 54 and 55,
+the flow's final SPEF is sign-off's but for its date line (runs 56 and 57,
 both levels), and the abstract writes the Liberty views on it. The views of
 both levels thus come from the extraction that sign-off times, and release
 1.6's hand-off step, which wrote the cluster's timing views again after
-sign-off, is gone. For these notes runs 54 and 55 wrote the views from the
+sign-off, is gone. For these notes runs 56 and 57 wrote the views from the
 layouts of commit 16ef818, and each manifest names its commit. ``make
 views-check`` also holds every delivered core view to the copy that the
 cluster's flow read, byte for byte but for the Liberty cell's area, so that
@@ -586,8 +594,8 @@ the cores in the tile's views are the ones that the cluster was built and
 signed on. One kind of view differs from the flow's files:
 
 * Liberty. The abstract gives the area of the cells inside the level (core
-  9,614.293 um2 and cluster 81,479.156 um2 in run 54, 9,604.466 and
-  81,415.527 um2 in run 55). The views give the area of the
+  9,614.293 um2 and cluster 81,479.156 um2 in run 56, 9,604.466 and
+  81,415.527 um2 in run 57). The views give the area of the
   outline instead, the LEF's SIZE, at all three corners: 18,065.203 um2 for
   the core (190.08 x 95.04 um) and 173,798.557 um2 for the cluster
   (784.998 x 221.4 um). This is the footprint that the chip's floorplan
@@ -676,24 +684,20 @@ Notes on the views:
   layout's mean clock arrival (*What was checked*). The views of both
   levels agree with sign-off within 1.15 ps at every port of the cluster
   and 0.45 ps of the core at 937.5 MHz, and within 1.08 and 0.33 ps at
-  1.0 GHz (runs 54 and 55; the resets' setup is listed, not judged, see
+  1.0 GHz (runs 56 and 57; the resets' setup is listed, not judged, see
   below). Release 1.7 gave 1.17 and 0.38 ps, and 1.07 and 0.39 ps.
 * Counted from sign-off's reference registers, the flow's final extraction
   reads hold at every port of both levels exactly as sign-off does (0.00 ps,
-  runs 54 and 55), and ``make hold-compare`` holds the cluster's ports to
-  the cluster's margin of 1 ps. At the registers, timed with both corners
-  loaded as the flow's last hold repair times them, it reads at most 0.08 ps
-  more slack than sign-off at the core's 200 worst hold endpoints in run 54
-  and 0.05 ps in run 55, within the core's margin of 2 ps. At the cluster's
-  worst endpoints (334 in run 55, 335 in run 54) it reads 0.00 ps more in
-  run 55, but 2.61 ps more in run 54 at five core scan inputs
-  (``u_core0/scan_in[0]`` to ``[2]``, ``u_core4/scan_in[0]`` and ``[1]``),
-  beyond the margin of 1 ps, so the check fails there (*Known limitations*).
-  The 35 output ports among those endpoints, read in the same two-corner
-  session, which picks one reference register for both corners, read up to
-  7.86 ps more slack in run 54 (``apb_rdata[14]``) and 0.00 ps in run 55.
-  They are compared and not judged, since the repair mends register pins
-  only.
+  runs 56 and 57), and ``make hold-compare`` holds the cluster's ports to
+  the cluster's margin of 1 ps. Timed with both corners loaded, each in a
+  mode of its own with its own reference register, as the flow's last hold
+  repair times them, it also reads 0.00 ps more slack than sign-off at every
+  compared register pin and output port: the core's 200 worst hold
+  endpoints and the cluster's 335 (334 at 1.0 GHz), within the margins of
+  2 and 1 ps. In release 1.8, whose session took one reference register for
+  both corners, the same layouts read up to 2.61 ps more at five core scan
+  inputs of the cluster and 7.86 ps more at ``apb_rdata[14]`` (run 54), and
+  0.08 and 0.05 ps more at the core.
 * ``rst_n`` and ``presetn`` are bounded at setup by a
   ``set_max_delay -ignore_clock_latency`` of one ``clk`` period, which no
   Liberty view carries: the views give them setup against the clock
@@ -746,7 +750,7 @@ below its west partner. It also holds every delivered core view to the
 copy that the cluster's flow read (``scripts/views_match.sh``), byte for
 byte but for the Liberty cell's area, and its fault case changes one
 capacitance in the read copy of the fast view, which must fail. On the
-views of runs 54 and 55 all 84 checks passed at each grade, and each
+views of runs 56 and 57 all 84 checks passed at each grade, and each
 damaged set failed on every line that its fault list names:
 
 * outline: LEF SIZE, DEF die area and the GDS die-area layer are equal at
@@ -794,7 +798,7 @@ level's views name another extraction than the flow's. It also fails on a
 port timed in one session only and on any table it cannot read. ``make
 views-timing-fault`` lowers the hold constraint of ``fin0_data[3]`` in the
 cluster's fast view by 5 ps, which must fail at that port alone, and did in
-runs 54 and 55. In those runs it judged 271 ports at SS and 273 at FF of the
+runs 56 and 57. In those runs it judged 271 ports at SS and 273 at FF of the
 cluster (270 and 272 in release 1.7, whose base did not read
 ``apb_wdata[11]``; the resets' setup listed) and 315 of the core at each
 corner, all within their allowance.
@@ -856,8 +860,10 @@ credit mutant*).
 Targets and results
 -------------------
 
-The specification's targets against release 1.8's figures, from run 54
-(937.5 MHz) and run 55 (1.0 GHz) at commit 16ef818 (record *Release 1.8*),
+The specification's targets against release 1.9's figures, from run 56
+(937.5 MHz) and run 57 (1.0 GHz) at commit 4876572 (record *Release 1.9*),
+which built release 1.8's layouts again and gave the same figures but for
+the hold comparison,
 beside release 1.7's (runs 50 and 51, record *Release 1.7*), except where a
 row names another run. Figures that rest on the typical-only
 ``fakeram_256x64`` model (with a 10% derate on its arcs), power and drop
@@ -869,8 +875,8 @@ among them, are estimates. The README carries the main rows of this table.
 
    * - target
      - limit
-     - 937.5 MHz, run 54
-     - 1.0 GHz, run 55
+     - 937.5 MHz, run 56
+     - 1.0 GHz, run 57
      - release 1.7, 937.5 MHz / 1.0 GHz
    * - sign-off
      - SIGNOFF PASS at both levels
@@ -884,8 +890,8 @@ among them, are estimates. The README carries the main rows of this table.
      - core 34.90 / 35.36 mW, tile 284.21 / 288.22 mW
    * - power at the picker's full rate (estimate, specification's *Speed grades*)
      - stated against 44 and 360 mW
-     - not measured on base 1.8
-     - not measured on base 1.8
+     - core 43.6 mW, tile 353.1 mW (run 58)
+     - **core 44.5 mW, tile 360.5 mW** (run 58, open)
      - run 52 on base 1.7: core 43.3 / 44.5 mW, tile 351.0 / 360.6 mW
    * - clock, setup at SS, 5% OCV, 32 ps
      - 1.0667 ns / 1.000 ns, slack >= 0
@@ -959,8 +965,8 @@ among them, are estimates. The README carries the main rows of this table.
      - the same counts; revision 2 used 15 of the spine's
    * - the flow's hold margin against sign-off (``make hold-compare``)
      - the flow's final extraction within the level's margin (core 2 ps, cluster 1 ps) at every compared pin, and within 1 ps at every cluster port
-     - core 0.08 ps; **cluster 2.61 ps at five core scan inputs, the check fails**; cluster ports 0.00 ps
-     - core 0.05 ps, cluster 0.00 ps; cluster ports 0.00 ps
+     - core 0.00 ps, cluster 0.00 ps; cluster ports 0.00 ps (release 1.8, run 54: cluster 2.61 ps, failed)
+     - core 0.00 ps, cluster 0.00 ps; cluster ports 0.00 ps
      - core 0.00 / 0.00 ps, cluster 0.58 / 0.03 ps, ports 0.00 ps
    * - Liberty views against sign-off at every port (``make views-timing``)
      - within 2.0 ps
@@ -1016,51 +1022,36 @@ among them, are estimates. The README carries the main rows of this table.
 Known limitations
 -----------------
 
-Release 1.8 closes release 1.7's open item, ``make GRADE=1g0
-htree-report``, which passes at both grades now that the tree step reports
-the tree on global routes (runs 54 and 55). Two items are open.
+Release 1.9 closes release 1.8's open item: ``make hold-compare`` passes at
+both grades (runs 56 and 57), so the 937.5 MHz grade is signed off again.
+Release 1.8 closed release 1.7's, ``make GRADE=1g0 htree-report``, which
+passes at both grades since the tree step reports the tree on global routes.
+One item is open.
 
-* ``make hold-compare`` fails in run 54 at the cluster. At five core scan
-  inputs (``u_core0/scan_in[0]`` to ``[2]``, ``u_core4/scan_in[0]`` and
-  ``[1]``), which the cluster's ``scan_in`` ports feed, the flow's final
-  extraction, timed with both corners in one session as the hold repair
-  times it, reads 2.61 ps more hold slack than sign-off, beyond the
-  cluster's margin of 1 ps. The gap is the same at all five, and counted
-  from sign-off's reference registers the two read those ports alike
-  (0.00 ps), so the gap is not the extraction's. The two-corner session
-  takes one reference register for the ports' delays at both corners
-  (``u_spine.g_column[3].u_station.result_word[20]``), whose clock at FF
-  arrives 2.61 ps after that of the register that sign-off takes with the
-  fast corner alone (``u_spine.u_merge.g_pass[0]``'s entry 0, bit 11), so
-  every path from an input port starts 2.61 ps later there. Sign-off holds the five by +4.37 to
-  +8.32 ps, so no path fails, but the repair could leave such a pin up to
-  1.6 ps short of sign-off's hold. The check passed in run 55 (0.00 ps) and
-  in release 1.7 (0.58 ps at most, run 50). By the project's rule the
-  937.5 MHz grade is not signed off while it fails. Nothing is asked of the
-  chip top.
-* At the picker's full rate base 1.7's core was estimated at 44.5 mW
-  against its goal of 44 mW at 1.0 GHz, and the tile at 360.6 mW against
-  360 mW (``make peak-power``, run 52; release 1.4's layouts gave 44.3 and
-  359.3 mW). The eight SRAMs took 34.6 mW of the core's 41.7 mW in the
-  workload's steady window and a bank write a cycle 2.7 mW more. Base 1.8
-  has not been measured at the full rate. On sign-off's workload its
-  1.0 GHz core draws 35.36 mW, as base 1.7's did, and its tile 288.14 mW
-  against 288.22 mW. It is not a sign-off goal. Until base 1.8 is
-  measured, a chip that runs the 1.0 GHz grade at the full rate must budget
-  the core at 44.5 mW and the tile at 360.6 mW.
+* At the picker's full rate the core is estimated at 44.5 mW against its
+  goal of 44 mW at 1.0 GHz, and the tile at 360.5 mW against 360 mW
+  (``make peak-power``, run 58, on the delivered base). The eight SRAMs
+  take 34.64 mW of the core's 41.68 mW in the workload's steady window and
+  a bank write a cycle 2.79 mW more; the spine's own cells take 4.73 mW
+  there. Base 1.7 gave 44.5 and 360.6 mW (run 52). At 937.5 MHz the core
+  holds at 43.6 mW and the tile at 353.1 mW. On sign-off's workload the
+  1.0 GHz core draws 35.36 mW and the tile 288.14 mW. It is not a sign-off
+  goal. A chip that runs the 1.0 GHz grade at the full rate must budget
+  the core at 44.5 mW and the tile at 360.5 mW.
 
 The limitations below were found by the checks, by probes or by reasoning.
 Each gives its figure, the run or check that shows it, and what the chip top
-must do about it, where anything. Runs 54 and 55 are release 1.8's runs of
-the 937.5 MHz and 1.0 GHz grades, and run 53 the trial builds before them
-(record *Release 1.8*). Runs 49 to 52 are release 1.7's (record *Release
-1.7*).
+must do about it, where anything. Runs 56 and 57 are release 1.9's runs of
+the 937.5 MHz and 1.0 GHz grades (record *Release 1.9*), which built the
+layouts of release 1.8's runs 54 and 55 again; run 53 is the trial build of
+base 1.8 (record *Release 1.8*). Runs 49 to 52 are release 1.7's (record
+*Release 1.7*).
 
 #. **Thin margins.** Some figures of base 1.8 are small, though all are
    met.
 
-   * The core's hold at FF is +7.5 ps in sign-off at 937.5 MHz (run 54,
-     ``core``) and +7.6 ps at 1.0 GHz (run 55, ``core_1g0``), on scan hops
+   * The core's hold at FF is +7.5 ps in sign-off at 937.5 MHz (run 56,
+     ``core``) and +7.6 ps at 1.0 GHz (run 57, ``core_1g0``), on scan hops
      inside the core (release 1.7: +3.0 and +6.9 ps). Its inputs, timed at
      their hold budget of -20 ps with 8 ps of hold uncertainty, hold by
      +10.5 ps at least (``qin1_data[29]``) and +8.8 ps at 1.0 GHz
@@ -1073,11 +1064,11 @@ the 937.5 MHz and 1.0 GHz grades, and run 53 the trial builds before them
      the constraints assume. A spine that places the core elsewhere must
      keep every core input within its hold budget.
    * The cluster's hold at FF is +2.4 ps at 937.5 MHz and +3.9 ps at
-     1.0 GHz in sign-off (runs 54 and 55), on scan hops inside the spine,
+     1.0 GHz in sign-off (runs 56 and 57), on scan hops inside the spine,
      with the cluster's hold margin at 1 ps. Flat timing gives the tile the
      same +2.4 and +3.9 ps. Nothing is asked of the chip top.
    * Two abutting clusters may take ``clk`` at most 180.5 ps apart at
-     937.5 MHz and 139.3 ps at 1.0 GHz (flat timing, runs 54 and 55,
+     937.5 MHz and 139.3 ps at 1.0 GHz (flat timing, runs 56 and 57,
      *Abutment of the fabric ports* and *The 1.0 GHz grade*). Release 1.7
      gave 86.4 and 159.0 ps. The lower bound is the fabric words' setup at
      SS at both grades, and the upper bound the words' hold at FF, and the
@@ -1089,7 +1080,7 @@ the 937.5 MHz and 1.0 GHz grades, and run 53 the trial builds before them
    testbench derives the abort's load from the ``pclk`` rises that an APB
    write takes and four ``clk`` edges in the crossing: 33 cycles at
    1.0667 ns and 35 at 1.000 ns, which covered aborts 3 to 21 cycles after
-   P against 4 to 18 needed in every sweep (runs 54 and 55, ``descriptors``
+   P against 4 to 18 needed in every sweep (runs 56 and 57, ``descriptors``
    run; record *Abort sweep at any clock period*). At a ``clk`` period where
    a ``pclk`` rise falls on a ``clk`` edge the count could be one cycle out,
    and the sweep's range check would then fail. Nothing is asked of the
@@ -1108,14 +1099,14 @@ the 937.5 MHz and 1.0 GHz grades, and run 53 the trial builds before them
 #. **A core mutant survives the testbench.** A bank gate's enable stuck at 1
    (``u_banks.g_bank[7].u_gate.enable``) keeps that bank's clock running and
    changes nothing at the ports, so sign-off's mutant check kills 29 of 30
-   at both grades (runs 54 and 55). ``make bank-activity`` catches it: all
+   at both grades (runs 56 and 57). ``make bank-activity`` catches it: all
    64 banks are clocked only in their accesses, and the check fails on the
-   patched RTL as it must (run 54, on the RTL, which both grades share). The
+   patched RTL as it must (run 56, on the RTL, which both grades share). The
    testbench cannot see it. Nothing is asked of the chip top, but the power
    figures assume gated banks.
 
 #. **A cluster mutant survives the testbench.** The relay's credit reset
-   (``spine_relay``) survives at both grades (29 of 30, runs 54 and 55). The
+   (``spine_relay``) survives at both grades (29 of 30, runs 56 and 57). The
    formal proof ``make reset-proof`` shows the mutant equal to the design at
    every output of the spine and every register but the mutated one, among
    them the three ``clk`` registers that the ``pclk`` half reads, after any
@@ -1137,46 +1128,46 @@ the 937.5 MHz and 1.0 GHz grades, and run 53 the trial builds before them
    own bench at two and three lanes (``make lanes``, in CI), not by the
    cluster testbench at four lanes. The bank activity check and the queue
    latency check (4 cycles at every core and channel, 192 of 192 words, run
-   54) run on the RTL only. Software that keeps bank contents across
+   56) run on the RTL only. Software that keeps bank contents across
    ``rst_n`` relies on the two- and three-lane check. Nothing is asked of
    the chip top.
 
 #. **The four-state check does not exercise the spares.** It runs on the
-   RTL, which has no spare cells (run 54, every control output known from
+   RTL, which has no spare cells (run 56, every control output known from
    the sixth ``pclk`` cycle of reset to 400 cycles after it). Nothing is
    asked of the chip top.
 
 #. **The abort sweep covers eight slots.** It aborts in slots 0 to 4 of core
    0 and slots 5 to 7 of core 3, not every slot of every core
-   (*Cluster testbench*, runs 54 and 55). Nothing is asked of the chip top.
+   (*Cluster testbench*, runs 56 and 57). Nothing is asked of the chip top.
 
 #. **The scan follow-on simulation is zero-delay.** The scan shift check
    flushes all 28 chains (1,979 flops in each core chain, and 1,997, 1,997,
    1,996 and 69 in the spine's at 937.5 MHz, 1,997, 1,997, 1,997 and 68 at
    1.0 GHz) and then runs a reset and a transfer, in a cycle-based
-   simulation without delays (runs 54 and 55). Shift timing is sign-off's
+   simulation without delays (runs 56 and 57). Shift timing is sign-off's
    and flat timing's (shift mode at SS and FF). The tester must keep to the
    4.0 ns outside each scan port at the 10 ns shift clock (*Modes and
    scan*).
 
 #. **The drop analysis concentrates each core's current.** Sign-off's drop
    analysis of the cluster feeds each core's current into the middle of its
-   M5 pins. Run 54 gives VDD 0.170% in the core and 0.894% in the cluster
-   (1.064% of 2.5%), run 55 0.185% and 0.900% (1.085%), each inside its
+   M5 pins. Run 56 gives VDD 0.170% in the core and 0.894% in the cluster
+   (1.064% of 2.5%), run 57 0.185% and 0.900% (1.085%), each inside its
    share (*Power*). The real spread of a core's current is not modelled.
    The chip top must budget its own grid's drop on top of these, with the
    bump sites of ``bumps.toml``.
 
 #. **Sign-off's DRC reads a sample of each layout.** On ASAP7 sign-off runs
    the flow's deck on a fifth of a level's 10 um windows: 40 of the core's
-   200 and 364 of the cluster's 1,817 in runs 54 and 55 (its ``--seed``
+   200 and 364 of the cluster's 1,817 in runs 56 and 57 (its ``--seed``
    draws others). The rest of each layout was not checked against the deck in
    this release. Markers in rules that stock blocks break too are counted
    and not judged (14,032 in the core and 293,384 in the cluster at
    937.5 MHz). The chip's own DRC must cover the whole tile.
 
 #. **Abutting clusters need a channel.** The fabric ports face each other
-   pin for pin (``make views-check``, all 78 pairs, runs 54 and 55), but the
+   pin for pin (``make views-check``, all 78 pairs, runs 56 and 57), but the
    west edge also takes the chip's 114 pins, and the 28 ``scan_out`` pins
    on the east edge lie at the y of some of them (*Abutment of the fabric
    ports*). The chip top must leave a routing channel between neighbouring
@@ -1187,8 +1178,8 @@ the 937.5 MHz and 1.0 GHz grades, and run 53 the trial builds before them
 #. **The tree step's report is an estimate.** The H-tree step times the
    finished tree on a global route with the per-micron figures of
    sign-off's extraction of the routed tree. Its taps lie 2.6 to 10.2 ps
-   before the routed tree's at 937.5 MHz (run 54), and from 6.4 ps after to
-   2.0 ps before them at 1.0 GHz (run 55), within the 25 ps that ``make
+   before the routed tree's at 937.5 MHz (run 56), and from 6.4 ps after to
+   2.0 ps before them at 1.0 GHz (run 57), within the 25 ps that ``make
    htree-report`` allows. On placement parasitics, as release 1.7 reported
    it, the same layouts gave up to 35.4 and 32.3 ps (run 53), since
    placement cannot see the router's detours round the spine's own wiring.
@@ -1198,33 +1189,50 @@ the 937.5 MHz and 1.0 GHz grades, and run 53 the trial builds before them
    and tap spread are judged on the routed tree. Nothing is asked of the
    chip top.
 
+#. **The estimate stages count both corners from one port reference.**
+   The last hold repair and the hold comparison give each corner a mode of
+   its own, so that each counts the port budgets from its own reference
+   register, as sign-off does. The tree stages and the stock stages after
+   them up to routing time both corners in one mode, since the stock
+   flow's sessions define both corners in one, and the SDC that passes
+   from stage to stage names one register an input, picked by the tree
+   stage. Timed on the routed layout with sign-off's parasitics, that
+   register's clock arrives 3.4 ps after the fast corner's own register at
+   FF and 1.3 ps after the slow corner's at SS at 937.5 MHz, and 2.1 and
+   5.3 ps after them at 1.0 GHz (``clk``; ``pclk`` within 1.9 ps; run 58,
+   record *Release 1.9*). Those stages time on placement and global-route
+   estimates, which read the cluster's hold up to 26.6 ps and its output
+   ports up to 36.4 ps away from sign-off at 937.5 MHz (25.0 and 47.9 ps
+   at 1.0 GHz, ``make hold-compare``, not judged), and the last repair
+   mends hold on the extraction. Nothing is asked of the chip top.
+
 #. **The cluster's flow estimates the core ports' timing.** It times each
    core port at its budget from the core's mean clock arrival at a 20 ps
    tap slew. Flat timing, which reads every register of both levels, is the
    check: every one of the 2,388 timed pins lies within its budget, the
-   smallest margin +8.4 ps at 937.5 MHz and +8.1 ps at 1.0 GHz (runs 54
-   and 55). Nothing is asked of the chip top; a spine built for another
+   smallest margin +8.4 ps at 937.5 MHz and +8.1 ps at 1.0 GHz (runs 56
+   and 57). Nothing is asked of the chip top; a spine built for another
    cluster must be checked the same way.
 
 #. **Flat timing credits a core's inner wire to the outside.** The timer
    places a hierarchical pin at its net's driver, so the short wire inside
    a core counts to the outside share in flat timing's budget check. The
    specification gives it as 0.2 to 0.3 ps on the result outputs (*Core
-   port budgets*); runs 54 and 55 did not measure it apart, since their
+   port budgets*); runs 56 and 57 did not measure it apart, since their
    budget tables give the whole wire from the core's pin to its loads. It is
-   far below the smallest budget margin (+8.4 and +8.1 ps, runs 54 and
-   55). Nothing is asked of the chip top.
+   far below the smallest budget margin (+8.4 and +8.1 ps, runs 56 and
+   57). Nothing is asked of the chip top.
 
 #. **The cluster's result rests on the draw of its synthesis and
    placement.** In run 49 a trial build whose core views had changed had
    the cluster synthesized again, and at 1.0 GHz that netlist placed at
    -551.9 ps with ideal clocks (release 1.6's: -145.6 ps) and missed setup
    after routing by 70.3 ps. Another trial's port budget pads left one
-   routing violation, which stops the flow. Run 55 met setup (cluster
+   routing violation, which stops the flow. Run 57 met setup (cluster
    +49.4 ps in sign-off) and routed clean, but a rebuild of the grade from
    other core views can land on either outcome. The pads move with the
-   draw too: run 54 placed 59 at 937.5 MHz, where run 50 placed 7. Nothing
-   is asked of the chip top, which takes the views of runs 54 and 55.
+   draw too: run 56 placed 59 at 937.5 MHz, where run 50 placed 7. Nothing
+   is asked of the chip top, which takes the views of runs 56 and 57.
 
 #. **The views do not carry the resets' bound.** ``rst_n`` and ``presetn``
    are asynchronous and bounded at setup by a ``set_max_delay
@@ -1235,6 +1243,6 @@ the 937.5 MHz and 1.0 GHz grades, and run 53 the trial builds before them
 
 The SRAM model has a typical view only, so every slack, power and drop
 figure that rests on it is an estimate (*Hand-off views*). Not run in
-release 1.8: ``make peak-power``, the reset proof's power-up case, and any
-check of two abutting clusters. The reset proof and its fault case ran on
-base 1.8's RTL outside runs 54 and 55 (record *Release 1.8*).
+release 1.9: the reset proof's power-up case, and any check of two abutting
+clusters. The reset proof and its fault case ran on base 1.8's RTL outside
+the release runs (record *Release 1.8*); the RTL has not changed since.

@@ -1478,9 +1478,10 @@ within 360 mW. On sign-off's workload both grades are well within both
 goals. The core's and tile's totals are from the release runs of base 1.4,
 spares included (``make peak-power``); the split of the core's window
 below its total is release 1.3's.
-Base 1.7 gives the core 43.3 and 44.5 mW and the tile 351.0 and 360.6 mW at
-the full rate (run 52), so at 1.0 GHz the tile too is now 0.6 mW over its
-goal; the SRAMs' share is unchanged and the H-tree is the cluster's.
+Base 1.8, the delivered base, gives the core 43.6 and 44.5 mW and the tile
+353.1 and 360.5 mW at the full rate (run 58), so at 1.0 GHz the core and
+the tile are each 0.5 mW over their goals; the SRAMs' share (34.29 and
+34.64 mW) is unchanged and the H-tree is the cluster's.
 These figures rest on the typical-only SRAM model and its specified 3.5 mW,
 and the write is added by arithmetic, so they are estimates.
 
