@@ -65,6 +65,9 @@ run  commit   level    stage reached     WNS    TNS    hold   overflow  DRC  are
 53   207d6cb  both 2   new base, trial   n/r    0      n/r    n/r       0    n/r       026
 54   16ef818  both     release, base     +23.3  0      +2.4   n/r       0    4,565     026
 55   16ef818  both G   release, base     +25.5  0      +3.9   n/r       0    4,580     026
+56   4876572  both     release, base     +23.3  0      +2.4   n/r       0    4,565     027
+57   4876572  both G   release, base     +25.5  0      +3.9   n/r       0    4,580     027
+58   4876572  both 2   peak power        --     --     --     --        --   --        027
 ===  =======  =======  ================  =====  =====  =====  ========  ===  ========  ======
 
 "n/r" is a figure the run did not report; "--" does not apply. Run 2 is the
@@ -119,3 +122,9 @@ and constraints were those of commit 207d6cb, and judged the tree step's
 report by hand; its layouts are those of runs 54 and 55. Runs 54 and 55 are
 the two grades of release 1.8's run; their WNS and hold are flat timing's,
 their area the cluster's.
+Runs 56 and 57 are the two grades of release 1.9's run, with the flow's
+routed two-corner sessions in a mode a corner; they built the layouts of
+runs 54 and 55 again, equal to them but for the DEF header lines, and their
+figures are flat timing's and the cluster's as before. Run 58 measured power
+at the picker's full rate on the builds of runs 56 and 57, and probed the
+tree stage's port reference registers on those layouts.

@@ -13,9 +13,10 @@ spine, under a scripted clock H-tree on M6 and M7.
 
 ## Status
 
-Release 1.8, commit 16ef818, is base 1.8 of both speed grades: a new run of
-the core and the cluster from RTL that mends three defects of release 1.7
-and carries register map revision 2 (record *Release 1.8*):
+Release 1.9, commit 4876572, signs off base 1.8 of both speed grades
+again. Base 1.8 is the run of the core and the cluster from RTL that mends
+three defects of release 1.7 and carries register map revision 2 (record
+*Release 1.8*):
 
 * a flush of fabric queue 0 also emptied the core's cascade queue;
 * an APB transfer met by `rst_n` could be served twice, or answered with
@@ -23,36 +24,47 @@ and carries register map revision 2 (record *Release 1.8*):
 * after `presetn` the clk side could write an address that was never a
   transfer.
 
-The testbench has a check for each, which fails on release 1.7's RTL. The
-H-tree step now reports the tree on global routes.
+In release 1.8 `make hold-compare` failed at 937.5 MHz (run 54), so that
+grade was not signed off: the flow's last hold repair and the hold
+comparison load both corners in one session, where the constraints' port
+budgets counted from one reference register for both corners, and at FF
+the cluster's input ports started 2.61 ps later than in sign-off, which
+takes each corner's own register, against the cluster's hold margin of
+1 ps. Release 1.9 gives each corner of those sessions a mode of its own
+and its own reference register (record *Release 1.9*). The comparison's
+margins and fault case are unchanged.
 
-Runs 54 (937.5 MHz) and 55 (1.0 GHz), each one `make signoff` on a clean
-checkout, gave SIGNOFF PASS in all four configurations. Every own check of
-run 55 passed, so the 1.0 GHz grade is signed off, `make GRADE=1g0
-htree-report` included. In run 54 `make hold-compare` failed, so the 937.5
-MHz grade is not signed off in this release: the flow's two-corner session
-reads 2.61 ps more hold slack than sign-off at five core scan inputs, where
-the cluster's margin is 1 ps, because it takes another reference register
-for the input ports at FF. Sign-off holds those pins by +4.37 ps or more.
-Every other own check of run 54 passed.
+Runs 56 (937.5 MHz) and 57 (1.0 GHz), each one `make signoff` on a clean
+checkout, gave SIGNOFF PASS in all four configurations, and every own
+check passed at both grades, `make hold-compare` among them (0.00 ps at
+every compared pin and port of both levels), so both grades are signed
+off. They built the same layouts as runs 54 and 55 (final DEF files equal
+but for their header lines), so every other figure is release 1.8's.
+The release bars passed on the same builds.
 
-Open: that check (`signoff/pending`), and at 1.0 GHz the core and tile at
-the picker's full rate, last measured on base 1.7 at 44.5 and 360.6 mW
-against 44 and 360 mW (run 52). Not run: `make peak-power` on base 1.8,
-the reset proof from an arbitrary power-up state, and any check of two
-abutting clusters. The *Integration notes*, *Known
-limitations*, say what the chip top must do about each limitation.
-Revision 2's metal-only flow (`eco/`) is outside the build; it runs at
-commit d2ef18a, whose `make signoff` makes the revision on base 1.7.
+Open: at 1.0 GHz the core and tile at the picker's full rate, measured on
+the delivered base at 44.5 and 360.5 mW against 44 and 360 mW (`make
+peak-power`, run 58), which is no sign-off goal; at 937.5 MHz they hold at
+43.6 and 353.1 mW.
 
-| configuration | sign-off, runs 54 / 55 | release bar, same builds |
+The tree stages and the stock stages up to routing still count both
+corners' port budgets from one register, on placement and global-route
+estimates (*Integration notes*, *Known limitations*). Not run: the reset
+proof from an arbitrary power-up state, and any check of two abutting
+clusters. The *Integration notes*, *Known limitations*, say what the chip
+top must do about each limitation. Revision 2's metal-only flow (`eco/`)
+is outside the build; it runs at commit d2ef18a, whose `make signoff`
+makes the revision on base 1.7.
+
+| configuration | sign-off, runs 56 / 57 | release bar, same builds |
 |---|---|---|
 | `core`, `core_1g0` | SIGNOFF PASS, 29 passed in each | SIGNOFF PASS, 30 passed in each |
 | `cluster`, `cluster_1g0` | SIGNOFF PASS, 30 passed in each | SIGNOFF PASS, 31 passed in each |
 
 ## Targets and results
 
-Figures from run 54 (937.5 MHz) and run 55 (1.0 GHz); flat timing reads
+Figures from run 56 (937.5 MHz) and run 57 (1.0 GHz), equal to those of
+runs 54 and 55 but for the flow's hold against sign-off; flat timing reads
 both levels on sign-off's extraction. Power and drop rest on the
 typical-only SRAM model and are estimates. The full table, with release
 1.7's figures, is in the *Integration notes*, *Targets and results*.
@@ -65,11 +77,11 @@ typical-only SRAM model and are estimates. The full table, with release
 | core port budgets, 8 placements | each pin within its budget | 2,388 pins, smallest margin +8.4 ps | 2,388 pins, +8.1 ps |
 | insertion, skew, tap spread | 595, 100, 20 ps | 552.3, 46.7, 3.4 ps | 553.8, 41.8, 2.0 ps |
 | tree step against the routed tree | 25 ps | within 10.2 ps | within 6.4 ps |
-| flow's hold against sign-off | core 2, cluster 1 ps | core 0.08, **cluster 2.61 ps** (open) | core 0.05, cluster 0.00 ps |
+| flow's hold against sign-off | core 2, cluster 1 ps | core 0.00, cluster 0.00 ps (run 54: cluster 2.61 ps) | core 0.00, cluster 0.00 ps |
 | Liberty views against sign-off | 2.0 ps at every port | within 1.15 ps | within 1.08 ps |
 | static IR drop, both levels | 2.5% a rail | VDD 1.064%, VSS 0.979% | VDD 1.085%, VSS 0.995% |
 | power, sign-off's workload | core 44, tile 360 mW | 35.13, 285.98 mW | 35.36, 288.14 mW |
-| power, picker's full rate (run 52, base 1.7) | core 44, tile 360 mW | 43.3, 351.0 mW | **44.5**, **360.6** mW (open) |
+| power, picker's full rate (run 58) | core 44, tile 360 mW | 43.6, 353.1 mW | **44.5**, **360.5** mW (open) |
 | throughput; west to east; to a queue | 1000 per mille; 5; 4 cycles | 1000; 5; 4 | 1000; 5; 4 |
 | coverage; mutants killed | 90%; 26 of 30, 14 of 20 | lines 99.40% core, 100% cluster, branches 99.35%, 99.67%; 29 of 30, 20 of 20 | the same |
 
