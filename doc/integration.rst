@@ -26,17 +26,13 @@ in its RTL, which release 1.7 delivered as a metal revision. The ports,
 outline, floorplan, sign-off constraints and limits are release 1.7's, and so
 is the H-tree, whose step reports the tree on global routes.
 
-Release 1.9 changes the flow alone. The flow's last hold repair and the
-hold comparison time both corners in one session, which in release 1.8
-counted the port budgets at both corners from one reference register,
-where sign-off takes each corner's own: in release 1.8's run 54 the cluster's input ports started
-2.61 ps later at FF there than in sign-off, against the cluster's hold
-margin of 1 ps, and ``make hold-compare`` failed, so the 937.5 MHz grade was
-not signed off. Each corner of those sessions is now a mode of its own with
-its own reference register. Runs 56 and 57 built the same layouts as
-release 1.8's runs 54 and 55 (the final DEF files equal but for their
-header lines, and every recorded sign-off figure the same), since the
-repair's reads at the pins that it pads did not change.
+Release 1.9 changes the flow alone: its last hold repair and the hold
+comparison, which time both corners in one session, give each corner a mode
+of its own, which counts the port budgets from that corner's own reference
+register, as sign-off does (record *Release 1.9*). Runs 56 and 57 built the
+same layouts as release 1.8's runs 54 and 55 (the final DEF files equal but
+for their header lines, and every recorded sign-off figure the same), since
+the repair's reads at the pins that it pads did not change.
 The figures come from the level's views (``scripts/collect_views.sh``, as
 ``make views`` runs it), the checks of those views (``make views-check``,
 ``make views-timing``), flat timing across both levels
@@ -694,10 +690,7 @@ Notes on the views:
   repair times them, it also reads 0.00 ps more slack than sign-off at every
   compared register pin and output port: the core's 200 worst hold
   endpoints and the cluster's 335 (334 at 1.0 GHz), within the margins of
-  2 and 1 ps. In release 1.8, whose session took one reference register for
-  both corners, the same layouts read up to 2.61 ps more at five core scan
-  inputs of the cluster and 7.86 ps more at ``apb_rdata[14]`` (run 54), and
-  0.08 and 0.05 ps more at the core.
+  2 and 1 ps.
 * ``rst_n`` and ``presetn`` are bounded at setup by a
   ``set_max_delay -ignore_clock_latency`` of one ``clk`` period, which no
   Liberty view carries: the views give them setup against the clock
@@ -965,7 +958,7 @@ among them, are estimates. The README carries the main rows of this table.
      - the same counts; revision 2 used 15 of the spine's
    * - the flow's hold margin against sign-off (``make hold-compare``)
      - the flow's final extraction within the level's margin (core 2 ps, cluster 1 ps) at every compared pin, and within 1 ps at every cluster port
-     - core 0.00 ps, cluster 0.00 ps; cluster ports 0.00 ps (release 1.8, run 54: cluster 2.61 ps, failed)
+     - core 0.00 ps, cluster 0.00 ps; cluster ports 0.00 ps
      - core 0.00 ps, cluster 0.00 ps; cluster ports 0.00 ps
      - core 0.00 / 0.00 ps, cluster 0.58 / 0.03 ps, ports 0.00 ps
    * - Liberty views against sign-off at every port (``make views-timing``)
@@ -1022,10 +1015,8 @@ among them, are estimates. The README carries the main rows of this table.
 Known limitations
 -----------------
 
-Release 1.9 closes release 1.8's open item: ``make hold-compare`` passes at
-both grades (runs 56 and 57), so the 937.5 MHz grade is signed off again.
-Release 1.8 closed release 1.7's, ``make GRADE=1g0 htree-report``, which
-passes at both grades since the tree step reports the tree on global routes.
+``make hold-compare`` and ``make htree-report`` pass at both grades (runs
+56 and 57).
 One item is open.
 
 * At the picker's full rate the core is estimated at 44.5 mW against its

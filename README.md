@@ -24,15 +24,10 @@ three defects of release 1.7 and carries register map revision 2 (record
 * after `presetn` the clk side could write an address that was never a
   transfer.
 
-In release 1.8 `make hold-compare` failed at 937.5 MHz (run 54), so that
-grade was not signed off: the flow's last hold repair and the hold
-comparison load both corners in one session, where the constraints' port
-budgets counted from one reference register for both corners, and at FF
-the cluster's input ports started 2.61 ps later than in sign-off, which
-takes each corner's own register, against the cluster's hold margin of
-1 ps. Release 1.9 gives each corner of those sessions a mode of its own
-and its own reference register (record *Release 1.9*). The comparison's
-margins and fault case are unchanged.
+The flow's last hold repair and its hold comparison load both corners in
+one session; each corner there is a mode of its own and counts the port
+budgets from its own reference register, as sign-off does with one corner
+a session (record *Release 1.9*).
 
 Runs 56 (937.5 MHz) and 57 (1.0 GHz), each one `make signoff` on a clean
 checkout, gave SIGNOFF PASS in all four configurations, and every own
@@ -77,7 +72,7 @@ typical-only SRAM model and are estimates. The full table, with release
 | core port budgets, 8 placements | each pin within its budget | 2,388 pins, smallest margin +8.4 ps | 2,388 pins, +8.1 ps |
 | insertion, skew, tap spread | 595, 100, 20 ps | 552.3, 46.7, 3.4 ps | 553.8, 41.8, 2.0 ps |
 | tree step against the routed tree | 25 ps | within 10.2 ps | within 6.4 ps |
-| flow's hold against sign-off | core 2, cluster 1 ps | core 0.00, cluster 0.00 ps (run 54: cluster 2.61 ps) | core 0.00, cluster 0.00 ps |
+| flow's hold against sign-off | core 2, cluster 1 ps | core 0.00, cluster 0.00 ps | core 0.00, cluster 0.00 ps |
 | Liberty views against sign-off | 2.0 ps at every port | within 1.15 ps | within 1.08 ps |
 | static IR drop, both levels | 2.5% a rail | VDD 1.064%, VSS 0.979% | VDD 1.085%, VSS 0.995% |
 | power, sign-off's workload | core 44, tile 360 mW | 35.13, 285.98 mW | 35.36, 288.14 mW |
